@@ -1,0 +1,370 @@
+Outhaul-SYNC interface
+======================
+
+This note defines what is seen at the ports and registers of ``outhaul_sync``.
+It is written so that the block can be verified from it. Timing at the pins and
+the integration rules are in the integration notes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock, 111 MHz (9.009 ns)
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 55.5 MHz, rising with every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``axi_aresetn``
+     - in
+     - AXI reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1 in scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in[15:0]``
+     - in
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - scan chain outputs (tied low in the RTL, driven once chains are stitched)
+
+Each reset must be held low for at least 8 ``clk`` cycles (4 ``axi_clk``
+cycles). This covers the two-stage synchronizer of the slower clock and the
+clearing of the bridge handshake in both domains.
+
+* A core reset (``rst_n``) clears every unit, the register file and the state
+  macros. After ``rst_n`` rises, the block sweeps its state macros (512 cycles)
+  and only then raises its readies. No port accepts a transfer before that.
+  ``chanN_ready``, ``fft_prs_ready`` and ``fft_cir_ready`` rise at most 520
+  ``clk`` cycles after ``rst_n`` rises, and the AXI readies rise at most 524.
+* An AXI reset (``axi_aresetn``) alone clears only the AXI4-Lite channels and
+  the AXI side of the bridge. Every register and memory that the core uses
+  lives in the core domain, so the core keeps running with its configuration.
+* While either domain is in reset, ``axi_awready``, ``axi_wready`` and
+  ``axi_arready`` are low.
+
+Channelizer input, lane N (west edge)
+-------------------------------------
+
+One sample per cycle on valid/ready. ``N`` is 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``chanN_valid``
+     - in
+     - sample valid
+   * - ``chanN_ready``
+     - out
+     - lane takes a sample; driven by a register
+   * - ``chanN_i[15:0]``, ``chanN_q[15:0]``
+     - in
+     - sample, two's complement
+   * - ``chanN_tag[4:0]``
+     - in
+     - ensemble tag, 0 to 18
+   * - ``chanN_start``
+     - in
+     - first sample of a burst
+
+A sample is accepted on a rising ``clk`` edge at which ``chanN_valid`` and
+``chanN_ready`` are both high.
+
+* A sample whose tag differs from that of the previous accepted sample starts a
+  burst, and so does the first sample after a reset. A sample with
+  ``chanN_start`` high and the same tag as the previous one continues the live
+  burst and keeps its state.
+* A sample that starts a burst while ``chanN_start`` is low is counted in
+  ``LANEn_NOSTART``. Its processing is not affected.
+* Samples with a tag of 19 or more are accepted, dropped and counted in
+  ``LANEn_DROP``. A dropped sample does not start or end a burst.
+* Burst starts on one lane must be at least 18 cycles apart. One context swap
+  holds the lane's state macro for 16 cycles, and the rule leaves free macro
+  cycles for frequency and step writes. A burst that starts earlier is not
+  lost, but the lane holds ``chanN_ready`` low until the previous swap has
+  finished, and samples already accepted behind it leave late.
+* ``chanN_ready`` also falls when the output FIFO could not take every sample
+  in flight. It is low during reset, during the memory sweep and while the lane
+  is disabled in ``CTRL``.
+
+Symbol-buffer output, lane N (east edge)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``symN_valid``
+     - out
+     - output sample valid
+   * - ``symN_ready``
+     - in
+     - symbol buffer takes the sample
+   * - ``symN_i[15:0]``, ``symN_q[15:0]``
+     - out
+     - corrected sample at 2.048 Msps per ensemble
+   * - ``symN_tag[4:0]``
+     - out
+     - ensemble tag of the sample
+   * - ``symN_symbol``
+     - out
+     - first sample of an OFDM symbol (the null symbol included)
+   * - ``symN_frame``
+     - out
+     - first sample of a transmission frame (frame position 0)
+   * - ``symN_null``
+     - out
+     - sample lies in the null symbol (frame position below 2656)
+
+An output is taken on a rising edge with ``symN_valid`` and ``symN_ready`` both
+high. ``symN_ready`` acts in the cycle in which it is sampled.
+
+* The latency is counted from the edge that accepts the input sample that
+  completes an output (the sample whose phase add carries) to the edge that
+  hands the output over. With ``symN_ready`` high and the output FIFO empty it
+  is exactly 14 cycles, the first output of a burst included, as long as the
+  burst spacing rule above is kept.
+* Back-pressure never stalls the lane pipeline. The output FIFO (16 entries)
+  takes the samples in flight, and ``chanN_ready`` falls before it can
+  overflow. After back-pressure the outputs leave late, in order, until the
+  FIFO has drained. The latency is exactly 14 again for inputs accepted after
+  the FIFO is empty.
+* Outputs of one ensemble leave in the order of their inputs. Outputs of
+  different ensembles leave in the order of the inputs that complete them.
+
+FFT link (north edge)
+---------------------
+
+Three independent valid/ready channels. Each carries frames of 2048 values of
+one ensemble, in bin or tap order, with ``last`` on the 2048th. The value index
+is counted by the block from the first value after ``last``; ``ens`` is taken
+from the first value of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+     - direction of data
+   * - PRS carriers
+     - ``fft_prs_valid``, ``fft_prs_ready`` (out), ``fft_prs_re[15:0]``,
+       ``fft_prs_im[15:0]``, ``fft_prs_ens[5:0]``, ``fft_prs_last``
+     - engine to block
+   * - stripped carriers
+     - ``fft_strip_valid`` (out), ``fft_strip_ready``, ``fft_strip_re[15:0]``,
+       ``fft_strip_im[15:0]``, ``fft_strip_ens[5:0]``, ``fft_strip_last``
+     - block to engine
+   * - impulse response
+     - ``fft_cir_valid``, ``fft_cir_ready`` (out), ``fft_cir_re[15:0]``,
+       ``fft_cir_im[15:0]``, ``fft_cir_ens[5:0]``, ``fft_cir_last``
+     - engine to block
+
+* ``ens`` is ``lane * 19 + tag``. Frames whose ``ens`` is 19 x LANES or more
+  are accepted, dropped and counted (``PRS_DROP``, ``CIR_DROP``).
+* A frame whose ``last`` does not come with its 2048th value is dropped and
+  counted in the same counter. Values after the 2048th up to ``last`` are
+  discarded.
+* After a core reset each input discards values up to and including the next
+  ``last``, because the engine may be mid-frame.
+* ``fft_prs_ready`` never depends on ``fft_strip_ready``. PRS frames are always
+  taken. With both carrier banks busy, a frame is dropped and counted in
+  ``PRS_DROP``.
+* ``fft_cir_ready`` falls only while the impulse unit is still finishing the
+  search of the previous frame, never while it waits on ``fft_strip_ready`` or
+  on a lane taking a step update.
+* ``fft_strip_ready`` acts in the cycle in which it is sampled, like
+  ``symN_ready``.
+
+AXI4-Lite (south edge, on ``axi_clk``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+   * - write address
+     - ``axi_awvalid``, ``axi_awready`` (out), ``axi_awaddr[15:0]``
+   * - write data
+     - ``axi_wvalid``, ``axi_wready`` (out), ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+   * - write response
+     - ``axi_bvalid`` (out), ``axi_bready``, ``axi_bresp[1:0]`` (out)
+   * - read address
+     - ``axi_arvalid``, ``axi_arready`` (out), ``axi_araddr[15:0]``
+   * - read data
+     - ``axi_rvalid`` (out), ``axi_rready``, ``axi_rdata[31:0]`` (out), ``axi_rresp[1:0]`` (out)
+   * - interrupt
+     - ``axi_irq`` (out), level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+
+* The slave handles one access at a time. A write needs both its address and
+  its data. When a write and a read are both waiting, the write goes first.
+* Address bits [1:0] are ignored. A write whose ``axi_wstrb`` is not 4'b1111
+  changes nothing and returns SLVERR.
+* Responses: OKAY; SLVERR for a partial write, for an access to a disabled
+  unit's memory, and for an access outstanding when the core is reset; DECERR
+  for an unmapped address and for an access to a lane that is not built.
+* Read-only registers ignore writes and return OKAY.
+
+Registers
+---------
+
+Reset values apply after a core reset. Counters wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4F530001
+     - block identifier and version
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x0000000F
+     - [0] lane 0 enable, [1] lane 1 enable, [2] phase-reference enable,
+       [3] impulse enable
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] PRS estimate done, [1] PRS frame dropped, [2] CIR frame dropped
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x0010
+     - ``NULL_CFG``
+     - RW
+     - 0x00402043
+     - [3:0] dip threshold shift (3), [7:4] average shift (4),
+       [15:8] minimum dip blocks (32), [27:16] alignment offset (64)
+   * - 0x0014
+     - ``CIR_CFG``
+     - RW
+     - 0x00032040
+     - [7:0] first-arrival fraction (64/256), [15:8] target tap (32),
+       [19:16] average shift (3)
+   * - 0x0018
+     - ``PI_KP``
+     - RW
+     - 0x00000100
+     - [15:0] proportional gain
+   * - 0x001C
+     - ``PI_KI``
+     - RW
+     - 0x00000010
+     - [15:0] integral gain
+   * - 0x0020, 0x0024
+     - ``LANE0_DROP``, ``LANE1_DROP``
+     - RO
+     - 0
+     - samples dropped for a tag of 19 or more
+   * - 0x0028, 0x002C
+     - ``LANE0_NOSTART``, ``LANE1_NOSTART``
+     - RO
+     - 0
+     - bursts started by a tag change with ``chanN_start`` low
+   * - 0x0030
+     - ``PRS_DROP``
+     - RO
+     - 0
+     - PRS frames dropped (banks busy, ``ens`` out of range, bad length)
+   * - 0x0034
+     - ``PRS_SKIP``
+     - RO
+     - 0
+     - PRS frames skipped to let a starved ensemble in
+   * - 0x0038
+     - ``CIR_DROP``
+     - RO
+     - 0
+     - CIR frames dropped (``ens`` out of range, bad length)
+   * - 0x0100 + 4e
+     - ``PRS_RESULT[e]``
+     - RO
+     - 0
+     - e = 0 to 37: [31] valid, [28:24] integer frequency offset (two's
+       complement, -12 to 12), [23:0] peak magnitude
+   * - 0x0200 + 4e
+     - ``STEP[e]``
+     - RW
+     - 0x80000000
+     - e = 0 to 37: interpolator step of the ensemble
+   * - 0x1000 + 0x100 N + 4t
+     - ``FREQ[N][t]``
+     - RW
+     - 0
+     - t = 0 to 18: NCO frequency of lane N, tag t
+
+Addresses of ``PRS_RESULT`` and ``STEP`` with e of 19 x LANES or more, and of
+``FREQ`` with N of LANES or more, return DECERR. Tags 19 to 63 of ``FREQ`` and
+every other address are unmapped (DECERR).
+
+* ``STEP[e]`` reads the step that the impulse unit last set for the ensemble.
+  A write clamps the value to 2^31 - 2^24 .. 2^31 + 2^24, sets the step and the
+  PI integrator (to the clamped value minus 2^31), and sends the step to the
+  lane like a loop update.
+* ``FREQ[N][t]`` is the 32-bit phase increment of the derotating NCO, in units
+  of 2^-32 of the sample rate. It lives in the lane's state macro.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``FREQ`` write for a tag whose state is being loaded, is live, or waits
+       in the shadow set for write-back
+     - The write goes to the macro and to every register copy. It is never
+       lost. It takes effect on exactly one sample boundary of that ensemble,
+       between the last sample accepted before the AXI write is accepted and
+       the first sample accepted 8 cycles after ``axi_bvalid`` rises. Which
+       boundary in that window is free.
+   * - step update (loop or ``STEP`` write) against a load, live or shadow copy
+     - As for ``FREQ``, with the window ending at the first sample accepted 8
+       cycles after the lane takes the update.
+   * - ``FREQ`` write and a step update for the same lane in one cycle
+     - Both are applied; the order is free. Each owns its own field.
+   * - loop update and ``STEP`` write for the same ensemble
+     - Applied one after the other; the later one stays. The order is free.
+   * - several step updates pending for one ensemble
+     - Only the latest is sent. Updates for different ensembles of a lane are
+       sent in increasing tag order.
+   * - PRS frame while both banks are busy
+     - Dropped and counted; ``PRS_DROP`` and ``IRQ_STATUS[1]``.
+   * - PRS frame, with a bank free, of an ensemble that holds a result and
+       was armed by the drop of another ensemble's frame
+     - Skipped once (``PRS_SKIP``), so that the bank stays free for a starved
+       ensemble. The ensemble's next frame is taken as usual.
+   * - AXI access outstanding when ``rst_n`` falls
+     - Completes with SLVERR. A write may or may not have taken effect.
+   * - AXI access outstanding when ``axi_aresetn`` falls
+     - No response is given. A write has taken effect completely or not at
+       all; the core never sees a partial address or data.
+   * - macro access of a disabled unit (``FREQ``, ``STEP``)
+     - SLVERR; nothing changes.
