@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module reset_sync (
+    input  wire clk,
+    input  wire reset_n,
+    input  wire test_mode,
+    output wire sync_reset_n
+);
+
+    reg first_stage;
+    reg second_stage;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            first_stage  <= 1'b0;
+            second_stage <= 1'b0;
+        end else begin
+            first_stage  <= 1'b1;
+            second_stage <= first_stage;
+        end
+    end
+
+    // Scan test drives every reset straight from its pin.
+    assign sync_reset_n = test_mode ? reset_n : second_stage;
+
+endmodule

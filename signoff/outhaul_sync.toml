@@ -1,0 +1,50 @@
+include = "signoff/outhaul_sync.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/outhaul_sync.synth.v"
+def = "build/outhaul_sync/6_final.def"
+gds = "build/outhaul_sync/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/outhaul_sync.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/outhaul_sync.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after global placement, and the RTL ties scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, released through reset_sync in the clk and axi_clk domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+modes = ["func"]
+reason = "AXI reset pin, released through reset_sync in the axi_clk and clk domains"
