@@ -1,0 +1,228 @@
+Outhaul-SYNC floorplan and power grid
+=====================================
+
+.. image:: layout.png
+   :width: 800
+
+The picture shows the placed block as a density map, with the 12 macros in
+red. The phase-reference banks line the north edge, the impulse macros form two
+rows along the south edge and the lane state macros stand at the west heads of
+the lane bands. The settings below live in the block's setup file of the flow,
+and the floorplan step prints the outline that it derives.
+
+Outline
+-------
+
+The core holds the synthesized cells and the macros at 63% utilization in a
+3:2 rectangle. Every flop is counted at the area of its scan twin, since the
+flops are swapped right after the floorplan, so the 63% holds for the scan
+netlist. The width is rounded to the 0.48 um site and the height to the
+3.78 um row. A margin of 16 sites and 2 rows lies between core and die, which
+keeps the core's corner on the tracks of Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, flops as scan flops
+     - 2,052,662 um2
+   * - macros
+     - 1,547,092 um2
+   * - core
+     - 2927.52 x 1950.48 um
+   * - die
+     - 2942.88 x 1965.60 um
+   * - utilization at the floorplan
+     - 63.04%
+
+These figures are those of the netlist of 128,755 cells and 15,362 registers.
+The outline is recomputed from every new netlist until it is frozen at RTL
+freeze, when the core's width and height are written into the setup file.
+
+Macros
+------
+
+Every macro has a halo of 25 um, in which no row is left. Macros that stand
+side by side in a strip are 50 um apart, so their halos meet and the space
+between them holds no cells. Row pieces under 14 um are removed. The strips
+are placed from the core's edges:
+
+* North strip, flush with the north edge, in R0 with the pins facing south.
+  Bank A (even and odd) lies west of a 400 um gap in the middle of the edge and
+  bank B east of it. The FFT pins use the gap.
+* Lower south row, flush with the south edge, in MX with the pins facing north.
+  One 512x64 is flush with the west edge and two are flush with the east edge.
+  The gap between them (524.1 um here, at least 350 um) takes the AXI, clock,
+  reset and test pins.
+* Upper south row, in R0 with the pins facing south onto the channel that the
+  impulse logic and ``axi_control`` share. Its two 512x64 stand above the
+  macros on either side of the AXI gap, so its gap lies above that gap, and
+  the 256x32 is flush with the east edge.
+* Lane bands between the south rows and the north strip, lane 1 below lane 0.
+  Each 256x64 is flush with the west edge at the head of its band. Lane 0's
+  macro is in R0 at the top of its band and lane 1's in MX at the bottom, so
+  both face the boundary between the bands, where the context logic lies.
+
+The height between the strips is shared out as 22% for the south channel
+(272.2 um), 28% for each lane band (344.0 um) and the rest for the correlator
+channel below the north strip (271.2 um).
+
+Pins
+----
+
+Pins are placed by port name on Metal2 and Metal4 (north and south edges) or
+Metal3 and Metal5 (east and west edges), at least 3 tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - range
+   * - ``chan0_*``, ``chan1_*``
+     - west
+     - the part of each lane band beside its context logic, clear of the macro
+   * - ``sym0_*``, ``sym1_*``
+     - east
+     - the full height of each lane band
+   * - ``fft_*``
+     - north
+     - the gap between the banks, less the halos
+   * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_*``
+     - south
+     - the AXI gap, less the halos
+
+Power grid
+----------
+
+The grid has three layers. Every supply connection of the core is a stack from
+a Metal1 rail to a TopMetal1 strap, since Metal5 runs parallel to the rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails on the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps, midway between rails
+     - 1.8 um
+     - 98.28 um (26 rows)
+   * - Metal5 over each SRAM
+     - straps across the macro's Metal4 supply pins
+     - 2.0 um
+     - 20 um
+   * - TopMetal1
+     - vertical straps, the block's supply pins
+     - 2.2 um
+     - 75.6 um, VDD and VSS 37.8 um apart
+
+The SRAMs' ``VDD!`` and ``VDDARRAY!`` join VDD and ``VSS!`` joins VSS. Their
+Metal4 pins run the full height of the macro, but part of ``VDD!`` stops
+38.8 um from the pin edge, and a 20 um pitch crosses that part twice.
+
+The chip feeds the block where its TopMetal2 straps cross the block's
+TopMetal1 straps. We take a TopMetal2 pitch of 100 um, so every TopMetal1 strap
+is fed at least every 100 um, which gives 760 feed points on VDD and 780 on
+VSS. The floorplan step writes them as sign-off power sources.
+
+The rails are cut at every macro halo, and a rail piece between a halo and the
+nearest strap is fed from one end only. At a TopMetal1 pitch of 100.8 um such a
+piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
+to 0.61% on that netlist, with the same congestion and slack, so we keep
+75.6 um.
+
+A static analysis of the placed block at the slow corner, with the feed points
+as sources and the default switching activity, gives the drops below. The
+worst points sit near clock gates that drive their whole gated net before the
+clock tree is built, and the tree will spread that load. The workload's
+activity at sign-off replaces the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - power
+     - worst drop
+     - limit
+   * - VDD
+     - 48.5 mW
+     - 8.2 mV (0.76%)
+     - 2.5%
+   * - VSS
+     - 48.5 mW
+     - 6.8 mV (0.63%)
+     - 2.5%
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, before the power
+grid, and the enable of each goes to ``scan_en``. After the first global
+placement the flops are ordered along a serpentine of 50 um bands and cut into
+16 chains. A chain holds the flops of one clock only. The chains are shared
+between the clocks so that the longest is as short as possible, and within a
+clock they differ by at most one flop. No chain ends on the first stage of a
+reset synchronizer. ``scan_en`` gets its own tree of ``sg13g2_buf_2`` with at
+most 8 loads a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - chains
+     - flops a chain
+   * - ``clk``
+     - 15
+     - 1016 to 1017
+   * - ``axi_clk``
+     - 1
+     - 112
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.70. ``scan_en`` is kept
+out of the placer's buffering until its own tree is built, because the
+functional constraints hold it constant. Design repair and a setup repair at
+the placement margin of 0.30 ns follow, then detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization after placement
+     - 64.11%
+   * - setup WNS, slow corner, ideal clocks
+     - +0.67 ns
+   * - setup TNS
+     - 0.00 ns
+   * - ``scan_en`` tree
+     - 2197 buffers in 4 levels
+   * - global route, 30 rounds
+     - 46 gcell edges over the adjusted capacity by 84 tracks, none over the
+       full capacity
+
+The gcell edges over their adjusted capacity lie mostly at the mouth of the
+south channel, where it meets the AXI gap on its west side, and in the die
+margin beside the west end of lane 0's macro. The adjustments (0.65 on Metal2,
+0.5 on Metal3, 0.15 above) are those of the routing step.
+
+Floorplan check
+---------------
+
+A short script holds the floorplan and placed DEF files to the rules above:
+utilization at the floorplan within 1% of 63%, halos on every macro with no
+cell inside, macros only in R0 or MX and in their strips, every pin on its
+interface's edge and lane strip, signal pins and wires on Metal1 to Metal5
+with the supply pins on TopMetal1, and 16 chains that run from ``scan_in[i]``
+to ``scan_out[i]`` through every scan flop, each on one clock, and a
+``scan_en`` tree that reaches every scan enable with at most 8 loads a net. A
+small bad floorplan among the test cases must fail all eight checks.
