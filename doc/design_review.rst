@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work started. The reviewers had only the
+requirements and the plan, and each worked concrete cases through it. A second
+reading of the plan and the requirements added the cases marked R2, which were
+found by reasoning and not by a run. Each row gives the failing case, the fix
+now in the specification and the test or run that covers it. The bench runs
+are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - With the step at 2^31 the residual after a carry is below 2^31, so bits
+       [31:26] reach only phases 0 to 31 and the fractional delay is half the
+       true one.
+     - Filter phase from residual / step, taken as bits [30:25] for a step near
+       2^31; the step is clamped around nominal.
+     - Bench ``lanes``: step offset from nominal over a full phase wrap, every
+       output against the model, all 64 phases reached.
+   * - DR-2
+     - serious
+     - A swap at one instant let the old burst's last outputs update the new
+       burst's power and counters, so the markers drifted.
+     - Tag and burst boundary travel with the samples; each stage swaps its
+       fields as the boundary passes and writes them back in pipeline order.
+     - Bench ``lanes`` and ``null``: rotating tags and short bursts, markers
+       per ensemble against the model.
+   * - DR-3
+     - serious
+     - The first sample of a burst waited for all eight reads, so the latency
+       was neither fixed nor within 16 cycles.
+     - Context read in pipeline order, word 0 first, through a fixed two-cycle
+       slot; 14-cycle budget.
+     - ``FIGURE latency_cycles`` over the runs (goal at most 16); the lane
+       scoreboard asserts one constant latency with the FIFO empty.
+   * - DR-4
+     - serious
+     - A registered ``symN_ready`` or ``fft_strip_ready`` loses one sample and
+       sends the next twice after a one-cycle low.
+     - Incoming readies drive the output register enable through at most two
+       gate levels.
+     - Bench ``backpressure``: readies toggled every cycle and in random
+       one-cycle pulses, scoreboards check loss and duplication.
+   * - DR-5
+     - serious
+     - Undefined SRAM contents after reset brought X or a random step into the
+       lanes, and a step near 0 never recovered.
+     - A sweep writes every state macro after a core reset; no port accepts a
+       transfer before it ends; the step is clamped.
+     - Bench ``core_reset`` (reset-to-ready time); four-state simulation from
+       unknown macros; gate-level runs from random starts.
+   * - DR-6
+     - serious
+     - ``fft_prs_ready`` fell while both banks were busy and a bank waited on
+       ``fft_strip_ready``, so an engine that serializes its transforms hung.
+     - PRS frames are always taken; with both banks busy the frame is dropped
+       and counted.
+     - Bench ``prs``: serializing engine model and long stretches of
+       ``fft_strip_ready`` low.
+   * - DR-7
+     - serious
+     - A reset of one domain during a bridge transfer changed the handshake
+       asynchronously, and a stale acknowledge returned old data.
+     - Handshake cleared through synchronized resets in each domain; request
+       only after the acknowledge is seen low; SLVERR at a core reset.
+     - Bench ``bridge_resets``: each reset alone in each cycle of a bridge read
+       and write, and an access in the first cycle after each reset.
+   * - DR-8
+     - moderate
+     - A frequency or step write to an ensemble that was loading or in the
+       shadow set was lost; short bursts overwrote the single shadow set.
+     - Owner writes patch the macro and every register copy; write-back masks
+       owner fields; a new swap waits for the previous one.
+     - Bench ``owner_writes``: writes aimed at the loading, live and shadow
+       ensemble with bursts of 1, 2 and 15 samples.
+   * - DR-9
+     - moderate
+     - The 64-bit macros need 1.06 ns of hold on data and mask at the slow
+       corner, and an early tap of 0.3 to 0.6 ns left pins short.
+     - Macro clock pins tapped about 0.8 ns early; hold cells in the pin
+       channels.
+     - Post-CTS and routed hold reports at the slow and fast corners on every
+       macro input.
+   * - DR-10
+     - moderate
+     - Tag 25 on lane 0 aliased onto lane 1 on the FFT link, and ``ens`` 44
+       addressed a missing macro.
+     - Out-of-range tags and ``ens`` are accepted, dropped and counted; an
+       absent lane or ensemble gives DECERR.
+     - Bench ``registers``, ``prs`` and ``cir``: tags 19 to 31 and ``ens`` of
+       38 and more.
+   * - DR-11
+     - moderate
+     - A core reset mid-frame left the engine and the channelizer mid-frame,
+       and the tail was taken as a new frame or burst.
+     - Each FFT input discards up to the next ``last`` after reset; the first
+       sample after reset starts a burst; the integration notes cover the cut
+       strip frame.
+     - Bench ``core_reset``: resets mid-frame on each FFT channel and
+       mid-burst on each lane.
+   * - DR-12
+     - moderate
+     - An AXI reset alone returned the loop gains and thresholds to their
+       defaults while the core ran.
+     - Registers the core uses live in the core domain and are reset by
+       ``rst_n``.
+     - Bench ``axi_reset``: AXI reset alone in mid-traffic, outputs against
+       the model.
+   * - DR-13
+     - moderate
+     - With ``scan_en`` held by case analysis in shift mode, its edges to the
+       scan flops and clock gates were timed in no mode.
+     - In shift mode only ``test_mode`` is held; ``scan_en`` is timed with its
+       20 ns budget.
+     - Shift-mode timing reports of ``scan_en`` to scan enables and clock-gate
+       test enables.
+   * - DR-14
+     - minor
+     - After back-pressure, outputs leave up to 7 cycles late, against a fixed
+       latency.
+     - Latency is fixed with the FIFO empty; the interface note says so.
+     - Bench ``backpressure``: latency measured only with the FIFO empty,
+       order checked after back-pressure.
+   * - DR-15
+     - minor
+     - (1.9 + 1.55) / 0.63 is 5.47 mm2, not 5.55.
+     - Outline derived from the synthesized area by the stated formula.
+     - Floorplan check script measures the utilization.
+   * - DR-16
+     - minor
+     - With ``LANES`` = 1, two 512x64 macros would hold nothing.
+     - The impulse unit holds ceil(19 x LANES / 8) macros.
+     - First synthesis records the cell count for the chosen ``LANES``.
+   * - R2-1
+     - serious
+     - For a step above 2^31 the residual can have bit 31 set. With step
+       0x80100000 and phase 0x7FE80000 the second add leaves 0x80080000, where
+       residual / step is 0.9998 (phase 63) but bits [30:25] give 0.
+     - Filter phase 63 when residual bit 31 is set.
+     - Model checked against an ideal fractional-delay interpolator at that
+       step and phase; bench ``lanes`` runs the step 0x80100000 over a full
+       phase wrap.
+   * - R2-2
+     - serious
+     - With 38 frame-aligned ensembles, a PRS frame arrives every 3,690 cycles
+       against at least 4,096 of processing, so the same ensembles were
+       dropped in every frame and never estimated.
+     - A drop arms every estimated ensemble to skip its next frame once, which
+       leaves the bank free for a starved one.
+     - Bench ``prs``: 38 aligned ensembles over several frames, every one
+       estimated.
+   * - R2-3
+     - serious
+     - A reset of one domain cleared bridge registers that the running domain
+       samples, so a partial frequency write could land or a response was lost.
+     - Each side is reset only by its own reset; the other reset arrives
+       through a two-stage synchronizer and clears the handshake
+       synchronously; payload registers have no reset.
+     - Bench ``bridge_resets`` and ``axi_reset``; the crossing check in
+       sign-off.
+   * - R2-4
+     - serious
+     - A one-sample burst followed at once by another tag waits for the
+       16-cycle swap in the skid buffer and leaves about 29 cycles after
+       acceptance. Back-to-back 16-sample bursts leave no macro cycle for
+       owner writes.
+     - Burst starts at least 18 cycles apart on each lane (interface rule);
+       owner writes use only cycles that swaps leave free.
+     - Lane scoreboard counts spacing violations (the bench keeps the rule)
+       and asserts the fixed latency; bench ``owner_writes``.
