@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/outhaul_sync.synth.v"
-def = "build/outhaul_sync/6_final.def"
-gds = "build/outhaul_sync/6_final.gds"
+def = "build/outhaul_sync/finish/outhaul_sync.def"
+gds = "build/outhaul_sync/finish/outhaul_sync.gds"
 
 # MACROS
 [[macro]]

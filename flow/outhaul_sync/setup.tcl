@@ -90,8 +90,15 @@ set thread_count [expr {min(8, [setting_from_env THREADS 8])}]
 set place_density 0.70
 set place_seed 1
 
+# CLOCK TREE
+set report_clocks {clk axi_clk}                 ;# the first clocks the macros
+set macro_clock_pin A_CLK
+
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# EXTRACTION
+set rcx_rules [setting_from_env RCX_RULES [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/rcx_patterns.rules]
 
 # The floorplan check and the picture read only the settings above.
 if {[info exists settings_only] && $settings_only} return

@@ -33,10 +33,17 @@ set stdcell_dir $kit_dir/libs.ref/sg13g2_stdcell
 set sram_dir $kit_dir/libs.ref/sg13g2_sram
 set io_dir $kit_dir/libs.ref/sg13g2_io
 
-set tech_lef [need_file $stdcell_dir/lef/sg13g2_tech.lef]
-set cell_lef [need_file $stdcell_dir/lef/sg13g2_stdcell.lef]
+# Sign-off checks routing, antennas and macros against the flow platform's
+# LEF views, which differ from the kit's in via rules and spacing tables. The
+# layout is built on the same views, so that every via it draws is one that
+# sign-off can read. A macro without a platform copy takes the kit's LEF.
+set platform_lef_dir $platform_dir/lef
+set tech_lef [need_file $platform_lef_dir/sg13g2_tech.lef]
+set cell_lef [need_file $platform_lef_dir/sg13g2_stdcell.lef]
 
-set macro_lefs [lmap macro $macros { need_file $sram_dir/lef/$macro.lef }]
+set macro_lefs [lmap macro $macros {
+    expr {[file isfile $platform_lef_dir/$macro.lef] ? "$platform_lef_dir/$macro.lef" : [need_file $sram_dir/lef/$macro.lef]}
+}]
 
 # The SRAM compiler characterized its fast corner at -55 C, the cells at -40 C.
 set corners {slow typ fast}

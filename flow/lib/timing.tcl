@@ -1,0 +1,61 @@
+# SLACK SUMMARY
+
+# One line a corner: setup and hold as worst and total slack.
+proc timing_summary {stage corners} {
+    set summary {}
+    foreach corner $corners {
+        set setup_wns [worst_slack -max -scene $corner]
+        set setup_tns [total_negative_slack -max -scene $corner]
+        set hold_wns [worst_slack -min -scene $corner]
+        set hold_tns [total_negative_slack -min -scene $corner]
+        puts [format "%s: %s corner, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+                  $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        dict set summary $corner [list $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
+    return $summary
+}
+
+# Spread of the register clock pins of one clock about their mean, cells of the masters in skip_cells left out.
+proc timing_register_spread {clock corner skip_cells} {
+    set times {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell ref_name] in $skip_cells} continue
+        set time [clock_arrival [get_full_name $pin] $corner]
+        if {$time ne {}} { lappend times $time }
+    }
+    if {![llength $times]} { return {} }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    list $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] [llength $times]
+}
+
+# Register spread of each clock, and the lead of each macro's clock pin on the mean of
+# the registers of the first clock, one line a clock or macro and corner.
+proc timing_clock_report {stage block clocks corners skip_cells macro_pin} {
+    foreach corner $corners {
+        foreach clock $clocks {
+            lassign [timing_register_spread $clock $corner $skip_cells] mean low high count
+            puts [format "%s: %s at the %s corner, %d registers, mean arrival %.3f ns, spread %.3f to +%.3f ns" \
+                      $stage $clock $corner $count $mean $low $high]
+            if {$clock eq [lindex $clocks 0]} { set first_mean $mean }
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set arrival [clock_arrival "[$inst getName]/$macro_pin" $corner]
+            if {$arrival eq {}} continue
+            puts [format "%s: %s corner, %s clock at %.3f ns, %.3f ns ahead of the registers" \
+                      $stage $corner [$inst getName] $arrival [expr {$first_mean - $arrival}]]
+        }
+    }
+}
+
+proc timing_macro_inputs {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}

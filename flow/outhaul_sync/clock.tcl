@@ -1,0 +1,80 @@
+# SETTINGS
+set clock_cluster_size 8                        ;# the Liberty fanout limit binds the leaves too
+set clock_fanout 8
+set macro_clock_advance 0.9                     ;# ns at the slow corner, for the SRAMs' input hold
+set macro_gate_pins {CLK GCLK}
+set macro_trunk_buffers {sg13g2_buf_16 sg13g2_buf_16 A X}   ;# head, repeaters and their pins
+# Trunk delay foretold at the slow corner, per millimetre and for trunk buffer and gate.
+set macro_trunk_rate 0.27
+set macro_trunk_fixed 0.25
+set macro_trunk_span 600.0                      ;# um between trunk repeaters, for sharp edges at the gates
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic, and placement
+# put in only those that its repairs needed.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# CLOCK TREES
+# The SRAMs come off their gated nets while the trees are built, so that the builder
+# balances the registers alone. Each is clocked ahead of them afterwards.
+set detached [clock_detach_macros $block $macro_clock_pin]
+puts "clock: [dict size $detached] macro clock pins detached"
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size
+report_cts
+
+# Port budgets follow the tree's mean arrival from here on.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO TAPS
+# A macro's own copy of its gate takes the clock from the ungated tree, so that its
+# trunk does not run through the gate's register tree.
+set ungated {}
+foreach item [clock_subtree_nets [[$block findBTerm [lindex $report_clocks 0]] getNet] $clock_buffers] {
+    lappend ungated [lindex $item 0]
+}
+set spread {}
+set taps {}
+dict for {name item} $detached {
+    lassign $item macro_pin root
+    set root_name [$root getName]
+    if {![dict exists $spread $root_name]} {
+        dict set spread $root_name [clock_sink_spread $root $clock_buffers slow]
+    }
+    set mean [lindex [dict get $spread $root_name] 0]
+    set target [expr {$mean - $macro_clock_advance}]
+    lassign [clock_tap_choose $ungated slow $target $macro_pin $clock_fanout \
+                 $macro_trunk_rate $macro_trunk_fixed $dbu] net time distance foretold
+    if {$net eq ""} { error "clock: no tap with room on the clock tree for $name" }
+    puts [format "clock: %s tapped at %s (%.3f ns), %.0f um away, foretold %.3f ns" \
+              $name [$net getName] $time $distance $foretold]
+    set gate [[clock_net_driver $root] getInst]
+    set span [expr {round($macro_trunk_span * $dbu)}]
+    dict set taps $name [clock_tap_build $block $macro_pin $gate $macro_gate_pins $net $macro_trunk_buffers $span]
+}
+puts "clock: [tcl::mathop::+ {*}[dict values $taps]] cells in the macro trunks"
+detailed_placement
+estimate_parasitics -placement
+
+dict for {name item} $detached {
+    lassign $item macro_pin root
+    lassign [dict get $spread [$root getName]] mean
+    set arrival [clock_arrival [clock_iterm_name $macro_pin] slow]
+    puts [format "clock: %s at %.3f ns, registers of %s at %.3f ns, advance %.3f ns" \
+              $name $arrival [$root getName] $mean [expr {$mean - $arrival}]]
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin(cts) -cap_margin $cap_margin(cts)
+repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -hold -setup_margin $setup_margin(cts) -hold_margin $hold_margin(cts)
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect

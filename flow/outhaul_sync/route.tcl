@@ -1,0 +1,40 @@
+# SETTINGS
+set congestion_iterations 50
+set antenna_ratio_margin 20                     ;# percent below the LEF's antenna ratios
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $stage_dir/congestion.rpt -verbose
+write_db $stage_dir/${block_name}_groute.odb
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+timing_summary groute {slow fast}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin(groute) -cap_margin $cap_margin(groute)
+repair_timing -setup -setup_margin $setup_margin(groute)
+repair_timing -hold -setup_margin $setup_margin(groute) -hold_margin $hold_margin(groute)
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+timing_summary groute {slow fast}
+
+# ANTENNAS
+repair_antennas $antenna_cell -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# FILL
+# Fill cells only: the decap cells break the Metal1 spacing rule M1.b.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect

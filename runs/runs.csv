@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+cts_gated_taps,2026-12-23,d39e92e,cts,-0.005,-0.005,0.100,,,2181658,SRAM clocks on their gated trees; advance -1.92 to +0.21 ns; upper tree levels loaded
+cts_gate_copies,2026-12-23,d39e92e,cts,0.409,0.000,0.100,,,2163329,gate copy per SRAM with unbuffered trunk; advance 0.71 to 1.26 ns
+cts_trunk_repair_400,2026-12-23,d39e92e,cts,-0.785,-1.886,0.100,,,2175640,clock net repair at 400 um rebuffered the register tree; latency 3.58 ns
+cts_trunk_buf8_400,2026-12-23,d39e92e,cts,0.628,0.000,0.100,,,2171659,own trunk repeaters buf_8 every 400 um; advance 0.30 to 0.78 ns
+cts,2026-12-23,d39e92e,cts,0.628,0.000,0.100,,,2171046,adopted: buf_16 trunk repeaters every 600 um; advance 0.54 to 1.00 ns; 653 hold buffers
+route,2026-12-23,d39e92e,route,0.594,0.000,-0.028,0,0,2194551,extracted; fast hold misses at impulse input registers; 105 edges over adjusted capacity only
+finish,2026-12-23,d39e92e,finish,0.593,0.000,0.122,0,0,2201087,hold repair on the routed database (801 buffers) and incremental route; GDS merged
+cts_port_buffers,2026-12-23,d39e92e,cts,0.583,0.000,0.100,,,2162912,buffer_ports first (241 inputs and 184 outputs); advance 0.62 to 1.03 ns; 518 hold buffers
+route_port_buffers,2026-12-23,d39e92e,route,0.545,0.000,0.090,0,0,2175241,extracted; 81 edges over adjusted capacity only; 3 diodes and 236 router jumpers
+finish_port_buffers,2026-12-23,d39e92e,finish,0.545,0.000,0.090,0,0,2175241,no repair needed on the routed database; GDS merged
