@@ -64,13 +64,14 @@
       "tb/chan_driver.sv",
       "tb/fft_engine.sv",
       "tb/lane_scoreboard.sv",
+      "tb/fft_scoreboard.sv",
       "tb/outhaul_tb.sv"
     ],
     "inc": [
       "model"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=lanes",

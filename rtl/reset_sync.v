@@ -19,7 +19,14 @@ module reset_sync (
         end
     end
 
-    // Scan test drives every reset straight from its pin.
-    assign sync_reset_n = test_mode ? reset_n : second_stage;
+    // Scan test drives every reset straight from its pin. The bypass is a kit
+    // cell, so that synthesis cannot fold the raw pin into the reset logic
+    // behind it, where the crossing check would read it as unsynchronized.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (second_stage),
+        .A1 (reset_n),
+        .S  (test_mode),
+        .X  (sync_reset_n)
+    );
 
 endmodule

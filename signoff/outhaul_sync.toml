@@ -1,4 +1,4 @@
-include = "signoff/outhaul_sync.limits.toml"
+include = ["signoff/outhaul_sync.limits.toml", "signoff/outhaul_sync.feed_points.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -48,3 +48,14 @@ scheme = "reset"
 from = ["axi_aresetn"]
 modes = ["func"]
 reason = "AXI reset pin, released through reset_sync in the axi_clk and clk domains"
+
+# DECKS
+# The extra rules take over an hour on a die of this size; a release run adds them.
+[decks]
+extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "AXI4-Lite accesses are word aligned; the interface ignores address bits 1 and 0"

@@ -253,9 +253,11 @@ proc scan_enable_tree {block net_name buffer fanout} {
     while {[llength $loads] > $fanout} {
         set next {}
         foreach group [scan_split_groups $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
-            set name "${net_name}_tree_${level}_[llength $next]"
-            set cell [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            # Buffer and net get different names, since a netlist reader
+            # refuses a cell that shares its name with a wire.
+            set index "${level}_[llength $next]"
+            set cell [odb::dbInst_create $block $master "${net_name}_buffer_$index"]
+            set net [odb::dbNet_create $block "${net_name}_tree_$index"]
             set sum_x 0
             set sum_y 0
             foreach load $group {

@@ -10,6 +10,13 @@ set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
 set core_middle [expr {($core_left + $core_right) / 2.0}]
 
+# RESET BYPASS
+# The reset synchronizers' bypass cells stay as drawn in the RTL, so that no
+# repair folds a raw reset pin into the logic behind them.
+foreach inst [$block getInsts] {
+    if {[string match *u_bypass [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # MACROS
 dict for {group insts} [macro_groups_find $block $macro_groups] { set $group $insts }
 set lane0_state [lindex $lane0_state 0]
