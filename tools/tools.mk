@@ -1,0 +1,50 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/rtl.f $(TECH_DIR) $(SDC_FUNC) $(SYNTH_DIR) $(TOP) '$(PARAMETERS)'
+
+# PLACE AND ROUTE
+# The router takes OpenROAD's command line and Tcl.
+PNR := laypnr
+PNR_VERSION := $(shell $(PNR) --version 2>&1 | head -1)
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# SIMULATION
+SIM := poppy
+SIM_VERSION := $(shell $(SIM) --version 2>&1 | head -1)
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+# The project's own checks run with every specify block off. They have no delays, so the
+# timing checks of the cells and SRAMs would only report races of the simulation.
+SIM_CHECK = $(SIM_RUN) -nospecify --top $(1)
+
+# EQUIVALENCE
+EQ := eqcheck
+EQ_VERSION := $(shell $(EQ) --version 2>&1 | head -1)
+EQ_SCRIPT := tools/eqcheck.sh
+# A netlist after scan stitching needs EQ_REMOVED_PORTS=scan_out.
+EQ_NETLIST ?= $(NETLIST)
+EQ_REMOVED_PORTS ?=
+EQ_RUN = $(EQ_SCRIPT) $(EQ_NETLIST) $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages $(TECH_DIR) $(EQ_DIR) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)'
+
+# RULES
+.PHONY: tool-versions eqcheck sim
+
+tool-versions:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQ); do $$tool --version 2>&1 | head -1; done
+
+# A netlist is proved against the RTL with the stages of the synthesis run it came from.
+eqcheck: $(EQ_NETLIST)
+	$(EQ_RUN) > $(EQ_DIR).log 2>&1 || { tail -5 $(EQ_DIR).log; exit 1; }
+	@grep Verdict $(EQ_DIR).log
+
+# One bench run on the RTL, as sign-off runs it: TEST picks the plusargs and SEED the draw.
+# The run passes only when its last line is BENCH PASS.
+SIM_LOG = $(SIM_DIR)/$(subst =,_,$(TEST)).log
+
+sim:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_RUN) --top $(BENCH_TOP) --seed $(SEED) -DFUNCTIONAL $(addprefix -I,$(BENCH_INCLUDES)) \
+	    $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) +$(TEST) +period_ns=9.009 > $(SIM_LOG) 2>&1 || true
+	@tail -1 $(SIM_LOG) | grep -q '^BENCH PASS' || { tail -5 $(SIM_LOG); exit 1; }
+	@echo "$(TEST): BENCH PASS"
