@@ -1,0 +1,119 @@
+DESIGN := outhaul_sync
+TOP := outhaul_sync
+PARAMETERS := LANES=2
+THREADS := 4
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MACROS := $(foreach size,256x64 1024x32 512x64 256x32,RM_IHPSG13_1P_$(size)_c2_bm_bist)
+
+# LOCATIONS
+TECH_DIR := build/tech
+SYNTH_DIR := build/synth
+STAGE_ROOT := build/$(DESIGN)
+EQ_DIR := $(SYNTH_DIR)/eqcheck
+SIM_DIR := build/sim
+NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc /opt/signoff/sdc.tcl
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# BENCH
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+KIT_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+TEST := test=workload
+SEED := 1
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+STAMP := scripts/content_stamp.sh
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+.PHONY: all tech synth floorplan place cts route finish signoff-early clean FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+# TECHNOLOGY
+TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
+STDCELL_DIR := $(KIT_DIR)/libs.ref/sg13g2_stdcell
+SRAM_DIR := $(KIT_DIR)/libs.ref/sg13g2_sram
+TECH_INPUTS := flow/tech/make_tech.tcl $(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lef/*.lef) \
+    $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach corner,$(CORNERS),$(STDCELL_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef $(wildcard $(SRAM_DIR)/lib/$(macro)_*.lib)) \
+    $(KIT_DIR)/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+tech: $(TECH_DIR)/tech.tcl
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	@$(STAMP) $@ 'kit $(KIT_DIR) $(MACROS)' $(TECH_INPUTS)
+
+$(TECH_DIR)/tech.tcl: $(TECH_DIR)/inputs.sha256
+	tclsh flow/tech/make_tech.tcl $(KIT_DIR) $(PLATFORM_DIR) $(TECH_DIR) $(MACROS)
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/rtl.f: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in rtl/"; exit 1; }
+	@$(STAMP) $@ "$$(printf '%s\n' $(RTL_FILES))"
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/rtl.f $(TECH_DIR)/tech.tcl FORCE
+	@$(STAMP) $@ '$(SYNTH_VERSION) $(TOP) $(PARAMETERS)' $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(TECH_FILES)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) > $(SYNTH_DIR)/$(DESIGN).synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(DESIGN).synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/$(DESIGN).synth.log
+
+# LAYOUT STAGES
+# Each stage runs flow/stages/STAGE.tcl, which reads the database of the stage before it
+# from RESULTS_DIR and saves its own beside it. Every stage reads the flow library and
+# this block's settings, so a change there reruns them all.
+PNR_STAGES := floorplan place cts route finish
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl))
+floorplan_INPUT := $(NETLIST)
+place_INPUT := $(STAGE_ROOT)/floorplan/$(DESIGN).odb
+cts_INPUT := $(STAGE_ROOT)/place/$(DESIGN).odb
+route_INPUT := $(STAGE_ROOT)/cts/$(DESIGN).odb
+finish_INPUT := $(STAGE_ROOT)/route/$(DESIGN).odb
+
+BLOCK := $(DESIGN)
+SDC_FILE := $(SDC_FUNC)
+RESULTS_DIR := $(STAGE_ROOT)
+export BLOCK NETLIST SDC_FILE SDC_FUNC SDC_SHIFT TECH_DIR RESULTS_DIR THREADS
+
+$(PNR_STAGES): %: $(STAGE_ROOT)/%/$(DESIGN).odb
+
+.SECONDEXPANSION:
+$(STAGE_ROOT)/%/inputs.sha256: $$($$*_INPUT) $(TECH_DIR)/tech.tcl FORCE
+	@$(STAMP) $@ '$(PNR_VERSION) $(THREADS)' flow/stages/$*.tcl $(FLOW_LIBRARY) $($*_INPUT) $(SDC_FILES) $(TECH_FILES)
+
+$(STAGE_ROOT)/%/$(DESIGN).odb: $(STAGE_ROOT)/%/inputs.sha256
+	$(PNR_RUN) -log $(@D)/$*.log flow/stages/$*.tcl
+	@test -f $@ || { echo "flow/stages/$*.tcl wrote no $@"; exit 1; }
+
+# Every stage writes a DEF beside its database for the open tools and sign-off.
+$(STAGE_ROOT)/%/$(DESIGN).def: $(STAGE_ROOT)/%/$(DESIGN).odb
+	@test -f $@ || { echo "flow/stages/$*.tcl wrote no $@"; exit 1; }
+
+# SIGN-OFF
+EARLY_DESIGN ?= $(STAGE_ROOT)/place/$(DESIGN).def
+
+signoff-early: $(EARLY_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
+
+clean:
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(STAGE_ROOT)
+
+include flow/checks.mk
