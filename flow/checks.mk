@@ -1,0 +1,167 @@
+# PROJECT CHECKS
+# The checks judge the layout in the finish folder as it stands and build none of it,
+# because a prerequisite there would pull in the stage stamps. make signoff builds it first.
+CHECKS_DIR := build/checks
+FINISH_DIR := $(STAGE_ROOT)/finish
+ROUTED_DB := $(FINISH_DIR)/$(DESIGN).odb
+ROUTED_DEF := $(FINISH_DIR)/$(DESIGN).def
+ROUTED_NETLIST := $(FINISH_DIR)/$(DESIGN).v
+ROUTED_SPEF := $(FINISH_DIR)/$(DESIGN).spef
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+SLOW_CORNER := $(filter slow%,$(CORNERS))
+TYPICAL_CORNER := $(filter typ%,$(CORNERS))
+FAST_CORNER := $(filter fast%,$(CORNERS))
+REQUIRE = for file in $(1); do test -s $$file || { echo "$$file is missing"; exit 1; }; done
+# Sign-off's parasitics serve only while its layout is the one in the finish folder.
+SAME_LAYOUT = test "$$(grep -v '^\#' $(ROUTED_DEF) | sha256sum)" = "$$(grep -v '^\#' $(SIGNOFF_OUT)/layout/final.def | sha256sum)" \
+    || { echo "$(SIGNOFF_OUT) holds another layout: run sign-off on this one first"; exit 1; }
+
+.PHONY: signoff scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff views
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/$(DESIGN)/setup.tcl)
+SCAN_BROKEN_CHAIN := 5
+STDCELL_MODEL := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SCAN_MODELS := $(filter-out $(STDCELL_MODEL),$(KIT_MODELS)) $(SCAN_DIR)/sg13g2_stdcell_unit_delay.v
+SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
+SCAN_TRACE = python3 scripts/scan_shift.py trace --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) \
+    --table $(SCAN_DIR)/chains.tsv --include $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/trace.log \
+    || { cat $(SCAN_DIR)/trace.log; exit 1; }; tail -1 $(SCAN_DIR)/trace.log
+SCAN_RUN = $(call SIM_CHECK,scan_shift_tb) -I$(SCAN_DIR) $(SCAN_MODELS) $(1) $(SCAN_BENCH) > $(2) 2>&1
+
+# Storage cells get 1 ns on their outputs. The clock tree has no delay in this simulation,
+# so a flop clocked a few events late could otherwise take its neighbour's new value.
+$(SCAN_DIR)/sg13g2_stdcell_unit_delay.v: $(STDCELL_MODEL)
+	@mkdir -p $(@D)
+	sed -E 's/\<buf \((Q|Q_N), /buf #1 (\1, /' $< > $@
+
+scan-shift: $(SCAN_DIR)/sg13g2_stdcell_unit_delay.v
+	@$(call REQUIRE,$(ROUTED_DEF) $(ROUTED_NETLIST))
+	@$(SCAN_TRACE)
+	@$(call SCAN_RUN,$(ROUTED_NETLIST),$(SCAN_DIR)/scan_shift.log); status=$$?; \
+	grep -E '^(chain |SCAN SHIFT)' $(SCAN_DIR)/scan_shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS$$' $(SCAN_DIR)/scan_shift.log; then \
+	    echo "scan-shift: FAIL, see $(SCAN_DIR)/scan_shift.log"; exit 1; \
+	fi
+
+# A copy of the netlist with one chain cut must fail on that chain alone.
+scan-shift-bad: $(SCAN_DIR)/sg13g2_stdcell_unit_delay.v
+	@$(call REQUIRE,$(ROUTED_DEF) $(ROUTED_NETLIST))
+	@$(SCAN_TRACE)
+	@mkdir -p $(SCAN_DIR)/broken
+	@python3 scripts/scan_shift.py break --netlist $(ROUTED_NETLIST) --table $(SCAN_DIR)/chains.tsv \
+	    --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_DIR)/broken/$(DESIGN).v
+	@$(call SCAN_RUN,$(SCAN_DIR)/broken/$(DESIGN).v,$(SCAN_DIR)/scan_shift_bad.log); status=$$?; \
+	failed=$$(awk '/^chain .* wrong$$/ && $$(NF-1) != 0 { sub(":", "", $$2); print $$2 }' $(SCAN_DIR)/scan_shift_bad.log | tr '\n' ' '); \
+	grep -E '^SCAN SHIFT' $(SCAN_DIR)/scan_shift_bad.log; \
+	if [ $$status -eq 0 ] || [ "$$failed" != "$(SCAN_BROKEN_CHAIN) " ]; then \
+	    echo "scan-shift-bad: expected a failure of chain $(SCAN_BROKEN_CHAIN) alone, got exit $$status and chains $$failed"; exit 1; \
+	fi; \
+	echo "scan-shift-bad: the cut netlist fails on chain $(SCAN_BROKEN_CHAIN) alone"
+
+# FOUR-STATE RESET CHECK
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+XCHECK_PATCH := tests/cases/xcheck_count_without_reset.patch
+XCHECK_RUN = $(call SIM_CHECK,xcheck_tb) $(KIT_MODELS) $(1) $(XCHECK_BENCH) > $(2) 2>&1
+XCHECK_LINES := '^(readies|XCHECK|.* unknown in )'
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@$(call XCHECK_RUN,$(RTL_FILES),$(XCHECK_DIR)/xcheck.log); status=$$?; \
+	grep -E $(XCHECK_LINES) $(XCHECK_DIR)/xcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log; then \
+	    echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; \
+	fi
+
+# A copy of the RTL with the lane FIFO's count left without reset must fail.
+xcheck-bad:
+	@rm -rf $(XCHECK_DIR)/faulty
+	@mkdir -p $(XCHECK_DIR)/faulty
+	@cp -r rtl $(XCHECK_DIR)/faulty/
+	@patch -s -p1 -d $(XCHECK_DIR)/faulty < $(XCHECK_PATCH)
+	@$(call XCHECK_RUN,$(addprefix $(XCHECK_DIR)/faulty/,$(RTL_FILES)),$(XCHECK_DIR)/xcheck_bad.log); status=$$?; \
+	grep -E $(XCHECK_LINES) $(XCHECK_DIR)/xcheck_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^XCHECK FAIL$$' $(XCHECK_DIR)/xcheck_bad.log \
+	    || ! grep -q 'never all rose' $(XCHECK_DIR)/xcheck_bad.log; then \
+	    echo "xcheck-bad: expected the readies to stay unknown, got exit $$status"; exit 1; \
+	fi; \
+	echo "xcheck-bad: the faulty RTL fails"
+
+# CORRELATION
+# Layers and stages against the flow's own extraction, then against sign-off's.
+CORRELATION_DIR := $(CHECKS_DIR)/correlation
+CORRELATION_STAGES := cts
+CORRELATE_LAYERS = LAYOUT_DB=$(ROUTED_DB) RC_FILE=$(TECH_DIR)/rc.tcl SPEF_FILE=$(1) REPORT_FILE=$(CORRELATION_DIR)/$(2).rpt \
+    $(PNR_RUN) scripts/correlate_layers.tcl > $(CORRELATION_DIR)/$(2).log 2>&1 || status=1; \
+    sed -n '/^layer /,$$p' $(CORRELATION_DIR)/$(2).rpt
+CORRELATE_STAGES = CORRELATE_ROLE=routed ENDPOINT_FILE=$(CORRELATION_DIR)/$(1)_endpoints.tsv SPEF_SLOW=$(2) SPEF_FAST=$(3) \
+    $(PNR_RUN) scripts/correlate_stages.tcl > $(CORRELATION_DIR)/$(1)_endpoints.log 2>&1 \
+    || { tail -5 $(CORRELATION_DIR)/$(1)_endpoints.log; exit 1; }; \
+    for stage in $(CORRELATION_STAGES); do \
+        CORRELATE_ROLE=$$stage ENDPOINT_FILE=$(CORRELATION_DIR)/$(1)_endpoints.tsv REPORT_FILE=$(CORRELATION_DIR)/$${stage}_$(1).rpt \
+        $(PNR_RUN) scripts/correlate_stages.tcl > $(CORRELATION_DIR)/$${stage}_$(1).log 2>&1 || status=1; \
+        echo "$$stage estimate against $(1) timing:"; \
+        tail -n +4 $(CORRELATION_DIR)/$${stage}_$(1).rpt || status=1; \
+    done
+
+correlation:
+	@$(call REQUIRE,$(ROUTED_DB) $(ROUTED_SPEF) $(TECH_DIR)/rc.tcl)
+	@mkdir -p $(CORRELATION_DIR)
+	@status=0; \
+	$(call CORRELATE_LAYERS,$(ROUTED_SPEF),layers); \
+	$(call CORRELATE_STAGES,routed,$(ROUTED_SPEF),$(ROUTED_SPEF)); \
+	exit $$status
+
+correlation-signoff:
+	@$(call REQUIRE,$(ROUTED_DB) $(TECH_DIR)/rc.tcl $(foreach corner,$(CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef))
+	@$(SAME_LAYOUT)
+	@mkdir -p $(CORRELATION_DIR)
+	@status=0; \
+	$(call CORRELATE_LAYERS,$(SIGNOFF_SPEF_DIR)/$(TYPICAL_CORNER).spef,layers_signoff); \
+	$(call CORRELATE_STAGES,signoff,$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef,$(SIGNOFF_SPEF_DIR)/$(FAST_CORNER).spef); \
+	exit $$status
+
+# HAND-OFF VIEWS
+# Each corner's SPEF and timing model come from sign-off's parasitics of this layout.
+VIEWS_DIR := build/views
+VIEW_SDC_DIR := $(CHECKS_DIR)/views
+VIEW_SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc
+
+views:
+	@$(call REQUIRE,$(ROUTED_DB) $(ROUTED_NETLIST) $(FINISH_DIR)/$(DESIGN)_power.v $(FINISH_DIR)/$(DESIGN).gds \
+	    $(foreach corner,$(CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef))
+	@$(SAME_LAYOUT)
+	@rm -rf $(VIEWS_DIR) $(VIEW_SDC_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEW_SDC_DIR)
+	cp $(FINISH_DIR)/$(DESIGN).gds $(ROUTED_NETLIST) $(FINISH_DIR)/$(DESIGN)_power.v $(VIEW_SDC_FILES) $(VIEWS_DIR)/
+	for sdc in $(VIEW_SDC_FILES); do sed '/^set_driving_cell/d' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/stages/views.tcl > $(VIEW_SDC_DIR)/abstract.log 2>&1 \
+	    || { tail -5 $(VIEW_SDC_DIR)/abstract.log; exit 1; }
+	for corner in $(CORNERS); do \
+	    cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; \
+	    VIEW=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC_DIR)/$(notdir $(SDC_FUNC)) \
+	        VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	        $(PNR_RUN) flow/stages/views.tcl > $(VIEW_SDC_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(VIEW_SDC_DIR)/$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS_DIR)
+
+# SIGN-OFF
+# Builds the level to GDS, then runs sign-off and every project check. A failure stops
+# none of the later steps, so that one run shows all that is left. The sign-off command
+# stands on a line of its own, without $(MAKE), so that make -n only prints it.
+SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff views
+SIGNOFF_STATUS := $(CHECKS_DIR)/signoff.status
+
+signoff:
+	$(MAKE) --no-print-directory finish
+	@mkdir -p $(CHECKS_DIR)
+	@echo 0 > $(SIGNOFF_STATUS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_STATUS)
+	@for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; echo 1 > $(SIGNOFF_STATUS); }; \
+	done
+	@exit $$(cat $(SIGNOFF_STATUS))
