@@ -313,13 +313,25 @@ Reset values apply after a core reset. Counters wrap at 2^32.
      - RW
      - 0x80000000
      - e = 0 to 37: interpolator step of the ensemble
+   * - 0x0300 + 4e
+     - ``CIR_RESULT[e]``
+     - RO
+     - 0
+     - e = 0 to 37: [31:16] peak of the averaged window, [7:0] first-arrival
+       tap, both from the last loop update
+   * - 0x0400 + 4e
+     - ``CIR_COUNT[e]``
+     - RO
+     - 0
+     - e = 0 to 37: loop updates since the core reset
    * - 0x1000 + 0x100 N + 4t
      - ``FREQ[N][t]``
      - RW
      - 0
      - t = 0 to 18: NCO frequency of lane N, tag t
 
-Addresses of ``PRS_RESULT`` and ``STEP`` with e of 19 x LANES or more, and of
+Addresses of ``PRS_RESULT``, ``STEP``, ``CIR_RESULT`` and ``CIR_COUNT`` with e
+of 19 x LANES or more, and of
 ``FREQ`` with N of LANES or more, return DECERR. Tags 19 to 63 of ``FREQ`` and
 every other address are unmapped (DECERR).
 
@@ -366,5 +378,6 @@ Where requests meet
    * - AXI access outstanding when ``axi_aresetn`` falls
      - No response is given. A write has taken effect completely or not at
        all; the core never sees a partial address or data.
-   * - macro access of a disabled unit (``FREQ``, ``STEP``)
+   * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
+       ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
      - SLVERR; nothing changes.

@@ -42,6 +42,7 @@ module control_regs #(
     output reg         step_request,
     output wire        step_write,
     output wire [5:0]  step_ens,
+    output wire [1:0]  step_word,
     output wire [31:0] step_write_data,
     input  wire        step_done,
     input  wire [31:0] step_read_data,
@@ -96,6 +97,7 @@ module control_regs #(
     wire       low_block    = (core_address[13:6] == 8'h00);
     wire       result_block = (core_address[13:6] == 8'h01);
     wire       step_block   = (core_address[13:6] == 8'h02);
+    wire       loop_block   = (core_address[13:6] == 8'h03) | (core_address[13:6] == 8'h04);
     wire       freq_block   = (core_address[13:10] == 4'h1);
 
     wire ensemble_built = (word_index < ENSEMBLES);
@@ -165,6 +167,8 @@ module control_regs #(
             decode_response = !ensemble_built ? RESP_DECERR : ((ctrl[2] | core_write) ? RESP_OKAY : RESP_SLVERR);
         end else if (step_block) begin
             decode_response = !ensemble_built ? RESP_DECERR : (ctrl[3] ? RESP_OKAY : RESP_SLVERR);
+        end else if (loop_block) begin
+            decode_response = !ensemble_built ? RESP_DECERR : ((ctrl[3] | core_write) ? RESP_OKAY : RESP_SLVERR);
         end else if (freq_mapped) begin
             decode_response = (lane_number[0] ? ctrl[1] : ctrl[0]) ? RESP_OKAY : RESP_SLVERR;
         end else begin
@@ -174,7 +178,7 @@ module control_regs #(
 
     wire decode_okay    = (state == STATE_DECODE) & (decode_response == RESP_OKAY);
     wire register_write = decode_okay & low_block & core_write;
-    wire start_step     = decode_okay & step_block;
+    wire start_step     = decode_okay & (step_block | (loop_block & ~core_write));
     wire start_freq     = decode_okay & freq_mapped;
     wire start_result   = decode_okay & result_block & ~core_write;
 
@@ -276,6 +280,7 @@ module control_regs #(
     assign lane1_freq_write_data = core_data;
     assign step_write            = core_write;
     assign step_ens              = core_address[5:0];
+    assign step_word             = core_address[13:6] == 8'h02 ? 2'd1 : {1'b1, core_address[8]};
     assign step_write_data       = core_data;
     assign result_index          = core_address[5:0];
 

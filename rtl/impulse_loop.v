@@ -17,6 +17,7 @@ module impulse_loop #(
     input  wire        step_request,
     input  wire        step_write,
     input  wire [5:0]  step_ens,
+    input  wire [1:0]  step_word,          // word read: 1 step, 2 peak and first, 3 update count
     input  wire [31:0] step_write_data,
     output reg         step_done,
     output reg  [31:0] step_read_data,
@@ -72,6 +73,7 @@ module impulse_loop #(
     reg [2:0]  operation;
     reg [2:0]  operation_step;
     reg [5:0]  operation_ens;
+    reg [1:0]  operation_word;
     reg        operation_lane;
     reg [7:0]  operation_first;
     reg [15:0] operation_peak;
@@ -94,6 +96,7 @@ module impulse_loop #(
             operation      <= OP_NONE;
             operation_step <= 3'd0;
             operation_ens  <= 6'd0;
+            operation_word <= 2'd1;
             operation_lane <= 1'b0;
         end else if (operation == OP_NONE) begin
             operation_step <= 3'd0;
@@ -101,8 +104,9 @@ module impulse_loop #(
                 operation     <= OP_UPDATE;
                 operation_ens <= update_ens;
             end else if (access_accept) begin
-                operation     <= step_write ? OP_WRITE : OP_READ;
-                operation_ens <= step_ens;
+                operation      <= step_write ? OP_WRITE : OP_READ;
+                operation_ens  <= step_ens;
+                operation_word <= step_word;
             end else if (send0_accept) begin
                 operation      <= OP_SEND;
                 operation_ens  <= {1'b0, lane0_tag};
@@ -247,8 +251,10 @@ module impulse_loop #(
                         end
                     endcase
                 end
-                OP_READ:
-                    access_enable = (operation_step == 3'd0);
+                OP_READ: begin
+                    access_enable  = (operation_step == 3'd0);
+                    access_address = {operation_ens, operation_word};
+                end
                 OP_WRITE: begin
                     access_enable = (operation_step != 3'd0);
                     access_write  = 1'b1;

@@ -32,8 +32,12 @@ module lane_fifo (
     wire bypass = head_load & ~filled;
     wire store = push_valid & ~bypass;
 
-    always @(posedge clk) begin
-        if (head_load) begin
+    // The head loads only a real entry and starts from reset, so the markers
+    // are never unknown while out_valid is low.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 40'd0;
+        end else if (head_load & (filled | push_valid)) begin
             head <= filled ? entries[read_pointer] : push_data;
         end
     end

@@ -151,6 +151,7 @@ module outhaul_sync #(
     wire        step_request;
     wire        step_write;
     wire [5:0]  step_ens;
+    wire [1:0]  step_word;
     wire [31:0] step_write_data;
     wire        step_done;
     wire [31:0] step_read_data;
@@ -214,6 +215,7 @@ module outhaul_sync #(
         .step_request          (step_request),
         .step_write            (step_write),
         .step_ens              (step_ens),
+        .step_word             (step_word),
         .step_write_data       (step_write_data),
         .step_done             (step_done),
         .step_read_data        (step_read_data),
@@ -443,6 +445,7 @@ module outhaul_sync #(
         .step_request    (step_request),
         .step_write      (step_write),
         .step_ens        (step_ens),
+        .step_word       (step_word),
         .step_write_data (step_write_data),
         .step_done       (step_done),
         .step_read_data  (step_read_data),
