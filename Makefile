@@ -117,3 +117,29 @@ clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(STAGE_ROOT)
 
 include flow/checks.mk
+include flow/layout.mk
+
+# CONTINUOUS INTEGRATION
+# The bench, its coverage and mutants on the RTL; the flow at full size to the routed
+# database, held by sign-off's own checks to its constraints, macros, supplies, routing
+# and slack; the placed design held to the floorplan; the routed netlist proved against
+# the RTL. Items listed in signoff/pending leave the verdict open instead of failed.
+CI_OUT := build/signoff/ci
+CI_THREADS := 8
+
+.PHONY: ci ci-function ci-layout ci-equivalence
+
+ci: ci-function ci-layout ci-equivalence
+
+ci-function:
+	python3 scripts/gen_tables.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+
+ci-layout:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) finish
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
+
+ci-equivalence:
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/eqcheck_final

@@ -59,8 +59,31 @@ FFT engine
   ``fft_strip_ready``, and the engine must not make the stripped channel a
   condition for the other two either. A PRS frame that finds both banks busy is
   dropped and that ensemble is estimated from a later frame.
+* After every core reset, the PRS and CIR inputs each discard their first
+  frame up to and including its ``last``, even when the engine was not
+  mid-frame. An engine that is reset with the block should therefore send a
+  flush frame of one value with ``last`` set on both inputs once the readies
+  have risen, or accept the loss of one frame per input. The flush frames are
+  not counted.
 * The engine is across the die, so every FFT port is registered at the block's
   pins and only 3.16 ns of the period are used inside the block.
+
+Disabling a unit
+----------------
+
+Each ``CTRL`` bit stops the clock of its unit (lane 0, lane 1, phase reference,
+impulse unit). The chip can rely on the following while a bit is clear:
+
+* The unit's handshake outputs are low. ``chanN_ready``, ``fft_prs_ready`` and
+  ``fft_cir_ready`` do not take transfers, and ``symN_valid`` and
+  ``fft_strip_valid`` fall even while a value is offered. The symbol buffer and
+  the engine must therefore accept a valid that falls without a handshake.
+* The unit's registers and memories hold while its clock is stopped, so a
+  value that was offered is offered again once the bit is set.
+* Its counters and ``IRQ_STATUS`` bits take no events, and AXI accesses to its
+  memories return SLVERR.
+* Step updates for a disabled lane wait in the impulse unit, and a disabled
+  impulse unit sends none.
 
 Power
 -----

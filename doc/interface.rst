@@ -48,11 +48,17 @@ clearing of the bridge handshake in both domains.
   and only then raises its readies. No port accepts a transfer before that.
   ``chanN_ready``, ``fft_prs_ready`` and ``fft_cir_ready`` rise at most 520
   ``clk`` cycles after ``rst_n`` rises, and the AXI readies rise at most 524.
+* Every port opens in the same cycle. The lanes wait out the 512-cycle sweep of
+  the larger macros, and ``fft_prs_ready`` waits for it too although the phase
+  reference has nothing to sweep. In the simulator's ``core_reset`` test at
+  commit ef53506 the core readies rose 515 cycles after ``rst_n`` and the AXI
+  readies 516.
 * An AXI reset (``axi_aresetn``) alone clears only the AXI4-Lite channels and
   the AXI side of the bridge. Every register and memory that the core uses
   lives in the core domain, so the core keeps running with its configuration.
 * While either domain is in reset, ``axi_awready``, ``axi_wready`` and
-  ``axi_arready`` are low.
+  ``axi_arready`` are low. They fall in the same cycle as ``rst_n``, through
+  gates, and stay low until the core's sweep has ended.
 
 Channelizer input, lane N (west edge)
 -------------------------------------
@@ -70,7 +76,7 @@ One sample per cycle on valid/ready. ``N`` is 0 or 1.
      - sample valid
    * - ``chanN_ready``
      - out
-     - lane takes a sample; driven by a register
+     - lane takes a sample; one AND gate from its register
    * - ``chanN_i[15:0]``, ``chanN_q[15:0]``
      - in
      - sample, two's complement
@@ -89,7 +95,8 @@ A sample is accepted on a rising ``clk`` edge at which ``chanN_valid`` and
   ``chanN_start`` high and the same tag as the previous one continues the live
   burst and keeps its state.
 * A sample that starts a burst while ``chanN_start`` is low is counted in
-  ``LANEn_NOSTART``. Its processing is not affected.
+  ``LANEn_NOSTART``. Its processing is not affected. The first sample after a
+  reset is therefore counted when its ``chanN_start`` is low.
 * Samples with a tag of 19 or more are accepted, dropped and counted in
   ``LANEn_DROP``. A dropped sample does not start or end a burst.
 * Burst starts on one lane must be at least 18 cycles apart. One context swap
@@ -140,9 +147,9 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
   burst spacing rule above is kept.
-* Back-pressure never stalls the lane pipeline. The output FIFO (16 entries)
-  takes the samples in flight, and ``chanN_ready`` falls before it can
-  overflow. After back-pressure the outputs leave late, in order, until the
+* Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
+  with the output register) takes the samples in flight, and ``chanN_ready``
+  falls before it can overflow. After back-pressure the outputs leave late, in order, until the
   FIFO has drained. The latency is exactly 14 again for inputs accepted after
   the FIFO is empty.
 * Outputs of one ensemble leave in the order of their inputs. Outputs of
@@ -180,16 +187,37 @@ from the first value of a frame.
 * A frame whose ``last`` does not come with its 2048th value is dropped and
   counted in the same counter. Values after the 2048th up to ``last`` are
   discarded.
-* After a core reset each input discards values up to and including the next
-  ``last``, because the engine may be mid-frame.
+* After every core reset, ``fft_prs`` and ``fft_cir`` each discard their values
+  up to and including the first ``last``, even when the engine was not
+  mid-frame. These values are not counted.
 * ``fft_prs_ready`` never depends on ``fft_strip_ready``. PRS frames are always
   taken. With both carrier banks busy, a frame is dropped and counted in
   ``PRS_DROP``.
-* ``fft_cir_ready`` falls only while the impulse unit is still finishing the
-  search of the previous frame, never while it waits on ``fft_strip_ready`` or
-  on a lane taking a step update.
+* ``fft_cir_ready`` falls only while the impulse unit is still committing the
+  previous frame (copying its averages or having its loop update accepted)
+  when the next frame starts, never while it waits on ``fft_strip_ready`` or
+  on a lane taking a step update. With back-to-back frames the pins see it low
+  before value 4 of the frame.
 * ``fft_strip_ready`` acts in the cycle in which it is sampled, like
   ``symN_ready``.
+
+The figures below were measured in the simulator's ``cir`` test at commit
+ef53506, in cycles from the edge that accepts a frame's last value, with
+``fft_strip_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycles
+   * - ``IRQ_STATUS[0]`` set for a PRS frame taken into a free bank
+     - 2,105
+   * - last stripped bin (bin 2047) handed over
+     - 4,157
+   * - ``fft_cir_ready`` low before value 4, back-to-back CIR frames
+     - 65 or 66, in some frames 128
+   * - period of back-to-back CIR frames
+     - 2,114
 
 AXI4-Lite (south edge, on ``axi_clk``)
 --------------------------------------
@@ -214,17 +242,24 @@ AXI4-Lite (south edge, on ``axi_clk``)
 
 * The slave handles one access at a time. A write needs both its address and
   its data. When a write and a read are both waiting, the write goes first.
+* An access is outstanding from its acceptance until its response is offered.
+  Its response is offered 8 ``clk`` cycles (4 ``axi_clk`` cycles) after the
+  acceptance, as measured in the simulator's ``bridge_resets`` test at commit
+  ef53506 for a write and a read.
 * Address bits [1:0] are ignored. A write whose ``axi_wstrb`` is not 4'b1111
-  changes nothing and returns SLVERR.
-* Responses: OKAY; SLVERR for a partial write, for an access to a disabled
-  unit's memory, and for an access outstanding when the core is reset; DECERR
-  for an unmapped address and for an access to a lane that is not built.
+  changes nothing and returns SLVERR at any address.
+* Responses are OKAY, SLVERR and DECERR. SLVERR is returned for a partial
+  write, for an access to a disabled unit's memory and for an access
+  outstanding when the core is reset. DECERR is returned for an unmapped
+  address and for an access to a lane or ensemble that is not built. DECERR
+  takes precedence over SLVERR, except for a partial write.
 * Read-only registers ignore writes and return OKAY.
 
 Registers
 ---------
 
-Reset values apply after a core reset. Counters wrap at 2^32.
+Reset values apply after a core reset. Counters wrap at 2^32. Bits outside
+the listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +366,15 @@ Reset values apply after a core reset. Counters wrap at 2^32.
      - t = 0 to 18: NCO frequency of lane N, tag t
 
 Addresses of ``PRS_RESULT``, ``STEP``, ``CIR_RESULT`` and ``CIR_COUNT`` with e
-of 19 x LANES or more, and of
-``FREQ`` with N of LANES or more, return DECERR. Tags 19 to 63 of ``FREQ`` and
-every other address are unmapped (DECERR).
+of 19 x LANES or more, and of ``FREQ`` with N of LANES or more, return DECERR.
+With LANES = 1, ``LANE1_DROP`` and ``LANE1_NOSTART`` return DECERR as well,
+while ``CTRL[1]`` stays read-write. Tags 19 to 63 of ``FREQ`` and every other
+address are unmapped (DECERR).
+
+* The counters and ``IRQ_STATUS`` take a unit's events only while its ``CTRL``
+  bit is set.
+* ``NULL_CFG`` should be changed only while the lanes are idle. The block end
+  at which a change takes effect is free.
 
 * ``STEP[e]`` reads the step that the impulse unit last set for the ensemble.
   A write clamps the value to 2^31 - 2^24 .. 2^31 + 2^24, sets the step and the
@@ -355,29 +396,45 @@ Where requests meet
      - The write goes to the macro and to every register copy. It is never
        lost. It takes effect on exactly one sample boundary of that ensemble,
        between the last sample accepted before the AXI write is accepted and
-       the first sample accepted 8 cycles after ``axi_bvalid`` rises. Which
-       boundary in that window is free.
+       the first sample accepted 8 cycles after ``axi_bvalid`` rises. Within
+       the window it applies to exactly the samples of that ensemble accepted
+       from the edge on which the lane writes its state macro.
    * - step update (loop or ``STEP`` write) against a load, live or shadow copy
      - As for ``FREQ``, with the window ending at the first sample accepted 8
-       cycles after the lane takes the update.
+       cycles after the lane takes the update. Within the window it applies
+       from the edge on which the lane takes it.
    * - ``FREQ`` write and a step update for the same lane in one cycle
-     - Both are applied; the order is free. Each owns its own field.
-   * - loop update and ``STEP`` write for the same ensemble
-     - Applied one after the other; the later one stays. The order is free.
+     - Both are applied. They take turns on the state macro, and each owns its
+       own field.
+   * - loop update and ``STEP`` write for the same ensemble, both waiting
+     - The loop update goes first, so the ``STEP`` value stays.
    * - several step updates pending for one ensemble
-     - Only the latest is sent. Updates for different ensembles of a lane are
-       sent in increasing tag order.
+     - An update already offered to the lane stays until it is taken. Of the
+       later ones only the latest is sent. The lowest pending tag of a lane is
+       sent first.
    * - PRS frame while both banks are busy
      - Dropped and counted; ``PRS_DROP`` and ``IRQ_STATUS[1]``.
    * - PRS frame, with a bank free, of an ensemble that holds a result and
        was armed by the drop of another ensemble's frame
      - Skipped once (``PRS_SKIP``), so that the bank stays free for a starved
        ensemble. The ensemble's next frame is taken as usual.
-   * - AXI access outstanding when ``rst_n`` falls
+   * - AXI access outstanding when ``rst_n`` falls, sent to the core or
+       still held
      - Completes with SLVERR. A write may or may not have taken effect.
+   * - response already offered when ``rst_n`` falls
+     - Kept until its handshake, as AXI requires.
+   * - lone write address or write data beat when ``rst_n`` falls
+     - Stays held until its partner arrives.
    * - AXI access outstanding when ``axi_aresetn`` falls
-     - No response is given. A write has taken effect completely or not at
-       all; the core never sees a partial address or data.
+     - The core finishes the access but no response is given. A write has
+       taken effect completely or not at all, and the core never sees a
+       partial address or data.
    * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
        ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
      - SLVERR; nothing changes.
+
+A sample boundary lies between two consecutive samples of one ensemble. A
+``FREQ`` write that lands before sample n changes the increment added after
+sample n is derotated, so sample n + 1 is the first one derotated with the new
+frequency. A step update that lands there is already used in the phase add of
+sample n.

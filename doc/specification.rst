@@ -40,6 +40,54 @@ Rates and size
    * - ``LANES``
      - 2 (1 is allowed by the sizing rule)
 
+Size
+~~~~
+
+The plan sized the block at about 107,000 cells and 12 macros. The first
+synthesis of the RTL (commit 0d3fda4) at LANES = 2 gave 128,755 cells, 15,362
+of them flops, with 1.829 mm2 of standard cells and 1.547 mm2 of macros. The
+same RTL at LANES = 1 gave 81,696 cells. LANES = 2 is the nearer of the two to
+the plan, so LANES stays 2.
+
+The table gives the cells report of the synthesis of commit 0b2fb5d, the
+latest RTL that has been synthesized, beside the LANES = 1 run. Commit ef53506
+has since changed the control and impulse RTL and the lane FIFO, and is not
+counted here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 2, commit 0b2fb5d
+     - LANES = 1, commit 0d3fda4
+   * - cells, macros included
+     - 128,242
+     - 81,696
+   * - flops
+     - 15,362
+     - 10,101
+   * - buffers
+     - 6,178
+     - 3,764
+   * - inverters
+     - 14,243
+     - 9,731
+   * - other logic cells
+     - 92,441
+     - 58,086
+   * - clock gates, tie cells, macros
+     - 4, 2, 12
+     - 3, 2, 9
+   * - standard-cell area
+     - 1.823 mm2
+     - 1.175 mm2
+   * - macro area
+     - 1.547 mm2
+     - 1.154 mm2
+   * - total area
+     - 3.370 mm2
+     - 2.329 mm2
+
 Units
 -----
 
@@ -112,7 +160,8 @@ The interpolator keeps per ensemble a 32-bit phase ``mu_phase``, the 32-bit
   by its owner, which keeps the error of m below one phase. r[31] can be set
   only for a step above 2^31, where r / step is above 0.992.
 * Output oi = sat16(round15(sum over k of xk_i x C[k][m])), oq likewise, for
-  k = 0 to 7.
+  k = 0 to 7. The sum of absolute coefficients of any phase is at most 48,360,
+  so the sum stays below 32768 x 48,360 < 2^31 and is formed in 32 bits.
 * C[k][m] is the windowed-sinc fractional-delay filter for a delay of
   d = 3 + (m + 0.5) / 64 samples behind x0. With t = k - d,
   h(t) = sinc(t) x (0.42 + 0.5 cos(pi t / 4) + 0.08 cos(pi t / 2)), and
@@ -133,14 +182,15 @@ For each output sample (oi, oq) of an ensemble, in order:
 * Counters advance: length = 2656 if fpos < 2656, else 2552;
   spos = 0 if spos = length - 1, else spos + 1;
   fpos = 0 if fpos = 196607, else fpos + 1.
-* Block power: power = (oi^2 + oq^2) >> 7 (24 bits), block_sum += power,
-  block_count += 1.
+* Block power: power = ((oi^2 + oq^2) >> 7) mod 2^24, block_sum += power,
+  block_count += 1. Only oi = oq = -32768 reaches 2^24, and its power is 0.
 * When block_count reaches 64, the block ends. level = block_sum >> 6. The
   block is a dip when level < (average >> thr), with thr = ``NULL_CFG[3:0]``.
 
-  - Not a dip: if dip_run >= ``NULL_CFG[15:8]``, a null has ended, and the
-    next output sample of the ensemble takes fpos = 2656 + align and
-    spos = align, with align = ``NULL_CFG[27:16]`` (must be at most 2551).
+  - Not a dip: if dip_run >= ``NULL_CFG[15:8]``, a null has ended. The
+    counters are set at once to fpos = 2656 + align and spos = align, with
+    align = ``NULL_CFG[27:16]`` as it stands at that block end (at most 2551),
+    and the next output sample of the ensemble carries these positions.
     Then average = average + ((level - average) >>> avg) in 25-bit signed
     arithmetic, kept as 24 bits, with avg = ``NULL_CFG[7:4]``. dip_run = 0.
   - A dip: dip_run = min(dip_run + 1, 255). The average is not changed.
@@ -213,12 +263,17 @@ swaps the state:
   burst's last sample has passed, and the words are written back in the same
   order, with the macro's bit mask so that only datapath fields are written.
 * One swap holds the macro port for 16 cycles (8 reads, 8 writes). A new swap
-  waits until the previous one has finished; the lane then holds
-  ``chanN_ready`` low.
+  waits until the previous one has finished, and the lane then holds
+  ``chanN_ready`` low. The first swap after a reset writes nothing back.
 * A burst of the tag already live keeps its registers (no swap).
 * Owner writes (``freq`` from AXI, ``step`` from the impulse unit) use macro
   cycles that swaps leave free. Each goes to the macro and to every register
   copy of that ensemble's field (loading, live or shadow), so it is never lost.
+* The lane takes at most one step update every 4 cycles. When a ``FREQ``
+  access and a step update both wait, they take turns.
+* A burst start that must wait for the macro, because the spacing rule was
+  broken, lets one pending owner access go first. The latency of that burst is
+  then not guaranteed.
 * After a core reset the lane writes all 256 words (``step`` = 2^31, every
   other field zero) before it raises ``chanN_ready``.
 
@@ -242,7 +297,7 @@ The latency budget from the input pin to the output pin is 14 cycles.
      - 1
    * - derotator multipliers
      - 2
-   * - interpolator phase and delay line
+   * - coefficient lookup and delay line
      - 1
    * - filter multipliers
      - 2
@@ -253,7 +308,8 @@ The latency budget from the input pin to the output pin is 14 cycles.
    * - output register
      - 1
 
-The interpolator's phase add, carry and input enable form a one-cycle loop.
+The interpolator's phase add runs in the same cycle as the sine table. The
+phase add, carry and input enable form a one-cycle loop.
 The enable comes from a register and never from ``symN_ready``. Every
 multiplier is pipelined in two stages. The 20 multipliers of a lane are the 4 of
 the derotator and the 16 of the filter. The null detector uses 2 squarers.
@@ -261,7 +317,8 @@ the derotator and the 16 of the filter. The null detector uses 2 squarers.
 Output FIFO
 ~~~~~~~~~~~
 
-The output FIFO has 16 entries. Its head drives the output register, whose
+The output FIFO has 16 entries in front of the output register, so it holds 17
+samples in all. Its head drives the output register, whose
 enable comes from ``symN_ready`` through at most two gate levels.
 ``chanN_ready`` is computed a cycle ahead from the FIFO's free entries and the
 samples in flight, so that the FIFO never overflows.
@@ -301,7 +358,9 @@ For each bin b = 1 .. 2047 except b = 1024, with Z(b) the stored value:
   components and starts at zero for each frame.
 
 The term of bin 0 is left out, because its predecessor (bin 2047) arrives last.
-Then M(o) = abs(Cre(o)) + abs(Cim(o)). The estimate o_hat is the offset with the
+Then M(o) = abs(Cre(o)) + abs(Cim(o)). At most 1534 terms of at most 2^16 per
+component enter C(o), so M stays below 2^28 and the limit to 2^24 - 1 below
+never binds. The estimate o_hat is the offset with the
 largest M, the lowest offset on a tie. The result for the ensemble is
 {valid = 1, o_hat, min(M(o_hat) >> 4, 2^24 - 1)} in ``PRS_RESULT``, and
 ``IRQ_STATUS[0]`` is set.
@@ -317,20 +376,24 @@ Banks and drops
 ~~~~~~~~~~~~~~~
 
 Each pass reads one bin per cycle, so a frame is processed in at least 4096
-cycles after it is stored. A bank is free again once its second pass has sent
-bin 2047.
+cycles after it is stored. One bank is processed at a time, and stored frames
+are processed in arrival order. A bank is free again at the handshake of
+stripped bin 2047.
 
-* A frame is taken into a free bank at its first bin. With both banks busy it
-  is dropped (``PRS_DROP``, ``IRQ_STATUS[1]``) and the ensemble is marked
-  starved.
+* A frame is taken into a free bank at its first bin, into bank A when both
+  are free. With both banks busy it is dropped (``PRS_DROP``,
+  ``IRQ_STATUS[1]``) and the ensemble is marked starved.
 * When any ensemble's frame is dropped, every ensemble that holds a result
   and is not starved is armed to skip. A frame of an armed ensemble that would
   be taken is skipped instead (``PRS_SKIP``) and the ensemble is disarmed. This
   leaves the bank free for a starved one. An ensemble whose frame is taken is
-  no longer starved.
-* Frames with ``ens`` of 19 x LANES or more and frames of bad length are
-  dropped and counted in ``PRS_DROP``.
-* Stored frames are processed in arrival order.
+  no longer starved, and one whose own frame is dropped loses its arming.
+* The take, skip or drop decision and its effect on the starved and armed
+  flags are made at the frame's first bin. A frame that is dropped or skipped
+  there is not counted again when it ends.
+* Frames with ``ens`` of 19 x LANES or more are dropped and counted in
+  ``PRS_DROP``. A taken frame of bad length is counted in ``PRS_DROP`` when it
+  ends.
 
 Impulse unit
 ------------
@@ -346,26 +409,40 @@ For each frame of ensemble e:
   discarded.
 * power(t) = min((re^2 + im^2) >> 15, 65535).
 * a(t) = a(t) + ((power(t) - a(t)) >>> alpha) in 17-bit signed arithmetic,
-  kept as 16 bits, with alpha = ``CIR_CFG[19:16]``.
-* After the update: peak = the largest a(t). If the peak is zero, the frame
-  ends here. Otherwise threshold = (peak x frac) >> 8 with frac =
-  ``CIR_CFG[7:0]``, and first = the lowest t with a(t) > threshold.
-* error = first - target (9-bit signed), target = ``CIR_CFG[15:8]``.
-* integ = sat32(integ + ki x error), step = clamp(2^31 + integ + kp x error,
-  2^31 - 2^24, 2^31 + 2^24), computed in 34-bit signed arithmetic, with
-  kp = ``PI_KP[15:0]`` and ki = ``PI_KI[15:0]`` unsigned.
+  kept as 16 bits, with alpha = ``CIR_CFG[19:16]`` read for each tap.
+* The new averages are written to a scratch slot, the first unused slot of the
+  last averages macro, and copied to the ensemble's words only after a good
+  ``last``. A frame of bad length or with ``ens`` out of range therefore
+  changes no average and no loop state.
+* After the update: peak = the largest a(t). If the peak is zero, the
+  averages are still committed, but the frame ends there with no loop update
+  and no loop-state write. Otherwise threshold = (peak x frac) >> 8 with
+  frac = ``CIR_CFG[7:0]`` read after tap 255, and first = the lowest t with
+  a(t) > threshold.
+* error = first - target (9-bit signed), with target = ``CIR_CFG[15:8]`` read
+  at the frame's ``last``.
+* integ_new = sat32(integ + ki x error), then
+  step = clamp(2^31 + integ_new + kp x error, 2^31 - 2^24, 2^31 + 2^24),
+  computed in 34-bit signed arithmetic, with kp = ``PI_KP[15:0]`` and
+  ki = ``PI_KI[15:0]`` unsigned and both read at the loop update.
 * The new step is written to the loop state and sent to lane e / 19 as an
-  update for tag e mod 19.
+  update for tag e mod 19. In the simulator's ``cir`` test at commit
+  ef53506 the update was offered on the lane's step port 14 cycles after the
+  edge that accepted the frame's last value.
 
 The 256x32 macro holds four words per ensemble at address {e[5:0], word[1:0]}:
 0 integ, 1 step, 2 {peak[15:0], 8'b0, first[7:0]}, 3 the number of loop
-updates. After a core reset it holds step = 2^31 and zeros, and the averages
-are zero.
+updates. Word 3 counts loop updates only, and a ``STEP`` write sets only words 0
+and 1. After a core reset the macro holds step = 2^31 and zeros, and the
+averages are zero.
 
-Updates wait per ensemble until the lane takes them. A newer update replaces a
-pending one, and a lane's pending updates are sent in increasing tag order.
-``fft_cir_ready`` falls only while the search of the previous frame has not
-finished when the next frame starts.
+Updates wait per ensemble until the lane takes them. In the loop a loop update
+goes before a ``STEP`` access, which goes before the sends to the lanes. The
+order in which pending updates reach a lane is given in the interface note.
+
+The first value of a new frame waits while the copy of the previous frame's
+averages or the acceptance of its loop update is still running, because both
+use the scratch slot. ``fft_cir_ready`` falls only then.
 
 Control
 -------
@@ -384,8 +461,9 @@ signals are timed single-cycle paths and need no synchronizer.
   domain's reset reaches each side through a two-stage synchronizer and clears
   the handshake synchronously. A reset of one domain therefore never changes a
   signal asynchronously that the other samples.
-* On the AXI side, a core reset seen while a request is outstanding ends the
-  access with SLVERR. While either reset is seen, the AXI readies stay low.
+* On the AXI side, a core reset seen while a complete access is outstanding
+  ends the access with SLVERR, whether or not its request has been raised.
+  While either reset is seen, the AXI readies stay low.
 * Every register that the core uses lives in the core domain and is reset by
   ``rst_n``. A reset of the AXI domain alone leaves the core running with its
   configuration.
@@ -398,13 +476,22 @@ Clocks, resets and test
 * Each reset is asserted asynchronously and released through a two-stage
   ``reset_sync`` in each clock domain that uses it: ``rst_n`` into ``clk``
   (core) and into ``axi_clk`` (bridge), ``axi_aresetn`` into ``axi_clk`` (AXI)
-  and into ``clk`` (bridge). In test mode the synchronizers are bypassed.
+  and into ``clk`` (bridge). In test mode each synchronizer is bypassed by a
+  kit multiplexer (``sg13g2_mux2_1``) instantiated in ``reset_sync``. A cell is
+  used so that synthesis cannot fold the raw reset pin into the reset logic
+  behind it.
 * Each reset must be held low for at least 8 ``clk`` cycles.
 * One clock gate (``clock_gate``, the kit's ``sg13g2_slgcp_1``) feeds each lane,
   the phase-reference unit and the impulse unit. Its enable is the unit's
   ``CTRL`` bit and its test enable is ``scan_en``. The register file, the
   bridge, the reset synchronizers and the readies' enable terms run on the free
   clock.
+* Every handshake output of a gated unit passes one AND gate with the unit's
+  ``CTRL`` bit at the top level, so a stopped unit never shows a stale
+  handshake. These are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
+  ``fft_strip_valid``, ``fft_cir_ready`` and the step ports between the
+  impulse unit and the lanes. The AND is the only gate between each of these
+  outputs and its register, so the readies are one gate from their registers.
 * Every flop becomes a scan flop. 16 chains are stitched by location after
   global placement, balanced by length, none crossing between the two clocks
   and none ending on a synchronizer's first stage.
@@ -455,7 +542,35 @@ Floorplan
 
 The outline is a 3:2 rectangle at 63% starting utilization:
 core area = (cell area + macro area) / 0.63, width = sqrt(1.5 x core area).
-The figures from the first synthesis with scan flops fix it at RTL freeze.
+The cell area counts every flop as its scan twin. The width is rounded to the
+0.48 um site and the height, core area / width, to the 3.78 um row. A margin of
+7.68 um (16 sites) and 7.56 um (2 rows) lies between core and die. The outline
+is recomputed from every new netlist and frozen at RTL freeze.
+
+The outline below is the one placed by the floorplan run on the netlist of
+the synthesis of commit 0b2fb5d. It is not frozen yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area, flops as scan flops
+     - 2,046,591 um2
+   * - macro area
+     - 1,547,092 um2
+   * - core area at 63%
+     - 5,704,259 um2
+   * - width, sqrt(1.5 x core area)
+     - 2925.13 um, placed as 2925.12 um (6094 sites)
+   * - height, core area / width
+     - 1950.09 um, placed as 1950.48 um (516 rows)
+   * - core
+     - 2925.12 x 1950.48 um
+   * - die
+     - 2940.48 x 1965.60 um
+   * - utilization of the core
+     - 62.99%
 
 * North strip, pins facing south: bank A west of a gap of about 400 um in the
   middle of the north edge, bank B east of it. The FFT pins and their port
