@@ -28,13 +28,16 @@ EQ_REMOVED_PORTS ?=
 EQ_RUN = $(EQ_SCRIPT) $(EQ_NETLIST) $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages $(TECH_DIR) $(EQ_DIR) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)'
 
 # RULES
-.PHONY: tool-versions eqcheck sim
+.PHONY: tool-versions equivalence sim
 
 tool-versions:
-	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQ); do $$tool --version 2>&1 | head -1; done
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQ); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    $$tool --version 2>&1 | head -1; \
+	done
 
 # A netlist is proved against the RTL with the stages of the synthesis run it came from.
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(EQ_RUN) > $(EQ_DIR).log 2>&1 || { tail -5 $(EQ_DIR).log; exit 1; }
 	@grep Verdict $(EQ_DIR).log
 
