@@ -48,7 +48,7 @@ all: place
 TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
 STDCELL_DIR := $(KIT_DIR)/libs.ref/sg13g2_stdcell
 SRAM_DIR := $(KIT_DIR)/libs.ref/sg13g2_sram
-TECH_INPUTS := flow/tech/make_tech.tcl $(PLATFORM_DIR)/setRC.tcl $(wildcard $(PLATFORM_DIR)/lef/*.lef) \
+TECH_INPUTS := flow/tech/make_tech.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PLATFORM_DIR)/lef/*.lef) \
     $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach corner,$(CORNERS),$(STDCELL_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
     $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef $(wildcard $(SRAM_DIR)/lib/$(macro)_*.lib)) \

@@ -10,6 +10,7 @@
     "rtl/sram_512x64.v",
     "rtl/sram_256x32.v",
     "rtl/clock_gate.v",
+    "rtl/reset_level_sync.v",
     "rtl/reset_sync.v",
     "rtl/port_buffer.v",
     "rtl/output_fifo.v",
@@ -83,7 +84,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bridge_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=units"
     ]
   },
   "spec": "doc/specification.rst",

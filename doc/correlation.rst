@@ -6,21 +6,76 @@ on extracted wires once it is routed. The estimates take each layer's
 resistance and capacitance per micron from the technology set-up, and each
 stage repairs to a margin that should cover what the estimate misses. This
 record compares both with extraction on the routed block. The figures are those
-of the routed layout with 15,362 scan flops in 16 chains, 144,809 nets and a
-worst setup slack of +0.675 ns at the slow corner.
+of the routed layout with 15,364 scan flops in 16 chains and a worst setup
+slack of +0.520 ns at the slow corner.
 
 Two extractions serve as the reference. The router's own extraction, with the
 platform's rules, is the one that the finishing stage writes. Sign-off
 extracts the same layout afresh with the same rules and writes a SPEF per
 corner, whose capacitance is scaled by 1.12 at the slow corner and by 0.88 at
 the fast one (the unit line of each file). Both give the nominal figures at the
-typical corner.
+typical corner. The routing and finishing stages now read their own extraction
+with the same scaling, so that their repairs see the slews and loads that
+sign-off sees.
 
 Layer resistance and capacitance
 --------------------------------
 
+The technology set-up derives every layer's figures from the extraction rules
+and the technology LEF.
+
+* Resistance per micron is the rules' value for a lone wire of the layer's
+  width (the first row of the layer's ``RESOVER 0`` table). This is
+  0.440 ohm/um on Metal2 to Metal5 and 0.6875 ohm/um on Metal1.
+* Each cut takes the resistance of the technology LEF (20 ohm on Via1 to
+  Via4), which is also what extraction uses.
+* Capacitance per micron comes from the table of a wire over the layer below
+  (``OVER n-1``). Each side of the wire counts its coupling as grounded. Over a
+  share u of its length a side has a neighbour at minimum spacing (the first
+  row of the table), and elsewhere it has none within reach (the last row, at
+  2.52 um). The layer's value is then 2 (u C_near + (1 - u) C_far).
+* Wires without a layer, as the placement estimate sees them, take the mean of
+  Metal2 to Metal5, and clock wires the mean of Metal4 and Metal5.
+
+The crowding u of each layer is the one figure taken from the routed block. We
+solved it from the fitted capacitance of two layouts and took the mean.
+
+.. list-table:: Capacitance from the rules
+   :header-rows: 1
+
+   * - layer
+     - C_near, per side
+     - C_far, per side
+     - crowding u
+     - set-up value
+   * - Metal2
+     - 0.1352 fF/um
+     - 0.0588 fF/um
+     - 0.20
+     - 0.1481 fF/um
+   * - Metal3
+     - 0.1350 fF/um
+     - 0.0487 fF/um
+     - 0.47
+     - 0.1785 fF/um
+   * - Metal4
+     - 0.1354 fF/um
+     - 0.0472 fF/um
+     - 0.27
+     - 0.1419 fF/um
+   * - Metal5
+     - 0.1347 fF/um
+     - 0.0466 fF/um
+     - 0.31
+     - 0.1478 fF/um
+
+The previous set-up took the larger of the platform's correlated figure and the
+technology LEF's value for each layer. Both lay far above the rules in
+resistance (up to 2.5 ohm/um on Metal2), and the platform's Metal5 capacitance
+was 42% below extraction, so the long Metal5 wires were underrated.
+
 We take every routed signal net of 100 um or more that has no non-default rule
-(14,773 nets). For each net the routed length on each layer and the number of
+(13,881 nets). For each net the routed length on each layer and the number of
 vias in each cut layer are read from the database, and its total capacitance
 (couplings counted as grounded, as the timer does) and the sum of its
 resistors from the SPEF. A least-squares fit over the nets gives the
@@ -29,92 +84,57 @@ layer with the resistance of each cut. As a cross-check we also divide the
 capacitance of the nets that run 90% or more on one layer by their length.
 The flow's value of a layer should lie within 5% of the fitted one.
 
-.. list-table:: Resistance, against the router's extraction
+.. list-table:: Against the router's extraction, final layout
    :header-rows: 1
 
    * - layer
      - wire in the sample
-     - flow
-     - fitted
-     - difference
+     - resistance, flow / fitted
+     - capacitance, flow / fitted
+     - capacitance difference
    * - Metal2
-     - 336 mm
-     - 2.535 ohm/um
-     - 0.440 ohm/um
-     - +477% (miss)
+     - 323 mm
+     - 0.440 / 0.437 ohm/um
+     - 0.1481 / 0.1409 fF/um
+     - +5.1% (miss)
    * - Metal3
-     - 951 mm
-     - 1.543 ohm/um
-     - 0.440 ohm/um
-     - +251% (miss)
+     - 956 mm
+     - 0.440 / 0.439 ohm/um
+     - 0.1785 / 0.1729 fF/um
+     - +3.3%
    * - Metal4
-     - 1,152 mm
-     - 0.631 ohm/um
-     - 0.440 ohm/um
-     - +44% (miss)
+     - 1,134 mm
+     - 0.440 / 0.440 ohm/um
+     - 0.1419 / 0.1425 fF/um
+     - -0.4%
    * - Metal5
-     - 1,561 mm
-     - 0.684 ohm/um
-     - 0.440 ohm/um
-     - +56% (miss)
+     - 1,514 mm
+     - 0.440 / 0.440 ohm/um
+     - 0.1478 / 0.1367 fF/um
+     - +8.1% (miss)
    * - Via1 to Via4
-     - 239,115 vias
-     - 20.0 ohm
-     - 19.95 to 19.97 ohm
-     - +0.2% to +0.3%
+     - 223,190 vias
+     - 20.0 / 19.93 to 19.98 ohm
+     -
+     -
 
-.. list-table:: Capacitance
-   :header-rows: 1
+Over the whole sample the flow's values give 603 pF where extraction finds
+590 pF (+2.2%), and 6.19 Mohm where it finds 6.18 Mohm (+0.2%). Before the
+change the same sums were -10.9% and +35.9%.
 
-   * - layer
-     - flow
-     - fitted, router
-     - fitted, sign-off
-     - single-layer nets, sign-off
-     - difference to the router's fit
-   * - Metal2
-     - 0.169 fF/um
-     - 0.138 fF/um
-     - 0.133 fF/um
-     - 0.135 fF/um (10 nets)
-     - +22% (miss)
-   * - Metal3
-     - 0.183 fF/um
-     - 0.187 fF/um
-     - 0.187 fF/um
-     - 0.169 fF/um (327 nets)
-     - -2.4%
-   * - Metal4
-     - 0.167 fF/um
-     - 0.135 fF/um
-     - 0.141 fF/um
-     - 0.151 fF/um (354 nets)
-     - +24% (miss)
-   * - Metal5
-     - 0.089 fF/um
-     - 0.150 fF/um
-     - 0.149 fF/um
-     - 0.157 fF/um (623 nets)
-     - -41% (miss)
-
-Against sign-off's typical SPEF the resistance figures agree with those above
-within 2%, and the capacitance differences are +27%, -2.1%, +19% and -40%.
-Over the whole sample the flow's values give 561 pF where extraction finds
-622 pF (-9.7%), and 8.9 kohm where extraction finds 6.5 kohm (+36%).
-
-* Seven of the eight layer figures miss. The resistance misses are all on the
-  pessimistic side. The set-up takes the larger of the platform's value and
-  the technology LEF's, and both lie above what the rules extract (0.44 ohm/um
-  on every layer from Metal2 to Metal5). The via resistance matches.
-* Metal5 capacitance is 41% optimistic, the one figure on the unsafe side.
-  Metal5 carries the longest wires, so the long nets are the ones that the
-  estimate underrates. Metal2 and Metal4 are pessimistic by about a fifth.
-* The fit and the single-layer figure differ by up to 10% on Metal3 and
-  Metal4, since the single-layer nets also carry their vias and pin shapes.
-  The Metal5 figure holds in both.
-* The layer values may only be tightened. That allows raising the Metal5
-  capacitance to about 0.15 fF/um, and leaves the pessimistic misses as they
-  are. Nothing has been changed for this record.
+* Every resistance now lies within 0.7% of the fit, against +44% to +477%
+  before.
+* Two capacitance figures still miss, both on the pessimistic side. The fit of
+  one layer moves by more than the tolerance from one layout to the next,
+  because the lengths on the four layers rise and fall together from net to
+  net. Over three layouts the fitted Metal5 value ran from 0.137 to
+  0.155 fF/um and the Metal2 value from 0.141 to 0.155 fF/um, so no fixed
+  value holds all of them within 5%.
+* The single-layer figures differ from the fit by up to 15%, since those nets
+  also carry their vias and pin shapes.
+* Against sign-off's typical SPEF the capacitance differences are +10.2%,
+  +4.6%, -2.5% and +9.3% on Metal2 to Metal5, and the resistance figures lie
+  within 0.7%.
 
 Stage timing
 ------------
@@ -123,63 +143,75 @@ We take the 500 worst endpoints of the routed block in the functional mode,
 by setup slack at the slow corner and by hold slack at the fast corner. Each
 is timed again on the database after the clock tree, with propagated clocks
 and wires estimated from placement, as the clock-tree stage timed it. The
-stage repaired to margins of 0.25 ns for setup and 0.10 ns for hold, so its
-estimate counts as the slack less that margin. An endpoint fails when this is
-more than 0.25 ns above the routed slack.
+estimate counts as the slack less the stage's margin, and an endpoint fails
+when this is more than 0.25 ns above the routed slack.
 
-.. list-table:: After the clock tree, against routed timing
+.. list-table:: After the clock tree, against the router's extraction
    :header-rows: 1
 
    * - check
-     - routed timing
+     - set-up
+     - margin
      - mean
      - most optimistic
      - endpoints over 0.25 ns
    * - setup, slow corner
-     - router's extraction
-     - -0.424 ns
-     - +0.487 ns
-     - 17 of 500 (miss)
+     - previous
+     - 0.25 ns
+     - -0.268 ns
+     - +0.404 ns
+     - 8 of 500 (miss)
    * - setup, slow corner
-     - sign-off's extraction
-     - -0.350 ns
-     - +1.024 ns
-     - 39 of 500 (miss)
-   * - hold, fast corner
-     - router's extraction
-     - -0.098 ns
-     - +0.262 ns
+     - rules, first layout
+     - 0.25 ns
+     - -0.212 ns
+     - +0.471 ns
      - 1 of 500 (miss)
+   * - setup, slow corner
+     - rules, final layout
+     - 0.50 ns
+     - -0.431 ns
+     - +0.238 ns
+     - none
    * - hold, fast corner
-     - sign-off's extraction
+     - previous
+     - 0.10 ns
      - -0.092 ns
-     - +0.272 ns
-     - 1 of 500 (miss)
+     - +0.173 ns
+     - none
+   * - hold, fast corner
+     - rules, final layout
+     - 0.10 ns
+     - -0.099 ns
+     - +0.022 ns
+     - none
 
-On average the estimate after the clock tree is pessimistic by more than its
-margin, but a few endpoints miss the 0.25 ns bound, and none of the misses
-makes routed slack negative. For comparison, the placement estimate (ideal
-clocks, setup margin 0.30 ns, no hold margin) has 39 setup and 9 hold
-endpoints over the bound, the worst at +2.368 ns and +0.485 ns.
-
-* Fifteen of the 17 setup misses on the router's extraction are data inputs
-  of lane 1's output FIFO (``g_lane1.u_lane1.u_fifo.entries``), twelve of
-  them in entry 13, the worst by +0.487 ns. Their path starts at
-  ``sym1_ready``, where the routing stage's hold repair put a delay cell
-  (``hold27599``, 0.70 ns) behind the port buffer. The estimate cannot foresee
-  a later repair, and the path still has 1.20 ns of slack. The other two are
-  scan inputs in lane 1's interpolator.
-* The worst setup miss on sign-off's extraction, at
-  ``u_lane0.u_input.register_q[8]``, comes from a detour. The net from
-  ``_213630_`` (``sg13g2_a22oi_1``) to ``_213631_`` joins pins 197 um apart,
-  but it is routed over 1,457 um of Metal5 and 194 um of Metal4. It carries
-  0.19 pF nominal and 0.21 pF at the slow corner, and its slew reaches
-  2.81 ns. On the router's extraction the same endpoint has 1.41 ns and lies
-  outside the 500 worst, so the slow corner's 12% more capacitance costs this
-  path 0.25 ns.
-* The hold miss is the scan input of ``u_lane0.u_interp.mu_phase[29]``. It is
-  estimated at 0.434 ns and routed at 0.072 ns (0.062 ns at sign-off), which
-  still meets hold.
+* With the previous set-up the worst misses sat behind ports (``scan_in[1]``
+  and ``sym1_ready``), where the hold repair on the global routes added up to
+  0.65 ns of delay cells. The estimate after the clock tree put the lane 1
+  registers 0.17 ns behind the mean clock arrival, and the global routes put
+  them 0.27 ns behind it, because the clock trunks run on Metal5, whose
+  capacitance was underrated. With the rules' values the worst hold slack on
+  the global routes, before their repair, is +0.020 ns at the fast corner
+  (-0.121 ns before), so that repair adds little delay behind the ports.
+* The remaining optimism grows with path length. The worst endpoint of the
+  first layout with the new values (``g_lane1.u_lane1.u_nco.sine[7]``) ends a
+  path of 22 cells of drive 1, each about 9% slower routed than estimated,
+  since the routed wires run longer than their Steiner trees. The setup
+  margin after the clock tree is therefore 0.50 ns, and placement's 0.55 ns.
+* The worst endpoints of the final layout are the skid registers of lane 0's
+  input (``u_lane0.u_input.skid_q[0]``, +0.238 ns). Their nets join the chan0
+  port buffers below lane 0's state macro to logic above it. The macro blocks
+  Metal1 to Metal4 and Metal5 runs parallel to the rows, so these wires go
+  round the macro's east end (about 1.7 mm for pins 200 um apart). 65 nets of
+  the layout are detoured this way, by 55 mm in all, at lane 0's state macro
+  and at the upper south row beside the AXI gap. The estimate cannot see the
+  detours. The repairs on global routes and on the routed block do, and they
+  buffer the nets where their slew or load needs it.
+* Against sign-off's slow SPEF, with its 12% more capacitance, 12 setup
+  endpoints are over the bound (39 before), the worst again at
+  ``u_lane0.u_input.skid_q[0]`` (+0.380 ns, against +1.024 ns before). Hold
+  has none over it.
 
 Running the checks
 ------------------

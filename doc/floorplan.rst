@@ -191,7 +191,7 @@ Placement
 Placement is timing driven at a target density of 0.70. ``scan_en`` is kept
 out of the placer's buffering until its own tree is built, because the
 functional constraints hold it constant. Design repair and a setup repair at
-the placement margin of 0.30 ns follow, then detailed placement.
+the placement margin of 0.55 ns follow, then detailed placement.
 
 .. list-table::
    :header-rows: 1

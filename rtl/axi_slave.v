@@ -54,8 +54,9 @@ module axi_slave (
 
     wire [3:0] unused_address_bits = {axi_awaddr[1:0], axi_araddr[1:0]};
 
-    // The core reset closes the channels at once, not at the next edge, so
-    // that no transfer is accepted while rst_n is low.
+    // The core reset closes the channels two edges after rst_n falls, once its
+    // level synchronizer has passed it. An access taken in between ends with
+    // SLVERR like any other that the core reset overtakes.
     wire idle = (state == STATE_IDLE) & channels_open & axi_core_rst_n;
 
     assign axi_awready = idle & ~write_address_held;

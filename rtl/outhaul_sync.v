@@ -114,18 +114,21 @@ module outhaul_sync #(
         .sync_reset_n (axi_rst_n)
     );
 
-    reset_sync u_core_reset_axi (
-        .clk          (axi_clk),
-        .reset_n      (rst_n),
-        .test_mode    (test_mode),
-        .sync_reset_n (axi_core_rst_n)
+    // Each side of the bridge sees the other domain's reset only through these
+    // level synchronizers, so that a reset of one domain never changes a
+    // signal asynchronously that the running domain samples.
+    reset_level_sync u_core_reset_axi (
+        .clk           (axi_clk),
+        .reset_n       (axi_rst_n),
+        .other_reset_n (rst_n),
+        .other_ready_n (axi_core_rst_n)
     );
 
-    reset_sync u_axi_reset_core (
-        .clk          (clk),
-        .reset_n      (axi_aresetn),
-        .test_mode    (test_mode),
-        .sync_reset_n (core_axi_rst_n)
+    reset_level_sync u_axi_reset_core (
+        .clk           (clk),
+        .reset_n       (core_rst_n),
+        .other_reset_n (axi_aresetn),
+        .other_ready_n (core_axi_rst_n)
     );
 
     // CONTROL

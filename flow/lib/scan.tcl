@@ -47,8 +47,10 @@ proc scan_clock_port {inst pin} {
     return ""
 }
 
-# A synchronizer's first stage takes a constant: its D net has no driver or only a tie cell.
+# A synchronizer's first stage takes a constant (its D net has no driver or only a tie
+# cell), or the other domain's reset, in a flop named as the synchronizers name it.
 proc scan_is_sync_first_stage {inst tie_masters} {
+    if {[string match *first_stage* [$inst getName]]} { return 1 }
     set net [scan_net_of $inst D]
     if {$net eq "NULL"} { return 1 }
     if {[llength [$net getBTerms]]} { return 0 }

@@ -23,3 +23,27 @@ proc stage_write_feed_points {path feed_points} {
     }
     close $channel
 }
+
+# EXTRACTION
+# Each corner reads the SPEF with its capacitance unit scaled, as sign-off reads its
+# extraction. The scaled copy is removed once it is read.
+proc stage_read_extraction {spef_file corners} {
+    foreach corner $corners {
+        set scaled [file rootname $spef_file]_$corner.spef
+        set input [open $spef_file r]
+        set output [open $scaled w]
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $output "*C_UNIT [expr {$value * $::extraction_scale($corner)}] $unit"
+                break
+            }
+            puts $output $line
+        }
+        if {[eof $input]} { error "stage: no C_UNIT line in $spef_file" }
+        fcopy $input $output
+        close $input
+        close $output
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+}

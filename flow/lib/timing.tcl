@@ -59,3 +59,34 @@ proc timing_macro_inputs {block} {
     }
     return $pins
 }
+
+# MODES
+# Case analysis and exceptions on the ports belong to one mode, so they are cleared
+# before the constraints of the next mode are read.
+proc timing_read_mode {sdc_file} {
+    foreach port [all_inputs] { unset_case_analysis $port }
+    unset_path_exceptions -from [all_inputs]
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# Hold repair in the shift mode follows that in the functional mode. The functional
+# constraints are read again first, so that both setup figures see the same port budgets.
+proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_margin} {
+    timing_read_mode $func_sdc
+    set before [lmap corner $corners { worst_slack -max -scene $corner }]
+    timing_read_mode $shift_sdc
+    timing_summary shift $corners
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    timing_summary shift $corners
+    timing_read_mode $func_sdc
+    set after [lmap corner $corners { worst_slack -max -scene $corner }]
+    foreach corner $corners old $before new $after {
+        puts [format "shift hold: %s corner, functional setup WNS %.3f ns before, %.3f ns after" $corner $old $new]
+    }
+    # A shift cell on a path that both modes use can cost functional setup, which is repaired at once.
+    if {[tcl::mathfunc::min {*}$after] < min($setup_margin, [tcl::mathfunc::min {*}$before]) - 0.001} {
+        repair_timing -setup -setup_margin $setup_margin
+        timing_summary func $corners
+    }
+}

@@ -13,6 +13,16 @@ set macro_trunk_span 600.0                      ;# um between trunk repeaters, f
 # Sign-off wants a buffer between every switching port and the logic, and placement
 # put in only those that its repairs needed.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# buffer_ports passes by an input that meets a kept cell, such as the reset bypass, so
+# those ports get their buffer by hand. The kept cell itself stays as it is.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {![llength [lmap iterm [$net getITerms] { if {![[$iterm getInst] isDoNotTouch]} continue; set iterm }]]} continue
+    set stem port_[string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $stem -net_name ${stem}_net
+    puts "clock: port [$bterm getName] buffered by hand"
+}
 detailed_placement
 
 # CLOCK TREES
@@ -73,6 +83,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin(cts) -cap_margin $cap_margin(cts)
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -setup_margin $setup_margin(cts) -hold_margin $hold_margin(cts)
+timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(cts) $hold_margin(cts)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -1,22 +1,35 @@
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/${block_name}_routed.spef
-foreach corner {slow fast} { read_spef -corner $corner $stage_dir/${block_name}_routed.spef }
+stage_read_extraction $stage_dir/${block_name}_routed.spef {slow fast}
 set missed 0
 dict for {corner slacks} [timing_summary eco {slow fast}] {
     lassign $slacks setup_wns setup_tns hold_wns hold_tns
     if {$setup_wns < 0 || $hold_wns < 0} { set missed 1 }
 }
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+if {[string match *VIOLATED* $limits]} {
+    puts $limits
+    set missed 1
+}
+timing_read_mode $sdc_shift_file
+dict for {corner slacks} [timing_summary eco_shift {slow fast}] {
+    if {[lindex $slacks 2] < 0} { set missed 1 }
+}
+timing_read_mode $sdc_file
 
 # REPAIR
-# Only a routed block that misses timing is changed. Fillers come out so that new cells
-# find room, and the nets of every new, resized or moved cell are routed again.
+# Only a routed block that misses timing in either mode, or a slew or load limit, is
+# changed. Fillers come out so that new cells find room, and the nets of every new,
+# resized or moved cell are routed again.
 if {$missed} {
     set snapshot [eco_snapshot $block]
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin $slew_margin(route) -cap_margin $cap_margin(route)
     repair_timing -setup -setup_margin $setup_margin(route)
     repair_timing -hold -setup_margin $setup_margin(route) -hold_margin $hold_margin(route)
+    timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(route) $hold_margin(route)
     detailed_placement
     check_placement -verbose
     global_connect

@@ -5,7 +5,7 @@ write_verilog -include_pwr_gnd $stage_dir/${block_name}_power.v
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$block_name.spef
-foreach corner {slow fast} { read_spef -corner $corner $stage_dir/$block_name.spef }
+stage_read_extraction $stage_dir/$block_name.spef {slow fast}
 
 # GDS
 # The routed DEF takes the kit's drawn cells and SRAMs in place of their LEF views.

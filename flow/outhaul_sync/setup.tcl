@@ -10,6 +10,7 @@ set build_dir [setting_from_env BUILD_DIR $project_dir/build]
 set tech_dir [setting_from_env TECH_DIR $build_dir/tech]
 set netlist [setting_from_env NETLIST $build_dir/synth/$block_name.synth.v]
 set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/$block_name.func.sdc]
+set sdc_shift_file [setting_from_env SDC_SHIFT $project_dir/constraints/$block_name.shift.sdc]
 set results_dir [setting_from_env RESULTS_DIR $build_dir/$block_name]
 source $tech_dir/tech.tcl
 
@@ -98,7 +99,7 @@ set macro_clock_pin A_CLK
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # EXTRACTION
-set rcx_rules [setting_from_env RCX_RULES [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/rcx_patterns.rules]
+set rcx_rules [setting_from_env RCX_RULES $rcx_rules]
 
 # The floorplan check and the picture read only the settings above.
 if {[info exists settings_only] && $settings_only} return

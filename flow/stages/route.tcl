@@ -17,7 +17,7 @@ puts [format "route: utilization %.2f%%" [stage_utilization $block]]
 check_antennas -report_file $stage_dir/antenna.rpt
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/$block_name.spef
-foreach corner {slow fast} { read_spef -corner $corner $stage_dir/$block_name.spef }
+stage_read_extraction $stage_dir/$block_name.spef {slow fast}
 timing_summary route {slow fast}
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end

@@ -113,50 +113,60 @@ foreach cell [concat $clock_buffers $clock_root_buffer $hold_cells $clock_gate_c
 }
 
 # LAYER RC
-# Each value is the larger of the platform's correlated figure and the one that the
-# technology LEF gives for a minimum-width wire or a single cut, so the flow is never
-# more optimistic than the kit. The platform sets Metal1 capacitance to a placeholder
-# near zero, and its via resistances are a tenth of the LEF's.
-set lef_text [read_text $tech_lef]
+# Estimates use the figures that extraction gives a routed wire. Resistance is the
+# rules' own value for a wire of the layer's width. Capacitance is read from the rules'
+# table for a wire over the layer below: each side counts its coupling as grounded, and
+# has a neighbour at minimum spacing over the share of its length that the layer's
+# crowding gives, and none within reach elsewhere. The crowding of each layer comes from
+# the fit of the routed block in the correlation record.
+set rules_file [need_file $platform_dir/rcx_patterns.rules]
+set rules_text [read_text $rules_file]
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-foreach layer $signal_layers {
-    if {![regexp "LAYER $layer\\s.*?\\nEND $layer" $lef_text body]} { fail "layer $layer missing from $tech_lef" }
-    foreach {name pattern} {
-        width            {\n\s*WIDTH\s+([0-9.eE+-]+)\s*;}
-        sheet_resistance {RPERSQ\s+([0-9.eE+-]+)}
-        area_capacitance {CPERSQDIST\s+([0-9.eE+-]+)}
-        edge_capacitance {EDGECAPACITANCE\s+([0-9.eE+-]+)}
-    } {
-        if {![regexp $pattern $body -> $name]} { fail "no $name for $layer in $tech_lef" }
-    }
-    set lef_resistance($layer) [expr {$sheet_resistance / $width / 1000.0}]
-    set lef_capacitance($layer) [expr {$area_capacitance * $width + 2.0 * $edge_capacitance}]
+array set crowding {Metal1 0.5 Metal2 0.20 Metal3 0.47 Metal4 0.27 Metal5 0.31}
+
+# Rows of one rules table as {spacing coupling fringe resistance}, in um, pF/um and kohm/um.
+proc rules_table {text number context} {
+    set pattern "\nMetal $number $context\nDIST count (\\d+) width \\S+\n"
+    if {![regexp -indices $pattern $text match count_range]} { fail "no table Metal $number $context in the extraction rules" }
+    set count [string range $text {*}$count_range]
+    set rows [lrange [split [string range $text [expr {[lindex $match 1] + 1}] end] \n] 0 $count-1]
+    if {[llength $rows] != $count || $count == 0} { fail "table Metal $number $context is cut short" }
+    return $rows
 }
 
-set platform_rc [read_text $platform_dir/setRC.tcl]
 foreach layer $signal_layers {
-    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $platform_rc -> r c]} {
-        fail "no RC for $layer in $platform_dir/setRC.tcl"
-    }
-    set layer_resistance($layer) [expr {max($r, $lef_resistance($layer))}]
-    set layer_capacitance($layer) [expr {max($c, $lef_capacitance($layer))}]
+    set number [string index $layer end]
+    set resistance_row [lindex [rules_table $rules_text $number "RESOVER 0"] 0]
+    set layer_resistance($layer) [lindex $resistance_row 3]
+    set rows [rules_table $rules_text $number "OVER [expr {$number - 1}]"]
+    lassign [lindex $rows 0] spacing coupling fringe
+    set crowded [expr {$coupling + $fringe}]
+    lassign [lindex $rows end] spacing coupling fringe
+    set lone [expr {$coupling + $fringe}]
+    set layer_capacitance($layer) [expr {2.0 * ($crowding($layer) * $crowded + (1.0 - $crowding($layer)) * $lone)}]
 }
-foreach kind {signal clock} {
-    if {![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)" $platform_rc -> r c]} {
-        fail "no $kind wire RC in $platform_dir/setRC.tcl"
-    }
-    set wire_resistance($kind) $r
-    set wire_capacitance($kind) $c
+
+# Wires without a layer take the mean of the routing layers, clock wires that of the
+# two upper layers, which carry the trunks.
+set routing_layers {Metal2 Metal3 Metal4 Metal5}
+foreach {kind layers} [list signal $routing_layers clock {Metal4 Metal5}] {
+    set wire_resistance($kind) [expr {[tcl::mathop::+ {*}[lmap layer $layers { set layer_resistance($layer) }]] / [llength $layers]}]
+    set wire_capacitance($kind) [expr {[tcl::mathop::+ {*}[lmap layer $layers { set layer_capacitance($layer) }]] / [llength $layers]}]
 }
-# The LEF gives each cut in ohms, the platform in kilohms.
+
+# Extraction takes each cut's resistance from the technology LEF, in ohms.
+set lef_text [read_text $tech_lef]
 set via_resistance {}
-foreach {match via r} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $platform_rc] {
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
     if {![regexp "LAYER $via\\s.*?\\n\\s*RESISTANCE\\s+(\[0-9.eE+-\]+)\\s*;.*?\\nEND $via" $lef_text -> cut_resistance]} {
         fail "no resistance for $via in $tech_lef"
     }
-    lappend via_resistance $via [expr {max($r, $cut_resistance / 1000.0)}]
+    lappend via_resistance $via [expr {$cut_resistance / 1000.0}]
 }
-if {![llength $via_resistance]} { fail "no via resistance in $platform_dir/setRC.tcl" }
+
+# The rules are nominal. Sign-off scales their capacitance at the slow and fast
+# corners, and the routed stages time extraction the same way.
+array set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # TRACKS
 # Metal1 to Metal5 follow the cell grid (site width 0.48, row height 9 x 0.42), where the
@@ -174,9 +184,12 @@ set tracks {
 # STAGE MARGINS
 # Setup and hold margins in ns, slew and capacitance margins in percent of the
 # Liberty limit. Setup margins shrink as the estimate of each stage gets closer to
-# extraction. Hold into the kit's SRAMs needs 0.1 ns of margin up to the last repair.
+# extraction. The estimate after the clock tree was seen up to 0.72 ns optimistic on a
+# long path of weak cells, whose routed wires run longer than their Steiner trees, so
+# placement and the tree repair to half a nanosecond. Hold into the kit's SRAMs needs
+# 0.1 ns of margin up to the last repair.
 set stages {synth place cts groute route}
-array set setup_margin {synth 0.0  place 0.30 cts 0.25 groute 0.10 route 0.05}
+array set setup_margin {synth 0.0  place 0.55 cts 0.50 groute 0.10 route 0.05}
 array set hold_margin  {synth 0.0  place 0.0  cts 0.10 groute 0.10 route 0.10}
 array set slew_margin  {synth 0    place 20   cts 15   groute 10   route 10}
 array set cap_margin   {synth 0    place 20   cts 15   groute 10   route 10}
@@ -214,6 +227,8 @@ foreach stage $stages {
     }
 }
 lappend tcl "set synth_late_derate $synth_late_derate"
+lappend tcl "" "# EXTRACTION" "set rcx_rules $rules_file"
+foreach corner $corners { lappend tcl "set extraction_scale($corner) $extraction_scale($corner)" }
 write_file $out_dir/tech.tcl $tcl
 
 set rc [list "# $stamp"]
