@@ -166,7 +166,10 @@ are those of the top-level testbench (``+test=NAME``).
        through a two-stage synchronizer and clears the handshake
        synchronously; payload registers have no reset.
      - Bench ``bridge_resets`` and ``axi_reset``; the crossing check in
-       sign-off.
+       sign-off. Still open: the request and acknowledge registers are cleared
+       by their own reset and sampled directly by the other clock, so their
+       assertion is not yet synchronized. Bringing them in through level
+       synchronizers as well is the planned fix.
    * - R2-4
      - serious
      - A one-sample burst followed at once by another tag waits for the

@@ -56,9 +56,11 @@ clearing of the bridge handshake in both domains.
 * An AXI reset (``axi_aresetn``) alone clears only the AXI4-Lite channels and
   the AXI side of the bridge. Every register and memory that the core uses
   lives in the core domain, so the core keeps running with its configuration.
-* While either domain is in reset, ``axi_awready``, ``axi_wready`` and
-  ``axi_arready`` are low. They fall in the same cycle as ``rst_n``, through
-  gates, and stay low until the core's sweep has ended.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+  ``axi_aresetn`` is low. A core reset reaches the AXI side through a
+  two-stage level synchronizer, so the readies fall at the second ``axi_clk``
+  edge after ``rst_n`` falls (at most 4 ``clk`` cycles) and stay low until the
+  core's sweep has ended. An access taken in between completes with SLVERR.
 
 Channelizer input, lane N (west edge)
 -------------------------------------
@@ -420,7 +422,10 @@ Where requests meet
        ensemble. The ensemble's next frame is taken as usual.
    * - AXI access outstanding when ``rst_n`` falls, sent to the core or
        still held
-     - Completes with SLVERR. A write may or may not have taken effect.
+     - Completes with SLVERR once the AXI side sees the core reset. A response
+       that the core gave before that (at most 4 ``clk`` cycles after
+       ``rst_n`` falls) may still be OKAY. A write may or may not have taken
+       effect.
    * - response already offered when ``rst_n`` falls
      - Kept until its handshake, as AXI requires.
    * - lone write address or write data beat when ``rst_n`` falls

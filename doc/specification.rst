@@ -458,9 +458,14 @@ signals are timed single-cycle paths and need no synchronizer.
   request, performs the access and raises the acknowledge with the read data
   and response.
 * Each side's registers are reset only by their own domain's reset. The other
-  domain's reset reaches each side through a two-stage synchronizer and clears
-  the handshake synchronously. A reset of one domain therefore never changes a
-  signal asynchronously that the other samples.
+  domain's reset reaches each side through a two-stage level synchronizer
+  (``reset_level_sync``), which samples it and is never used as a clear, and
+  clears the handshake synchronously.
+* The request and acknowledge registers themselves are still cleared
+  asynchronously by their own domain's reset while the other domain samples
+  them directly. A reset asserted within a setup window of the other clock's
+  edge can therefore present a changing request or acknowledge to it. This
+  is an open weakness of the bridge (see the review table).
 * On the AXI side, a core reset seen while a complete access is outstanding
   ends the access with SLVERR, whether or not its request has been raised.
   While either reset is seen, the AXI readies stay low.
@@ -474,9 +479,10 @@ Clocks, resets and test
 * ``clk`` and ``axi_clk`` arrive aligned at the block's pins. Both are created
   in the constraints, so every path between them is timed.
 * Each reset is asserted asynchronously and released through a two-stage
-  ``reset_sync`` in each clock domain that uses it: ``rst_n`` into ``clk``
-  (core) and into ``axi_clk`` (bridge), ``axi_aresetn`` into ``axi_clk`` (AXI)
-  and into ``clk`` (bridge). In test mode each synchronizer is bypassed by a
+  ``reset_sync`` in its own clock domain: ``rst_n`` into ``clk`` and
+  ``axi_aresetn`` into ``axi_clk``. The bridge sees the other domain's reset
+  through ``reset_level_sync`` (above). In test mode each ``reset_sync`` is
+  bypassed by a
   kit multiplexer (``sg13g2_mux2_1``) instantiated in ``reset_sync``. A cell is
   used so that synthesis cannot fold the raw reset pin into the reset logic
   behind it.
