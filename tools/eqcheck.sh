@@ -56,7 +56,8 @@ fi
 
 # JOB
 # Two clocks need the control rule off, which leaves glitches and crossings to the timing checks.
-# scan_en is held low, so shift paths that scan stitching adds do not count.
+# scan_en is held low, so shift paths that scan stitching adds do not count. Both resets
+# are named, since registers that only a reset sets differ from some power-up.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -70,6 +71,8 @@ coarse_cells: true
 clock: [clk, axi_clk]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, axi_aresetn: 0}
+reset_cycles: 8
 hints: ['in/stages']
 threads: 4
 budget_wall_s: 3600
