@@ -49,10 +49,10 @@ of them flops, with 1.829 mm2 of standard cells and 1.547 mm2 of macros. The
 same RTL at LANES = 1 gave 81,696 cells. LANES = 2 is the nearer of the two to
 the plan, so LANES stays 2.
 
-The table gives the cells report of the synthesis of commit 0b2fb5d, the
-latest RTL that has been synthesized, beside the LANES = 1 run. Commit ef53506
-has since changed the control and impulse RTL and the lane FIFO, and is not
-counted here.
+The frozen RTL (commit 174d838) synthesizes to 128,564 cells, 15,364 of them
+flops, with 3.372 mm2 of cells and macros. The table gives the cells report of
+the earlier synthesis of commit 0b2fb5d beside the LANES = 1 run; the frozen
+RTL differs from it by under 0.3% in every row.
 
 .. list-table::
    :header-rows: 1
@@ -553,14 +553,29 @@ The cell area counts every flop as its scan twin. The width is rounded to the
 7.68 um (16 sites) and 7.56 um (2 rows) lies between core and die. The outline
 is recomputed from every new netlist and frozen at RTL freeze.
 
-The outline below is the one placed by the floorplan run on the netlist of
-the synthesis of commit 0b2fb5d. It is not frozen yet.
+The RTL is frozen at commit 174d838, and the outline with it. The floorplan run
+on the netlist of that RTL computed a core of 2926.08 x 1950.48 um at 63.01%
+(2,048,964 um2 of cells with scan flops, 1,547,092 um2 of macros), and the
+flow's setup now holds that core as fixed. The table below keeps the
+derivation from the earlier netlist of commit 0b2fb5d. Later RTL changes need
+a reason from a report, a review or a failing test, and each is recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen outline
+     - value
+   * - core
+     - 2926.08 x 1950.48 um
+   * - die
+     - 2941.44 x 1965.60 um (5,781,654 um2)
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - value (commit 0b2fb5d)
    * - cell area, flops as scan flops
      - 2,046,591 um2
    * - macro area

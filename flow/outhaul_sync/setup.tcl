@@ -18,7 +18,7 @@ source $tech_dir/tech.tcl
 set target_utilization 0.63
 set core_aspect 1.5                             ;# width over height
 # A frozen outline {width height} of the core in microns replaces the computed one.
-set frozen_core {}
+set frozen_core {2926.08 1950.48}                 ;# frozen at the RTL freeze
 set core_margin_x 7.68                          ;# 16 sites
 set core_margin_y 7.56                          ;# 2 rows, 18 Metal1 tracks
 set row_height 3.78
