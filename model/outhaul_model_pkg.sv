@@ -535,6 +535,14 @@ package outhaul_model_pkg;
       return int'(peak[ens]);
     endfunction
 
+    function int get_updates(int ens);
+      return updates[ens];
+    endfunction
+
+    function bit [31:0] get_result(int ens);
+      return {peak[ens], 8'd0, first[ens]};
+    endfunction
+
     function int get_average(int ens, int tap);
       return int'(average[ens * TAPS + tap]);
     endfunction

@@ -44,6 +44,14 @@ package bench_pkg;
     return 16'h0200 + 16'(4 * ens);
   endfunction
 
+  function automatic bit [15:0] cir_result_address(int ens);
+    return 16'h0300 + 16'(4 * ens);
+  endfunction
+
+  function automatic bit [15:0] cir_count_address(int ens);
+    return 16'h0400 + 16'(4 * ens);
+  endfunction
+
   function automatic bit [15:0] freq_address(int lane, int tag);
     return 16'h1000 + 16'(256 * lane) + 16'(4 * tag);
   endfunction

@@ -106,6 +106,8 @@ module automatic lane_scoreboard #(
   int samples_dropped;
   int bursts;
   int nostart_bursts;
+  int dropped_since_reset;                 // as LANEn_DROP and LANEn_NOSTART count them
+  int nostart_since_reset;
   int spacing_violations;
   int latency_checks;
   int latency_value;
@@ -308,6 +310,8 @@ module automatic lane_scoreboard #(
       tracks[tag] = current;
     end
     announced.delete();
+    dropped_since_reset = 0;
+    nostart_since_reset = 0;
     null_config = NULL_CFG_DEFAULT;
     last_tag = -1;
     last_start = -1;
@@ -387,14 +391,17 @@ module automatic lane_scoreboard #(
     samples_accepted++;
     if (tag >= TAGS) begin
       samples_dropped++;
+      dropped_since_reset++;
       return;
     end
 
     // Burst starts and spacing
     if (tag != last_tag) begin
       bursts++;
-      if (!sample.input_start)
+      if (!sample.input_start) begin
         nostart_bursts++;
+        nostart_since_reset++;
+      end
       if (last_start >= 0 && sample.cycle - last_start < BURST_SPACING) begin
         spacing_violations++;
         excuse_until = sample.cycle + SPACING_GUARD;

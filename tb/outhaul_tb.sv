@@ -157,8 +157,10 @@ module outhaul_tb;
   // A STEP write reaches the lane some cycles after the AXI write is taken,
   // and that delay is not visible at the ports, so the step window is widened
   // from 8 to 48 cycles.
+  int paused = -1;                   // unit stopped in CTRL, for certain
+
   lane_scoreboard #(.LANE(0), .STEP_WINDOW(48)) lane0_score (
-    .clk(clk), .rst_n(rst_n), .enable(1'b1),
+    .clk(clk), .rst_n(rst_n), .enable(paused != 0),
     .chan_valid(chan0_valid), .chan_ready(chan0_ready), .chan_i(chan0_i), .chan_q(chan0_q),
     .chan_tag(chan0_tag), .chan_start(chan0_start),
     .sym_valid(sym0_valid), .sym_ready(sym0_ready), .sym_i(sym0_i), .sym_q(sym0_q),
@@ -166,7 +168,7 @@ module outhaul_tb;
   );
 
   lane_scoreboard #(.LANE(1), .STEP_WINDOW(48)) lane1_score (
-    .clk(clk), .rst_n(rst_n), .enable(1'b1),
+    .clk(clk), .rst_n(rst_n), .enable(paused != 1),
     .chan_valid(chan1_valid), .chan_ready(chan1_ready), .chan_i(chan1_i), .chan_q(chan1_q),
     .chan_tag(chan1_tag), .chan_start(chan1_start),
     .sym_valid(sym1_valid), .sym_ready(sym1_ready), .sym_i(sym1_i), .sym_q(sym1_q),
@@ -352,6 +354,7 @@ module outhaul_tb;
 
   check_t checks [$];
   bit check_busy = 0;
+  bit checks_held = 0;               // a unit is being stopped
 
   function automatic void queue_check(bit [15:0] address, bit [31:0] expected, longint not_before,
                                       string note);
@@ -367,7 +370,7 @@ module outhaul_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (checks.size() > 0 && cycle >= checks[0].not_before && rst_n && axi_aresetn) begin
+      if (checks.size() > 0 && cycle >= checks[0].not_before && rst_n && axi_aresetn && !checks_held) begin
         check_t item;
         item = checks.pop_front();
         check_busy = 1;
@@ -559,6 +562,22 @@ module outhaul_tb;
     end
     queue_check(step_address(frame.ens), cir_model.get_step(frame.ens), cycle + cir_check_delay,
                 $sformatf("STEP[%0d] after CIR frame", frame.ens));
+    queue_check(cir_result_address(frame.ens), cir_model.get_result(frame.ens), cycle + cir_check_delay,
+                $sformatf("CIR_RESULT[%0d] after CIR frame", frame.ens));
+    queue_check(cir_count_address(frame.ens), 32'(cir_model.get_updates(frame.ens)), cycle + cir_check_delay,
+                $sformatf("CIR_COUNT[%0d] after CIR frame", frame.ens));
+  endtask
+
+  // Loop results of every ensemble against the model
+  task automatic check_loop_results(string note, int skip_step [$] = '{});
+    for (int e = 0; e < ENSEMBLES; e++) begin
+      bit skip;
+      skip = 0;
+      foreach (skip_step[n]) if (skip_step[n] == e) skip = 1;
+      if (!skip) reg_expect(step_address(e), cir_model.get_step(e), 32'hFFFFFFFF, $sformatf("STEP[%0d] %s", e, note));
+      reg_expect(cir_result_address(e), cir_model.get_result(e), 32'hFFFFFFFF, $sformatf("CIR_RESULT[%0d] %s", e, note));
+      reg_expect(cir_count_address(e), 32'(cir_model.get_updates(e)), 32'hFFFFFFFF, $sformatf("CIR_COUNT[%0d] %s", e, note));
+    end
   endtask
 
   // Only the latest update that waited while a lane was closed is passed on.
@@ -631,6 +650,14 @@ module outhaul_tb;
     $display("cycle %0d: CIR frames %0d good, %0d bad", cycle, cir_good, cir_bad);
   endtask
 
+  // Drop and no-start counts since the last core reset, as the lane checkers saw them
+  task automatic check_lane_counters(string note);
+    reg_expect(ADDR_LANE0_DROP, 32'(lane0_score.dropped_since_reset), 32'hFFFFFFFF, {"LANE0_DROP ", note});
+    reg_expect(ADDR_LANE1_DROP, 32'(lane1_score.dropped_since_reset), 32'hFFFFFFFF, {"LANE1_DROP ", note});
+    reg_expect(ADDR_LANE0_NOSTART, 32'(lane0_score.nostart_since_reset), 32'hFFFFFFFF, {"LANE0_NOSTART ", note});
+    reg_expect(ADDR_LANE1_NOSTART, 32'(lane1_score.nostart_since_reset), 32'hFFFFFFFF, {"LANE1_NOSTART ", note});
+  endtask
+
   task automatic clear_fft_bookkeeping();
     prs_pending.delete();
     prs_good = 0;
@@ -669,10 +696,12 @@ module outhaul_tb;
   bit ready_seen [4];
   bit axi_ready_seen;
   int reset_checks = 0;
+  int core_reset_cycles = 0;         // clk edges with rst_n low so far
 
   always @(posedge clk) begin
     logic [3:0] readies;
     readies = {fft_cir_ready, fft_prs_ready, chan1_ready, chan0_ready};
+    core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
     if (!rst_n) begin
       if (cycle > 2 && readies != 0) report($sformatf("core readies %b while rst_n is low", readies));
       core_release <= -2;
@@ -696,7 +725,10 @@ module outhaul_tb;
         axi_ready_delay = int'(cycle - core_release);
       end
     end
-    if (cycle > 2 && (!rst_n || !axi_aresetn) && (axi_awready || axi_wready || axi_arready))
+    // The core reset reaches the AXI side through a two-stage level synchronizer,
+    // so the AXI readies must be low from the second axi_clk edge after rst_n falls.
+    if (cycle > 2 && (!axi_aresetn || (!rst_n && core_reset_cycles >= 4))
+        && (axi_awready || axi_wready || axi_arready))
       report($sformatf("AXI readies %b%b%b while a reset is low", axi_awready, axi_wready, axi_arready));
   end
 
@@ -766,9 +798,10 @@ module outhaul_tb;
   endtask
 
   // Core reset for length cycles, asserted at the current edge.
-  task automatic core_reset(int length = 8);
+  task automatic core_reset(int length = 8, bit with_axi = 0);
     #(DRIVE_DELAY);
     rst_n = 0;
+    if (with_axi) axi_aresetn = 0;
     engine.watch_ready = 0;
     @(posedge clk);
     reset_expectations();
@@ -781,6 +814,7 @@ module outhaul_tb;
     wait_cycles(length - 1);
     #(DRIVE_DELAY);
     rst_n = 1;
+    axi_aresetn = 1;
   endtask
 
   // LATENCY
@@ -1141,14 +1175,20 @@ module outhaul_tb;
     lane0_driver.dip_first[5] = 8000;
     lane0_driver.dip_last[5] = 10559;
     lane0_driver.dip_scale[5] = 0.02;
-    // A null of 40 blocks on lane 1 tag 12
+    // A null of exactly the 24 blocks that NULL_CFG asks for on lane 1 tag 12.
+    // Its 256-sample bursts close two blocks each, and the dip starts with
+    // the burst at sample 12032, so a block sum saved wrongly at the end of
+    // the burst before would cost the null its first block. The dip begins 8
+    // samples early so that the filter carries nothing into that block.
     lane1_driver.amplitude[12] = 9000.0;
-    lane1_driver.dip_first[12] = 12000;
-    lane1_driver.dip_last[12] = 17119;
+    lane1_driver.dip_first[12] = 12024;
+    lane1_driver.dip_last[12] = 12032 + 24 * 128 - 1;
     lane1_driver.dip_scale[12] = 0.0;
+    lane1_driver.amplitude[13] = 30000.0;
+    lane1_driver.amplitude[14] = 26000.0;
 
     traffic(0, '{5, 6, 7}, '{256, 16, 16});
-    traffic(1, '{12, 13}, '{256, 16});
+    traffic(1, '{12, 13, 14}, '{256, 16, 20});
     while (lane0_driver.sample_count[5] < 12000) @(posedge clk);
     lane0_driver.dip_first[5] = 16000;
     lane0_driver.dip_last[5] = 22143;
@@ -1160,10 +1200,11 @@ module outhaul_tb;
     else if (null_index[0][5] < 8000)
       report($sformatf("lane 0 tag 5 took the short dip as a null (output %0d)", null_index[0][5]));
     if (!null_found[1][12]) report("lane 1 tag 12 shows no null symbol");
-    if (null_found[0][6] || null_found[0][7] || null_found[1][13])
+    if (null_found[0][6] || null_found[0][7] || null_found[1][13] || null_found[1][14])
       report("a null symbol was found in an ensemble without a dip");
     $display("cycle %0d: nulls found at outputs %0d (lane 0 tag 5) and %0d (lane 1 tag 12)", cycle,
              null_index[0][5], null_index[1][12]);
+    check_lane_counters("after the null test");
     report_latency();
   endtask
 
@@ -1452,6 +1493,12 @@ module outhaul_tb;
     frame = cir_frame(36, 40, -1, 0, 9000, 0);
     frame.values = 2100;
     queue_cir(frame);
+    // Short frames carry CIR_DROP past 8 and 16
+    for (int n = 0; n < 14; n++) begin
+      frame = cir_frame(n % 3 == 0 ? 40 + n : 35 + n % 2, 40, -1, 0, 9000, 0);
+      frame.values = 2 + 3 * n;
+      queue_cir(frame);
+    end
     engine.wait_sent();
     stop_traffic();
     drain_lanes();
@@ -1460,8 +1507,7 @@ module outhaul_tb;
     drain_checks();
     check_cir_accounts();
     reg_expect(ADDR_IRQ_STATUS, 32'h4, 32'h4, "CIR drop interrupt");
-    for (int e = 0; e < ENSEMBLES; e++)
-      if (e != 35 && e != 36) reg_expect(step_address(e), cir_model.get_step(e), 32'hFFFFFFFF, "final STEP");
+    check_loop_results("at the end", '{35, 36});
     if (engine.cir_longest_low >= BINS)
       report($sformatf("fft_cir_ready low for %0d cycles", engine.cir_longest_low));
     check_prs_accounts(0);
@@ -1740,10 +1786,15 @@ module outhaul_tb;
 
     // A response seen at an axi_clk edge rose at the one before, two clk cycles
     // earlier. One that was up before the reset fell has been given already.
+    // The AXI side sees a core reset through its level synchronizer, two axi_clk
+    // edges (at most 4 clk cycles) after rst_n falls. A response offered before
+    // that may still be the core's own; one offered later must be SLVERR.
     outstanding = done_cycle < 0 || offered_cycle - 2 > asserted;
     if (!outstanding) expected = OKAY;
     else if (which == 0) expected = SLVERR;
     else expected = ABORTED;
+    if (which == 0 && outstanding && done_cycle >= 0 && offered_cycle - 4 <= asserted && resp == OKAY)
+      expected = OKAY;
     if (resp != expected)
       report($sformatf("%s: %s, expected %s", name, response_name(resp), response_name(expected)));
     if (next_resp != OKAY)
@@ -1778,6 +1829,57 @@ module outhaul_tb;
       restore_snapshot(after);
     end
   endtask
+
+  // A FREQ access waits for the lane's state macro. An AXI reset cuts it
+  // k cycles after it was taken, and a read of NULL_CFG follows at once. That
+  // read must get its own response, also when the lane finishes the cut
+  // access late. The write stores the value already held, so that the lane
+  // checker need not know whether it landed.
+  task automatic unit_cut_case(bit write, int tag, int k, ref int cut);
+    int resp;
+    int next_resp;
+    bit [31:0] data;
+    bit [31:0] after;
+    bit first_done;
+    bit second_done;
+    string name;
+    name = $sformatf("FREQ[0][%0d] %s with axi_aresetn asserted %0d cycles after it was taken", tag,
+                     write ? "write" : "read", k);
+    first_done = 0;
+    second_done = 0;
+    after = 0;
+    axi_acquire();
+    fork
+      begin
+        if (write) axi.write(freq_address(0, tag), freq_value[0][tag], 4'hF, resp);
+        else axi.read(freq_address(0, tag), data, resp);
+        first_done = 1;
+      end
+      begin
+        @(axi.accepted);
+        repeat (k) @(posedge clk);
+        #(DRIVE_DELAY);
+        axi_aresetn = 0;
+        wait_cycles(8);
+        #(DRIVE_DELAY);
+        axi_aresetn = 1;
+        if (first_done) begin
+          axi.read(ADDR_NULL_CFG, after, next_resp);
+          second_done = 1;
+        end
+      end
+    join
+    if (!second_done) axi.read(ADDR_NULL_CFG, after, next_resp);
+    axi_release();
+    if (resp == ABORTED) cut++;
+    else if (resp != OKAY) report($sformatf("%s: %s", name, response_name(resp)));
+    else if (!write && data != freq_value[0][tag]) report($sformatf("%s: read 0x%08h", name, data));
+    if (next_resp != OKAY || after != null_cfg_value)
+      report($sformatf("%s: the next read of NULL_CFG got %s, 0x%08h, expected 0x%08h", name,
+                       response_name(next_resp), after, null_cfg_value));
+  endtask
+
+  bit close_pairs = 0;
 
   task automatic test_bridge_resets();
     int resp;
@@ -1816,8 +1918,61 @@ module outhaul_tb;
       bridge_case(0, 2, n < 3 ? points[n] : read_span - 5 + n + points[n], 0);
       cases += 2;
     end
-    if (axi.unexpected_responses != 0) report("responses came for accesses cut by a reset");
     $display("cycle %0d: %0d bridge reset cases", cycle, cases);
+
+    // FREQ accesses while lane 0 swaps. Tags 9 and 2 start 5 cycles after
+    // the burst before them, so that their first sample waits for the port
+    // and holds back the FREQ access of its own tag. Each such pair is
+    // followed by a pause of 40 cycles, because a lane that breaks the
+    // spacing rule on every burst was seen to hold those accesses back for
+    // good.
+    write_all_freqs(0, 37);
+    close_pairs = 1;
+    fork
+      while (close_pairs) begin
+        if (lane0_driver.bursts.size() < 4) begin
+          add_burst(0, 4, 2, 1, 40);
+          add_burst(0, 9, 1, 1, 5);
+          add_burst(0, 13, 1, 1, 40);
+          add_burst(0, 2, 2, 1, 5);
+        end
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(100);
+    begin
+      int shortest;
+      int longest;
+      shortest = 1000;
+      longest = 0;
+      for (int n = 0; n < 24; n++) begin
+        int span;
+        reg_read(freq_address(0, n % 2 ? 9 : 2), data);
+        span = int'(axi.response_valid_cycle - axi.accept_cycle);
+        if (span < shortest) shortest = span;
+        if (span > longest) longest = span;
+        wait_cycles(n % 7);
+      end
+      $display("cycle %0d: FREQ reads take %0d to %0d cycles to their response while lane 0 swaps", cycle, shortest,
+               longest);
+    end
+    cases = 0;
+    begin
+      int cut;
+      cut = 0;
+      for (int n = 0; n < 96; n++) begin
+        unit_cut_case(n % 2, n % 3 == 0 ? 4 : n % 3 == 1 ? 9 : 2, n < 24 ? n / 4 : 2 + n % 5, cut);
+        cases++;
+        wait_cycles(n % 5);
+      end
+      $display("cycle %0d: %0d FREQ accesses cut by an AXI reset in %0d cases", cycle, cut, cases);
+    end
+    close_pairs = 0;
+    stop_traffic();
+    drain_lanes();
+    for (int tag = 0; tag < TAGS; tag++)
+      reg_expect(freq_address(0, tag), freq_value[0][tag], 32'hFFFFFFFF, "after the cut FREQ accesses");
+    if (axi.unexpected_responses != 0) report("responses came for accesses cut by a reset");
   endtask
 
   // REGISTERS
@@ -1827,6 +1982,8 @@ module outhaul_tb;
     if (word <= ADDR_CIR_DROP) return OKAY;
     if (word >= 16'h0100 && word < 16'h0100 + 4 * ENSEMBLES) return OKAY;
     if (word >= 16'h0200 && word < 16'h0200 + 4 * ENSEMBLES) return OKAY;
+    if (word >= 16'h0300 && word < 16'h0300 + 4 * ENSEMBLES) return OKAY;
+    if (word >= 16'h0400 && word < 16'h0400 + 4 * ENSEMBLES) return OKAY;
     if (word >= 16'h1000 && word < 16'h1000 + 16'h0100 * LANES && (word & 16'h00FF) < 4 * TAGS) return OKAY;
     return DECERR;
   endfunction
@@ -1839,9 +1996,10 @@ module outhaul_tb;
     bit [31:0] steps [8] = '{32'h00000000, 32'hFFFFFFFF, 32'h7F000000, 32'h81000000, 32'h7EFFFFFF, 32'h81000001,
                              32'h80ABCDEF, 32'h7F123456};
     bit [3:0] strobes [8] = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0111, 4'b1110};
-    bit [15:0] unmapped [22] = '{16'h003C, 16'h0040, 16'h0080, 16'h00FC, 16'h0198, 16'h01FC, 16'h0298, 16'h02FC,
-                                 16'h0300, 16'h0FFC, 16'h104C, 16'h10FC, 16'h114C, 16'h11FC, 16'h1200, 16'h1300,
-                                 16'h13FC, 16'h1400, 16'h2000, 16'h4000, 16'h8000, 16'hFFFC};
+    bit [15:0] unmapped [26] = '{16'h003C, 16'h0040, 16'h0080, 16'h00FC, 16'h0198, 16'h01FC, 16'h0298, 16'h02FC,
+                                 16'h0398, 16'h03FC, 16'h0498, 16'h04FC, 16'h0500, 16'h0FFC, 16'h104C, 16'h10FC,
+                                 16'h114C, 16'h11FC, 16'h1200, 16'h1300, 16'h13FC, 16'h1400, 16'h2000, 16'h4000,
+                                 16'h8000, 16'hFFFC};
     bit [15:0] read_only [6] = '{ADDR_ID, ADDR_LANE0_DROP, ADDR_LANE1_NOSTART, ADDR_PRS_DROP, ADDR_PRS_SKIP,
                                  ADDR_CIR_DROP};
     bit [31:0] data;
@@ -1849,6 +2007,7 @@ module outhaul_tb;
     int drops [2];
     int nostarts [2];
     fft_frame frame;
+    fft_frame estimate_frame;
     watchdog = 200000;
     rw_reset = '{CTRL_RESET, 0, NULL_CFG_RESET, CIR_CFG_RESET, PI_KP_RESET, PI_KI_RESET};
     start_up();
@@ -1862,6 +2021,8 @@ module outhaul_tb;
     for (int e = 0; e < ENSEMBLES; e++) begin
       reg_expect(prs_result_address(e), 0, 32'hFFFFFFFF, "reset value");
       reg_expect(step_address(e), STEP_RESET, 32'hFFFFFFFF, "reset value");
+      reg_expect(cir_result_address(e), 0, 32'hFFFFFFFF, "reset value");
+      reg_expect(cir_count_address(e), 0, 32'hFFFFFFFF, "reset value");
     end
     for (int lane = 0; lane < LANES; lane++)
       for (int tag = 0; tag < TAGS; tag++) reg_expect(freq_address(lane, tag), 0, 32'hFFFFFFFF, "reset value");
@@ -1905,6 +2066,10 @@ module outhaul_tb;
     reg_expect(prs_result_address(0), 0, 32'hFFFFFFFF, "after a write to a read-only register");
     reg_write(prs_result_address(37), 32'hFFFFFFFF);
     reg_expect(prs_result_address(37), 0, 32'hFFFFFFFF, "after a write to a read-only register");
+    reg_write(cir_result_address(0), 32'hFFFFFFFF);
+    reg_expect(cir_result_address(0), 0, 32'hFFFFFFFF, "after a write to a read-only register");
+    reg_write(cir_count_address(37), 32'hFFFFFFFF);
+    reg_expect(cir_count_address(37), 0, 32'hFFFFFFFF, "after a write to a read-only register");
 
     // Partial writes change nothing
     foreach (strobes[n]) begin
@@ -1925,7 +2090,7 @@ module outhaul_tb;
       reg_read(unmapped[n], data, DECERR);
       reg_write(unmapped[n], 32'h12345678, DECERR);
     end
-    for (int a = 0; a < 16'h0400; a += 4) reg_read(16'(a), data, map_response(16'(a)));
+    for (int a = 0; a < 16'h0500; a += 4) reg_read(16'(a), data, map_response(16'(a)));
     for (int a = 16'h1000; a < 16'h1300; a += 4) reg_read(16'(a), data, map_response(16'(a)));
     reg_expect(ADDR_NULL_CFG, NULL_CFG_RESET, 32'hFFFFFFFF, "after writes to unmapped addresses");
 
@@ -1950,7 +2115,8 @@ module outhaul_tb;
     engine.wait_sent();
     wait_cycles(40);
     reg_expect(ADDR_IRQ_STATUS, 32'h6, 32'hFFFFFFFF, "after a CIR drop");
-    queue_prs(prs_frame(7, offset_of(7, 3), 5000, 2));
+    estimate_frame = prs_frame(7, offset_of(7, 3), 5000, 2);
+    queue_prs(estimate_frame);
     wait_fft_idle();
     wait_cycles(40);
     reg_expect(ADDR_IRQ_STATUS, 32'h7, 32'hFFFFFFFF, "after a PRS estimate");
@@ -2002,6 +2168,22 @@ module outhaul_tb;
     reg_expect(ADDR_LANE1_DROP, 32'(drops[1]), 32'hFFFFFFFF, "LANE1_DROP");
     reg_expect(ADDR_LANE0_NOSTART, 32'(nostarts[0]), 32'hFFFFFFFF, "LANE0_NOSTART");
     reg_expect(ADDR_LANE1_NOSTART, 32'(nostarts[1]), 32'hFFFFFFFF, "LANE1_NOSTART");
+    if (lane0_score.nostart_since_reset != nostarts[0] || lane1_score.nostart_since_reset != nostarts[1] ||
+        lane0_score.dropped_since_reset != drops[0] || lane1_score.dropped_since_reset != drops[1])
+      report("the lane checkers count drops and bursts without start otherwise than planned");
+
+    // Single-sample bursts back to back, so that burst starts wait in the
+    // input register and the skid buffer while the swaps run late
+    for (int n = 0; n < 60; n++) begin
+      add_burst(0, (n * 7) % TAGS, 1 + (n % 5 == 4), n % 3 != 1, 1);
+      add_burst(1, (n * 5 + 2) % TAGS, 1 + (n % 4 == 3), n % 3 != 2, 1);
+      if (n % 9 == 4) begin
+        add_burst(0, TAGS + n % 13, 1, 0, 1);
+        add_burst(1, TAGS + 1 + n % 11, 2, 1, 1);
+      end
+    end
+    drain_lanes();
+    check_lane_counters("after bursts through the skid buffer");
 
     // Disabled units refuse macro accesses
     set_ctrl(32'h0000000E);
@@ -2015,10 +2197,160 @@ module outhaul_tb;
     set_ctrl(32'h00000007);
     reg_write(step_address(3), 32'h80777777, SLVERR);
     reg_read(step_address(3), data, SLVERR);
+    reg_read(cir_result_address(3), data, SLVERR);
+    reg_read(cir_count_address(36), data, SLVERR);
+    reg_write(cir_result_address(3), 32'h12345678);
+    reg_write(cir_count_address(36), 32'h12345678);
+    reg_read(cir_result_address(38), data, DECERR);
+    reg_read(cir_count_address(38), data, DECERR);
     set_ctrl(32'h0000000F);
     reg_expect(step_address(3), step_value[3], 32'hFFFFFFFF, "after a write with the impulse unit disabled");
+    reg_expect(cir_result_address(3), 0, 32'hFFFFFFFF, "after a write with the impulse unit disabled");
+    reg_expect(cir_count_address(36), 0, 32'hFFFFFFFF, "after a write with the impulse unit disabled");
+    set_ctrl(32'h0000000B);
+    reg_read(prs_result_address(7), data, SLVERR);
+    reg_write(prs_result_address(7), 32'h12345678);
+    set_ctrl(32'h0000000F);
+    reg_expect(prs_result_address(7), estimate_frame.result_word, 32'hFFFFFFFF, "after a write with the phase reference disabled");
     axi.response_wait = 0;
     report_latency(0);
+  endtask
+
+  // UNIT ENABLES AND TEST MODE
+  // While a unit is stopped its input keeps offering a value, which must not
+  // be taken. A lane checker skips the cycles in which its lane is stopped,
+  // so that the delay of the outputs in flight is not taken for latency.
+  int paused_offers = 0;
+  int paused_takes = 0;
+
+  always @(posedge clk) begin
+    case (paused)
+      0: begin
+        paused_offers += chan0_valid;
+        paused_takes += chan0_valid && chan0_ready;
+      end
+      1: begin
+        paused_offers += chan1_valid;
+        paused_takes += chan1_valid && chan1_ready;
+      end
+      2: begin
+        paused_offers += fft_prs_valid;
+        paused_takes += fft_prs_valid && fft_prs_ready;
+      end
+      3: begin
+        paused_offers += fft_cir_valid;
+        paused_takes += fft_cir_valid && fft_cir_ready;
+      end
+      default: ;
+    endcase
+  end
+
+  task automatic pause_unit(int unit, int length);
+    checks_held = 1;
+    while (check_busy) @(posedge clk);
+    if (unit >= 2) engine.watch_ready = 0;
+    set_ctrl(ctrl_value & ~(32'h1 << unit));
+    paused_offers = 0;
+    paused_takes = 0;
+    paused = unit;
+    wait_cycles(length);
+    paused = -1;
+    if (paused_offers < length / 2)
+      report($sformatf("unit %0d stopped with a value offered in only %0d of %0d cycles", unit, paused_offers,
+                       length));
+    if (paused_takes != 0) report($sformatf("unit %0d took %0d values while stopped in CTRL", unit, paused_takes));
+    set_ctrl(ctrl_value | (32'h1 << unit));
+    if (unit >= 2) engine.watch_ready = 1;
+    checks_held = 0;
+  endtask
+
+  task automatic test_units();
+    int tags [$];
+    int functional [4];
+    int functional_axi;
+    bit [31:0] data;
+    watchdog = 120000;
+    start_up();
+    for (int n = 0; n < 4; n++) functional[n] = ready_delay[n];
+    functional_axi = axi_ready_delay;
+    write_all_freqs(0, 21);
+    write_all_freqs(1, 23);
+    set_loop(32'h00032838, 32'h00001000, 32'h00000100);
+    quiet_cir = 1;
+    for (int tag = 0; tag < TAGS; tag++) tags.push_back(tag);
+
+    // Every unit stopped with a value offered, then started again
+    traffic(0, tags, '{64, 24});
+    traffic(1, tags, '{40, 64});
+    queue_prs(prs_frame(9, offset_of(9, 5), 5000, 4));
+    queue_cir(cir_frame(4, 36, 30, 60, 16000, 0));
+    queue_cir(cir_frame(23, 29, -1, 0, 15000, 0));
+    queue_cir(cir_frame(30, 40, 33, 50, 17000, 0));
+    wait_cycles(300);
+    pause_unit(0, 150);
+    pause_unit(1, 150);
+    while (!(engine.prs_busy && engine.prs_index > 700)) @(posedge clk);
+    pause_unit(2, 300);
+    while (!(engine.cir_busy && engine.cir_frame_now.ens == 23 && engine.cir_index > 120)) @(posedge clk);
+    pause_unit(3, 300);
+    while (!(engine.cir_busy && engine.cir_frame_now.ens == 30 && engine.cir_index > 1500)) @(posedge clk);
+    pause_unit(3, 200);
+    engine.wait_sent();
+    stop_traffic();
+    drain_lanes();
+    wait_fft_idle();
+    wait_cycles(cir_check_delay + 200);
+    drain_checks();
+    if (prs_taken != 1) report($sformatf("%0d PRS frames stripped after a pause, expected 1", prs_taken));
+    check_loop_results("after the pauses");
+    check_prs_accounts(0);
+    check_cir_accounts();
+    check_lane_counters("after the pauses");
+
+    // Test mode bypasses the reset synchronizers, so every reset acts at
+    // once and the core readies rise two cycles sooner.
+    #(DRIVE_DELAY);
+    test_mode = 1;
+    @(posedge axi_clk);
+    core_reset(8, 1);
+    wait_ready();
+    wait_cycles(2);
+    for (int n = 0; n < 4; n++)
+      if (ready_delay[n] != functional[n] - 2)
+        report($sformatf("ready %0d rose %0d cycles after rst_n in test mode, %0d in functional mode", n,
+                         ready_delay[n], functional[n]));
+    wait_cycles(20);
+    if (!axi_ready_seen || axi_ready_delay > 524)
+      report($sformatf("AXI readies rose %0d cycles after rst_n in test mode", axi_ready_delay));
+    $display("cycle %0d: readies rose %0d %0d %0d %0d cycles after rst_n in test mode, AXI %0d; functional %0d %0d %0d %0d, AXI %0d",
+             cycle, ready_delay[0], ready_delay[1], ready_delay[2], ready_delay[3], axi_ready_delay, functional[0],
+             functional[1], functional[2], functional[3], functional_axi);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "in test mode");
+    set_null_cfg(32'h00301843);
+    reg_expect(ADDR_NULL_CFG, 32'h00301843, 32'hFFFFFFFF, "in test mode");
+    write_all_freqs(0, 31);
+    write_freq(1, 3, 32'h01234567);
+    write_step(3, 32'h80300000);
+    write_step(TAGS + 3, 32'h7FD00000);
+    reg_expect(freq_address(0, 5), freq_value[0][5], 32'hFFFFFFFF, "in test mode");
+    reg_expect(step_address(TAGS + 3), 32'h7FD00000, 32'hFFFFFFFF, "in test mode");
+    traffic(0, '{3, 5, 8}, '{32});
+    traffic(1, '{3, 4}, '{48});
+    queue_cir(cir_frame(3, 40, -1, 0, 15000, 0));
+    wait_cycles(1000);
+
+    // An AXI reset in test mode, and an access at once after it
+    axi_reset(8);
+    reg_expect(ADDR_NULL_CFG, 32'h00301843, 32'hFFFFFFFF, "after an AXI reset in test mode");
+    engine.wait_sent();
+    stop_traffic();
+    drain_lanes();
+    wait_cycles(cir_check_delay + 200);
+    drain_checks();
+    check_loop_results("in test mode");
+    check_cir_accounts();
+    check_lane_counters("in test mode");
+    report_latency();
   endtask
 
   // MAIN
@@ -2075,6 +2407,7 @@ module outhaul_tb;
       "axi_reset": test_axi_reset();
       "bridge_resets": test_bridge_resets();
       "registers": test_registers();
+      "units": test_units();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
