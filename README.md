@@ -14,36 +14,46 @@ single-port SRAMs.
 
 ## Targets and results
 
-Figures come from the sign-off run named in the last column. A run names the
-commit whose files it read.
+Figures come from the whole sign-off run `final` (`signoff run
+signoff/outhaul_sync.toml --record`) on the layout built from commit 3709ad8
+(RTL frozen at 174d838) and the bench of commit eecb0bf. The layout figures
+agree with the partial run `final_layout` on the same layout.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, slow corner setup slack | >= 0 at 9.009 ns | +0.682 ns | full2 (layout of 0b2fb5d) |
-| hold slack, func, every corner | >= 0 | +0.105 ns | full2 |
-| hold slack, shift, every corner | >= 0 | -0.167 ns (3 endpoints) | full2 |
-| lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps | full2 bench |
-| latency (`FIGURE latency_cycles`) | <= 16 cycles | 14 | full2 bench |
-| static IR drop per rail | <= 2.5% | 0.14% | full2 |
-| DRC, LVS, antennas, router check | clean | clean | full2 |
-| utilization at the floorplan | 63% | 62.99% | floorplan of 0b2fb5d |
-| cells | planned 107,000 | 128,230 synthesized | full2 |
-| power, workload | | 151.4 mW | full2 |
+| target | limit | measured |
+|---|---|---|
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.824 ns (func, slow) |
+| hold slack, every mode and corner | >= 0 | +0.115 ns (fast) |
+| lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
+| latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
+| static IR drop per rail | <= 2.5% | 0.20% |
+| DRC, LVS, antennas, router check | clean | clean |
+| port skew | 3% of the period | 0.116 ns |
+| clock slew at registers, typical | <= 150 ps | 73 ps |
+| mutants caught | 85% of 30, 70% of 20 | 93%, 95% |
+| line and branch coverage | 90% | met |
+| utilization at the floorplan | 63% | 63.01% |
+| cells | planned 107,000 | 128,552 synthesized (122,034 logic) |
+| outline | 3:2 | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
+| power, workload | | 150.4 mW |
+| layer RC against extraction | within 5% | R within 0.7%; C misses on Metal2 (+5.1%) and Metal5 (+8.1%) |
+| post-CTS estimate against routed timing | at most 0.25 ns optimistic | +0.238 ns worst of 500 |
 
 ## Status
 
-The design is **not signed off**. The last whole run of the sign-off command
-gave SIGNOFF FAIL with 26 checks passed. What is open stands in
-`signoff/pending`, each row with its figure, and the run records in `runs/`
-give causes and fixes. The RTL is frozen at the commit named in the
-specification's Size section; later changes need a reason from a report, a
+The design is **not signed off**: the project's own layer correlation and the
+proof of the routed netlist against the RTL in the equivalence tool are open,
+and the bridge has a reset hazard found by reasoning. Each open item stands in
+`signoff/pending` with its figure and is described in `runs/`. The sign-off
+command's own checks all passed in the run above. The RTL is frozen at commit
+174d838 with the outline above; later changes need a reason from a report, a
 review or a failing test.
 
-Closed: the bench (11 runs) and its coverage, gate-level simulation,
-equivalence of the final netlist with the synthesized one and with the RTL,
-crossings, structure, placement, grid, routing, antennas, power, IR drop, DRC,
-LVS, clocks, constraints and exceptions, and the scan shift through all 16
-chains.
+Closed: bench (12 runs), coverage, mutants, gate-level simulation, equivalence
+of the final netlist with the synthesized one and with the RTL in sign-off,
+crossings, structure, placement, grid, routing, antennas, power, IR drop, DRC
+(without the kit's extra rules, which a release run adds), LVS, clocks,
+constraints, exceptions and slack in both modes, the scan shift through all 16
+chains and the stage correlation. Open: see `signoff/pending`.
 
 ## Building
 
@@ -54,7 +64,7 @@ and how they are called are described in `tools/README.rst`.
 
 ```
 make finish        # synthesis to the routed GDS in build/outhaul_sync/finish
-make ci            # the test command: bench, routed flow, layout checks, equivalence
+make ci            # the test command: bench, routed flow, layout checks, equivalence (about 100 minutes)
 make signoff       # rebuild from a clean checkout and run the whole sign-off
 make views         # hand-off views in build/views
 ```
