@@ -179,4 +179,6 @@ are those of the top-level testbench (``+test=NAME``).
      - Burst starts at least 18 cycles apart on each lane (interface rule);
        owner writes use only cycles that swaps leave free.
      - Lane scoreboard counts spacing violations (the bench keeps the rule)
-       and asserts the fixed latency; bench ``owner_writes``.
+       and asserts the fixed latency; bench ``owner_writes``. Still open: a
+       bench probe that broke the rule on every round held a ``FREQ`` access
+       back without bound, which blocks the AXI slave.

@@ -149,6 +149,10 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
   burst spacing rule above is kept.
+* With the spacing rule broken on every round, a ``FREQ`` or step access to the
+  tag of a burst that waits for the state macro is held back until that burst
+  has started, which can take without bound. The AXI slave then waits too.
+  This is an open weakness; a channelizer that keeps the rule never meets it.
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the

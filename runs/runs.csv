@@ -12,3 +12,4 @@ finish_port_buffers,2026-12-23,d39e92e,finish,0.545,0.000,0.090,0,0,2175241,no r
 rules_baseline,2026-12-23,f849a3c,finish,0.692,0.000,0.071,,0,,new RTL on the previous set-up; layer figures 1 of 8 within 5%; post-CTS setup 8 of 500 over 0.25 ns
 layer_rc_rules,2026-12-23,f849a3c,finish,0.470,0.000,0.061,,0,,layer RC from the extraction rules; scaled extraction per corner; shift-mode hold repair; reset port buffers; post-CTS setup 1 of 500 over
 stage_margins,2026-12-23,f849a3c,finish,0.520,0.000,0.087,,0,2162800,setup margins 0.55 / 0.50 ns at placement / tree; crowding from two layouts; post-CTS 0 of 500 over; sign-off setup 0.824 hold 0.115 ns
+frozen,2026-12-23,3709ad8,finish,0.520,0.000,0.087,0,0,2162823,outline frozen; RTL 174d838; sign-off layout and timing groups all pass (setup 0.824 ns, hold 0.115 ns, IR 0.20%)
