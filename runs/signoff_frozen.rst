@@ -45,3 +45,12 @@ ended inconclusive after its hour, and the bridge handshake hazard at reset
 assertion, which was found by reasoning and which no zero-delay simulation can
 show. The kit's extra DRC rules were not run, since a run over 10,000 cells
 leaves them to a release.
+
+The whole run ``final`` passed 29 checks. Its one failure was the pending row
+for ``record``, which its own ``--record`` made obsolete; the row was removed
+and the recorded figures are committed in runs/signoff.csv::
+
+    SIGNOFF FAIL outhaul_sync (not signed off): 29 passed; failed: record
+    fail pending/*: nothing fails under the pending row outhaul_sync:record: remove the row
+    figures: bench_lane_msps=111 bench_latency_cycles=14 synth_cells=1.2855e+05
+    setup_slack_ns=0.82388 hold_slack_ns=0.11465 power_mw=150.35
