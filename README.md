@@ -43,8 +43,7 @@ agree with the partial run `final_layout` on the same layout.
 The design is **not signed off**: the project's own layer correlation and the
 proof of the routed netlist against the RTL in the equivalence tool are open,
 and the bridge has a reset hazard found by reasoning. Each open item stands in
-`signoff/pending` with its figure and is described in `runs/`. The sign-off
-command's own checks all passed in the run above. The RTL is frozen at commit
+`signoff/pending` with its figure and is described in `runs/`. The sign-off command's checks all passed in the run above, apart from a stale pending row for the recorded figures, which that run wrote and which has since been removed. The RTL is frozen at commit
 174d838 with the outline above; later changes need a reason from a report, a
 review or a failing test.
 
