@@ -95,3 +95,7 @@ min = 77.824
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles: input-to-output latency, highest over the runs
 max = 16
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: die 2941.44 x 1965.60 um, core 2926.08 x 1950.48 um at 63% utilization
+max = 5781695
