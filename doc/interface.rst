@@ -149,10 +149,11 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
   burst spacing rule above is kept.
-* With the spacing rule broken on every round, a ``FREQ`` or step access to the
-  tag of a burst that waits for the state macro is held back until that burst
-  has started, which can take without bound. The AXI slave then waits too.
-  This is an open weakness; a channelizer that keeps the rule never meets it.
+* An owner access (a ``FREQ`` access or a step update) that has waited 64
+  cycles for the lane's state macro makes the lane hold ``chanN_ready`` low
+  until the access is made. With the spacing rule broken on every round, an AXI
+  access to ``FREQ`` is still answered within 140 ``axi_clk`` cycles of its
+  address and data. A channelizer that keeps the rule never meets this case.
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the
@@ -438,6 +439,10 @@ Where requests meet
      - The core finishes the access but no response is given. A write has
        taken effect completely or not at all, and the core never sees a
        partial address or data.
+   * - ``CTRL`` bit cleared while its unit offers ``symN_valid``,
+       ``fft_strip_valid`` or a step update
+     - The offer stays until it is taken, and the unit stops on that edge.
+       Readies of the unit fall in the cycle after it stops.
    * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
        ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
      - SLVERR; nothing changes.

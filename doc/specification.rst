@@ -274,6 +274,16 @@ swaps the state:
 * A burst start that must wait for the macro, because the spacing rule was
   broken, lets one pending owner access go first. The latency of that burst is
   then not guaranteed.
+* An owner access for the tag of a sample that waits for the macro is held
+  back, because that sample was accepted before the access. When an owner
+  access has waited 64 cycles, the lane holds ``chanN_ready`` low until the
+  access has been made. The samples already accepted then start their swaps,
+  and the access takes the first free macro cycle after them. An owner access
+  therefore waits at most 112 cycles, and an AXI access to ``FREQ`` is
+  answered within 140 ``axi_clk`` cycles of its address and data, whether or
+  not the channelizer keeps the spacing rule. While the rule is kept no access
+  waits 64 cycles, so the lane never holds ``chanN_ready`` low for an owner
+  access.
 * After a core reset the lane writes all 256 words (``step`` = 2^31, every
   other field zero) before it raises ``chanN_ready``.
 
@@ -461,11 +471,20 @@ signals are timed single-cycle paths and need no synchronizer.
   domain's reset reaches each side through a two-stage level synchronizer
   (``reset_level_sync``), which samples it and is never used as a clear, and
   clears the handshake synchronously.
-* The request and acknowledge registers themselves are still cleared
-  asynchronously by their own domain's reset while the other domain samples
-  them directly. A reset asserted within a setup window of the other clock's
-  edge can therefore present a changing request or acknowledge to it. This
-  is an open weakness of the bridge (see the review table).
+* Every register that the other domain samples changes only on its own clock's
+  edge. The payload registers (address, data, direction, response and read
+  data) have no reset. The request on the AXI side, and the acknowledge, the
+  interrupt and the live flag on the core side, have no asynchronous clear and
+  are cleared synchronously by their domain's handshake reset.
+* The handshake reset is the domain's synchronized reset passed through one
+  more register without an asynchronous clear, so it is asserted and released
+  on the clock edge and its path into the handshake registers is timed. It
+  lags the synchronized reset by one cycle.
+* A reset assertion can still reach a handshake register's input in the cycle
+  in which it falls, through the domain's asynchronously cleared registers. The
+  handshake register then acts as the first stage of a synchronizer. The other
+  domain reads it one full period later, on a timed single-cycle path, and
+  sees a settled value, either the old one or the new.
 * On the AXI side, a core reset seen while a complete access is outstanding
   ends the access with SLVERR, whether or not its request has been raised.
   While either reset is seen, the AXI readies stay low.
@@ -488,16 +507,26 @@ Clocks, resets and test
   behind it.
 * Each reset must be held low for at least 8 ``clk`` cycles.
 * One clock gate (``clock_gate``, the kit's ``sg13g2_slgcp_1``) feeds each lane,
-  the phase-reference unit and the impulse unit. Its enable is the unit's
-  ``CTRL`` bit and its test enable is ``scan_en``. The register file, the
-  bridge, the reset synchronizers and the readies' enable terms run on the free
-  clock.
+  the phase-reference unit and the impulse unit. Its enable is the unit's run
+  flag and its test enable is ``scan_en``. The register file, the bridge, the
+  reset synchronizers, the run flags and the readies' enable terms run on the
+  free clock.
+* A unit's run flag follows its ``CTRL`` bit, but it falls only between output
+  transfers: it is set while the bit is set, and once the bit is cleared it
+  falls at the first edge at which the unit offers no output or its offer is
+  taken. The outputs that count are ``symN_valid`` for a lane,
+  ``fft_strip_valid`` for the phase-reference unit and the step offer to the
+  lanes for the impulse unit. A cleared bit therefore never withdraws an
+  offer, and a receiver that never takes it keeps the unit running.
 * Every handshake output of a gated unit passes one AND gate with the unit's
-  ``CTRL`` bit at the top level, so a stopped unit never shows a stale
-  handshake. These are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
+  run flag at the top level, so a stopped unit never shows a stale handshake.
+  These are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
   ``fft_strip_valid``, ``fft_cir_ready`` and the step ports between the
   impulse unit and the lanes. The AND is the only gate between each of these
   outputs and its register, so the readies are one gate from their registers.
+  A ready falls in the cycle after its run flag falls, which valid/ready
+  allows, and an offer that the unit makes on the edge at which the flag falls
+  stays hidden until the unit runs again.
 * Every flop becomes a scan flop. 16 chains are stitched by location after
   global placement, balanced by length, none crossing between the two clocks
   and none ending on a synchronizer's first stage.
