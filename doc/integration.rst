@@ -92,4 +92,8 @@ Power
   TopMetal2 straps that cross them. The block's static IR drop of 2.5% per rail
   is the block's own share of the chip budget, computed with feed points where
   the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+* The chip's TopMetal2 straps of each rail must cross the block at a pitch of
+  100 um or less, with a via stack to every TopMetal1 strap of that rail that
+  they cross. The block's IR figure rests on feed points at that pitch, and a
+  wider pitch raises the drop inside the block.
 * TopMetal2 is left free over the whole block for the chip.

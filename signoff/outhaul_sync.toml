@@ -50,7 +50,8 @@ modes = ["func"]
 reason = "AXI reset pin, released through reset_sync in the axi_clk and clk domains"
 
 # DECKS
-# The extra rules take over an hour on a die of this size; a release run adds them.
+# The kit's extra rules are not run. A release of a block over 10,000 cells leaves them
+# out as well, and on this die they would take over an hour.
 [decks]
 extra_rules = false
 
