@@ -124,21 +124,34 @@ include flow/layout.mk
 # database, held by sign-off's own checks to its constraints, macros, supplies, routing
 # and slack; the placed design held to the floorplan; the routed netlist proved against
 # the RTL. Items listed in signoff/pending leave the verdict open instead of failed.
+# The function group and the flow run side by side, on 6 and 8 threads, and the proof
+# follows the flow. Each part writes its wall time to $(CI_TIMES).
 CI_OUT := build/signoff/ci
 CI_THREADS := 8
+CI_FUNCTION_JOBS := 6
+CI_TIMES := $(CI_OUT)/times.txt
+CI_CLOCK = start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s, exit $$?" >> $(CI_TIMES)' EXIT
 
-.PHONY: ci ci-function ci-layout ci-equivalence
+.PHONY: ci ci-function ci-flow ci-layout ci-equivalence
 
-ci: ci-function ci-layout ci-equivalence
+ci:
+	@mkdir -p $(CI_OUT) && rm -f $(CI_TIMES)
+	@$(CI_CLOCK); $(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	@cat $(CI_TIMES)
+
+ci-flow:
+	@$(CI_CLOCK); $(MAKE) --no-print-directory ci-layout && $(MAKE) --no-print-directory ci-equivalence
 
 ci-function:
-	python3 scripts/gen_tables.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/function
+	@mkdir -p $(CI_OUT)
+	@$(CI_CLOCK); python3 scripts/gen_tables.py --check && \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) finish
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	@mkdir -p $(CI_OUT)
+	@$(CI_CLOCK); $(MAKE) --no-print-directory THREADS=$(CI_THREADS) finish && \
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early && \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && \
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
 
 # A miss of the proof passes only while signoff/pending lists it under equivalence_final.
