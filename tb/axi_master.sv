@@ -33,6 +33,16 @@ module axi_master (
   int unexpected_responses = 0;
   event accepted;
 
+  // An access to FREQ is answered within freq_limit axi_clk cycles of its
+  // address and data, counted from the edge that first sees both to the edge
+  // that first sees the response.
+  int freq_limit = 140;
+  longint request_cycle;          // clk cycle of the first edge that sees the whole request
+  bit [15:0] request_address;
+  int freq_accesses = 0;
+  int freq_longest = 0;           // axi_clk cycles
+  bit overdue_reported = 0;
+
   // Outputs change one nanosecond after the edge that decides them. A
   // nonblocking write from a task can reach the always blocks of the same
   // edge in Verilator, so a write at the edge itself would race them.
@@ -69,6 +79,9 @@ module axi_master (
     status = OKAY;
     #(DRIVE_DELAY);
     write_pending = 1;
+    request_address = address;
+    request_cycle = -1;
+    overdue_reported = 0;
     awaddr = address;
     awvalid = 1;
     wdata = data;
@@ -77,6 +90,7 @@ module axi_master (
     while (!(address_done && data_done)) begin
       @(posedge axi_clk);
       waited++;
+      if (request_cycle < 0 && (address_done || awvalid) && (data_done || wvalid)) request_cycle = clk_cycle;
       if (!axi_aresetn || waited > timeout) begin
         status = axi_aresetn ? NO_RESPONSE : ABORTED;
         #(DRIVE_DELAY);
@@ -123,7 +137,9 @@ module axi_master (
       if (bvalid && !offered) begin
         offered = 1;
         response_valid_cycle = clk_cycle;
+        answer_time();
       end
+      if (!offered) answer_overdue();
       if (bvalid && bready) begin
         resp = bresp;
         response_cycle = clk_cycle;
@@ -148,6 +164,32 @@ module axi_master (
     if (resp == OKAY) write_finish(resp);
   endtask
 
+  // FREQ ANSWER TIME
+  function automatic bit freq_request();
+    return is_freq_address(request_address) && request_cycle >= 0;
+  endfunction
+
+  function void answer_time();
+    int span;
+    if (!freq_request()) return;
+    span = int'(response_valid_cycle - request_cycle) / 2;
+    freq_accesses++;
+    if (span > freq_longest) freq_longest = span;
+    if (span > freq_limit && !overdue_reported)
+      report($sformatf("FREQ access 0x%04h answered %0d axi_clk cycles after its request, limit %0d",
+                       request_address, span, freq_limit));
+    overdue_reported = 0;
+  endfunction
+
+  function void answer_overdue();
+    if (!freq_request() || overdue_reported) return;
+    if (int'(clk_cycle - request_cycle) / 2 > freq_limit) begin
+      overdue_reported = 1;
+      report($sformatf("FREQ access 0x%04h not answered %0d axi_clk cycles after its request", request_address,
+                       freq_limit));
+    end
+  endfunction
+
   // READ
   task automatic read_start(input bit [15:0] address, output int status);
     int waited;
@@ -155,11 +197,15 @@ module axi_master (
     status = OKAY;
     #(DRIVE_DELAY);
     read_pending = 1;
+    request_address = address;
+    request_cycle = -1;
+    overdue_reported = 0;
     araddr = address;
     arvalid = 1;
     forever begin
       @(posedge axi_clk);
       waited++;
+      if (request_cycle < 0) request_cycle = clk_cycle;
       if (!axi_aresetn || waited > timeout) begin
         status = axi_aresetn ? NO_RESPONSE : ABORTED;
         #(DRIVE_DELAY);
@@ -202,7 +248,9 @@ module axi_master (
       if (rvalid && !offered) begin
         offered = 1;
         response_valid_cycle = clk_cycle;
+        answer_time();
       end
+      if (!offered) answer_overdue();
       if (rvalid && rready) begin
         data = rdata;
         resp = rresp;

@@ -56,6 +56,12 @@ package bench_pkg;
     return 16'h1000 + 16'(256 * lane) + 16'(4 * tag);
   endfunction
 
+  function automatic bit is_freq_address(bit [15:0] address);
+    bit [15:0] word;
+    word = address & 16'hFFFC;
+    return word >= 16'h1000 && word < 16'h1000 + 16'h0100 * LANES && (word & 16'h00FF) < 4 * TAGS;
+  endfunction
+
   function automatic string response_name(int resp);
     case (resp)
       OKAY: return "OKAY";

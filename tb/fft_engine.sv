@@ -29,6 +29,7 @@ module fft_engine (
   localparam int STRIP_TOGGLE = 1;
   localparam int STRIP_PULSES = 2;   // random one-cycle low pulses
   localparam int STRIP_LOW = 3;
+  localparam int STRIP_HELD = 4;     // low but for strip_grant cycles
 
   fft_frame prs_queue[$];
   fft_frame cir_queue[$];
@@ -38,6 +39,7 @@ module fft_engine (
 
   bit serialize = 0;                 // one transform at a time
   int strip_mode = STRIP_HIGH;
+  int strip_grant = 0;
   int prs_gap = 0;                   // idle cycles after each PRS frame
   int errors = 0;
   int cir_frames = 0;
@@ -244,6 +246,10 @@ module fft_engine (
       STRIP_TOGGLE: strip_ready <= !strip_ready;
       STRIP_PULSES: strip_ready <= !strip_ready || $urandom_range(0, 3) != 0;
       STRIP_LOW: strip_ready <= 0;
+      STRIP_HELD: begin
+        strip_ready <= strip_grant > 0;
+        if (strip_grant > 0) strip_grant--;
+      end
       default: strip_ready <= 1;
     endcase
     if (serialize && (prs_busy || cir_busy) && strip_count == 0) strip_ready <= 0;

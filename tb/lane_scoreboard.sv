@@ -239,7 +239,7 @@ module automatic lane_scoreboard #(
           current.list[c].writes[n].finish = response_cycle + 8;
   endfunction
 
-  function void set_step(int tag, bit [31:0] value, int cycle = -1);
+  function void set_step(int tag, bit [31:0] value, int cycle = -1, int window = STEP_WINDOW);
     owner_write_t write;
     if (tag < 0 || tag >= TAGS)
       return;
@@ -247,7 +247,7 @@ module automatic lane_scoreboard #(
     write.tag = tag;
     write.value = value;
     write.start = (cycle < 0) ? cycles : cycle;
-    write.finish = write.start + STEP_WINDOW;
+    write.finish = write.start + window;
     announce(write);
   endfunction
 

@@ -136,14 +136,17 @@ module outhaul_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_DIPS = 2;     // random one-cycle low pulses
   localparam int READY_PULSES = 3;   // random one-cycle high pulses
+  localparam int READY_HELD = 4;     // low but for sym_grant cycles
 
   int sym_mode [2] = '{READY_HIGH, READY_HIGH};
+  int sym_grant [2] = '{0, 0};
 
   function automatic logic next_ready(int mode, logic now);
     case (mode)
       READY_TOGGLE: return !now;
       READY_DIPS: return !now ? 1'b1 : $urandom_range(0, 5) != 0;
       READY_PULSES: return now ? 1'b0 : $urandom_range(0, 3) == 0;
+      READY_HELD: return 0;
       default: return 1;
     endcase
   endfunction
@@ -151,15 +154,25 @@ module outhaul_tb;
   always @(posedge clk) begin
     sym0_ready <= next_ready(sym_mode[0], sym0_ready);
     sym1_ready <= next_ready(sym_mode[1], sym1_ready);
+    if (sym_mode[0] == READY_HELD) begin
+      sym0_ready <= sym_grant[0] > 0;
+      if (sym_grant[0] > 0) sym_grant[0]--;
+    end
+    if (sym_mode[1] == READY_HELD) begin
+      sym1_ready <= sym_grant[1] > 0;
+      if (sym_grant[1] > 0) sym_grant[1]--;
+    end
   end
 
   // CHECKERS
   // A STEP write reaches the lane some cycles after the AXI write is taken,
   // and that delay is not visible at the ports, so the step window is widened
-  // from 8 to 48 cycles.
+  // from 8 to 48 cycles. A FREQ write may wait up to its answer limit of 140
+  // axi_clk cycles, so its window stays open that long until the response
+  // narrows it.
   int paused = -1;                   // unit stopped in CTRL, for certain
 
-  lane_scoreboard #(.LANE(0), .STEP_WINDOW(48)) lane0_score (
+  lane_scoreboard #(.LANE(0), .STEP_WINDOW(48), .FREQ_WINDOW(288)) lane0_score (
     .clk(clk), .rst_n(rst_n), .enable(paused != 0),
     .chan_valid(chan0_valid), .chan_ready(chan0_ready), .chan_i(chan0_i), .chan_q(chan0_q),
     .chan_tag(chan0_tag), .chan_start(chan0_start),
@@ -167,7 +180,7 @@ module outhaul_tb;
     .sym_tag(sym0_tag), .sym_symbol(sym0_symbol), .sym_frame(sym0_frame), .sym_null(sym0_null)
   );
 
-  lane_scoreboard #(.LANE(1), .STEP_WINDOW(48)) lane1_score (
+  lane_scoreboard #(.LANE(1), .STEP_WINDOW(48), .FREQ_WINDOW(288)) lane1_score (
     .clk(clk), .rst_n(rst_n), .enable(paused != 1),
     .chan_valid(chan1_valid), .chan_ready(chan1_ready), .chan_i(chan1_i), .chan_q(chan1_q),
     .chan_tag(chan1_tag), .chan_start(chan1_start),
@@ -323,7 +336,7 @@ module outhaul_tb;
       report($sformatf("FREQ[%0d][%0d] write: %s", lane, tag, response_name(resp)));
   endtask
 
-  task automatic write_step(int ens, bit [31:0] value);
+  task automatic write_step(int ens, bit [31:0] value, int window = 48);
     int resp;
     bit [31:0] clamped;
     clamped = clamp_step(value);
@@ -334,8 +347,8 @@ module outhaul_tb;
       fft_score.step_write(ens, value);
       step_value[ens] = clamped;
       phase_step[ens / TAGS][ens % TAGS] = clamped;
-      if (ens < TAGS) lane0_score.set_step(ens, clamped, int'(axi.accept_cycle));
-      else lane1_score.set_step(ens - TAGS, clamped, int'(axi.accept_cycle));
+      if (ens < TAGS) lane0_score.set_step(ens, clamped, int'(axi.accept_cycle), window);
+      else lane1_score.set_step(ens - TAGS, clamped, int'(axi.accept_cycle), window);
       axi.write_finish(resp);
     end
     axi_release();
@@ -538,6 +551,12 @@ module outhaul_tb;
     for (int n = 0; n <= found; n++) void'(prs_pending.pop_front());
   endtask
 
+  // Loop results before the latest frame of each ensemble, readable until prior_until
+  bit [31:0] prior_step [ENSEMBLES];
+  bit [31:0] prior_result [ENSEMBLES];
+  bit [31:0] prior_count [ENSEMBLES];
+  longint prior_until [ENSEMBLES];
+
   task automatic take_cir(fft_frame frame);
     bit [31:0] step;
     int lane;
@@ -549,6 +568,10 @@ module outhaul_tb;
     cir_good++;
     lane = frame.ens / TAGS;
     tag = frame.ens % TAGS;
+    prior_step[frame.ens] = cir_model.get_step(frame.ens);
+    prior_result[frame.ens] = cir_model.get_result(frame.ens);
+    prior_count[frame.ens] = 32'(cir_model.get_updates(frame.ens));
+    prior_until[frame.ens] = cycle + cir_check_delay;
     if (cir_model.frame(frame.ens, frame.re, frame.im, step)) begin
       step_value[frame.ens] = step;
       if (!lane_open[lane]) begin
@@ -783,11 +806,17 @@ module outhaul_tb;
     else engine.cir_queue.push_front(flush_frame());
   endtask
 
-  task automatic start_up();
+  // With a length given, both resets are released after exactly that many
+  // clk edges from the start.
+  task automatic start_up(int length = 0);
     reset_expectations();
-    wait_cycles(16);
+    if (length > 0) begin
+      wait_cycles(length);
+    end else begin
+      wait_cycles(16);
+      @(posedge axi_clk);
+    end
     x_check = 1;
-    @(posedge axi_clk);
     #(DRIVE_DELAY);
     rst_n = 1;
     axi_aresetn = 1;
@@ -1151,6 +1180,50 @@ module outhaul_tb;
       reg_expect(step_address(lane * TAGS + 11), last_step[lane], 32'hFFFFFFFF, "last STEP write");
     end
     report_latency();
+    starved_owner_accesses();
+  endtask
+
+  // OWNER ACCESSES WITH THE SPACING RULE BROKEN
+  // Both lanes start a new burst every two or three cycles on every round,
+  // among them the tags that AXI reads and writes, while STEP writes to the
+  // same tags keep step updates coming. Every FREQ access must still be
+  // answered within the limit. The master gives up on an access well after
+  // that limit, so that a lane that holds an access back for good ends the
+  // phase with an error instead of a hang.
+  task automatic starved_owner_accesses();
+    int tags [4] = '{2, 7, 11, 5};
+    int failures;
+    traffic(0, '{2, 7, 11, 5}, '{1, 2, 1, 3}, 2);
+    traffic(1, '{5, 11, 2, 7, 9}, '{2, 1}, 3);
+    wait_cycles(200);
+    axi.timeout = 2 * axi.freq_limit;
+    failures = 0;
+    for (int n = 0; n < 48 && failures == 0; n++) begin
+      int lane;
+      int tag;
+      int errors_before;
+      lane = n % 2;
+      tag = tags[(n / 2) % 4];
+      errors_before = errors + axi.errors;
+      case (n % 3)
+        0: write_freq(lane, tag, 32'h13579BDF * (n + 1));
+        1: reg_expect(freq_address(lane, tag), freq_value[lane][tag], 32'hFFFFFFFF, "with the spacing rule broken");
+        default: begin
+          write_step(lane * TAGS + tags[(n / 2 + 1) % 4], n % 4 < 2 ? 32'h80800000 : 32'h7F800000, 48 + 112);
+          reg_expect(freq_address(lane, tags[(n / 2 + 3) % 4]), freq_value[lane][tags[(n / 2 + 3) % 4]],
+                     32'hFFFFFFFF, "with the spacing rule broken");
+        end
+      endcase
+      if (errors + axi.errors != errors_before) failures++;
+    end
+    axi.timeout = 4000;
+    stop_traffic();
+    drain_lanes();
+    $display("cycle %0d: %0d FREQ accesses in the run, longest answer %0d axi_clk cycles, limit %0d", cycle,
+             axi.freq_accesses, axi.freq_longest, axi.freq_limit);
+    if (lane0_score.spacing_violations == 0 || lane1_score.spacing_violations == 0)
+      report("the lanes kept the spacing rule in the starvation phase");
+    if (failures != 0) report("owner accesses were held back with the spacing rule broken");
   endtask
 
   // NULL SYMBOL
@@ -1417,6 +1490,44 @@ module outhaul_tb;
   // IMPULSE UNIT
   int cir_ens [6] = '{0, 5, 18, 19, 25, 37};
 
+  // Reads of the loop results run back to back through the frames, with gaps
+  // that step through both phases of axi_clk, so that some read meets every
+  // cycle of a frame's search and loop update. A read of the ensemble in work
+  // may give the value before or after its latest frame.
+  bit result_polling = 0;
+  int result_polls = 0;
+
+  task automatic poll_loop_results();
+    int n;
+    n = 0;
+    while (result_polling) begin
+      int e;
+      int kind;
+      int resp;
+      bit [31:0] data;
+      bit [31:0] now;
+      bit [31:0] earlier;
+      bit [15:0] address;
+      while (check_busy || (checks.size() > 0 && cycle >= checks[0].not_before)) @(posedge clk);
+      e = n % 7 == 6 ? (n * 5) % ENSEMBLES : cir_ens[n % 6];
+      kind = (n / 7) % 3;
+      address = kind == 0 ? cir_result_address(e) : kind == 1 ? cir_count_address(e) : step_address(e);
+      axi_acquire();
+      axi.read(address, data, resp);
+      axi_release();
+      now = kind == 0 ? cir_model.get_result(e) : kind == 1 ? 32'(cir_model.get_updates(e)) : cir_model.get_step(e);
+      earlier = kind == 0 ? prior_result[e] : kind == 1 ? prior_count[e] : prior_step[e];
+      if (resp != OKAY)
+        report($sformatf("loop result read 0x%04h during the frames: %s", address, response_name(resp)));
+      else if (data != now && !(data == earlier && cycle <= prior_until[e]))
+        report($sformatf("loop result read 0x%04h during the frames: 0x%08h, expected 0x%08h%s", address, data, now,
+                         cycle <= prior_until[e] ? $sformatf(" or 0x%08h", earlier) : ""));
+      result_polls++;
+      wait_cycles(n % 3);
+      n++;
+    end
+  endtask
+
   task automatic test_cir();
     fft_frame frame;
     watchdog = 200000;
@@ -1449,8 +1560,15 @@ module outhaul_tb;
       end
     end
 
-    // Lane 1 closed while frames for it keep coming, and fft_strip_ready low
+    result_polling = 1;
+    fork
+      poll_loop_results();
+    join_none
     while (engine.cir_frames < 14) @(posedge clk);
+    result_polling = 0;
+    $display("cycle %0d: %0d loop results read during the frames", cycle, result_polls);
+
+    // Lane 1 closed while frames for it keep coming, and fft_strip_ready low
     traffic_on[1] = 0;
     lane1_driver.wait_idle();
     wait_cycles(40);
@@ -1711,6 +1829,7 @@ module outhaul_tb;
   // One access to NULL_CFG with a reset asserted k cycles after the access was
   // taken, rst_n for which = 0, axi_aresetn for 1 and both for 2. The next
   // access starts in the first cycle after the reset ends.
+  int cases_done = 0;
   bit [31:0] snapshot [6] = '{32'h0000000F, 32'h00000006, 32'h00000000, 32'h00012345, 32'h00001234, 32'h00000042};
   bit [15:0] snapshot_address [6] = '{ADDR_CTRL, ADDR_IRQ_ENABLE, ADDR_NULL_CFG, ADDR_CIR_CFG, ADDR_PI_KP, ADDR_PI_KI};
 
@@ -1721,9 +1840,21 @@ module outhaul_tb;
     null_cfg_value = null_cfg;
   endtask
 
+  // The access after the reset differs from the cut one, so that a stale
+  // response shows: a write of PI_KI after a cut write, a read of ID after a
+  // cut read.
+  task automatic next_access(bit write, bit [31:0] value, output bit [31:0] data, output int resp);
+    data = 0;
+    if (write) axi.write(ADDR_PI_KI, value, 4'hF, resp);
+    else axi.read(ADDR_ID, data, resp);
+  endtask
+
   task automatic bridge_case(bit write, int which, int k, bit [31:0] value);
     int resp;
     int next_resp;
+    int after_resp;
+    bit [31:0] next_value;
+    bit [31:0] next_data;
     bit [31:0] data;
     bit [31:0] after;
     bit [31:0] previous;
@@ -1741,6 +1872,7 @@ module outhaul_tb;
     reset_name = which == 0 ? "rst_n" : which == 1 ? "axi_aresetn" : "both resets";
     name = $sformatf("%s with %s asserted %0d cycles after it was taken", access, reset_name, k);
     previous = null_cfg_value;
+    next_value = 32'h00000100 | 32'(k) | (32'(which) << 8) | (32'(cases_done) << 4);
     first_done = 0;
     second_done = 0;
     done_cycle = -1;
@@ -1776,12 +1908,13 @@ module outhaul_tb;
         rst_n = 1;
         axi_aresetn = 1;
         if (first_done) begin
-          axi.read(ADDR_NULL_CFG, after, next_resp);
+          next_access(write, next_value, next_data, next_resp);
           second_done = 1;
         end
       end
     join
-    if (!second_done) axi.read(ADDR_NULL_CFG, after, next_resp);
+    if (!second_done) next_access(write, next_value, next_data, next_resp);
+    axi.read(ADDR_NULL_CFG, after, after_resp);
     axi_release();
 
     // A response seen at an axi_clk edge rose at the one before, two clk cycles
@@ -1799,6 +1932,10 @@ module outhaul_tb;
       report($sformatf("%s: %s, expected %s", name, response_name(resp), response_name(expected)));
     if (next_resp != OKAY)
       report($sformatf("%s: the next access got %s", name, response_name(next_resp)));
+    if (!write && next_data != ID_VALUE)
+      report($sformatf("%s: the ID read after the reset gave 0x%08h", name, next_data));
+    if (after_resp != OKAY)
+      report($sformatf("%s: the NULL_CFG read after the reset got %s", name, response_name(after_resp)));
     if (which == 1) begin
       if (!(after == previous || (write && after == value)) || (write && !outstanding && after != value))
         report($sformatf("%s: NULL_CFG 0x%08h, was 0x%08h, written 0x%08h", name, after, previous, value));
@@ -1809,11 +1946,12 @@ module outhaul_tb;
     null_cfg_value = after;
 
     // Nothing else may have changed
+    if (write) snapshot[5] = next_value;
     for (int n = 0; n < 6; n++) begin
       bit [31:0] expect_value;
       if (n == 2) continue;
       expect_value = snapshot[n];
-      if (which != 1) begin
+      if (which != 1 && !(write && n == 5)) begin
         case (n)
           0: expect_value = CTRL_RESET;
           1: expect_value = 0;
@@ -1828,6 +1966,7 @@ module outhaul_tb;
       wait_ready();
       restore_snapshot(after);
     end
+    cases_done++;
   endtask
 
   // A FREQ access waits for the lane's state macro. An AXI reset cuts it
@@ -1888,7 +2027,7 @@ module outhaul_tb;
     int read_span;
     int cases;
     watchdog = 200000;
-    start_up();
+    start_up(8);
     restore_snapshot(32'h00402043);
 
     axi_acquire();
@@ -1900,8 +2039,10 @@ module outhaul_tb;
     null_cfg_value = 32'h00401043;
     $display("cycle %0d: bridge write takes %0d cycles to its response, read %0d", cycle, write_span, read_span);
 
+    // Every offset of the assertion from the acceptance edge through the
+    // response, for each reset alone and both together
     cases = 0;
-    for (int which = 0; which < 2; which++) begin
+    for (int which = 0; which < 3; which++) begin
       for (int k = 0; k <= write_span + 12; k++) begin
         bridge_case(1, which, k, 32'h00000053 | (32'(cases) << 8) | (32'(cases + 7) << 16));
         cases++;
@@ -1910,13 +2051,6 @@ module outhaul_tb;
         bridge_case(0, which, k, 0);
         cases++;
       end
-    end
-    for (int n = 0; n < 6; n++) begin
-      int points [6];
-      points = '{0, 2, 5, 0, 0, 3};
-      bridge_case(1, 2, n < 3 ? points[n] : write_span - 5 + n + points[n], 32'h00000063 | (32'(cases) << 8));
-      bridge_case(0, 2, n < 3 ? points[n] : read_span - 5 + n + points[n], 0);
-      cases += 2;
     end
     $display("cycle %0d: %0d bridge reset cases", cycle, cases);
 
@@ -2264,6 +2398,109 @@ module outhaul_tb;
     checks_held = 0;
   endtask
 
+  // UNIT STOPPED WITH AN OFFER HELD
+  // The receiver holds its ready low with an output offered, the unit's CTRL
+  // bit is cleared, and the ready is raised for one cycle at an offset from
+  // the acceptance of that write, so that the clear meets every cycle of the
+  // transfer. The offer must stay, unchanged, until it is taken, and the unit
+  // must stop on that edge and show nothing more until it is enabled again.
+  int hidden_offers = 0;
+  bit watch_hidden = 0;
+  int stop_cases = 0;
+
+  function automatic logic unit_offer(int unit);
+    return unit == 0 ? sym0_valid : unit == 1 ? sym1_valid : fft_strip_valid;
+  endfunction
+
+  function automatic logic unit_ready(int unit);
+    return unit == 0 ? sym0_ready : unit == 1 ? sym1_ready : fft_strip_ready;
+  endfunction
+
+  always @(posedge clk)
+    if (watch_hidden && paused >= 0 && paused <= 2 && unit_offer(paused)) hidden_offers++;
+
+  task automatic hold_receiver(int unit, bit held);
+    if (unit < 2) begin
+      sym_grant[unit] = 0;
+      sym_mode[unit] = held ? READY_HELD : READY_HIGH;
+    end else begin
+      engine.strip_grant = 0;
+      engine.strip_mode = held ? engine.STRIP_HELD : engine.STRIP_HIGH;
+    end
+  endtask
+
+  task automatic grant_receiver(int unit);
+    if (unit < 2) sym_grant[unit] = 1;
+    else engine.strip_grant = 1;
+  endtask
+
+  task automatic stop_with_offer(int unit, int offset);
+    int waited;
+    int resp;
+    bit [31:0] value;
+    checks_held = 1;
+    while (check_busy) @(posedge clk);
+    if (unit == 2) engine.watch_ready = 0;
+    #(DRIVE_DELAY);
+    hold_receiver(unit, 1);
+    waited = 0;
+    while (!unit_offer(unit) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400) report($sformatf("unit %0d made no offer to hold", unit));
+    wait_cycles(3);
+
+    // CTRL cleared with the ready raised once at the offset
+    value = ctrl_value & ~(32'h1 << unit);
+    axi_acquire();
+    fork
+      axi.write(ADDR_CTRL, value, 4'hF, resp);
+      begin
+        @(axi.accepted);
+        wait_cycles(offset);
+        #(DRIVE_DELAY);
+        grant_receiver(unit);
+      end
+    join
+    axi_release();
+    if (resp != OKAY) report($sformatf("CTRL write stopping unit %0d: %s", unit, response_name(resp)));
+    ctrl_value = value;
+    wait_cycles(3);
+
+    // A unit that still offers runs until the offer is taken.
+    if (unit_offer(unit)) begin
+      #(DRIVE_DELAY);
+      grant_receiver(unit);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!(unit_offer(unit) && unit_ready(unit)) && waited < 8);
+      if (waited >= 8) report($sformatf("unit %0d withdrew its offer when the ready rose (offset %0d)", unit, offset));
+    end
+    #(DRIVE_DELAY);
+    paused_offers = 0;
+    paused_takes = 0;
+    hidden_offers = 0;
+    paused = unit;
+    hold_receiver(unit, 0);
+    watch_hidden = 1;
+    wait_cycles(40);
+    watch_hidden = 0;
+    if (hidden_offers != 0)
+      report($sformatf("unit %0d showed an offer for %0d cycles after it stopped (offset %0d)", unit, hidden_offers,
+                       offset));
+    if (paused_takes != 0)
+      report($sformatf("unit %0d took %0d values after it stopped (offset %0d)", unit, paused_takes, offset));
+    paused = -1;
+    set_ctrl(ctrl_value | (32'h1 << unit));
+    if (unit == 2) engine.watch_ready = 1;
+    checks_held = 0;
+    stop_cases++;
+    wait_cycles(20 + offset % 4);
+  endtask
+
   task automatic test_units();
     int tags [$];
     int functional [4];
@@ -2306,6 +2543,26 @@ module outhaul_tb;
     check_prs_accounts(0);
     check_cir_accounts();
     check_lane_counters("after the pauses");
+
+    // Lanes and the strip port stopped with an offer held
+    traffic(0, tags, '{24, 64});
+    traffic(1, tags, '{64, 40});
+    queue_prs(prs_frame(14, offset_of(14, 2), 5000, 6));
+    wait_cycles(200);
+    for (int offset = 0; offset < 16; offset++) begin
+      stop_with_offer(0, offset);
+      stop_with_offer(1, offset);
+    end
+    while (!fft_strip_valid) @(posedge clk);
+    wait_cycles(100);
+    for (int offset = 0; offset < 16; offset++) stop_with_offer(2, offset);
+    stop_traffic();
+    drain_lanes();
+    wait_fft_idle();
+    drain_checks();
+    if (prs_taken != 2) report($sformatf("%0d PRS frames stripped after the stops, expected 2", prs_taken));
+    check_prs_accounts(0);
+    $display("cycle %0d: %0d stops with an offer held", cycle, stop_cases);
 
     // Test mode bypasses the reset synchronizers, so every reset acts at
     // once and the core readies rise two cycles sooner.
@@ -2371,6 +2628,10 @@ module outhaul_tb;
         quiet_until[lane][tag] = 0;
       end
     for (int e = 0; e < ENSEMBLES; e++) begin
+      prior_step[e] = STEP_RESET;
+      prior_result[e] = 0;
+      prior_count[e] = 0;
+      prior_until[e] = -1;
       estimated[e] = 0;
       strip_start[e] = -1;
       taken_last[e] = -1;
@@ -2431,6 +2692,9 @@ module outhaul_tb;
     if (engine.cir_refused_rested != 0)
       report($sformatf("fft_cir_ready was low for %0d cycles in frames sent after 4096 idle cycles",
                        engine.cir_refused_rested));
+    if (axi.freq_accesses > 0)
+      $display("cycle %0d: %0d FREQ accesses answered, the slowest in %0d axi_clk cycles (limit %0d)", cycle,
+               axi.freq_accesses, axi.freq_longest, axi.freq_limit);
     total = errors + axi.errors + engine.errors + lane0_score.errors + lane1_score.errors + fft_score.errors;
     $display("cycle %0d: bench %0d errors, axi %0d, fft engine %0d, lanes %0d and %0d, fft link %0d", cycle,
              errors, axi.errors, engine.errors, lane0_score.errors, lane1_score.errors, fft_score.errors);
