@@ -2,10 +2,15 @@ include = ["signoff/outhaul_sync.limits.toml", "signoff/outhaul_sync.feed_points
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# A trial layout in another folder is judged with -D stage=FOLDER.
+[vars]
+synth = "build/synth"
+stage = "build/outhaul_sync"
+
 [files]
-synth = "build/synth/outhaul_sync.synth.v"
-def = "build/outhaul_sync/finish/outhaul_sync.def"
-gds = "build/outhaul_sync/finish/outhaul_sync.gds"
+synth = "$synth/outhaul_sync.synth.v"
+def = "$stage/finish/outhaul_sync.def"
+gds = "$stage/finish/outhaul_sync.gds"
 
 # MACROS
 [[macro]]
