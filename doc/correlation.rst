@@ -37,8 +37,14 @@ and the technology LEF.
 * Wires without a layer, as the placement estimate sees them, take the mean of
   Metal2 to Metal5, and clock wires the mean of Metal4 and Metal5.
 
-The crowding u of each layer is the one figure taken from the routed block. We
-solved it from the fitted capacitance of two layouts and took the mean.
+The crowding u of each layer is the one figure taken from the routed block. It
+is the share that gives the layer's measured capacitance against sign-off's
+extraction, at the upper end of its 95% interval. We measured two routed
+layouts and took the larger figure of the two, rounded up, since the set-up
+must never be more optimistic than extraction. Metal5 is the exception. It
+measured 0.28 on the final layout and 0.36 on the earlier one, and 0.36 would
+put the final layout 11% over its extraction, so Metal5 takes 0.30. Metal1
+carries no signal wire and keeps 0.5.
 
 .. list-table:: Capacitance from the rules
    :header-rows: 1
@@ -49,92 +55,198 @@ solved it from the fitted capacitance of two layouts and took the mean.
      - crowding u
      - set-up value
    * - Metal2
-     - 0.1352 fF/um
+     - 0.1351 fF/um
      - 0.0588 fF/um
      - 0.20
      - 0.1481 fF/um
    * - Metal3
      - 0.1350 fF/um
      - 0.0487 fF/um
-     - 0.47
-     - 0.1785 fF/um
+     - 0.41
+     - 0.1681 fF/um
    * - Metal4
      - 0.1354 fF/um
-     - 0.0472 fF/um
-     - 0.27
-     - 0.1419 fF/um
+     - 0.0471 fF/um
+     - 0.33
+     - 0.1525 fF/um
    * - Metal5
      - 0.1347 fF/um
      - 0.0466 fF/um
-     - 0.31
-     - 0.1478 fF/um
+     - 0.30
+     - 0.1460 fF/um
 
-The previous set-up took the larger of the platform's correlated figure and the
-technology LEF's value for each layer. Both lay far above the rules in
-resistance (up to 2.5 ohm/um on Metal2), and the platform's Metal5 capacitance
-was 42% below extraction, so the long Metal5 wires were underrated.
+The signal wire estimate is then 0.1537 fF/um and the clock wire estimate
+0.1493 fF/um.
 
-We take every routed signal net of 100 um or more that has no non-default rule
-(13,881 nets). For each net the routed length on each layer and the number of
-vias in each cut layer are read from the database, and its total capacitance
-(couplings counted as grounded, as the timer does) and the sum of its
-resistors from the SPEF. A least-squares fit over the nets gives the
-capacitance per micron of each layer, and the resistance per micron of each
-layer with the resistance of each cut. As a cross-check we also divide the
-capacitance of the nets that run 90% or more on one layer by their length.
-The flow's value of a layer should lie within 5% of the fitted one.
+Sign-off is the reference, because the block is signed off on its extraction.
+The router's extraction reads the same rules but gives Metal2 about 6% more
+capacitance, for two reasons.
+
+* The router counts the standard cells' Metal1 shapes as conductors below a
+  wire, and sign-off sees only routed and supply wires. A lone 100 um Metal2
+  wire over a block of cells measured 11.18 fF in the router and 8.97 fF in
+  sign-off (+25%), and the same wire over bare supply rails 9.09 fF and
+  8.97 fF. Metal3 over cells was 3.3% higher and Metal4 1.7%. Short nets,
+  which run mostly on Metal2 just above the cells, differ most. Nets under
+  10 um carry 16% more capacitance in the router's SPEF, and nets of 300 um
+  or more 0.3% more.
+* The two interpolate the rules' spacing table differently. Two Metal2 wires
+  0.28 um apart measured 15.03 fF each in the router and 15.79 fF in sign-off
+  (-4.9%), while lone wires and wires at minimum spacing agree within 0.2%.
+
+Both SPEFs list each coupling under both of its nets and give every net a
+total equal to its ground and coupling capacitance. Sign-off turns couplings
+under 0.1 fF into ground capacitance, which leaves the totals unchanged. Both
+typical files have a capacitance unit of 1 pF.
+
+We take every routed signal net of 100 um or more that has no non-default
+rule (13,881 nets on the final layout). For each net the database gives the
+routed length on each layer and the vias in each cut layer, and the SPEF its
+total capacitance and the sum of its resistors.
+
+A fit against the lengths alone does not give a layer's capacitance, because
+the capacitance per micron depends on how closely the layer is packed, and
+that changes from layout to layout. The earlier layout has neighbours on the
+adjacent track along 28% of its Metal5 wire, against 18% on the final layout,
+and its Metal5 capacitance is 10% higher. A fit by length also lays the vias
+and pin shapes of a net on the layers that it uses most.
+
+The check therefore predicts each net's capacitance from its geometry. Each
+side of each wire takes the rules' value at the spacing of its nearest
+neighbour, signal or supply, and the nets' capacitance is then fitted
+against these predictions, one factor per layer. Each net is weighted by the
+inverse of its length. The factor holds what the table leaves out (wires
+above and below, vias and pins), and it stays the same from one layout to the
+next. A layer's measured value is its factor times the rules' mean value at
+the routed spacing. Resistance is fitted against the lengths and the vias of
+each cut layer with the same weights. The flow's value of a layer should lie
+within 5% of the measured one, and the check also fails when the 95% interval
+of a figure is wider than 2%.
+
+.. list-table:: Layer factors on the two layouts
+   :header-rows: 1
+
+   * - layer
+     - sign-off, final
+     - sign-off, earlier
+     - router, final
+     - router, earlier
+   * - Metal2
+     - 0.935
+     - 0.933
+     - 0.996
+     - 0.997
+   * - Metal3
+     - 1.013
+     - 1.007
+     - 1.027
+     - 1.022
+   * - Metal4
+     - 1.032
+     - 1.036
+     - 1.017
+     - 1.022
+   * - Metal5
+     - 0.963
+     - 0.971
+     - 0.971
+     - 0.977
+
+.. list-table:: Against sign-off's typical SPEF, final layout
+   :header-rows: 1
+
+   * - layer
+     - capacitance, flow / measured
+     - 95% interval
+     - difference
+     - resistance, flow / measured
+     - difference
+   * - Metal2
+     - 0.1481 / 0.1462 fF/um
+     - ±0.0006
+     - +1.3%
+     - 0.440 / 0.438 ohm/um
+     - +0.4%
+   * - Metal3
+     - 0.1681 / 0.1635 fF/um
+     - ±0.0003
+     - +2.8%
+     - 0.440 / 0.443 ohm/um
+     - -0.6%
+   * - Metal4
+     - 0.1525 / 0.1483 fF/um
+     - ±0.0002
+     - +2.8%
+     - 0.440 / 0.440 ohm/um
+     - +0.1%
+   * - Metal5
+     - 0.1460 / 0.1416 fF/um
+     - ±0.0002
+     - +3.1%
+     - 0.440 / 0.440 ohm/um
+     - -0.1%
+   * - Via1 to Via4
+     -
+     -
+     -
+     - 20.0 / 20.04 to 20.11 ohm
+     - -0.2% to -0.6%
 
 .. list-table:: Against the router's extraction, final layout
    :header-rows: 1
 
    * - layer
-     - wire in the sample
-     - resistance, flow / fitted
-     - capacitance, flow / fitted
-     - capacitance difference
+     - capacitance, flow / measured
+     - 95% interval
+     - difference
+     - resistance, flow / measured
+     - difference
    * - Metal2
-     - 323 mm
-     - 0.440 / 0.437 ohm/um
-     - 0.1481 / 0.1409 fF/um
-     - +5.1% (miss)
+     - 0.1481 / 0.1558 fF/um
+     - ±0.0006
+     - -4.9%
+     - 0.440 / 0.438 ohm/um
+     - +0.4%
    * - Metal3
-     - 956 mm
+     - 0.1681 / 0.1659 fF/um
+     - ±0.0002
+     - +1.4%
      - 0.440 / 0.439 ohm/um
-     - 0.1785 / 0.1729 fF/um
-     - +3.3%
+     - +0.2%
    * - Metal4
-     - 1,134 mm
+     - 0.1525 / 0.1461 fF/um
+     - ±0.0002
+     - +4.4%
      - 0.440 / 0.440 ohm/um
-     - 0.1419 / 0.1425 fF/um
-     - -0.4%
+     - +0.1%
    * - Metal5
-     - 1,514 mm
+     - 0.1460 / 0.1428 fF/um
+     - ±0.0001
+     - +2.3%
      - 0.440 / 0.440 ohm/um
-     - 0.1478 / 0.1367 fF/um
-     - +8.1% (miss)
+     - +0.1%
    * - Via1 to Via4
-     - 223,190 vias
-     - 20.0 / 19.93 to 19.98 ohm
      -
      -
+     -
+     - 20.0 / 19.94 to 19.98 ohm
+     - +0.1% to +0.3%
 
-Over the whole sample the flow's values give 603 pF where extraction finds
-590 pF (+2.2%), and 6.19 Mohm where it finds 6.18 Mohm (+0.2%). Before the
-change the same sums were -10.9% and +35.9%.
+Over the sample of the final layout the flow's values give 602.6 pF where
+sign-off finds 584.9 pF (+3.0%) and the router 589.9 pF (+2.1%).
 
-* Every resistance now lies within 0.7% of the fit, against +44% to +477%
-  before.
-* Two capacitance figures still miss, both on the pessimistic side. The fit of
-  one layer moves by more than the tolerance from one layout to the next,
-  because the lengths on the four layers rise and fall together from net to
-  net. Over three layouts the fitted Metal5 value ran from 0.137 to
-  0.155 fF/um and the Metal2 value from 0.141 to 0.155 fF/um, so no fixed
-  value holds all of them within 5%.
-* The single-layer figures differ from the fit by up to 15%, since those nets
-  also carry their vias and pin shapes.
-* Against sign-off's typical SPEF the capacitance differences are +10.2%,
-  +4.6%, -2.5% and +9.3% on Metal2 to Metal5, and the resistance figures lie
-  within 0.7%.
+* Every figure of the final layout lies within 5% of both extractions, and
+  every capacitance at or above sign-off's.
+* Metal2 sits 4.9% under the router's extraction, which sees the cells below
+  it. A layout with more Metal2 over cells can fail ``make correlation`` on
+  Metal2 while ``make correlation-signoff`` passes.
+* On the earlier layout the set-up lies within 1.7% of sign-off on Metal2 to
+  Metal4, but 6.1% under it on Metal5 (0.1460 against 0.1555 fF/um), where
+  that layout is more crowded. Estimates of long Metal5 wires on such a
+  layout are optimistic by that much.
+* Before this change the set-up had 0.47 on Metal3 and 0.27 on Metal4, fitted
+  by length against the router's extraction. Against sign-off that put
+  Metal3 9.2% over and Metal4 4.3% under the measured value.
 
 Stage timing
 ------------

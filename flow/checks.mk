@@ -94,8 +94,8 @@ xcheck-bad:
 # Layers and stages against the flow's own extraction, then against sign-off's.
 CORRELATION_DIR := $(CHECKS_DIR)/correlation
 CORRELATION_STAGES := cts
-CORRELATE_LAYERS = LAYOUT_DB=$(ROUTED_DB) RC_FILE=$(TECH_DIR)/rc.tcl SPEF_FILE=$(1) REPORT_FILE=$(CORRELATION_DIR)/$(2).rpt \
-    $(PNR_RUN) scripts/correlate_layers.tcl > $(CORRELATION_DIR)/$(2).log 2>&1 || status=1; \
+CORRELATE_LAYERS = LAYOUT_DB=$(ROUTED_DB) RC_FILE=$(TECH_DIR)/rc.tcl TECH_FILE=$(TECH_DIR)/tech.tcl SPEF_FILE=$(1) \
+    REPORT_FILE=$(CORRELATION_DIR)/$(2).rpt $(PNR_RUN) scripts/correlate_layers.tcl > $(CORRELATION_DIR)/$(2).log 2>&1 || status=1; \
     sed -n '/^layer /,$$p' $(CORRELATION_DIR)/$(2).rpt
 CORRELATE_STAGES = CORRELATE_ROLE=routed ENDPOINT_FILE=$(CORRELATION_DIR)/$(1)_endpoints.tsv SPEF_SLOW=$(2) SPEF_FAST=$(3) \
     $(PNR_RUN) scripts/correlate_stages.tcl > $(CORRELATION_DIR)/$(1)_endpoints.log 2>&1 \

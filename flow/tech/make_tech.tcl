@@ -117,12 +117,15 @@ foreach cell [concat $clock_buffers $clock_root_buffer $hold_cells $clock_gate_c
 # rules' own value for a wire of the layer's width. Capacitance is read from the rules'
 # table for a wire over the layer below: each side counts its coupling as grounded, and
 # has a neighbour at minimum spacing over the share of its length that the layer's
-# crowding gives, and none within reach elsewhere. The crowding of each layer comes from
-# the fit of the routed block in the correlation record.
+# crowding gives, and none within reach elsewhere.
+# Each crowding figure is the larger of two routed layouts' measurements against
+# sign-off's extraction, rounded up. Metal5 ran 0.28 on the sign-off layout and 0.36 on
+# the older one, and 0.36 would put the sign-off layout 11% over its extraction, so it
+# takes 0.30. Metal1 carries no signal wire.
 set rules_file [need_file $platform_dir/rcx_patterns.rules]
 set rules_text [read_text $rules_file]
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-array set crowding {Metal1 0.5 Metal2 0.20 Metal3 0.47 Metal4 0.27 Metal5 0.31}
+array set crowding {Metal1 0.5 Metal2 0.20 Metal3 0.41 Metal4 0.33 Metal5 0.30}
 
 # Rows of one rules table as {spacing coupling fringe resistance}, in um, pF/um and kohm/um.
 proc rules_table {text number context} {
