@@ -72,18 +72,26 @@ Disabling a unit
 ----------------
 
 Each ``CTRL`` bit stops the clock of its unit (lane 0, lane 1, phase reference,
-impulse unit). The chip can rely on the following while a bit is clear:
+impulse unit). The unit stops at the first edge after the bit is cleared at
+which it has no output offered or every offer is taken, so a stop never
+withdraws an offer. The chip can rely on the following once the unit has
+stopped:
 
 * The unit's handshake outputs are low. ``chanN_ready``, ``fft_prs_ready`` and
-  ``fft_cir_ready`` do not take transfers, and ``symN_valid`` and
-  ``fft_strip_valid`` fall even while a value is offered. The symbol buffer and
-  the engine must therefore accept a valid that falls without a handshake.
-* The unit's registers and memories hold while its clock is stopped, so a
-  value that was offered is offered again once the bit is set.
+  ``fft_cir_ready`` do not take transfers. ``symN_valid`` and
+  ``fft_strip_valid`` fall only after a handshake, so the symbol buffer and the
+  engine see no valid that falls without one.
+* A stripped frame on ``fft_strip`` can pause in the middle and goes on once
+  the bit is set again. valid/ready allows this, and the engine must accept it.
+* The unit's registers and memories hold while its clock is stopped, so an
+  offer made on the stopping edge is shown once the bit is set.
 * Its counters and ``IRQ_STATUS`` bits take no events, and AXI accesses to its
-  memories return SLVERR.
-* Step updates for a disabled lane wait in the impulse unit, and a disabled
-  impulse unit sends none.
+  memories return SLVERR. The SLVERR follows the ``CTRL`` bit itself, also
+  while the unit still runs to finish an offer.
+* A step update for a disabled lane is never taken, so the impulse unit keeps
+  running with its own bit cleared until that lane is enabled again and takes
+  the update. A receiver that holds its ready low keeps its unit running in
+  the same way. A stopped impulse unit sends no step update.
 
 Power
 -----

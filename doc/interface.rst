@@ -149,11 +149,17 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
   burst spacing rule above is kept.
-* An owner access (a ``FREQ`` access or a step update) that has waited 64
+* An owner access (a ``FREQ`` access or a step update) that has waited 63
   cycles for the lane's state macro makes the lane hold ``chanN_ready`` low
-  until the access is made. With the spacing rule broken on every round, an AXI
-  access to ``FREQ`` is still answered within 140 ``axi_clk`` cycles of its
-  address and data. A channelizer that keeps the rule never meets this case.
+  until the access is made, and it is made within 112 cycles. With the spacing
+  rule broken on every round, an AXI access to ``FREQ`` that meets an idle
+  bridge still has its response offered within 63 ``axi_clk`` cycles of the
+  edge that accepts the later of its address and data (seen by the master at
+  the 64th edge), and within 127 (seen at the 128th) when it waits behind
+  another ``FREQ`` access, such as a read accepted together with a ``FREQ``
+  write. Both
+  figures assume ``axi_bready`` and ``axi_rready`` high. A channelizer that
+  keeps the rule never meets this case.
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the
@@ -250,9 +256,9 @@ AXI4-Lite (south edge, on ``axi_clk``)
 * The slave handles one access at a time. A write needs both its address and
   its data. When a write and a read are both waiting, the write goes first.
 * An access is outstanding from its acceptance until its response is offered.
-  Its response is offered 8 ``clk`` cycles (4 ``axi_clk`` cycles) after the
-  acceptance, as measured in the simulator's ``bridge_resets`` test at commit
-  ef53506 for a write and a read.
+  Its response is offered 14 ``clk`` cycles (7 ``axi_clk`` cycles) after the
+  acceptance, as measured in the simulator's ``bridge_resets`` test on the RTL
+  with the handshake reset for a write and a read (8 cycles before it).
 * Address bits [1:0] are ignored. A write whose ``axi_wstrb`` is not 4'b1111
   changes nothing and returns SLVERR at any address.
 * Responses are OKAY, SLVERR and DECERR. SLVERR is returned for a partial
@@ -378,8 +384,9 @@ With LANES = 1, ``LANE1_DROP`` and ``LANE1_NOSTART`` return DECERR as well,
 while ``CTRL[1]`` stays read-write. Tags 19 to 63 of ``FREQ`` and every other
 address are unmapped (DECERR).
 
-* The counters and ``IRQ_STATUS`` take a unit's events only while its ``CTRL``
-  bit is set.
+* The counters and ``IRQ_STATUS`` take a unit's events only while the unit
+  runs, which includes the cycles after its ``CTRL`` bit is cleared until its
+  last offer is taken.
 * ``NULL_CFG`` should be changed only while the lanes are idle. The block end
   at which a change takes effect is free.
 
@@ -427,22 +434,44 @@ Where requests meet
        ensemble. The ensemble's next frame is taken as usual.
    * - AXI access outstanding when ``rst_n`` falls, sent to the core or
        still held
-     - Completes with SLVERR once the AXI side sees the core reset. A response
-       that the core gave before that (at most 4 ``clk`` cycles after
-       ``rst_n`` falls) may still be OKAY. A write may or may not have taken
-       effect.
+     - Completes with SLVERR once the AXI side sees the core reset, at the
+       second ``axi_clk`` edge after ``rst_n`` falls. A response that the core
+       gave before that stands: one offered on the first or second
+       ``axi_clk`` edge after ``rst_n`` falls may still be OKAY. A write may
+       or may not have taken effect.
+   * - access accepted on the first or second ``axi_clk`` edge after ``rst_n``
+       falls
+     - The readies are still high on these two edges. The access never
+       reaches the core and completes with SLVERR.
    * - response already offered when ``rst_n`` falls
      - Kept until its handshake, as AXI requires.
    * - lone write address or write data beat when ``rst_n`` falls
-     - Stays held until its partner arrives.
-   * - AXI access outstanding when ``axi_aresetn`` falls
-     - The core finishes the access but no response is given. A write has
-       taken effect completely or not at all, and the core never sees a
-       partial address or data.
+     - Stays held until its partner arrives. The readies reopen at the first
+       ``axi_clk`` edge after the sweep (516 ``clk`` cycles after ``rst_n``
+       rises in the simulator's ``core_reset`` test), and the write then
+       completes with OKAY.
+   * - AXI access outstanding when ``axi_aresetn`` falls, taken by the core
+     - The core finishes the access once, but no response is given. A write
+       has taken effect completely, and the core never sees a partial address
+       or data.
+   * - AXI access whose request is raised on the edge at which
+       ``axi_aresetn`` falls
+     - May or may not be performed. If it is, it is performed once and
+       completely, with no response.
+   * - AXI access accepted but not yet sent to the core when ``axi_aresetn``
+       falls
+     - Dropped, with no response.
+   * - first access after ``axi_aresetn`` rises
+     - The readies rise after the fifth ``axi_clk`` edge after
+       ``axi_aresetn`` rises, so the first access is accepted on the sixth.
+       An access that finds the core still busy with one cut by the reset
+       waits until the core has finished it.
    * - ``CTRL`` bit cleared while its unit offers ``symN_valid``,
        ``fft_strip_valid`` or a step update
-     - The offer stays until it is taken, and the unit stops on that edge.
-       Readies of the unit fall in the cycle after it stops.
+     - Every offer stays until it is taken, and the unit stops on the edge at
+       which no offer is left. Until then it runs as usual. Readies of the unit
+       fall in the cycle after it stops. A step update for a disabled lane is
+       never taken, so the impulse unit runs until that lane is enabled again.
    * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
        ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
      - SLVERR; nothing changes.

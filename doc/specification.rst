@@ -276,18 +276,32 @@ swaps the state:
 * The lane takes at most one step update every 4 cycles. When a ``FREQ``
   access and a step update both wait, they take turns.
 * A burst start that must wait for the macro, because the spacing rule was
-  broken, lets one pending owner access go first. The latency of that burst is
-  then not guaranteed.
+  broken, lets one pending owner access go first once the swap ahead of it has
+  ended. The latency of that burst is then not guaranteed.
 * An owner access for the tag of a sample that waits for the macro is held
-  back, because that sample was accepted before the access. When an owner
-  access has waited 64 cycles, the lane holds ``chanN_ready`` low until the
-  access has been made. The samples already accepted then start their swaps,
-  and the access takes the first free macro cycle after them. An owner access
-  therefore waits at most 112 cycles, and an AXI access to ``FREQ`` is
-  answered within 140 ``axi_clk`` cycles of its address and data, whether or
-  not the channelizer keeps the spacing rule. While the rule is kept no access
-  waits 64 cycles, so the lane never holds ``chanN_ready`` low for an owner
+  back, because that sample was accepted before the access.
+* Every cycle in which an owner access is pending after the sweep counts as a
+  cycle of waiting, held back or not. From the 63rd such cycle on, the lane
+  holds ``chanN_ready`` low until the access has been made, so the ready is
+  low from the 64th. The samples already accepted then start their swaps, and
+  the access takes the first free macro cycle after them.
+* An owner access is therefore made at the latest in its 112th cycle of
+  waiting: a swap that started in the 62nd cycle, one cycle yielded to the
+  other owner, the swaps of the two samples in the input register and its
+  skid buffer, the second again after a yielded cycle, and then the access
+  (62 + 16 + 1 + 16 + 1 + 16 = 112). While the spacing rule is kept no access
+  waits 63 cycles, so the lane never holds ``chanN_ready`` low for an owner
   access.
+* An AXI access to ``FREQ`` that meets an idle bridge, with ``axi_bready`` or
+  ``axi_rready`` high, has its response offered at most 63 ``axi_clk`` cycles
+  after the edge that accepts the later of its address and data, so the
+  master sees it at the 64th edge at the latest, whether or not the
+  channelizer keeps the spacing rule. The bridge takes 12 ``clk`` cycles to the lane and
+  back, and 2 more for a read, the lane at most 112, and the response waits
+  for an ``axi_clk`` edge. Every ``FREQ`` access ahead of it in the bridge
+  adds at most 64 ``axi_clk`` cycles, so a read accepted together with a
+  ``FREQ`` write has its response offered within 127 (seen at the 128th
+  edge).
 * After a core reset the lane writes all 256 words (``step`` = 2^31, every
   other field zero) before it raises ``chanN_ready``.
 
@@ -462,39 +476,89 @@ Control
 -------
 
 ``axi_control`` holds the AXI4-Lite slave on ``axi_clk``, a request bridge, and
-the register file on ``clk``. Both clocks come from one source, so the bridge
-signals are timed single-cycle paths and need no synchronizer.
+the register file on ``clk``. Both clocks come from one source, and ``axi_clk``
+rises with every other ``clk`` edge, so every path between the domains is
+timed at one ``clk`` period (9.009 ns) and the bridge needs no synchronizer
+for its data.
 
-* The bridge is a four-phase request and acknowledge. The AXI side latches the
-  address, data and direction in registers without reset, then raises the
-  request. A new request rises only after the acknowledge has been seen low.
-* The core side copies the payload into its own registers when it sees the
-  request, performs the access and raises the acknowledge with the read data
-  and response.
+* The bridge is a four-phase request and acknowledge. The AXI side stages an
+  access for one ``axi_clk`` cycle, in which it loads the direction and with
+  it the address select, and raises the request on the next edge. The address
+  and data were loaded at their acceptance, earlier still. A new request is
+  staged only after the acknowledge has been seen low.
+* The core side samples the request into one flop with no logic in front of
+  it and uses only that copy. It copies the payload into its own registers on
+  the edge after the copy rises, performs the access, loads the response and
+  read data on the edge that enters its acknowledge state and raises the
+  acknowledge one cycle later from that state.
+* The AXI side samples the acknowledge into one flop in the same way and
+  takes the response on the edge after its copy rises.
+* The payload is therefore loaded at least one cycle of its own clock before
+  its strobe rises, and it holds while the strobe or the other side's copy of
+  it is high. The payload registers (address, data, direction, response and
+  read data) have no reset.
 * Each side's registers are reset only by their own domain's reset. The other
   domain's reset reaches each side through a two-stage level synchronizer
   (``reset_level_sync``), which samples it and is never used as a clear, and
   clears the handshake synchronously.
-* Every register that the other domain samples changes only on its own clock's
-  edge. The payload registers (address, data, direction, response and read
-  data) have no reset. The request on the AXI side, and the acknowledge, the
-  interrupt and the live flag on the core side, have no asynchronous clear and
-  are cleared synchronously by their domain's handshake reset.
-* The handshake reset is the domain's synchronized reset passed through one
-  more register without an asynchronous clear, so it is asserted and released
-  on the clock edge and its path into the handshake registers is timed. It
-  lags the synchronized reset by one cycle.
-* A reset assertion can still reach a handshake register's input in the cycle
-  in which it falls, through the domain's asynchronously cleared registers. The
-  handshake register then acts as the first stage of a synchronizer. The other
-  domain reads it one full period later, on a timed single-cycle path, and
-  sees a settled value, either the old one or the new.
+* The handshake reset of each domain is its synchronized reset passed through
+  one more register without an asynchronous clear. It clears the request on
+  the AXI side, and the acknowledge, the interrupt and the live flag on the
+  core side, on a clock edge. It lags the synchronized reset by one cycle.
+* In the cycle in which a reset is asserted, a register that the other domain
+  samples can still change late, because its input comes from the domain's
+  asynchronously cleared state, and the sampling flop can go metastable. The
+  request and the acknowledge are read only through their one sampling flop,
+  which then has a whole ``clk`` period to settle before any logic uses it.
+  ``core_irq`` and ``core_live`` each feed one flop as well. The payload is
+  never sampled in that cycle, because it is read only a cycle after the copy
+  of its strobe.
 * On the AXI side, a core reset seen while a complete access is outstanding
   ends the access with SLVERR, whether or not its request has been raised.
   While either reset is seen, the AXI readies stay low.
 * Every register that the core uses lives in the core domain and is reset by
   ``rst_n``. A reset of the AXI domain alone leaves the core running with its
   configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - source register and its reset
+     - receiving register
+   * - ``bridge_request``
+     - AXI to core
+     - ``axi_slave``, AXI handshake reset, synchronous
+     - ``request_seen`` in ``control_regs``
+   * - ``bridge_write``, address, data
+     - AXI to core
+     - ``axi_slave`` payload, no reset
+     - payload copy in ``control_regs``
+   * - ``axi_aresetn`` (pin)
+     - AXI to core
+     - none
+     - ``u_axi_reset_core`` first stage
+   * - ``bridge_ack``
+     - core to AXI
+     - ``control_regs``, core handshake reset, synchronous
+     - ``ack_seen`` in ``axi_slave``
+   * - ``bridge_response``, ``bridge_read_data``
+     - core to AXI
+     - ``control_regs`` payload, no reset
+     - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``
+   * - ``core_irq``
+     - core to AXI
+     - ``control_regs``, core handshake reset, synchronous
+     - ``axi_irq``
+   * - ``core_live``
+     - core to AXI
+     - ``control_regs``, core handshake reset, synchronous
+     - ``channels_open`` in ``axi_slave``
+   * - ``rst_n`` (pin)
+     - core to AXI
+     - none
+     - ``u_core_reset_axi`` first stage
 
 Clocks, resets and test
 -----------------------
@@ -516,15 +580,26 @@ Clocks, resets and test
   reset synchronizers, the run flags and the readies' enable terms run on the
   free clock.
 * A unit's run flag follows its ``CTRL`` bit, but it falls only between output
-  transfers: it is set while the bit is set, and once the bit is cleared it
-  falls at the first edge at which the unit offers no output or its offer is
-  taken. The outputs that count are ``symN_valid`` for a lane,
-  ``fft_strip_valid`` for the phase-reference unit and the step offer to the
-  lanes for the impulse unit. A cleared bit therefore never withdraws an
-  offer, and a receiver that never takes it keeps the unit running.
+  transfers. It is set while the bit is set, and once the bit is cleared it
+  falls at the first edge at which no output of the unit offers or every offer
+  is taken. The outputs that count are ``symN_valid`` for a lane,
+  ``fft_strip_valid`` for the phase-reference unit and both step offers to the
+  lanes for the impulse unit. An offer counts as taken with the ready that its
+  receiver drives, which for a step port is the lane's ready ANDed with the
+  lane's run flag. A cleared bit therefore never withdraws an offer, and a
+  receiver that never takes it keeps the unit running. A step waiting for a
+  disabled lane keeps the impulse unit running until that lane is enabled and
+  takes it.
+* While the bit is clear and the flag still set, the unit runs as usual: it
+  takes input, and its events are counted. Only the SLVERR of its macro
+  accesses follows the bit itself.
+* Every register and macro of a gated unit is on its gated clock, so a stopped
+  unit loses nothing (the lane's macro read register included). A stripped
+  frame can pause in the middle while the phase-reference unit is stopped.
 * Every handshake output of a gated unit passes one AND gate with the unit's
   run flag at the top level, so a stopped unit never shows a stale handshake.
-  These are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
+  The AND term is the clock gate's enable, never the ``CTRL`` bit. These
+  outputs are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
   ``fft_strip_valid``, ``fft_cir_ready`` and the step ports between the
   impulse unit and the lanes. The AND is the only gate between each of these
   outputs and its register, so the readies are one gate from their registers.

@@ -30,7 +30,8 @@ module axi_control #(
     output wire        axi_irq,
 
     // CONFIGURATION
-    output wire [3:0]  unit_enable,       // lane 0, lane 1, phase reference, impulse
+    input  wire [3:0]  unit_offer_waiting,
+    output wire [3:0]  unit_run,          // lane 0, lane 1, phase reference, impulse
     output wire [31:0] null_config,
     output wire [31:0] cir_config,
     output wire [15:0] pi_kp,
@@ -134,7 +135,8 @@ module axi_control #(
         .bridge_read_data      (bridge_read_data),
         .core_irq              (core_irq),
         .core_live             (core_live),
-        .unit_enable           (unit_enable),
+        .unit_offer_waiting    (unit_offer_waiting),
+        .unit_run              (unit_run),
         .null_config           (null_config),
         .cir_config            (cir_config),
         .pi_kp                 (pi_kp),

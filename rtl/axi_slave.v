@@ -41,6 +41,7 @@ module axi_slave (
     localparam STATE_IDLE    = 2'd0;
     localparam STATE_REQUEST = 2'd1;
     localparam STATE_RESPOND = 2'd2;
+    localparam STATE_STAGE   = 2'd3;
 
     reg  [1:0]  state;
     reg         channels_open;     // no reset seen, core sweep done
@@ -51,6 +52,8 @@ module axi_slave (
     reg  [13:0] write_address;
     reg  [13:0] read_address;
     reg  [31:0] write_data;
+    reg         handshake_rst_n;   // axi_rst_n one edge later, no asynchronous clear
+    reg         ack_seen;          // bridge_ack sampled on axi_clk
 
     wire [3:0] unused_address_bits = {axi_awaddr[1:0], axi_araddr[1:0]};
 
@@ -70,12 +73,31 @@ module axi_slave (
     wire write_waiting = write_address_held & write_data_held;
     wire read_waiting  = read_address_held & ~write_waiting;
 
-    wire launch = (state == STATE_IDLE) & channels_open & axi_core_rst_n & ~bridge_ack
-                & (write_waiting ? write_strobe_full : read_waiting);
-    wire answered = (state == STATE_REQUEST) & (bridge_ack | ~axi_core_rst_n);
+    // An access is staged one edge before its request rises, so that the
+    // direction and address are settled while the request or the core's copy
+    // of it is high.
+    wire stage = (state == STATE_IDLE) & channels_open & axi_core_rst_n & ~ack_seen
+               & (write_waiting ? write_strobe_full : read_waiting);
+    wire launch = (state == STATE_STAGE) & axi_core_rst_n;
+    wire answered = (state == STATE_REQUEST) & (ack_seen | ~axi_core_rst_n);
 
     assign bridge_address = bridge_write ? write_address : read_address;
     assign bridge_data    = write_data;
+
+    // HANDSHAKE RESET AND ACKNOWLEDGE
+    // The acknowledge enters through this one flop alone, so that a value
+    // that changed late at a core reset settles here before any logic uses it.
+    always @(posedge axi_clk) begin
+        handshake_rst_n <= axi_rst_n;
+    end
+
+    always @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            ack_seen <= 1'b0;
+        end else begin
+            ack_seen <= bridge_ack;
+        end
+    end
 
     // CHANNEL GATE
     always @(posedge axi_clk or negedge axi_rst_n) begin
@@ -98,7 +120,7 @@ module axi_slave (
         if (read_address_taken) begin
             read_address <= axi_araddr[15:2];
         end
-        if (state == STATE_IDLE) begin
+        if (stage) begin
             bridge_write <= write_waiting;
         end
     end
@@ -128,8 +150,8 @@ module axi_slave (
 
             case (state)
                 STATE_IDLE: begin
-                    if (launch) begin
-                        state <= STATE_REQUEST;
+                    if (stage) begin
+                        state <= STATE_STAGE;
                     end else if (write_waiting && (!write_strobe_full || !axi_core_rst_n)) begin
                         axi_bvalid <= 1'b1;
                         axi_bresp  <= RESP_SLVERR;
@@ -140,6 +162,10 @@ module axi_slave (
                         axi_rdata  <= 32'd0;
                         state      <= STATE_RESPOND;
                     end
+                end
+
+                STATE_STAGE: begin
+                    state <= launch ? STATE_REQUEST : STATE_IDLE;
                 end
 
                 STATE_REQUEST: begin
@@ -174,11 +200,11 @@ module axi_slave (
     end
 
     // REQUEST AND INTERRUPT
-    // The request is cleared on a clock edge, not asynchronously, because the
-    // core samples it on every clk edge. The same holds for the acknowledge on
-    // the core side.
+    // The request is cleared by the handshake reset on a clock edge, not
+    // asynchronously, because the core samples it on every clk edge. The same
+    // holds for the acknowledge on the core side.
     always @(posedge axi_clk) begin
-        if (!axi_rst_n) begin
+        if (!handshake_rst_n) begin
             bridge_request <= 1'b0;
         end else begin
             bridge_request <= launch | ((state == STATE_REQUEST) & ~answered);

@@ -18,7 +18,8 @@ module control_regs #(
     output reg         core_live,
 
     // CONFIGURATION
-    output wire [3:0]  unit_enable,
+    input  wire [3:0]  unit_offer_waiting,    // offer made and not taken
+    output reg  [3:0]  unit_run,
     output wire [31:0] null_config,
     output wire [31:0] cir_config,
     output wire [15:0] pi_kp,
@@ -79,9 +80,26 @@ module control_regs #(
     reg [13:0] core_address;
     reg [31:0] core_data;
 
+    reg        handshake_rst_n;       // core_rst_n one edge later, no asynchronous clear
+    reg        request_seen;          // bridge_request sampled on clk
     reg  [2:0] state;
     reg  [2:0] next_state;
-    wire       take_request = (state == STATE_IDLE) & bridge_request & core_axi_rst_n;
+    wire       take_request = (state == STATE_IDLE) & request_seen & core_axi_rst_n;
+
+    // HANDSHAKE RESET AND REQUEST
+    // The request enters through this one flop alone, so that a value that
+    // changed late at an AXI reset settles here before any logic uses it.
+    always @(posedge clk) begin
+        handshake_rst_n <= core_rst_n;
+    end
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            request_seen <= 1'b0;
+        end else begin
+            request_seen <= bridge_request;
+        end
+    end
 
     always @(posedge clk) begin
         if (take_request) begin
@@ -120,7 +138,6 @@ module control_regs #(
     reg  [31:0] prs_skips;
     reg  [31:0] cir_drops;
 
-    assign unit_enable = ctrl;
     assign null_config = {4'd0, null_fields};
     assign cir_config  = {12'd0, cir_fields};
     assign pi_kp       = kp;
@@ -222,7 +239,7 @@ module control_regs #(
                 end
             end
             STATE_ACK: begin
-                if (!bridge_request || !core_axi_rst_n) begin
+                if (!request_seen || !core_axi_rst_n) begin
                     next_state = STATE_IDLE;
                 end
             end
@@ -244,8 +261,10 @@ module control_regs #(
         end
     end
 
+    // The answer is loaded on the edge that enters ACK, a cycle before the
+    // acknowledge rises, and holds until the next access is taken.
     always @(posedge clk) begin
-        if (answer_due) begin
+        if (answer_due && !answer_dropped) begin
             if (state == STATE_UNIT) begin
                 bridge_response  <= RESP_OKAY;
                 bridge_read_data <= core_write ? 32'd0 : unit_read_data;
@@ -307,17 +326,30 @@ module control_regs #(
         end
     end
 
+    // RUN FLAGS
+    // A run flag rises with its CTRL bit but falls only once the unit has no
+    // offer waiting, so that clearing the bit never withdraws an offer.
+    wire [3:0] ctrl_next = (register_write && word_index == 6'd1) ? core_data[3:0] : ctrl;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            unit_run <= 4'hF;
+        end else begin
+            unit_run <= ctrl_next | (unit_run & unit_offer_waiting);
+        end
+    end
+
     // EVENTS
     // A stopped unit may hold a pulse output high, so every event counts only
-    // while its unit is enabled.
-    wire lane0_drop    = lane0_drop_pulse & ctrl[0];
-    wire lane1_drop    = lane1_drop_pulse & ctrl[1];
-    wire lane0_nostart = lane0_nostart_pulse & ctrl[0];
-    wire lane1_nostart = lane1_nostart_pulse & ctrl[1];
-    wire prs_estimate  = prs_estimate_pulse & ctrl[2];
-    wire prs_drop      = prs_drop_pulse & ctrl[2];
-    wire prs_skip      = prs_skip_pulse & ctrl[2];
-    wire cir_drop      = cir_drop_pulse & ctrl[3];
+    // while its unit runs.
+    wire lane0_drop    = lane0_drop_pulse & unit_run[0];
+    wire lane1_drop    = lane1_drop_pulse & unit_run[1];
+    wire lane0_nostart = lane0_nostart_pulse & unit_run[0];
+    wire lane1_nostart = lane1_nostart_pulse & unit_run[1];
+    wire prs_estimate  = prs_estimate_pulse & unit_run[2];
+    wire prs_drop      = prs_drop_pulse & unit_run[2];
+    wire prs_skip      = prs_skip_pulse & unit_run[2];
+    wire cir_drop      = cir_drop_pulse & unit_run[3];
 
     wire [2:0] irq_clear = (register_write && word_index == 6'd2) ? core_data[2:0] : 3'd0;
 
@@ -358,15 +390,16 @@ module control_regs #(
     end
 
     // BRIDGE OUTPUTS
-    // These are sampled on axi_clk, so the core reset clears them on a clock
-    // edge rather than asynchronously.
+    // These are sampled on axi_clk, so the handshake reset clears them on a
+    // clock edge rather than asynchronously. The acknowledge follows the
+    // registered state, so it cannot rise once a reset has cleared the state.
     always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!handshake_rst_n) begin
             bridge_ack <= 1'b0;
             core_irq   <= 1'b0;
             core_live  <= 1'b0;
         end else begin
-            bridge_ack <= (next_state == STATE_ACK);
+            bridge_ack <= (state == STATE_ACK);
             core_irq   <= |(irq_status & irq_enable);
             core_live  <= core_live | sweep_done;
         end

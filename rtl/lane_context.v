@@ -13,6 +13,7 @@ module lane_context (
     input  wire        live_valid,
     output wire        swap_allowed,
     output reg         sweep_done,
+    output reg         owner_hold,        // from the 63rd cycle of an owner wait
 
     input  wire        head_valid,
     input  wire        head_boundary,
@@ -81,6 +82,8 @@ module lane_context (
     reg         freq_turn;
     reg         owner_waiting;
     reg         yielded;
+    reg  [5:0]  freq_wait;
+    reg  [5:0]  step_wait;
     reg  [1:0]  freq_patch_delay;
     reg  [2:0]  step_patch_delay;
 
@@ -92,10 +95,10 @@ module lane_context (
     wire [63:0] memory_read_data;
 
     // PORT SCHEDULE
-    // A head sample that already waits for the port lets one pending owner
-    // access go first, so that bursts that break the spacing rule cannot
-    // starve the FREQ and step accesses. An access for the tag of a waiting
-    // sample is held back, because that sample was accepted before it.
+    // A head sample that waits for the port after a swap has ended lets one
+    // pending owner access go first, so that bursts that break the spacing
+    // rule cannot starve the FREQ and step accesses. An access for the tag of
+    // a waiting sample is held back, because that sample was accepted before it.
     wire swap_running = swap_count != 4'd0;
     wire swap_reading = swap_running & ~swap_count[3];
     wire swap_writing = swap_count[3] & swap_old_valid;
@@ -106,7 +109,7 @@ module lane_context (
     wire step_want = step_valid & ~step_held & (step_patch_delay == 3'd0);
     wire freq_access = port_free & freq_want & (freq_turn | ~step_want);
     wire step_access = step_valid & step_ready;
-    wire owner_yield = head_held & owner_waiting & ~yielded;
+    wire owner_yield = head_held & owner_waiting & ~yielded & ~swap_running;
 
     assign swap_allowed = sweep_done & ~swap_running & ~owner_yield;
     assign step_ready = port_free & ~step_held & (step_patch_delay == 3'd0) & ~(freq_want & freq_turn);
@@ -219,6 +222,25 @@ module lane_context (
             end else if (swap_running) begin
                 swap_count <= swap_count + 4'd1;
             end
+        end
+    end
+
+    // OWNER WAIT
+    // Every cycle that an access is pending counts, held for its tag or not.
+    // The hold is set in the 63rd such cycle, so the ready is low from the
+    // 64th and only the samples already accepted still go ahead of the access.
+    wire freq_pending = sweep_done & freq_request & ~freq_busy & ~freq_access;
+    wire step_pending = sweep_done & step_valid & ~step_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_wait <= 6'd0;
+            step_wait <= 6'd0;
+            owner_hold <= 1'b0;
+        end else begin
+            freq_wait <= freq_pending ? freq_wait + {5'd0, freq_wait != 6'd63} : 6'd0;
+            step_wait <= step_pending ? step_wait + {5'd0, step_wait != 6'd63} : 6'd0;
+            owner_hold <= (freq_pending & (freq_wait >= 6'd61)) | (step_pending & (step_wait >= 6'd61));
         end
     end
 

@@ -13,6 +13,7 @@ module lane_input (
 
     // CONTEXT CONTROL
     input  wire        sweep_done,
+    input  wire        owner_hold,
     input  wire        swap_allowed,
     output wire        swap_start,
     output reg         head_held,         // head sample waited for the port last cycle
@@ -133,7 +134,7 @@ module lane_input (
             in_ready <= 1'b0;
         end else begin
             reserved <= reserved_next;
-            in_ready <= sweep_done & ~skid_next & (reserved_worst < CAPACITY);
+            in_ready <= sweep_done & ~owner_hold & ~skid_next & (reserved_worst < CAPACITY);
         end
     end
 

@@ -132,7 +132,8 @@ module outhaul_sync #(
     );
 
     // CONTROL
-    wire [3:0]  unit_enable;
+    wire [3:0]  unit_offer_waiting;
+    wire [3:0]  unit_run;
     wire [31:0] null_config;
     wire [31:0] cir_config;
     wire [15:0] pi_kp;
@@ -198,7 +199,8 @@ module outhaul_sync #(
         .axi_rdata             (axi_rdata),
         .axi_rresp             (axi_rresp),
         .axi_irq               (axi_irq),
-        .unit_enable           (unit_enable),
+        .unit_offer_waiting    (unit_offer_waiting),
+        .unit_run              (unit_run),
         .null_config           (null_config),
         .cir_config            (cir_config),
         .pi_kp                 (pi_kp),
@@ -235,7 +237,7 @@ module outhaul_sync #(
     );
 
     // STEP UPDATES
-    // Every handshake output of a gated unit is masked with its enable, so
+    // Every handshake output of a gated unit is masked with its run flag, so
     // that a stopped unit never shows a stale valid or ready.
     wire        step0_valid;
     wire        step0_ready;
@@ -248,8 +250,16 @@ module outhaul_sync #(
     wire        lane0_step_ready;
     wire        lane1_step_ready;
 
-    assign step0_ready = lane0_step_ready & unit_enable[0];
-    assign step1_ready = lane1_step_ready & unit_enable[1];
+    assign step0_ready = lane0_step_ready & unit_run[0];
+    assign step1_ready = lane1_step_ready & unit_run[1];
+
+    // OFFERS WAITING
+    wire lane0_offer_waiting;
+    wire lane1_offer_waiting;
+    wire strip_offer_waiting;
+    wire step_offer_waiting = (step0_valid & ~step0_ready) | (step1_valid & ~step1_ready);
+
+    assign unit_offer_waiting = {step_offer_waiting, strip_offer_waiting, lane1_offer_waiting, lane0_offer_waiting};
 
     // LANE 0
     wire lane0_clk;
@@ -258,7 +268,7 @@ module outhaul_sync #(
 
     clock_gate u_gate_lane0 (
         .clk         (clk),
-        .enable      (unit_enable[0]),
+        .enable      (unit_run[0]),
         .test_enable (scan_en),
         .gated_clk   (lane0_clk)
     );
@@ -282,7 +292,7 @@ module outhaul_sync #(
         .out_symbol      (sym0_symbol),
         .out_frame       (sym0_frame),
         .out_null        (sym0_null),
-        .step_valid      (step0_valid & unit_enable[3]),
+        .step_valid      (step0_valid & unit_run[3]),
         .step_ready      (lane0_step_ready),
         .step_tag        (step0_tag),
         .step_value      (step0_value),
@@ -297,8 +307,10 @@ module outhaul_sync #(
         .nostart_pulse   (lane0_nostart_pulse)
     );
 
-    assign chan0_ready = lane0_in_ready & unit_enable[0];
-    assign sym0_valid  = lane0_out_valid & unit_enable[0];
+    assign chan0_ready = lane0_in_ready & unit_run[0];
+    assign sym0_valid  = lane0_out_valid & unit_run[0];
+
+    assign lane0_offer_waiting = lane0_out_valid & ~sym0_ready;
 
     // LANE 1
     generate
@@ -309,7 +321,7 @@ module outhaul_sync #(
 
             clock_gate u_gate_lane1 (
                 .clk         (clk),
-                .enable      (unit_enable[1]),
+                .enable      (unit_run[1]),
                 .test_enable (scan_en),
                 .gated_clk   (lane1_clk)
             );
@@ -333,7 +345,7 @@ module outhaul_sync #(
                 .out_symbol      (sym1_symbol),
                 .out_frame       (sym1_frame),
                 .out_null        (sym1_null),
-                .step_valid      (step1_valid & unit_enable[3]),
+                .step_valid      (step1_valid & unit_run[3]),
                 .step_ready      (lane1_step_ready),
                 .step_tag        (step1_tag),
                 .step_value      (step1_value),
@@ -348,8 +360,10 @@ module outhaul_sync #(
                 .nostart_pulse   (lane1_nostart_pulse)
             );
 
-            assign chan1_ready = lane1_in_ready & unit_enable[1];
-            assign sym1_valid  = lane1_out_valid & unit_enable[1];
+            assign chan1_ready = lane1_in_ready & unit_run[1];
+            assign sym1_valid  = lane1_out_valid & unit_run[1];
+
+            assign lane1_offer_waiting = lane1_out_valid & ~sym1_ready;
         end else begin : g_no_lane1
             // The lane 1 pins stay, idle, so that both builds share one pinout.
             assign chan1_ready          = 1'b0;
@@ -365,6 +379,7 @@ module outhaul_sync #(
             assign lane1_freq_read_data = 32'd0;
             assign lane1_drop_pulse     = 1'b0;
             assign lane1_nostart_pulse  = 1'b0;
+            assign lane1_offer_waiting  = 1'b0;
 
             wire [40:0] unused_lane1_inputs = {chan1_valid, chan1_i, chan1_q, chan1_tag, chan1_start,
                                                sym1_ready, lane1_freq_request};
@@ -380,7 +395,7 @@ module outhaul_sync #(
 
     clock_gate u_gate_phase_ref (
         .clk         (clk),
-        .enable      (unit_enable[2]),
+        .enable      (unit_run[2]),
         .test_enable (scan_en),
         .gated_clk   (phase_ref_clk)
     );
@@ -409,8 +424,10 @@ module outhaul_sync #(
         .skip_pulse     (prs_skip_pulse)
     );
 
-    assign fft_prs_ready   = prs_ready & unit_enable[2];
-    assign fft_strip_valid = strip_valid & unit_enable[2];
+    assign fft_prs_ready   = prs_ready & unit_run[2];
+    assign fft_strip_valid = strip_valid & unit_run[2];
+
+    assign strip_offer_waiting = strip_valid & ~fft_strip_ready;
 
     // IMPULSE UNIT
     wire impulse_clk;
@@ -418,7 +435,7 @@ module outhaul_sync #(
 
     clock_gate u_gate_impulse (
         .clk         (clk),
-        .enable      (unit_enable[3]),
+        .enable      (unit_run[3]),
         .test_enable (scan_en),
         .gated_clk   (impulse_clk)
     );
@@ -455,6 +472,6 @@ module outhaul_sync #(
         .drop_pulse      (cir_drop_pulse)
     );
 
-    assign fft_cir_ready = cir_ready & unit_enable[3];
+    assign fft_cir_ready = cir_ready & unit_run[3];
 
 endmodule

@@ -45,6 +45,7 @@ module sync_lane #(
 
     // HEAD
     wire        sweep_done;
+    wire        owner_hold;
     wire        swap_allowed;
     wire        swap_start;
     wire        head_held;
@@ -71,6 +72,7 @@ module sync_lane #(
         .in_tag          (in_tag),
         .in_start        (in_start),
         .sweep_done      (sweep_done),
+        .owner_hold      (owner_hold),
         .swap_allowed    (swap_allowed),
         .swap_start      (swap_start),
         .head_held       (head_held),
@@ -130,6 +132,7 @@ module sync_lane #(
         .live_valid       (live_valid),
         .swap_allowed     (swap_allowed),
         .sweep_done       (sweep_done),
+        .owner_hold       (owner_hold),
         .head_valid       (head_valid),
         .head_boundary    (head_boundary),
         .head_tag         (head_tag),
