@@ -36,7 +36,7 @@ module axi_master (
   // An access to FREQ is answered within freq_limit axi_clk cycles of its
   // address and data, counted from the edge that first sees both to the edge
   // that first sees the response.
-  int freq_limit = 140;
+  int freq_limit = 64;
   longint request_cycle;          // clk cycle of the first edge that sees the whole request
   bit [15:0] request_address;
   int freq_accesses = 0;

@@ -167,7 +167,7 @@ module outhaul_tb;
   // CHECKERS
   // A STEP write reaches the lane some cycles after the AXI write is taken,
   // and that delay is not visible at the ports, so the step window is widened
-  // from 8 to 48 cycles. A FREQ write may wait up to its answer limit of 140
+  // from 8 to 48 cycles. A FREQ write may wait up to its answer limit of 64
   // axi_clk cycles, so its window stays open that long until the response
   // narrows it.
   int paused = -1;                   // unit stopped in CTRL, for certain
@@ -1919,14 +1919,15 @@ module outhaul_tb;
 
     // A response seen at an axi_clk edge rose at the one before, two clk cycles
     // earlier. One that was up before the reset fell has been given already.
-    // The AXI side sees a core reset through its level synchronizer, two axi_clk
-    // edges (at most 4 clk cycles) after rst_n falls. A response offered before
-    // that may still be the core's own; one offered later must be SLVERR.
+    // The AXI side sees a core reset through its level synchronizer, at the second
+    // axi_clk edge after rst_n falls (at most 4 clk cycles later). A response that
+    // rises on the first or second of those edges may still be the core's own; one
+    // that rises later must be SLVERR.
     outstanding = done_cycle < 0 || offered_cycle - 2 > asserted;
     if (!outstanding) expected = OKAY;
     else if (which == 0) expected = SLVERR;
     else expected = ABORTED;
-    if (which == 0 && outstanding && done_cycle >= 0 && offered_cycle - 4 <= asserted && resp == OKAY)
+    if (which == 0 && outstanding && done_cycle >= 0 && offered_cycle - 2 - 4 <= asserted && resp == OKAY)
       expected = OKAY;
     if (resp != expected)
       report($sformatf("%s: %s, expected %s", name, response_name(resp), response_name(expected)));
