@@ -166,10 +166,8 @@ are those of the top-level testbench (``+test=NAME``).
        through a two-stage synchronizer and clears the handshake
        synchronously; payload registers have no reset.
      - Bench ``bridge_resets`` and ``axi_reset``; the crossing check in
-       sign-off. Still open: the request and acknowledge registers are cleared
-       by their own reset and sampled directly by the other clock, so their
-       assertion is not yet synchronized. Bringing them in through level
-       synchronizers as well is the planned fix.
+       sign-off. The remaining hazards in the cycle in which a reset is
+       asserted are rows R3-3, R3-4 and R3-16 below.
    * - R2-4
      - serious
      - A one-sample burst followed at once by another tag waits for the
@@ -179,6 +177,102 @@ are those of the top-level testbench (``+test=NAME``).
      - Burst starts at least 18 cycles apart on each lane (interface rule);
        owner writes use only cycles that swaps leave free.
      - Lane scoreboard counts spacing violations (the bench keeps the rule)
-       and asserts the fixed latency; bench ``owner_writes``. Still open: a
-       bench probe that broke the rule on every round held a ``FREQ`` access
-       back without bound, which blocks the AXI slave.
+       and asserts the fixed latency; bench ``owner_writes``. With the rule
+       broken, an owner access was held back without bound (rows R3-25 to
+       R3-29 below).
+
+Bridge reset, owner accesses and unit disable
+---------------------------------------------
+
+Before the RTL changes for the handshake reset, the owner-access bound and
+the run flags, the new rules were reviewed with only the requirements, the
+specification's context-control, control and clock and reset sections and
+the RTL of the bridge and of the lane's context control. The review worked
+each reset (AXI alone, core alone, both, at the minimum length of 8 cycles)
+through each cycle of a bridge read and write, 24 cases in all, then 8 cases
+of owner accesses with the spacing rule broken and 5 of the run flag. The
+bridge cases were worked by hand. The owner cases were also run in a
+stand-alone simulation of the lane's input and context logic with random
+burst patterns, which reached a wait of 112 cycles. The table lists every
+case that found a hazard. The other 25 were found safe, and those among them
+whose outcome the interface note did not state are now in its table of where
+requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3-3, R3-4
+     - serious
+     - An AXI reset inside the setup window of the edge that raises the
+       request can make the request and the direction resolve apart. The core
+       read the request through logic that loads about 48 payload flops, so a
+       write with mixed old and new address or data could land.
+     - The core reads the request only through one flop of its own. The
+       direction is loaded only on the edge that raises the request, so the
+       payload is held while the request or its copy can be high.
+     - Bench ``bridge_resets``: an AXI reset in each cycle of a read and a
+       write, each write landed completely or not at all.
+   * - R3-16
+     - serious
+     - A core reset inside the setup window of the edge that loads the
+       response and raises the acknowledge can return OKAY with partly loaded
+       read data, or leave the AXI slave waiting without a valid.
+     - The response and read data are loaded on the edge that enters the
+       acknowledge state, and the acknowledge rises one cycle later from that
+       state. The AXI side reads it only through one flop of its own.
+     - Bench ``bridge_resets``: a core reset in each cycle of a read and a
+       write, every response SLVERR or correct.
+   * - R3-22, R3-23
+     - moderate
+     - The rule that every change the other domain samples settles for a full
+       period is false in the cycle in which a reset is asserted, because the
+       crossing registers' inputs pass asynchronously cleared registers. The
+       added handshake reset register removes none of these hazards.
+     - The specification states the crossing signals in a table, each strobe
+       with one receiving flop and the payload held around it. The handshake
+       reset stays as the synchronous clear.
+     - Timing report of the crossing paths in the bridge's run record.
+   * - R3-25
+     - serious
+     - The yield of a waiting burst start to a pending owner access fired
+       while a swap was still running and was wasted, so with the spacing rule
+       broken owner accesses starved for 100,000 cycles.
+     - The yield counts only once no swap runs.
+     - Bench ``owner_writes``: spacing broken on every round, every AXI
+       ``FREQ`` response within its bound.
+   * - R3-27, R3-29
+     - serious
+     - A wait counter that counts only accesses not held for their tag never
+       fires for the case it exists for. With the registered ready, the bound
+       is 113 cycles and not 112.
+     - The wait counts every pending cycle after the sweep, held or not, and
+       the hold enters the ready register's input when the wait reaches 63.
+     - Bench ``owner_writes``, as above.
+   * - R3-26, R3-32
+     - minor
+     - With burst starts exactly 16 cycles apart no macro cycle is free, and
+       owners wait until the hold fires.
+     - The spacing rule stays at 18 cycles. The review measured a worst wait
+       of 19 cycles at that spacing.
+     - Bench runs that keep the rule, with the AXI response bound asserted.
+   * - R3-31
+     - minor
+     - The AXI bound of 140 cycles was 2.3 times too loose for a lone access.
+     - The specification gives the bound for a lone access and for the
+       queued cases.
+     - Bench ``owner_writes``.
+   * - R3-35, R3-37
+     - minor
+     - The run flag rule did not say what happens to a unit with several
+       offers (the impulse unit's step offers to two lanes), to a step for a
+       disabled lane, or to a strip frame in the middle.
+     - The flag falls only when every offer is taken. A step for a disabled
+       lane keeps the impulse unit running, and a strip can pause, as
+       valid/ready allows.
+     - Bench ``units``: a ``CTRL`` clear in each cycle of an output transfer.
