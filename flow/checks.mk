@@ -107,11 +107,15 @@ CORRELATE_STAGES = CORRELATE_ROLE=routed ENDPOINT_FILE=$(CORRELATION_DIR)/$(1)_e
         tail -n +4 $(CORRELATION_DIR)/$${stage}_$(1).rpt || status=1; \
     done
 
+# The layer figures against the router's own extraction are printed and not judged.
+# Its engine counts the cells' Metal1 under a wire, which sign-off's does not, so the
+# layers are judged against sign-off's extraction alone, in correlation-signoff.
 correlation:
 	@$(call REQUIRE,$(ROUTED_DB) $(ROUTED_SPEF) $(TECH_DIR)/rc.tcl)
 	@mkdir -p $(CORRELATION_DIR)
 	@status=0; \
 	$(call CORRELATE_LAYERS,$(ROUTED_SPEF),layers); \
+	echo "layers against the router's extraction: printed only"; status=0; \
 	$(call CORRELATE_STAGES,routed,$(ROUTED_SPEF),$(ROUTED_SPEF)); \
 	exit $$status
 
