@@ -2,7 +2,7 @@
 set -eu
 
 if [ $# -lt 5 ]; then
-    echo "arguments: NETLIST RTL_LIST STAGES_DIR TECH_DIR WORK_DIR [TOP] [PARAMETERS] [REMOVED_PORTS]" >&2
+    echo "arguments: NETLIST RTL_LIST STAGES_DIR TECH_DIR WORK_DIR [TOP] [PARAMETERS] [REMOVED_PORTS] [SYNTH_NETLIST]" >&2
     exit 2
 fi
 
@@ -13,22 +13,30 @@ tech_dir=$4
 top=${6:-outhaul_sync}
 parameters=${7:-LANES=2}
 removed_ports=${8:-}
+synth_netlist=${9:-$netlist}
 
-# The checker refuses paths through a link and inputs in its own folder, so it runs in
-# the real folder with its inputs one level below.
+# A layout netlist is proved in two steps: the synthesized netlist it was built from
+# against the RTL, then the layout netlist against that netlist, register by register.
+# The clock tree copies each unit's clock gate beside every SRAM. Against the RTL the
+# copies have no partner, and the search for a relation between the registers runs out
+# of time. Paired by name, each copy is taken to power up like its original, which
+# holds in the chip because the clocks run while a reset is held.
+layout=no
+if [ "$(realpath "$netlist")" != "$(realpath "$synth_netlist")" ]; then
+    layout=yes
+fi
+
+# The checker refuses paths through a link and inputs in its own folder, so each proof
+# runs in a real folder with its inputs one level below.
 mkdir -p "$5"
 work=$(realpath "$5")
-rm -rf "$work/in" "$work/result"
-mkdir -p "$work/in" "$work/result"
-cp "$netlist" "$work/in/net.v"
-cp -r "$stages" "$work/in/stages"
+rm -rf "$work/in" "$work/result" "$work/rtl" "$work/layout"
 
-# Outputs that scan stitching drives, and that the RTL ties low, leave both designs.
-remove_args=""
-for port in $removed_ports; do
-    remove_args="$remove_args --remove-port $port"
-    python3 scripts/remove_output_port.py "$work/in/net.v" "$top" "$port"
-done
+remove_ports() {
+    for port in $removed_ports; do
+        python3 scripts/remove_output_port.py "$1" "$top" "$port"
+    done
+}
 
 # LIBRARIES
 libs=$(printf 'source %s/tech.tcl\nputs [concat $stdcell_lib(slow) $macro_libs(slow)]\n' "$tech_dir" | tclsh)
@@ -39,26 +47,39 @@ for lib in $libs; do
     lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-# REFERENCE
+# RTL AGAINST THE SYNTHESIZED NETLIST
+mkdir -p "$work/rtl/in" "$work/rtl/result"
+cp "$synth_netlist" "$work/rtl/in/net.v"
+cp -r "$stages" "$work/rtl/in/stages"
+
+# Outputs that scan stitching drives, and that the RTL ties low, leave both designs.
+remove_args=""
+if [ $layout = no ]; then
+    for port in $removed_ports; do
+        remove_args="$remove_args --remove-port $port"
+    done
+    remove_ports "$work/rtl/in/net.v"
+fi
+
 parameter_args=""
 for parameter in $parameters; do
     parameter_args="$parameter_args -G $parameter"
 done
 gatesyn ref --top "$top" $parameter_args $lib_args $remove_args --all-boxes --threads 4 \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" -f "$rtl_list"
+    --findings "$work/rtl/in/ref.findings" -o "$work/rtl/in/ref.v" -f "$rtl_list"
 
 # Where the RTL leaves a value open (an x, or a case without a default), the netlist may
 # hold any value, as the reference's notes ask.
 golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
+if grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/rtl/in/ref.findings"; then
     golden_x=dont_care
 fi
 
-# JOB
 # Two clocks need the control rule off, which leaves glitches and crossings to the timing checks.
 # scan_en is held low, so shift paths that scan stitching adds do not count. Both resets
-# are named, since registers that only a reset sets differ from some power-up.
-cat > "$work/job.yaml" <<EOF
+# are named, since registers that only a reset sets differ from some power-up. With two
+# clocks the checker counts no ticks of the reset, so the proof holds for a reset alone.
+cat > "$work/rtl/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -75,10 +96,38 @@ reset: {rst_n: 0, axi_aresetn: 0}
 reset_cycles: 8
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: 600
 report_json: 'result/report.json'
 log_file: 'result/eqcheck.log'
 EOF
 
-cd "$work"
+(cd "$work/rtl" && eqcheck --config job.yaml)
+[ $layout = yes ] || exit 0
+
+# SYNTHESIZED AGAINST THE LAYOUT NETLIST
+mkdir -p "$work/layout/in" "$work/layout/result"
+cp "$synth_netlist" "$work/layout/in/synth.v"
+cp "$netlist" "$work/layout/in/net.v"
+remove_ports "$work/layout/in/synth.v"
+remove_ports "$work/layout/in/net.v"
+
+cat > "$work/layout/job.yaml" <<EOF
+input_paths:
+  - ['in/synth.v']
+  - ['in/net.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+registers: paired
+cloned_gates: allow
+clock: [clk, axi_clk]
+control_rule: off
+constants: {scan_en: 0}
+threads: 4
+budget_wall_s: 600
+report_json: 'result/report.json'
+log_file: 'result/eqcheck.log'
+EOF
+
+cd "$work/layout"
 eqcheck --config job.yaml

@@ -22,13 +22,21 @@ SIM_CHECK = $(SIM_RUN) -nospecify --top $(1)
 EQ := eqcheck
 EQ_VERSION := $(shell $(EQ) --version 2>&1 | head -1)
 EQ_SCRIPT := tools/eqcheck.sh
-# A netlist after scan stitching needs EQ_REMOVED_PORTS=scan_out.
+# A netlist after scan stitching needs EQ_REMOVED_PORTS=scan_out. A layout netlist is
+# proved through the synthesized netlist that the layout started from (EQ_SYNTH_NETLIST).
 EQ_NETLIST ?= $(NETLIST)
+EQ_SYNTH_NETLIST ?= $(NETLIST)
 EQ_REMOVED_PORTS ?=
-EQ_RUN = $(EQ_SCRIPT) $(EQ_NETLIST) $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages $(TECH_DIR) $(EQ_DIR) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)'
+# A netlist of an older run is proved with that run's RTL list and stages.
+EQ_RTL_LIST ?= $(SYNTH_DIR)/rtl.f
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_PROOF = $(EQ_SCRIPT) $(1) $(EQ_RTL_LIST) $(EQ_STAGES) $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)' $(EQ_SYNTH_NETLIST)
+EQ_RUN = $(call EQ_PROOF,$(EQ_NETLIST),$(EQ_DIR))
+EQ_BAD_DIR = $(EQ_DIR)_bad
+EQ_BAD_GENERATOR := tests/cases/equivalence_swap_gate.py
 
 # RULES
-.PHONY: tool-versions equivalence sim
+.PHONY: tool-versions equivalence equivalence-bad sim
 
 tool-versions:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQ); do \
@@ -40,6 +48,19 @@ tool-versions:
 equivalence: $(EQ_NETLIST)
 	$(EQ_RUN) > $(EQ_DIR).log 2>&1 || { tail -5 $(EQ_DIR).log; exit 1; }
 	@grep Verdict $(EQ_DIR).log
+
+# A copy of the netlist with one gate changed must fail. A difference behind a gate copy
+# ends as no answer (exit 2), which counts only with the changed gate among the suspects.
+equivalence-bad: $(EQ_NETLIST)
+	@mkdir -p $(dir $(EQ_BAD_DIR))
+	@python3 $(EQ_BAD_GENERATOR) $(EQ_NETLIST) $(EQ_BAD_DIR).v > $(EQ_BAD_DIR).gate && cat $(EQ_BAD_DIR).gate
+	@gate=$$(awk '{ print $$2 }' $(EQ_BAD_DIR).gate); \
+	$(call EQ_PROOF,$(EQ_BAD_DIR).v,$(EQ_BAD_DIR)) > $(EQ_BAD_DIR).log 2>&1; status=$$?; \
+	grep Verdict $(EQ_BAD_DIR).log; grep -F "diagnosis: suspect: $$gate " $(EQ_BAD_DIR).log; \
+	if [ $$status -ne 1 ] && { [ $$status -ne 2 ] || ! grep -q -F "diagnosis: suspect: $$gate " $(EQ_BAD_DIR).log; }; then \
+	    echo "equivalence-bad: expected a difference at $$gate, got exit $$status"; exit 1; \
+	fi; \
+	echo "equivalence-bad: the changed netlist fails (exit $$status) at $$gate"
 
 # One bench run on the RTL, as sign-off runs it: TEST picks the plusargs and SEED the draw.
 # The run passes only when its last line is BENCH PASS.
