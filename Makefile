@@ -154,7 +154,7 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && \
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
 
-# A miss of the proof passes only while signoff/pending lists it under equivalence_final.
+# The routed netlist is proved through the synthesized netlist that the layout started from.
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/equivalence_final \
-	    || { grep -q '^equivalence_final ' signoff/pending && echo "equivalence_final: FAIL, listed in signoff/pending"; }
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/equivalence_final
+	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/equivalence_final
