@@ -1181,6 +1181,7 @@ module outhaul_tb;
     end
     report_latency();
     starved_owner_accesses();
+    held_owner_accesses();
   endtask
 
   // OWNER ACCESSES WITH THE SPACING RULE BROKEN
@@ -1224,6 +1225,96 @@ module outhaul_tb;
     if (lane0_score.spacing_violations == 0 || lane1_score.spacing_violations == 0)
       report("the lanes kept the spacing rule in the starvation phase");
     if (failures != 0) report("owner accesses were held back with the spacing rule broken");
+  endtask
+
+  // OWNER ACCESSES HELD FOR THEIR TAG
+  // Each lane starts a one-sample burst in every cycle it can, and every other
+  // burst has the tag under access. The input register or its skid buffer then
+  // holds a waiting burst start of that tag at every free macro cycle, so the
+  // access is held back until the lane's owner hold drains them. chanN_ready
+  // must stay low from the 64th cycle of waiting until the access is made. The
+  // bridge takes up to 14 clk cycles to the lane and back and the response up
+  // to 3 more to be seen, so an answer later than HOLD_SPAN cycles after the
+  // request must come with a run of chanN_ready low at least as long as the
+  // excess, inside the answer time.
+  localparam int HOLD_SPAN = 14 + 3 + 63 + 2;
+
+  bit ready_log [2][1024];
+
+  always @(posedge clk) begin
+    ready_log[0][cycle % 1024] = chan0_ready;
+    ready_log[1][cycle % 1024] = chan1_ready;
+  end
+
+  // Longest run of chanN_ready low in a span of cycles
+  function automatic int longest_low(int lane, longint from, longint to);
+    int run = 0;
+    int longest = 0;
+    for (longint c = from; c <= to; c++) begin
+      run = ready_log[lane][c % 1024] ? 0 : run + 1;
+      if (run > longest) longest = run;
+    end
+    return longest;
+  endfunction
+
+  task automatic held_owner_accesses();
+    int held_tag [2] = '{7, 5};
+    int held [2] = '{0, 0};
+    int failures = 0;
+    int slowest = 0;
+    int step_low = 0;
+    traffic(0, '{7, 2, 7, 11}, '{1}, 1);
+    traffic(1, '{5, 9, 5, 2}, '{1}, 1);
+    wait_cycles(200);
+    axi.timeout = 2 * axi.freq_limit;
+    for (int n = 0; n < 24 && failures == 0; n++) begin
+      int lane;
+      int tag;
+      int errors_before;
+      longint accepted;
+      longint answered;
+      int low;
+      lane = n % 2;
+      tag = held_tag[lane];
+      errors_before = errors + axi.errors;
+      if (n % 6 == 1 || n % 6 == 4) begin
+        // The step update reaches the lane at a time the ports do not show, so
+        // its hold is taken as a run of chanN_ready low of 24 cycles or more.
+        // The hold drains two waiting samples at 16 cycles a swap, while the
+        // ready rises once in every swap without it.
+        write_step(lane * TAGS + tag, n % 4 < 2 ? 32'h80C00000 : 32'h7F400000, 48 + 112);
+        wait_cycles(48 + 112);
+        low = longest_low(lane, cycle - 48 - 112, cycle);
+        if (low > step_low) step_low = low;
+        if (low < 24)
+          report($sformatf("lane %0d: no owner hold seen after a STEP write to held tag %0d", lane, tag));
+        continue;
+      end
+      if (n % 3 == 0) write_freq(lane, tag, 32'h2468ACE1 * (n + 3));
+      else reg_expect(freq_address(lane, tag), freq_value[lane][tag], 32'hFFFFFFFF, "held for its tag");
+      if (errors + axi.errors != errors_before) begin
+        failures++;
+        continue;
+      end
+      accepted = axi.accept_cycle;
+      answered = axi.response_valid_cycle;
+      if (answered - accepted > slowest) slowest = int'(answered - accepted);
+      if (answered - accepted > HOLD_SPAN) begin
+        held[lane]++;
+        low = longest_low(lane, accepted + 64, answered);
+        if (low < answered - accepted - HOLD_SPAN)
+          report($sformatf("lane %0d: FREQ access held for tag %0d answered after %0d cycles with chan%0d_ready low for at most %0d",
+                           lane, tag, answered - accepted, lane, low));
+      end
+    end
+    axi.timeout = 4000;
+    stop_traffic();
+    drain_lanes();
+    $display("cycle %0d: FREQ accesses held for their tag, %0d and %0d reached the owner hold, slowest %0d clk cycles",
+             cycle, held[0], held[1], slowest);
+    $display("cycle %0d: longest chanN_ready low after a STEP write to a held tag %0d cycles", cycle, step_low);
+    if (failures != 0) report("a FREQ access held for its tag was not answered within the limit");
+    else if (held[0] == 0 || held[1] == 0) report("no FREQ access held for its tag reached the owner hold");
   endtask
 
   // NULL SYMBOL
