@@ -181,12 +181,13 @@ views:
 # stands on a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff bridge-paths bridge-paths-bad views
 SIGNOFF_STATUS := $(CHECKS_DIR)/signoff.status
+SIGNOFF_JOBS := 10
 
 signoff:
 	$(MAKE) --no-print-directory finish
 	@mkdir -p $(CHECKS_DIR)
 	@echo 0 > $(SIGNOFF_STATUS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_STATUS)
 	@for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; echo 1 > $(SIGNOFF_STATUS); }; \
 	done
