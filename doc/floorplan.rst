@@ -7,8 +7,9 @@ Outhaul-SYNC floorplan and power grid
 The picture shows the placed block as a density map, with the 12 macros in
 red. The phase-reference banks line the north edge, the impulse macros form two
 rows along the south edge and the lane state macros stand at the west heads of
-the lane bands. The settings below live in the block's setup file of the flow,
-and the floorplan step prints the outline that it derives.
+the lane bands. The hatched areas are kept clear of global placement, as
+described under Shadows. The settings below live in the block's setup file of
+the flow, and the floorplan step prints the outline that it derives.
 
 Outline
 -------
@@ -60,13 +61,38 @@ are placed from the core's edges:
   macros on either side of the AXI gap, so its gap lies above that gap, and
   the 256x32 is flush with the east edge.
 * Lane bands between the south rows and the north strip, lane 1 below lane 0.
-  Each 256x64 is flush with the west edge at the head of its band. Lane 0's
-  macro is in R0 at the top of its band and lane 1's in MX at the bottom, so
-  both face the boundary between the bands, where the context logic lies.
+  Each 256x64 stands at the west head of its band. Lane 0's macro is in R0 at
+  the top of its band and lane 1's in MX at the bottom, so both face the
+  boundary between the bands, where the context logic lies. Lane 1's macro is
+  flush with the west edge. Lane 0's stands 60 um off it, because the chan0
+  pins lie below it and part of its input logic is often placed above it, and
+  this column is the only short way between the two.
 
-The height between the strips is shared out as 22% for the south channel
-(272.2 um), 28% for each lane band (344.0 um) and the rest for the correlator
-channel below the north strip (271.2 um).
+The height between the strips is shared out as 18% for the south channel
+(223.0 um), 30% for each lane band (370.4 um) and the rest for the correlator
+channel below the north strip (267.4 um). The south channel holds the impulse
+logic and ``axi_control`` with room to spare. A wider channel only filled with
+lane 1's logic, which was then cut off from the lane 1 band by the upper row.
+
+Shadows
+-------
+
+No vertical layer crosses a macro, since the SRAMs block Metal1 to Metal4 and
+Metal5 runs parallel to the rows. A net with pins above and below a macro,
+within its width, must go round one of its ends. The placer weighs only
+half-perimeters and would put logic behind a macro, away from its pins, so
+global placement is kept out of two such areas by soft blockages, which the
+legalizer and the repairs may still use:
+
+* the lane 1 band above the upper row's east 512x64, over the macro's width
+  and the band's full height, so that logic with pins in the south channel and
+  in the lane 1 band is placed beside a gap of the upper row;
+* the rows above lane 0's state macro, up to bank A's halo and, west of
+  bank A, up to the north edge of the core.
+
+``make detours`` counts the routed nets that are 2.5 times their pins'
+half-perimeter or longer. With ``DETOUR_PLACED=1`` it judges a placed
+database by the macros in the way, which reads low against the routed count.
 
 Pins
 ----
@@ -199,20 +225,23 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - figure
      - value
    * - utilization after placement
-     - 64.11%
+     - 64.17%
    * - setup WNS, slow corner, ideal clocks
-     - +0.67 ns
+     - +0.11 ns
    * - setup TNS
      - 0.00 ns
    * - ``scan_en`` tree
      - 2197 buffers in 4 levels
    * - global route, 30 rounds
-     - 46 gcell edges over the adjusted capacity by 84 tracks, none over the
+     - 466 gcell edges over the adjusted capacity by 594 tracks, none over the
        full capacity
+   * - routed nets with a detour
+     - 23 (21.5 mm of wire for 7.8 mm of span)
 
-The gcell edges over their adjusted capacity lie mostly at the mouth of the
-south channel, where it meets the AXI gap on its west side, and in the die
-margin beside the west end of lane 0's macro. The adjustments (0.65 on Metal2,
+The worst setup endpoints after placement are in lane 1's interpolator
+(``half_i_low[*]``), and the clock tree and routing stages close them to
++0.68 ns. Most gcell edges over their adjusted capacity lie in the south
+channel, which the new shares made narrower. The adjustments (0.65 on Metal2,
 0.5 on Metal3, 0.15 above) are those of the routing step.
 
 Floorplan check

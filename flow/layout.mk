@@ -6,7 +6,7 @@ FLOORPLAN_DEF := $(STAGE_ROOT)/floorplan/$(DESIGN).def
 PLACED_DEF := $(STAGE_ROOT)/place/$(DESIGN).def
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.def
 
-.PHONY: picture check-floorplan check-floorplan-bad
+.PHONY: picture check-floorplan check-floorplan-bad detours
 
 picture: doc/layout.png
 
@@ -29,3 +29,16 @@ check-floorplan-bad: $(TECH_DIR)/tech.tcl
 	    echo "check-floorplan-bad: expected exit 1 and 8 failed checks, got exit $$status and $$failed"; exit 1; \
 	fi; \
 	echo "check-floorplan-bad: the bad floorplan fails all 8 checks"
+
+# DETOURS
+# Routed nets 2.5 times their pins' half-perimeter or longer, mostly nets that go round a macro.
+DETOUR_DIR := $(CHECKS_DIR)/detours
+DETOUR_DB ?= $(STAGE_ROOT)/finish/$(DESIGN).odb
+
+detours:
+	@$(call REQUIRE,$(DETOUR_DB))
+	@mkdir -p $(DETOUR_DIR)
+	@LAYOUT_DB=$(DETOUR_DB) REPORT_FILE=$(DETOUR_DIR)/detours.rpt $(PNR_RUN) scripts/count_detours.tcl \
+	    > $(DETOUR_DIR)/detours.log 2>&1; status=$$?; \
+	grep -E '^([0-9]+ |PASS |FAIL )' $(DETOUR_DIR)/detours.log || { tail -3 $(DETOUR_DIR)/detours.log; status=1; }; \
+	exit $$status

@@ -13,3 +13,16 @@ rules_baseline,2026-12-23,f849a3c,finish,0.692,0.000,0.071,,0,,new RTL on the pr
 layer_rc_rules,2026-12-23,f849a3c,finish,0.470,0.000,0.061,,0,,layer RC from the extraction rules; scaled extraction per corner; shift-mode hold repair; reset port buffers; post-CTS setup 1 of 500 over
 stage_margins,2026-12-23,f849a3c,finish,0.520,0.000,0.087,,0,2162800,setup margins 0.55 / 0.50 ns at placement / tree; crowding from two layouts; post-CTS 0 of 500 over; sign-off setup 0.824 hold 0.115 ns
 frozen,2026-12-23,3709ad8,finish,0.520,0.000,0.087,0,0,2162823,outline frozen; RTL 174d838; sign-off layout and timing groups all pass (setup 0.824 ns, hold 0.115 ns, IR 0.20%)
+detour_mirror_impulse,2026-12-23,f2d6c5c,place,0.73,0.00,,,,,lane 0 macro MX with chan0 above it; impulse held in south channel; 72 nets with a macro in the way; 17 predicted detours
+detour_mirror_share17,2026-12-23,f2d6c5c,place,0.73,0.00,,,,,lane 0 MX; impulse and control held; channel share 0.17; placer buffers off; 222 in the way; 46 predicted; lane 1 spills over lane 0 macro
+detour_mirror_control,2026-12-23,f2d6c5c,place,0.62,0.00,,,,,lane 0 MX; impulse and control held; placer buffers on; 371 in the way; 130 predicted
+detour_mirror_nobuf,2026-12-23,f2d6c5c,place,0.71,0.00,,,,,lane 0 MX; impulse and control held; placer buffers off; 215 in the way; 36 predicted
+detour_south_buffers,2026-12-23,f2d6c5c,place,0.40,0.00,,,,,lane 0 as frozen; impulse and control held; placer buffers on; 425 in the way; 140 predicted
+detour_south_region,2026-12-23,f2d6c5c,place,0.74,0.00,,,,,lane 0 as frozen; impulse and control held; placer buffers off; 201 in the way; 17 predicted
+detour_south_region,2026-12-23,f2d6c5c,finish,0.145,0.000,0.073,,0,,routed: 79 detoured nets (65 before); sign-off setup 0.552 hold 0.100 ns; post-CTS setup 133 of 500 over 0.25 ns against sign-off
+detour_shadow_pocket,2026-12-23,c5f1b43,finish,0.630,0.000,0.043,,0,,frozen netlist; lane 1 band shadow above upper east macro; rows west of bank A blocked; 47 routed detours (65 before); sign-off setup 0.768 hold 0.064 ns; post-CTS setup 6 of 500 over 0.25 ns against sign-off
+detour_shadow_column,2026-12-23,c5f1b43,finish,0.292,0.000,0.082,,0,,lane 1 shadow; lane 0 macro 60 um off the west edge; 54 routed detours; sign-off setup 0.405 hold 0.103 ns; post-CTS 1 of 500 over against sign-off
+detour_shadow_shares,2026-12-23,c5f1b43,finish,0.783,0.000,0.082,,0,,lane 1 shadow; 60 um column; shares 0.18 / 0.30; 9 routed detours; sign-off setup 0.832 hold 0.103 ns; post-CTS 1 of 500 over (+0.305 ns) against sign-off
+detour_shadow_shares_seed2,2026-12-23,c5f1b43,finish,0.364,0.000,0.069,,0,,as detour_shadow_shares with placement seed 2; 37 routed detours (32 at lane 0's macro); sign-off setup 0.784 hold 0.091 ns; post-CTS 2 of 500 over (+0.546 ns) against sign-off
+detour_shadows,2026-12-23,c5f1b43,finish,0.679,0.000,0.074,,0,,adopted: both shadows; 60 um column; shares 0.18 / 0.30; 23 routed detours; sign-off setup 0.890 hold 0.093 ns; post-CTS 3 of 500 over (+0.439 ns) against sign-off; none against the router
+detour_shadows_seed2,2026-12-23,c5f1b43,finish,0.761,0.000,0.068,,0,,as detour_shadows with placement seed 2; 9 routed detours; sign-off setup 0.811 hold 0.088 ns; post-CTS 1 of 500 over (+1.192 ns) against sign-off

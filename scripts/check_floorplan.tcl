@@ -145,8 +145,8 @@ check macro_strips {
     set state1 [lindex $lane1 0]
     if {[$state0 getOrient] ne "R0" || [$state1 getOrient] ne "MX"} { lappend problems "state macros do not face each other" }
     if {[[$state0 getBBox] yMin] <= [[$state1 getBBox] yMax]} { lappend problems "lane 0 is not above lane 1" }
-    foreach inst [list $state0 $state1] {
-        if {[[$inst getBBox] xMin] != [$core xMin]} { lappend problems "[$inst getName] is not at the west head" }
+    foreach inst [list $state0 $state1] column [list $lane0_column 0.0] {
+        if {[[$inst getBBox] xMin] != [$core xMin] + round($column * $dbu)} { lappend problems "[$inst getName] is not at the west head" }
         set y [[$inst getBBox] yMin]
         if {[llength $upper] && $y <= [[[lindex $upper 0] getBBox] yMax]} { lappend problems "[$inst getName] below the upper south row" }
         if {$y >= [[[lindex $banks 0] getBBox] yMin]} { lappend problems "[$inst getName] in the north strip" }

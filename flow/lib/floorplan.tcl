@@ -83,6 +83,15 @@ proc macro_channel_blockages {block halo widest} {
     return $count
 }
 
+# A blockage that only global placement honours, given in microns.
+proc soft_blockage {block box} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+    return $blockage
+}
+
 # PINS
 proc ports_matching {block patterns} {
     set names {}

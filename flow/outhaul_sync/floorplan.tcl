@@ -63,7 +63,9 @@ if {$east_pair + $average_width + $neighbour > $core_right - $loop_width} {
 }
 
 # Lane bands, lane 1 below lane 0. Each state macro sits at the west head with its pins
-# towards the other lane, where both context controls lie.
+# towards the other lane, where both context controls lie. Lane 0's macro stands a column
+# off the west edge, since the chan0 pins lie below it and its input logic is often
+# placed above it, and the column is the only short way between them.
 set lane_band [expr {$row_height * round($lane_band_share * $free_height / $row_height)}]
 set lane1_bottom [expr {$upper_y + $average_height}]
 set lane1_top [expr {$lane1_bottom + $lane_band}]
@@ -72,7 +74,7 @@ set lane0_top [expr {$lane0_bottom + $lane_band}]
 set lane1_state_y [expr {$lane1_bottom + $neighbour}]
 set lane0_state_y [expr {$lane0_top - $state_height}]
 macro_place $lane1_state $core_left $lane1_state_y MX $macro_halo
-macro_place $lane0_state $core_left $lane0_state_y R0 $macro_halo
+macro_place $lane0_state [expr {$core_left + $lane0_column}] $lane0_state_y R0 $macro_halo
 if {$lane0_top + $neighbour > $bank_y} {
     error "floorplan: the lane bands reach the north strip"
 }
@@ -83,6 +85,27 @@ puts [format "floorplan: south channel %.1f um, lane bands %.1f um, correlator c
 # ROWS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 puts "floorplan: [macro_channel_blockages $block $macro_halo $soft_channel_width] soft channel blockages"
+
+# LANE 1 SHADOW
+# No vertical layer crosses a macro, so a net from the south channel to the lane 1 band
+# must pass a gap of the upper row. Global placement is kept out of the band above the
+# upper row's east macro, so that logic with pins on both sides ends up beside a gap.
+set upper_east [[lindex $averages 4] getBBox]
+set shadow [list [expr {[$upper_east xMin] / double($dbu)}] [expr {$lane1_bottom + $macro_halo}] \
+                 [expr {[$upper_east xMax] / double($dbu)}] $lane1_top]
+soft_blockage $block $shadow
+puts [format "floorplan: lane 1 band kept clear from %.1f to %.1f um" [lindex $shadow 0] [lindex $shadow 2]]
+
+# LANE 0 SHADOW
+# The same holds for the rows above lane 0's state macro, whose pins face the lane 0 band
+# below it. Global placement is kept out of them up to the banks, and out of the corner
+# west of bank A.
+set lane0_box [$lane0_state getBBox]
+set bank_bottom [expr {$bank_y - $macro_halo}]
+set bank_west [expr {[[[lindex $banks 0] getBBox] xMin] / double($dbu) - $macro_halo}]
+soft_blockage $block [list $core_left [expr {$lane0_top + $macro_halo}] [expr {[$lane0_box xMax] / double($dbu)}] $bank_bottom]
+soft_blockage $block [list $core_left $bank_bottom $bank_west $core_top]
+puts [format "floorplan: rows above lane 0's state macro kept clear up to %.1f um" [expr {[$lane0_box xMax] / double($dbu)}]]
 
 # PINS
 set strip(lane0) [list $lane0_bottom [expr {$lane0_state_y - $macro_halo}]]

@@ -29,8 +29,9 @@ set soft_channel_width 100.0                    ;# narrower channels between mac
 set north_gap 400.0                             ;# FFT pins between the phase-reference banks
 set south_gap 350.0                             ;# AXI, clock, reset and test pins
 # Shares of the height left between the macro strips.
-set south_channel_share 0.22                    ;# impulse logic and control, between the south rows
-set lane_band_share 0.28                        ;# each lane band; the rest is the correlator channel
+set south_channel_share 0.18                    ;# impulse logic and control, between the south rows
+set lane_band_share 0.30                        ;# each lane band; the rest is the correlator channel
+set lane0_column 60.0                           ;# between the west edge and lane 0's state macro
 
 # Macros by master, by the instance that holds them and by count.
 set macro_groups {
