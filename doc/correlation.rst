@@ -256,80 +256,84 @@ by setup slack at the slow corner and by hold slack at the fast corner. Each
 is timed again on the database after the clock tree, with propagated clocks
 and wires estimated from placement, as the clock-tree stage timed it. The
 estimate counts as the slack less the stage's margin, and an endpoint fails
-when this is more than 0.25 ns above the routed slack.
+when this is more than 0.25 ns above the routed slack. Sign-off's SPEF is the
+reference, because the block is signed off on it.
 
-.. list-table:: After the clock tree, against the router's extraction
+.. list-table:: After the clock tree, margins 0.50 ns (setup) and 0.10 ns (hold), against sign-off's SPEF
    :header-rows: 1
 
-   * - check
-     - set-up
-     - margin
-     - mean
+   * - layout
+     - check
      - most optimistic
      - endpoints over 0.25 ns
-   * - setup, slow corner
-     - previous
-     - 0.25 ns
-     - -0.268 ns
-     - +0.404 ns
-     - 8 of 500 (miss)
-   * - setup, slow corner
-     - rules, first layout
-     - 0.25 ns
-     - -0.212 ns
-     - +0.471 ns
-     - 1 of 500 (miss)
-   * - setup, slow corner
-     - rules, final layout
-     - 0.50 ns
-     - -0.431 ns
-     - +0.238 ns
-     - none
-   * - hold, fast corner
-     - previous
-     - 0.10 ns
-     - -0.092 ns
-     - +0.173 ns
-     - none
-   * - hold, fast corner
-     - rules, final layout
-     - 0.10 ns
-     - -0.099 ns
-     - +0.022 ns
+   * - frozen floorplan, frozen RTL
+     - setup, slow corner
+     - +0.380 ns
+     - 12 of 500 (miss)
+   * - frozen floorplan, RTL de4fb28 and the new layer values (``int1``)
+     - setup, slow corner
+     - +0.559 ns
+     - 4 of 500 (miss)
+   * - shadowed floorplan, frozen RTL
+     - setup, slow corner
+     - +0.439 ns
+     - 3 of 500 (miss)
+   * - shadowed floorplan, RTL de4fb28 (``final1``, the sign-off layout)
+     - setup, slow corner
+     - +0.742 ns
+     - 3 of 500 (miss)
+   * - shadowed floorplan, RTL de4fb28 (``final1``)
+     - hold, fast corner
+     - +0.020 ns
      - none
 
-* With the previous set-up the worst misses sat behind ports (``scan_in[1]``
-  and ``sym1_ready``), where the hold repair on the global routes added up to
-  0.65 ns of delay cells. The estimate after the clock tree put the lane 1
-  registers 0.17 ns behind the mean clock arrival, and the global routes put
-  them 0.27 ns behind it, because the clock trunks run on Metal5, whose
-  capacitance was underrated. With the rules' values the worst hold slack on
-  the global routes, before their repair, is +0.020 ns at the fast corner
-  (-0.121 ns before), so that repair adds little delay behind the ports.
-* The remaining optimism grows with path length. The worst endpoint of the
-  first layout with the new values (``g_lane1.u_lane1.u_nco.sine[7]``) ends a
-  path of 22 cells of drive 1, each about 9% slower routed than estimated,
-  since the routed wires run longer than their Steiner trees. The setup
-  margin after the clock tree is therefore 0.50 ns, and placement's 0.55 ns.
-* The worst endpoints of the final layout are the skid registers of lane 0's
-  input (``u_lane0.u_input.skid_q[0]``, +0.238 ns). Their nets join the chan0
-  port buffers below lane 0's state macro to logic above it. The macro blocks
-  Metal1 to Metal4 and Metal5 runs parallel to the rows, so these wires go
-  round the macro's east end (about 1.7 mm for pins 200 um apart). 65 nets of
-  the layout are detoured this way, by 55 mm in all, at lane 0's state macro
-  and at the upper south row beside the AXI gap. The estimate cannot see the
-  detours. The repairs on global routes and on the routed block do, and they
-  buffer the nets where their slew or load needs it.
-* Against sign-off's slow SPEF, with its 12% more capacitance, 12 setup
-  endpoints are over the bound (39 before), the worst again at
-  ``u_lane0.u_input.skid_q[0]`` (+0.380 ns, against +1.024 ns before). Hold
-  has none over it.
+Against the router's own extraction the same layouts have no endpoint over
+the bound, setup or hold.
+
+* The estimate cannot see a net that must go round a macro. No vertical layer
+  crosses an SRAM, so a net with pins above and below one, within its width,
+  goes round its nearer end. ``make detours`` counts the routed nets that are
+  2.5 times their pins' half-perimeter or longer. The frozen floorplan has 65
+  (77.6 mm of wire for 22.9 mm of span), 9 at lane 0's state macro and 53 at
+  the upper south row east of the AXI gap. Its worst endpoint against sign-off
+  is ``u_lane0.u_input.skid_q[0]``, behind such a net.
+* The floorplan now keeps global placement out of the rows behind lane 0's
+  macro and out of the lane 1 band above the upper row's east 512x64, puts
+  lane 0's macro 60 um off the west edge and gives the lane bands 30% of the
+  free height each (18% for the south channel). On the frozen netlist this
+  left 23 detours, none at lane 0's macro. On the sign-off layout 40 remain,
+  most of them where lane 1's output FIFO has spread into the south channel
+  below the upper row's 256x32 and below its west 512x64, away from the
+  ``sym1`` port buffers.
+* The three misses of the sign-off layout are ``u_impulse.update_ens[1]``
+  (+0.742 ns) and ``u_impulse.update_error[5]`` and ``[8]``. On the frozen
+  netlist with the same floorplan the misses were ``g_lane1.u_lane1.u_nco.sine[1]``
+  and the ``A_DIN`` pins of the two state macros, whose paths hold no detoured
+  net. They end on cells of drive 1 that feed about 200 um of wire, where
+  sign-off extracts about half as much capacitance again as placement
+  estimates (0.050 against 0.031 pF on one of them).
+* Over four routed layouts of the shadowed floorplan on the frozen netlist the
+  setup estimate less the routed slack on sign-off's SPEF has a mean of
+  +0.05 to +0.17 ns, a 99th percentile of +0.40 to +0.70 ns and a largest
+  value of +0.81 to +1.69 ns. A margin of 0.50 ns keeps the 99th percentile
+  inside the bound on all four. The largest values come from single nets, and
+  a margin large enough for them (up to 1.44 ns) would only add repair at the
+  clock-tree stage. The setup margins therefore stay at 0.50 ns after the tree
+  and 0.55 ns at placement.
+* For hold the estimate less the routed slack has a mean of +0.006 to
+  +0.009 ns, a 99th percentile of +0.054 to +0.070 ns and a largest value of
+  +0.245 ns, so the hold margin of 0.10 ns stays.
+* ``make correlation-signoff`` therefore still fails on setup. The check stays
+  open in ``signoff/pending`` with the figure of the sign-off layout. The run
+  record of the detours gives the three floorplan attempts.
 
 Running the checks
 ------------------
 
 Both checks read the finishing stage's database and write their reports to
-``build/checks/correlation``. They fail on any miss.
+``build/checks/correlation``. The layers are judged against sign-off's
+extraction alone. Against the router's extraction ``make correlation`` prints
+them and judges only the stages. Each judged part fails on any miss.
 
 .. list-table::
    :header-rows: 1
@@ -346,5 +350,5 @@ Both checks read the finishing stage's database and write their reports to
 
 ``CORRELATION_STAGES="place cts"`` adds the placement estimate. The layer
 check takes the flow's values from the technology set-up, so a change there is
-judged by the same rule. It passes with values near the fitted ones, and it
-was seen to fail on the flow's values above.
+judged by the same rule. It was seen to fail with the Metal4 capacitance of the
+set-up raised by 10%.

@@ -378,13 +378,52 @@ the worst +0.439 ns over the bound. Routed slack is positive in both modes
 layer part of both checks fails on Metal3 and Metal4 against the working
 copy's layer values, as it does on the frozen layout.
 
+Sign-off layout and a third attempt
+-----------------------------------
+
+The flow of commit baebefb was rerun on the RTL of commit de4fb28 with the
+new layer values (layout ``final1``, the sign-off layout). A third attempt
+(``detour_loop_shadow``) also kept global placement out of the lane 1 band
+above the upper row's 256x32, where the first two had left detours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - routed detours
+     - sign-off setup / hold
+     - post-CTS setup over 0.25 ns, sign-off's SPEF
+   * - ``int1``: frozen floorplan, new RTL and layer values
+     - 68
+     - +0.919 / +0.104 ns
+     - 4 of 500 (+0.559 ns)
+   * - ``final1``: shadowed floorplan (adopted)
+     - 40
+     - +0.832 / +0.120 ns
+     - 3 of 500 (+0.742 ns)
+   * - ``detour_loop_shadow``: also the 256x32 (not adopted)
+     - 45
+     - +0.893 / +0.081 ns
+     - 6 of 500 (+0.633 ns)
+
+Most of the 40 detours of ``final1`` belong to lane 1's output FIFO, which
+has spread into the east end of the south channel below the 256x32, while the
+``sym1`` port buffers sit in the lane 1 band above it. The third shadow made
+this worse: it took the rows at the east end of the lane 1 band, where the
+FIFO and its port logic belong, and pushed more of the FIFO into the channel.
+It was reverted. The three misses of ``final1`` are ``u_impulse.update_ens[1]``
+and ``update_error[5]`` and ``[8]``.
+
 Open
 ----
 
 * ``make correlation-signoff`` fails on setup on every layout tried, by 1 to
-  6 endpoints (12 on the frozen layout). The misses left are of two kinds: lane 1 logic spilt into the
-  west end of the south channel, and weak cells on nets of 200 um or so whose
-  extracted capacitance is 50% over the estimate.
+  6 endpoints (12 on the frozen layout), and it stays open in
+  ``signoff/pending``. The misses left are of three kinds: lane 1 logic spilt
+  into the south channel at its west and east ends, and weak cells on nets of
+  200 um or so whose extracted capacitance is 50% over the estimate. A fix
+  would hold lane 1's output FIFO to the east end of its band, which needs a
+  region for its cells rather than a blockage.
 * The west end of the south channel needs the same treatment as the other
   pockets. A shadow there would also take the rows that the logic of the two
   west average macros needs, so it was not tried.
@@ -392,5 +431,5 @@ Open
   band and go round the upper row. Not traced.
 * Two seeds were routed for (c) and (h), one for the rest. The detour counts
   vary by a factor of two to four between seeds.
-* Not run on the adopted layout: scan shift, equivalence, the floorplan's bad
-  case and the sign-off checks beyond slack and electrical.
+* The whole sign-off run and the project's checks on ``final1`` are given in
+  the README.

@@ -26,3 +26,6 @@ detour_shadow_shares,2026-12-23,c5f1b43,finish,0.783,0.000,0.082,,0,,lane 1 shad
 detour_shadow_shares_seed2,2026-12-23,c5f1b43,finish,0.364,0.000,0.069,,0,,as detour_shadow_shares with placement seed 2; 37 routed detours (32 at lane 0's macro); sign-off setup 0.784 hold 0.091 ns; post-CTS 2 of 500 over (+0.546 ns) against sign-off
 detour_shadows,2026-12-23,c5f1b43,finish,0.679,0.000,0.074,,0,,adopted: both shadows; 60 um column; shares 0.18 / 0.30; 23 routed detours; sign-off setup 0.890 hold 0.093 ns; post-CTS 3 of 500 over (+0.439 ns) against sign-off; none against the router
 detour_shadows_seed2,2026-12-23,c5f1b43,finish,0.761,0.000,0.068,,0,,as detour_shadows with placement seed 2; 9 routed detours; sign-off setup 0.811 hold 0.088 ns; post-CTS 1 of 500 over (+1.192 ns) against sign-off
+int1,2026-12-23,de4fb28,finish,0.815,0.000,0.060,,0,,new RTL and layer values on the frozen floorplan; 68 routed detours; sign-off setup 0.919 hold 0.104 ns; layers within 5% of sign-off; post-CTS 4 of 500 over (+0.559 ns) against sign-off
+final1,2026-12-23,baebefb,finish,0.594,0.000,0.090,,0,,new RTL on the shadowed floorplan; 40 routed detours (at the upper row's west 512x64 and 256x32); sign-off setup 0.832 hold 0.120 ns; layers within 5%; post-CTS 3 of 500 over (+0.742 ns at u_impulse.update_ens[1]) against sign-off
+detour_loop_shadow,2026-12-23,baebefb,finish,0.564,0.000,0.228,,0,,not adopted: lane 1 shadow also over the 256x32; lane 1's output FIFO pushed into the south channel below it; 45 routed detours; post-CTS 6 of 500 over (+0.633 ns) against sign-off
