@@ -29,3 +29,4 @@ detour_shadows_seed2,2026-12-23,c5f1b43,finish,0.761,0.000,0.068,,0,,as detour_s
 int1,2026-12-23,de4fb28,finish,0.815,0.000,0.060,,0,,new RTL and layer values on the frozen floorplan; 68 routed detours; sign-off setup 0.919 hold 0.104 ns; layers within 5% of sign-off; post-CTS 4 of 500 over (+0.559 ns) against sign-off
 final1,2026-12-23,baebefb,finish,0.594,0.000,0.090,,0,,new RTL on the shadowed floorplan; 40 routed detours (at the upper row's west 512x64 and 256x32); sign-off setup 0.832 hold 0.120 ns; layers within 5%; post-CTS 3 of 500 over (+0.742 ns at u_impulse.update_ens[1]) against sign-off
 detour_loop_shadow,2026-12-23,baebefb,finish,0.564,0.000,0.228,,0,,not adopted: lane 1 shadow also over the 256x32; lane 1's output FIFO pushed into the south channel below it; 45 routed detours; post-CTS 6 of 500 over (+0.633 ns) against sign-off
+signoff_clean,2026-12-23,cfc9301,finish,0.594,0.000,0.090,0,0,2172154,clean checkout: SIGNOFF PASS (30 checks); sign-off setup 0.832 hold 0.120 ns; IR 0.50%; correlation-signoff fails on 3 setup endpoints
