@@ -56,7 +56,9 @@ LANES stays 2.
 The frozen RTL (commit 174d838) synthesizes to 128,564 cells, 15,364 of them
 flops, with 3.372 mm2 of cells and macros. The table gives the cells report of
 the earlier synthesis of commit 0b2fb5d beside the LANES = 1 run; the frozen
-RTL differs from it by under 0.3% in every row.
+RTL differs from it by under 0.3% in every row. The RTL of commit de4fb28,
+changed after the freeze for the review of the bridge reset, owner accesses and
+unit disable, synthesizes to 128,949 cells, 15,398 of them flops.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +669,8 @@ on the netlist of that RTL computed a core of 2926.08 x 1950.48 um at 63.01%
 flow's setup now holds that core as fixed. The table below keeps the
 derivation from the earlier netlist of commit 0b2fb5d. Later RTL changes need
 a reason from a report, a review or a failing test, and each is recorded in
-runs/.
+runs/. The changes of commit de4fb28 raise the floorplan's utilization of the
+frozen core to 63.05%.
 
 .. list-table::
    :header-rows: 1
