@@ -669,8 +669,8 @@ on the netlist of that RTL computed a core of 2926.08 x 1950.48 um at 63.01%
 flow's setup now holds that core as fixed. The table below keeps the
 derivation from the earlier netlist of commit 0b2fb5d. Later RTL changes need
 a reason from a report, a review or a failing test, and each is recorded in
-runs/. The changes of commit de4fb28 raise the floorplan's utilization of the
-frozen core to 63.05%.
+runs/. The RTL of commit de4fb28 with the present layer values fills the
+frozen core to 63.05% at the floorplan.
 
 .. list-table::
    :header-rows: 1
