@@ -112,7 +112,10 @@ make signoff       # rebuild and run the whole sign-off and the project's checks
 make views         # hand-off views in build/views
 ```
 
-CI_TIMES_PLACEHOLDER
+`make ci` runs the function group (bench, coverage, mutants, on 6 jobs) beside
+the flow (8 threads), and the proof after the flow. Each part writes its wall
+time to `build/signoff/ci/times.txt`. Before this arrangement CI took 4,669 s,
+mostly in a one-hour proof that no longer runs.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
