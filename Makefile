@@ -125,34 +125,46 @@ include flow/layout.mk
 # and slack; the placed design held to the floorplan; the routed netlist proved against
 # the RTL. Items listed in signoff/pending leave the verdict open instead of failed.
 # The function group and the flow run side by side, on 6 and 8 threads, and the proof
-# follows the flow. Each part writes its wall time to $(CI_TIMES).
+# follows the flow. Every make below ci takes THREADS from it, since each stage's stamp
+# holds the thread count and a check that named another count would run the stages
+# again. Each part writes its wall time to $(CI_TIMES) when it ends without error. The
+# sign-off commands stand on lines of their own, without $(MAKE), so that make -n only
+# prints them.
 CI_OUT := build/signoff/ci
 CI_THREADS := 8
 CI_FUNCTION_JOBS := 6
 CI_TIMES := $(CI_OUT)/times.txt
-CI_CLOCK = start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s, exit $$?" >> $(CI_TIMES)' EXIT
+CI_START = mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/$@.start
+CI_STOP = echo "$@: $$(( $$(date +%s) - $$(cat $(CI_OUT)/$@.start) )) s" >> $(CI_TIMES)
 
 .PHONY: ci ci-function ci-flow ci-layout ci-equivalence
 
 ci:
 	@mkdir -p $(CI_OUT) && rm -f $(CI_TIMES)
-	@$(CI_CLOCK); $(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	@$(CI_START)
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) -j 2 --output-sync=target ci-function ci-flow
+	@$(CI_STOP)
 	@cat $(CI_TIMES)
 
 ci-flow:
-	@$(CI_CLOCK); $(MAKE) --no-print-directory ci-layout && $(MAKE) --no-print-directory ci-equivalence
+	@$(CI_START)
+	$(MAKE) --no-print-directory ci-layout
+	$(MAKE) --no-print-directory ci-equivalence
+	@$(CI_STOP)
 
 ci-function:
-	@mkdir -p $(CI_OUT)
-	@$(CI_CLOCK); python3 scripts/gen_tables.py --check && \
+	@$(CI_START)
+	python3 scripts/gen_tables.py --check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
+	@$(CI_STOP)
 
 ci-layout:
-	@mkdir -p $(CI_OUT)
-	@$(CI_CLOCK); $(MAKE) --no-print-directory THREADS=$(CI_THREADS) finish && \
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early && \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && \
+	@$(CI_START)
+	$(MAKE) --no-print-directory finish
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
+	@$(CI_STOP)
 
 # The routed netlist is proved through the synthesized netlist that the layout started from.
 ci-equivalence:
