@@ -114,8 +114,15 @@ make views         # hand-off views in build/views
 
 `make ci` runs the function group (bench, coverage, mutants, on 6 jobs) beside
 the flow (8 threads), and the proof after the flow. Each part writes its wall
-time to `build/signoff/ci/times.txt`. Before this arrangement CI took 4,669 s,
-mostly in a one-hour proof that no longer runs.
+time to `build/signoff/ci/times.txt`. `.ci/run` in a fresh clone of commit
+be2140d, with an empty HOME, passed in 1,244 s:
+
+| part | wall time |
+|---|---|
+| `ci-function`: tables, bench, coverage, mutants | 410 s |
+| `ci-layout`: synthesis to the routed GDS, early and layout sign-off checks, floorplan check | 1,113 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | about 130 s |
+| `ci`, both groups side by side | 1,244 s |
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
