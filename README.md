@@ -18,6 +18,8 @@ Figures come from one `make THREADS=8 signoff` in a clean checkout of commit
 cfc9301 (RTL of commit de4fb28, flow and floorplan of commit baebefb), which
 ended in **SIGNOFF PASS** with 30 checks passed. The layout is the one that the
 partial run `record1` recorded in `runs/signoff.csv`, rebuilt bit for bit.
+Later commits change only documents and the CI rules. The run's record is
+`runs/signoff_clean.rst`.
 
 | target | limit | measured |
 |---|---|---|
