@@ -17,7 +17,7 @@ single-port SRAMs.
 Figures come from one `make THREADS=8 signoff` in a clean checkout of commit
 cfc9301 (RTL of commit de4fb28, flow and floorplan of commit baebefb), which
 ended in **SIGNOFF PASS** with 30 checks passed. The layout is the one that the
-partial run `record1` recorded in `runs/signoff.csv`, rebuilt bit for bit.
+partial run `record1` recorded in `runs/signoff.csv`, with the same routed DEF apart from its header.
 Later commits change only documents and the CI rules. The run's record is
 `runs/signoff_clean.rst`.
 
