@@ -109,13 +109,17 @@ CORRELATE_STAGES = CORRELATE_ROLE=routed ENDPOINT_FILE=$(CORRELATION_DIR)/$(1)_e
 
 # The layer figures against the router's own extraction are printed and not judged.
 # Its engine counts the cells' Metal1 under a wire, which sign-off's does not, so the
-# layers are judged against sign-off's extraction alone, in correlation-signoff.
+# layers are judged against sign-off's extraction alone, in correlation-signoff. A
+# layer report without a verdict line still fails, since the script did not finish.
 correlation:
 	@$(call REQUIRE,$(ROUTED_DB) $(ROUTED_SPEF) $(TECH_DIR)/rc.tcl)
 	@mkdir -p $(CORRELATION_DIR)
+	@rm -f $(CORRELATION_DIR)/layers.rpt
 	@status=0; \
 	$(call CORRELATE_LAYERS,$(ROUTED_SPEF),layers); \
-	echo "layers against the router's extraction: printed only"; status=0; \
+	status=0; grep -q -E '^(PASS|FAIL) layers' $(CORRELATION_DIR)/layers.rpt 2>/dev/null \
+	    || { echo "layers: no verdict in $(CORRELATION_DIR)/layers.rpt"; status=1; }; \
+	echo "layers against the router's extraction: printed only"; \
 	$(call CORRELATE_STAGES,routed,$(ROUTED_SPEF),$(ROUTED_SPEF)); \
 	exit $$status
 
