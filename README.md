@@ -40,7 +40,7 @@ Later commits change only documents and the CI rules. The run's record is
 | power, workload | | 151.0 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 2.3% (C) and 1.3% (R) |
 | post-CTS estimate against sign-off's routed timing | at most 0.25 ns optimistic | setup: 3 of 500 over, worst +0.742 ns (**open**); hold: none over |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, 33 s |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps (33 s on the layout `int1`; also in the CI run of be2140d) |
 
 ## Status
 
@@ -83,8 +83,9 @@ wire and sign-off's does not.
 
 Open and known weaknesses:
 
-- `correlation_stages` in `signoff/pending`, as above. `make detours` counts
-  40 detoured nets on the sign-off layout and fails while any remain.
+- `correlation_stages` in `signoff/pending`, as above, and `detours`:
+  `make detours` counts 40 detoured nets on the sign-off layout and fails
+  while any remain.
 - The kit's extra DRC rules were not run. Sign-off leaves them out of a release
   of a block over 10,000 cells, and on this die they would take over an hour.
 - Two mutants survive, each argued by simulation probes to change nothing at
