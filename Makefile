@@ -1,14 +1,20 @@
-DESIGN := outhaul_sync
-TOP := outhaul_sync
-PARAMETERS := LANES=2
-THREADS := 4
+# BLOCK
+# Each block has its own folder under flow/ with a block.mk of its make settings, and its
+# own files in signoff/ and constraints/. With one block, DESIGN defaults to it.
+BLOCKS := $(patsubst flow/%/block.mk,%,$(wildcard flow/*/block.mk))
+ifeq ($(origin DESIGN),undefined)
+ifneq ($(words $(BLOCKS)),1)
+$(error name the block with DESIGN=, one of: $(BLOCKS))
+endif
+DESIGN := $(BLOCKS)
+endif
+include flow/$(DESIGN)/block.mk
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-MACROS := $(foreach size,256x64 1024x32 512x64 256x32,RM_IHPSG13_1P_$(size)_c2_bm_bist)
 
 # LOCATIONS
 TECH_DIR := build/tech
@@ -23,9 +29,12 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc /opt/sign
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # BENCH
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(1); \
+    print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON))
+BENCH_TOP = $(call DESIGN_FIELD,["bench"]["top"])
+BENCH_FILES = $(call DESIGN_FIELD,["bench"]["files"])
+BENCH_INCLUDES = $(call DESIGN_FIELD,["bench"]["inc"])
+BENCH_PERIOD_NS = $(call DESIGN_FIELD,["clocks"][0]["period_ns"])
 KIT_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/libs.ref/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -131,8 +140,6 @@ include flow/layout.mk
 # sign-off commands stand on lines of their own, without $(MAKE), so that make -n only
 # prints them.
 CI_OUT := build/signoff/ci
-CI_THREADS := 8
-CI_FUNCTION_JOBS := 6
 CI_TIMES := $(CI_OUT)/times.txt
 CI_START = mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/$@.start
 CI_STOP = echo "$@: $$(( $$(date +%s) - $$(cat $(CI_OUT)/$@.start) )) s" >> $(CI_TIMES)
@@ -168,5 +175,5 @@ ci-layout:
 
 # The routed netlist is proved through the synthesized netlist that the layout started from.
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/equivalence_final
-	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=scan_out EQ_DIR=build/equivalence_final
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final
+	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final

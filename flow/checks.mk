@@ -22,10 +22,8 @@ SAME_LAYOUT = test "$$(grep -v '^\#' $(ROUTED_DEF) | sha256sum)" = "$$(grep -v '
 # SCAN SHIFT
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/$(DESIGN)/setup.tcl)
-SCAN_BROKEN_CHAIN := 5
 STDCELL_MODEL := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCAN_MODELS := $(filter-out $(STDCELL_MODEL),$(KIT_MODELS)) $(SCAN_DIR)/sg13g2_stdcell_unit_delay.v
-SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
 SCAN_TRACE = python3 scripts/scan_shift.py trace --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) \
     --table $(SCAN_DIR)/chains.tsv --include $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/trace.log \
     || { cat $(SCAN_DIR)/trace.log; exit 1; }; tail -1 $(SCAN_DIR)/trace.log
@@ -63,8 +61,6 @@ scan-shift-bad: $(SCAN_DIR)/sg13g2_stdcell_unit_delay.v
 
 # FOUR-STATE RESET CHECK
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
-XCHECK_PATCH := tests/cases/xcheck_count_without_reset.patch
 XCHECK_RUN = $(call SIM_CHECK,xcheck_tb) $(KIT_MODELS) $(1) $(XCHECK_BENCH) > $(2) 2>&1
 XCHECK_LINES := '^(readies|XCHECK|.* unknown in )'
 
@@ -76,7 +72,7 @@ xcheck:
 	    echo "xcheck: FAIL, see $(XCHECK_DIR)/xcheck.log"; exit 1; \
 	fi
 
-# A copy of the RTL with the lane FIFO's count left without reset must fail.
+# A copy of the RTL with XCHECK_PATCH applied must leave the readies unknown.
 xcheck-bad:
 	@rm -rf $(XCHECK_DIR)/faulty
 	@mkdir -p $(XCHECK_DIR)/faulty
@@ -134,8 +130,9 @@ correlation-signoff:
 
 # BRIDGE CROSSINGS
 # Every strobe between the two clocks and its receiving flop, timed on sign-off's SPEF.
-# The bad case names a flop that does not exist, which must fail.
-BRIDGE_PATHS = SPEF_SLOW=$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef SPEF_FAST=$(SIGNOFF_SPEF_DIR)/$(FAST_CORNER).spef \
+# BRIDGE_AXI and BRIDGE_CORE name the two sides. The bad case adds BRIDGE_BAD_PAIRS,
+# with a flop that does not exist, which must fail.
+BRIDGE_PATHS = BRIDGE_AXI=$(BRIDGE_AXI) BRIDGE_CORE=$(BRIDGE_CORE) SPEF_SLOW=$(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef SPEF_FAST=$(SIGNOFF_SPEF_DIR)/$(FAST_CORNER).spef \
     REPORT_FILE=$(CHECKS_DIR)/bridge_paths$(1).rpt $(2) $(PNR_RUN) scripts/report_bridge_paths.tcl > $(CHECKS_DIR)/bridge_paths$(1).log 2>&1
 
 bridge-paths:
@@ -149,9 +146,9 @@ bridge-paths:
 bridge-paths-bad:
 	@$(call REQUIRE,$(ROUTED_DB) $(SIGNOFF_SPEF_DIR)/$(SLOW_CORNER).spef $(SIGNOFF_SPEF_DIR)/$(FAST_CORNER).spef)
 	@mkdir -p $(CHECKS_DIR)
-	@if $(call BRIDGE_PATHS,_bad,BRIDGE_EXTRA_PAIRS="u_control.u_axi_slave.no_such_flop* u_control.u_control_regs.request_seen*"); then \
+	@if $(call BRIDGE_PATHS,_bad,BRIDGE_EXTRA_PAIRS="$(BRIDGE_BAD_PAIRS)"); then \
 	    echo "bridge-paths-bad: a missing flop passed"; exit 1; fi
-	@grep -q '^MISSING u_control.u_axi_slave.no_such_flop' $(CHECKS_DIR)/bridge_paths_bad.rpt
+	@grep -q -F 'MISSING $(BRIDGE_BAD_MISSING)' $(CHECKS_DIR)/bridge_paths_bad.rpt
 	@echo "bridge-paths-bad: the missing flop fails the check"
 
 # HAND-OFF VIEWS
@@ -183,9 +180,7 @@ views:
 # Builds the level to GDS, then runs sign-off and every project check. A failure stops
 # none of the later steps, so that one run shows all that is left. The sign-off command
 # stands on a line of its own, without $(MAKE), so that make -n only prints it.
-SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff bridge-paths bridge-paths-bad views
 SIGNOFF_STATUS := $(CHECKS_DIR)/signoff.status
-SIGNOFF_JOBS := 10
 
 signoff:
 	$(MAKE) --no-print-directory finish

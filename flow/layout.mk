@@ -4,7 +4,6 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 FLOORPLAN_DEF := $(STAGE_ROOT)/floorplan/$(DESIGN).def
 PLACED_DEF := $(STAGE_ROOT)/place/$(DESIGN).def
-BAD_FLOORPLAN := tests/cases/check_floorplan_bad.def
 
 .PHONY: picture check-floorplan check-floorplan-bad detours
 
@@ -18,17 +17,17 @@ doc/layout.png: $(PLACED_DEF) flow/$(DESIGN)/picture.tcl
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The bad floorplan must fail every check, or the check has stopped judging.
+# BAD_FLOORPLAN must fail all its BAD_FLOORPLAN_FAILS checks, or the check has stopped judging.
 check-floorplan-bad: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(STAGE_ROOT)/floorplan
 	@FLOORPLAN_DEF=$(BAD_FLOORPLAN) PLACED_DEF=$(BAD_FLOORPLAN) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	    > $(STAGE_ROOT)/floorplan/check_floorplan_bad.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(STAGE_ROOT)/floorplan/check_floorplan_bad.log; \
 	failed=$$(grep -c '^FAIL ' $(STAGE_ROOT)/floorplan/check_floorplan_bad.log); \
-	if [ $$status -ne 1 ] || [ $$failed -ne 8 ] || grep -q '^PASS ' $(STAGE_ROOT)/floorplan/check_floorplan_bad.log; then \
-	    echo "check-floorplan-bad: expected exit 1 and 8 failed checks, got exit $$status and $$failed"; exit 1; \
+	if [ $$status -ne 1 ] || [ $$failed -ne $(BAD_FLOORPLAN_FAILS) ] || grep -q '^PASS ' $(STAGE_ROOT)/floorplan/check_floorplan_bad.log; then \
+	    echo "check-floorplan-bad: expected exit 1 and $(BAD_FLOORPLAN_FAILS) failed checks, got exit $$status and $$failed"; exit 1; \
 	fi; \
-	echo "check-floorplan-bad: the bad floorplan fails all 8 checks"
+	echo "check-floorplan-bad: the bad floorplan fails all $(BAD_FLOORPLAN_FAILS) checks"
 
 # DETOURS
 # Routed nets 2.5 times their pins' half-perimeter or longer, mostly nets that go round a macro.

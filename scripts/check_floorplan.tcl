@@ -1,6 +1,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 foreach library [lsort [glob $project_dir/flow/lib/*.tcl]] { source $library }
-set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "outhaul_sync"}]
+if {![info exists ::env(BLOCK)] || $::env(BLOCK) eq ""} { error "set BLOCK to the block's name" }
+set block_name $::env(BLOCK)
 set settings_only 1
 source $project_dir/flow/$block_name/setup.tcl
 

@@ -3,10 +3,10 @@ proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
-set layout_db [setting LAYOUT_DB $project_dir/build/outhaul_sync/finish/outhaul_sync.odb]
+set layout_db [setting LAYOUT_DB {}]
 set rc_file [setting RC_FILE $project_dir/build/tech/rc.tcl]
 set tech_file [setting TECH_FILE [file join [file dirname $rc_file] tech.tcl]]
-set spef_file [setting SPEF_FILE $project_dir/build/outhaul_sync/finish/outhaul_sync.spef]
+set spef_file [setting SPEF_FILE {}]
 set report_file [setting REPORT_FILE $project_dir/build/checks/correlation/layers.rpt]
 set min_length [setting MIN_LENGTH_UM 100.0]
 set tolerance [setting TOLERANCE_PCT 5.0]

@@ -5,7 +5,8 @@ proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
-set block_name [setting BLOCK outhaul_sync]
+set block_name [setting BLOCK {}]
+if {$block_name eq ""} { error "set BLOCK to the block's name" }
 set role [setting CORRELATE_ROLE routed]
 set endpoint_file [setting ENDPOINT_FILE $project_dir/build/checks/correlation/routed_endpoints.tsv]
 set endpoint_count [setting ENDPOINT_COUNT 500]

@@ -2,7 +2,7 @@ proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
-set layout_db [setting LAYOUT_DB build/outhaul_sync/finish/outhaul_sync.odb]
+set layout_db [setting LAYOUT_DB {}]
 set report_file [setting REPORT_FILE build/checks/detours/detours.rpt]
 set ratio_limit [setting DETOUR_RATIO 2.5]
 set shortest [setting DETOUR_MIN_SPAN_UM 50]

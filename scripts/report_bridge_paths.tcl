@@ -5,7 +5,8 @@ proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
-set block_name [setting BLOCK outhaul_sync]
+set block_name [setting BLOCK {}]
+if {$block_name eq ""} { error "set BLOCK to the block's name" }
 set report_file [setting REPORT_FILE $project_dir/build/checks/bridge_paths.rpt]
 
 # ROUTED TIMING
@@ -22,8 +23,9 @@ foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
 # CROSSING PATHS
 # Each strobe and its receiving flop, the handshake resets into the strobes, and the
 # payload into the core's copies.
-set axi u_control.u_axi_slave
-set core u_control.u_control_regs
+set axi [setting BRIDGE_AXI {}]
+set core [setting BRIDGE_CORE {}]
+if {$axi eq "" || $core eq ""} { error "set BRIDGE_AXI and BRIDGE_CORE to the two sides of the bridge" }
 set paths [list \
     "$axi.bridge_request*" "$core.request_seen*" \
     "$core.bridge_ack*" "$axi.ack_seen*" \

@@ -4,7 +4,8 @@ proc setting {name default} {
 }
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set project_dir [file dirname $flow_dir]
-set block_name [setting BLOCK outhaul_sync]
+set block_name [setting BLOCK {}]
+if {$block_name eq ""} { error "views: set BLOCK to the block's name" }
 set build_dir $project_dir/build
 set tech_dir [setting TECH_DIR $build_dir/tech]
 set results_dir [setting RESULTS_DIR $build_dir/$block_name]
