@@ -1,8 +1,8 @@
 #!/bin/sh
 set -eu
 
-if [ $# -lt 5 ]; then
-    echo "arguments: NETLIST RTL_LIST STAGES_DIR TECH_DIR WORK_DIR [TOP] [PARAMETERS] [REMOVED_PORTS] [SYNTH_NETLIST]" >&2
+if [ $# -lt 6 ]; then
+    echo "arguments: NETLIST RTL_LIST STAGES_DIR TECH_DIR WORK_DIR TOP [PARAMETERS] [REMOVED_PORTS] [SYNTH_NETLIST]" >&2
     exit 2
 fi
 
@@ -10,8 +10,8 @@ netlist=$1
 rtl_list=$2
 stages=$3
 tech_dir=$4
-top=${6:-outhaul_sync}
-parameters=${7:-LANES=2}
+top=${6:?name the top module}
+parameters=${7:-}
 removed_ports=${8:-}
 synth_netlist=${9:-$netlist}
 

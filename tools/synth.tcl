@@ -2,7 +2,7 @@ if {[llength $argv] < 4} {
     error "arguments: RTL_LIST TECH_DIR SDC OUT_DIR ?TOP? ?PARAMETERS?"
 }
 lassign $argv rtl_list tech_dir sdc_file out_dir top parameters
-if {$top eq ""} { set top outhaul_sync }
+if {$top eq ""} { error "name the top module" }
 source $tech_dir/tech.tcl
 
 set_thread_count 4

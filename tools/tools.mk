@@ -33,7 +33,6 @@ EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_PROOF = $(EQ_SCRIPT) $(1) $(EQ_RTL_LIST) $(EQ_STAGES) $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)' $(EQ_SYNTH_NETLIST)
 EQ_RUN = $(call EQ_PROOF,$(EQ_NETLIST),$(EQ_DIR))
 EQ_BAD_DIR = $(EQ_DIR)_bad
-EQ_BAD_GENERATOR := tests/cases/equivalence_swap_gate.py
 
 # RULES
 .PHONY: tool-versions equivalence equivalence-bad sim
@@ -69,6 +68,6 @@ SIM_LOG = $(SIM_DIR)/$(subst =,_,$(TEST)).log
 sim:
 	@mkdir -p $(SIM_DIR)
 	$(SIM_RUN) --top $(BENCH_TOP) --seed $(SEED) -DFUNCTIONAL $(addprefix -I,$(BENCH_INCLUDES)) \
-	    $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) +$(TEST) +period_ns=9.009 > $(SIM_LOG) 2>&1 || true
+	    $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) +$(TEST) +period_ns=$(BENCH_PERIOD_NS) > $(SIM_LOG) 2>&1 || true
 	@tail -1 $(SIM_LOG) | grep -q '^BENCH PASS' || { tail -5 $(SIM_LOG); exit 1; }
 	@echo "$(TEST): BENCH PASS"
