@@ -1,0 +1,460 @@
+Outhaul-SYNC flow library
+=========================
+
+The flow builds a flat hard block in IHP SG13G2 from its RTL to a routed GDS,
+and then runs sign-off and the project's own checks on the result. It is made
+of a generic part (the Makefile, ``flow/layout.mk``, ``flow/checks.mk``, the
+technology set-up in ``flow/tech/``, the stage scripts in ``flow/stages/``, the
+procedures in ``flow/lib/`` and the scripts in ``scripts/``) and one folder of
+settings and hooks per block under ``flow/``. The synthesis, layout, simulation
+and equivalence tools are reached through the make variables of
+``tools/tools.mk``, and the tool notes in ``tools/`` say which tool runs each
+step. The layout scripts keep to OpenROAD's commands and variables.
+
+Stages
+------
+
+Each stage reads what the stage before it saved and saves its own result in a
+folder of its own. The layout stages save a database and a DEF beside it,
+since OpenROAD, KLayout and sign-off read the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script and block hooks
+     - saves
+   * - technology set-up
+     - ``flow/tech/make_tech.tcl``
+     - ``build/tech/tech.tcl``, ``rc.tcl``, ``tracks.tcl``, ``tech.mk``,
+       ``dont_use.tsv``
+   * - synthesis
+     - ``tools/synth.tcl``
+     - ``build/synth/<block>.synth.v``, its reports and inner stages
+   * - floorplan
+     - ``flow/stages/floorplan.tcl`` with ``setup.tcl``, ``floorplan.tcl``,
+       ``pdn.tcl``
+     - ``build/<block>/floorplan/<block>.odb`` and ``.def``,
+       ``feed_points.toml``
+   * - place
+     - ``flow/stages/place.tcl`` with ``setup.tcl``, ``place.tcl``
+     - ``build/<block>/place/<block>.odb`` and ``.def``, ``congestion.rpt``
+   * - cts
+     - ``flow/stages/cts.tcl`` with ``setup.tcl``, ``clock.tcl``
+     - ``build/<block>/cts/<block>.odb`` and ``.def``
+   * - route
+     - ``flow/stages/route.tcl`` with ``setup.tcl``, ``route.tcl``
+     - ``build/<block>/route/<block>.odb`` and ``.def``, ``<block>_groute.odb``,
+       ``<block>.spef``, ``drc.rpt``
+   * - finish
+     - ``flow/stages/finish.tcl`` with ``setup.tcl``, ``eco.tcl``,
+       ``finish.tcl``
+     - ``build/<block>/finish/<block>.odb`` and ``.def``, ``<block>.v``,
+       ``<block>_power.v``, ``<block>.spef``, ``<block>.gds``
+   * - views and checks
+     - ``flow/stages/views.tcl``, ``scripts/*``
+     - ``build/views``, ``build/checks``, ``build/signoff/<block>``
+
+* The technology set-up reads the kit's Liberty and LEF, the platform's LEF
+  views and extraction rules, and the block's macro list. It checks that the
+  cells exist at all three corners and that every cell and pattern it names
+  is in the kit. It writes the views, the cell roles, the don't-use lists, the
+  layer RC, the tracks and the stage margins.
+* Synthesis maps the RTL onto the slow-corner cells with the synthesis
+  don't-use list and the functional constraints, and keeps every register
+  under its RTL name.
+* The floorplan stage sets the outline, places the macros, cuts the rows,
+  lays the soft blockages and the pins, swaps the flops for scan flops and
+  builds the supply grid. It also writes the feed points for sign-off's IR
+  check.
+* The place stage runs timing-driven global placement, stitches the scan
+  chains, builds the scan-enable tree and repairs slew, load and setup before
+  detailed placement. It then reports congestion from a global route that it
+  does not keep.
+* The cts stage buffers the ports, builds the clock trees with the SRAM clock
+  pins taken off, gives each SRAM its own gate copy and trunk from the
+  ungated tree, and repairs setup, and hold in both modes.
+* The route stage routes globally, repairs on the global routes, fixes
+  antennas, routes in detail and fills. It extracts the routed block and
+  times it with the capacitance scaled per corner.
+* The finish stage extracts again and repairs the routed block only when
+  functional setup or hold, shift-mode hold, or a slew or load limit misses.
+  It then writes the netlists and the SPEF and merges the GDS with KLayout
+  (``flow/lib/merge_gds.py``).
+* The views and the project's checks read the finish folder as it stands and
+  build nothing. ``correlation-signoff``, ``bridge-paths`` and ``views`` use
+  sign-off's SPEF, and first check that sign-off's layout is the one in the
+  finish folder.
+
+Make targets
+------------
+
+``make`` alone runs up to placement. A stage target builds every stage before
+it that is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``tech``
+     - writes the technology set-up into ``build/tech``
+   * - ``synth``
+     - synthesizes the RTL into ``build/synth``
+   * - ``floorplan``, ``place``, ``cts``, ``route``, ``finish``
+     - runs the layout up to that stage
+   * - ``signoff``
+     - builds to ``finish``, runs sign-off into ``build/signoff/<block>`` on
+       ``SIGNOFF_JOBS`` jobs, then every target of ``SIGNOFF_CHECKS``. A
+       failure stops none of the later steps, and the target fails if any
+       step failed
+   * - ``signoff-early``
+     - sign-off's early checks on the placed DEF (``EARLY_DESIGN``)
+   * - ``ci``
+     - ``ci-function`` beside ``ci-flow``, at ``CI_THREADS``, with each part's
+       wall time in ``build/signoff/ci/times.txt``
+   * - ``ci-function``
+     - the table check, then sign-off's lock, design, bench, coverage and
+       mutant checks on ``CI_FUNCTION_JOBS`` jobs
+   * - ``ci-flow``
+     - ``ci-layout``, then ``ci-equivalence``
+   * - ``ci-layout``
+     - builds to ``finish``, runs the early checks on the placed DEF, the
+       floorplan check and its bad case, and sign-off's placement, macros,
+       grid, routing, antenna, sdc, constrained, exceptions and slack groups
+   * - ``ci-equivalence``
+     - ``equivalence`` and ``equivalence-bad`` on the routed netlist, with
+       ``SCAN_OUT_PORTS`` left out
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - the floorplan rules on the floorplan and placed DEFs. ``BAD_FLOORPLAN``
+       must fail all ``BAD_FLOORPLAN_FAILS`` of them
+   * - ``scan-shift``, ``scan-shift-bad``
+     - shifts through every chain of the routed netlist in the simulator. A
+       copy with chain ``SCAN_BROKEN_CHAIN`` cut must fail on that chain alone
+   * - ``xcheck``, ``xcheck-bad``
+     - four-state reset check of the RTL. The RTL with ``XCHECK_PATCH``
+       applied must leave the readies unknown
+   * - ``correlation``
+     - layer figures (printed only) and the post-CTS estimate against the
+       router's extraction
+   * - ``correlation-signoff``
+     - layer figures and the post-CTS estimate against sign-off's SPEF
+   * - ``bridge-paths``, ``bridge-paths-bad``
+     - times every strobe between ``BRIDGE_AXI`` and ``BRIDGE_CORE`` on
+       sign-off's SPEF. A pair with a missing flop must fail
+   * - ``detours``
+     - counts routed nets 2.5 times their pins' half-perimeter or longer, and
+       fails while any remain
+   * - ``views``
+     - abstract LEF, netlists, GDS, constraints, SPEF and timing model per
+       corner in ``build/views``
+   * - ``picture``
+     - ``doc/layout.png`` from the placed DEF, drawn by OpenROAD
+   * - ``sim``
+     - one bench run on the RTL, picked by ``TEST`` and ``SEED``
+   * - ``equivalence``, ``equivalence-bad``
+     - proves ``EQ_NETLIST`` against the RTL, a layout netlist through the
+       synthesized one. A copy with one gate changed must fail
+   * - ``tool-versions``
+     - prints the version of each of the four tools
+   * - ``clean``
+     - removes ``build/tech``, ``build/synth`` and ``build/<block>``
+
+A block's files
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``flow/<block>/block.mk``
+     - make settings: top and parameters, design description, macros,
+       thread and job counts, scan ports, the test inputs of the bad cases,
+       the two sides of the clock bridge and ``SIGNOFF_CHECKS``
+   * - ``flow/<block>/setup.tcl``
+     - layout settings by stage (floorplan, pins, power, scan, placement,
+       clock tree, global route, extraction), then the libraries, design,
+       constraints and outline. Every stage reads it, and the picture and the
+       floorplan check read only its settings (``settings_only``)
+   * - ``flow/<block>/floorplan.tcl``, ``pdn.tcl``
+     - hooks of the floorplan stage. ``pdn.tcl`` sets ``feed_points``
+   * - ``flow/<block>/place.tcl``
+     - hook of the place stage
+   * - ``flow/<block>/clock.tcl``
+     - hook of the cts stage
+   * - ``flow/<block>/route.tcl``
+     - hook of the route stage
+   * - ``flow/<block>/eco.tcl``, ``finish.tcl``
+     - hooks of the finish stage
+   * - ``flow/<block>/picture.tcl``
+     - the layout picture
+   * - ``constraints/<block>.func.sdc``, ``.shift.sdc``, ``.common.sdc``
+     - functional and shift modes, and what both share (derates, drive and
+       load, port groups)
+   * - ``signoff/<block>.toml``
+     - sign-off's configuration, which includes the two files below
+   * - ``signoff/<block>.limits.toml``
+     - the locked limits (corners, clocks, port budgets, IR drop, routing
+       layers, goals). Sign-off's lock check fails when this file differs
+       from the locked copy, so the project does not edit it
+   * - ``signoff/<block>.feed_points.toml``
+     - a copy of the feed points that the floorplan stage writes
+   * - the design description (``DESIGN_JSON``, here ``design.json``)
+     - top, RTL files, clocks, resets and the bench
+   * - ``tests/cases/*``
+     - inputs of the bad cases that ``block.mk`` names
+
+The Makefile takes ``DESIGN`` from the one folder under ``flow/`` that holds
+a ``block.mk``. With several such folders, ``DESIGN=`` must be given, and make
+stops with the list of blocks otherwise. The folder must be named after the
+top module, since the Makefile finds the netlist by ``DESIGN``, synthesis
+writes it by ``TOP`` and the stages link ``block_name`` from ``setup.tcl``.
+
+A second block is added by adding these files. The Makefile, the make
+includes, the stage scripts and ``flow/lib/`` name no object of a block, and
+are meant to stay as they are. The exceptions we know of are listed under
+Open points.
+
+Margins
+-------
+
+The setup, hold, slew and capacitance margins of every stage are written by
+``flow/tech/make_tech.tcl`` into ``build/tech/tech.tcl``, as the arrays
+``setup_margin``, ``hold_margin``, ``slew_margin`` and ``cap_margin``, indexed
+by ``synth``, ``place``, ``cts``, ``groute`` and ``route``. ``setup.tcl``
+sources that file, and each hook passes its own stage's entries to
+``repair_design`` and ``repair_timing``:
+
+* ``place.tcl`` takes ``place``.
+* ``clock.tcl`` takes ``cts``, also for the shift-mode hold repair.
+* ``route.tcl`` takes ``groute`` for the repair on global routes.
+* ``eco.tcl`` takes ``route`` for the repair on the routed block.
+
+``scripts/correlate_stages.tcl`` reads the margin of the stage that it judges.
+Synthesis reads no margin and takes the late derate ``synth_late_derate``
+instead. Allowances that are not timing margins stay with the block. These
+are the antenna ratio margin of 20% in ``route.tcl``, the SRAM clock advance
+of 0.9 ns in ``clock.tcl`` and the global routing layer adjustments in
+``setup.tcl``.
+
+Restarting a run
+----------------
+
+Each stage depends on a stamp file, ``inputs.sha256`` in its folder, which
+``scripts/content_stamp.sh`` writes from the stage's settings and the SHA-256
+of each input file. The stamp is rewritten only when its content changes, so
+a stage reruns when an input's content or a setting changes, and never
+because a file is newer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings in the stamp
+     - files in the stamp
+   * - technology set-up
+     - kit folder, macro list
+     - ``make_tech.tcl``, extraction rules, platform and kit LEF, cell, SRAM
+       and pad Liberty
+   * - synthesis
+     - tool version, top, parameters
+     - RTL list and files, synthesis script, constraints, technology set-up
+   * - each layout stage
+     - tool version, ``THREADS``
+     - its stage script, ``flow/lib/*.tcl``, ``flow/<block>/*.tcl``, the
+       database before it, constraints, technology set-up
+
+A change to ``flow/stages/route.tcl`` therefore reruns the route stage, and
+finish when the routed database changes, while a new netlist reruns every
+layout stage. Note that the library and all of the block's hooks are in
+every layout stage's stamp, so a change to any of them, ``picture.tcl``
+included, reruns the layout from the floorplan.
+
+A layout repeats only at the same thread count, so the count is part of
+each layout stamp. ``THREADS`` comes from ``block.mk`` (4 for this block), and
+every make below ``ci`` takes ``CI_THREADS`` (8) so that a check does not
+rerun the stages at another count.
+``setup.tcl`` caps the router at 8 threads, but a count above 8 still makes a
+new stamp. Synthesis always runs on 4 threads and keeps no count in its stamp.
+The run record "Sign-off from a clean checkout" rebuilt the sign-off layout
+at 8 threads with the same routed DEF, apart from its header, as the partial
+run ``record1``.
+
+Tightenings of the technology set-up
+------------------------------------
+
+The set-up narrows what the flow may use and adds margin where the estimates
+of a stage fall short of extraction. The values are those that
+``make_tech.tcl`` writes from the kit, as in ``build/tech``. A "no run" entry
+means that no run record or row of the run table chose the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tightening
+     - value
+     - reason
+     - run
+   * - don't-use, every stage
+     - ``sg13g2_IOPad*``
+     - pads belong to the chip's ring, and synthesis would take input pads
+       for buffers
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_fill_*``, ``sg13g2_decap_*``
+     - physical cells only
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_antennanp``
+     - antenna diode, put in by antenna repair alone
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_sighold``
+     - bus keeper without a logic function
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``
+     - the clock gate comes only through the RTL's ``clock_gate`` wrapper,
+       and the gate without a test enable cannot be opened by scan
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+     - three-state drivers, and the block has no three-state net
+     - no run
+   * - don't-use, every stage
+     - ``sg13g2_dfrbp_2``
+     - barred by the kit's OpenROAD platform, which the set-up follows
+     - no run
+   * - don't-use, synthesis only
+     - ``sg13g2_dlygate4sd*``
+     - kept for hold repair after the clock tree
+     - no run
+   * - don't-use, synthesis only
+     - ``sg13g2_sdf*``
+     - scan flops are swapped in after the floorplan
+     - no run
+   * - don't-use, synthesis only
+     - ``sg13g2_dl*``
+     - the RTL holds no latch, and lockup latches come with scan
+     - no run
+   * - clock tree cells
+     - ``sg13g2_buf_4``, ``_8``, ``_16``, root ``sg13g2_buf_16``
+     - no reason is written in the set-up. The list keeps weak buffers and
+       inverters out of the trees
+     - no run. The run ``cts`` (record "Clock tree with the SRAM clocks ahead
+       of the registers") built its trees with this list
+   * - signal layers
+     - Metal2 to Metal5
+     - the locked limits put the top routing layer at Metal5, and Metal1
+       carries no signal wire
+     - no run
+   * - layer resistance
+     - 0.6875 ohm/um on Metal1, 0.440 ohm/um on Metal2 to Metal5. Cuts take
+       the technology LEF's value (20 ohm on Via1 to Via4)
+     - the rules' value for a lone wire of the layer's width, which
+       extraction also uses. The set-up before it was up to 5.8 times above
+       extraction
+     - ``layer_rc_rules`` (record "Layer RC from the rules, shift-mode hold and
+       reset port buffers")
+   * - layer capacitance, Metal1
+     - crowding 0.5, 0.1762 fF/um
+     - Metal1 carries no signal wire
+     - no run
+   * - layer capacitance, Metal2
+     - crowding 0.20, 0.1481 fF/um
+     - the larger of two layouts' crowding against sign-off's extraction,
+       rounded up
+     - set in ``stage_margins``, kept by the record "Layer RC against
+       sign-off's extraction"
+   * - layer capacitance, Metal3
+     - crowding 0.41, 0.1681 fF/um
+     - as for Metal2
+     - record "Layer RC against sign-off's extraction"
+   * - layer capacitance, Metal4
+     - crowding 0.33, 0.1525 fF/um
+     - as for Metal2
+     - record "Layer RC against sign-off's extraction"
+   * - layer capacitance, Metal5
+     - crowding 0.30, 0.1460 fF/um
+     - the older layout's 0.36 would put the frozen layout 11% over its
+       extraction
+     - record "Layer RC against sign-off's extraction"
+   * - wire estimate without a layer
+     - signal 0.1537 fF/um (mean of Metal2 to Metal5), clock 0.1493 fF/um
+       (mean of Metal4 and Metal5), 0.440 ohm/um
+     - clock trunks run on the two upper layers
+     - follows from the layer values above
+   * - extraction scale per corner
+     - capacitance times 1.12 slow, 1.0 typical, 0.88 fast
+     - sign-off scales its extraction the same way, and unscaled reads hid
+       slew and load misses from the routed stages
+     - ``layer_rc_rules`` (record "Layer RC from the rules, shift-mode hold and
+       reset port buffers")
+   * - late cell derate, synthesis
+     - 1.10
+     - synthesis counts no wire detail, so it stands 5% over the constraints'
+       1.05
+     - no run
+   * - margins, synthesis
+     - all 0
+     - written but read by nothing. The derate above stands in their place
+     - no run
+   * - margins, place
+     - setup 0.55 ns, hold 0, slew and capacitance 20%
+     - the estimate after placement runs furthest from extraction. Hold is not
+       repaired with ideal clocks
+     - setup in ``stage_margins`` (0.30 ns before), slew and capacitance no run
+   * - margins, cts
+     - setup 0.50 ns, hold 0.10 ns, slew and capacitance 15%
+     - the post-CTS estimate ran optimistic on long paths of weak cells.
+       Hold into the SRAMs needs 0.1 ns up to the last repair
+     - setup in ``stage_margins`` (0.25 ns before) and kept after four routed
+       layouts of the shadowed floorplan (Outhaul-SYNC correlation record,
+       section Stage timing). Hold, slew and capacitance no run, though the
+       same figures kept the hold margin
+   * - margins, global routes
+     - setup 0.10 ns, hold 0.10 ns, slew and capacitance 10%
+     - the estimate on global routes is closer to extraction
+     - no run
+   * - margins, routed block
+     - setup 0.05 ns, hold 0.10 ns, slew and capacitance 10%
+     - the repair works on extracted wires
+     - no run. The run ``finish`` (record "Routing and the hold repair on
+       extracted wires") found the 0.10 ns hold margin larger than its misses
+       needed
+
+The set-up only tightens, and it changes no deck or file of the kit. We read
+``make_tech.tcl`` for this. It opens the kit's and the platform's files for
+reading alone and writes its five files into the folder named on its command
+line, which the Makefile sets to ``build/tech``. Run into a folder of our own,
+it wrote the same five files as ``build/tech``. Two choices of the set-up are
+not tightenings. It builds on the platform's LEF views rather than the kit's,
+because sign-off reads those, and it lays the tracks of Metal1 to Metal5 on
+the cell grid.
+
+Open points
+-----------
+
+These parts of the flow still hold something of this block, or fall short of
+the rules above:
+
+* ``build/tech`` and ``build/synth`` are shared by all blocks, but the set-up
+  holds the block's macro list and synthesis keeps one stamp. Two blocks
+  built in turn rebuild each other's set-up and synthesis, and with them
+  every layout stage. ``RTL_FILES`` takes every file in ``rtl/``, so a second
+  block's RTL also reruns this block's synthesis.
+* ``scripts/check_floorplan.tcl`` checks this block's macro strips and lane
+  pin sides by their group names, and ``scripts/report_bridge_paths.tcl``
+  holds this block's strobe names. ``make picture`` always writes
+  ``doc/layout.png``, and ``picture.tcl`` names its own block's folder.
+* The synthesis and equivalence scripts in ``tools/`` name this block's
+  resets, clocks and scan enable, and ``ci-function`` runs this block's table
+  generator.
+* ``SIGNOFF_CHECKS`` lists ``views-check`` and ``views-check-bad``, which no
+  make file defines.
+* The set-up writes ``hold_cells``, ``lockup_latch`` and ``decap_cells``, which
+  no script reads, and the reason given for ``sg13g2_decap_*`` names a power
+  step that puts in no decap cell. The route stage fills with fill cells alone.
+* The feed points are copied into ``signoff/`` by hand, and no rule does it.
+* ``detours`` and ``correlation`` have no ``-bad`` target.

@@ -137,4 +137,5 @@ machines and is never committed.
 - `doc/integration.rst`: what the chip must provide
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/floorplan.rst`, `doc/correlation.rst`: layout and correlation notes
+- `doc/flow.rst`: the flow library, its stages and make targets, a block's files and the set-up's tightenings
 - `runs/`: the run table and a record of each run that decided something
