@@ -17,9 +17,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # LOCATIONS
-TECH_DIR := build/tech
-SYNTH_DIR := build/synth
+# Each block builds in a folder of its own, so two blocks never rebuild each other's stages.
 STAGE_ROOT := build/$(DESIGN)
+TECH_DIR := $(STAGE_ROOT)/tech
+SYNTH_DIR := $(STAGE_ROOT)/synth
 EQ_DIR := $(SYNTH_DIR)/equivalence
 SIM_DIR := build/sim
 NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
@@ -28,13 +29,17 @@ SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/$(DESIGN).common.sdc /opt/signoff/sdc.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# BENCH
-DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(1); \
-    print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON))
-BENCH_TOP = $(call DESIGN_FIELD,["bench"]["top"])
-BENCH_FILES = $(call DESIGN_FIELD,["bench"]["files"])
-BENCH_INCLUDES = $(call DESIGN_FIELD,["bench"]["inc"])
-BENCH_PERIOD_NS = $(call DESIGN_FIELD,["clocks"][0]["period_ns"])
+# DESIGN DESCRIPTION
+COMMA := ,
+DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))}); \
+    print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) '$(1)')
+BENCH_TOP = $(call DESIGN_FIELD,d["bench"]["top"])
+BENCH_FILES = $(call DESIGN_FIELD,d["bench"]["files"])
+BENCH_INCLUDES = $(call DESIGN_FIELD,d["bench"]["inc"])
+BENCH_PERIOD_NS = $(call DESIGN_FIELD,d["clocks"][0]["period_ns"])
+CLOCK_PORTS = $(call DESIGN_FIELD,[clock["port"] for clock in d["clocks"]])
+RESET_PORTS = $(call DESIGN_FIELD,[reset["port"] for reset in [d["reset"]] + d.get("more_resets"$(COMMA) [])])
+RESET_LEVELS = $(call DESIGN_FIELD,[reset["port"] + ("=0" if reset["active"] == "low" else "=1") for reset in [d["reset"]] + d.get("more_resets"$(COMMA) [])])
 KIT_MODELS := $(foreach macro,$(MACROS),$(KIT_DIR)/libs.ref/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -45,7 +50,7 @@ SEED := 1
 include tools/tools.mk
 
 STAMP := scripts/content_stamp.sh
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+RTL_FILES := $(sort $(call DESIGN_FIELD,d["files"]))
 
 .PHONY: all tech synth floorplan place cts route finish signoff-early clean FORCE
 .SECONDARY:
@@ -83,14 +88,20 @@ $(SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/rtl.f $(TECH_DIR)/tech.tcl FORCE
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) > $(SYNTH_DIR)/$(DESIGN).synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(DESIGN).synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/$(DESIGN).synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/$(DESIGN).synth.log
 
 # LAYOUT STAGES
 # Each stage runs flow/stages/STAGE.tcl, which reads the database of the stage before it
-# from RESULTS_DIR and saves its own beside it. Every stage reads the flow library and
-# this block's settings, so a change there reruns them all.
+# from RESULTS_DIR and saves its own beside it. A stage's stamp holds the flow library,
+# the block's settings and the hooks that the stage sources, so a change of one hook
+# reruns the flow from that hook's stage.
 PNR_STAGES := floorplan place cts route finish
-FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl flow/$(DESIGN)/*.tcl))
+FLOW_LIBRARY := $(sort $(wildcard flow/lib/*.tcl)) flow/$(DESIGN)/setup.tcl
+floorplan_HOOKS := floorplan pdn
+place_HOOKS := place
+cts_HOOKS := clock
+route_HOOKS := route
+finish_HOOKS := eco finish
 floorplan_INPUT := $(NETLIST)
 place_INPUT := $(STAGE_ROOT)/floorplan/$(DESIGN).odb
 cts_INPUT := $(STAGE_ROOT)/place/$(DESIGN).odb
@@ -106,7 +117,8 @@ $(PNR_STAGES): %: $(STAGE_ROOT)/%/$(DESIGN).odb
 
 .SECONDEXPANSION:
 $(STAGE_ROOT)/%/inputs.sha256: $$($$*_INPUT) $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ '$(PNR_VERSION) $(THREADS)' flow/stages/$*.tcl $(FLOW_LIBRARY) $($*_INPUT) $(SDC_FILES) $(TECH_FILES)
+	@$(STAMP) $@ '$(PNR_VERSION) $(THREADS)' flow/stages/$*.tcl $(FLOW_LIBRARY) $(foreach hook,$($*_HOOKS),flow/$(DESIGN)/$(hook).tcl) \
+	    $($*_INPUT) $(SDC_FILES) $(TECH_FILES)
 
 $(STAGE_ROOT)/%/$(DESIGN).odb: $(STAGE_ROOT)/%/inputs.sha256
 	$(PNR_RUN) -log $(@D)/$*.log flow/stages/$*.tcl
@@ -123,10 +135,11 @@ signoff-early: $(EARLY_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(STAGE_ROOT)
+	rm -rf $(STAGE_ROOT)
 
 include flow/checks.mk
 include flow/layout.mk
+-include flow/$(DESIGN)/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and mutants on the RTL; the flow at full size to the routed
@@ -161,7 +174,7 @@ ci-flow:
 
 ci-function:
 	@$(CI_START)
-	python3 scripts/gen_tables.py --check
+	$(CI_PREPARE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
 	@$(CI_STOP)
 
@@ -169,11 +182,13 @@ ci-layout:
 	@$(CI_START)
 	$(MAKE) --no-print-directory finish
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-feed-points
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
 	@$(CI_STOP)
 
 # The routed netlist is proved through the synthesized netlist that the layout started from.
 ci-equivalence:
+	@$(CI_START)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final
 	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final
+	@$(CI_STOP)

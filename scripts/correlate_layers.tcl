@@ -4,7 +4,7 @@ proc setting {name default} {
     return $default
 }
 set layout_db [setting LAYOUT_DB {}]
-set rc_file [setting RC_FILE $project_dir/build/tech/rc.tcl]
+set rc_file [setting RC_FILE {}]
 set tech_file [setting TECH_FILE [file join [file dirname $rc_file] tech.tcl]]
 set spef_file [setting SPEF_FILE {}]
 set report_file [setting REPORT_FILE $project_dir/build/checks/correlation/layers.rpt]

@@ -4,7 +4,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 # A trial layout in another folder is judged with -D stage=FOLDER.
 [vars]
-synth = "build/synth"
+synth = "build/outhaul_sync/synth"
 stage = "build/outhaul_sync"
 
 [files]

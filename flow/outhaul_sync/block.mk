@@ -19,6 +19,7 @@ CI_FUNCTION_JOBS := 6
 # Ports that scan stitching drives and the RTL ties low, which the proof of a layout
 # netlist leaves out; the chain that scan-shift-bad cuts.
 SCAN_OUT_PORTS := scan_out
+SCAN_ENABLE := $(shell sed -n 's/^set scan_enable \([a-z_]*\).*/\1/p' flow/outhaul_sync/setup.tcl)
 SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
 SCAN_BROKEN_CHAIN := 5
 
@@ -32,19 +33,19 @@ XCHECK_PATCH := tests/cases/xcheck_count_without_reset.patch
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.def
 BAD_FLOORPLAN_FAILS := 8
 
+# CONTINUOUS INTEGRATION
+# The generated tables of the model and RTL must match their generator.
+CI_PREPARE := python3 scripts/gen_tables.py --check
+
+# LAYOUT PICTURE
+PICTURE := doc/layout.png
+
 # EQUIVALENCE
 # The bad case swaps one gate of the netlist.
 EQ_BAD_GENERATOR := tests/cases/equivalence_swap_gate.py
 
-# BRIDGE CROSSINGS
-# The AXI slave and the core's register file, whose strobes cross between clk and axi_clk.
-# The bad case names a flop that does not exist.
-BRIDGE_AXI := u_control.u_axi_slave
-BRIDGE_CORE := u_control.u_control_regs
-BRIDGE_BAD_PAIRS := $(BRIDGE_AXI).no_such_flop* $(BRIDGE_CORE).request_seen*
-BRIDGE_BAD_MISSING := $(BRIDGE_AXI).no_such_flop
-
 # PROJECT CHECKS
-# The checks that make signoff runs after sign-off, in this order.
+# The checks that make signoff runs after sign-off, in this order. The bridge checks are
+# the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
     bridge-paths bridge-paths-bad views views-check views-check-bad

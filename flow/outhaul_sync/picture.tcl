@@ -1,7 +1,7 @@
-set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach library [lsort [glob $flow_dir/lib/*.tcl]] { source $library }
+set block_dir [file normalize [file dirname [info script]]]
+foreach library [lsort [glob $block_dir/../lib/*.tcl]] { source $library }
 set settings_only 1
-source $flow_dir/outhaul_sync/setup.tcl
+source $block_dir/setup.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

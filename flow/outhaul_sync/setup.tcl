@@ -7,8 +7,8 @@ proc setting_from_env {name default} {
     return $default
 }
 set build_dir [setting_from_env BUILD_DIR $project_dir/build]
-set tech_dir [setting_from_env TECH_DIR $build_dir/tech]
-set netlist [setting_from_env NETLIST $build_dir/synth/$block_name.synth.v]
+set tech_dir [setting_from_env TECH_DIR $build_dir/$block_name/tech]
+set netlist [setting_from_env NETLIST $build_dir/$block_name/synth/$block_name.synth.v]
 set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/$block_name.func.sdc]
 set sdc_shift_file [setting_from_env SDC_SHIFT $project_dir/constraints/$block_name.shift.sdc]
 set results_dir [setting_from_env RESULTS_DIR $build_dir/$block_name]

@@ -1,9 +1,7 @@
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach library [lsort [glob $project_dir/flow/lib/*.tcl]] { source $library }
-if {![info exists ::env(BLOCK)] || $::env(BLOCK) eq ""} { error "set BLOCK to the block's name" }
-set block_name $::env(BLOCK)
+set block_dir [file normalize [file dirname [info script]]]
+foreach library [lsort [glob $block_dir/../lib/*.tcl]] { source $library }
 set settings_only 1
-source $project_dir/flow/$block_name/setup.tcl
+source $block_dir/setup.tcl
 
 set floorplan_def [setting_from_env FLOORPLAN_DEF $results_dir/floorplan/$block_name.def]
 set placed_def [setting_from_env PLACED_DEF $results_dir/place/$block_name.def]

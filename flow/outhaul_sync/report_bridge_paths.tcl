@@ -1,18 +1,16 @@
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set flow_dir $project_dir/flow
-foreach library [lsort [glob $flow_dir/lib/*.tcl]] { source $library }
+set block_dir [file normalize [file dirname [info script]]]
+foreach library [lsort [glob $block_dir/../lib/*.tcl]] { source $library }
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
-set block_name [setting BLOCK {}]
-if {$block_name eq ""} { error "set BLOCK to the block's name" }
-set report_file [setting REPORT_FILE $project_dir/build/checks/bridge_paths.rpt]
+set report_file [setting REPORT_FILE {}]
+if {$report_file eq ""} { error "set REPORT_FILE" }
 
 # ROUTED TIMING
 set from_stage finish
 set ::clock_tree_built 1
-source $flow_dir/$block_name/setup.tcl
+source $block_dir/setup.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
     set spef [setting $variable $results_dir/finish/$block_name.spef]
@@ -23,9 +21,8 @@ foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
 # CROSSING PATHS
 # Each strobe and its receiving flop, the handshake resets into the strobes, and the
 # payload into the core's copies.
-set axi [setting BRIDGE_AXI {}]
-set core [setting BRIDGE_CORE {}]
-if {$axi eq "" || $core eq ""} { error "set BRIDGE_AXI and BRIDGE_CORE to the two sides of the bridge" }
+set axi u_control.u_axi_slave
+set core u_control.u_control_regs
 set paths [list \
     "$axi.bridge_request*" "$core.request_seen*" \
     "$core.bridge_ack*" "$axi.ack_seen*" \
