@@ -15,6 +15,14 @@ parameters=${7:-}
 removed_ports=${8:-}
 synth_netlist=${9:-$netlist}
 
+# Clocks, resets as PORT=LEVEL and constants as PORT=VALUE come from the block's settings.
+: "${EQ_CLOCKS:?name the clock ports}" "${EQ_RESETS:?name the resets}" "${EQ_CONSTANTS:?name the held ports}"
+yaml_list() { echo "$1" | sed 's/^ *//; s/ *$//; s/  */, /g'; }
+yaml_map() { echo "$1" | sed 's/^ *//; s/ *$//; s/  */, /g; s/=/: /g'; }
+clocks="[$(yaml_list "$EQ_CLOCKS")]"
+resets="{$(yaml_map "$EQ_RESETS")}"
+constants="{$(yaml_map "$EQ_CONSTANTS")}"
+
 # A layout netlist is proved in two steps: the synthesized netlist it was built from
 # against the RTL, then the layout netlist against that netlist, register by register.
 # The clock tree copies each unit's clock gate beside every SRAM. Against the RTL the
@@ -76,7 +84,7 @@ if grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/rtl/in/ref.findin
 fi
 
 # Two clocks need the control rule off, which leaves glitches and crossings to the timing checks.
-# scan_en is held low, so shift paths that scan stitching adds do not count. Both resets
+# The scan enable is held low, so shift paths that scan stitching adds do not count. The resets
 # are named, since registers that only a reset sets differ from some power-up. With two
 # clocks the checker counts no ticks of the reset, so the proof holds for a reset alone.
 cat > "$work/rtl/job.yaml" <<EOF
@@ -89,10 +97,10 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: [clk, axi_clk]
+clock: $clocks
 control_rule: off
-constants: {scan_en: 0}
-reset: {rst_n: 0, axi_aresetn: 0}
+constants: $constants
+reset: $resets
 reset_cycles: 8
 hints: ['in/stages']
 threads: 4
@@ -120,9 +128,9 @@ verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 registers: paired
 cloned_gates: allow
-clock: [clk, axi_clk]
+clock: $clocks
 control_rule: off
-constants: {scan_en: 0}
+constants: $constants
 threads: 4
 budget_wall_s: 600
 report_json: 'result/report.json'

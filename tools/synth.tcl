@@ -46,7 +46,10 @@ set_timing_derate -late -cell_delay $synth_late_derate
 # gatesyn's estimate times that bypass although case analysis blocks it in functional
 # mode, and then misses the clock by 0.7 ns on it, so synthesis leaves the reset pins
 # untimed. The constraints as written still time them everywhere else.
-set_false_path -from [get_ports {rst_n axi_aresetn}]
+if {![info exists ::env(SYNTH_UNTIMED_PORTS)] || $::env(SYNTH_UNTIMED_PORTS) eq ""} {
+    error "SYNTH_UNTIMED_PORTS names no reset port"
+}
+set_false_path -from [get_ports $::env(SYNTH_UNTIMED_PORTS)]
 
 # Clock gates that an enable held open would let synthesis drop stay as instantiated.
 set clock_gates {}

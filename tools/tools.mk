@@ -2,7 +2,9 @@
 SYNTH := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/rtl.f $(TECH_DIR) $(SDC_FUNC) $(SYNTH_DIR) $(TOP) '$(PARAMETERS)'
+# The notes of the log that give the estimated slack and the proof of the mapped netlist.
+SYNTH_SUMMARY := grep -E 'FLOW-04[0-2]|PROOF-001'
+SYNTH_RUN = SYNTH_UNTIMED_PORTS='$(RESET_PORTS)' $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/rtl.f $(TECH_DIR) $(SDC_FUNC) $(SYNTH_DIR) $(TOP) '$(PARAMETERS)'
 
 # PLACE AND ROUTE
 # The router takes OpenROAD's command line and Tcl.
@@ -30,7 +32,7 @@ EQ_REMOVED_PORTS ?=
 # A netlist of an older run is proved with that run's RTL list and stages.
 EQ_RTL_LIST ?= $(SYNTH_DIR)/rtl.f
 EQ_STAGES ?= $(SYNTH_DIR)/stages
-EQ_PROOF = $(EQ_SCRIPT) $(1) $(EQ_RTL_LIST) $(EQ_STAGES) $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)' $(EQ_SYNTH_NETLIST)
+EQ_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' $(EQ_SCRIPT) $(1) $(EQ_RTL_LIST) $(EQ_STAGES) $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)' $(EQ_SYNTH_NETLIST)
 EQ_RUN = $(call EQ_PROOF,$(EQ_NETLIST),$(EQ_DIR))
 EQ_BAD_DIR = $(EQ_DIR)_bad
 
