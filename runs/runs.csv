@@ -30,3 +30,5 @@ int1,2026-12-23,de4fb28,finish,0.815,0.000,0.060,,0,,new RTL and layer values on
 final1,2026-12-23,baebefb,finish,0.594,0.000,0.090,,0,,new RTL on the shadowed floorplan; 40 routed detours (at the upper row's west 512x64 and 256x32); sign-off setup 0.832 hold 0.120 ns; layers within 5%; post-CTS 3 of 500 over (+0.742 ns at u_impulse.update_ens[1]) against sign-off
 detour_loop_shadow,2026-12-23,baebefb,finish,0.564,0.000,0.228,,0,,not adopted: lane 1 shadow also over the 256x32; lane 1's output FIFO pushed into the south channel below it; 45 routed detours; post-CTS 6 of 500 over (+0.633 ns) against sign-off
 signoff_clean,2026-12-23,cfc9301,finish,0.594,0.000,0.090,0,0,2172154,clean checkout: SIGNOFF PASS (30 checks); sign-off setup 0.832 hold 0.120 ns; IR 0.50%; correlation-signoff fails on 3 setup endpoints
+rebuild_2727ae8,2026-12-23,2727ae8,finish,0.594,0.000,0.090,,0,,rebuild of the sign-off layout at 8 threads; 40 routed detours; post-CTS 3 of 500 over (+0.742 ns) against sign-off; same figures as signoff_clean
+flow_move,2026-12-23,2d48ec4,finish,0.594,0.000,0.090,,0,,flow library move from a clean clone; synthesized netlist and routed DEF identical to rebuild_2727ae8 apart from the DEF header
