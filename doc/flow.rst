@@ -26,11 +26,11 @@ since OpenROAD, KLayout and sign-off read the DEF.
      - saves
    * - technology set-up
      - ``flow/tech/make_tech.tcl``
-     - ``build/tech/tech.tcl``, ``rc.tcl``, ``tracks.tcl``, ``tech.mk``,
+     - ``build/<block>/tech/tech.tcl``, ``rc.tcl``, ``tracks.tcl``, ``tech.mk``,
        ``dont_use.tsv``
    * - synthesis
      - ``tools/synth.tcl``
-     - ``build/synth/<block>.synth.v``, its reports and inner stages
+     - ``build/<block>/synth/<block>.synth.v``, its reports and inner stages
    * - floorplan
      - ``flow/stages/floorplan.tcl`` with ``setup.tcl``, ``floorplan.tcl``,
        ``pdn.tcl``
@@ -52,7 +52,7 @@ since OpenROAD, KLayout and sign-off read the DEF.
      - ``build/<block>/finish/<block>.odb`` and ``.def``, ``<block>.v``,
        ``<block>_power.v``, ``<block>.spef``, ``<block>.gds``
    * - views and checks
-     - ``flow/stages/views.tcl``, ``scripts/*``
+     - ``flow/stages/views.tcl``, ``scripts/*``, the block's own check scripts
      - ``build/views``, ``build/checks``, ``build/signoff/<block>``
 
 * The technology set-up reads the kit's Liberty and LEF, the platform's LEF
@@ -98,9 +98,9 @@ it that is out of date.
    * - target
      - what it does
    * - ``tech``
-     - writes the technology set-up into ``build/tech``
+     - writes the technology set-up into ``build/<block>/tech``
    * - ``synth``
-     - synthesizes the RTL into ``build/synth``
+     - synthesizes the RTL into ``build/<block>/synth``
    * - ``floorplan``, ``place``, ``cts``, ``route``, ``finish``
      - runs the layout up to that stage
    * - ``signoff``
@@ -120,14 +120,18 @@ it that is out of date.
      - ``ci-layout``, then ``ci-equivalence``
    * - ``ci-layout``
      - builds to ``finish``, runs the early checks on the placed DEF, the
-       floorplan check and its bad case, and sign-off's placement, macros,
+       floorplan check and its bad case, the feed-point check, and sign-off's placement, macros,
        grid, routing, antenna, sdc, constrained, exceptions and slack groups
    * - ``ci-equivalence``
      - ``equivalence`` and ``equivalence-bad`` on the routed netlist, with
        ``SCAN_OUT_PORTS`` left out
    * - ``check-floorplan``, ``check-floorplan-bad``
-     - the floorplan rules on the floorplan and placed DEFs. ``BAD_FLOORPLAN``
-       must fail all ``BAD_FLOORPLAN_FAILS`` of them
+     - the block's floorplan rules (``flow/<block>/check_floorplan.tcl``) on the
+       floorplan and placed DEFs. ``BAD_FLOORPLAN`` must fail all
+       ``BAD_FLOORPLAN_FAILS`` of them
+   * - ``feed-points``, ``check-feed-points``
+     - copies the floorplan's feed points into ``signoff/``, and fails while
+       that copy differs from the floorplan's
    * - ``scan-shift``, ``scan-shift-bad``
      - shifts through every chain of the routed netlist in the simulator. A
        copy with chain ``SCAN_BROKEN_CHAIN`` cut must fail on that chain alone
@@ -140,8 +144,9 @@ it that is out of date.
    * - ``correlation-signoff``
      - layer figures and the post-CTS estimate against sign-off's SPEF
    * - ``bridge-paths``, ``bridge-paths-bad``
-     - times every strobe between ``BRIDGE_AXI`` and ``BRIDGE_CORE`` on
-       sign-off's SPEF. A pair with a missing flop must fail
+     - this block's own check, in ``flow/outhaul_sync/checks.mk``. It times
+       every strobe of the clock bridge on sign-off's SPEF, and a pair with a
+       missing flop must fail
    * - ``detours``
      - counts routed nets 2.5 times their pins' half-perimeter or longer, and
        fails while any remain
@@ -149,7 +154,8 @@ it that is out of date.
      - abstract LEF, netlists, GDS, constraints, SPEF and timing model per
        corner in ``build/views``
    * - ``picture``
-     - ``doc/layout.png`` from the placed DEF, drawn by OpenROAD
+     - ``PICTURE`` (here ``doc/layout.png``) from the placed DEF, drawn by
+       OpenROAD
    * - ``sim``
      - one bench run on the RTL, picked by ``TEST`` and ``SEED``
    * - ``equivalence``, ``equivalence-bad``
@@ -158,7 +164,7 @@ it that is out of date.
    * - ``tool-versions``
      - prints the version of each of the four tools
    * - ``clean``
-     - removes ``build/tech``, ``build/synth`` and ``build/<block>``
+     - removes ``build/<block>``
 
 A block's files
 ---------------
@@ -171,7 +177,11 @@ A block's files
    * - ``flow/<block>/block.mk``
      - make settings: top and parameters, design description, macros,
        thread and job counts, scan ports, the test inputs of the bad cases,
-       the two sides of the clock bridge and ``SIGNOFF_CHECKS``
+       the CI preparation step, the picture and ``SIGNOFF_CHECKS``
+   * - ``flow/<block>/checks.mk``
+     - the block's own checks, if it has any, which the Makefile includes
+   * - ``flow/<block>/check_floorplan.tcl``
+     - the block's floorplan rules
    * - ``flow/<block>/setup.tcl``
      - layout settings by stage (floorplan, pins, power, scan, placement,
        clock tree, global route, extraction), then the libraries, design,
@@ -189,6 +199,8 @@ A block's files
      - hooks of the finish stage
    * - ``flow/<block>/picture.tcl``
      - the layout picture
+   * - ``flow/<block>/report_bridge_paths.tcl``
+     - this block's bridge-crossing report
    * - ``constraints/<block>.func.sdc``, ``.shift.sdc``, ``.common.sdc``
      - functional and shift modes, and what both share (derates, drive and
        load, port groups)
@@ -199,9 +211,11 @@ A block's files
        layers, goals). Sign-off's lock check fails when this file differs
        from the locked copy, so the project does not edit it
    * - ``signoff/<block>.feed_points.toml``
-     - a copy of the feed points that the floorplan stage writes
+     - a copy of the feed points that the floorplan stage writes, made by
+       ``make feed-points``
    * - the design description (``DESIGN_JSON``, here ``design.json``)
-     - top, RTL files, clocks, resets and the bench
+     - top, RTL files, clocks, resets and the bench. The Makefile takes the RTL
+       list, the clock and reset ports and the bench from it
    * - ``tests/cases/*``
      - inputs of the bad cases that ``block.mk`` names
 
@@ -220,7 +234,7 @@ Margins
 -------
 
 The setup, hold, slew and capacitance margins of every stage are written by
-``flow/tech/make_tech.tcl`` into ``build/tech/tech.tcl``, as the arrays
+``flow/tech/make_tech.tcl`` into ``build/<block>/tech/tech.tcl``, as the arrays
 ``setup_margin``, ``hold_margin``, ``slew_margin`` and ``cap_margin``, indexed
 by ``synth``, ``place``, ``cts``, ``groute`` and ``route``. ``setup.tcl``
 sources that file, and each hook passes its own stage's entries to
@@ -262,14 +276,16 @@ because a file is newer.
      - RTL list and files, synthesis script, constraints, technology set-up
    * - each layout stage
      - tool version, ``THREADS``
-     - its stage script, ``flow/lib/*.tcl``, ``flow/<block>/*.tcl``, the
-       database before it, constraints, technology set-up
+     - its stage script, ``flow/lib/*.tcl``, ``flow/<block>/setup.tcl``, the
+       block hooks that the stage sources, the database before it,
+       constraints, technology set-up
 
-A change to ``flow/stages/route.tcl`` therefore reruns the route stage, and
-finish when the routed database changes, while a new netlist reruns every
-layout stage. Note that the library and all of the block's hooks are in
-every layout stage's stamp, so a change to any of them, ``picture.tcl``
-included, reruns the layout from the floorplan.
+A change to ``flow/<block>/route.tcl`` or ``flow/stages/route.tcl`` therefore
+reruns the route stage, and finish when the routed database changes, while a
+new netlist, a change of ``setup.tcl`` or of the library reruns every layout
+stage. A stage whose inputs change but whose database comes out the same
+leaves the later stages as they are. The hooks of each stage are listed in
+the Makefile (``floorplan_HOOKS`` and the like).
 
 A layout repeats only at the same thread count, so the count is part of
 each layout stamp. ``THREADS`` comes from ``block.mk`` (4 for this block), and
@@ -286,7 +302,7 @@ Tightenings of the technology set-up
 
 The set-up narrows what the flow may use and adds margin where the estimates
 of a stage fall short of extraction. The values are those that
-``make_tech.tcl`` writes from the kit, as in ``build/tech``. A "no run" entry
+``make_tech.tcl`` writes from the kit, as in ``build/<block>/tech``. A "no run" entry
 means that no run record or row of the run table chose the value.
 
 .. list-table::
@@ -427,8 +443,8 @@ means that no run record or row of the run table chose the value.
 The set-up only tightens, and it changes no deck or file of the kit. We read
 ``make_tech.tcl`` for this. It opens the kit's and the platform's files for
 reading alone and writes its five files into the folder named on its command
-line, which the Makefile sets to ``build/tech``. Run into a folder of our own,
-it wrote the same five files as ``build/tech``. Two choices of the set-up are
+line, which the Makefile sets to ``build/<block>/tech``. Run into a folder of
+our own, it wrote the same five files as the flow's. Two choices of the set-up are
 not tightenings. It builds on the platform's LEF views rather than the kit's,
 because sign-off reads those, and it lays the tracks of Metal1 to Metal5 on
 the cell grid.
@@ -436,25 +452,11 @@ the cell grid.
 Open points
 -----------
 
-These parts of the flow still hold something of this block, or fall short of
-the rules above:
-
-* ``build/tech`` and ``build/synth`` are shared by all blocks, but the set-up
-  holds the block's macro list and synthesis keeps one stamp. Two blocks
-  built in turn rebuild each other's set-up and synthesis, and with them
-  every layout stage. ``RTL_FILES`` takes every file in ``rtl/``, so a second
-  block's RTL also reruns this block's synthesis.
-* ``scripts/check_floorplan.tcl`` checks this block's macro strips and lane
-  pin sides by their group names, and ``scripts/report_bridge_paths.tcl``
-  holds this block's strobe names. ``make picture`` always writes
-  ``doc/layout.png``, and ``picture.tcl`` names its own block's folder.
-* The synthesis and equivalence scripts in ``tools/`` name this block's
-  resets, clocks and scan enable, and ``ci-function`` runs this block's table
-  generator.
-* ``SIGNOFF_CHECKS`` lists ``views-check`` and ``views-check-bad``, which no
-  make file defines.
 * The set-up writes ``hold_cells``, ``lockup_latch`` and ``decap_cells``, which
   no script reads, and the reason given for ``sg13g2_decap_*`` names a power
   step that puts in no decap cell. The route stage fills with fill cells alone.
-* The feed points are copied into ``signoff/`` by hand, and no rule does it.
-* ``detours`` and ``correlation`` have no ``-bad`` target.
+* ``detours`` has no ``-bad`` target. It and ``correlation-signoff`` were seen
+  to fail on real layouts (runs ``final1`` and ``rebuild_2727ae8``).
+* The block's scan and reset benches (``tests/scan_shift``, ``tests/xcheck``)
+  and its table generator stay outside its folder and are named from
+  ``block.mk``.
