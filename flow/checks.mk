@@ -153,6 +153,55 @@ views:
 	done
 	@ls $(VIEWS_DIR)
 
+# The LEF against the netlists and the pin plan of the layout settings, and each corner's
+# model against the functional SDC's port budgets. The budgets count from each clock's
+# mean arrival at its registers, which sign-off's timing of this layout lists per corner.
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views_check
+VIEW_LIB = $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+VIEW_CHECK_INPUTS = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_power.v \
+    $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) $(foreach corner,$(CORNERS),$(call VIEW_LIB,$(corner)) $(SIGNOFF_OUT)/timing/func/$(corner)/sta.tsv)
+VIEWS_CHECK = python3 scripts/check_views.py --design $(DESIGN) --lef $(1) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+    --power-netlist $(VIEWS_DIR)/$(DESIGN)_power.v --setup flow/$(DESIGN)/setup.tcl --sdc $(VIEWS_DIR)/$(notdir $(SDC_FUNC)) \
+    $(foreach corner,$(CORNERS),--liberty $(corner)=$(if $(filter $(corner),$(3)),$(2),$(call VIEW_LIB,$(corner))) \
+        --clock-sinks $(corner)=$(SIGNOFF_OUT)/timing/func/$(corner)/sta.tsv) \
+    --slew $(VIEWS_SLEW_NS) --untimed '$(VIEWS_UNTIMED_PORTS)'
+# The views must hold this layout's netlist, since the clock arrivals come from sign-off's run on it.
+SAME_VIEWS = cmp -s $(VIEWS_DIR)/$(DESIGN).v $(ROUTED_NETLIST) || { echo "$(VIEWS_DIR) holds another layout: make views first"; exit 1; }
+
+.PHONY: views-check views-check-bad
+
+views-check:
+	@$(call REQUIRE,$(ROUTED_NETLIST) $(VIEW_CHECK_INPUTS))
+	@$(SAME_LAYOUT)
+	@$(SAME_VIEWS)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call VIEWS_CHECK,$(VIEWS_DIR)/$(DESIGN).lef) > $(VIEWS_CHECK_DIR)/views_check.log 2>&1; status=$$?; \
+	cat $(VIEWS_CHECK_DIR)/views_check.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(VIEWS_CHECK_DIR)/views_check.log)" != "VIEWS CHECK PASS" ]; then \
+	    echo "views-check: FAIL, see $(VIEWS_CHECK_DIR)/views_check.log"; exit 1; \
+	fi
+
+# VIEWS_BAD_GENERATOR mirrors VIEWS_BAD_PIN onto the opposite edge of a LEF copy and drops
+# the clock-to-output arcs of VIEWS_BAD_OUTPUT from a copy of one corner's model. The
+# check must fail on these two items and on nothing else.
+views-check-bad:
+	@$(call REQUIRE,$(ROUTED_NETLIST) $(VIEW_CHECK_INPUTS))
+	@$(SAME_LAYOUT)
+	@$(SAME_VIEWS)
+	@mkdir -p $(VIEWS_CHECK_DIR)/broken
+	@python3 $(VIEWS_BAD_GENERATOR) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_CHECK_DIR)/broken/$(DESIGN).lef $(VIEWS_BAD_PIN) \
+	    $(call VIEW_LIB,$(VIEWS_BAD_CORNER)) $(VIEWS_CHECK_DIR)/broken/$(DESIGN)_$(VIEWS_BAD_CORNER).lib $(VIEWS_BAD_OUTPUT)
+	@$(call VIEWS_CHECK,$(VIEWS_CHECK_DIR)/broken/$(DESIGN).lef,$(VIEWS_CHECK_DIR)/broken/$(DESIGN)_$(VIEWS_BAD_CORNER).lib,$(VIEWS_BAD_CORNER)) \
+	    > $(VIEWS_CHECK_DIR)/views_check_bad.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|VIEWS CHECK)' $(VIEWS_CHECK_DIR)/views_check_bad.log; \
+	failed=$$(grep -c '^FAIL ' $(VIEWS_CHECK_DIR)/views_check_bad.log); \
+	if [ $$status -ne 1 ] || [ $$failed -ne 2 ] \
+	    || ! grep -q -F 'FAIL lef: $(VIEWS_BAD_PIN) (' $(VIEWS_CHECK_DIR)/views_check_bad.log \
+	    || ! grep -q -F 'FAIL liberty $(VIEWS_BAD_CORNER): $(VIEWS_BAD_OUTPUT) output has' $(VIEWS_CHECK_DIR)/views_check_bad.log; then \
+	    echo "views-check-bad: expected failures of $(VIEWS_BAD_PIN) and $(VIEWS_BAD_OUTPUT) alone, got exit $$status and $$failed failures"; exit 1; \
+	fi; \
+	echo "views-check-bad: the broken views fail on pin $(VIEWS_BAD_PIN) and output $(VIEWS_BAD_OUTPUT) alone"
+
 # SIGN-OFF
 # Builds the level to GDS, then runs sign-off and every project check. A failure stops
 # none of the later steps, so that one run shows all that is left. The sign-off command

@@ -44,6 +44,18 @@ PICTURE := doc/layout.png
 # The bad case swaps one gate of the netlist.
 EQ_BAD_GENERATOR := tests/cases/equivalence_swap_gate.py
 
+# HAND-OFF VIEWS
+# The models' tables are read at their worst over slews up to VIEWS_SLEW_NS at the pins,
+# the condition that the integration notes give the chip. The AXI address bits 1 and 0
+# are read by nothing, so the models give them no arc. The bad case moves one FFT pin to
+# the south edge and drops one lane output's clock-to-output arcs at the slow corner.
+VIEWS_SLEW_NS := 0.5
+VIEWS_UNTIMED_PORTS := axi_araddr[0] axi_araddr[1] axi_awaddr[0] axi_awaddr[1]
+VIEWS_BAD_GENERATOR := tests/cases/views_check_bad.py
+VIEWS_BAD_PIN := fft_strip_valid
+VIEWS_BAD_OUTPUT := sym0_valid
+VIEWS_BAD_CORNER := slow_1p08V_125C
+
 # PROJECT CHECKS
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
