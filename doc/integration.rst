@@ -1,36 +1,249 @@
 Integration notes
 =================
 
-Outhaul-SYNC is delivered as one hard block with its GDS, netlist, LEF,
-Liberty views per corner, SPEF and constraints. These notes state what the chip
-must provide at the block's boundary and what it can rely on.
+Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
+GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
+without supplies, a SPEF per corner and the constraints of both modes. These
+notes give what the chip needs to place, feed, clock and time the block. The
+figures come from the routed layout whose DEF has the SHA-256
+``bfab7fc5fab055c6...`` and from the sign-off run on that layout, which wrote
+the parasitics that the views were made from.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the lower-left corner. The core
+lies 7.68 um (16 sites) inside the east and west edges and 7.56 um (2 rows)
+inside the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2941.44 x 1965.60 um (5,781,694 um2)
+   * - core
+     - 2926.08 x 1950.48 um, from (7.68, 7.56) to (2933.76, 1958.04) um
+
+Every signal pin is a 0.2 x 0.72 um shape on the die edge, at least three
+routing tracks from its neighbour. Each group of ports sits on one edge, on the
+two layers that the router uses in the direction across that edge. The spans
+below are read from the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - span along the edge
+   * - ``chan0_*`` (40 pins)
+     - west
+     - Metal3, Metal5
+     - y 1023.44 to 1168.54 um
+   * - ``chan1_*`` (40 pins)
+     - west
+     - Metal3, Metal5
+     - y 826.88 to 979.54 um
+   * - ``sym0_*`` (42 pins)
+     - east
+     - Metal3, Metal5
+     - y 984.38 to 1013.56 um
+   * - ``sym1_*`` (42 pins)
+     - east
+     - Metal3, Metal5
+     - y 613.94 to 799.36 um
+   * - ``fft_*`` (123 pins)
+     - north
+     - Metal2, Metal4
+     - x 1459.10 to 1645.06 um
+   * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]`` (153 pins)
+     - south
+     - Metal2, Metal4
+     - x 818.30 to 1289.38 um
+
+Keep-outs
+---------
+
+The LEF obstructs the whole outline on Metal1 to Metal5 and on TopMetal1, so the
+chip routes nothing over the block below TopMetal2. The block's pins are reached
+from outside the outline on their own layers. TopMetal2 is left free over the
+whole block for the chip.
+
+Power
+-----
+
+* The block's supply pins are its TopMetal1 straps. They run north to south
+  over the core (y 7.3 to 1958.3 um), 2.2 um wide, 39 of each net. They repeat
+  every 75.6 um per net with VDD and VSS 37.8 um apart, and one more VDD strap
+  at x 17.42 um feeds the rails beside lane 0's state macro.
+* The chip feeds them from TopMetal2 straps that cross them. The chip's
+  TopMetal2 straps of each rail must cross the block at a pitch of 100 um or
+  less, with a via stack to every TopMetal1 strap of that rail that they cross.
+* The block's static IR drop is its own share of the chip budget, 2.5% per
+  rail. It was computed with ideal supplies at the points where TopMetal2
+  straps at a 100 um pitch cross the TopMetal1 straps (760 points on VDD, 780
+  on VSS). The sign-off run on this layout gave 0.50% on VDD and 0.12% on VSS.
+  A wider TopMetal2 pitch raises the drop inside the block.
 
 Clocks
 ------
 
-* ``clk`` (111 MHz) and ``axi_clk`` (55.5 MHz) come from one source and must
-  arrive aligned at the block's pins, with ``axi_clk`` rising on every other
-  ``clk`` rising edge. Every path between the two clocks is timed as a
-  single-cycle path, so there is no synchronizer on the bridge.
-* The chip balances its own trees to the block's insertion delay at the pins.
-  The block's tree insertion delays per corner are listed in the run record of
-  the first clock-tree run; until then the flow targets no more than 1.5 ns at
-  the slow corner for both trees.
+* ``clk`` (111 MHz, 9.009 ns) and ``axi_clk`` (55.5 MHz, 18.018 ns) come from
+  one source. ``axi_clk`` rises with every other ``clk`` rising edge, and both
+  rise together at the block's pins. The constraints create both clocks at
+  their pins with their rising edges at 0, and every path between the two
+  clocks is timed as a single-cycle path, so the bridge's data crosses without
+  a synchronizer.
+  A skew between the two clocks at the pins takes from those paths and was not
+  analysed.
+* The port budgets count from each clock's mean arrival at its registers. The
+  chip balances each of its trees to that insertion delay, ``clk`` and
+  ``axi_clk`` each to its own figure below. The two trees inside the block differ
+  by about 1.4 ns at the slow corner.
+* The Liberty models also carry ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on both clock pins. For ``clk`` at the slow corner
+  they span 0.64 to 2.21 ns over clock slews up to 0.5 ns. A tool that
+  balances to the maximum would clock the chip's registers up to 0.4 ns later
+  than the budgets allow for, so the chip must balance to the mean.
 * In scan shift both clock ports run at 20 MHz (50 ns) from the tester.
+
+The insertion delays below are the mean clock arrival at the registers in the
+functional mode, from the sign-off run's timing with its own extraction of this
+layout. The registers on port paths lie within 0.067 ns of the mean for ``clk``
+and within 0.003 ns for ``axi_clk`` at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``axi_clk``
+   * - slow_1p08V_125C
+     - 1.826 ns
+     - 0.413 ns
+   * - typ_1p20V_25C
+     - 1.179 ns
+     - 0.263 ns
+   * - fast_1p32V_m40C
+     - 0.803 ns
+     - 0.180 ns
+
+Port timing
+-----------
+
+The functional constraints give every port a budget outside the block, counted
+from the mean arrival of its clock. The minimum delay is 0 on every port. The
+block was signed off with a clock uncertainty of 0.3 ns for setup and 0.05 ns
+for hold, every input driven by ``sg13g2_buf_4``, 15 fF on every output and
+derates of 5% on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - ``chanN_*``
+     - ``clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - ``symN_*``
+     - ``clk``
+     - 3.6 ns
+     - 3.6 ns
+   * - ``fft_*``
+     - ``clk``
+     - 5.85 ns
+     - 5.85 ns
+   * - ``axi_*`` (``axi_aresetn`` included)
+     - ``axi_clk``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``rst_n``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 5.85 ns
+     - 5.85 ns
+
+* ``test_mode`` and ``scan_en`` are held at 0 in the functional mode and have no
+  arcs in the models. ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` are read by
+  nothing and have no arcs either.
+* ``axi_aresetn`` also releases the bridge's reset synchronizer on ``clk``. Its
+  paths into ``clk`` are bounded at 18.009 ns from the ``axi_clk`` edge,
+  without clock latency, in place of the single-cycle check, because the
+  release is asynchronous to ``clk`` and the synchronizer resolves it.
+* In scan shift every port has 20 ns in and out at the 50 ns period.
+
+The FFT engine is across the die, so the FFT link leaves the engine most of the
+period and only 3.16 ns of it are used inside the block. The FFT pins and their
+port registers sit in the gap between the phase-reference banks. The PRS and
+CIR inputs go straight into those registers, the stripped channel's outputs
+come from registers, and the handshake outputs leave their registers through
+one AND gate with the unit's run flag. ``fft_strip_ready``, like
+``symN_ready``, acts in the cycle in which it is sampled, and at the slow and
+typical corners it has the least setup margin of any input (below).
+
+The models' tables span slews at the pins and output loads. We read them at
+their worst over clock and data slews from 0 to 0.5 ns and over loads up to
+15 fF. The margins below hold only while the chip keeps every slew at the
+block's pins to 0.5 ns or less. With slews up to 1.0 ns, 17 inputs at the fast
+corner miss hold, ``axi_awaddr[14]`` by 0.010 ns. Over the tables' full range
+of 2.5 ns, inputs miss hold at every corner (27 AXI inputs at the slow corner,
+157 inputs at the fast one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, inputs
+     - setup, outputs
+     - hold, inputs
+     - hold, outputs
+   * - slow_1p08V_125C
+     - +0.605 ns, ``fft_strip_ready``
+     - +1.214 ns, ``scan_out[1]``
+     - +0.263 ns, ``axi_araddr[5]``
+     - +0.299 ns, ``axi_irq``
+   * - typ_1p20V_25C
+     - +1.404 ns, ``fft_strip_ready``
+     - +1.787 ns, ``fft_strip_valid``
+     - +0.109 ns, ``axi_araddr[5]``
+     - +0.165 ns, ``axi_irq``
+   * - fast_1p32V_m40C
+     - +1.880 ns, ``rst_n`` into ``axi_clk``
+     - +2.115 ns, ``fft_strip_valid``
+     - +0.044 ns, ``axi_awaddr[14]``
+     - +0.095 ns, ``axi_irq``
+
+Each margin is the budget less the model's setup, hold or clock-to-output
+value, with the insertion delay above and the clock uncertainty, as
+``make views-check`` computes it.
 
 Resets
 ------
 
 * ``rst_n`` and ``axi_aresetn`` are asserted asynchronously and released
-  synchronously inside the block. Each must be held low for at least 8 ``clk``
-  cycles.
+  through a two-stage synchronizer in their own clock domain. Each must be held
+  low for at least 8 ``clk`` cycles (4 ``axi_clk`` cycles), which covers the
+  synchronizer of the slower clock and the clearing of the bridge handshake in
+  both domains.
 * After ``rst_n`` rises, the block sweeps its state memories and raises its
   readies no later than 520 ``clk`` cycles later (524 for the AXI readies).
+* A core reset alone clears every unit, the register file and the state
+  memories. The AXI side sees it through a two-stage level synchronizer, so the
+  AXI readies fall at the second ``axi_clk`` edge after ``rst_n`` falls and stay
+  low until the sweep has ended. An AXI access outstanding at that moment
+  completes with SLVERR.
 * A core reset cuts an ``fft_strip`` frame in progress. The FFT engine must be
   reset with the block, or discard a stripped frame that ends without
   ``last``.
-* An AXI reset alone leaves the core running with its configuration. An AXI
-  access outstanding at that moment gets no response.
+* An AXI reset alone clears only the AXI4-Lite channels and the AXI side of the
+  bridge, and the core keeps running with its configuration. An AXI access
+  that the core has taken is finished once, with no response. The first access
+  after ``axi_aresetn`` rises is accepted on the sixth ``axi_clk`` edge.
 
 Channelizer
 -----------
@@ -65,8 +278,6 @@ FFT engine
   flush frame of one value with ``last`` set on both inputs once the readies
   have risen, or accept the loss of one frame per input. The flush frames are
   not counted.
-* The engine is across the die, so every FFT port is registered at the block's
-  pins and only 3.16 ns of the period are used inside the block.
 
 Disabling a unit
 ----------------
@@ -93,15 +304,58 @@ stopped:
   the update. A receiver that holds its ready low keeps its unit running in
   the same way. A stopped impulse unit sends no step update.
 
-Power
------
+Hand-off views
+--------------
 
-* The block's supply pins are its TopMetal1 straps. The chip feeds them from
-  TopMetal2 straps that cross them. The block's static IR drop of 2.5% per rail
-  is the block's own share of the chip budget, computed with feed points where
-  the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-* The chip's TopMetal2 straps of each rail must cross the block at a pitch of
-  100 um or less, with a via stack to every TopMetal1 strap of that rail that
-  they cross. The block's IR figure rests on feed points at that pitch, and a
-  wider pitch raises the drop inside the block.
-* TopMetal2 is left free over the whole block for the chip.
+``make views`` writes the views into ``build/views`` from the routed layout in
+the finish folder and from the sign-off run's parasitics of that same layout,
+and refuses to run when the two layouts differ. ``make views-check`` then holds
+the views against each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - how it is made
+     - checked
+     - not checked
+   * - GDS (``outhaul_sync.gds``)
+     - a copy of the finish stage's GDS, the routed DEF merged with the kit's
+       cells and SRAMs
+     - sign-off's DRC and LVS on this file (the kit's extra DRC rules were not
+       run, and the SRAMs are black boxes)
+     - the kit's extra DRC rules, density
+   * - abstract LEF (``outhaul_sync.lef``)
+     - the router's abstract of the routed database, with every used layer
+       obstructed over the outline
+     - the views check, which holds the pins equal to the netlist's ports in
+       name and direction and the supply pins to the supply ports, and every pin
+       on its planned edge and layers inside the outline
+     - the LEF against the GDS shape by shape
+   * - Liberty per corner (``outhaul_sync_<corner>.lib``)
+     - the router's timing model, one corner a session, from the functional
+       constraints without ``set_driving_cell`` and the sign-off SPEF of that
+       corner
+     - the views check, which holds the pins to the netlist, looks for the arcs
+       of every budgeted port, computes the setup and hold margins against the
+       budgets at slews up to 0.5 ns and holds the mean insertion delay within
+       the model's clock tree paths
+     - the models against a flat timing run of a top, the shift mode, power
+   * - netlist and netlist with supplies (``outhaul_sync.v``,
+       ``outhaul_sync_power.v``)
+     - the finish stage's netlists of the routed database
+     - their ports, in the views check. Sign-off proved its own netlist of the
+       same routed DEF equivalent to the synthesized one and compared it with
+       the GDS.
+     - these two files by an equivalence run of their own on this layout
+   * - SPEF per corner (``outhaul_sync_<corner>.spef``)
+     - copies of the sign-off run's extraction
+     - sign-off's timing of both modes at every corner, with every loaded net
+       annotated
+     - nothing further
+   * - constraints (``outhaul_sync.func.sdc``, ``outhaul_sync.shift.sdc``,
+       ``outhaul_sync.common.sdc``)
+     - copies of the committed constraints
+     - sign-off's constraint and exception checks, and the views check reads
+       the functional budgets
+     - the budgets against the chip's own timing
