@@ -86,12 +86,40 @@ proc clock_sink_spread {root buffers scene} {
 # Each macro gets a copy of its clock gate beside its clock pin, fed by a trunk of its own
 # from the ungated tree. The trunk starts at the net whose arrival, with the trunk's
 # delay foretold from its length, lands nearest the target. A net at the fanout limit
-# is passed over.
+# is passed over. The trunk's repeaters stand on the L from the tap to the pin, x first,
+# and no routing layer crosses a macro, so a tap whose L crosses one is taken only when
+# no other tap is left.
+proc clock_crosses_macro {boxes from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} { return 1 }
+        if {$x1 > $left && $x1 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} { return 1 }
+    }
+    return 0
+}
+
 proc clock_tap_choose {nets scene target macro_pin fanout rate fixed dbu} {
     set pin_x [[$macro_pin getBBox] xCenter]
     set pin_y [[$macro_pin getBBox] yCenter]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # The L ends where the pin leaves its macro, on the macro's nearest edge.
+    set macro_box [[$macro_pin getInst] getBBox]
+    set edges [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $pin_x}] \
+                    [expr {$pin_y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $pin_y}]]
+    set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    set end [lindex [list [list [expr {[$macro_box xMin] - 1}] $pin_y] [list [expr {[$macro_box xMax] + 1}] $pin_y] \
+                          [list $pin_x [expr {[$macro_box yMin] - 1}]] [list $pin_x [expr {[$macro_box yMax] + 1}]]] $nearest]
     set best {}
     set best_error 1e9
+    set crossing {}
+    set crossing_error 1e9
     foreach net $nets {
         if {[llength [clock_net_loads $net]] >= $fanout} continue
         set driver [clock_net_driver $net]
@@ -101,11 +129,18 @@ proc clock_tap_choose {nets scene target macro_pin fanout rate fixed dbu} {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set foretold [expr {$time + $fixed + $rate * $distance / 1000.0}]
-        if {abs($foretold - $target) < $best_error} {
-            set best_error [expr {abs($foretold - $target)}]
+        set error [expr {abs($foretold - $target)}]
+        if {[clock_crosses_macro $boxes [list $x $y] $end]} {
+            if {$error < $crossing_error} {
+                set crossing_error $error
+                set crossing [list $net $time $distance $foretold]
+            }
+        } elseif {$error < $best_error} {
+            set best_error $error
             set best [list $net $time $distance $foretold]
         }
     }
+    if {![llength $best]} { return $crossing }
     return $best
 }
 
