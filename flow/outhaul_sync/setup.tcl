@@ -129,6 +129,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS
 read_sdc $sdc_file
+set rc_corners {slow fast}
 source $tech_dir/rc.tcl
 set_dont_use $dont_use
 

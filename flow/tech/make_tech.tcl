@@ -245,6 +245,21 @@ foreach {via r} $via_resistance {
 foreach kind {signal clock} {
     lappend rc [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind $wire_resistance($kind) $wire_capacitance($kind)]
 }
+
+# The figures above are nominal. A caller that has defined its corners lists them in
+# rc_corners, and each corner's estimate then takes the capacitance scale of that corner's
+# extraction, as the routed stages and sign-off do.
+lappend rc "" "if {\[info exists rc_corners\]} {" "    foreach corner \$rc_corners {" \
+    "        set scale \$extraction_scale(\$corner)"
+foreach layer $signal_layers {
+    lappend rc [format "        set_layer_rc -corner \$corner -layer %s -resistance %.5e -capacitance \[expr {%.5e * \$scale}\]" \
+                    $layer $layer_resistance($layer) $layer_capacitance($layer)]
+}
+foreach kind {signal clock} {
+    lappend rc [format "        set_wire_rc -corner \$corner -%s -resistance %.5e -capacitance \[expr {%.5e * \$scale}\]" \
+                    $kind $wire_resistance($kind) $wire_capacitance($kind)]
+}
+lappend rc "    }" "}"
 write_file $out_dir/rc.tcl $rc
 
 set track_lines [list "# $stamp"]
