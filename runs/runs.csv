@@ -32,3 +32,10 @@ detour_loop_shadow,2026-12-23,baebefb,finish,0.564,0.000,0.228,,0,,not adopted: 
 signoff_clean,2026-12-23,cfc9301,finish,0.594,0.000,0.090,0,0,2172154,clean checkout: SIGNOFF PASS (30 checks); sign-off setup 0.832 hold 0.120 ns; IR 0.50%; correlation-signoff fails on 3 setup endpoints
 rebuild_2727ae8,2026-12-23,2727ae8,finish,0.594,0.000,0.090,,0,,rebuild of the sign-off layout at 8 threads; 40 routed detours; post-CTS 3 of 500 over (+0.742 ns) against sign-off; same figures as signoff_clean
 flow_move,2026-12-23,2d48ec4,finish,0.594,0.000,0.090,,0,,flow library move from a clean clone; synthesized netlist and routed DEF identical to rebuild_2727ae8 apart from the DEF header
+detour_loop_east,2026-12-23,2d48ec4,finish,,,,,0,,not adopted: 256x32 beside the east 512x64 so that the upper row's second gap lies at the east edge; 55 routed detours
+detour_fifo_region,2026-12-23,31a387c,finish,0.334,0.000,0.082,,0,,lane 1 output FIFO held by a region at the east end of its band; 25 routed detours (40 before); sign-off setup 0.763 hold 0.106 ns; post-CTS 0 of 500 over (+0.034 ns) against sign-off
+detour_fifo_loop_east,2026-12-23,31a387c,finish,0.416,0.000,0.125,,0,,not adopted: FIFO region and the 256x32 moved east; 55 routed detours
+detour_fifo_hard_shadow,2026-12-23,31a387c,finish,0.755,0.000,0.085,,0,,FIFO region and the lane 1 shadow above the east 512x64 as a hard blockage; 2 routed detours; sign-off setup 0.862 hold 0.107 ns; post-CTS 2 of 500 over (+0.561 ns at g_lane1.u_lane1.u_nco.cosine[0]) against sign-off
+detour_taps,2026-12-23,2d48ec4,finish,0.601,0.000,0.082,,0,,as detour_fifo_hard_shadow with macro clock taps whose trunk crosses no macro; 5 routed detours; sign-off setup 0.894 hold 0.110 ns; post-CTS 6 of 500 over (+0.502 ns) against sign-off
+detour_lane1_band,2026-12-23,2d48ec4,finish,0.657,0.000,0.089,,0,,not adopted: as detour_taps with lane 1's band at 0.33 of the free height; 4 routed detours; sign-off setup 0.757 hold 0.106 ns; post-CTS 2 of 500 over (+0.520 ns) against sign-off
+detour_corner_rc,2026-12-23,2d48ec4,finish,0.629,0.000,0.070,,0,,adopted: as detour_taps with each corner's estimate scaled as its extraction (C x1.12 slow); 12 routed detours; sign-off setup 0.747 hold 0.091 ns; post-CTS 0 of 500 over (+0.237 ns) against sign-off
