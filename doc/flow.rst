@@ -73,7 +73,8 @@ since OpenROAD, KLayout and sign-off read the DEF.
   does not keep.
 * The cts stage buffers the ports, builds the clock trees with the SRAM clock
   pins taken off, gives each SRAM its own gate copy and trunk from the
-  ungated tree, and repairs setup, and hold in both modes.
+  ungated tree, and repairs setup, and hold in both modes. A trunk starts at
+  a tap whose path to the SRAM's pin crosses no macro, where there is one.
 * The route stage routes globally, repairs on the global routes, fixes
   antennas, routes in detail and fills. It extracts the routed block and
   times it with the capacitance scaled per corner.
@@ -407,6 +408,14 @@ means that no run record or row of the run table chose the value.
        slew and load misses from the routed stages
      - ``layer_rc_rules`` (record "Layer RC from the rules, shift-mode hold and
        reset port buffers")
+   * - estimates per corner
+     - the layer and wire capacitance above times the corner's extraction
+       scale, for the corners that ``setup.tcl`` lists in ``rc_corners``
+     - the estimates before routing took the nominal capacitance at the slow
+       corner, 12% under sign-off's slow SPEF, and the post-CTS setup estimate
+       ran up to 0.742 ns optimistic
+     - ``detour_corner_rc`` (record "Detours round the macros", fourth
+       attempt)
    * - late cell derate, synthesis
      - 1.10
      - synthesis counts no wire detail, so it stands 5% over the constraints'

@@ -414,22 +414,119 @@ FIFO and its port logic belong, and pushed more of the FIFO into the channel.
 It was reverted. The three misses of ``final1`` are ``u_impulse.update_ens[1]``
 and ``update_error[5]`` and ``[8]``.
 
+Fourth attempt: a region for lane 1's FIFO, a hard shadow and the corner's estimate
+-----------------------------------------------------------------------------------
+
+We rebuilt the sign-off layout first (``rebuild_2727ae8``, 8 threads): it gave
+the same 40 detours and the same three misses as ``final1``. Of the 40, 25
+belonged to lane 1's output FIFO. Its registers sat in the south channel below
+the 256x32 (473 of its 694 named cells), while the ``sym1`` pins and port
+buffers lie on the east edge of the lane 1 band above that macro. The rest went
+round the upper row's east 512x64, where cells of the south channel were
+joined to buffers in the empty rows of the shadow above the macro
+(``rebuffer*``, ``load_slew*`` and the clock trunks of the south rows'
+macros), and round its west 512x64.
+
+Every variant was built from the netlist of the sign-off layout at 4 threads,
+and routed ones were taken through sign-off's slack and electrical checks.
+
+.. list-table:: Fourth attempt, routed
+   :header-rows: 1
+
+   * - layout
+     - routed detours
+     - sign-off setup / hold
+     - post-CTS setup over 0.25 ns, sign-off's SPEF
+   * - ``rebuild_2727ae8``: the sign-off layout, rebuilt
+     - 40
+     - +0.832 / +0.120 ns
+     - 3 of 500 (+0.742 ns)
+   * - ``detour_loop_east``: the 256x32 beside the east 512x64, so that the
+       row's second gap lies at the east edge
+     - 55
+     - not run
+     - not run
+   * - ``detour_fifo_region``: lane 1's FIFO registers held by a region at
+       the east end of the band, 226 um wide
+     - 25
+     - +0.763 / +0.106 ns
+     - none (+0.034 ns)
+   * - ``detour_fifo_loop_east``: both of the above
+     - 55
+     - not run
+     - not run
+   * - ``detour_fifo_hard_shadow``: the FIFO region, and the shadow above
+       the east 512x64 as a hard blockage
+     - 2
+     - +0.862 / +0.107 ns
+     - 2 of 500 (+0.561 ns)
+   * - ``detour_taps``: as above, and macro clock taps whose trunk crosses no
+       macro
+     - 5
+     - +0.894 / +0.110 ns
+     - 6 of 500 (+0.502 ns)
+   * - ``detour_lane1_band``: as ``detour_taps`` with lane 1's band at 0.33
+     - 4
+     - +0.757 / +0.106 ns
+     - 2 of 500 (+0.520 ns)
+   * - ``detour_corner_rc_no_taps``: as ``detour_fifo_hard_shadow``, with
+       each corner's estimate scaled as its extraction
+     - 19
+     - not read
+     - 2 of 500 (+1.441 ns at ``A_MEN`` of a south-row macro)
+   * - ``detour_corner_rc``: as ``detour_taps``, with each corner's estimate
+       scaled as its extraction (adopted)
+     - 12
+     - +0.747 / +0.091 ns
+     - none (+0.237 ns)
+
+Moving the 256x32 opened the upper row at the east edge, but the channel below
+it then filled with lane 1 logic from further west, and the detours rose. The
+FIFO region took the FIFO out of the channel, and the hard shadow stopped the
+repairs from using the rows above the east 512x64. With both, 2 detours were
+left, a reset net of lane 1's NCO and the clock trunk of the upper row's west
+macro, whose tap lay in the lane 1 band. The tap rule removed that trunk.
+
+The detours no longer explain the misses. The last misses of
+``detour_fifo_hard_shadow``, ``detour_taps`` and ``detour_lane1_band`` are
+lane 1's NCO registers (``cosine[0]``, ``sine[5]``, ``cosine[3]``), whose
+paths lie inside the lane 1 band and hold no detoured net. Along the worst of
+them every net extracts 15 to 50% above its estimate after the tree (0.034
+against 0.051 pF at the last ``nor3_1``). Part of that is not local: the
+estimates before routing took the nominal capacitance at every corner, while
+sign-off's SPEF of the slow corner carries 1.12 times the nominal. Timed again
+with that scale, without rebuilding, the sign-off layout's worst endpoint went
+from +0.742 to +0.380 ns and ``detour_fifo_hard_shadow``'s from +0.561 to
++0.274 ns. The technology set-up now scales each corner's estimate as its
+extraction, and the flow with the region, the hard shadow, the tap rule and
+the scale (``detour_corner_rc``) keeps all 500 endpoints within the bound.
+The scale makes placement and the tree repair more, and global routing after
+placement found 982 gcell edges over the adjusted capacity, against 574 for
+``detour_taps``, all with free tracks.
+
+The flow of commit 1a4518c rebuilt ``detour_corner_rc`` exactly (the same
+DEF at every stage), and that layout is the one signed off.
+
+Of its 12 detours, 6 join lane 1 cells in the west end of the south channel
+(registers of the context and the NCO table) to repair buffers
+(``load_slew*``, ``max_cap*``, ``rebuffer*``) in the lane 1 band above the
+upper row's west 512x64, and one joins the channel below the east 512x64 to a
+buffer above the hard shadow. The other 6 are short nets of 59 to 124 um in
+the crowded west part of the channel, routed 2.5 to 2.9 times their span.
+
 Open
 ----
 
-* ``make correlation-signoff`` fails on setup on every layout tried, by 1 to
-  6 endpoints (12 on the frozen layout), and it stays open in
-  ``signoff/pending``. The misses left are of three kinds: lane 1 logic spilt
-  into the south channel at its west and east ends, and weak cells on nets of
-  200 um or so whose extracted capacitance is 50% over the estimate. A fix
-  would hold lane 1's output FIFO to the east end of its band, which needs a
-  region for its cells rather than a blockage.
-* The west end of the south channel needs the same treatment as the other
-  pockets. A shadow there would also take the rows that the logic of the two
-  west average macros needs, so it was not tried.
-* The clock tree's trunks to the south rows' macros are laid through the lane 1
-  band and go round the upper row. Not traced.
-* Two seeds were routed for (c) and (h), one for the rest. The detour counts
-  vary by a factor of two to four between seeds.
-* The whole sign-off run and the project's checks on ``final1`` are given in
-  the README.
+* 12 detours remain, so ``make detours`` still fails and the item stays in
+  ``signoff/pending`` with that figure. Lane 1 still spills into the west end
+  of the south channel, and the repairs after placement put buffers across the
+  upper row from their loads. The stage margins were therefore not set again.
+* The post-CTS check passes on the adopted layout by 13 ps (+0.237 ns against
+  the bound of 0.25 ns). Before the scale, the variants missed by 2 to 6
+  endpoints, and the detour counts moved between 2 and 12 with small changes
+  of the flow. One build of each variant was judged, with one seed.
+* The south rows' macros now take their clocks 0.11 to 0.42 ns ahead of the
+  registers, against the 0.9 ns that the clock settings aim at for the SRAMs'
+  input hold, because no tap in the south channel arrives early enough. The
+  hold repair after the tree makes up the difference, and sign-off's hold
+  passes (+0.091 ns on ``detour_corner_rc``).
