@@ -3,11 +3,13 @@ Outhaul-SYNC correlation record
 
 The flow times the block on estimated wires until the clock tree is built and
 on extracted wires once it is routed. The estimates take each layer's
-resistance and capacitance per micron from the technology set-up, and each
-stage repairs to a margin that should cover what the estimate misses. This
-record compares both with extraction on the routed block. The figures are those
-of the routed layout with 15,364 scan flops in 16 chains and a worst setup
-slack of +0.520 ns at the slow corner.
+resistance and capacitance per micron from the technology set-up, scaled per
+corner as the extraction is, and each stage repairs to a margin that should
+cover what the estimate misses. This record compares both with extraction on
+the routed block. The figures in the tables marked "release layout" come from
+the layout of commit 88f6711 (run ``detour_corner_rc``, the release layout)
+and sign-off's SPEF of it from the run ``record2``. The release run rebuilt
+the same layout.
 
 Two extractions serve as the reference. The router's own extraction, with the
 platform's rules, is the one that the finishing stage writes. Sign-off
@@ -36,6 +38,10 @@ and the technology LEF.
   2.52 um). The layer's value is then 2 (u C_near + (1 - u) C_far).
 * Wires without a layer, as the placement estimate sees them, take the mean of
   Metal2 to Metal5, and clock wires the mean of Metal4 and Metal5.
+
+* Each corner's estimate takes these capacitances times the corner's
+  extraction scale (1.12 at the slow corner, 0.88 at the fast one), as the
+  routed stages and sign-off do.
 
 The crowding u of each layer is the one figure taken from the routed block. It
 is the share that gives the layer's measured capacitance against sign-off's
@@ -152,7 +158,54 @@ of a figure is wider than 2%.
      - 0.971
      - 0.977
 
-.. list-table:: Against sign-off's typical SPEF, final layout
+.. list-table:: Against sign-off's typical SPEF, release layout (run ``record2``)
+   :header-rows: 1
+
+   * - layer
+     - capacitance, flow / measured
+     - 95% interval
+     - difference
+     - resistance, flow / measured
+     - difference
+   * - Metal2
+     - 0.1481 / 0.1462 fF/um
+     - ±0.0008
+     - +1.3%
+     - 0.440 / 0.437 ohm/um
+     - +0.7%
+   * - Metal3
+     - 0.1681 / 0.1700 fF/um
+     - ±0.0003
+     - -1.1%
+     - 0.440 / 0.443 ohm/um
+     - -0.6%
+   * - Metal4
+     - 0.1525 / 0.1552 fF/um
+     - ±0.0002
+     - -1.7%
+     - 0.440 / 0.440 ohm/um
+     - +0.0%
+   * - Metal5
+     - 0.1460 / 0.1525 fF/um
+     - ±0.0002
+     - -4.3%
+     - 0.440 / 0.440 ohm/um
+     - +0.0%
+   * - Via1 to Via4
+     -
+     -
+     -
+     - 20.0 / 20.03 to 20.12 ohm
+     - -0.2% to -0.6%
+
+On the release layout every figure lies within 5% of sign-off's extraction,
+measured on its 14,077 signal nets of 100 um or more. Over that sample the
+flow gives 638.3 pF against 651.7 pF extracted (-2.1%). Metal5 is the closest
+to the bound. Its crowding on the release layout
+is 0.337, against the set-up's 0.30, so the set-up's Metal5 value is 4.3%
+under the extraction there. The earlier layouts below measured 0.28 and 0.36.
+
+.. list-table:: Against sign-off's typical SPEF, the earlier sign-off layout (``final1``)
    :header-rows: 1
 
    * - layer
@@ -192,7 +245,7 @@ of a figure is wider than 2%.
      - 20.0 / 20.04 to 20.11 ohm
      - -0.2% to -0.6%
 
-.. list-table:: Against the router's extraction, final layout
+.. list-table:: Against the router's extraction, the earlier sign-off layout (``final1``)
    :header-rows: 1
 
    * - layer
@@ -259,73 +312,106 @@ estimate counts as the slack less the stage's margin, and an endpoint fails
 when this is more than 0.25 ns above the routed slack. Sign-off's SPEF is the
 reference, because the block is signed off on it.
 
-.. list-table:: After the clock tree, margins 0.50 ns (setup) and 0.10 ns (hold), against sign-off's SPEF
+.. list-table:: Release layout against sign-off's SPEF (run ``record2``)
+   :header-rows: 1
+
+   * - stage, margin
+     - check
+     - mean
+     - most optimistic
+     - endpoints over 0.25 ns
+   * - after the clock tree, 0.50 ns
+     - setup, slow corner
+     - -0.477 ns
+     - +0.237 ns (``u_control.u_control_regs.core_data[25]``)
+     - none (passes)
+   * - after the clock tree, 0.10 ns
+     - hold, fast corner
+     - -0.096 ns
+     - -0.014 ns
+     - none (passes)
+   * - after placement, 0.55 ns, ideal clocks
+     - setup, slow corner
+     - -0.562 ns
+     - +2.028 ns (``u_control.u_control_regs.core_data[17]``)
+     - 47 (not judged)
+   * - after placement, no margin, ideal clocks
+     - hold, fast corner
+     - +0.042 ns
+     - +0.144 ns
+     - none (not judged)
+
+The specification bounds the estimate after the clock tree, and
+``make correlation-signoff`` judges that stage alone. Before the tree the
+clocks are ideal, so an endpoint whose capture clock the tree later sets early
+is far more optimistic there than any margin of the placement stage covers.
+The placement figures are given for the record.
+
+.. list-table:: After the clock tree, setup at the slow corner, against sign-off's SPEF, by layout
    :header-rows: 1
 
    * - layout
-     - check
+     - routed detours
      - most optimistic
      - endpoints over 0.25 ns
    * - frozen floorplan, frozen RTL
-     - setup, slow corner
+     - 65
      - +0.380 ns
-     - 12 of 500 (miss)
-   * - frozen floorplan, RTL de4fb28 and the new layer values (``int1``)
-     - setup, slow corner
+     - 12 of 500
+   * - frozen floorplan, RTL de4fb28 (``int1``)
+     - 68
      - +0.559 ns
-     - 4 of 500 (miss)
-   * - shadowed floorplan, frozen RTL
-     - setup, slow corner
-     - +0.439 ns
-     - 3 of 500 (miss)
-   * - shadowed floorplan, RTL de4fb28 (``final1``, the sign-off layout)
-     - setup, slow corner
+     - 4 of 500
+   * - shadowed floorplan, RTL de4fb28 (``final1``, the earlier sign-off
+       layout)
+     - 40
      - +0.742 ns
-     - 3 of 500 (miss)
-   * - shadowed floorplan, RTL de4fb28 (``final1``)
-     - hold, fast corner
-     - +0.020 ns
+     - 3 of 500
+   * - with the FIFO region and the hard shadow (``detour_fifo_hard_shadow``)
+     - 2
+     - +0.561 ns
+     - 2 of 500
+   * - also with the tap rule (``detour_taps``)
+     - 5
+     - +0.502 ns
+     - 6 of 500
+   * - also with the estimate scaled per corner (``detour_corner_rc``, the
+       release layout)
+     - 12
+     - +0.237 ns
      - none
-
-Against the router's own extraction the same layouts have no endpoint over
-the bound, setup or hold.
 
 * The estimate cannot see a net that must go round a macro. No vertical layer
   crosses an SRAM, so a net with pins above and below one, within its width,
   goes round its nearer end. ``make detours`` counts the routed nets that are
-  2.5 times their pins' half-perimeter or longer. The frozen floorplan has 65
-  (77.6 mm of wire for 22.9 mm of span), 9 at lane 0's state macro and 53 at
-  the upper south row east of the AXI gap. Its worst endpoint against sign-off
-  is ``u_lane0.u_input.skid_q[0]``, behind such a net.
-* The floorplan now keeps global placement out of the rows behind lane 0's
-  macro and out of the lane 1 band above the upper row's east 512x64, puts
-  lane 0's macro 60 um off the west edge and gives the lane bands 30% of the
-  free height each (18% for the south channel). On the frozen netlist this
-  left 23 detours, none at lane 0's macro. On the sign-off layout 40 remain,
-  most of them where lane 1's output FIFO has spread into the south channel
-  below the upper row's 256x32 and below its west 512x64, away from the
-  ``sym1`` port buffers.
-* The three misses of the sign-off layout are ``u_impulse.update_ens[1]``
-  (+0.742 ns) and ``u_impulse.update_error[5]`` and ``[8]``. On the frozen
-  netlist with the same floorplan the misses were ``g_lane1.u_lane1.u_nco.sine[1]``
-  and the ``A_DIN`` pins of the two state macros, whose paths hold no detoured
-  net. They end on cells of drive 1 that feed about 200 um of wire, where
-  sign-off extracts about half as much capacitance again as placement
-  estimates (0.050 against 0.031 pF on one of them).
+  2.5 times their pins' half-perimeter or longer. The frozen floorplan had 65,
+  and its worst endpoint against sign-off, ``u_lane0.u_input.skid_q[0]``, lay
+  behind such a net. The floorplan now keeps placement out of the rows behind
+  lane 0's macro and out of the lane 1 band above the upper row's east 512x64,
+  holds lane 1's output FIFO to the east end of its band, and takes each
+  macro's clock trunk from a tap on its own side. 12 detours remain on the
+  release layout (record "Detours round the macros").
+* Once the detours of lane 1's FIFO were gone, the misses lay on paths inside
+  the lane 1 band with no detoured net, where every net extracted 15 to 50%
+  over its estimate. Part of that came from the estimate itself: before
+  routing it took the nominal capacitance at every corner, and sign-off's slow
+  SPEF carries 1.12 times the nominal. Each corner's estimate now takes its
+  extraction's scale. Timed again with the scale, the earlier sign-off
+  layout's worst endpoint moved from +0.742 to +0.380 ns.
 * Over four routed layouts of the shadowed floorplan on the frozen netlist the
-  setup estimate less the routed slack on sign-off's SPEF has a mean of
+  setup estimate less the routed slack on sign-off's SPEF had a mean of
   +0.05 to +0.17 ns, a 99th percentile of +0.40 to +0.70 ns and a largest
-  value of +0.81 to +1.69 ns. A margin of 0.50 ns keeps the 99th percentile
+  value of +0.81 to +1.69 ns. A margin of 0.50 ns kept the 99th percentile
   inside the bound on all four. The largest values come from single nets, and
   a margin large enough for them (up to 1.44 ns) would only add repair at the
-  clock-tree stage. The setup margins therefore stay at 0.50 ns after the tree
-  and 0.55 ns at placement.
-* For hold the estimate less the routed slack has a mean of +0.006 to
+  clock-tree stage. Those layouts were timed with the nominal estimate.
+* For hold the estimate less the routed slack had a mean of +0.006 to
   +0.009 ns, a 99th percentile of +0.054 to +0.070 ns and a largest value of
-  +0.245 ns, so the hold margin of 0.10 ns stays.
-* ``make correlation-signoff`` therefore still fails on setup. The check stays
-  open in ``signoff/pending`` with the figure of the sign-off layout. The run
-  record of the detours gives the three floorplan attempts.
+  +0.245 ns on the same layouts, so the hold margin of 0.10 ns stays.
+* The stage margins were not set again, since 12 detours remain. They stay at
+  0.55 ns at placement and 0.50 ns after the tree, as the four layouts above
+  derived them. With the scaled estimate, the release layout passes with
+  13 ps to spare, so the bound is met but not by much.
 
 Running the checks
 ------------------

@@ -40,3 +40,4 @@ detour_taps,2026-12-23,2d48ec4,finish,0.601,0.000,0.082,,0,,as detour_fifo_hard_
 detour_lane1_band,2026-12-23,2d48ec4,finish,0.657,0.000,0.089,,0,,not adopted: as detour_taps with lane 1's band at 0.33 of the free height; 4 routed detours; sign-off setup 0.757 hold 0.106 ns; post-CTS 2 of 500 over (+0.520 ns) against sign-off
 detour_corner_rc,2026-12-23,2d48ec4,finish,0.629,0.000,0.070,,0,,adopted: as detour_taps with each corner's estimate scaled as its extraction (C x1.12 slow); 12 routed detours; sign-off setup 0.747 hold 0.091 ns; post-CTS 0 of 500 over (+0.237 ns) against sign-off
 detour_corner_rc_no_taps,2026-12-23,2d48ec4,finish,0.667,0.000,0.081,,0,,not adopted: as detour_fifo_hard_shadow with the corner-scaled estimate but without the tap rule; 19 routed detours; post-CTS 2 of 500 over (+1.441 ns at the A_MEN pin of a south-row macro) against sign-off
+record2,2026-12-24,88f6711,finish,0.629,0.000,0.070,,0,2201027,whole sign-off with --record on the layout of detour_corner_rc: SIGNOFF PASS (29 checks); setup 0.747 hold 0.091 ns; IR 0.19% VDD with the regenerated feed points; correlation-signoff passes (+0.237 ns); 12 detours
