@@ -5,9 +5,9 @@ Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
 GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
-figures come from the routed layout whose DEF has the SHA-256
-``bfab7fc5fab055c6...`` and from the sign-off run on that layout, which wrote
-the parasitics that the views were made from.
+figures come from the release layout (commit 5e2bac6, sign-off run ``record2``,
+rebuilt by the release run ``release``). The views were made from that layout
+and from the parasitics that ``record2`` wrote.
 
 Outline and pins
 ----------------
@@ -41,23 +41,23 @@ below are read from the LEF.
    * - ``chan0_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 1023.44 to 1168.54 um
+     - y 1052.42 to 1196.26 um
    * - ``chan1_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 826.88 to 979.54 um
+     - y 834.44 to 971.98 um
    * - ``sym0_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 984.38 to 1013.56 um
+     - y 984.38 to 1014.82 um
    * - ``sym1_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 613.94 to 799.36 um
+     - y 620.24 to 983.32 um
    * - ``fft_*`` (123 pins)
      - north
      - Metal2, Metal4
-     - x 1459.10 to 1645.06 um
+     - x 1523.90 to 1645.06 um
    * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]`` (153 pins)
      - south
@@ -75,18 +75,25 @@ whole block for the chip.
 Power
 -----
 
-* The block's supply pins are its TopMetal1 straps. They run north to south
-  over the core (y 7.3 to 1958.3 um), 2.2 um wide, 39 of each net. They repeat
-  every 75.6 um per net with VDD and VSS 37.8 um apart, and one more VDD strap
-  at x 17.42 um feeds the rails beside lane 0's state macro.
+* The block's supply pins are its TopMetal1 straps, 2.2 um wide, 38 of VDD and
+  39 of VSS. They run north to south over the core from y 7.34 to 1958.26 um,
+  and some VSS straps reach 6.93 or 1958.67 um. They repeat every 75.6 um per
+  net with VDD and VSS 37.8 um apart. One more VDD strap at x 17.42 um, from
+  y 1205.19 to 1372.77 um, feeds the rails beside lane 0's state macro. The LEF
+  gives it as 11 pieces with gaps of 1.23 um, although it is one continuous
+  strap in the routed DEF.
 * The chip feeds them from TopMetal2 straps that cross them. The chip's
   TopMetal2 straps of each rail must cross the block at a pitch of 100 um or
   less, with a via stack to every TopMetal1 strap of that rail that they cross.
 * The block's static IR drop is its own share of the chip budget, 2.5% per
   rail. It was computed with ideal supplies at the points where TopMetal2
-  straps at a 100 um pitch cross the TopMetal1 straps (760 points on VDD, 780
-  on VSS). The sign-off run on this layout gave 0.50% on VDD and 0.12% on VSS.
+  straps at a 100 um pitch cross the TopMetal1 straps (762 points on VDD, 780
+  on VSS). The sign-off run ``record2`` gave 0.189% on VDD and 0.119% on VSS.
   A wider TopMetal2 pitch raises the drop inside the block.
+* Two of the VDD points lie on the short strap at x 17.42 um (y 1257.56 and
+  1357.56 um) and are new in these figures. Earlier sign-off runs had read a
+  stale copy of the feed points without them, which can only have raised their
+  VDD drop.
 
 Clocks
 ------
@@ -105,15 +112,16 @@ Clocks
   by about 1.4 ns at the slow corner.
 * The Liberty models also carry ``min_clock_tree_path`` and
   ``max_clock_tree_path`` on both clock pins. For ``clk`` at the slow corner
-  they span 0.64 to 2.21 ns over clock slews up to 0.5 ns. A tool that
-  balances to the maximum would clock the chip's registers up to 0.4 ns later
+  they span 0.81 to 2.17 ns over clock slews up to 0.5 ns. A tool that
+  balances to the maximum would clock the chip's registers about 0.3 ns later
   than the budgets allow for, so the chip must balance to the mean.
 * In scan shift both clock ports run at 20 MHz (50 ns) from the tester.
 
 The insertion delays below are the mean clock arrival at the registers in the
-functional mode, from the sign-off run's timing with its own extraction of this
-layout. The registers on port paths lie within 0.067 ns of the mean for ``clk``
-and within 0.003 ns for ``axi_clk`` at every corner.
+functional mode, from the timing of the sign-off run ``record2`` with its own
+extraction of this layout. Its clocks check puts the registers on port paths at
+most 0.1231 ns from the mean for ``clk`` and 0.0085 ns for ``axi_clk`` at any
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +130,14 @@ and within 0.003 ns for ``axi_clk`` at every corner.
      - ``clk``
      - ``axi_clk``
    * - slow_1p08V_125C
-     - 1.826 ns
-     - 0.413 ns
+     - 1.864 ns
+     - 0.475 ns
    * - typ_1p20V_25C
-     - 1.179 ns
-     - 0.263 ns
+     - 1.201 ns
+     - 0.298 ns
    * - fast_1p32V_m40C
-     - 0.803 ns
-     - 0.180 ns
+     - 0.816 ns
+     - 0.200 ns
 
 Port timing
 -----------
@@ -178,21 +186,25 @@ derates of 5% on cells and nets.
 * In scan shift every port has 20 ns in and out at the 50 ns period.
 
 The FFT engine is across the die, so the FFT link leaves the engine most of the
-period and only 3.16 ns of it are used inside the block. The FFT pins and their
-port registers sit in the gap between the phase-reference banks. The PRS and
-CIR inputs go straight into those registers, the stripped channel's outputs
-come from registers, and the handshake outputs leave their registers through
-one AND gate with the unit's run flag. ``fft_strip_ready``, like
+period and only 3.16 ns of it are used inside the block. The FFT pins sit in
+the gap between the phase-reference banks. The PRS and CIR inputs go straight
+into their port registers, the stripped channel's outputs come from registers,
+and the handshake outputs leave their registers through one AND gate with the
+unit's run flag. In this layout only the registers of the PRS samples and their
+``last`` flag sit beside the pins. The PRS ensemble registers and the stripped
+channel's output registers lie below bank B (x 1860 to 2057 um, y 1304 to
+1572 um), and the CIR input registers near the south edge (x 2175 to 2592 um,
+y 291 to 431 um). ``fft_strip_ready``, like
 ``symN_ready``, acts in the cycle in which it is sampled, and at the slow and
 typical corners it has the least setup margin of any input (below).
 
 The models' tables span slews at the pins and output loads. We read them at
 their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
-block's pins to 0.5 ns or less. With slews up to 1.0 ns, 17 inputs at the fast
-corner miss hold, ``axi_awaddr[14]`` by 0.010 ns. Over the tables' full range
-of 2.5 ns, inputs miss hold at every corner (27 AXI inputs at the slow corner,
-157 inputs at the fast one).
+block's pins to 0.5 ns or less. With slews up to 1.0 ns, 12 inputs at the fast
+corner miss hold, ``axi_aresetn`` by 0.018 ns. Over the tables' full range of
+2.5 ns, inputs miss hold at every corner (27 AXI inputs at the slow corner,
+126 inputs at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -203,20 +215,20 @@ of 2.5 ns, inputs miss hold at every corner (27 AXI inputs at the slow corner,
      - hold, inputs
      - hold, outputs
    * - slow_1p08V_125C
-     - +0.605 ns, ``fft_strip_ready``
-     - +1.214 ns, ``scan_out[1]``
-     - +0.263 ns, ``axi_araddr[5]``
-     - +0.299 ns, ``axi_irq``
+     - +0.566 ns, ``fft_strip_ready``
+     - +0.944 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.261 ns, ``axi_araddr[11]``
+     - +0.334 ns, ``axi_rdata[5]``
    * - typ_1p20V_25C
-     - +1.404 ns, ``fft_strip_ready``
-     - +1.787 ns, ``fft_strip_valid``
-     - +0.109 ns, ``axi_araddr[5]``
-     - +0.165 ns, ``axi_irq``
+     - +1.394 ns, ``fft_strip_ready``
+     - +1.674 ns, ``scan_out[14]``
+     - +0.108 ns, ``axi_araddr[11]``
+     - +0.187 ns, ``axi_rdata[5]``
    * - fast_1p32V_m40C
-     - +1.880 ns, ``rst_n`` into ``axi_clk``
-     - +2.115 ns, ``fft_strip_valid``
-     - +0.044 ns, ``axi_awaddr[14]``
-     - +0.095 ns, ``axi_irq``
+     - +1.883 ns, ``rst_n`` into ``axi_clk``
+     - +2.045 ns, ``scan_out[14]``
+     - +0.036 ns, ``axi_aresetn``
+     - +0.106 ns, ``axi_rdata[5]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
 value, with the insertion delay above and the clock uncertainty, as
