@@ -8,7 +8,7 @@ The picture shows the placed block as a density map, with the 12 macros in
 red. The phase-reference banks line the north edge, the impulse macros form two
 rows along the south edge and the lane state macros stand at the west heads of
 the lane bands. The hatched areas are kept clear of global placement, as
-described under Shadows. The settings below live in the block's setup file of
+described under Shadows and the FIFO region. The settings below live in the block's setup file of
 the flow, and the floorplan step prints the outline that it derives.
 
 Outline
@@ -74,21 +74,28 @@ channel below the north strip (267.4 um). The south channel holds the impulse
 logic and ``axi_control`` with room to spare. A wider channel only filled with
 lane 1's logic, which was then cut off from the lane 1 band by the upper row.
 
-Shadows
--------
+Shadows and the FIFO region
+---------------------------
 
 No vertical layer crosses a macro, since the SRAMs block Metal1 to Metal4 and
 Metal5 runs parallel to the rows. A net with pins above and below a macro,
 within its width, must go round one of its ends. The placer weighs only
 half-perimeters and would put logic behind a macro, away from its pins, so
-global placement is kept out of two such areas by soft blockages, which the
-legalizer and the repairs may still use:
+two such areas are kept clear:
 
 * the lane 1 band above the upper row's east 512x64, over the macro's width
   and the band's full height, so that logic with pins in the south channel and
-  in the lane 1 band is placed beside a gap of the upper row;
+  in the lane 1 band is placed beside a gap of the upper row. This is a hard
+  blockage. As a soft one, the repairs after placement dropped their buffers
+  in its empty rows, across the macro from their loads;
 * the rows above lane 0's state macro, up to bank A's halo and, west of
-  bank A, up to the north edge of the core.
+  bank A, up to the north edge of the core. These are soft blockages, which
+  the legalizer and the repairs may still use.
+
+Lane 1's output FIFO registers are held by a region 226 um wide at the east
+end of the lane 1 band, beside the ``sym1`` pins (the grey box at the east
+edge). Left free, they spread into the south channel below the 256x32, across
+the upper row from those pins.
 
 ``make detours`` counts the routed nets that are 2.5 times their pins'
 half-perimeter or longer. With ``DETOUR_PLACED=1`` it judges a placed
