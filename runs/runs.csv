@@ -41,3 +41,6 @@ detour_lane1_band,2026-12-23,2d48ec4,finish,0.657,0.000,0.089,,0,,not adopted: a
 detour_corner_rc,2026-12-23,2d48ec4,finish,0.629,0.000,0.070,,0,,adopted: as detour_taps with each corner's estimate scaled as its extraction (C x1.12 slow); 12 routed detours; sign-off setup 0.747 hold 0.091 ns; post-CTS 0 of 500 over (+0.237 ns) against sign-off
 detour_corner_rc_no_taps,2026-12-23,2d48ec4,finish,0.667,0.000,0.081,,0,,not adopted: as detour_fifo_hard_shadow with the corner-scaled estimate but without the tap rule; 19 routed detours; post-CTS 2 of 500 over (+1.441 ns at the A_MEN pin of a south-row macro) against sign-off
 record2,2026-12-24,88f6711,finish,0.629,0.000,0.070,,0,2201027,whole sign-off with --record on the layout of detour_corner_rc: SIGNOFF PASS (29 checks); setup 0.747 hold 0.091 ns; IR 0.19% VDD with the regenerated feed points; correlation-signoff passes (+0.237 ns); 12 detours
+release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make signoff from a clean checkout at 4 threads: SIGNOFF PASS (30 checks) and every project check of SIGNOFF_CHECKS passes; same routed DEF and figures as record2; make detours fails with 12
+release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
+ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
