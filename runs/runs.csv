@@ -44,3 +44,4 @@ record2,2026-12-24,88f6711,finish,0.629,0.000,0.070,,0,2201027,whole sign-off wi
 release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make signoff from a clean checkout at 4 threads: SIGNOFF PASS (30 checks) and every project check of SIGNOFF_CHECKS passes; same routed DEF and figures as record2; make detours fails with 12
 release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
 ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
+ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand

@@ -86,6 +86,10 @@ should.
   in that crowded end. The stage margins were therefore not set again.
 - The post-CTS estimate meets its bound by 13 ps on this layout. The earlier
   variants missed by 2 to 6 endpoints, and one build of each was judged.
+- CI of the release commit failed once, alone on the machine, in the proof's
+  bad case, which depended on the checker naming a gate behind an SRAM. The
+  fix (commit 24ed572) passed by hand, and CI has not been run since. CI also
+  takes about 37 minutes against the aim of 30.
 - The kit's extra DRC rules were not run. Sign-off leaves them out of a release
   of a block over 10,000 cells, and on this die they would take over an hour.
 - Two mutants survive, each argued by simulation probes to change nothing at
@@ -124,17 +128,29 @@ make views         # hand-off views in build/views, after make signoff
 
 `make ci` runs the function group (bench, coverage, mutants, on 6 jobs) beside
 the flow (8 threads), and the proof after the flow. Each part writes its wall
-time to `build/signoff/ci/times.txt`. `.ci/run` in a fresh clone of commit 5e2bac6, with an empty
-HOME, passed in 2,292 s. The release run's sign-off ran beside it on the same
-machine with 10 jobs, so the times below are those of a loaded machine. The
-same CI on commit be2140d, alone on the machine, took 1,244 s.
+time to `build/signoff/ci/times.txt`. `.ci/run` ran twice in fresh clones of
+the release commit 5e2bac6, with an empty HOME:
 
-| part | wall time, 5e2bac6 (loaded) | be2140d (alone) |
+- beside the release run's sign-off (10 jobs on the same machine), it passed
+  in 2,292 s;
+- alone on the machine, it **failed** after 2,211 s in the proof's bad case
+  (`equivalence-bad`). The changed gate drove an SRAM data pin, the proof ended
+  undecided behind the macros' clock-gate copies without naming that gate, and
+  the case requires the gate to be named. The same case had named it in the
+  first run. Commit 24ed572 takes a gate that feeds a register and no macro,
+  and the case then passed by hand on the release layout. CI has not been run
+  again since that commit.
+
+| part | wall time, alone | beside the release run |
 |---|---|---|
-| `ci-function`: tables, bench, coverage, mutants | 669 s | 410 s |
-| `ci-layout`: synthesis to the routed GDS, early and layout sign-off checks, floorplan and feed-point checks | 1,990 s | 1,113 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 285 s | about 130 s |
-| `ci`, both groups side by side | 2,276 s | 1,244 s |
+| `ci-function`: tables, bench, coverage, mutants | 637 s | 669 s |
+| `ci-layout`: synthesis to the routed GDS, early and layout sign-off checks, floorplan and feed-point checks | 1,883 s | 1,990 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | failed after about 290 s | 285 s |
+| `ci`, both groups side by side | 2,211 s (failed) | 2,276 s |
+
+CI takes about 37 minutes, against an aim of 30, and the layout part sets it.
+The CI of commit be2140d took 1,244 s on the same machine (function 410 s,
+layout 1,113 s). The cause of the rise was not traced.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
