@@ -16,7 +16,7 @@ for match in instance.finditer(text):
     master, name, body = match.groups()
     pins = {port: net.strip() for port, net in pin.findall(body)}
     for port, net in pins.items():
-        readers.setdefault(net, []).append((master, port))
+        readers.setdefault(net, []).append((master, port, name.lstrip("\\").strip()))
     if master == "sg13g2_nand2_1" and "Y" in pins:
         gates.append((match, name, pins["Y"]))
 
@@ -25,8 +25,8 @@ for match in instance.finditer(text):
 # that the proof pairs by name rather than behind a macro's clock-gate copy.
 for match, name, net in gates:
     loads = [load for load in readers.get(net, []) if load[1] != "Y"]
-    if any(port == "D" and master.startswith("sg13g2_sdf") for master, port in loads) \
-            and not any(master.startswith("RM_") for master, _ in loads):
+    registers = [reader for master, port, reader in loads if port == "D" and master.startswith("sg13g2_sdf")]
+    if registers and not any(master.startswith("RM_") for master, _, _ in loads):
         break
 else:
     sys.exit("no sg13g2_nand2_1 that feeds a register alone in %s" % source)
@@ -34,3 +34,4 @@ start = match.start(1)
 text = text[:start] + "sg13g2_nor2_1" + text[match.end(1):]
 open(output, "w").write(text)
 print("%s: %s turned from sg13g2_nand2_1 into sg13g2_nor2_1" % (output, name.lstrip("\\")))
+print("registers it feeds: %s" % " ".join(registers))
