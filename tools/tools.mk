@@ -51,14 +51,20 @@ equivalence: $(EQ_NETLIST)
 	@grep Verdict $(EQ_DIR).log
 
 # A copy of the netlist with one gate changed must fail. A difference behind a gate copy
-# ends as no answer (exit 2), which counts only with the changed gate among the suspects.
+# ends as no answer (exit 2), which counts only when the checker names the changed gate
+# as a suspect, or names a register that the gate feeds as a point that differs. The
+# suspect line is not given on every run, the differing point is.
 equivalence-bad: $(EQ_NETLIST)
 	@mkdir -p $(dir $(EQ_BAD_DIR))
 	@python3 $(EQ_BAD_GENERATOR) $(EQ_NETLIST) $(EQ_BAD_DIR).v > $(EQ_BAD_DIR).gate && cat $(EQ_BAD_DIR).gate
-	@gate=$$(awk '{ print $$2 }' $(EQ_BAD_DIR).gate); \
+	@gate=$$(awk 'NR == 1 { print $$2 }' $(EQ_BAD_DIR).gate); \
 	$(call EQ_PROOF,$(EQ_BAD_DIR).v,$(EQ_BAD_DIR)) > $(EQ_BAD_DIR).log 2>&1; status=$$?; \
 	grep Verdict $(EQ_BAD_DIR).log; grep -F "diagnosis: suspect: $$gate " $(EQ_BAD_DIR).log; \
-	if [ $$status -ne 1 ] && { [ $$status -ne 2 ] || ! grep -q -F "diagnosis: suspect: $$gate " $(EQ_BAD_DIR).log; }; then \
+	named=no; grep -q -F "diagnosis: suspect: $$gate " $(EQ_BAD_DIR).log && named=yes; \
+	for register in $$(sed -n 's/^registers it feeds: //p' $(EQ_BAD_DIR).gate); do \
+	    grep -q -F "Verdict: INCONCLUSIVE (exit 2): unmatched-registers $$register:data differs" $(EQ_BAD_DIR).log && named=yes; \
+	done; \
+	if [ $$status -ne 1 ] && { [ $$status -ne 2 ] || [ $$named = no ]; }; then \
 	    echo "equivalence-bad: expected a difference at $$gate, got exit $$status"; exit 1; \
 	fi; \
 	echo "equivalence-bad: the changed netlist fails (exit $$status) at $$gate"
