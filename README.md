@@ -45,7 +45,7 @@ its row names another run.
 | power, workload | | 151.5 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 4.3% (C) and 0.7% (R) |
 | post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup +0.237 ns at worst, hold -0.014 ns; none over |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps in CI on the same layout (commit 5e2bac6) |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, run `ci_5e2bac6` (CI of commit 5e2bac6, same layout) |
 
 ## Status
 
