@@ -53,7 +53,8 @@ equivalence: $(EQ_NETLIST)
 # A copy of the netlist with one gate changed must fail. A difference behind a gate copy
 # ends as no answer (exit 2), which counts only when the checker names the changed gate
 # as a suspect, or names a register that the gate feeds as a point that differs. The
-# suspect line is not given on every run, the differing point is.
+# suspect line came on two of three runs of the case on the release layout, the differing
+# register on all three.
 equivalence-bad: $(EQ_NETLIST)
 	@mkdir -p $(dir $(EQ_BAD_DIR))
 	@python3 $(EQ_BAD_GENERATOR) $(EQ_NETLIST) $(EQ_BAD_DIR).v > $(EQ_BAD_DIR).gate && cat $(EQ_BAD_DIR).gate
