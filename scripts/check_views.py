@@ -328,7 +328,8 @@ def read_sdc(path, ports):
                     uncertainty[(clock, side)] = float(value)
 
     # After the clock tree, sign-off's SDC procedure at_mean_arrival refers each budget to
-    # a register near the clock's mean arrival. The check stands in that arrival, read from sign-off's timing.
+    # a register near the clock's mean arrival. The check stands in that arrival, read
+    # from sign-off's timing.
     def at_mean_arrival(options, clock):
         need(clock in clocks, "names no clock %s" % clock)
         return "-clock %s -reference_pin {mean arrival of %s}" % (clock, clock)
