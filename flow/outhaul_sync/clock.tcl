@@ -30,8 +30,10 @@ detailed_placement
 # balances the registers alone. Each is clocked ahead of them afterwards.
 set detached [clock_detach_macros $block $macro_clock_pin]
 puts "clock: [dict size $detached] macro clock pins detached"
+spare_keep $block 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size
+spare_keep $block 1
 report_cts
 
 # Port budgets follow the tree's mean arrival from here on.

@@ -20,6 +20,7 @@ foreach chain $chains {
 unset_dont_touch [get_nets $scan_enable]
 lassign [scan_enable_tree $block $scan_enable $scan_enable_buffer $scan_enable_fanout] buffers levels
 puts "place: $scan_enable tree of $buffers buffers in $levels levels"
+puts "place: [spare_keep $block 1] spare cells kept out of the repairs"
 
 # REPAIR
 estimate_parasitics -placement

@@ -88,6 +88,26 @@ set scan_enable_buffer {sg13g2_buf_2 A X}
 set scan_enable_fanout 8                        ;# the Liberty fanout limit
 set scan_out_buffer {sg13g2_buf_4 A X}
 
+# SPARE CELLS
+# A cluster of logic spares, two reset scan flops and their tie cells at every grid point,
+# for later changes in metal only. The flops run on the free clk tree and shift on scan_en.
+set spare_mix {
+    sg13g2_sdfrbp_1 2
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_a21oi_1  1
+    sg13g2_o21ai_1  1
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   2
+    sg13g2_buf_2    2
+    sg13g2_inv_1    2
+}
+set spare_pin_nets {CLK clk SCE scan_en RESET_B high}   ;# other inputs tied low, SCD until stitching
+set spare_pitch 230.0
+set spare_rows 2
+set spare_cluster_width 40.0
+set spare_tie_fanout 8                          ;# the Liberty fanout limit
+
 # PLACEMENT
 set thread_count [expr {min(8, [setting_from_env THREADS 8])}]
 set place_density 0.70
