@@ -108,16 +108,18 @@ cts_INPUT := $(STAGE_ROOT)/place/$(DESIGN).odb
 route_INPUT := $(STAGE_ROOT)/cts/$(DESIGN).odb
 finish_INPUT := $(STAGE_ROOT)/route/$(DESIGN).odb
 
+# Placement seed of the layout; a build at another seed is a trial in its own folder.
+PLACE_SEED := 1
 BLOCK := $(DESIGN)
 SDC_FILE := $(SDC_FUNC)
 RESULTS_DIR := $(STAGE_ROOT)
-export BLOCK NETLIST SDC_FILE SDC_FUNC SDC_SHIFT TECH_DIR RESULTS_DIR THREADS
+export BLOCK NETLIST SDC_FILE SDC_FUNC SDC_SHIFT TECH_DIR RESULTS_DIR THREADS PLACE_SEED
 
 $(PNR_STAGES): %: $(STAGE_ROOT)/%/$(DESIGN).odb
 
 .SECONDEXPANSION:
 $(STAGE_ROOT)/%/inputs.sha256: $$($$*_INPUT) $(TECH_DIR)/tech.tcl FORCE
-	@$(STAMP) $@ '$(PNR_VERSION) $(THREADS)' flow/stages/$*.tcl $(FLOW_LIBRARY) $(foreach hook,$($*_HOOKS),flow/$(DESIGN)/$(hook).tcl) \
+	@$(STAMP) $@ '$(PNR_VERSION) $(THREADS) seed $(PLACE_SEED)' flow/stages/$*.tcl $(FLOW_LIBRARY) $(foreach hook,$($*_HOOKS),flow/$(DESIGN)/$(hook).tcl) \
 	    $($*_INPUT) $(SDC_FILES) $(TECH_FILES)
 
 $(STAGE_ROOT)/%/$(DESIGN).odb: $(STAGE_ROOT)/%/inputs.sha256

@@ -110,21 +110,6 @@ soft_blockage $block [list $core_left [expr {$lane0_top + $macro_halo}] [expr {[
 soft_blockage $block [list $core_left $bank_bottom $bank_west $core_top]
 puts [format "floorplan: rows above lane 0's state macro kept clear up to %.1f um" [expr {[$lane0_box xMax] / double($dbu)}]]
 
-# LANE 1 FIFO REGION
-# Lane 1's output FIFO is held to the east end of its band, beside the sym1 pins. Left
-# free, it spreads into the south channel below the 256x32, across the macro from them.
-set fifo_box [list [expr {$core_right - $fifo_region_width}] [expr {$lane1_bottom + $macro_halo}] $core_right $lane1_top]
-lassign [lmap value $fifo_box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-set fifo_region [odb::dbRegion_create $block lane1_fifo]
-$fifo_region setRegionType INCLUSIVE
-odb::dbBox_create $fifo_region $x1 $y1 $x2 $y2
-set fifo_group [odb::dbGroup_create $fifo_region lane1_fifo]
-set fifo_cells 0
-foreach inst [$block getInsts] {
-    if {[string match {g_lane1.u_lane1.u_fifo.*} [$inst getName]]} { $fifo_group addInst $inst; incr fifo_cells }
-}
-puts [format "floorplan: %d lane 1 FIFO cells held from %.1f to %.1f um" $fifo_cells [lindex $fifo_box 0] [lindex $fifo_box 2]]
-
 # PINS
 set strip(lane0) [list $lane0_bottom [expr {$lane0_state_y - $macro_halo}]]
 set strip(lane1) [list [expr {$lane1_state_y + $state_height + $macro_halo}] $lane1_top]

@@ -31,7 +31,6 @@ set south_gap 350.0                             ;# AXI, clock, reset and test pi
 # Shares of the height left between the macro strips.
 set south_channel_share 0.18                    ;# impulse logic and control, between the south rows
 set lane_band_share 0.30                        ;# each lane band; the rest is the correlator channel
-set fifo_region_width 226.0                     ;# lane 1's output FIFO at the east end of its band
 set lane0_column 60.0                           ;# between the west edge and lane 0's state macro
 
 # Macros by master, by the instance that holds them and by count.
@@ -111,7 +110,7 @@ set spare_tie_fanout 8                          ;# the Liberty fanout limit
 # PLACEMENT
 set thread_count [expr {min(8, [setting_from_env THREADS 8])}]
 set place_density 0.70
-set place_seed 1
+set place_seed [setting_from_env PLACE_SEED 1]
 
 # CLOCK TREE
 set report_clocks {clk axi_clk}                 ;# the first clocks the macros
