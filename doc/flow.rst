@@ -67,6 +67,17 @@ since OpenROAD, KLayout and sign-off read the DEF.
   lays the soft blockages and the pins, swaps the flops for scan flops and
   builds the supply grid. It also writes the feed points for sign-off's IR
   check.
+* Between the block's floorplan hook and its grid, the floorplan stage places
+  spare cells when the block's setup gives a mix (``spare_mix``). A cluster of
+  the mix and its tie cells is fixed at every point of a square grid
+  (``spare_pitch``) that has room within half a pitch, clear of macros and
+  blockages. Each input is tied low unless ``spare_pin_nets`` names it, and
+  there it takes a port's net or a tie-high cell. The spare flops thus run on
+  the free clock tree and shift on the scan enable, so scan stitching puts
+  them into the chains. Their names start with ``spare_``. The place stage
+  keeps them out of the repairs (``spare_keep``), and the cts stage frees
+  them only while the clock tree is built, since the tree builder must
+  connect their clock pins.
 * The place stage runs timing-driven global placement, stitches the scan
   chains, builds the scan-enable tree and repairs slew, load and setup before
   detailed placement. It then reports congestion from a global route that it
@@ -107,8 +118,10 @@ it that is out of date.
    * - ``signoff``
      - builds to ``finish``, runs sign-off into ``build/signoff/<block>`` on
        ``SIGNOFF_JOBS`` jobs, then every target of ``SIGNOFF_CHECKS``. A
-       failure stops none of the later steps, and the target fails if any
-       step failed
+       failure stops none of the later steps. A failed check whose name is a
+       row of ``signoff/pending`` is printed as a listed miss and leaves the
+       verdict open, and the target fails if sign-off or any other step
+       failed
    * - ``signoff-early``
      - sign-off's early checks on the placed DEF (``EARLY_DESIGN``)
    * - ``ci``

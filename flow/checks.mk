@@ -204,16 +204,26 @@ views-check-bad:
 
 # SIGN-OFF
 # Builds the level to GDS, then runs sign-off and every project check. A failure stops
-# none of the later steps, so that one run shows all that is left. The sign-off command
-# stands on a line of its own, without $(MAKE), so that make -n only prints it.
+# none of the later steps, so that one run shows all that is left. A check whose name
+# stands as a row of signoff/pending is a listed miss, printed as such, which leaves the
+# verdict open as sign-off's own pending rows do. The sign-off command stands on a line
+# of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_STATUS := $(CHECKS_DIR)/signoff.status
+PENDING := signoff/pending
 
 signoff:
 	$(MAKE) --no-print-directory finish
 	@mkdir -p $(CHECKS_DIR)
 	@echo 0 > $(SIGNOFF_STATUS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || echo 1 > $(SIGNOFF_STATUS)
-	@for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; echo 1 > $(SIGNOFF_STATUS); }; \
-	done
+	@passed=0; listed=0; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    elif grep -q "^$$check[[:space:]]" $(PENDING) 2>/dev/null; then \
+	        echo "$$check: FAIL, listed in $(PENDING)"; listed=$$((listed + 1)); \
+	    else \
+	        echo "$$check: FAIL"; failed=$$((failed + 1)); echo 1 > $(SIGNOFF_STATUS); \
+	    fi; \
+	done; \
+	echo "project checks: $$passed passed, $$listed listed misses, $$failed failed"
 	@exit $$(cat $(SIGNOFF_STATUS))

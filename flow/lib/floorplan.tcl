@@ -125,3 +125,80 @@ proc design_cell_area {block {swap {}}} {
     }
     list $cells $macros
 }
+
+# REGIONS
+# Makes an inclusive region of the given boxes in microns and puts every instance whose
+# name matches the pattern into its group. The cells that synthesis left unnamed join
+# the group when at least half of their neighbours on nets of up to eight pins are in it, over
+# the given number of passes. Call it after the scan swap, which rebuilds every flop and
+# so drops it from its group. Returns the cell count and area in um2.
+proc region_hold {block name boxes pattern passes} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} { dict set members $inst 1 }
+    }
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || ![string match _* [$inst getName]]} continue
+            set inside 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 8} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $members $neighbour]} { incr inside } else { incr outside }
+                }
+            }
+            if {$inside > 0 && $inside >= $outside} { lappend joined $inst }
+        }
+        foreach inst $joined { dict set members $inst 1 }
+    }
+    set area 0.0
+    foreach inst [dict keys $members] {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [list [dict size $members] $area]
+}
+
+# Global placement does not hold a group to its region, and the legalizer cannot carry
+# cells that lie far outside it. The group's cells are therefore mapped, keeping their
+# order in x and y, from the box round them onto their region's first box.
+proc region_spread {block} {
+    set moved 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set target [lindex [$region getBoundaries] 0]
+        set insts [$group getInsts]
+        if {![llength $insts]} continue
+        set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+        set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+        set x_low [tcl::mathfunc::min {*}$xs]
+        set y_low [tcl::mathfunc::min {*}$ys]
+        set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+        set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
+        foreach inst $insts x $xs y $ys {
+            set master [$inst getMaster]
+            set width [expr {[$target xMax] - [$target xMin] - [$master getWidth]}]
+            set height [expr {[$target yMax] - [$target yMin] - [$master getHeight]}]
+            set new_x [expr {[$target xMin] + round(double($x - $x_low) / $x_span * $width)}]
+            set new_y [expr {[$target yMin] + round(double($y - $y_low) / $y_span * $height)}]
+            $inst setLocation $new_x $new_y
+            incr moved
+        }
+    }
+    return $moved
+}

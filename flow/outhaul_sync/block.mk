@@ -60,4 +60,4 @@ VIEWS_BAD_CORNER := slow_1p08V_125C
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad views views-check views-check-bad
+    bridge-paths bridge-paths-bad detours views views-check views-check-bad
