@@ -146,31 +146,35 @@ include flow/layout.mk
 # database, held by sign-off's own checks to its constraints, macros, supplies, routing
 # and slack; the placed design held to the floorplan; the routed netlist proved against
 # the RTL. Items listed in signoff/pending leave the verdict open instead of failed.
-# The function group and the flow run side by side, on 6 and 8 threads, and the proof
-# follows the flow. Every make below ci takes THREADS from it, since each stage's stamp
-# holds the thread count and a check that named another count would run the stages
-# again. Each part writes its wall time to $(CI_TIMES) when it ends without error. The
-# sign-off commands stand on lines of their own, without $(MAKE), so that make -n only
-# prints them.
+# Each part starts as soon as its input exists: the early and floorplan checks on the
+# placed design while the flow goes on to finish, then the layout checks and the proof
+# side by side. The function group runs beside them all. A failed part stops only the
+# parts that need its result. Every make below ci takes THREADS from it, since each
+# stage's stamp holds the thread count and a check that named another count would run
+# the stages again. Each part writes its wall time, and its start and end counted from
+# the start of ci, to $(CI_TIMES) when it ends without error. The sign-off commands stand
+# on lines of their own, without $(MAKE), so that make -n only prints them.
 CI_OUT := build/signoff/ci
 CI_TIMES := $(CI_OUT)/times.txt
+CI_PARTS := ci-function ci-early ci-floorplan ci-layout ci-equivalence
 CI_START = mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/$@.start
-CI_STOP = echo "$@: $$(( $$(date +%s) - $$(cat $(CI_OUT)/$@.start) )) s" >> $(CI_TIMES)
+CI_STOP = end=$$(date +%s); start=$$(cat $(CI_OUT)/$@.start); \
+    echo "$@: $$((end - start)) s$(if $(CI_ORIGIN), from $$((start - $(CI_ORIGIN))) to $$((end - $(CI_ORIGIN))) s)" >> $(CI_TIMES)
 
-.PHONY: ci ci-function ci-flow ci-layout ci-equivalence
+# The flow's own make stamps the stages. The floorplan checks run beside it, so their make
+# takes the technology set-up and the placed design as built and stamps nothing, because
+# two makes that stamp the same stage at once can break each other's stamp.
+CI_BUILT := -o $(TECH_DIR)/tech.tcl -o $(FLOORPLAN_DEF) -o $(PLACED_DEF)
 
+.PHONY: ci ci-place ci-finish $(CI_PARTS)
+
+# Six job slots let every part start as soon as its input exists.
 ci:
 	@mkdir -p $(CI_OUT) && rm -f $(CI_TIMES)
 	@$(CI_START)
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) CI_ORIGIN=$$(cat $(CI_OUT)/ci.start) -j 6 -k --output-sync=target $(CI_PARTS)
 	@$(CI_STOP)
 	@cat $(CI_TIMES)
-
-ci-flow:
-	@$(CI_START)
-	$(MAKE) --no-print-directory ci-layout
-	$(MAKE) --no-print-directory ci-equivalence
-	@$(CI_STOP)
 
 ci-function:
 	@$(CI_START)
@@ -178,16 +182,36 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
 	@$(CI_STOP)
 
-ci-layout:
+# FLOW
+ci-place:
+	@$(CI_START)
+	$(MAKE) --no-print-directory place
+	@$(CI_STOP)
+
+ci-finish: ci-place
 	@$(CI_START)
 	$(MAKE) --no-print-directory finish
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_ROOT)/place/$(DESIGN).def -j $(CI_THREADS) --out $(CI_OUT)/early
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-feed-points
+	@$(CI_STOP)
+
+# CHECKS OF THE PLACED DESIGN
+ci-early: ci-place
+	@$(CI_START)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_EARLY_JOBS) --out $(CI_OUT)/early
+	@$(CI_STOP)
+
+ci-floorplan: ci-place
+	@$(CI_START)
+	$(MAKE) --no-print-directory $(CI_BUILT) check-floorplan check-floorplan-bad check-feed-points
+	@$(CI_STOP)
+
+# CHECKS OF THE ROUTED DESIGN
+ci-layout: ci-finish
+	@$(CI_START)
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
 	@$(CI_STOP)
 
 # The routed netlist is proved through the synthesized netlist that the layout started from.
-ci-equivalence:
+ci-equivalence: ci-finish
 	@$(CI_START)
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final
 	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(STAGE_ROOT)/finish/$(DESIGN).v EQ_REMOVED_PORTS=$(SCAN_OUT_PORTS) EQ_DIR=build/equivalence_final

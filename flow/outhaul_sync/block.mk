@@ -12,8 +12,12 @@ MACROS := $(foreach size,256x64 1024x32 512x64 256x32,RM_IHPSG13_1P_$(size)_c2_b
 # Each stage's stamp holds the thread count, so a layout repeats only at the same count.
 THREADS := 4
 SIGNOFF_JOBS := 10
+# CI's time is set by the flow and then sign-off's layout checks, on CI_THREADS. The function
+# group, the early checks and the proof (4 threads) run beside them, and these counts keep
+# the sum near the machine's 15 cores.
 CI_THREADS := 8
-CI_FUNCTION_JOBS := 6
+CI_FUNCTION_JOBS := 4
+CI_EARLY_JOBS := 4
 
 # SCAN
 # Ports that scan stitching drives and the RTL ties low, which the proof of a layout
