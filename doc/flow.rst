@@ -112,20 +112,28 @@ it that is out of date.
    * - ``signoff-early``
      - sign-off's early checks on the placed DEF (``EARLY_DESIGN``)
    * - ``ci``
-     - ``ci-function`` beside ``ci-flow``, at ``CI_THREADS``, with each part's
-       wall time in ``build/signoff/ci/times.txt``
+     - every CI part, each as soon as its input exists, at ``CI_THREADS``,
+       with each part's wall time, start and end in
+       ``build/signoff/ci/times.txt``. A failed part stops only the parts
+       that need its result
    * - ``ci-function``
      - the table check, then sign-off's lock, design, bench, coverage and
        mutant checks on ``CI_FUNCTION_JOBS`` jobs
-   * - ``ci-flow``
-     - ``ci-layout``, then ``ci-equivalence``
+   * - ``ci-place``, ``ci-finish``
+     - builds to ``place``, then to ``finish``
+   * - ``ci-early``
+     - after ``ci-place``, sign-off's early checks on the placed DEF on
+       ``CI_EARLY_JOBS`` jobs
+   * - ``ci-floorplan``
+     - after ``ci-place``, the floorplan check, its bad case and the
+       feed-point check, without stamping the stages again
    * - ``ci-layout``
-     - builds to ``finish``, runs the early checks on the placed DEF, the
-       floorplan check and its bad case, the feed-point check, and sign-off's placement, macros,
-       grid, routing, antenna, sdc, constrained, exceptions and slack groups
+     - after ``ci-finish``, sign-off's placement, macros, grid, routing,
+       antenna, sdc, constrained, exceptions and slack groups on
+       ``CI_THREADS`` jobs
    * - ``ci-equivalence``
-     - ``equivalence`` and ``equivalence-bad`` on the routed netlist, with
-       ``SCAN_OUT_PORTS`` left out
+     - after ``ci-finish``, ``equivalence`` and ``equivalence-bad`` on the
+       routed netlist, with ``SCAN_OUT_PORTS`` left out
    * - ``check-floorplan``, ``check-floorplan-bad``
      - the block's floorplan rules (``flow/<block>/check_floorplan.tcl``) on the
        floorplan and placed DEFs. ``BAD_FLOORPLAN`` must fail all

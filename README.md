@@ -127,10 +127,16 @@ make signoff       # rebuild and run the whole sign-off and the project's checks
 make views         # hand-off views in build/views, after make signoff
 ```
 
-`make ci` runs the function group (bench, coverage, mutants, on 6 jobs) beside
-the flow (8 threads), and the proof after the flow. Each part writes its wall
-time to `build/signoff/ci/times.txt`. `.ci/run` ran twice in fresh clones of
-the release commit 5e2bac6, with an empty HOME:
+`make ci` starts each part as soon as its input exists. The function group
+(bench, coverage, mutants, on 4 jobs) runs beside the flow (8 threads). The
+early checks (4 jobs) and the floorplan checks start on the placed design while
+the flow goes on to the routed GDS, and the proof starts beside sign-off's
+layout checks. Each part writes its wall time, start and end to
+`build/signoff/ci/times.txt`.
+
+`.ci/run` ran twice in fresh clones of the release commit 5e2bac6, with an
+empty HOME, when the early checks, the floorplan checks and the proof still
+ran after the flow, one after another:
 
 - beside the release run's sign-off (10 jobs on the same machine), it passed
   in 2,292 s;
@@ -141,18 +147,22 @@ the release commit 5e2bac6, with an empty HOME:
   first run. The case now swaps a gate that feeds a register and no macro, and
   also accepts the checker's report of that register as the differing point,
   which it gave on all three runs by hand on the release layout (the suspect
-  line came on two of them). CI has not been run again since these commits.
+  line came on two of them).
 
 | part | wall time, alone | beside the release run |
 |---|---|---|
 | `ci-function`: tables, bench, coverage, mutants | 637 s | 669 s |
-| `ci-layout`: synthesis to the routed GDS, early and layout sign-off checks, floorplan and feed-point checks | 1,883 s | 1,990 s |
+| layout part: synthesis to the routed GDS, early and layout sign-off checks, floorplan and feed-point checks | 1,883 s | 1,990 s |
 | `ci-equivalence`: the routed netlist's proof and its bad case | failed after about 290 s | 285 s |
 | `ci`, both groups side by side | 2,211 s (failed) | 2,276 s |
 
-CI takes about 37 minutes, against an aim of 30, and the layout part sets it.
-The CI of commit be2140d took 1,244 s on the same machine (function 410 s,
-layout 1,113 s). The cause of the rise was not traced.
+Sign-off's routing check takes two thirds of the layout part (1,195 to
+1,263 s), and the flow to the routed GDS takes 329 to 360 s. With the parts
+overlapped, CI is expected to take about 1,600 s (27 minutes), set by the flow
+and then the layout checks. This is an estimate from the two runs above, and
+the new arrangement has not been run yet. The run record "CI time" gives the
+trace, the arithmetic and why the layout part grew from the 1,113 s measured
+on commit be2140d.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
