@@ -45,3 +45,4 @@ release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make
 release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
 ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
 ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand
+routing_be2140d,2026-12-24,2d48ec4,finish,,,,,0,,sign-off routing check alone (-j 4) on the flow library move build (layout files equal to be2140d): markers at tile edges on every strip at 37 and 46.3 um, third pass at 29.1 um; passed in 1601 s beside other work
