@@ -140,12 +140,3 @@ puts "floorplan: [scan_swap_flops $block $scan_map $enable_net] flops swapped fo
 lassign [design_cell_area $block] cell_area macro_area
 puts [format "floorplan: utilization %.2f%% (cells %.0f um2, macros %.0f um2)" \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
-
-# LANE 1 FIFO REGION
-# Lane 1's output FIFO is held to the east end of its band, beside the sym1 pins. Left
-# free, it spreads into the south channel below the 256x32, across the macro from them.
-set fifo_box [list [expr {$core_right - $fifo_region_width}] [expr {$lane1_bottom + $macro_halo}] $core_right $lane1_top]
-lassign [region_hold $block lane1_fifo [list $fifo_box] {g_lane1.u_lane1.u_fifo.*} $region_passes] fifo_cells fifo_area
-puts [format "floorplan: %d lane 1 FIFO cells of %.0f um2 held from %.1f to %.1f um, %.0f%% of the region" \
-          $fifo_cells $fifo_area [lindex $fifo_box 0] [lindex $fifo_box 2] \
-          [expr {100.0 * $fifo_area / ($fifo_region_width * ($lane1_top - $lane1_bottom - $macro_halo))}]]

@@ -7,7 +7,6 @@ foreach {layer adjustment} $layer_adjustments {
 # placer would buffer it for functional timing, where it is a constant.
 set_dont_touch [get_nets $scan_enable]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-puts "place: [region_spread $block] cells spread into their regions"
 
 # SCAN CHAINS
 set scan_masters [dict values $scan_map]

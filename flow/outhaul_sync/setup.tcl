@@ -31,8 +31,6 @@ set south_gap 350.0                             ;# AXI, clock, reset and test pi
 # Shares of the height left between the macro strips.
 set south_channel_share 0.18                    ;# impulse logic and control, between the south rows
 set lane_band_share 0.30                        ;# each lane band; the rest is the correlator channel
-set fifo_region_width 260.0                     ;# lane 1's output FIFO at the east end of its band
-set region_passes 3                             ;# unnamed cells joining a region's group by their nets
 set lane0_column 60.0                           ;# between the west edge and lane 0's state macro
 
 # Macros by master, by the instance that holds them and by count.
