@@ -65,3 +65,13 @@ extra_rules = false
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "AXI4-Lite accesses are word aligned; the interface ignores address bits 1 and 0"
+
+# HAND-OFF VIEWS
+# make views-models builds these from the routed database before sign-off runs.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

@@ -24,7 +24,9 @@ if {$view eq "abstract"} {
 # TIMING MODEL
 # One corner a session: with several loaded, every model takes the slow corner's
 # clock-to-output. The SDC comes without set_driving_cell, which write_timing_model
-# would count into every arc.
+# would count into every arc. The SPEF is the finish stage's own extraction, scaled
+# to the corner as the stages read it.
+source $flow_dir/lib/stage.tcl
 set corner ""
 foreach key $corners {
     if {$corner_name($key) eq $view} { set corner $key }
@@ -35,12 +37,13 @@ set spef_file [setting VIEW_SPEF {}]
 foreach path [list $sdc_file $spef_file] {
     if {![file readable $path]} { error "views: $path is missing" }
 }
-read_liberty $stdcell_lib($corner)
-foreach lib $macro_libs($corner) { read_liberty $lib }
+define_corners $corner
+read_liberty -corner $corner $stdcell_lib($corner)
+foreach lib $macro_libs($corner) { read_liberty -corner $corner $lib }
 read_db $results_dir/finish/$block_name.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+stage_read_extraction $spef_file [list $corner]
 report_checks -path_delay min_max -format end
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name $views_dir/${block_name}_$view.lib
