@@ -202,6 +202,7 @@ SAME_VIEWS = cmp -s $(VIEWS_DIR)/$(DESIGN).v $(ROUTED_NETLIST) || { echo "$(VIEW
 views-check:
 	@$(call REQUIRE,$(ROUTED_NETLIST) $(VIEW_CHECK_INPUTS))
 	@$(SAME_LAYOUT)
+	@$(SAME_MODELS)
 	@$(SAME_VIEWS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@$(call VIEWS_CHECK,$(VIEWS_DIR)/$(DESIGN).lef) > $(VIEWS_CHECK_DIR)/views_check.log 2>&1; status=$$?; \
@@ -216,6 +217,7 @@ views-check:
 views-check-bad:
 	@$(call REQUIRE,$(ROUTED_NETLIST) $(VIEW_CHECK_INPUTS))
 	@$(SAME_LAYOUT)
+	@$(SAME_MODELS)
 	@$(SAME_VIEWS)
 	@mkdir -p $(VIEWS_CHECK_DIR)/broken
 	@python3 $(VIEWS_BAD_GENERATOR) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_CHECK_DIR)/broken/$(DESIGN).lef $(VIEWS_BAD_PIN) \
@@ -230,6 +232,69 @@ views-check-bad:
 	    echo "views-check-bad: expected failures of $(VIEWS_BAD_PIN) and $(VIEWS_BAD_OUTPUT) alone, got exit $$status and $$failed failures"; exit 1; \
 	fi; \
 	echo "views-check-bad: the broken views fail on pin $(VIEWS_BAD_PIN) and output $(VIEWS_BAD_OUTPUT) alone"
+
+# VIEWS AGAINST FLAT TIMING
+# A top of our own puts a far-end register on every timed port of the block, clocked at
+# the mean arrival of the block's registers and with the budgets of the locked limits as
+# its clock-to-output and setup. The top is timed flat, on the routed netlist with
+# sign-off's SPEF of each corner, and on the built model of that corner, and the slack of
+# every port, check and clock must agree within VIEWS_TIMING_BOUND_NS.
+SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
+VIEWS_TIMING_DIR := $(CHECKS_DIR)/views_timing
+VIEWS_TIMING_BAD_DIR := $(CHECKS_DIR)/views_timing_bad
+VIEWS_TIMING_INPUTS := $(ROUTED_NETLIST) $(SIGNOFF_LIMITS) $(SDC_FUNC) $(addprefix $(VIEWS_DIR)/,$(VIEW_MODELS)) \
+    $(foreach corner,$(CORNERS),$(SIGNOFF_SPEF_DIR)/$(corner).spef $(SIGNOFF_OUT)/timing/func/$(corner)/sta.tsv)
+VIEWS_TIMING_TOP = python3 scripts/views_timing.py top --design $(DESIGN) --netlist $(ROUTED_NETLIST) --limits $(SIGNOFF_LIMITS) \
+    --sdc $(SDC_FUNC) --derate-sdc constraints/$(DESIGN).common.sdc --out $(1) \
+    $(foreach item,$(VIEWS_TIMING_PORT_CLOCKS),--port-clock '$(item)') \
+    $(foreach corner,$(CORNERS),--clock-sinks $(corner)=$(SIGNOFF_OUT)/timing/func/$(corner)/sta.tsv)
+VIEWS_TIMING_RUN = VIEWS_TIMING_VIEW=$(2) VIEWS_TIMING_CORNER=$(3) VIEWS_TIMING_LIBERTY=$(4) VIEWS_TIMING_OUTPUT=$(1)/$(2)_$(3).tsv \
+    VIEWS_TIMING_DIR=$(1) VIEWS_TIMING_NETLIST=$(ROUTED_NETLIST) VIEWS_TIMING_SPEF=$(SIGNOFF_SPEF_DIR)/$(3).spef \
+    $(PNR_RUN) scripts/views_timing.tcl > $(1)/$(2)_$(3).log 2>&1 || { tail -5 $(1)/$(2)_$(3).log; exit 1; }
+VIEWS_TIMING_COMPARE = python3 scripts/views_timing.py compare --ports $(1)/ports.tsv --bound $(VIEWS_TIMING_BOUND_NS) \
+    $(foreach group,$(VIEWS_TIMING_GROUPS),--group '$(group)') $(2) > $(1)/compare.log 2>&1
+
+.PHONY: views-timing views-timing-bad
+
+views-timing:
+	@$(call REQUIRE,$(VIEWS_TIMING_INPUTS))
+	@$(SAME_LAYOUT)
+	@$(SAME_MODELS)
+	@rm -rf $(VIEWS_TIMING_DIR)
+	@$(call VIEWS_TIMING_TOP,$(VIEWS_TIMING_DIR))
+	@for corner in $(CORNERS); do \
+	    $(call VIEWS_TIMING_RUN,$(VIEWS_TIMING_DIR),flat,$$corner,); \
+	    $(call VIEWS_TIMING_RUN,$(VIEWS_TIMING_DIR),abstract,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib); \
+	done
+	@$(call VIEWS_TIMING_COMPARE,$(VIEWS_TIMING_DIR),$(foreach corner,$(CORNERS),\
+	    --corner $(corner)=$(VIEWS_TIMING_DIR)/flat_$(corner).tsv$(COMMA)$(VIEWS_TIMING_DIR)/abstract_$(corner).tsv)); status=$$?; \
+	cat $(VIEWS_TIMING_DIR)/compare.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(VIEWS_TIMING_DIR)/compare.log)" != "VIEWS TIMING PASS" ]; then \
+	    echo "views-timing: FAIL, see $(VIEWS_TIMING_DIR)/compare.log"; exit 1; \
+	fi
+
+# A copy of one corner's model with the setup arcs of VIEWS_TIMING_BAD_PORT moved by
+# VIEWS_TIMING_BAD_NS must fail on that port's setup alone.
+VIEWS_TIMING_BAD_MODEL := $(VIEWS_TIMING_BAD_DIR)/$(DESIGN)_$(VIEWS_TIMING_BAD_CORNER).lib
+
+views-timing-bad:
+	@$(call REQUIRE,$(VIEWS_TIMING_INPUTS))
+	@$(SAME_LAYOUT)
+	@$(SAME_MODELS)
+	@rm -rf $(VIEWS_TIMING_BAD_DIR)
+	@$(call VIEWS_TIMING_TOP,$(VIEWS_TIMING_BAD_DIR)) > /dev/null
+	@python3 $(VIEWS_TIMING_BAD_GENERATOR) $(VIEWS_DIR)/$(DESIGN)_$(VIEWS_TIMING_BAD_CORNER).lib $(VIEWS_TIMING_BAD_MODEL) \
+	    $(VIEWS_TIMING_BAD_PORT) $(VIEWS_TIMING_BAD_NS)
+	@$(call VIEWS_TIMING_RUN,$(VIEWS_TIMING_BAD_DIR),flat,$(VIEWS_TIMING_BAD_CORNER),)
+	@$(call VIEWS_TIMING_RUN,$(VIEWS_TIMING_BAD_DIR),abstract,$(VIEWS_TIMING_BAD_CORNER),$(VIEWS_TIMING_BAD_MODEL))
+	@$(call VIEWS_TIMING_COMPARE,$(VIEWS_TIMING_BAD_DIR),--corner $(VIEWS_TIMING_BAD_CORNER)=$(VIEWS_TIMING_BAD_DIR)/flat_$(VIEWS_TIMING_BAD_CORNER).tsv$(COMMA)$(VIEWS_TIMING_BAD_DIR)/abstract_$(VIEWS_TIMING_BAD_CORNER).tsv); status=$$?; \
+	grep -E '^(FAIL|VIEWS TIMING)' $(VIEWS_TIMING_BAD_DIR)/compare.log; \
+	failed=$$(grep -c '^FAIL ' $(VIEWS_TIMING_BAD_DIR)/compare.log); \
+	if [ $$status -ne 1 ] || [ $$failed -ne 1 ] \
+	    || ! grep -q -F 'FAIL $(VIEWS_TIMING_BAD_CORNER): $(VIEWS_TIMING_BAD_PORT) setup from ' $(VIEWS_TIMING_BAD_DIR)/compare.log; then \
+	    echo "views-timing-bad: expected a failure of the setup of $(VIEWS_TIMING_BAD_PORT) alone, got exit $$status and $$failed failures"; exit 1; \
+	fi; \
+	echo "views-timing-bad: the spoiled model fails on the setup of $(VIEWS_TIMING_BAD_PORT) alone"
 
 # SIGN-OFF
 # Builds the level to GDS and the models that sign-off compares with the committed ones,
