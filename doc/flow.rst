@@ -53,7 +53,8 @@ since OpenROAD, KLayout and sign-off read the DEF.
        ``<block>_power.v``, ``<block>.spef``, ``<block>.gds``
    * - views and checks
      - ``flow/stages/views.tcl``, ``scripts/*``, the block's own check scripts
-     - ``build/views``, ``build/checks``, ``build/signoff/<block>``
+     - ``build/views``, ``build/checks``, ``build/signoff/<block>``, and
+       ``views/`` by ``views-update``
 
 * The technology set-up reads the kit's Liberty and LEF, the platform's LEF
   views and extraction rules, and the block's macro list. It checks that the
@@ -83,9 +84,12 @@ since OpenROAD, KLayout and sign-off read the DEF.
   It then writes the netlists and the SPEF and merges the GDS with KLayout
   (``flow/lib/merge_gds.py``).
 * The views and the project's checks read the finish folder as it stands and
-  build nothing. ``correlation-signoff``, ``bridge-paths`` and ``views`` use
+  build no stage. ``views-models`` writes the abstract and the timing models
+  from the routed database and the finish stage's SPEF, before sign-off.
+  ``correlation-signoff``, ``bridge-paths``, ``views`` and ``views-timing`` use
   sign-off's SPEF, and first check that sign-off's layout is the one in the
-  finish folder.
+  finish folder. ``views``, ``views-check`` and ``views-timing`` also check
+  that the models were built from that layout.
 
 Make targets
 ------------
@@ -105,10 +109,10 @@ it that is out of date.
    * - ``floorplan``, ``place``, ``cts``, ``route``, ``finish``
      - runs the layout up to that stage
    * - ``signoff``
-     - builds to ``finish``, runs sign-off into ``build/signoff/<block>`` on
-       ``SIGNOFF_JOBS`` jobs, then every target of ``SIGNOFF_CHECKS``. A
-       failure stops none of the later steps, and the target fails if any
-       step failed
+     - builds to ``finish``, then ``views-models``, runs sign-off into
+       ``build/signoff/<block>`` on ``SIGNOFF_JOBS`` jobs, then every target of
+       ``SIGNOFF_CHECKS``. A failure stops none of the later steps, and the
+       target fails if any step failed
    * - ``signoff-early``
      - sign-off's early checks on the placed DEF (``EARLY_DESIGN``)
    * - ``ci``
@@ -151,9 +155,25 @@ it that is out of date.
    * - ``detours``
      - counts routed nets 2.5 times their pins' half-perimeter or longer, and
        fails while any remain
+   * - ``views-models``
+     - abstract LEF and timing model per corner in ``build/views``, from the
+       routed database and the finish stage's SPEF, each with a first line
+       that names its generator
+   * - ``views-update``
+     - copies the built models into ``views/``, the committed copies that
+       sign-off's rebuilt check compares with the built ones
    * - ``views``
-     - abstract LEF, netlists, GDS, constraints, SPEF and timing model per
-       corner in ``build/views``
+     - adds the netlists, GDS, constraints and sign-off's SPEF per corner to
+       the models in ``build/views``, after sign-off
+   * - ``views-check``, ``views-check-bad``
+     - holds the views in ``build/views`` against each other and the port
+       budgets. A LEF with one pin moved and a model with one output's arcs
+       dropped must fail on those two alone
+   * - ``views-timing``, ``views-timing-bad``
+     - times a top with far-end registers at the port budgets flat and on
+       each corner's model, and fails when a port's slack differs by more than
+       ``VIEWS_TIMING_BOUND_NS``. A model with the setup arcs of
+       ``VIEWS_TIMING_BAD_PORT`` moved must fail on that port alone
    * - ``picture``
      - ``PICTURE`` (here ``doc/layout.png``) from the placed DEF, drawn by
        OpenROAD
@@ -219,6 +239,9 @@ A block's files
        list, the clock and reset ports and the bench from it
    * - ``tests/cases/*``
      - inputs of the bad cases that ``block.mk`` names
+   * - ``views/``
+     - the committed abstract and timing models, which ``make views-update``
+       renews from ``build/views``
 
 The Makefile takes ``DESIGN`` from the one folder under ``flow/`` that holds
 a ``block.mk``. With several such folders, ``DESIGN=`` must be given, and make

@@ -6,8 +6,9 @@ GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
 figures come from the release layout (commit 5e2bac6, sign-off run ``record2``,
-rebuilt by the release run ``release``). The views were made from that layout
-and from the parasitics that ``record2`` wrote.
+rebuilt by the release run ``release``). The abstract and the timing models were
+made from that layout and the flow's own extraction of it, and the SPEF copies
+are those that ``record2`` wrote.
 
 Outline and pins
 ----------------
@@ -203,8 +204,8 @@ their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
 block's pins to 0.5 ns or less. With slews up to 1.0 ns, 12 inputs at the fast
 corner miss hold, ``axi_aresetn`` by 0.018 ns. Over the tables' full range of
-2.5 ns, inputs miss hold at every corner (27 AXI inputs at the slow corner,
-126 inputs at the fast one).
+2.5 ns, inputs miss hold at every corner (25 inputs at the slow corner,
+128 inputs at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -215,24 +216,29 @@ corner miss hold, ``axi_aresetn`` by 0.018 ns. Over the tables' full range of
      - hold, inputs
      - hold, outputs
    * - slow_1p08V_125C
-     - +0.566 ns, ``fft_strip_ready``
-     - +0.944 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.557 ns, ``fft_strip_ready``
+     - +0.934 ns, ``scan_out[0]`` from ``axi_clk``
      - +0.261 ns, ``axi_araddr[11]``
-     - +0.334 ns, ``axi_rdata[5]``
+     - +0.341 ns, ``axi_rdata[5]``
    * - typ_1p20V_25C
-     - +1.394 ns, ``fft_strip_ready``
-     - +1.674 ns, ``scan_out[14]``
+     - +1.388 ns, ``fft_strip_ready``
+     - +1.678 ns, ``scan_out[14]``
      - +0.108 ns, ``axi_araddr[11]``
-     - +0.187 ns, ``axi_rdata[5]``
+     - +0.191 ns, ``axi_rdata[5]``
    * - fast_1p32V_m40C
-     - +1.883 ns, ``rst_n`` into ``axi_clk``
-     - +2.045 ns, ``scan_out[14]``
+     - +1.882 ns, ``scan_in[0]`` into ``axi_clk``
+     - +2.049 ns, ``scan_out[14]``
      - +0.036 ns, ``axi_aresetn``
-     - +0.106 ns, ``axi_rdata[5]``
+     - +0.109 ns, ``axi_rdata[5]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
 value, with the insertion delay above and the clock uncertainty, as
-``make views-check`` computes it.
+``make views-check`` computes it from the models built from the flow's
+extraction (run ``views_rebuilt``). The models' clock-to-output arcs carry no
+derate, while their setup and hold arcs already hold the block's derates of 5%
+(see Models against flat timing). The output margins above are therefore read
+without the 5% late derate, which the chip must put on the block's arcs as it
+does on its own cells.
 
 Resets
 ------
@@ -319,10 +325,21 @@ stopped:
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the routed layout in
-the finish folder and from the sign-off run's parasitics of that same layout,
-and refuses to run when the two layouts differ. ``make views-check`` then holds
-the views against each other.
+The abstract and the timing models are built by ``make views-models`` from the
+routed database in the finish folder and from the finish stage's own extraction,
+scaled to each corner as the flow's stages read it. ``make signoff`` builds them
+before it runs sign-off, and sign-off's rebuilt check then holds the committed
+copies in ``views/`` equal to them. Each of the four files begins with a comment
+line that names its generator, and the built files carry the same line.
+``make views`` adds the other views from the finish folder and from sign-off's
+run of the same layout, and refuses to run when either the models or sign-off's
+parasitics belong to another layout. ``make views-check`` holds the views
+against each other. It reads the built models in ``build/views``, which the
+rebuilt check has found equal to the committed ones.
+
+After a layout change the committed models are renewed with
+``make finish views-models views-update``, and ``views/`` is committed before
+``make signoff`` is run.
 
 .. list-table::
    :header-rows: 1
@@ -337,22 +354,25 @@ the views against each other.
      - sign-off's DRC and LVS on this file (the kit's extra DRC rules were not
        run, and the SRAMs are black boxes)
      - the kit's extra DRC rules, density
-   * - abstract LEF (``outhaul_sync.lef``)
+   * - abstract LEF (``outhaul_sync.lef``, committed in ``views/``)
      - the router's abstract of the routed database, with every used layer
        obstructed over the outline
-     - the views check, which holds the pins equal to the netlist's ports in
-       name and direction and the supply pins to the supply ports, and every pin
-       on its planned edge and layers inside the outline
+     - sign-off's rebuilt check, and the views check, which holds the pins equal
+       to the netlist's ports in name and direction and the supply pins to the
+       supply ports, and every pin on its planned edge and layers inside the
+       outline
      - the LEF against the GDS shape by shape
-   * - Liberty per corner (``outhaul_sync_<corner>.lib``)
+   * - Liberty per corner (``outhaul_sync_<corner>.lib``, committed in
+       ``views/``)
      - the router's timing model, one corner a session, from the functional
-       constraints without ``set_driving_cell`` and the sign-off SPEF of that
-       corner
-     - the views check, which holds the pins to the netlist, looks for the arcs
-       of every budgeted port, computes the setup and hold margins against the
-       budgets at slews up to 0.5 ns and holds the mean insertion delay within
-       the model's clock tree paths
-     - the models against a flat timing run of a top, the shift mode, power
+       constraints without ``set_driving_cell`` and the finish stage's SPEF with
+       its capacitance scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast)
+     - sign-off's rebuilt check, the views check, which holds the pins to the
+       netlist, looks for the arcs of every budgeted port, computes the setup
+       and hold margins against the budgets at slews up to 0.5 ns and holds the
+       mean insertion delay within the model's clock tree paths, and
+       ``make views-timing`` against flat timing with sign-off's SPEF
+     - the shift mode, power
    * - netlist and netlist with supplies (``outhaul_sync.v``,
        ``outhaul_sync_power.v``)
      - the finish stage's netlists of the routed database
@@ -371,3 +391,226 @@ the views against each other.
      - sign-off's constraint and exception checks, and the views check reads
        the functional budgets
      - the budgets against the chip's own timing
+
+Note that the models and the SPEF copies come from two extractions of the same
+layout. The next section bounds what that changes.
+
+Models against flat timing
+--------------------------
+
+``make views-timing`` times a small top of our own at every corner, once flat
+and once on the block's model. The top holds the block and, for every timed
+port bit, a far-end register on the chip's side (252 inputs and 184 outputs).
+``test_mode`` and ``scan_en`` are ports of the top held at 0, as in the
+functional constraints, and ``clk`` and ``axi_clk`` are ports of the top that
+drive the block directly. The far-end registers are cells of a small Liberty
+library that the check writes, so that each port sees exactly its budget.
+
+* Each far-end register is clocked by its port's clock, ``axi_clk`` for the
+  ``axi_*`` ports and ``clk`` for all others, and its clock arrives at the
+  mean insertion delay of that clock (Clocks, above), read from sign-off's
+  timing of the corner.
+* A launching register's clock-to-output is the port's input budget, and 0 for
+  hold. It drives the block's pin through ``sg13g2_buf_4``.
+* A capturing register's setup is the port's output budget and its hold is 0.
+  Its pin loads the block's output with 15 fF.
+* The budgets, driver and load are read from the locked limits, the clock
+  periods and uncertainties too. Both runs take the block's derates of 5% on
+  cells and wires.
+
+The flat run reads the routed netlist and sign-off's SPEF of the corner under
+the block's instance (``read_spef -path``). The check also writes a SPEF of the
+top that joins each of the top's nets to the block's pin by a resistor of
+1 milliohm. Without it the 436 port nets are left unjoined to their drivers, the
+wire inside the block is passed over, and the setup slack of ``scan_in[15]``
+moved by 0.055 ns.
+The check fails if any driver is left partly unannotated. The abstract run reads
+the built model of the corner.
+
+For every port, check (setup, hold) and clock, the worst slack of both runs is
+compared, 868 pairs at each corner. A pair that is timed in one run only fails,
+as does a run that ends without its last line. The difference must stay within
+0.06 ns, made up of two parts.
+
+* 0.045 ns for the two extractions. The models are built from the finish
+  stage's SPEF and flat timing reads sign-off's. Timing the same flat top on
+  both moved a port's slack by at most 0.042 ns at the slow corner (``sym0``
+  outputs), 0.026 ns typical and 0.023 ns fast. The flow's extraction gave
+  the longer paths on about three ports in four.
+* 0.015 ns for the model itself (table interpolation and the pin capacitance).
+  With the same extraction in both runs, the model and flat timing agreed
+  within 0.010 ns on every pair but those of ``scan_in[15]``.
+
+The bound does not cover ``scan_in[15]`` by this reasoning. Its net carries
+212 fF at the slow corner, which the model puts on the pin in one piece, and the
+model alone differs there by 0.058 ns (slow), 0.047 ns (typical) and
+0.032 ns (fast), setup pessimistic and hold optimistic. Against sign-off's
+extraction the two parts partly cancel, to 0.039 ns at the slow corner. A
+buffer at that pin would remove the case.
+
+The table gives the largest difference (model less flat, in ns) of each port
+group, over both clocks, from the run ``views_rebuilt`` on the release layout.
+A negative setup or hold figure means that the model is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - slow, setup
+     - slow, hold
+     - typical, setup
+     - typical, hold
+     - fast, setup
+     - fast, hold
+   * - ``chan0_*`` in
+     - -0.019
+     - +0.011
+     - -0.008
+     - +0.006
+     - +0.005
+     - +0.004
+   * - ``chan0_*`` out
+     - -0.026
+     - +0.018
+     - -0.014
+     - +0.007
+     - -0.006
+     - +0.002
+   * - ``chan1_*`` in
+     - -0.012
+     - -0.013
+     - +0.009
+     - -0.014
+     - +0.012
+     - -0.013
+   * - ``chan1_*`` out
+     - -0.029
+     - +0.018
+     - -0.015
+     - +0.008
+     - -0.007
+     - +0.003
+   * - ``sym0_*`` in
+     - -0.036
+     - +0.005
+     - -0.018
+     - +0.004
+     - -0.011
+     - +0.003
+   * - ``sym0_*`` out
+     - -0.043
+     - +0.021
+     - -0.022
+     - +0.010
+     - -0.012
+     - +0.005
+   * - ``sym1_*`` in
+     - -0.035
+     - -0.005
+     - -0.016
+     - -0.003
+     - -0.009
+     - -0.002
+   * - ``sym1_*`` out
+     - -0.022
+     - +0.019
+     - -0.013
+     - +0.012
+     - -0.008
+     - +0.007
+   * - ``fft_prs_*`` in
+     - +0.010
+     - -0.009
+     - +0.006
+     - -0.005
+     - -0.003
+     - +0.003
+   * - ``fft_prs_*`` out
+     - +0.001
+     - +0.012
+     - +0.004
+     - +0.006
+     - +0.004
+     - +0.003
+   * - ``fft_strip_*`` in
+     - -0.013
+     - +0.002
+     - -0.007
+     - +0.002
+     - -0.005
+     - +0.002
+   * - ``fft_strip_*`` out
+     - -0.025
+     - +0.021
+     - -0.014
+     - +0.010
+     - -0.007
+     - +0.006
+   * - ``fft_cir_*`` in
+     - +0.025
+     - -0.029
+     - +0.023
+     - -0.026
+     - +0.021
+     - -0.023
+   * - ``fft_cir_*`` out
+     - +0.003
+     - -0.005
+     - +0.007
+     - -0.008
+     - +0.008
+     - -0.007
+   * - ``axi_*`` in
+     - -0.021
+     - +0.010
+     - -0.011
+     - +0.006
+     - -0.006
+     - +0.003
+   * - ``axi_*`` out
+     - -0.021
+     - +0.010
+     - -0.012
+     - +0.005
+     - -0.007
+     - +0.003
+   * - ``rst_n``, ``scan_in[15:0]``
+     - -0.039
+     - +0.032
+     - -0.032
+     - +0.026
+     - -0.022
+     - +0.018
+   * - ``scan_out[15:0]``
+     - -0.041
+     - +0.032
+     - -0.025
+     - +0.019
+     - -0.014
+     - -0.013
+
+The run also showed two things that the chip must follow when it times the
+block on its model.
+
+* The models' clock-to-output arcs carry no derate, while their setup and hold
+  arcs already hold the block's derates. With the derate taken off the block's
+  instance, the outputs read 0.14 to 0.20 ns more slack than flat timing at the
+  slow corner and the inputs did not move. The chip must therefore apply its 5%
+  cell derates to the block as to its own cells, and never derate the model's
+  checks.
+* The model folds the clock insertion into its arcs, so the functional SDC's
+  bound on ``axi_aresetn`` into ``clk`` (``set_max_delay -ignore_clock_latency``)
+  cannot be carried over. On the model it read +7.229 ns of slack at the slow
+  corner, against +5.430 ns flat, about the insertion delay of ``clk``. The
+  top times that path as a single-cycle path in both runs, where the two agree
+  (-2.546 and -2.541 ns). On the model the chip can keep the clock latency in
+  that bound and shorten it by the difference of the two insertion delays
+  (Clocks, above).
+
+``make views-timing-bad`` moves the setup arcs of ``fft_strip_ready`` in a copy
+of the slow model by 0.2 ns, and the check must then fail on that port's setup
+alone.
+
+Not covered are the shift mode, the clock pins' own arcs beyond their effect
+on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
+loads other than 15 fF.

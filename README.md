@@ -109,9 +109,13 @@ should.
   registers, against the 0.9 ns that the clock settings aim at, since no tap
   on their side of the upper row arrives earlier. The hold repair makes up the
   difference.
-- The Liberty models were not checked against a flat timing run of a top, and
-  the views cross-check holds only for slews of 0.5 ns or less at the block's
-  pins (`doc/integration.rst`).
+- The Liberty models agree with flat timing of a top on sign-off's SPEF within
+  0.043 ns at every port (bound 0.06 ns, run `views_rebuilt`). The bound does not
+  cover the model's own error at `scan_in[15]`, whose 212 fF net the model
+  lumps on the pin (0.058 ns at the slow corner with one extraction in both
+  runs). The models' clock-to-output arcs carry no derate, and the views
+  cross-check reads them so and holds only for slews of 0.5 ns or less at the
+  block's pins (`doc/integration.rst`).
 
 ## Building
 
@@ -124,7 +128,8 @@ and how they are called are described in `tools/README.rst`.
 make finish        # synthesis to the routed GDS in build/outhaul_sync/finish
 make ci            # the test command: bench, mutants and coverage beside the routed flow, layout checks, equivalence
 make signoff       # rebuild and run the whole sign-off and the project's checks
-make views         # hand-off views in build/views, after make signoff
+make views-models  # abstract and timing models in build/views, which make signoff builds first
+make views         # the other hand-off views in build/views, after make signoff
 ```
 
 `make ci` runs the function group (bench, coverage, mutants, on 6 jobs) beside
@@ -159,10 +164,15 @@ machines and is never committed.
 
 ## Hand-off views
 
-`make views` builds them in `build/views` from the routed layout and the
-parasitics of the last `make signoff`, and `make views-check` checks them
-against each other. `doc/integration.rst` says what each is and what was
-checked on it.
+The abstract LEF and the Liberty models are committed in `views/`. `make
+views-models` builds them in `build/views` from the routed layout and the
+flow's own extraction, `make signoff` does so before sign-off, and sign-off's
+rebuilt check holds the committed copies equal to the built ones. `make views`
+adds the other views from the finish folder and the last `make signoff`, and
+`make views-check` and `make views-timing` check them. After a layout change,
+`make finish views-models views-update` renews `views/`, which is committed
+before `make signoff`. `doc/integration.rst` says what each view is, what it is
+built from and what was checked on it.
 
 | view | file |
 |---|---|
