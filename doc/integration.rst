@@ -449,7 +449,7 @@ extraction the two parts partly cancel, to 0.039 ns at the slow corner. A
 buffer at that pin would remove the case.
 
 The table gives the largest difference (model less flat, in ns) of each port
-group, over both clocks, from the run ``views_rebuilt`` on the release layout.
+group, over both clocks, from the run ``views_timing`` on the release layout.
 A negative setup or hold figure means that the model is pessimistic.
 
 .. list-table::

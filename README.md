@@ -110,7 +110,7 @@ should.
   on their side of the upper row arrives earlier. The hold repair makes up the
   difference.
 - The Liberty models agree with flat timing of a top on sign-off's SPEF within
-  0.043 ns at every port (bound 0.06 ns, run `views_rebuilt`). The bound does not
+  0.043 ns at every port (bound 0.06 ns, run `views_timing`). The bound does not
   cover the model's own error at `scan_in[15]`, whose 212 fF net the model
   lumps on the pin (0.058 ns at the slow corner with one extraction in both
   runs). The models' clock-to-output arcs carry no derate, and the views
