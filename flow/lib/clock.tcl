@@ -87,9 +87,14 @@ proc clock_sink_spread {root buffers scene} {
 # from the ungated tree. The trunk starts at the net whose arrival, with the trunk's
 # delay foretold from its length, lands nearest the target. A net at the fanout limit
 # is passed over. The trunk's repeaters stand on the L from the tap to the pin, x first,
-# and no routing layer crosses a macro, so a tap whose L crosses one is taken only when
-# no other tap is left.
-proc clock_crosses_macro {boxes from to} {
+# or y first where only that L is clear. No routing layer crosses a macro, so a tap whose
+# two Ls both cross one is taken only when no other tap is left.
+proc clock_crosses_macro {boxes from to {order x}} {
+    if {$order eq "y"} {
+        set boxes [lmap box $boxes { lassign $box left bottom right top; list $bottom $left $top $right }]
+        set from [lreverse $from]
+        set to [lreverse $to]
+    }
     lassign $from x0 y0
     lassign $to x1 y1
     foreach box $boxes {
@@ -130,14 +135,18 @@ proc clock_tap_choose {nets scene target macro_pin fanout rate fixed dbu} {
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set foretold [expr {$time + $fixed + $rate * $distance / 1000.0}]
         set error [expr {abs($foretold - $target)}]
-        if {[clock_crosses_macro $boxes [list $x $y] $end]} {
+        set order ""
+        foreach way {x y} {
+            if {![clock_crosses_macro $boxes [list $x $y] $end $way]} { set order $way; break }
+        }
+        if {$order eq ""} {
             if {$error < $crossing_error} {
                 set crossing_error $error
-                set crossing [list $net $time $distance $foretold]
+                set crossing [list $net $time $distance $foretold x]
             }
         } elseif {$error < $best_error} {
             set best_error $error
-            set best [list $net $time $distance $foretold]
+            set best [list $net $time $distance $foretold $order]
         }
     }
     if {![llength $best]} { return $crossing }
@@ -156,8 +165,13 @@ proc clock_copy_inst {block inst name location} {
     return $copy
 }
 
-# Points at most span apart along the L from one point to another, ends left out.
-proc clock_trunk_points {from to span} {
+# Points at most span apart along the L from one point to another, ends left out. The L
+# runs in x first, or in y first when order is y.
+proc clock_trunk_points {from to span {order x}} {
+    if {$order eq "y"} {
+        set points [clock_trunk_points [lreverse $from] [lreverse $to] $span]
+        return [lmap point $points { lreverse $point }]
+    }
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -189,7 +203,7 @@ proc clock_new_buffer {block master_name name input_net location pins} {
 
 # Builds the trunk, with a repeater at least every span, and the gate copy for one macro;
 # returns the number of cells added.
-proc clock_tap_build {block macro_pin gate gate_pins tap_net trunk_buffers span} {
+proc clock_tap_build {block macro_pin gate gate_pins tap_net trunk_buffers span order} {
     lassign $gate_pins gate_clock gate_output
     lassign $trunk_buffers head_master repeater_master buffer_input buffer_output
     set stem [string map {. _ / _ [ _ ] _} [[$macro_pin getInst] getName]]
@@ -199,7 +213,7 @@ proc clock_tap_build {block macro_pin gate gate_pins tap_net trunk_buffers span}
 
     set net [clock_new_buffer $block $head_master clock_trunk_${stem}_0 $tap_net $start [list $buffer_input $buffer_output]]
     set index 0
-    foreach point [clock_trunk_points $start $end $span] {
+    foreach point [clock_trunk_points $start $end $span $order] {
         incr index
         set net [clock_new_buffer $block $repeater_master clock_trunk_${stem}_$index $net $point [list $buffer_input $buffer_output]]
     }

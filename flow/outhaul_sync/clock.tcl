@@ -60,13 +60,13 @@ dict for {name item} $detached {
     set mean [lindex [dict get $spread $root_name] 0]
     set target [expr {$mean - $macro_clock_advance}]
     lassign [clock_tap_choose $ungated slow $target $macro_pin $clock_fanout \
-                 $macro_trunk_rate $macro_trunk_fixed $dbu] net time distance foretold
+                 $macro_trunk_rate $macro_trunk_fixed $dbu] net time distance foretold order
     if {$net eq ""} { error "clock: no tap with room on the clock tree for $name" }
-    puts [format "clock: %s tapped at %s (%.3f ns), %.0f um away, foretold %.3f ns" \
-              $name [$net getName] $time $distance $foretold]
+    puts [format "clock: %s tapped at %s (%.3f ns), %.0f um away in %s first, foretold %.3f ns" \
+              $name [$net getName] $time $distance $order $foretold]
     set gate [[clock_net_driver $root] getInst]
     set span [expr {round($macro_trunk_span * $dbu)}]
-    dict set taps $name [clock_tap_build $block $macro_pin $gate $macro_gate_pins $net $macro_trunk_buffers $span]
+    dict set taps $name [clock_tap_build $block $macro_pin $gate $macro_gate_pins $net $macro_trunk_buffers $span $order]
 }
 puts "clock: [tcl::mathop::+ {*}[dict values $taps]] cells in the macro trunks"
 detailed_placement
