@@ -87,11 +87,15 @@ since OpenROAD, KLayout and sign-off read the DEF.
   pins taken off, gives each SRAM its own gate copy and trunk from the
   ungated tree, and repairs setup, and hold in both modes. A trunk starts at
   a tap whose path to the SRAM's pin crosses no macro, where there is one.
+  The path is an L, x first or, where only that one is clear, y first. With
+  x first alone, seed 3 found no clear tap early enough for bank A's even
+  macro and clocked it 0.45 ns behind its registers.
 * The route stage routes globally, repairs on the global routes, fixes
   antennas, routes in detail and fills. It extracts the routed block and
   times it with the capacitance scaled per corner.
 * The finish stage extracts again and repairs the routed block only when
-  functional setup or hold, shift-mode hold, or a slew or load limit misses.
+  functional setup or hold, shift-mode hold, or a slew or load limit misses,
+  and then runs only the repairs of what misses.
   It then writes the netlists and the SPEF and merges the GDS with KLayout
   (``flow/lib/merge_gds.py``).
 * The views and the project's checks read the finish folder as it stands and

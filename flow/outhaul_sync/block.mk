@@ -74,8 +74,12 @@ VIEWS_TIMING_BAD_PORT := fft_strip_ready
 VIEWS_TIMING_BAD_NS := 0.2
 VIEWS_TIMING_BAD_CORNER := slow_1p08V_125C
 
+# BASE DIGEST
+# The released base's routed DEF, for a later change in metal only.
+BASE_DIGEST := flow/outhaul_sync/base.def.sha256
+
 # PROJECT CHECKS
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad detours views views-check views-check-bad views-timing views-timing-bad
+    bridge-paths bridge-paths-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad

@@ -9,7 +9,8 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def [setting_from_env PICTURE_DEF $results_dir/place/$block_name.def]
 
 # VIEW
-# Cells show by their Metal1 and Metal2, and the supply grid is left out.
+# Cells show by their Metal1 and Metal2, the supply grid is left out and the spare
+# cells are highlighted.
 set options {}
 foreach layer {Metal3 Metal4 Via1 Via2 Via3 Via4 TopVia1 TopVia2 TopMetal2} {
     lappend options -display_option [list Layers/$layer false]
@@ -17,5 +18,6 @@ foreach layer {Metal3 Metal4 Via1 Via2 Via3 Via4 TopVia1 TopVia2 TopMetal2} {
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend options -display_option {Misc/Instances/Names false}
 lappend options -display_option {{Heat Maps/Placement Density} true}
+select -type Inst -name spare_* -highlight 0
 save_image -width [setting_from_env PICTURE_WIDTH 800] {*}$options \
     [setting_from_env PICTURE_FILE $project_dir/doc/layout.png]
