@@ -276,3 +276,61 @@ requests meet.
        lane keeps the impulse unit running, and a strip can pause, as
        valid/ready allows.
      - Bench ``units``: a ``CTRL`` clear in each cycle of an output transfer.
+
+Spare cells and later changes in metal only
+-------------------------------------------
+
+Before the spare cells went in, the plan's section on later changes and the
+work orders for release 1.1 (spare cells) and the first metal-only change were
+reviewed against the requirements and the plan, for ordinary operation, limits
+and mode changes, and budgets. Release 1.1 carries the fixes of LR-2 and
+LR-3. LR-1 and LR-4 concern the metal-only change, and the base digest that
+LR-1 needs is in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - LR-1
+     - serious
+     - A change that edits the frozen RTL and signs off under the block's own
+       configuration makes a clean ``make signoff`` build a different base,
+       and one configuration cannot carry both designs.
+     - The base's RTL and scripts stay as they are. The change has its own
+       configuration, and make checks the rebuilt base against the released
+       DEF's digest before the change.
+     - ``check-base-digest`` and its bad case in ``make signoff`` of
+       release 1.1. The change's own configuration comes with it.
+   * - LR-2
+     - serious
+     - Spare flops tied off and left out of the chains fail the floorplan
+       check (every scan flop in a chain, ``scan_en`` at every scan enable),
+       and flops made from them later lose full scan and need their clock
+       spliced in metal.
+     - Spare flops hang on the free-running ``clk`` net before the tree is
+       built, take ``scan_en`` and are stitched into the ``clk`` chains, with
+       D and RESET_B tied. A change rewires only D, Q and RESET_B.
+     - ``check-floorplan`` (15,566 flops on 16 chains) and ``scan-shift``
+       through every chain, on the release 1.1 layout.
+   * - LR-3
+     - serious
+     - Spare cells added after the detour fix and the seed check were judged
+       would leave a released placement and congestion that were never
+       judged.
+     - The spare step comes first, and the detour count and the post-CTS
+       estimate are judged on three placement seeds of the flow that has it.
+     - ``runs/spares_detours.rst`` and the seed table of the correlation
+       record.
+   * - LR-4
+     - serious
+     - A frame-start interrupt taken from the frame marker fires after every
+       reset and every 96 ms in an ensemble with no null, since the markers
+       run freely until a null is found.
+     - The interrupt is set by the null detector's end-of-null event.
+     - The metal-only change's bench runs, with free-running markers and no
+       null. Not part of release 1.1.

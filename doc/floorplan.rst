@@ -8,8 +8,9 @@ The picture shows the placed block as a density map, with the 12 macros in
 red. The phase-reference banks line the north edge, the impulse macros form two
 rows along the south edge and the lane state macros stand at the west heads of
 the lane bands. The hatched areas are kept clear of global placement, as
-described under Shadows and the FIFO region. The settings below live in the block's setup file of
-the flow, and the floorplan step prints the outline that it derives.
+described under Shadows, and the white boxes on a square grid are the spare
+cell clusters. The settings below live in the block's setup file of the flow, and the
+floorplan step prints the outline that it derives.
 
 Outline
 -------
@@ -27,19 +28,24 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - figure
      - value
    * - cells, flops as scan flops
-     - 2,052,662 um2
+     - 2,051,555 um2
    * - macros
      - 1,547,092 um2
    * - core
-     - 2927.52 x 1950.48 um
+     - 2926.08 x 1950.48 um
    * - die
-     - 2942.88 x 1965.60 um
-   * - utilization at the floorplan
-     - 63.04%
+     - 2941.44 x 1965.60 um
+   * - utilization at the floorplan, before the spare cells
+     - 63.05%
+   * - utilization at the floorplan, with the spare cells
+     - 63.47%
 
-These figures are those of the netlist of 128,755 cells and 15,362 registers.
-The outline is recomputed from every new netlist until it is frozen at RTL
-freeze, when the core's width and height are written into the setup file.
+These figures are those of the frozen netlist (128,949 cells, 15,398
+registers) on the frozen outline, as the floorplan stage of the release 1.1
+layout printed them. The outline was recomputed from every new netlist until
+the RTL freeze, when the core's width and height were written into the setup
+file. The frozen core is 1.44 um narrower than the one computed for that
+netlist (2927.52 um), which gives 63.05% in place of 63.02%.
 
 Macros
 ------
@@ -74,8 +80,8 @@ channel below the north strip (267.4 um). The south channel holds the impulse
 logic and ``axi_control`` with room to spare. A wider channel only filled with
 lane 1's logic, which was then cut off from the lane 1 band by the upper row.
 
-Shadows and the FIFO region
----------------------------
+Shadows
+-------
 
 No vertical layer crosses a macro, since the SRAMs block Metal1 to Metal4 and
 Metal5 runs parallel to the rows. A net with pins above and below a macro,
@@ -92,14 +98,80 @@ two such areas are kept clear:
   bank A, up to the north edge of the core. These are soft blockages, which
   the legalizer and the repairs may still use.
 
-Lane 1's output FIFO registers are held by a region 226 um wide at the east
-end of the lane 1 band, beside the ``sym1`` pins (the grey box at the east
-edge). Left free, they spread into the south channel below the 256x32, across
-the upper row from those pins.
+Release 1.0 also had a region for lane 1's output FIFO at the east end of the
+lane 1 band. It held no cell, because its group was filled before the scan
+swap, which rebuilds every flop, and the FIFO's cells are all flops. Filled
+after the swap, it pushed the rest of lane 1 out of the band's east end and
+raised the routed detours on all three placement seeds, so it was removed
+(``runs/spares_detours.rst``).
 
 ``make detours`` counts the routed nets that are 2.5 times their pins'
 half-perimeter or longer. With ``DETOUR_PLACED=1`` it judges a placed
 database by the macros in the way, which reads low against the routed count.
+
+Spare cells
+-----------
+
+Later fixes are made in metal only, on spare cells that the base layers
+already hold. We place them as clusters of one mix on a square grid over the
+core, right after the macros, rows, blockages and the scan swap, so that
+placement and routing are judged with them in place. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_sdfrbp_1`` (reset scan flop)
+     - 2
+     - CLK on ``clk``, SCE on ``scan_en``, RESET_B tied high, D tied low,
+       SCD on its scan chain
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - 1 each
+     - tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_buf_2``,
+       ``sg13g2_inv_1``
+     - 2 each
+     - tied low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - at most 8 loads each, the Liberty fanout limit
+
+A cluster is 74.9 um of cells, 283 um2, laid into two abutting rows of at most
+40 um. Every output is left open. The flops hang on the free-running ``clk``
+net before the clock tree is built, so the tree balances them with the other
+registers, and scan stitching puts them into the ``clk`` chains like any other
+flop. A later change rewires only D, Q and RESET_B of a spare flop, and keeps
+full scan and a balanced clock.
+
+The count follows from a share of about 1% of the cell area, 20,516 um2 of the
+2,051,555 um2 above, which is 73 clusters. A grid over the whole core
+(5.71 mm2) would need a pitch of sqrt(5.71 mm2 / 73), or 280 um, if every
+point had room. About a fifth of the points fall on macros, halos or
+blockages with no room within half a pitch, so we take 230 um. Of its 104 grid
+points, 84 carry a cluster and 20 are left empty. The rows free of macros,
+halos and blockages cover 3.16 mm2, so a cluster serves about 0.038 mm2, a
+square of 194 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters
+     - 84
+   * - spare cells
+     - 1,596, of them 168 flops and 420 tie cells
+   * - area
+     - 23,776 um2, 1.15% of the cell area
+   * - utilization at the floorplan
+     - 63.05% before, 63.47% with them
+
+Every spare is named ``spare_<cluster>_<kind>_<index>``, placed FIXED, and kept
+out of the repairs by a don't-touch mark, which the clock tree stage lifts
+only while it builds the trees.
 
 Pins
 ----

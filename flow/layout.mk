@@ -9,10 +9,14 @@ PLACED_DEF := $(STAGE_ROOT)/place/$(DESIGN).def
 
 picture: $(PICTURE)
 
-# Thirty-two colours keep the committed picture near a tenth of its drawn size.
+# Thirty-two colours keep the committed picture near a tenth of its drawn size. The spare
+# clusters are drawn over it as white boxes from the list that the script writes.
+PICTURE_MARKS := $(STAGE_ROOT)/place/spares.draw
+
 $(PICTURE): $(PLACED_DEF) flow/$(DESIGN)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ $(OPENROAD_RUN) flow/$(DESIGN)/picture.tcl
-	magick $@ -colors 32 $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ PICTURE_MARKS=$(PICTURE_MARKS) \
+	    $(OPENROAD_RUN) flow/$(DESIGN)/picture.tcl
+	magick $@ -fill none -stroke white -strokewidth 1 -draw "$$(cat $(PICTURE_MARKS))" -colors 32 $@
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) $(OPENROAD_RUN) flow/$(DESIGN)/check_floorplan.tcl
