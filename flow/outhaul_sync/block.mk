@@ -27,6 +27,10 @@ SCAN_ENABLE := $(shell sed -n 's/^set scan_enable \([a-z_]*\).*/\1/p' flow/outha
 SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv
 SCAN_BROKEN_CHAIN := 5
 
+# SPARE CELLS
+# The spare cells' names, which the proof of a layout netlist leaves out.
+SPARE_CELLS := spare_*
+
 # FOUR-STATE RESET CHECK
 # The bad case leaves the lane FIFO's count without reset, so the readies stay unknown.
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
