@@ -119,6 +119,19 @@ cp "$netlist" "$work/layout/in/net.v"
 remove_ports "$work/layout/in/synth.v"
 remove_ports "$work/layout/in/net.v"
 
+# Spare cells carry no function and their flops have no partner, so they leave the copy
+# of the layout netlist. Their flops' outputs reach only scan inputs, which the held scan
+# enable shuts off, and are held at 0 there, since the checker refuses an undriven net.
+if [ -n "${EQ_REMOVED_CELLS:-}" ]; then
+    liberty_args=""
+    for lib in $libs; do
+        liberty_args="$liberty_args --liberty $lib"
+    done
+    set -f
+    python3 scripts/remove_cells.py "$work/layout/in/net.v" "$top" $EQ_REMOVED_CELLS $liberty_args
+    set +f
+fi
+
 cat > "$work/layout/job.yaml" <<EOF
 input_paths:
   - ['in/synth.v']
