@@ -72,12 +72,13 @@ proc timing_read_mode {sdc_file} {
 
 # Hold repair in the shift mode follows that in the functional mode. The functional
 # constraints are read again first, so that both setup figures see the same port budgets.
+# No cell is made smaller, since the functional paths through it were timed without it.
 proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_margin} {
     timing_read_mode $func_sdc
     set before [lmap corner $corners { worst_slack -max -scene $corner }]
     timing_read_mode $shift_sdc
     timing_summary shift $corners
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
     timing_summary shift $corners
     timing_read_mode $func_sdc
     set after [lmap corner $corners { worst_slack -max -scene $corner }]
@@ -86,7 +87,7 @@ proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_marg
     }
     # A shift cell on a path that both modes use can cost functional setup, which is repaired at once.
     if {[tcl::mathfunc::min {*}$after] < min($setup_margin, [tcl::mathfunc::min {*}$before]) - 0.001} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_size_down
         timing_summary func $corners
     }
 }
