@@ -72,13 +72,12 @@ proc timing_read_mode {sdc_file} {
 
 # Hold repair in the shift mode follows that in the functional mode. The functional
 # constraints are read again first, so that both setup figures see the same port budgets.
-# No cell is made smaller, since the functional paths through it were timed without it.
 proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_margin} {
     timing_read_mode $func_sdc
     set before [lmap corner $corners { worst_slack -max -scene $corner }]
     timing_read_mode $shift_sdc
     timing_summary shift $corners
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     timing_summary shift $corners
     timing_read_mode $func_sdc
     set after [lmap corner $corners { worst_slack -max -scene $corner }]
@@ -87,7 +86,26 @@ proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_marg
     }
     # A shift cell on a path that both modes use can cost functional setup, which is repaired at once.
     if {[tcl::mathfunc::min {*}$after] < min($setup_margin, [tcl::mathfunc::min {*}$before]) - 0.001} {
-        repair_timing -setup -setup_margin $setup_margin -skip_size_down
+        repair_timing -setup -setup_margin $setup_margin
         timing_summary func $corners
     }
+}
+
+# Keeps the buffers between the ports and the logic out of the repairs that follow.
+# Hold repair in the shift mode shrank them to add delay, which costs functional setup
+# that it does not see and that the estimate after the tree had counted on.
+proc timing_keep_port_buffers {block} {
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isCore] || ![string match *buf* [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    return $count
 }

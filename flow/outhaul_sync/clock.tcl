@@ -91,3 +91,4 @@ timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(cts
 detailed_placement
 check_placement -verbose
 global_connect
+puts "clock: [timing_keep_port_buffers $block] port buffers kept out of the later repairs"

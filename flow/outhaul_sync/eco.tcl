@@ -34,10 +34,10 @@ if {$missed(setup) || $missed(hold) || $missed(limits) || $missed(shift)} {
         repair_design -slew_margin $slew_margin(route) -cap_margin $cap_margin(route)
     }
     if {$missed(setup)} {
-        repair_timing -setup -setup_margin $setup_margin(route) -skip_size_down
+        repair_timing -setup -setup_margin $setup_margin(route)
     }
     if {$missed(hold)} {
-        repair_timing -hold -setup_margin $setup_margin(route) -hold_margin $hold_margin(route) -skip_size_down
+        repair_timing -hold -setup_margin $setup_margin(route) -hold_margin $hold_margin(route)
     }
     if {$missed(shift)} {
         timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(route) $hold_margin(route)

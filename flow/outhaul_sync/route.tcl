@@ -12,15 +12,12 @@ global_route -congestion_iterations $congestion_iterations \
 write_db $stage_dir/${block_name}_groute.odb
 
 # REPAIR ON GLOBAL ROUTES
-# From the clock tree on no repair makes a cell smaller. Setup repair on global routes had
-# shrunk the chan1 port buffers from buf_8 to buf_1, and the long nets behind them then
-# took back the slack that the estimate after the tree had counted on.
 estimate_parasitics -global_routing
 timing_summary groute {slow fast}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin(groute) -cap_margin $cap_margin(groute)
-repair_timing -setup -setup_margin $setup_margin(groute) -skip_size_down
-repair_timing -hold -setup_margin $setup_margin(groute) -hold_margin $hold_margin(groute) -skip_size_down
+repair_timing -setup -setup_margin $setup_margin(groute)
+repair_timing -hold -setup_margin $setup_margin(groute) -hold_margin $hold_margin(groute)
 timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(groute) $hold_margin(groute)
 detailed_placement
 check_placement -verbose
