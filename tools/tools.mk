@@ -35,6 +35,11 @@ EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' $(EQ_SCRIPT) $(1) $(EQ_RTL_LIST) $(EQ_STAGES) $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' '$(EQ_REMOVED_PORTS)' $(EQ_SYNTH_NETLIST)
 EQ_RUN = $(call EQ_PROOF,$(EQ_NETLIST),$(EQ_DIR))
 EQ_BAD_DIR = $(EQ_DIR)_bad
+# A changed copy of the RTL against the RTL, each given as a list of files, at the top's
+# ports from reset. Arguments: golden list, candidate list, working folder.
+EQ_RTL_SCRIPT := tools/eqcheck_rtl.sh
+EQ_RTL_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' EQ_THREADS=$(THREADS) \
+    $(EQ_RTL_SCRIPT) $(1) $(2) $(TECH_DIR) $(3) $(TOP) '$(PARAMETERS)'
 
 # RULES
 .PHONY: tool-versions equivalence equivalence-bad sim

@@ -1,0 +1,88 @@
+#!/bin/sh
+set -eu
+
+if [ $# -lt 5 ]; then
+    echo "arguments: GOLDEN_RTL_LIST CANDIDATE_RTL_LIST TECH_DIR WORK_DIR TOP [PARAMETERS]" >&2
+    exit 2
+fi
+
+golden_list=$1
+candidate_list=$2
+tech_dir=$3
+top=$5
+parameters=${6:-}
+
+# Clocks, resets as PORT=LEVEL and constants as PORT=VALUE come from the block's settings.
+: "${EQ_CLOCKS:?name the clock ports}" "${EQ_RESETS:?name the resets}" "${EQ_CONSTANTS:?name the held ports}"
+yaml_list() { echo "$1" | sed 's/^ *//; s/ *$//; s/  */, /g'; }
+yaml_map() { echo "$1" | sed 's/^ *//; s/ *$//; s/  */, /g; s/=/: /g'; }
+clocks="[$(yaml_list "$EQ_CLOCKS")]"
+resets="{$(yaml_map "$EQ_RESETS")}"
+constants="{$(yaml_map "$EQ_CONSTANTS")}"
+
+# The checker refuses paths through a link and inputs in its own folder.
+mkdir -p "$4"
+work=$(realpath "$4")
+rm -rf "$work/in" "$work/result"
+mkdir -p "$work/in" "$work/result"
+
+libs=$(printf 'source %s/tech.tcl\nputs [concat $stdcell_lib(slow) $macro_libs(slow)]\n' "$tech_dir" | tclsh)
+lib_args=""
+lib_list=""
+for lib in $libs; do
+    lib_args="$lib_args --lib $lib"
+    lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+
+parameter_args=""
+for parameter in $parameters; do
+    parameter_args="$parameter_args -G $parameter"
+done
+
+# REFERENCE AND CANDIDATE
+# The checker reads word-level cells only in the golden, so the candidate's reference is
+# mapped to single-bit gates by Yosys, with no optimisation. The macros and the kit cells
+# stay cells of the libraries in both.
+gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes --threads "${EQ_THREADS:-4}" \
+    --findings "$work/in/golden.findings" -o "$work/in/golden.v" -f "$golden_list"
+gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes --threads "${EQ_THREADS:-4}" \
+    --findings "$work/in/candidate.findings" -o "$work/in/candidate_ref.v" -f "$candidate_list"
+read_libs=""
+for lib in $libs; do
+    read_libs="$read_libs read_liberty -lib $lib;"
+done
+TMPDIR=/tmp yosys -q -l "$work/result/gates.log" -p "$read_libs read_verilog -icells $work/in/candidate_ref.v; \
+    hierarchy -top $top; techmap; opt_clean; setundef -zero; write_verilog -noattr -noexpr $work/in/candidate.v"
+
+# An x of the golden, where its findings name one, may be any value, as the mapping
+# set the candidate's to zero.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/golden.findings"; then
+    golden_x=dont_care
+fi
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/golden.v', 'in/golden.v.boxes']
+  - ['in/candidate.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+mode: reset
+golden_x: $golden_x
+coarse_cells: true
+fine_cells: both
+clock: $clocks
+control_rule: off
+constants: $constants
+reset: $resets
+reset_cycles: 8
+threads: ${EQ_THREADS:-4}
+budget_wall_s: ${EQ_BUDGET_S:-600}
+report_json: 'result/report.json'
+log_file: 'result/eqcheck.log'
+trace_vcd: 'result/difference.vcd'
+EOF
+
+cd "$work"
+eqcheck --config job.yaml
