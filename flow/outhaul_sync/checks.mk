@@ -2,7 +2,7 @@
 BRIDGE_BAD_PAIRS := u_control.u_axi_slave.no_such_flop* u_control.u_control_regs.request_seen*
 BRIDGE_BAD_MISSING := u_control.u_axi_slave.no_such_flop
 
-.PHONY: bridge-paths bridge-paths-bad
+.PHONY: bridge-paths bridge-paths-bad mutant-equivalence mutant-invariants mutant-invariants-bad
 
 # BRIDGE CROSSINGS
 # Every strobe between the two clocks and its receiving flop, timed on sign-off's SPEF.
@@ -25,3 +25,49 @@ bridge-paths-bad:
 	    echo "bridge-paths-bad: a missing flop passed"; exit 1; fi
 	@grep -q -F 'MISSING $(BRIDGE_BAD_MISSING)' $(CHECKS_DIR)/bridge_paths_bad.rpt
 	@echo "bridge-paths-bad: the missing flop fails the check"
+
+# MUTANT SURVIVORS
+# Mutants 0 and 93 of sign-off's draw, each applied to a copy of the RTL from its patch.
+# The equivalence check ends undecided on both, so each is reduced to one invariant that
+# property directed reachability proves from any start of the registers. The read-back
+# word is checked on the mutant with the unit's macros cut out, the core's request on the
+# RTL with the units cut out, under the clocks and the minimum reset length of the
+# interface note. Each bad case must end in a trace: the read-back invariant on the RTL
+# itself, from registers at zero with the sweep over, and the request invariant with
+# resets of one cycle.
+MUTANT_DIR := build/mutants
+MUTANTS := readback_start axi_reset_first_stage
+PROVE_CUT = scripts/prove_cut_property.sh
+READBACK_PROOF = PROOF_STEPS=edges $(PROVE_CUT) $(1) $(MUTANT_DIR)/$(2) $(3) $(4) impulse_unit \
+    'search_state scratch_pending readback_word' sram_512x64 sram_256x32
+REQUEST_PROOF = $(PROVE_CUT) rtl $(MUTANT_DIR)/$(1) $(2) $(3) outhaul_sync \
+    'core_rst_n u_control.u_control_regs.handshake_rst_n u_control.bridge_request' sync_lane phase_ref impulse_unit
+
+$(MUTANT_DIR)/%/rtl: tests/cases/mutant_%.patch $(RTL_FILES)
+	@rm -rf $@
+	@mkdir -p $(@D)
+	@cp -r rtl $@
+	@patch -s -p1 -d $(@D) < $<
+
+mutant-equivalence: $(foreach mutant,$(MUTANTS),$(MUTANT_DIR)/$(mutant)/rtl) $(TECH_DIR)/tech.tcl
+	@status=0; for mutant in $(MUTANTS); do \
+	    sed 's#^#$(CURDIR)/#' $(SYNTH_DIR)/rtl.f > $(MUTANT_DIR)/rtl.f; \
+	    sed 's#^rtl/#$(CURDIR)/$(MUTANT_DIR)/'$$mutant'/rtl/#' $(SYNTH_DIR)/rtl.f > $(MUTANT_DIR)/$$mutant.f; \
+	    $(call EQ_RTL_PROOF,$(MUTANT_DIR)/rtl.f,$(MUTANT_DIR)/$$mutant.f,$(MUTANT_DIR)/$$mutant/equivalence) \
+	        > $(MUTANT_DIR)/$$mutant/equivalence.log 2>&1 || status=1; \
+	    echo "$$mutant: $$(grep -h -o 'Verdict: .*' $(MUTANT_DIR)/$$mutant/equivalence.log | tail -1)"; \
+	done; exit $$status
+
+mutant-invariants: $(MUTANT_DIR)/readback_start/rtl
+	@$(call READBACK_PROOF,$(MUTANT_DIR)/readback_start/rtl,readback,any,tests/formal/readback_harness.sv)
+	@$(call REQUEST_PROOF,request,any,tests/formal/bridge_request_harness.sv)
+
+mutant-invariants-bad:
+	@mkdir -p $(MUTANT_DIR)/readback_idle $(MUTANT_DIR)/request_short
+	@sed "s/rst_n        = 1'b0/rst_n        = 1'b1/" tests/formal/readback_harness.sv > $(MUTANT_DIR)/readback_idle/harness.sv
+	@sed "s/4'd8/4'd1/g" tests/formal/bridge_request_harness.sv > $(MUTANT_DIR)/request_short/harness.sv
+	@PROOF_ENGINE='bmc3 -F 1000' PROOF_SECONDS=900 $(call READBACK_PROOF,rtl,readback_idle,zero,$(MUTANT_DIR)/readback_idle/harness.sv); \
+	status=$$?; if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: read-back invariant on the RTL, exit $$status and no trace"; exit 1; fi
+	@PROOF_ENGINE='bmc3 -F 2000' $(call REQUEST_PROOF,request_short,zero,$(MUTANT_DIR)/request_short/harness.sv); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: request invariant with short resets, exit $$status and no trace"; exit 1; fi
+	@echo "mutant-invariants-bad: both invariants fail where they should"
