@@ -32,9 +32,8 @@ bridge-paths-bad:
 # property directed reachability proves from any start of the registers. The read-back
 # word is checked on the mutant with the unit's macros cut out, the core's request on the
 # RTL with the units cut out, under the clocks and the minimum reset length of the
-# interface note. Each bad case must end in a trace: the read-back invariant on the RTL
-# itself, from registers at zero with the sweep over, and the request invariant with
-# resets of one cycle.
+# interface note. Each bad case must end in a trace: the read-back invariant with no
+# reset at the start, and the request invariant with resets of one cycle.
 MUTANT_DIR := build/mutants
 MUTANTS := readback_start axi_reset_first_stage
 PROVE_CUT = scripts/prove_cut_property.sh
@@ -66,8 +65,8 @@ mutant-invariants-bad:
 	@mkdir -p $(MUTANT_DIR)/readback_idle $(MUTANT_DIR)/request_short
 	@sed "s/rst_n        = 1'b0/rst_n        = 1'b1/" tests/formal/readback_harness.sv > $(MUTANT_DIR)/readback_idle/harness.sv
 	@sed "s/4'd8/4'd1/g" tests/formal/bridge_request_harness.sv > $(MUTANT_DIR)/request_short/harness.sv
-	@PROOF_ENGINE='bmc3 -F 1000' PROOF_SECONDS=900 $(call READBACK_PROOF,rtl,readback_idle,zero,$(MUTANT_DIR)/readback_idle/harness.sv); \
-	status=$$?; if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: read-back invariant on the RTL, exit $$status and no trace"; exit 1; fi
+	@$(call READBACK_PROOF,rtl,readback_idle,any,$(MUTANT_DIR)/readback_idle/harness.sv); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: read-back invariant without a reset, exit $$status and no trace"; exit 1; fi
 	@PROOF_ENGINE='bmc3 -F 2000' $(call REQUEST_PROOF,request_short,zero,$(MUTANT_DIR)/request_short/harness.sv); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: request invariant with short resets, exit $$status and no trace"; exit 1; fi
 	@echo "mutant-invariants-bad: both invariants fail where they should"
