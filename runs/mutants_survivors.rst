@@ -162,11 +162,15 @@ Figures
      - 19 of 20 (95%)
      - 0, 93
      - 806 s wall (sign-off gives bench 314 s, mutants 804 s)
+   * - ``mutants_after`` on 7fdbaa2
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 0, 93
+     - 783 s wall (bench 297 s, mutants 780 s)
 
-There is no second run. Nothing that the check reads (the RTL, the bench,
-the design description, sign-off's settings) changed after it, so its counts
-stand for this branch. No bench run was added or changed, so no bench time
-changes. The release
+Nothing that the check reads (the RTL, the bench, the design description,
+sign-off's settings) changed between the runs, and the lock check passed on
+both. No bench run was added or changed, so no bench time changes. The release
 runs of the bench took 0.8 to 12.4 s each in Verilator.
 
 Not run

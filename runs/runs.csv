@@ -45,6 +45,7 @@ release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make
 release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
 ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
 ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand
-mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design bench mutants at -j 4: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 806 s; not repeated as nothing it reads changed
+mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design bench mutants at -j 4: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 806 s
 mutant_equivalence,2026-12-24,98378a2,function,,,,,,,eqcheck of each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 INCONCLUSIVE at the top after 900 s and at impulse_unit after 300 s; mutant 93 INCONCLUSIVE at the top after 600 s
 mutant_invariants,2026-12-24,00b5d86,function,,,,,,,make mutant-invariants: read-back invariant of mutant 0 and request invariant of the RTL under 8-cycle resets PROVED from any start in 9 s; bad cases end in traces: one-cycle resets at frame 1042 and the read-back invariant without a reset at frame 0; no RTL trace of the read-back case after a reset in 900 s
+mutants_after,2026-12-24,7fdbaa2,function,,,,,,,signoff run --only lock design bench mutants at -j 4 on the branch with the proofs: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 783 s
