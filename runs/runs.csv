@@ -49,3 +49,7 @@ routing_be2140d,2026-12-24,2d48ec4,finish,,,,,0,,sign-off routing check alone (-
 views_rebuilt,2026-12-24,3d14e72,views,,,,,,,make views-models on the release layout from the routed database and the finish SPEF in 67 s; byte-identical on a second build; signoff --only rebuilt PASS 4 of 4; a spoiled hold value in the slow model and a moved LEF pin each FAIL 3 of 4
 views_timing,2026-12-24,3d14e72,views,,,,,,,flat top on sign-off SPEF against the models at 436 port bits: largest difference 0.043 (slow) 0.032 (typ) 0.023 (fast) ns against 0.06; 0.093 before the top SPEF joined the port nets; model alone 0.058 ns at scan_in[15]
 views_timing_bad,2026-12-24,3d14e72,views,,,,,,,setup arcs of fft_strip_ready moved by 0.2 ns in a copy of the slow model: fails on that port alone (-0.213 ns)
+mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design bench mutants at -j 4: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 806 s
+mutant_equivalence,2026-12-24,98378a2,function,,,,,,,eqcheck of each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 INCONCLUSIVE at the top after 900 s and at impulse_unit after 300 s; mutant 93 INCONCLUSIVE at the top after 600 s
+mutant_invariants,2026-12-24,00b5d86,function,,,,,,,make mutant-invariants: read-back invariant of mutant 0 and request invariant of the RTL under 8-cycle resets PROVED from any start in 9 s; bad cases end in traces: one-cycle resets at frame 1042 and the read-back invariant without a reset at frame 0; no RTL trace of the read-back case after a reset in 900 s
+mutants_after,2026-12-24,7fdbaa2,function,,,,,,,signoff run --only lock design bench mutants at -j 4 on the branch with the proofs: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 783 s
