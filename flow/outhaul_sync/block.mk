@@ -86,4 +86,4 @@ BASE_DIGEST := flow/outhaul_sync/base.def.sha256
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
+    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
