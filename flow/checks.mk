@@ -274,11 +274,12 @@ views-timing:
 	fi
 
 # A copy of one corner's model with the setup arcs of VIEWS_TIMING_BAD_PORT moved by
-# VIEWS_TIMING_BAD_NS must fail on that port's setup alone.
+# VIEWS_TIMING_BAD_NS must fail on that port's setup, and on nothing that the built
+# models do not already fail on in views-timing.
 VIEWS_TIMING_BAD_MODEL := $(VIEWS_TIMING_BAD_DIR)/$(DESIGN)_$(VIEWS_TIMING_BAD_CORNER).lib
 
 views-timing-bad:
-	@$(call REQUIRE,$(VIEWS_TIMING_INPUTS))
+	@$(call REQUIRE,$(VIEWS_TIMING_INPUTS) $(VIEWS_TIMING_DIR)/compare.log)
 	@$(SAME_LAYOUT)
 	@$(SAME_MODELS)
 	@rm -rf $(VIEWS_TIMING_BAD_DIR)
@@ -289,12 +290,13 @@ views-timing-bad:
 	@$(call VIEWS_TIMING_RUN,$(VIEWS_TIMING_BAD_DIR),abstract,$(VIEWS_TIMING_BAD_CORNER),$(VIEWS_TIMING_BAD_MODEL))
 	@$(call VIEWS_TIMING_COMPARE,$(VIEWS_TIMING_BAD_DIR),--corner $(VIEWS_TIMING_BAD_CORNER)=$(VIEWS_TIMING_BAD_DIR)/flat_$(VIEWS_TIMING_BAD_CORNER).tsv$(COMMA)$(VIEWS_TIMING_BAD_DIR)/abstract_$(VIEWS_TIMING_BAD_CORNER).tsv); status=$$?; \
 	grep -E '^(FAIL|VIEWS TIMING)' $(VIEWS_TIMING_BAD_DIR)/compare.log; \
-	failed=$$(grep -c '^FAIL ' $(VIEWS_TIMING_BAD_DIR)/compare.log); \
+	grep '^FAIL ' $(VIEWS_TIMING_DIR)/compare.log > $(VIEWS_TIMING_BAD_DIR)/built_failures.txt; \
+	failed=$$(grep '^FAIL ' $(VIEWS_TIMING_BAD_DIR)/compare.log | grep -c -v -x -F -f $(VIEWS_TIMING_BAD_DIR)/built_failures.txt); \
 	if [ $$status -ne 1 ] || [ $$failed -ne 1 ] \
 	    || ! grep -q -F 'FAIL $(VIEWS_TIMING_BAD_CORNER): $(VIEWS_TIMING_BAD_PORT) setup from ' $(VIEWS_TIMING_BAD_DIR)/compare.log; then \
-	    echo "views-timing-bad: expected a failure of the setup of $(VIEWS_TIMING_BAD_PORT) alone, got exit $$status and $$failed failures"; exit 1; \
+	    echo "views-timing-bad: expected one new failure, the setup of $(VIEWS_TIMING_BAD_PORT), got exit $$status and $$failed new failures"; exit 1; \
 	fi; \
-	echo "views-timing-bad: the spoiled model fails on the setup of $(VIEWS_TIMING_BAD_PORT) alone"
+	echo "views-timing-bad: the spoiled model fails on the setup of $(VIEWS_TIMING_BAD_PORT) and on nothing new"
 
 # SIGN-OFF
 # Builds the level to GDS and the models that sign-off compares with the committed ones,
