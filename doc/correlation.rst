@@ -413,6 +413,103 @@ The placement figures are given for the record.
   derived them. With the scaled estimate, the release layout passes with
   13 ps to spare, so the bound is met but not by much.
 
+Release 1.1 and placement seeds
+-------------------------------
+
+Release 1.1 adds the spare cells, trunks that may run y first, a finish stage
+that repairs only what misses and port buffers that no repair after the clock
+tree may change. The post-CTS estimate and the layers were judged on that flow
+at placement seeds 1, 2 and 3, each against sign-off's SPEF of its own layout
+(runs ``record_1_1`` for seed 1 and ``seeds_e9d1b05`` for seeds 2 and 3). Seed 1
+is the release layout.
+
+.. list-table:: Seed 1, layers against sign-off's typical SPEF
+   :header-rows: 1
+
+   * - layer
+     - flow C, fF/um
+     - measured C
+     - difference
+     - flow R, ohm/um
+     - measured R
+     - difference
+   * - Metal2
+     - 0.1481
+     - 0.1505
+     - -1.6%
+     - 0.440
+     - 0.4384
+     - +0.4%
+   * - Metal3
+     - 0.1681
+     - 0.1689
+     - -0.5%
+     - 0.440
+     - 0.4437
+     - -0.8%
+   * - Metal4
+     - 0.1525
+     - 0.1516
+     - +0.6%
+     - 0.440
+     - 0.4346
+     - +1.2%
+   * - Metal5
+     - 0.1460
+     - 0.1509
+     - -3.2%
+     - 0.440
+     - 0.4398
+     - 0.0%
+
+.. list-table:: After the clock tree against sign-off's SPEF, by seed
+   :header-rows: 1
+
+   * - seed
+     - routed detours
+     - setup, most optimistic
+     - setup endpoints over 0.25 ns
+     - hold, most optimistic
+     - layers
+   * - 1 (release)
+     - 40
+     - +0.154 ns (``u_control.u_control_regs.core_data[27]``)
+     - none
+     - -0.017 ns
+     - every figure within 5% (Metal5 C -3.2%)
+   * - 2
+     - 19
+     - +0.286 ns (``u_lane0.u_nco.cosine[8]``)
+     - 5 of 500
+     - +0.005 ns
+     - every figure within 5%
+   * - 3
+     - 10
+     - +1.355 ns (``g_lane1.u_lane1.u_interp.coefficients[81]``)
+     - 2 of 500
+     - -0.023 ns
+     - Metal5 C -5.1% (miss)
+
+* Seed 1 passes, and seeds 2 and 3 miss. Their worst endpoints lie on paths
+  whose cells the tree stage and sign-off see in the same places, at the
+  mouth of the upper row's gap (seed 3) and in lane 0's NCO (seed 2). The
+  routed nets there run round congestion, and on seed 3 the gates of the
+  path took up to three times their estimated delay on sign-off's wires. The
+  estimate after the tree times wires from placement and cannot see that. Timing the repairs
+  after the tree on global routes would let it see them, and was not tried in
+  this release.
+* Metal5 measured 0.1509, 0.1548 and 0.1539 fF/um on the three seeds
+  (crowding 0.33, 0.35 and 0.34), against 0.1460 in the set-up (crowding
+  0.30). One figure cannot hold all three within 5% and the release 1.0
+  layout too (crowding 0.28). The set-up keeps 0.30, which the release layout
+  meets.
+* Earlier builds of this round missed for causes that were fixed in the
+  flow: an SRAM clocked behind its registers on seed 3, and port buffers that
+  a hold repair after the tree shrank to add delay, on seeds 1 and 2. The run
+  record "Spare cells, detours and placement seeds" has them.
+* The stage margins were not set again, since seeds 2 and 3 miss and detours
+  remain.
+
 Running the checks
 ------------------
 

@@ -53,3 +53,12 @@ mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design 
 mutant_equivalence,2026-12-24,98378a2,function,,,,,,,eqcheck of each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 INCONCLUSIVE at the top after 900 s and at impulse_unit after 300 s; mutant 93 INCONCLUSIVE at the top after 600 s
 mutant_invariants,2026-12-24,00b5d86,function,,,,,,,make mutant-invariants: read-back invariant of mutant 0 and request invariant of the RTL under 8-cycle resets PROVED from any start in 9 s; bad cases end in traces: one-cycle resets at frame 1042 and the read-back invariant without a reset at frame 0; no RTL trace of the read-back case after a reset in 900 s
 mutants_after,2026-12-24,7fdbaa2,function,,,,,,,signoff run --only lock design bench mutants at -j 4 on the branch with the proofs: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 783 s
+spares1,2026-12-24,19a189f,finish,0.323,0.000,0.143,,0,2239100,spare step on the release 1.0 floorplan (empty FIFO region) seed 1: 84 clusters 1596 cells; sign-off partial run (placement structure crossings equiv electrical slack constrained routing) all pass with no new entry; 7 routed detours; flow finish WNS +0.295
+trial_lane1_region,2026-12-24,19a189f,place,-2.16,-59.32,,,,,lane 1 named cells held to its band and the upper row's gap (the FIFO region filled after the swap failed legalization on 696 cells and was left out): 586 nets with a macro in the way and 7 predicted detours at placement against 82 and 0; not routed
+trial_lane1_region_shares,2026-12-24,19a189f,place,-3.46,-118.92,,,,,the same with south channel 13% lane 1 band 35% lane 0 band 30%: 478 nets in the way and 13 predicted detours at placement; not routed
+trial_no_shadow,2026-12-24,19a189f,place,-1.29,-22.05,,,,,the same without the hard shadow over the upper row's east macro: 610 nets in the way and 56 predicted detours at placement; not routed
+seeds_397a2be,2026-12-24,397a2be,finish,-0.118,-1.091,0.062,,0,,FIFO region removed; seeds 1 2 3: routed detours 24 17 6; flow finish setup WNS +0.291 +0.265 -0.118 (seed 3: bank A even clocked 0.45 ns behind its registers); seed 2 correlation 4 of 500 over (+0.489 ns at u_impulse.u_input.pin_data[14] whose port buffer the finish hold repair shrank) and Metal5 C -6.3%; seed 3 correlation passes (+0.059 ns)
+seeds_fifo_region,2026-12-24,bf597fd,finish,0.104,0.000,0.067,,0,,FIFO region filled after the swap with 1267 cells and spread into after global placement; seeds 1 2 3: routed detours 154 96 124; flow finish setup WNS +0.235 +0.630 +0.104; reverted
+seed3_taps_y,2026-12-24,a32716c,finish,0.527,0.000,0.088,,0,,seed 3 with trunks that may run y first: every SRAM clock 0.44 to 1.25 ns ahead of its registers (bank A even -0.45 before); 12 routed detours; no finish repair
+seeds_2dc8748,2026-12-24,2dc8748,finish,0.459,0.000,0.047,,0,,trunks y first where only that L is clear and finish repairs only what misses; seeds 1 2 3: detours 38 21 12; flow WNS +0.459 +0.608 +0.527; sign-off slack seeds 2 3 +0.661 +0.599 hold +0.086 +0.104; correlation seed 1 5 over (+0.479 ns skid_i[0]) seed 2 2 over (+0.405 ns cosine[8]) and Metal5 C -5.3% seed 3 2 over (+1.327 ns coefficients[81])
+seeds_50db720,2026-12-24,50db720,finish,0.423,0.000,0.049,,0,,repairs after the tree with -skip_size_down; seeds 1 2 3: detours 38 17 8; flow WNS +0.423 +0.610 +0.557; correlation seed 1 7 over (+0.492 ns skid_i[9]) seed 2 5 over (+0.462 ns) and Metal5 C -5.7% seed 3 3 over (+1.375 ns); the chan1 port buffer still shrank from buf_8 to buf_1 in the shift-mode hold repair; reverted
