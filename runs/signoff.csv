@@ -3,16 +3,16 @@ outhaul_sync,bench_lane_msps,111
 outhaul_sync,bench_latency_cycles,14
 outhaul_sync,bench_window_end_ns,297549
 outhaul_sync,bench_window_start_ns,27279.3
-outhaul_sync,cell_area_um2,2.20103e+06
+outhaul_sync,cell_area_um2,2.21414e+06
 outhaul_sync,core_area_um2,5.70726e+06
 outhaul_sync,die_area_um2,5.78169e+06
 outhaul_sync,excepted_endpoints,1
 outhaul_sync,exceptions,4
-outhaul_sync,hold_slack_ns,0.091198
+outhaul_sync,hold_slack_ns,0.074546
 outhaul_sync,max_delays_ns,18.009
 outhaul_sync,period_ns,9.009
-outhaul_sync,power_mw,151.461
-outhaul_sync,setup_slack_ns,0.746522
+outhaul_sync,power_mw,153.481
+outhaul_sync,setup_slack_ns,0.510959
 outhaul_sync,synth_cells,128949
-outhaul_sync,timed_endpoints,87082
-outhaul_sync,wire_length_um,7.44929e+06
+outhaul_sync,timed_endpoints,87586
+outhaul_sync,wire_length_um,7.56692e+06
