@@ -243,26 +243,21 @@ piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
 to 0.61% on that netlist, with the same congestion and slack, so we keep
 75.6 um.
 
-A static analysis of the placed block at the slow corner, with the feed points
-as sources and the default switching activity, gives the drops below. The
-worst points sit near clock gates that drive their whole gated net before the
-clock tree is built, and the tree will spread that load. The workload's
-activity at sign-off replaces the default.
+Sign-off's static analysis of the release 1.1 layout (run ``release_1_1``),
+at the typical corner with the workload's activity (153.5 mW) and the feed
+points as sources, gives the drops below.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - power
      - worst drop
      - limit
    * - VDD
-     - 48.5 mW
-     - 8.2 mV (0.76%)
+     - 2.01 mV (0.167%)
      - 2.5%
    * - VSS
-     - 48.5 mW
-     - 6.8 mV (0.63%)
+     - 1.50 mV (0.125%)
      - 2.5%
 
 Scan
@@ -285,10 +280,10 @@ most 8 loads a buffer.
      - flops a chain
    * - ``clk``
      - 15
-     - 1016 to 1017
+     - 1030 to 1031, the 168 spare flops among them
    * - ``axi_clk``
      - 1
-     - 112
+     - 114
 
 Placement
 ---------
@@ -304,24 +299,24 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - figure
      - value
    * - utilization after placement
-     - 64.17%
+     - 64.71%
    * - setup WNS, slow corner, ideal clocks
-     - +0.11 ns
+     - +0.58 ns
    * - setup TNS
      - 0.00 ns
    * - ``scan_en`` tree
-     - 2197 buffers in 4 levels
+     - 2226 buffers in 4 levels
    * - global route, 30 rounds
-     - 466 gcell edges over the adjusted capacity by 594 tracks, none over the
+     - 478 gcell edges over the adjusted capacity by 721 tracks, none over the
        full capacity
    * - routed nets with a detour
-     - 23 (21.5 mm of wire for 7.8 mm of span)
+     - 40 (48.4 mm of wire for 16.5 mm of span)
 
-The worst setup endpoints after placement are in lane 1's interpolator
-(``half_i_low[*]``), and the clock tree and routing stages close them to
-+0.68 ns. Most gcell edges over their adjusted capacity lie in the south
-channel, which the new shares made narrower. The adjustments (0.65 on Metal2,
-0.5 on Metal3, 0.15 above) are those of the routing step.
+These are the figures of the release 1.1 layout (seed 1), from its place
+stage and ``make detours``. Most gcell edges over their adjusted capacity lie
+in the south channel. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15
+above) are those of the routing step. The run record "Spare cells, detours
+and placement seeds" gives the detours by cause and seed.
 
 Floorplan check
 ---------------

@@ -62,3 +62,7 @@ seeds_fifo_region,2026-12-24,bf597fd,finish,0.104,0.000,0.067,,0,,FIFO region fi
 seed3_taps_y,2026-12-24,a32716c,finish,0.527,0.000,0.088,,0,,seed 3 with trunks that may run y first: every SRAM clock 0.44 to 1.25 ns ahead of its registers (bank A even -0.45 before); 12 routed detours; no finish repair
 seeds_2dc8748,2026-12-24,2dc8748,finish,0.459,0.000,0.047,,0,,trunks y first where only that L is clear and finish repairs only what misses; seeds 1 2 3: detours 38 21 12; flow WNS +0.459 +0.608 +0.527; sign-off slack seeds 2 3 +0.661 +0.599 hold +0.086 +0.104; correlation seed 1 5 over (+0.479 ns skid_i[0]) seed 2 2 over (+0.405 ns cosine[8]) and Metal5 C -5.3% seed 3 2 over (+1.327 ns coefficients[81])
 seeds_50db720,2026-12-24,50db720,finish,0.423,0.000,0.049,,0,,repairs after the tree with -skip_size_down; seeds 1 2 3: detours 38 17 8; flow WNS +0.423 +0.610 +0.557; correlation seed 1 7 over (+0.492 ns skid_i[9]) seed 2 5 over (+0.462 ns) and Metal5 C -5.7% seed 3 3 over (+1.375 ns); the chan1 port buffer still shrank from buf_8 to buf_1 in the shift-mode hold repair; reverted
+seeds_e9d1b05,2026-12-24,e9d1b05,finish,0.463,0.000,0.050,,0,2214141,the release flow: trunks y first where only that L is clear, finish repairs only what misses, port buffers kept after the tree; seeds 1 2 3: detours 40 19 10; flow WNS +0.463 +0.611 +0.554; sign-off setup +0.511 +0.671 +0.605 hold +0.075 +0.087 +0.102; correlation seed 1 passes (+0.154 ns) seed 2 5 over (+0.286 ns u_lane0.u_nco.cosine[8]) seed 3 2 over (+1.355 ns lane 1 coefficients[81]) and Metal5 C -5.1%
+record_1_1,2026-12-24,9b4bebe,finish,0.511,0.000,0.075,,0,2214141,signoff --record --only placement exceptions slack constrained power size routing parasitics electrical rebuilt on seed 1: 13 figures written; 153.5 mW; wire 7.567 m; correlation-signoff passes on its SPEF
+ci_layout_8_threads,2026-12-24,a0dad7d,finish,0.463,0.000,0.050,,0,,make finish THREADS=8 as CI builds it: routed DEF equal to the 4-thread release layout (same digest)
+release_1_1,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,make signoff from a clean clone: SIGNOFF PASS 31 checks; project checks 16 passed 2 listed misses (detours 40 and views-timing 0.075 ns at scan_in[6]) 0 failed; 2930 s; IR 0.167% VDD 0.125% VSS; 153.5 mW

@@ -157,7 +157,43 @@ three seeds again.
   The port buffers are now kept out of every repair after the clock tree
   stage, as the spares are.
 
-SEED_TABLE
+.. list-table:: The release flow (commit e9d1b05) by seed, sign-off's SPEF of each layout
+   :header-rows: 1
+
+   * - seed
+     - routed detours
+     - flow setup WNS
+     - sign-off setup
+     - sign-off hold
+     - estimate after the tree, setup
+     - layers
+   * - 1 (release)
+     - 40
+     - +0.463 ns
+     - +0.511 ns
+     - +0.075 ns
+     - +0.154 ns at worst, none over
+     - pass
+   * - 2
+     - 19
+     - +0.611 ns
+     - +0.671 ns
+     - +0.087 ns
+     - +0.286 ns at worst, 5 of 500 over
+     - pass
+   * - 3
+     - 10
+     - +0.554 ns
+     - +0.605 ns
+     - +0.102 ns
+     - +1.355 ns at worst, 2 of 500 over
+     - Metal5 C -5.1%
+
+Hold against the estimate passes on every seed. The 8-thread build of seed 1,
+as CI makes it, gave the same routed DEF as the 4-thread one. The misses of
+seeds 2 and 3 stay in ``signoff/pending`` (``correlation-seeds``) with their
+cause, which the correlation record gives, and ``detours`` keeps the release
+layout's figure.
 
 What was not run
 ----------------
