@@ -5,17 +5,21 @@ Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
 GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
-figures come from the release layout (commit 5e2bac6, sign-off run ``record2``,
-rebuilt by the release run ``release``). The abstract and the timing models were
-made from that layout and the flow's own extraction of it, and the SPEF copies
-are those that ``record2`` wrote.
+figures come from the release 1.1 layout (commit a0dad7d, sign-off run
+``release_1_1``). The abstract and the timing models were made from that layout
+and the flow's own extraction of it, and the SPEF copies are those that
+``release_1_1`` wrote. A few figures that we have not measured again on this
+layout are marked as those of the release 1.0 layout.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower-left corner. The core
 lies 7.68 um (16 sites) inside the east and west edges and 7.56 um (2 rows)
-inside the north and south edges.
+inside the north and south edges. The layout carries 84 clusters of spare
+cells (1,596 cells, 168 of them reset scan flops in the ``clk`` chains) for
+later changes in metal only. They are named ``spare_*``, placed fixed, and on
+no port.
 
 .. list-table::
    :header-rows: 1
@@ -42,23 +46,23 @@ below are read from the LEF.
    * - ``chan0_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 1052.42 to 1196.26 um
+     - y 1023.44 to 1168.54 um
    * - ``chan1_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 834.44 to 971.98 um
+     - y 826.88 to 979.54 um
    * - ``sym0_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 984.38 to 1014.82 um
+     - y 984.38 to 1013.56 um
    * - ``sym1_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 620.24 to 983.32 um
+     - y 613.94 to 799.36 um
    * - ``fft_*`` (123 pins)
      - north
      - Metal2, Metal4
-     - x 1523.90 to 1645.06 um
+     - x 1459.10 to 1645.06 um
    * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]`` (153 pins)
      - south
@@ -89,12 +93,12 @@ Power
 * The block's static IR drop is its own share of the chip budget, 2.5% per
   rail. It was computed with ideal supplies at the points where TopMetal2
   straps at a 100 um pitch cross the TopMetal1 straps (762 points on VDD, 780
-  on VSS). The sign-off run ``record2`` gave 0.189% on VDD and 0.119% on VSS.
+  on VSS). The sign-off run ``release_1_1`` gave 0.167% (2.01 mV) on VDD and
+  0.125% (1.50 mV) on VSS.
   A wider TopMetal2 pitch raises the drop inside the block.
 * Two of the VDD points lie on the short strap at x 17.42 um (y 1257.56 and
-  1357.56 um) and are new in these figures. Earlier sign-off runs had read a
-  stale copy of the feed points without them, which can only have raised their
-  VDD drop.
+  1357.56 um). Sign-off runs before ``record2`` had read a stale copy of the
+  feed points without them, which can only have raised their VDD drop.
 
 Clocks
 ------
@@ -110,19 +114,19 @@ Clocks
 * The port budgets count from each clock's mean arrival at its registers. The
   chip balances each of its trees to that insertion delay, ``clk`` and
   ``axi_clk`` each to its own figure below. The two trees inside the block differ
-  by about 1.4 ns at the slow corner.
+  by about 1.7 ns at the slow corner.
 * The Liberty models also carry ``min_clock_tree_path`` and
   ``max_clock_tree_path`` on both clock pins. For ``clk`` at the slow corner
-  they span 0.81 to 2.17 ns over clock slews up to 0.5 ns. A tool that
-  balances to the maximum would clock the chip's registers about 0.3 ns later
+  they span 1.026 to 2.387 ns over clock slews up to 0.5 ns. A tool that
+  balances to the maximum would clock the chip's registers about 0.24 ns later
   than the budgets allow for, so the chip must balance to the mean.
 * In scan shift both clock ports run at 20 MHz (50 ns) from the tester.
 
 The insertion delays below are the mean clock arrival at the registers in the
-functional mode, from the timing of the sign-off run ``record2`` with its own
-extraction of this layout. Its clocks check puts the registers on port paths at
-most 0.1231 ns from the mean for ``clk`` and 0.0085 ns for ``axi_clk`` at any
-corner.
+functional mode, from the timing of the sign-off run ``release_1_1`` with its
+own extraction of this layout. Its clocks check puts the registers on port paths
+at most 0.079 ns from the mean for ``clk`` (slow corner) and 0.0028 ns for
+``axi_clk`` at any corner.
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +135,14 @@ corner.
      - ``clk``
      - ``axi_clk``
    * - slow_1p08V_125C
-     - 1.864 ns
-     - 0.475 ns
+     - 2.149 ns
+     - 0.426 ns
    * - typ_1p20V_25C
-     - 1.201 ns
-     - 0.298 ns
+     - 1.372 ns
+     - 0.270 ns
    * - fast_1p32V_m40C
-     - 0.816 ns
-     - 0.200 ns
+     - 0.917 ns
+     - 0.183 ns
 
 Port timing
 -----------
@@ -191,21 +195,24 @@ period and only 3.16 ns of it are used inside the block. The FFT pins sit in
 the gap between the phase-reference banks. The PRS and CIR inputs go straight
 into their port registers, the stripped channel's outputs come from registers,
 and the handshake outputs leave their registers through one AND gate with the
-unit's run flag. In this layout only the registers of the PRS samples and their
-``last`` flag sit beside the pins. The PRS ensemble registers and the stripped
-channel's output registers lie below bank B (x 1860 to 2057 um, y 1304 to
-1572 um), and the CIR input registers near the south edge (x 2175 to 2592 um,
-y 291 to 431 um). ``fft_strip_ready``, like
-``symN_ready``, acts in the cycle in which it is sampled, and at the slow and
-typical corners it has the least setup margin of any input (below).
+unit's run flag. In the release 1.0 layout only the registers of the PRS
+samples and their ``last`` flag sat beside the pins. The PRS ensemble registers
+and the stripped channel's output registers lay below bank B (x 1860 to
+2057 um, y 1304 to 1572 um), and the CIR input registers near the south edge
+(x 2175 to 2592 um, y 291 to 431 um). We have not measured these places again
+on the release 1.1 layout. ``fft_strip_ready``, like ``symN_ready``, acts in
+the cycle in which it is sampled. In the flat timing of Models against flat
+timing it has the least setup slack of any input into ``clk`` at every corner.
+The least setup margin of the models (below) is that of ``rst_n`` into
+``axi_clk``.
 
 The models' tables span slews at the pins and output loads. We read them at
 their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
-block's pins to 0.5 ns or less. With slews up to 1.0 ns, 12 inputs at the fast
-corner miss hold, ``axi_aresetn`` by 0.018 ns. Over the tables' full range of
-2.5 ns, inputs miss hold at every corner (25 inputs at the slow corner,
-128 inputs at the fast one).
+block's pins to 0.5 ns or less. On the models of the release 1.0 layout, with
+slews up to 1.0 ns, 12 inputs at the fast corner missed hold, ``axi_aresetn``
+by 0.018 ns. Over the tables' full range of 2.5 ns, inputs missed hold at every
+corner there (25 inputs at the slow corner, 128 inputs at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -216,25 +223,25 @@ corner miss hold, ``axi_aresetn`` by 0.018 ns. Over the tables' full range of
      - hold, inputs
      - hold, outputs
    * - slow_1p08V_125C
-     - +0.557 ns, ``fft_strip_ready``
-     - +0.934 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.261 ns, ``axi_araddr[11]``
-     - +0.341 ns, ``axi_rdata[5]``
+     - +0.372 ns, ``rst_n`` into ``axi_clk``
+     - +1.139 ns, ``fft_strip_im[4]``
+     - +0.267 ns, ``axi_awaddr[11]``
+     - +0.321 ns, ``axi_bresp[1]``
    * - typ_1p20V_25C
-     - +1.388 ns, ``fft_strip_ready``
-     - +1.678 ns, ``scan_out[14]``
-     - +0.108 ns, ``axi_araddr[11]``
-     - +0.191 ns, ``axi_rdata[5]``
+     - +1.255 ns, ``rst_n`` into ``axi_clk``
+     - +1.790 ns, ``fft_strip_im[4]``
+     - +0.109 ns, ``axi_awaddr[11]``
+     - +0.179 ns, ``axi_bresp[1]``
    * - fast_1p32V_m40C
-     - +1.882 ns, ``scan_in[0]`` into ``axi_clk``
-     - +2.049 ns, ``scan_out[14]``
-     - +0.036 ns, ``axi_aresetn``
-     - +0.109 ns, ``axi_rdata[5]``
+     - +1.775 ns, ``rst_n`` into ``axi_clk``
+     - +2.144 ns, ``scan_out[5]``
+     - +0.042 ns, ``axi_awaddr[11]``
+     - +0.104 ns, ``axi_bresp[1]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
 value, with the insertion delay above and the clock uncertainty, as
 ``make views-check`` computes it from the models built from the flow's
-extraction (run ``views_rebuilt``). The models' clock-to-output arcs carry no
+extraction (run ``release_1_1``). The models' clock-to-output arcs carry no
 derate, while their setup and hold arcs already hold the block's derates of 5%
 (see Models against flat timing). The output margins above are therefore read
 without the 5% late derate, which the chip must put on the block's arcs as it
@@ -421,16 +428,16 @@ library that the check writes, so that each port sees exactly its budget.
 The flat run reads the routed netlist and sign-off's SPEF of the corner under
 the block's instance (``read_spef -path``). The check also writes a SPEF of the
 top that joins each of the top's nets to the block's pin by a resistor of
-1 milliohm. Without it the 436 port nets are left unjoined to their drivers, the
-wire inside the block is passed over, and the setup slack of ``scan_in[15]``
-moved by 0.055 ns.
+1 milliohm. Without it the 436 port nets are left unjoined to their drivers and
+the wire inside the block is passed over. On the release 1.0 layout this moved
+the setup slack of ``scan_in[15]`` by 0.055 ns.
 The check fails if any driver is left partly unannotated. The abstract run reads
 the built model of the corner.
 
 For every port, check (setup, hold) and clock, the worst slack of both runs is
 compared, 868 pairs at each corner. A pair that is timed in one run only fails,
 as does a run that ends without its last line. The difference must stay within
-0.06 ns, made up of two parts.
+0.06 ns. We derived this bound on the release 1.0 layout from two parts.
 
 * 0.045 ns for the two extractions. The models are built from the finish
   stage's SPEF and flat timing reads sign-off's. Timing the same flat top on
@@ -441,15 +448,39 @@ as does a run that ends without its last line. The difference must stay within
   With the same extraction in both runs, the model and flat timing agreed
   within 0.010 ns on every pair but those of ``scan_in[15]``.
 
-The bound does not cover ``scan_in[15]`` by this reasoning. Its net carries
-212 fF at the slow corner, which the model puts on the pin in one piece, and the
-model alone differs there by 0.058 ns (slow), 0.047 ns (typical) and
-0.032 ns (fast), setup pessimistic and hold optimistic. Against sign-off's
-extraction the two parts partly cancel, to 0.039 ns at the slow corner. A
-buffer at that pin would remove the case.
+On the release 1.0 layout the bound did not cover ``scan_in[15]``, where the
+model alone differed by up to 0.058 ns, but against sign-off's extraction the
+two parts partly cancelled there to 0.039 ns.
+
+On the release 1.1 layout the check fails the bound at ``scan_in[6]`` alone.
+The model puts the long net behind that pin on the pin in one piece. From the
+pin's input buffer to the first flop of its chain this net carries 558 fF at
+the slow corner in sign-off's extraction. The model is pessimistic for hold
+and optimistic for setup there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``scan_in[6]``, setup
+     - ``scan_in[6]``, hold
+   * - slow_1p08V_125C
+     - +0.072 ns
+     - -0.075 ns
+   * - typ_1p20V_25C
+     - +0.068 ns
+     - -0.067 ns
+   * - fast_1p32V_m40C
+     - +0.057 ns
+     - -0.055 ns
+
+Every other port agrees within the bound, at most 0.045 ns (``fft_prs_ready``
+setup at the slow corner). We list the case as the miss ``views-timing`` in
+``signoff/pending``.
 
 The table gives the largest difference (model less flat, in ns) of each port
-group, over both clocks, from the run ``views_timing`` on the release layout.
+group, over both clocks, from the run ``release_1_1`` on the release 1.1
+layout.
 A negative setup or hold figure means that the model is pessimistic.
 
 .. list-table::
@@ -463,153 +494,154 @@ A negative setup or hold figure means that the model is pessimistic.
      - fast, setup
      - fast, hold
    * - ``chan0_*`` in
-     - -0.019
-     - +0.011
-     - -0.008
-     - +0.006
-     - +0.005
-     - +0.004
-   * - ``chan0_*`` out
-     - -0.026
-     - +0.018
-     - -0.014
-     - +0.007
-     - -0.006
-     - +0.002
-   * - ``chan1_*`` in
-     - -0.012
-     - -0.013
-     - +0.009
-     - -0.014
-     - +0.012
-     - -0.013
-   * - ``chan1_*`` out
-     - -0.029
-     - +0.018
-     - -0.015
-     - +0.008
-     - -0.007
-     - +0.003
-   * - ``sym0_*`` in
-     - -0.036
-     - +0.005
-     - -0.018
-     - +0.004
      - -0.011
-     - +0.003
-   * - ``sym0_*`` out
-     - -0.043
-     - +0.021
-     - -0.022
-     - +0.010
-     - -0.012
-     - +0.005
-   * - ``sym1_*`` in
-     - -0.035
      - -0.005
-     - -0.016
+     - -0.004
+     - -0.004
      - -0.003
-     - -0.009
-     - -0.002
-   * - ``sym1_*`` out
-     - -0.022
-     - +0.019
+     - -0.004
+   * - ``chan0_*`` out
      - -0.013
-     - +0.012
+     - +0.004
+     - -0.005
+     - 0.000
+     - -0.001
+     - -0.002
+   * - ``chan1_*`` in
+     - +0.021
+     - -0.014
+     - -0.010
      - -0.008
+     - -0.005
+     - -0.005
+   * - ``chan1_*`` out
+     - -0.016
+     - +0.012
+     - -0.007
+     - +0.005
+     - -0.003
+     - +0.002
+   * - ``sym0_*`` in
+     - -0.029
+     - +0.006
+     - -0.016
+     - +0.003
+     - -0.010
+     - +0.002
+   * - ``sym0_*`` out
+     - -0.028
+     - +0.015
+     - -0.015
+     - +0.007
+     - -0.008
+     - +0.004
+   * - ``sym1_*`` in
+     - +0.012
+     - -0.001
+     - +0.007
+     - 0.000
+     - -0.008
+     - 0.000
+   * - ``sym1_*`` out
+     - -0.027
+     - +0.021
+     - -0.016
+     - +0.011
+     - -0.009
      - +0.007
    * - ``fft_prs_*`` in
+     - -0.033
+     - +0.030
+     - -0.022
+     - +0.016
+     - -0.012
      - +0.010
-     - -0.009
-     - +0.006
-     - -0.005
-     - -0.003
-     - +0.003
    * - ``fft_prs_*`` out
-     - +0.001
-     - +0.012
-     - +0.004
-     - +0.006
-     - +0.004
-     - +0.003
-   * - ``fft_strip_*`` in
-     - -0.013
-     - +0.002
-     - -0.007
-     - +0.002
-     - -0.005
-     - +0.002
-   * - ``fft_strip_*`` out
-     - -0.025
-     - +0.021
-     - -0.014
-     - +0.010
-     - -0.007
-     - +0.006
-   * - ``fft_cir_*`` in
+     - -0.045
      - +0.025
-     - -0.029
-     - +0.023
-     - -0.026
-     - +0.021
-     - -0.023
+     - -0.027
+     - +0.014
+     - -0.015
+     - +0.008
+   * - ``fft_strip_*`` in
+     - -0.010
+     - -0.003
+     - -0.005
+     - -0.002
+     - -0.003
+     - -0.001
+   * - ``fft_strip_*`` out
+     - -0.043
+     - +0.025
+     - -0.025
+     - +0.013
+     - -0.014
+     - +0.007
+   * - ``fft_cir_*`` in
+     - +0.027
+     - -0.025
+     - +0.018
+     - -0.018
+     - +0.017
+     - -0.016
    * - ``fft_cir_*`` out
+     - -0.008
      - +0.003
      - -0.005
-     - +0.007
-     - -0.008
-     - +0.008
-     - -0.007
+     - +0.001
+     - -0.003
+     - +0.001
    * - ``axi_*`` in
-     - -0.021
-     - +0.010
-     - -0.011
-     - +0.006
+     - -0.016
+     - +0.008
+     - -0.009
+     - +0.005
      - -0.006
      - +0.003
    * - ``axi_*`` out
-     - -0.021
-     - +0.010
-     - -0.012
-     - +0.005
-     - -0.007
-     - +0.003
+     - -0.017
+     - +0.014
+     - -0.010
+     - +0.008
+     - -0.006
+     - +0.004
    * - ``rst_n``, ``scan_in[15:0]``
-     - -0.039
-     - +0.032
-     - -0.032
-     - +0.026
-     - -0.022
-     - +0.018
+     - +0.072
+     - -0.075
+     - +0.068
+     - -0.067
+     - +0.057
+     - -0.055
    * - ``scan_out[15:0]``
-     - -0.041
-     - +0.032
-     - -0.025
-     - +0.019
-     - -0.014
-     - -0.013
+     - +0.013
+     - -0.012
+     - +0.011
+     - -0.010
+     - +0.009
+     - -0.008
 
-The run also showed two things that the chip must follow when it times the
-block on its model.
+The views timing runs also showed two things that the chip must follow when it
+times the block on its model.
 
 * The models' clock-to-output arcs carry no derate, while their setup and hold
   arcs already hold the block's derates. With the derate taken off the block's
   instance, the outputs read 0.14 to 0.20 ns more slack than flat timing at the
-  slow corner and the inputs did not move. The chip must therefore apply its 5%
-  cell derates to the block as to its own cells, and never derate the model's
-  checks.
+  slow corner on the release 1.0 layout, and the inputs did not move. The chip
+  must therefore apply its 5% cell derates to the block as to its own cells,
+  and never derate the model's checks.
 * The model folds the clock insertion into its arcs, so the functional SDC's
   bound on ``axi_aresetn`` into ``clk`` (``set_max_delay -ignore_clock_latency``)
-  cannot be carried over. On the model it read +7.229 ns of slack at the slow
-  corner, against +5.430 ns flat, about the insertion delay of ``clk``. The
-  top times that path as a single-cycle path in both runs, where the two agree
-  (-2.546 and -2.541 ns). On the model the chip can keep the clock latency in
+  cannot be carried over. On the release 1.0 layout it read +7.229 ns of slack
+  on the model at the slow corner, against +5.430 ns flat, about the insertion
+  delay of ``clk``. The top times that path as a single-cycle path in both
+  runs, where the two agree (-2.122 ns flat and -2.129 ns on the model at the
+  slow corner). On the model the chip can keep the clock latency in
   that bound and shorten it by the difference of the two insertion delays
   (Clocks, above).
 
 ``make views-timing-bad`` moves the setup arcs of ``fft_strip_ready`` in a copy
 of the slow model by 0.2 ns, and the check must then fail on that port's setup
-alone.
+and on nothing beyond the built models' own failures at ``scan_in[6]``.
 
 Not covered are the shift mode, the clock pins' own arcs beyond their effect
 on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
