@@ -453,10 +453,10 @@ model alone differed by up to 0.058 ns, but against sign-off's extraction the
 two parts partly cancelled there to 0.039 ns.
 
 On the release 1.1 layout the check fails the bound at ``scan_in[6]`` alone.
-The model puts the long net behind that pin on the pin in one piece. From the
-pin's input buffer to the first flop of its chain this net carries 558 fF at
-the slow corner in sign-off's extraction. The model is pessimistic for hold
-and optimistic for setup there.
+Behind the pin's input buffer a long net runs to the first flop of its chain,
+558 fF at the slow corner in sign-off's extraction. The model is pessimistic
+for hold and optimistic for setup there. We did not split this difference
+into its extraction and model parts on this layout.
 
 .. list-table::
    :header-rows: 1
