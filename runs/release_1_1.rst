@@ -12,7 +12,8 @@ empty folder under ``/var/cache``, and built and judged in two steps:
   with exit 0 after 2,930 s.
 * run ``release_1_1_bars``: ``signoff run signoff/outhaul_sync.toml
   --release`` into ``build/signoff/release`` on 10 jobs, after ``make
-  signoff``. BARS_LINE
+  signoff``. It ended in ``SIGNOFF PASS outhaul_sync: 31 passed; not applicable:
+  frozen, levels, faults`` after 2,585 s.
 
 Before it, the partial run ``record_1_1`` with ``--record`` on the same layout
 renewed the figures of ``runs/signoff.csv`` that the spare cells and the flow
