@@ -67,3 +67,5 @@ record_1_1,2026-12-24,9b4bebe,finish,0.511,0.000,0.075,,0,2214141,signoff --reco
 ci_layout_8_threads,2026-12-24,a0dad7d,finish,0.463,0.000,0.050,,0,,make finish THREADS=8 as CI builds it: routed DEF equal to the 4-thread release layout (same digest)
 release_1_1,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,make signoff from a clean clone: SIGNOFF PASS 31 checks; project checks 16 passed 2 listed misses (detours 40 and views-timing 0.075 ns at scan_in[6]) 0 failed; 2930 s; IR 0.167% VDD 0.125% VSS; 153.5 mW
 equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy INCONCLUSIVE (unmatched-registers, the spare flops), with them removed REJECTED (undriven nets); with their driven nets held at 0 both steps EQUIVALENT; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)
+release_1_1_bars,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,signoff run --release -j 10 after make signoff in the clean clone: SIGNOFF PASS 31 checks in 2585 s
+ci_44225df,2026-12-24,44225df,finish,0.511,0.000,0.075,,0,2214141,.ci/run alone in a fresh clone with an empty HOME: passed in 1466 s (make ci 1456 s: function 884 s; place 84; floorplan checks 74; early 205; finish 187; proof and bad case 278; layout checks 1185); routed DEF equal to the release layout

@@ -7,97 +7,123 @@ an NCO, resample them to 2.048 Msps through an 8-tap, 64-phase polyphase
 interpolator and flag the null symbol. A phase-reference unit and an impulse
 unit on the link to the chip's FFT engine estimate the integer frequency offset
 and the channel impulse response, and a PI loop per ensemble steers the
-interpolator. Control is AXI4-Lite. The block holds about 128,900 cells and 12
-single-port SRAMs.
+interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
+single-port SRAMs and 84 clusters of spare cells for later changes in metal
+only.
 
 ![layout](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5e2bac6. From a clean checkout of that commit,
-`make signoff` (run `release`) ended in **SIGNOFF PASS** with 30 checks, and
-every project check that it runs passed, and `signoff run signoff/outhaul_sync.toml --release`
-(run `release_bars`) also ended in **SIGNOFF PASS**, with 30 checks. The block
-is still **not signed off**, because the project's own detour check fails
-(`make detours`, 12 detoured nets against none) and stands open in
-`signoff/pending` (see Open items). The run record is `runs/release_1_0.rst`.
+Release 1.1 is commit a0dad7d, the all-layer base on which later fixes are
+made in metal only. The RTL and the outline are those of release 1.0. From a
+clean checkout of that commit, `make signoff` (run `release_1_1`) ended in
+**SIGNOFF PASS** with 31 checks, the rebuilt check of the committed views among them, and `signoff run signoff/outhaul_sync.toml
+--release` (run `release_1_1_bars`) ended in **SIGNOFF PASS** with 31 checks too. Of the project checks that `make signoff` runs, 16 passed, every `-bad` case
+among them, and two failed as listed misses (`detours` and `views-timing`).
+
+The block is **not signed off**, because `signoff/pending` lists four misses
+of the project's own checks (see Open items): the detour count, the
+post-CTS estimate on placement seeds 2 and 3, the equivalence proof of the two
+surviving mutants, and the timing models against flat timing at one scan
+input. The run record is `runs/release_1_1.rst`.
+
+What changed since release 1.0:
+
+- 84 clusters of spare cells (1,596 cells, 1.15% of the cell area, among them
+  168 reset scan flops on the `clk` tree and in the scan chains), placed by a
+  new spare-cell step of the flow library (`doc/floorplan.rst`).
+- A clock trunk to an SRAM may run in y first where only that path is clear
+  of the macros, the finish stage repairs only what misses, and the port
+  buffers are kept out of the repairs after the clock tree. Each fixed a miss
+  that a placement seed showed (`runs/spares_detours.rst`).
+- Lane 1's FIFO region went, since it held no cell in release 1.0.
+- The abstract LEF and the Liberty models are committed in `views/` and
+  compared by sign-off's rebuilt check, and `make views-timing` holds the
+  models to flat timing of a top of our own.
+- `make signoff` also runs the detour count, a check of the routed DEF
+  against the committed base digest (`flow/outhaul_sync/base.def.sha256`), the
+  mutant invariant proofs and the views timing check, and prints a check that
+  `signoff/pending` lists as a listed miss.
+- CI starts each part as soon as its input exists.
+
+Release 1.0 is still built from its own commit, 5e2bac6, in a clean checkout
+with `make signoff`. Its layout has no spare cells. Its sign-off run is
+expected to fail the lock check now, since the locked limits have since gained
+the first ECO's file, which that commit lacks. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `release` on commit 5e2bac6, unless
+Every figure below comes from the run `release_1_1` on commit a0dad7d, unless
 its row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.747 ns (func, slow) |
-| hold slack, every mode and corner | >= 0 | +0.091 ns (fast) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.511 ns (func, slow) |
+| hold slack, every mode and corner | >= 0 | +0.075 ns (fast) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
-| static IR drop per rail | <= 2.5% | 0.19% (VDD), 0.12% (VSS) |
+| static IR drop per rail | <= 2.5% | 0.17% (VDD), 0.12% (VSS) |
 | DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run, see below) |
-| port skew, slow corner | <= 0.5 ns | 0.123 ns (clk) |
-| clock slew at registers, typical | <= 150 ps | 63 ps |
+| port skew, slow corner | <= 0.5 ns | 0.079 ns (clk) |
+| clock slew at registers, typical | <= 150 ps | 68 ps |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops) |
-| power, workload | | 151.5 mW |
-| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 4.3% (C) and 0.7% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup +0.237 ns at worst, hold -0.014 ns; none over |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, run `ci_5e2bac6` (CI of commit 5e2bac6, same layout) |
+| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 146,399 placed with buffers and 1,596 spares |
+| spare cells | about 1% of the cell area | 84 clusters, 23,776 um2 (1.15%) |
+| power, workload | | 153.5 mW |
+| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.2% (C) and 1.2% (R) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup +0.154 ns at worst, hold -0.017 ns; none over (seeds 2 and 3 miss, see Open items) |
+| routed detours (`make detours`) | none | 40 (listed miss) |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, by CI of commit 44225df (run `ci_44225df`, same routed DEF) |
 
 ## Status
 
-Closed since the earlier sign-off layout, each with its record in `runs/`:
+Closed in release 1.1, each with its record in `runs/`:
 
-- Stage correlation against sign-off's extraction. A region holds lane 1's
-  output FIFO at the east end of its band, nothing is placed above the upper
-  south row's east macro, each SRAM's clock trunk starts on its own side of the
-  macros, and each corner's estimate takes its extraction's capacitance scale.
-  The post-CTS estimate now stays within 0.25 ns of sign-off on all 500
-  endpoints (`runs/floorplan_detours.rst`, `doc/correlation.rst`).
-- The flow library is a deliverable: the block's settings, checks and test
-  inputs are in `flow/outhaul_sync/`, each block builds in its own folder, and
-  a stage reruns from the hook that changed. A clean rebuild after the move gave
-  the same routed DEF (`runs/flow_library_move.rst`, `doc/flow.rst`).
-- Hand-off views, their cross-check and the integration notes
-  (`doc/integration.rst`).
-- The feed points that sign-off's IR check reads are generated by
-  `make feed-points` and checked in CI. The committed copy had lacked two VDD
-  feed points, and the IR figure fell from 0.50% to 0.19% once they were in.
-
-Closed earlier: layer RC against sign-off's extraction, the routed netlist's
-proof, the bridge reset, owner-access starvation and the unit disable (runs
-`layer_rc_signoff`, `equivalence_routed`, `bridge_handshake_reset`, and the
-bench runs `owner_writes` and `units`).
-
-Project checks of the run `release`: scan shift through all 16 chains, the
-four-state reset check, both correlation checks, the bridge crossings, the
-hand-off views and their cross-check pass, and each `-bad` case fails as it
-should.
+- Spare cells in the base layers, in the scan chains and on the free clock
+  tree. The floorplan check, the scan shift through all 16 chains, sign-off's
+  structure and equivalence checks and the proof pass with them
+  (`runs/spares_detours.rst`).
+- The post-CTS estimate on the release layout: no endpoint of 500 is over the
+  bound (setup +0.154 ns at worst, hold -0.017 ns), and every layer lies
+  within 5% of sign-off's extraction.
+- Hand-off views checked by sign-off, and the models against flat timing at
+  every port but one (`runs/views_rebuilt.rst`).
+- The base digest for a later change in metal only, with its bad case.
+- CI under 30 minutes: `.ci/run` of commit 44225df passed alone on
+  the machine in 1,466 s (run `ci_44225df`), against 2,211 s for release 1.0.
 
 ## Open items
 
-- `detours` in `signoff/pending`: `make detours` counts 12 routed nets 2.5
-  times their pins' half-perimeter or longer, against none (40 on the earlier
-  sign-off layout). Six join lane 1 cells that spill into the west end of the
-  south channel to repair buffers across the upper row, and six are short nets
-  in that crowded end. The stage margins were therefore not set again.
-- The post-CTS estimate meets its bound by 13 ps on this layout. The earlier
-  variants missed by 2 to 6 endpoints, and one build of each was judged.
-- CI of the release commit failed once, alone on the machine, in the proof's
-  bad case, which depended on the checker naming the changed gate as a
-  suspect, and it does not do so on every run. The fix passed by hand, and CI
-  has not been run since. CI also
-  takes about 37 minutes against the aim of 30.
+- `detours` in `signoff/pending`: `make detours` counts 40 routed nets 2.5
+  times their pins' half-perimeter or longer (19 and 10 at seeds 2 and 3),
+  against none. Lane 1 (0.64 mm2 of logic by its nets) does not fit the
+  0.60 mm2 of rows in its band and spills into the south channel, and 25 of
+  the 40 join its output logic below the 256x32 to the `sym1` pins. Every hold
+  of lane 1 or its FIFO that was tried made the count worse
+  (`runs/spares_detours.rst`). The stage margins were not set again.
+- `correlation-seeds` in `signoff/pending`: the post-CTS estimate passes on
+  seed 1 and misses on seeds 2 and 3 (5 and 2 of 500 setup endpoints over
+  0.25 ns, worst +1.355 ns), on paths whose routed nets go round congestion,
+  and seed 3's Metal5 capacitance lies 5.1% above the set-up's. Repairs after
+  the tree on global-route parasitics were not tried (`doc/correlation.rst`).
+- `mutant-equivalence` in `signoff/pending`: mutants 0 and 93 still survive.
+  No port sequence within the specification's rules tells either from the
+  design, by the argument in `runs/mutants_survivors.rst`. The equivalence
+  checker ended undecided on both. `make mutant-invariants` proves, with Yosys
+  and ABC, the one condition on which each rests, and the step from there to
+  the ports is argued, not proved. Both mutants stay in the draw.
+- `views-timing` in `signoff/pending`: the models agree with flat timing on
+  sign-off's SPEF within the bound of 0.06 ns at every port but `scan_in[6]`,
+  which differs by 0.075 ns. The bound was derived on the release 1.0 layout.
+  The models' clock-to-output arcs carry no derate, and the views cross-check
+  reads them so and holds only for slews of 0.5 ns or less at the block's
+  pins (`doc/integration.rst`).
 - The kit's extra DRC rules were not run. Sign-off leaves them out of a release
   of a block over 10,000 cells, and on this die they would take over an hour.
-- Two mutants survive, each argued by simulation probes to change nothing at
-  the ports: the search start of the impulse unit's read-back word (number 0),
-  and the first stage of the AXI reset's level synchronizer in the core domain
-  not being reset (number 93), which the 512-cycle memory sweep after a core
-  reset hides.
 - Sign-off's RTL check rests on random cycles for the multipliers' compare
   points. The equivalence proof covers them.
 - The owner-access bound of 112 cycles was reached by a lane-level random
@@ -105,17 +131,6 @@ should.
   RTL, and the bench asserts 64 for a lone access.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
-- The south rows' SRAMs take their clocks 0.11 to 0.42 ns ahead of the
-  registers, against the 0.9 ns that the clock settings aim at, since no tap
-  on their side of the upper row arrives earlier. The hold repair makes up the
-  difference.
-- The Liberty models agree with flat timing of a top on sign-off's SPEF within
-  0.043 ns at every port (bound 0.06 ns, run `views_timing`). The bound does not
-  cover the model's own error at `scan_in[15]`, whose 212 fF net the model
-  lumps on the pin (0.058 ns at the slow corner with one extraction in both
-  runs). The models' clock-to-output arcs carry no derate, and the views
-  cross-check reads them so and holds only for slews of 0.5 ns or less at the
-  block's pins (`doc/integration.rst`).
 
 ## Building
 
@@ -139,35 +154,31 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran twice in fresh clones of the release commit 5e2bac6, with an
-empty HOME, when the early checks, the floorplan checks and the proof still
-ran after the flow, one after another:
+`.ci/run` ran once in a fresh clone of commit 44225df, with an empty HOME,
+alone on the machine (run `ci_44225df`). It passed in 1,466 s, against the aim
+of 1,800 s, and `make ci` reported these parts:
 
-- beside the release run's sign-off (10 jobs on the same machine), it passed
-  in 2,292 s;
-- alone on the machine, it **failed** after 2,211 s in the proof's bad case
-  (`equivalence-bad`). The changed gate drove an SRAM data pin, the proof ended
-  undecided behind the macros' clock-gate copies without naming that gate, and
-  the case requires the gate to be named. The same case had named it in the
-  first run. The case now swaps a gate that feeds a register and no macro, and
-  also accepts the checker's report of that register as the differing point,
-  which it gave on all three runs by hand on the release layout (the suspect
-  line came on two of them).
+| part | start | end | wall time |
+|---|---|---|---|
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 0 s | 884 s | 884 s |
+| `ci-place`: synthesis to the placed design | 0 s | 84 s | 84 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 84 s | 158 s | 74 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 84 s | 289 s | 205 s |
+| `ci-finish`: clock tree to the routed GDS | 84 s | 271 s | 187 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 271 s | 549 s | 278 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 271 s | 1,456 s | 1,185 s |
+| `ci` | 0 s | 1,456 s | 1,456 s |
 
-| part | wall time, alone | beside the release run |
-|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants | 637 s | 669 s |
-| layout part: synthesis to the routed GDS, early and layout sign-off checks, floorplan and feed-point checks | 1,883 s | 1,990 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | failed after about 290 s | 285 s |
-| `ci`, both groups side by side | 2,211 s (failed) | 2,276 s |
+The proof's bad case named the changed gate as a suspect on this run. CI of
+release 1.0 took 2,211 s alone, with its parts one after another, and failed
+then in that bad case. The submission of commit 98378a2, which carried the
+bad case's fix, landed, so its CI passed, but its log and times are not on
+this machine.
 
-Sign-off's routing check takes two thirds of the layout part (1,195 to
-1,263 s), and the flow to the routed GDS takes 329 to 360 s. With the parts
-overlapped, CI is expected to take about 1,600 s (27 minutes), set by the flow
-and then the layout checks. This is an estimate from the two runs above, and
-the new arrangement has not been run yet. The run record "CI time" gives the
-trace, the arithmetic and why the layout part grew from the 1,113 s measured
-on commit be2140d.
+The run record "CI time" traces the release 1.0 CI runs and why their layout
+part grew from the 1,113 s measured on commit be2140d: sign-off's routing
+check takes two thirds of it, and no log of that earlier run was left to
+compare.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
