@@ -342,3 +342,12 @@ Not run
   with other work, so the expected figures above are not measured.
 * Nothing under ``flow/`` that changes the layout, and no tool setting in
   ``tools/``, was changed.
+
+Measured
+--------
+
+``.ci/run`` of commit 44225df, in a fresh clone alone on the machine (run
+``ci_44225df``), passed in 1,466 s. ``make ci`` took 1,456 s, set as expected
+by the flow (271 s to the routed GDS) and then sign-off's layout checks
+(1,185 s). The function group ended at 884 s, the early checks at 289 s, the
+floorplan checks at 158 s and the proof with its bad case at 549 s.
