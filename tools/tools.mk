@@ -4,7 +4,9 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
 SYNTH_SCRIPT := tools/synth.tcl
 # The notes of the log that give the estimated slack and the proof of the mapped netlist.
 SYNTH_SUMMARY := grep -E 'FLOW-04[0-2]|PROOF-001'
-SYNTH_RUN = SYNTH_UNTIMED_PORTS='$(RESET_PORTS)' $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/rtl.f $(TECH_DIR) $(SDC_FUNC) $(SYNTH_DIR) $(TOP) '$(PARAMETERS)'
+# Argument: the folder of the run, which holds its file list rtl.f.
+SYNTH_RUN_IN = SYNTH_UNTIMED_PORTS='$(RESET_PORTS)' $(SYNTH) $(SYNTH_SCRIPT) $(1)/rtl.f $(TECH_DIR) $(SDC_FUNC) $(1) $(TOP) '$(PARAMETERS)'
+SYNTH_RUN = $(call SYNTH_RUN_IN,$(SYNTH_DIR))
 
 # PLACE AND ROUTE
 # The router takes OpenROAD's command line and Tcl.
