@@ -141,6 +141,9 @@ clean:
 
 include flow/checks.mk
 include flow/layout.mk
+ifdef ECO
+include flow/eco.mk
+endif
 -include flow/$(DESIGN)/checks.mk
 
 # CONTINUOUS INTEGRATION

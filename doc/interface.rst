@@ -481,3 +481,62 @@ A sample boundary lies between two consecutive samples of one ensemble. A
 sample n is derotated, so sample n + 1 is the first one derotated with the new
 frequency. A step update that lands there is already used in the phase add of
 sample n.
+
+Revision 2: null found per lane
+-------------------------------
+
+Revision 2 is release 1.2 of the block, made from release 1.1 by a change in
+metal only. Everything above holds for it, with the changes in this section.
+Revision 1 (releases 1.0 and 1.1) reads ``ID`` = 0x4F530001 and has bits 0 to 2
+alone in ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4F530002
+     - block identifier and version
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] PRS estimate done, [1] PRS frame dropped, [2] CIR frame dropped,
+       [3] lane 0 null found, [4] lane 1 null found
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+
+A null is found when a lane's null detector ends a block that is not a dip
+after a run of at least ``NULL_CFG[15:8]`` dip blocks, and so sets the frame
+position of the ensemble that the block belongs to (Specification, Null
+detector and markers). This can happen in any ensemble of the lane.
+
+* ``IRQ_STATUS[3]`` is set for a null found by lane 0, and ``IRQ_STATUS[4]``
+  for one found by lane 1. The bit is set two ``clk`` cycles after the
+  detector closes the block. Seen from the ports, that lies within a few
+  cycles of the first output of the ensemble that carries the new positions
+  (frame position 2656 + align), which may leave the block before or after
+  the bit is set, as the lane's output FIFO holds it.
+* As for bits 0 to 2, the bit takes the lane's events only while the lane runs
+  (see the notes under Registers), and a null found while the lane is stopped
+  is lost.
+* A write of 1 to the bit clears it, and a write of 0 leaves it. When a null
+  found would set the bit on the same edge as a write of 1 clears it, the bit
+  stays set.
+* ``IRQ_ENABLE[3]`` and ``[4]`` gate the bits into ``axi_irq``, which is high
+  while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, as before.
+* The frame marker ``symN_frame`` is not a null found. After a reset, and in
+  an ensemble that carries no signal, the markers run freely from frame
+  position 0 and ``symN_frame`` is set once a frame with no null found, so
+  software that waits for a null must read these bits, not count frame
+  markers.
+* With LANES = 1, bit 4 of both registers reads 0 and ignores writes.

@@ -324,4 +324,5 @@ signoff:
 	    fi; \
 	done; \
 	echo "project checks: $$passed passed, $$listed listed misses, $$failed failed"
+	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff || echo 1 > $(SIGNOFF_STATUS))
 	@exit $$(cat $(SIGNOFF_STATUS))

@@ -87,3 +87,10 @@ BASE_DIGEST := flow/outhaul_sync/base.def.sha256
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
     bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
+
+# METAL-ONLY ECO
+# The change after release 1.1 (patches in eco/eco1, stage in eco1.tcl beside this file),
+# and the checks that make signoff runs on it after its own sign-off.
+ECO := eco1
+ECO_SIGNOFF_CHECKS := eco-bench scan-shift scan-shift-bad views views-check views-check-bad views-timing \
+    irq-lanes1 irq-lanes1-bad
