@@ -68,7 +68,8 @@ eco-bench: $(ECO_DESIGN)
 # LAYOUT
 # The stage reads the release's routed database, which the digest check holds to the
 # release, so the digest stands for it in the stamp.
-ECO_LAYOUT_INPUTS = flow/stages/metal_eco.tcl $(FLOW_LIBRARY) flow/$(DESIGN)/$(ECO).tcl flow/$(DESIGN)/finish.tcl \
+ECO_LAYOUT_INPUTS = flow/stages/metal_eco.tcl $(FLOW_LIBRARY) $(sort $(wildcard flow/lib/eco/*.tcl)) \
+    flow/$(DESIGN)/spares.tcl flow/$(DESIGN)/$(ECO).tcl flow/$(DESIGN)/finish.tcl \
     $(BASE_DIGEST) $(SDC_FILES) $(TECH_FILES)
 
 $(ECO_FINISH_DIR)/inputs.sha256: FORCE

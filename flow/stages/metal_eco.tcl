@@ -1,5 +1,5 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach library [lsort [glob $flow_dir/lib/*.tcl]] { source $library }
+foreach library [lsort [glob $flow_dir/lib/*.tcl $flow_dir/lib/eco/*.tcl]] { source $library }
 set block_dir $flow_dir/$::env(BLOCK)
 set from_stage finish
 set ::clock_tree_built 1
@@ -17,6 +17,7 @@ stage_read_extraction $results_dir/finish/$block_name.spef {slow fast}
 timing_summary base {slow fast}
 
 # CHANGE
+source $block_dir/spares.tcl
 source $block_dir/$eco_name.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {

@@ -132,6 +132,31 @@ proc spare_eco_mean {points} {
     list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
 }
 
+# Wire length from a point to others, as the sum of Manhattan distances.
+proc spare_eco_cost {point others} {
+    set cost 0
+    foreach other $others {
+        incr cost [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+    }
+    return $cost
+}
+
+# The free spare of any of a function's masters with the least cost to the points.
+proc spare_eco_best {free options points} {
+    set best {}
+    foreach option $options {
+        set master [lindex $option 0]
+        if {![dict exists $free $master]} continue
+        set index 0
+        foreach candidate [dict get $free $master] {
+            set cost [spare_eco_cost [lrange $candidate 1 2] $points]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $master $index $option] }
+            incr index
+        }
+    }
+    return $best
+}
+
 # Maps the gates onto spares and rewires them. gates: name, function and {pin net ...} each;
 # rewires: {instance pin net} each; functions: function to a list of {master pin_map
 # ties}. Returns the nets whose pins changed, and prints each gate's spare and place.
@@ -190,32 +215,49 @@ proc spare_eco_apply {block gates rewires functions fixed_pins fanout prefix} {
     }
 
     # Spares
+    # Each gate first takes the free spare nearest its estimate, in the order given. Then
+    # each gate in turn moves to the free spare that shortens its wires to its anchors
+    # and neighbours most, until no move helps.
     set chosen {}
     foreach {name function pins} $gates {
         if {![dict exists $estimates $name]} { error "spare_eco: $name has no base net and no placed neighbour" }
-        lassign [dict get $estimates $name] x y
-        set best {}
-        foreach option [dict get $functions $function] {
-            lassign $option master pin_map ties
-            if {![dict exists $free $master]} continue
-            set index 0
-            foreach candidate [dict get $free $master] {
-                lassign $candidate inst cx cy
-                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $master $index $option]
-                }
-                incr index
-            }
-        }
+        set best [spare_eco_best $free [dict get $functions $function] [list [dict get $estimates $name]]]
         if {$best eq ""} { error "spare_eco: no free spare left for $name ($function)" }
-        lassign $best distance master index option
+        lassign $best cost master index option
         set candidate [lindex [dict get $free $master] $index]
         dict set free $master [lreplace [dict get $free $master] $index $index]
-        dict set chosen $name [list [lindex $candidate 0] $option]
-        puts [format "spare_eco: %-12s %-6s %-28s at (%.1f, %.1f), %.1f um from its estimate" $name $function \
-                  [[lindex $candidate 0] getName] [expr {[lindex $candidate 1] / double($dbu)}] \
-                  [expr {[lindex $candidate 2] / double($dbu)}] [expr {$distance / double($dbu)}]]
+        dict set chosen $name [list {*}$candidate $master $option]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set moves 0
+        foreach {name function pins} $gates {
+            set points [dict get $anchors $name]
+            foreach {pin net} $pins {
+                if {![string match new:* $net]} continue
+                foreach neighbour [dict get $new_nets [string range $net 4 end]] {
+                    if {$neighbour ne $name} { lappend points [lrange [dict get $chosen $neighbour] 1 2] }
+                }
+            }
+            lassign [dict get $chosen $name] inst x y master option
+            set now [spare_eco_cost [list $x $y] $points]
+            set best [spare_eco_best $free [dict get $functions $function] $points]
+            if {$best eq "" || [lindex $best 0] >= $now} continue
+            lassign $best cost new_master index new_option
+            set candidate [lindex [dict get $free $new_master] $index]
+            dict set free $new_master [lreplace [dict get $free $new_master] $index $index]
+            dict lappend free $master [list $inst $x $y]
+            dict set chosen $name [list {*}$candidate $new_master $new_option]
+            incr moves
+        }
+        if {!$moves} break
+    }
+    foreach {name function pins} $gates {
+        lassign [dict get $chosen $name] inst x y master option
+        lassign [dict get $estimates $name] ex ey
+        puts [format "spare_eco: %-15s %-6s %-28s at (%.1f, %.1f), %.1f um from its estimate" $name $function \
+                  [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                  [expr {(abs($x - $ex) + abs($y - $ey)) / double($dbu)}]]
+        dict set chosen $name [list $inst $option]
     }
 
     # New nets
