@@ -24,7 +24,7 @@ ECO_OVERRIDES := FINISH_DIR=$(ECO_FINISH_DIR) RESULTS_DIR=$(ECO_ROOT) VIEWS_DIR=
     COMMITTED_VIEWS_DIR=views/$(ECO) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
     SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LIMITS=signoff/$(DESIGN)_$(ECO).limits.toml DESIGN_JSON=$(ECO_DESIGN)
 
-.PHONY: eco-source eco-synth eco-bench eco-layout eco-views-models eco-views-update eco-signoff
+.PHONY: eco-source eco-synth eco-bench eco-layout eco-views-models eco-views-update eco-signoff eco-picture
 
 # SOURCES
 # The copy's design.json names the copy's files, so that sign-off and the bench read them.
@@ -112,3 +112,15 @@ eco-signoff:
 	done; \
 	echo "project checks of $(ECO): $$passed passed, $$listed listed misses, $$failed failed"
 	@exit $$(cat $(ECO_STATUS))
+
+# PICTURE OF THE CHANGE
+# The cells around the change, its new nets as lines from driver to loads, and the
+# spares in use in white.
+ECO_PICTURE := doc/$(DESIGN)_$(ECO).png
+
+eco-picture:
+	@$(call REQUIRE,$(ECO_FINISH_DIR)/$(DESIGN).def)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINISH_DIR)/$(DESIGN).def PICTURE_FILE=$(ECO_PICTURE) \
+	    PICTURE_MARKS=$(ECO_ROOT)/picture.draw PICTURE_NETS=$(ECO) $(OPENROAD_RUN) flow/$(DESIGN)/picture_eco.tcl
+	magick $(ECO_PICTURE) -fill none -stroke yellow -strokewidth 1 -draw "$$(grep '^line' $(ECO_ROOT)/picture.draw)" \
+	    -stroke white -strokewidth 2 -draw "$$(grep '^rectangle' $(ECO_ROOT)/picture.draw)" -colors 64 $(ECO_PICTURE)
