@@ -305,7 +305,10 @@ LR-1 needs is in release 1.1.
        configuration, and make checks the rebuilt base against the released
        DEF's digest before the change.
      - ``check-base-digest`` and its bad case in ``make signoff`` of
-       release 1.1. The change's own configuration comes with it.
+       release 1.1. In release 1.2 the change's patches in ``eco/eco1``, its
+       configuration ``signoff/outhaul_sync_eco1.toml`` with a ``[frozen]``
+       start at the base of the same run, and ``make signoff`` signing off
+       both designs (``runs/eco1.rst``).
    * - LR-2
      - serious
      - Spare flops tied off and left out of the chains fail the floorplan
@@ -332,5 +335,82 @@ LR-1 needs is in release 1.1.
        reset and every 96 ms in an ensemble with no null, since the markers
        run freely until a null is found.
      - The interrupt is set by the null detector's end-of-null event.
-     - The metal-only change's bench runs, with free-running markers and no
-       null. Not part of release 1.1.
+     - Bench ``null`` of revision 2, with free-running markers and no null
+       found, and the set, clear and meeting cases (see RV-1 and RV-4 below).
+
+Revision 2: null found per lane
+-------------------------------
+
+Revision 2 adds an interrupt per lane for a null found, and the ID of
+revision 2, as the first change after the all-layer release. The lane's null
+detector now reports its end-of-null decision to the register file, where a
+flop on the free-running clock takes it, gated by the lane's run flag, and
+sets ``IRQ_STATUS[3]`` or ``[4]`` (Interface, Revision 2: null found per
+lane). This changes the architecture: a signal crosses from each lane's gated
+clock to the register file. The cases below were worked through the change
+before and while it was made. RV-5 to RV-7 were found by the runs of the
+change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-1
+     - serious
+     - The frame marker as the source sets the bit after every reset, and
+       once a frame in an ensemble with no signal (LR-4).
+     - The bit is set by the detector's end-of-null decision, the event that
+       sets the frame position, live or in the shadow.
+     - Bench ``null``: free-running markers with no null found keep both bits
+       clear while ``symN_frame`` comes.
+   * - RV-2
+     - serious
+     - A stopped lane holds its registers, so a decision that was true when
+       its clock stopped stays true and would set the bit in every cycle.
+     - The decision is gated by the lane's run flag, as every other event.
+     - Bench ``null``: no bit from a lane stopped by ``CTRL``.
+   * - RV-3
+     - moderate
+     - A write of 1 that clears the bit in the cycle of a new event would lose
+       that event.
+     - The event wins: the bit stays set.
+     - Bench ``null``: the meeting case, and each bit set and cleared in
+       either order.
+   * - RV-4
+     - moderate
+     - With LANES = 1 a bit 4 with no lane behind it could be written and
+       read.
+     - Bit 4 is built only with lane 1, and reads 0 otherwise.
+     - ``make irq-lanes1`` proves it for LANES = 1, and its bad case fails
+       with LANES = 2.
+   * - RV-5
+     - serious
+     - Found by the change's first equivalence run: the run flags reset to
+       1, so their flops hold the inverse, and the first mapping read that
+       flop as the flag. Both lanes' decisions were gated by "stopped".
+     - The change reads the flop as "stopped" and names it so.
+     - Sign-off's ``equiv`` of the change against the reference netlist.
+   * - RV-6
+     - moderate
+     - Found by the change's first timing run: the write strobe of words 2 and
+       3 had 0.44 ns of slack, and one more long wire on it left 0.19 ns at
+       ``IRQ_STATUS[1]`` and 1.1 ns short at the new bit.
+     - Each new bit takes its own copy of the strobe from the word decode
+       and the register write, and reaches its flop through one mux.
+     - The ECO stage's slack of every new net, and sign-off's ``slack``.
+   * - RV-7
+     - moderate
+     - Found by comparing the change's timing models with release 1.1's:
+       long wires on the run flags, whose copies also drive
+       ``chanN_ready`` and ``symN_valid``, moved those pins' clock-to-output
+       arcs by up to 0.36 ns.
+     - The run flag crosses to each lane through a spare buffer of its own.
+       The buffer's input still adds a short wire to the flag, and the arcs
+       move by up to 0.13 ns (``chan1_ready``, slow corner).
+     - The integration notes' comparison of the two releases' models.
+

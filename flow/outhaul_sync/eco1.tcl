@@ -3,12 +3,17 @@
 # of the release's routed netlist, which the base digest holds fixed. A spare flop keeps
 # its clock and scan pins, so its Q stays on its chain and the logic reads Q_N or Q.
 # The register write strobe of words 2 and 3 has little slack, so each new bit takes its
-# own decode and reaches its flop through one mux.
+# own decode and reaches its flop through one mux. A lane's null found is gated beside
+# the lane by its run flag, which crosses from the control logic through a buffer of its
+# own, because its copies also drive the lane's ready and valid pins. The run flags reset
+# to 1, so their flops hold the inverse, and a flop's output reads as "stopped".
 
 set eco_gates {
-    lane0_found     nor2  {A _112220_ B net2879 Y new:lane0_found}
+    lane0_run       buf   {A near:_000020_ X new:lane0_stopped}
+    lane0_found     nor2  {A near:_112220_ B new:lane0_stopped Y new:lane0_found}
     lane0_seen      flop  {D new:lane0_found RESET_B tree:_002845_ Q_N new:lane0_seen_n}
-    lane1_found     nor2  {A _112719_ B _000832_ Y new:lane1_found}
+    lane1_run       buf   {A near:_000021_ X new:lane1_stopped}
+    lane1_found     nor2  {A near:_112719_ B new:lane1_stopped Y new:lane1_found}
     lane1_seen      flop  {D new:lane1_found RESET_B tree:_002845_ Q_N new:lane1_seen_n}
 
     write2          nor2  {A _063826_ B tree:_072991_ Y new:write2}
@@ -29,19 +34,19 @@ set eco_gates {
     enable4         flop  {D new:enable4_next RESET_B tree:_002845_ Q new:enable4}
 
     read3_enable_n  nand2 {A new:enable3 B net9016 Y new:read3_enable_n}
-    read3_kept_n    nand2 {A _064137_ B new:read3_enable_n Y new:read3_kept_n}
+    read3_kept_n    nand2 {A near:_064137_ B new:read3_enable_n Y new:read3_kept_n}
     read3_term      aoi21 {A1 new:status3 A2 net23276 B1 new:read3_kept_n Y new:read3_term}
     read4_status_n  nand2 {A new:status4 B net23276 Y new:read4_status_n}
     read4_enable_n  nand2 {A new:enable4 B net9016 Y new:read4_enable_n}
     read4_any       nand2 {A new:read4_status_n B new:read4_enable_n Y new:read4_any}
-    read4_kept_n    inv   {A _064797_ Y new:read4_kept_n}
+    read4_kept_n    inv   {A near:_064797_ Y new:read4_kept_n}
     read4_term      aoi21 {A1 new:read4_any A2 net8299 B1 new:read4_kept_n Y new:read4_term}
 
     irq4_n          nand2 {A new:status4 B new:enable4 Y new:irq4_n}
-    irq_kept_n      nand2 {A _051002_ B new:irq4_n Y new:irq_kept_n}
+    irq_kept_n      nand2 {A near:_051002_ B new:irq4_n Y new:irq_kept_n}
     irq_term        aoi21 {A1 new:status3 A2 new:enable3 B1 new:irq_kept_n Y new:irq_term}
 
-    id1_kept_n      nand2 {A _064123_ B _064104_ Y new:id1_kept_n}
+    id1_kept_n      nand2 {A near:_064123_ B _064104_ Y new:id1_kept_n}
     id1_term        inv   {A new:id1_kept_n Y new:id1_term}
 }
 

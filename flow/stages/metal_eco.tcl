@@ -40,3 +40,15 @@ timing_summary $eco_name {slow fast}
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SLACK OF THE CHANGE
+# The worst setup and hold slack over the corners through the driver of each net that
+# the change made.
+foreach net [lsort [lmap net [$block getNets] { if {![string match ${eco_name}_* [$net getName]]} continue; $net getName }]] {
+    foreach iterm [[$block findNet $net] getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        puts [format "metal_eco: %-28s setup %7.3f ns  hold %7.3f ns" $net \
+                  [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+}

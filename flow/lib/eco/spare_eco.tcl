@@ -5,7 +5,9 @@
 # changed lose their wires for the router. A net of a gate is a base net by name, a new
 # net (new:NAME), or a tie (high or low). A gate that reads a base net reads the nearest
 # copy of it behind buffers or inverter pairs that still has room for a load. A net given
-# as tree:NAME, such as a reset, does not draw the gate towards its driver.
+# as tree:NAME, such as a reset, does not draw the gate towards its driver, and one given
+# as near:NAME draws it eight times as hard, to keep a long wire off a net that has little
+# slack or drives a pin.
 
 # Free spares by master, with their centres in DBU. A spare is free while every input
 # but the clock and scan pins sits on a tie net of the spare clusters.
@@ -162,6 +164,7 @@ proc spare_eco_best {free options points} {
 # ties}. Returns the nets whose pins changed, and prints each gate's spare and place.
 proc spare_eco_apply {block gates rewires functions fixed_pins fanout prefix} {
     set dbu [$block getDbUnitsPerMicron]
+    set near_weight 8
     set free [spare_eco_free $block $fixed_pins]
 
     # Anchors
@@ -178,9 +181,14 @@ proc spare_eco_apply {block gates rewires functions fixed_pins fanout prefix} {
         set points {}
         foreach {pin net} $pins {
             if {[string match new:* $net] || [string match tree:* $net] || $net in {high low}} continue
+            set weight 1
+            if {[string match near:* $net]} {
+                set weight $near_weight
+                set net [string range $net 5 end]
+            }
             set base [$block findNet $net]
             if {$base eq "NULL"} { error "spare_eco: no net $net for $name/$pin" }
-            lappend points [spare_eco_driver_point $base]
+            for {set count 0} {$count < $weight} {incr count} { lappend points [spare_eco_driver_point $base] }
         }
         foreach rewire $rewires {
             lassign $rewire inst_name pin net
@@ -329,6 +337,8 @@ proc spare_eco_connect {block gates chosen resolved fanout touched_name} {
                 set target [dict get $resolved $net]
             } elseif {[string match new:* $net]} {
                 error "spare_eco: $name/$pin reads $net, which no gate drives"
+            } elseif {[string match near:* $net]} {
+                set target [spare_eco_nearest_copy [spare_eco_find_net $block [string range $net 5 end]] $point $fanout]
             } elseif {[string match tree:* $net]} {
                 set target [spare_eco_nearest_copy [spare_eco_find_net $block [string range $net 5 end]] $point $fanout]
             } else {
