@@ -70,3 +70,45 @@ mutant-invariants-bad:
 	@PROOF_ENGINE='bmc3 -F 2000' $(call REQUEST_PROOF,request_short,zero,$(MUTANT_DIR)/request_short/harness.sv); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: request invariant with short resets, exit $$status and no trace"; exit 1; fi
 	@echo "mutant-invariants-bad: both invariants fail where they should"
+
+# IRQ BITS WITH ONE LANE
+# The register file built with LANES = 1 must hold IRQ_STATUS[4] and IRQ_ENABLE[4] at 0 from
+# reset, and answer reads of 0x8 and 0xC with bit 4 low, whatever its inputs do. Property
+# directed reachability proves it on control_regs alone, with every register free at the start.
+# The bad case builds the same harness with two lanes, where lane 1 sets the bit, so it must end
+# in a trace. IRQ_RTL_DIR names the RTL folder, since the revised RTL may stand in a patched copy.
+IRQ_RTL_DIR ?= rtl
+IRQ_DIR := build/formal
+IRQ_PROBES := irq_status irq_enable core_address core_write
+
+IRQ_PROOF = work=$(IRQ_DIR)/$(2); mkdir -p $$work; \
+    printf '%s\n' \
+        'read_verilog -sv $(IRQ_RTL_DIR)/control_regs.v' \
+        'hierarchy -top control_regs -chparam LANES $(1)' \
+        'proc; opt_clean' \
+        'expose $(addprefix control_regs/w:,$(IRQ_PROBES))' \
+        'rename control_regs cut' \
+        'read_verilog -sv -formal tests/formal/irq_lanes1_harness.sv' \
+        'hierarchy -top irq_lanes1_harness; proc; flatten; opt_clean' \
+        'async2sync; opt_clean; setundef -undriven -anyseq; opt -fast; techmap; opt -fast; dffunmap; setundef -anyseq; aigmap; opt_clean' \
+        "write_aiger -zinit -miter -map $$work/property.aim $$work/property.aig" > $$work/property.ys; \
+    rm -f $$work/property.aig $$work/pdr.log; \
+    TMPDIR=/tmp yosys -q -l $$work/property.log -s $$work/property.ys > /dev/null 2>&1 \
+        && TMPDIR=/tmp timeout 600 yosys-abc -c "read_aiger $$work/property.aig; strash; pdr -v; write_cex -a $$work/property.cex" \
+        > $$work/pdr.log 2>&1; \
+    if [ ! -s $$work/property.aig ]; then verdict="no model, see $$work/property.log"; \
+    elif grep -q 'Property proved' $$work/pdr.log; then verdict=proved; \
+    elif grep -q 'was asserted in frame' $$work/pdr.log; then verdict="trace, $$(grep -o 'asserted in frame [0-9]*' $$work/pdr.log)"; \
+    else verdict="undecided, see $$work/pdr.log"; fi
+
+.PHONY: irq-lanes1 irq-lanes1-bad
+
+irq-lanes1:
+	@$(call IRQ_PROOF,1,irq_lanes1); \
+	if [ "$$verdict" != proved ]; then echo "irq-lanes1: FAIL, LANES = 1 on $(IRQ_RTL_DIR): $$verdict"; exit 1; fi; \
+	echo "irq-lanes1: PASS, LANES = 1 on $(IRQ_RTL_DIR) holds bit 4 at 0 (proved)"
+
+irq-lanes1-bad:
+	@$(call IRQ_PROOF,2,irq_lanes2); \
+	case "$$verdict" in trace*) ;; *) echo "irq-lanes1-bad: FAIL, LANES = 2 on $(IRQ_RTL_DIR) gave no trace: $$verdict"; exit 1;; esac; \
+	echo "irq-lanes1-bad: PASS, LANES = 2 on $(IRQ_RTL_DIR) sets bit 4 ($$verdict)"
