@@ -718,3 +718,23 @@ frozen core to 63.05% at the floorplan.
   horizontal straps (which also cross the SRAMs' Metal4 supply pins) and
   TopMetal1 vertical straps, which carry the supply pins. TopMetal2 stays with
   the chip.
+
+Revision 2
+----------
+
+Revision 2 (release 1.2) is a change in metal only on release 1.1, made on the
+spare cells from a patched copy of this RTL (``eco/eco1``). It adds a null
+found per lane to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and the ID 0x4F530002
+(Interface, Revision 2: null found per lane).
+
+* ``lane_null`` brings out its end-of-null decision (``null_found``), the
+  block end that reloads the frame position, live or in the shadow. It is
+  combinational and on the lane's gated clock.
+* ``control_regs`` takes each lane's decision into a flop of its own on the
+  free-running ``clk`` (``laneN_null_seen``), gated by the lane's run flag.
+  The flop sets ``IRQ_STATUS[3 + N]`` on the next edge, so the bit is set two
+  cycles after the decision. A set and a clear on the same edge leave the bit
+  set.
+* ``core_irq`` takes bits 3 and 4 of ``IRQ_STATUS & IRQ_ENABLE`` as it takes
+  bits 0 to 2.
+* With LANES = 1, bit 4 of both registers is a constant 0.

@@ -20,9 +20,10 @@ ECO_SOURCES := $(sort $(wildcard rtl/* model/* tb/*)) design.json
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TESTS = $(call DESIGN_FIELD,[run[1:] for run in d["bench"]["plusargs"]])
 ECO_STATUS := $(ECO_CHECKS_DIR)/signoff.status
-ECO_OVERRIDES := FINISH_DIR=$(ECO_FINISH_DIR) RESULTS_DIR=$(ECO_ROOT) VIEWS_DIR=$(ECO_ROOT)/views \
+ECO_OVERRIDES = FINISH_DIR=$(ECO_FINISH_DIR) RESULTS_DIR=$(ECO_ROOT) VIEWS_DIR=$(ECO_ROOT)/views \
     COMMITTED_VIEWS_DIR=views/$(ECO) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LIMITS=signoff/$(DESIGN)_$(ECO).limits.toml DESIGN_JSON=$(ECO_DESIGN)
+    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LIMITS=signoff/$(DESIGN)_$(ECO).limits.toml DESIGN_JSON=$(ECO_DESIGN) \
+    $(ECO_CHECK_SETTINGS)
 
 .PHONY: eco-source eco-synth eco-bench eco-layout eco-views-models eco-views-update eco-signoff eco-picture
 

@@ -94,3 +94,5 @@ SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correl
 ECO := eco1
 ECO_SIGNOFF_CHECKS := eco-bench scan-shift scan-shift-bad views views-check views-check-bad views-timing \
     irq-lanes1 irq-lanes1-bad
+# The block's own checks of the change read its RTL from the patched copy.
+ECO_CHECK_SETTINGS = IRQ_RTL_DIR=$(ECO_SRC)/rtl
