@@ -279,6 +279,58 @@ includes, the stage scripts and ``flow/lib/`` name no object of a block, and
 are meant to stay as they are. The exceptions we know of are listed under
 Open points.
 
+Changes in metal only
+---------------------
+
+A change after an all-layer release is made on that release's routed
+database, on its spare cells, so that no cell is added, removed or moved. The
+block's ``block.mk`` names the change (``ECO``), and its files are:
+
+* ``eco/<ECO>/*.patch``: the RTL, model and bench changes, for ``patch -p1``
+  on a copy of ``rtl/``, ``model/`` and ``tb/``. The frozen sources stay as
+  they are, so the release still builds from them.
+* ``flow/<block>/<ECO>.tcl``: the change as gates (``eco_gates``: a name, a
+  function and the pins' nets) and base pins moved onto new nets
+  (``eco_rewires``). A net is a base net by its name in the release's routed
+  netlist, a new net (``new:NAME``), a tie (``high``, ``low``), a base net that
+  does not draw the gate towards its driver (``tree:NAME``, for a reset), or
+  one that draws it eight times as hard (``near:NAME``, for a net with little
+  slack or one that drives a pin).
+* ``flow/<block>/spares.tcl``: the spare masters that serve each function,
+  with the pins that a substitute ties (a NAND2 from an O21AI, say).
+* ``signoff/<block>_<ECO>.toml``: the change's own sign-off configuration,
+  with a ``[frozen]`` table that starts from the release's routed DEF of the
+  same run.
+
+``flow/stages/metal_eco.tcl`` reads the release's routed database, maps each
+gate onto the free spare nearest its anchors (``flow/lib/eco/spare_eco.tcl``),
+moves it while a move shortens its wires, connects it, and routes again only
+the nets whose pins changed (incremental global route and the router). It
+writes the finish folder's files under ``build/<block>_<ECO>`` and prints the
+slack through every new net. The library sits in ``flow/lib/eco/`` so that
+the release's stages, which source ``flow/lib/*.tcl``, keep their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``eco-source``, ``eco-synth``, ``eco-bench``
+     - the patched copy, its reference netlist, and every bench run on it
+   * - ``eco-layout``
+     - builds the release, checks its routed DEF against ``BASE_DIGEST``, then
+       runs the change's stage
+   * - ``eco-views-models``, ``eco-views-update``, ``eco-views-compare``
+     - the change's abstract and models, their committed copies in
+       ``views/<ECO>``, and the largest change against the release's models
+   * - ``eco-picture``
+     - the cells around the change, its new nets and the spares in use
+   * - ``eco-signoff``
+     - the digest check, the change's stage and synthesis, its views, its
+       sign-off and then ``ECO_SIGNOFF_CHECKS`` with the change's folders in
+       place of the release's. ``make signoff`` runs it after the release's
+       own sign-off.
+
 Margins
 -------
 

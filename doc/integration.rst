@@ -646,3 +646,37 @@ and on nothing beyond the built models' own failures at ``scan_in[6]``.
 Not covered are the shift mode, the clock pins' own arcs beyond their effect
 on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
 loads other than 15 fF.
+
+Views of revision 2
+-------------------
+
+Revision 2 (release 1.2) changes metal only, so the chip keeps the outline,
+the pins and the supply straps of release 1.1. Its views are built by
+``make eco-views-models`` from the changed database, and its own sign-off
+configuration holds the committed copies in ``views/eco1/`` equal to them.
+``make eco-views-compare`` gives the largest change of any timing table from
+release 1.1's models to revision 2's, at the first model's grid points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision 2 against release 1.1
+   * - abstract LEF
+     - unchanged, byte for byte
+   * - Liberty, slow_1p08V_125C
+     - changed, by up to 0.131 ns (``chan1_ready`` clock-to-output, falling)
+   * - Liberty, typ_1p20V_25C
+     - changed, by up to 0.075 ns (``chan1_ready``)
+   * - Liberty, fast_1p32V_m40C
+     - changed, by up to 0.042 ns (``chan0_ready``)
+   * - GDS, netlists, SPEF
+     - changed: new wires on Metal1 to Metal5 and the spare cells in use.
+       TopMetal1 and every cell place are those of release 1.1.
+   * - constraints
+     - unchanged
+
+The run flags of both lanes now also feed a spare buffer each, whose wire
+moves the ``chanN_ready`` and ``symN_valid`` clock-to-output arcs by up to these
+amounts. Every other arc moves by less. A chip top timed with release 1.1's
+models should be timed again with revision 2's.

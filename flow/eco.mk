@@ -25,7 +25,8 @@ ECO_OVERRIDES = FINISH_DIR=$(ECO_FINISH_DIR) RESULTS_DIR=$(ECO_ROOT) VIEWS_DIR=$
     SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LIMITS=signoff/$(DESIGN)_$(ECO).limits.toml DESIGN_JSON=$(ECO_DESIGN) \
     $(ECO_CHECK_SETTINGS)
 
-.PHONY: eco-source eco-synth eco-bench eco-layout eco-views-models eco-views-update eco-signoff eco-picture
+.PHONY: eco-source eco-synth eco-bench eco-layout eco-views-models eco-views-update eco-signoff eco-picture \
+    eco-views-compare
 
 # SOURCES
 # The copy's design.json names the copy's files, so that sign-off and the bench read them.
@@ -125,3 +126,13 @@ eco-picture:
 	    PICTURE_MARKS=$(ECO_ROOT)/picture.draw PICTURE_NETS=$(ECO) $(OPENROAD_RUN) flow/$(DESIGN)/picture_eco.tcl
 	magick $(ECO_PICTURE) -fill none -stroke yellow -strokewidth 1 -draw "$$(grep '^line' $(ECO_ROOT)/picture.draw)" \
 	    -stroke white -strokewidth 2 -draw "$$(grep '^rectangle' $(ECO_ROOT)/picture.draw)" -colors 64 $(ECO_PICTURE)
+
+# VIEWS AGAINST THE RELEASE'S
+# The largest change of any timing table of each corner's model, from the release's
+# committed model to the change's built one. An arc in one model only fails.
+eco-views-compare:
+	@for corner in $(CORNERS); do \
+	    echo "$$corner:"; \
+	    python3 scripts/compare_models.py views/$(DESIGN)_$$corner.lib $(ECO_ROOT)/views/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@cmp -s views/$(DESIGN).lef $(ECO_ROOT)/views/$(DESIGN).lef && echo "abstract: unchanged" || echo "abstract: changed"
