@@ -162,6 +162,11 @@ endif
 CI_OUT := build/signoff/ci
 CI_TIMES := $(CI_OUT)/times.txt
 CI_PARTS := ci-function ci-early ci-floorplan ci-layout ci-equivalence
+# A change in metal only adds its bench on the patched copy, the digest check of the
+# routed base and the change's stage.
+ifdef ECO
+CI_PARTS += ci-eco
+endif
 CI_START = mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/$@.start
 CI_STOP = end=$$(date +%s); start=$$(cat $(CI_OUT)/$@.start); \
     echo "$@: $$((end - start)) s$(if $(CI_ORIGIN), from $$((start - $(CI_ORIGIN))) to $$((end - $(CI_ORIGIN))) s)" >> $(CI_TIMES)
@@ -173,11 +178,11 @@ CI_BUILT := -o $(TECH_DIR)/tech.tcl -o $(FLOORPLAN_DEF) -o $(PLACED_DEF)
 
 .PHONY: ci ci-place ci-finish $(CI_PARTS)
 
-# Six job slots let every part start as soon as its input exists.
+# Seven job slots let every part start as soon as its input exists.
 ci:
 	@mkdir -p $(CI_OUT) && rm -f $(CI_TIMES)
 	@$(CI_START)
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) CI_ORIGIN=$$(cat $(CI_OUT)/ci.start) -j 6 -k --output-sync=target $(CI_PARTS)
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) CI_ORIGIN=$$(cat $(CI_OUT)/ci.start) -j 7 -k --output-sync=target $(CI_PARTS)
 	@$(CI_STOP)
 	@cat $(CI_TIMES)
 
@@ -213,6 +218,14 @@ ci-floorplan: ci-place
 ci-layout: ci-finish
 	@$(CI_START)
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack -j $(CI_THREADS) --out $(CI_OUT)/layout
+	@$(CI_STOP)
+
+# THE CHANGE IN METAL ONLY
+ci-eco: ci-finish
+	@$(CI_START)
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory check-base-digest
+	$(MAKE) --no-print-directory $(ECO_DB)
 	@$(CI_STOP)
 
 # The routed netlist is proved through the synthesized netlist that the layout started from.
