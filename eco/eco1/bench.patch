@@ -117,7 +117,7 @@ index ce6fe47..3ee6d33 100644
      if (current.list.size() > candidates_peak)
        candidates_peak = current.list.size();
 diff --git a/tb/outhaul_tb.sv b/tb/outhaul_tb.sv
-index 1e38925..9ca4a29 100644
+index 1e38925..a625ca9 100644
 --- a/tb/outhaul_tb.sv
 +++ b/tb/outhaul_tb.sv
 @@ -171,9 +171,10 @@ module outhaul_tb;
@@ -214,7 +214,7 @@ index 1e38925..9ca4a29 100644
    endtask
  
    // LANES
-@@ -1370,6 +1387,378 @@ module outhaul_tb;
+@@ -1370,6 +1387,381 @@ module outhaul_tb;
               null_index[0][5], null_index[1][12]);
      check_lane_counters("after the null test");
      report_latency();
@@ -512,9 +512,12 @@ index 1e38925..9ca4a29 100644
 +                                                                  lane, IRQ_LANE0_NULL + lane));
 +      $display("cycle %0d: lane %0d: the null takes NULL_CFG written up to %0d cycles and keeps its bit against a clear written up to %0d cycles after input 127",
 +               cycle, lane, align_last[lane], clear_last[lane]);
-+      if (clear_last[lane] != align_last[lane] + 2)
-+        report($sformatf("lane %0d: a clear accepted %0d cycles after input 127 meets the null's setting edge, but the bit %s",
-+                         lane, align_last[lane] + 2, clear_last[lane] > align_last[lane] + 2 ? "was set later" : "was cleared"));
++      if (clear_last[lane] < align_last[lane] + 2)
++        report($sformatf("lane %0d: a clear accepted %0d cycles after input 127 meets the null's setting edge, but cleared the bit",
++                         lane, align_last[lane] + 2));
++      else if (clear_last[lane] > align_last[lane] + 2)
++        report($sformatf("lane %0d: the null's bit was set after a clear accepted %0d cycles after input 127, later than its setting edge",
++                         lane, clear_last[lane]));
 +    end
 +    irq_write_status(32'h18);
 +    irq_expected.reset();
@@ -593,7 +596,7 @@ index 1e38925..9ca4a29 100644
    endtask
  
    // PHASE REFERENCE
-@@ -1821,7 +2210,7 @@ module outhaul_tb;
+@@ -1821,7 +2213,7 @@ module outhaul_tb;
  
    task automatic check_configuration(string note);
      reg_expect(ADDR_CTRL, ctrl_value, 32'hFFFFFFFF, note);
@@ -602,7 +605,7 @@ index 1e38925..9ca4a29 100644
      reg_expect(ADDR_NULL_CFG, null_cfg_value, 32'h0FFFFFFF, note);
      reg_expect(ADDR_CIR_CFG, cir_cfg_value, 32'h000FFFFF, note);
      reg_expect(ADDR_PI_KP, pi_kp_value, 32'h0000FFFF, note);
-@@ -2217,7 +2606,7 @@ module outhaul_tb;
+@@ -2217,7 +2609,7 @@ module outhaul_tb;
    task automatic test_registers();
      bit [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
      bit [15:0] rw_address [6] = '{ADDR_CTRL, ADDR_IRQ_ENABLE, ADDR_NULL_CFG, ADDR_CIR_CFG, ADDR_PI_KP, ADDR_PI_KI};
@@ -611,7 +614,7 @@ index 1e38925..9ca4a29 100644
      bit [31:0] rw_reset [6];
      bit [31:0] steps [8] = '{32'h00000000, 32'hFFFFFFFF, 32'h7F000000, 32'h81000000, 32'h7EFFFFFF, 32'h81000001,
                               32'h80ABCDEF, 32'h7F123456};
-@@ -2268,6 +2657,9 @@ module outhaul_tb;
+@@ -2268,6 +2660,9 @@ module outhaul_tb;
        end
        reg_write(rw_address[n], rw_reset[n]);
      end
@@ -621,7 +624,7 @@ index 1e38925..9ca4a29 100644
  
      // STEP clamping, and a value of its own in every STEP and FREQ
      foreach (steps[n]) begin
-@@ -2365,6 +2757,12 @@ module outhaul_tb;
+@@ -2365,6 +2760,12 @@ module outhaul_tb;
      wait_cycles(8);
      if (axi_irq !== 0) report("axi_irq high after every IRQ_STATUS bit was cleared");
      reg_expect(ADDR_IRQ_STATUS, 0, 32'hFFFFFFFF, "after clearing");
@@ -634,7 +637,7 @@ index 1e38925..9ca4a29 100644
      reg_expect(ADDR_PRS_DROP, 1, 32'hFFFFFFFF, "PRS_DROP");
      reg_expect(ADDR_CIR_DROP, 1, 32'hFFFFFFFF, "CIR_DROP");
  
-@@ -2715,6 +3113,7 @@ module outhaul_tb;
+@@ -2715,6 +3116,7 @@ module outhaul_tb;
          output_count[lane][tag] = 0;
          null_found[lane][tag] = 0;
          null_index[lane][tag] = -1;
@@ -642,7 +645,7 @@ index 1e38925..9ca4a29 100644
          deferred[lane][tag] = 0;
          deferred_step[lane][tag] = 0;
          quiet_until[lane][tag] = 0;
-@@ -2737,6 +3136,12 @@ module outhaul_tb;
+@@ -2737,6 +3139,12 @@ module outhaul_tb;
      end
      axi_ready_delay = -1;
      axi_ready_seen = 0;
