@@ -335,8 +335,9 @@ LR-1 needs is in release 1.1.
        reset and every 96 ms in an ensemble with no null, since the markers
        run freely until a null is found.
      - The interrupt is set by the null detector's end-of-null event.
-     - Bench ``null`` of revision 2, with free-running markers and no null
-       found, and the set, clear and meeting cases (see RV-1 and RV-4 below).
+     - Revision 2's bench: ``workload`` with free-running markers and no null
+       found, and ``null`` with the set, clear and meeting cases (RV-1 and RV-3
+       below).
 
 Revision 2: null found per lane
 -------------------------------
@@ -366,21 +367,25 @@ change itself.
        once a frame in an ensemble with no signal (LR-4).
      - The bit is set by the detector's end-of-null decision, the event that
        sets the frame position, live or in the shadow.
-     - Bench ``null``: free-running markers with no null found keep both bits
-       clear while ``symN_frame`` comes.
+     - Bench ``workload``: ``symN_frame`` comes 19 times on each lane with no
+       null found, and both bits stay clear in every read.
    * - RV-2
      - serious
      - A stopped lane holds its registers, so a decision that was true when
        its clock stopped stays true and would set the bit in every cycle.
      - The decision is gated by the lane's run flag, as every other event.
-     - Bench ``null``: no bit from a lane stopped by ``CTRL``.
+     - Bench ``null``: both lanes stopped by ``CTRL`` at five offsets around a
+       null's closing cycle. Each null counts once, and a bit cleared during
+       the stop stays clear.
    * - RV-3
      - moderate
      - A write of 1 that clears the bit in the cycle of a new event would lose
        that event.
      - The event wins: the bit stays set.
-     - Bench ``null``: the meeting case, and each bit set and cleared in
-       either order.
+     - Bench ``null``: each bit set and cleared in either order, a write of 0
+       that leaves it, and the meeting case. The ports do not show the edge on
+       which a block closes, so the bench finds it through ``NULL_CFG`` and
+       rests on that register reaching the detector with no flop between.
    * - RV-4
      - moderate
      - With LANES = 1 a bit 4 with no lane behind it could be written and

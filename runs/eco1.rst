@@ -1,0 +1,239 @@
+ECO 1: null found per lane, in metal only
+=========================================
+
+Revision 2 adds ``IRQ_STATUS[3]`` and ``[4]`` (a null found by lane 0 or 1),
+their enables and the ID 0x4F530002 to release 1.1 (commit a0dad7d). The RTL,
+model and bench changes are patches in ``eco/eco1``, which make applies to a
+copy in ``build/outhaul_sync_eco1/src``. Synthesis of the copy gives the
+reference netlist, and the bench runs on the copy (``make eco-bench``). The
+layout change is the stage ``flow/stages/metal_eco.tcl`` on release 1.1's
+routed database. It sources the block's change, ``flow/outhaul_sync/eco1.tcl``,
+and the library step ``flow/lib/eco/spare_eco.tcl`` that maps it onto free
+spares. Before the stage runs, make checks the rebuilt base against the
+committed digest of release 1.1's routed DEF.
+
+Mapping
+-------
+
+The change was written by hand as 33 gates on the reference netlist's
+function, each reading base nets by their names in release 1.1's routed
+netlist, and five base pins moved onto the new nets. Each gate takes the free
+spare nearest its anchors (the drivers of the base nets it reads and the base
+pins it comes to drive), and each is then moved while a move shortens its
+wires. A gate that reads a base net reads the nearest copy of it behind
+buffers with room for a load. The router then routes only the nets whose pins
+changed: of the 82 nets that the change touched, the 51 that had wires lost
+them and the 31 new ones had none. Sign-off's frozen check counts 86 nets
+rerouted, since the router also moved a few neighbours.
+
+Three trials on the way each failed one way:
+
+* The first mapping loaded the word-2 write strobe, which had 0.44 ns of slack
+  in the base, with a long wire and three gates. ``IRQ_STATUS[1]`` fell to
+  0.19 ns and the new bit missed by 1.109 ns at the stage's extraction. Each
+  new bit now decodes its own strobe from the word decode and the register
+  write, and reaches its flop through one mux.
+* Sign-off's ``equiv`` on the second mapping failed at ``bridge_read_data[3]``,
+  ``[4]`` and ``core_irq``, with the null-found flops and bits 3 and 4 left
+  without a partner. The run flags reset to 1, so their flops hold the
+  inverse, and the mapping had gated each lane's decision with "stopped". With
+  the flops read as "stopped", ``equiv`` passed (6 of 6).
+* The models of the second mapping moved ``chan0_ready`` and ``sym0_valid``
+  clock-to-output by up to 0.36 ns, since long wires hung on the run flag's
+  copies that drive those pins. The flag now crosses to each lane through a
+  spare buffer, and the models move by up to 0.13 ns (Integration notes,
+  Views of revision 2).
+
+Spare cells used
+----------------
+
+33 of the 1,596 spares, in 9 of the 84 clusters: 9 NAND2, 4 O21AI (as NAND2
+with A2 tied low, or as O21AI), 7 A21OI (as NOR2 with A2 tied high, or as
+A21OI), 1 NOR2, 4 MUX2, 2 BUF and 6 of the 168 reset scan flops. No kind ran
+short. The flops keep their clock and scan pins, so the chains and the clock
+tree are those of release 1.1, and ``make scan-shift`` passes on the changed
+netlist. Places are the spare's centre in um, from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - function
+     - spare
+     - place (x, y)
+   * - lane0_run
+     - buf
+     - ``spare_52_sg13g2_buf_2_0``
+     - 2199.6, 1045.2
+   * - lane0_found
+     - nor2
+     - ``spare_49_sg13g2_a21oi_1_0``
+     - 1497.4, 1045.2
+   * - lane0_seen
+     - flop
+     - ``spare_49_sg13g2_sdfrbp_1_0``
+     - 1496.6, 1041.4
+   * - lane1_run
+     - buf
+     - ``spare_51_sg13g2_buf_2_1``
+     - 1972.1, 1045.2
+   * - lane1_found
+     - nor2
+     - ``spare_28_sg13g2_a21oi_1_0``
+     - 1247.3, 584.0
+   * - lane1_seen
+     - flop
+     - ``spare_38_sg13g2_sdfrbp_1_0``
+     - 1266.7, 810.8
+   * - write2
+     - nor2
+     - ``spare_50_sg13g2_a21oi_1_0``
+     - 1727.3, 1045.2
+   * - write3
+     - nor2
+     - ``spare_39_sg13g2_a21oi_1_0``
+     - 2187.1, 814.6
+   * - status3_set
+     - nand2
+     - ``spare_49_sg13g2_nand2_1_0``
+     - 1501.9, 1045.2
+   * - status3_clear
+     - oai21
+     - ``spare_49_sg13g2_o21ai_1_0``
+     - 1499.8, 1045.2
+   * - status3_next
+     - mux2
+     - ``spare_49_sg13g2_mux2_1_0``
+     - 1489.9, 1045.2
+   * - status3
+     - flop
+     - ``spare_49_sg13g2_sdfrbp_1_1``
+     - 1514.9, 1041.4
+   * - status4_set
+     - nand2
+     - ``spare_38_sg13g2_nand2_1_0``
+     - 1272.0, 814.6
+   * - status4_clear
+     - oai21
+     - ``spare_38_sg13g2_o21ai_1_0``
+     - 1269.8, 814.6
+   * - status4_next
+     - mux2
+     - ``spare_50_sg13g2_mux2_1_0``
+     - 1719.8, 1045.2
+   * - status4
+     - flop
+     - ``spare_50_sg13g2_sdfrbp_1_0``
+     - 1726.6, 1041.4
+   * - enable3_next
+     - mux2
+     - ``spare_39_sg13g2_mux2_1_0``
+     - 2179.7, 814.6
+   * - enable3
+     - flop
+     - ``spare_39_sg13g2_sdfrbp_1_0``
+     - 2186.4, 810.8
+   * - enable4_next
+     - mux2
+     - ``spare_52_sg13g2_mux2_1_0``
+     - 2179.7, 1045.2
+   * - enable4
+     - flop
+     - ``spare_52_sg13g2_sdfrbp_1_0``
+     - 2186.4, 1041.4
+   * - read3_enable_n
+     - nand2
+     - ``spare_39_sg13g2_o21ai_1_0``
+     - 2189.5, 814.6
+   * - read3_kept_n
+     - nand2
+     - ``spare_52_sg13g2_o21ai_1_0``
+     - 2189.5, 1045.2
+   * - read3_term
+     - aoi21
+     - ``spare_52_sg13g2_a21oi_1_0``
+     - 2187.1, 1045.2
+   * - read4_status_n
+     - nand2
+     - ``spare_51_sg13g2_nand2_1_0``
+     - 1961.8, 1045.2
+   * - read4_enable_n
+     - nand2
+     - ``spare_52_sg13g2_nand2_1_0``
+     - 2191.7, 1045.2
+   * - read4_any
+     - nand2
+     - ``spare_52_sg13g2_nand2_1_1``
+     - 2193.6, 1045.2
+   * - read4_kept_n
+     - inv
+     - ``spare_29_sg13g2_nand2_1_0``
+     - 2191.7, 584.0
+   * - read4_term
+     - aoi21
+     - ``spare_29_sg13g2_a21oi_1_0``
+     - 2187.1, 584.0
+   * - irq4_n
+     - nand2
+     - ``spare_51_sg13g2_nand2_1_1``
+     - 1963.7, 1045.2
+   * - irq_kept_n
+     - nand2
+     - ``spare_39_sg13g2_nand2_1_0``
+     - 2191.7, 814.6
+   * - irq_term
+     - aoi21
+     - ``spare_40_sg13g2_a21oi_1_0``
+     - 2417.5, 814.6
+   * - id1_kept_n
+     - nand2
+     - ``spare_39_sg13g2_nand2_1_1``
+     - 2193.6, 814.6
+   * - id1_term
+     - inv
+     - ``spare_39_sg13g2_nor2_1_0``
+     - 2195.5, 814.6
+
+The picture ``doc/outhaul_sync_eco1.png`` (``make eco-picture``) shows the
+cells around the change, its new nets as lines from driver to loads, and the
+spares in use.
+
+Bench and proofs of revision 2
+------------------------------
+
+The tests were written from the interface note's section on revision 2 into
+the existing runs, since the bench has its twelve runs already.
+
+* ``null`` (32,811 to 49,856 cycles): one tag of each lane gets 256-sample
+  chunks with a dip, so each chunk after the first ends one null. Bits 3 and
+  4 are set in either order and cleared one by one, a write of 0 leaves them,
+  ``axi_irq`` follows each enable alone, both and neither, both lanes are
+  stopped in ``CTRL`` at five offsets around a closing cycle, and a core
+  reset clears both bits.
+* The meeting case in ``null``: a ``NULL_CFG`` write swept from -6 to +20
+  cycles after the closing input shows the last offset whose align the null
+  takes (+6). A clearing write swept next must keep the bit up to exactly two
+  cycles later (+8), the setting edge. This rests on ``NULL_CFG`` reaching the
+  detector with no flop between and on both writes taking effect on the same
+  edge after acceptance, which the RTL has and the interface note does not
+  promise.
+* ``workload``: no null bit in any read, the model finds no null, and
+  ``symN_frame`` comes 19 times on each lane.
+* ``registers``: ``IRQ_ENABLE`` reads back five bits, a write of ones to
+  ``IRQ_STATUS`` sets nothing, and the ID is read as the model's.
+* ``make irq-lanes1`` proves on ``control_regs`` with LANES = 1 that bit 4 of
+  both registers stays 0 and reads 0. Its bad case (LANES = 2) ends in a trace
+  at frame 11. On release 1.1's RTL, whose registers have three bits, the
+  proof passes with nothing to prove, so it is run only on the patched copy.
+
+Each new test was seen to fail once on a copy of the RTL with one fault:
+bit 3 never set, a clear winning at the meeting, the ID of revision 1, enable
+3 or 4 ignored, the lanes swapped, the bits not gated by the run flag, a write
+of 0 clearing, a null found at every loud block end, ``IRQ_ENABLE[4]`` not
+writable, and bits kept through a core reset. None of these copies was
+committed.
+
+Figures
+-------
+
+RESULTS_PLACEHOLDER
