@@ -24,7 +24,27 @@ wires. A gate that reads a base net reads the nearest copy of it behind
 buffers with room for a load. The router then routes only the nets whose pins
 changed: of the 82 nets that the change touched, the 51 that had wires lost
 them and the 31 new ones had none. Sign-off's frozen check counts 86 nets
-rerouted, since the router also moved a few neighbours.
+rerouted, since the router also moved a few neighbours. The base nets routed
+again are the logic nets that gained or lost a pin, the scan nets on the Q of
+the spare flops in use, and the tie nets of the clusters in use::
+
+    _000020_ _000021_ _000671_ _051002_ _063826_ _064096_ _064104_ _064123_ 
+    _064137_ _064797_ _112220_ _112719_ net12131 net12212 net16261 net19946 
+    net23276 net24559 net24560 net2980 net8299 net9016 
+    scan_net_spare_39_sg13g2_sdfrbp_1_0 scan_net_spare_49_sg13g2_sdfrbp_1_1 
+    scan_net_spare_50_sg13g2_sdfrbp_1_0 scan_net_spare_52_sg13g2_sdfrbp_1_0 
+    spare_28_high_net_0 spare_28_low_net_1 spare_29_high_net_0 
+    spare_29_low_net_1 spare_29_low_net_2 spare_38_high_net_0 
+    spare_38_low_net_0 spare_38_low_net_1 spare_38_low_net_2 
+    spare_39_high_net_0 spare_39_low_net_0 spare_39_low_net_1 
+    spare_39_low_net_2 spare_40_low_net_1 spare_49_high_net_0 
+    spare_49_low_net_0 spare_49_low_net_1 spare_49_low_net_2 
+    spare_50_high_net_0 spare_50_low_net_0 spare_50_low_net_1 
+    spare_51_low_net_1 spare_51_low_net_2 spare_51_low_net_3 
+    spare_52_high_net_0 spare_52_low_net_0 spare_52_low_net_1 
+    spare_52_low_net_2
+
+The 31 new nets are named ``eco1_*``.
 
 Three trials on the way each failed one way:
 
@@ -236,4 +256,101 @@ committed.
 Figures
 -------
 
-RESULTS_PLACEHOLDER
+Before is release 1.1's layout (run ``release_1_1``, commit a0dad7d), after is
+the change's full sign-off with ``--record`` on the same base (run
+``eco1_record``, commit e7ffbc2; the bench patch changed after it in one
+failure message only, 3da43f2). Both at the block's 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - revision 2
+   * - setup slack, func, slow
+     - +0.511 ns
+     - +0.511 ns
+   * - hold slack, func, fast
+     - +0.0745 ns
+     - +0.0745 ns
+   * - setup slack, shift, slow
+     - +22.266 ns
+     - +22.255 ns
+   * - worst slack through a new net, at the stage's extraction
+     -
+     - +1.354 ns setup, +0.244 ns hold
+   * - static IR drop, worst rail
+     - 0.167% (2.0 mV)
+     - 0.167% (2.0 mV)
+   * - power, workload
+     - 153.48 mW
+     - 153.47 mW
+   * - placed cells, cell area
+     - 146,399, 2,214,141 um2
+     - 146,399, 2,214,141 um2
+   * - wire, Metal2 to Metal5
+     - 7,566,921 um
+     - 7,580,745 um (+0.18%)
+   * - wire on TopMetal1 (signal)
+     - 0
+     - 0
+   * - vias
+     - 1,110,101
+     - 1,110,433
+   * - clock skew, clock slew, port skew
+     - 0.188 ns, 68 ps, 0.114 ns
+     - 0.189 ns, 68 ps, 0.114 ns
+   * - registers (reference netlist)
+     - 15,398
+     - 15,404
+   * - coverage, lines and branches
+     - 99.66%, 99.60%
+     - 99.66%, 99.60%
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The frozen check against release 1.1's routed DEF of the same run::
+
+    pass ports | 0 changes
+    pass placement | 0 changes
+    pass clock_tree | 0 changes
+    pass base_layers | 0 changes
+    pass pins | 0 changes
+    pass pin_order | 0 changes
+    pass outline | 0 changes
+    pass layer/TopMetal1 | 0 changes
+
+with the figures cells_added 0, cells_removed 0, cells_resized 0, cells_moved
+0 and nets_rerouted 86, each goal of the configuration met. The workload has
+no null found, so the new logic barely toggles in the power figure.
+
+The last lines of run ``eco1_record``::
+
+    PASS  frozen       8 of 8 items passed, 1636 s
+    PASS  gatesim      24 of 24 items passed, 1648 s
+    PASS  mutants      2 of 2 items passed, 1732 s
+    PASS  power        4 of 4 items passed, 1880 s
+    PASS  routing      6 of 6 items passed, 2139 s
+    PASS  equiv        6 of 6 items passed, 2142 s
+    PASS  rtl          7 of 7 items passed, 2847 s
+    PASS  drc          3 of 3 items passed, 3085 s
+    PASS  lvs          13 of 13 items passed, 3116 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS outhaul_sync_eco1: 31 passed; not applicable: levels, faults, record
+
+RELEASE_RUNS
+
+Not run or not checked
+----------------------
+
+* The ECO was not tried as an all-layer change, since the spares carried it.
+* No equivalence run of our own on the changed netlist. Sign-off's ``equiv``
+  and ``rtl`` prove it against the reference netlist and the patched RTL.
+* The meeting test rests on the RTL's ``NULL_CFG`` timing, as above.
+* ``make irq-lanes1`` covers ``control_regs`` alone, not the top's tie-off
+  of lane 1 with LANES = 1.
+* Only the first frame marker after reset is seen with no null found. The
+  next comes 196,608 outputs later and was not simulated.
+* The kit's extra DRC rules were not run, as for release 1.1.

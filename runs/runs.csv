@@ -69,3 +69,10 @@ release_1_1,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,make signoff 
 equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy INCONCLUSIVE (unmatched-registers, the spare flops), with them removed REJECTED (undriven nets); with their driven nets held at 0 both steps EQUIVALENT; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)
 release_1_1_bars,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,signoff run --release -j 10 after make signoff in the clean clone: SIGNOFF PASS 31 checks in 2585 s
 ci_44225df,2026-12-24,44225df,finish,0.511,0.000,0.075,,0,2214141,.ci/run alone in a fresh clone with an empty HOME: passed in 1466 s (make ci 1456 s: function 884 s; place 84; floorplan checks 74; early 205; finish 187; proof and bad case 278; layout checks 1185); routed DEF equal to the release layout
+eco1_first_map,2026-12-24,882b09c,eco,-1.109,-1.109,0.227,,,2214141,ECO stage trial on the release 1.1 layout: the first mapping loaded the word-2 write strobe; IRQ_STATUS[1] fell to 0.19 ns and the new bit missed by 1.109 ns at the stage's extraction
+eco1_logic,2026-12-24,882b09c,eco,,,,,,2214141,signoff --only structure equiv rtl frozen on the second mapping: structure and frozen pass; equiv fails at bridge_read_data[3] [4] and core_irq with the null-found flops unmatched (run flags read with the wrong polarity)
+eco1_equiv,2026-12-24,10bfc3e,eco,0.441,0.000,0.228,,,2214141,signoff --only equiv with the run flags read as stopped: PASS 6 of 6
+eco1_layout,2026-12-24,10bfc3e,eco,0.511,0.000,0.075,,0,2214141,signoff of every layout and logic check of the change (-j 10): 23 passed; goals failed only for the bench figures that the run left out
+eco1_record,2026-12-24,e7ffbc2,eco,0.511,0.000,0.075,,0,2214141,full sign-off of the change with --record (-j 10): SIGNOFF PASS 31 checks in about 3100 s; frozen 0 changes on 8 items; 86 nets rerouted
+release_1_2_interrupted,2026-12-24,a70cba5,finish,,,,,,,make signoff in a clean clone: its sign-off run was stopped by hand at the crossings check while three sign-off runs filled the machine's memory (6 GB left); the build folder was emptied and make signoff started again as run release_1_2
+eco1_release_stopped,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 3 jobs in the development build: stopped by hand after the grid check for memory, with the clean clone's sign-off; run again as eco1_release

@@ -9,9 +9,66 @@ unit on the link to the chip's FFT engine estimate the integer frequency offset
 and the channel impulse response, and a PI loop per ensemble steers the
 interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
 single-port SRAMs and 84 clusters of spare cells for later changes in metal
-only.
+only. Revision 2 (release 1.2) adds an interrupt per lane for a null found,
+made in metal only on those spares.
 
 ![layout](doc/layout.png)
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT, revision 2 of the block: an interrupt
+per lane for a null found (`IRQ_STATUS[3]` and `[4]`, with their enables) and
+the ID 0x4F530002, made in metal only on release 1.1's spare cells. No cell
+of release 1.1 was added, removed or moved, and only Metal1 to Metal5 and
+their vias changed (`runs/eco1.rst`). The RTL, model and bench changes are
+patches in `eco/eco1`, so the frozen sources still build release 1.1, and
+the change has its own sign-off configuration,
+`signoff/outhaul_sync_eco1.toml`, with a `[frozen]` table that starts from the
+release 1.1 layout of the same run. The interface note's section "Revision 2:
+null found per lane" gives the change.
+
+MAKE_SIGNOFF_RESULT
+
+RELEASE_RESULT
+
+The block is **not signed off**, because `signoff/pending` still lists the
+four misses of release 1.1 (see Open items). They concern the base layout,
+which revision 2 shares. Release 1.1 is still built by `make finish` from
+this commit, and its routed DEF is checked against the release's digest, and
+from its own commit a0dad7d.
+
+Revision 2 against release 1.1, from the change's full sign-off with
+`--record` (run `eco1_record`, commit e7ffbc2) and release 1.1's run
+`release_1_1`:
+
+| figure | release 1.1 | revision 2 |
+|---|---|---|
+| setup slack, func, slow | +0.511 ns | +0.511 ns |
+| hold slack, fast | +0.0745 ns | +0.0745 ns |
+| static IR drop, worst rail | 0.167% | 0.167% |
+| power, workload | 153.48 mW | 153.47 mW |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets routed again, signal wire | | 86, +0.18% |
+| frozen: ports, placement, clock tree, base layers, pins, pin order, outline, TopMetal1 | | 0 changes each |
+| spares used | | 33 of 1,596, in 9 clusters, 6 of them flops |
+| bench, coverage, mutants | all pass | all pass, 99.66% lines, 29 of 30 and 19 of 20 |
+
+What changed since release 1.1:
+
+- Revision 2's RTL, model and bench as patches (`eco/eco1`), and `make
+  eco-source`, `eco-synth` and `eco-bench`, which build the patched copy,
+  synthesize it as the reference netlist and run the bench on it.
+- A flow step for changes in metal only (`flow/lib/eco/spare_eco.tcl`,
+  `flow/stages/metal_eco.tcl`): it maps a change written as gates onto the
+  nearest free spares, reconnects them and routes only the touched nets. The
+  block's change is `flow/outhaul_sync/eco1.tcl` (33 spares in 9 clusters).
+- `make signoff` checks the rebuilt base against release 1.1's digest,
+  applies the change, builds its views, signs it off under its own
+  configuration and runs its project checks.
+- The change's views in `views/eco1`. The abstract is unchanged, and the
+  models move by up to 0.131 ns (`doc/integration.rst`).
+- CI also runs the bench on the patched copy, the digest check and the
+  change's stage.
 
 ## Release 1.1
 
@@ -81,6 +138,15 @@ its row names another run.
 
 ## Status
 
+Closed in release 1.2 (`runs/eco1.rst`):
+
+- Revision 2 in metal only on release 1.1's spares, with its own sign-off
+  configuration and a frozen check that finds no change to ports, placement,
+  clock tree, base layers, pins, pin order, outline or TopMetal1.
+- The model and bench of revision 2, with tests written from the interface
+  note, each seen failing once on a faulty copy of the RTL.
+- The rebuilt base checked against release 1.1's digest before the change.
+
 Closed in release 1.1, each with its record in `runs/`:
 
 - Spare cells in the base layers, in the scan chains and on the free clock
@@ -97,6 +163,22 @@ Closed in release 1.1, each with its record in `runs/`:
   the machine in 1,466 s (run `ci_44225df`), against 2,211 s for release 1.0.
 
 ## Open items
+
+Of revision 2:
+
+- The bench's meeting case finds the edge on which a block closes through
+  `NULL_CFG`, and so rests on that register reaching the null detector with
+  no flop between, which the RTL has and the interface note does not promise.
+- `make irq-lanes1` proves the LANES = 1 rule on `control_regs` alone. On
+  release 1.1's RTL, whose registers have three bits, it passes with nothing
+  to prove, so it runs only on the patched copy.
+- Revision 2's models move the lanes' `chanN_ready` and `symN_valid`
+  clock-to-output arcs by up to 0.131 ns, through the run flags' new loads. A
+  chip timed with release 1.1's models must be timed again.
+- CI's new part (the bench on the patched copy, the digest check and the
+  change's stage) has not been timed in a CI run of its own.
+
+Of release 1.1, still open in release 1.2:
 
 - `detours` in `signoff/pending`: `make detours` counts 40 routed nets 2.5
   times their pins' half-perimeter or longer (19 and 10 at seeds 2 and 3),
@@ -145,7 +227,18 @@ make ci            # the test command: bench, mutants and coverage beside the ro
 make signoff       # rebuild and run the whole sign-off and the project's checks
 make views-models  # abstract and timing models in build/views, which make signoff builds first
 make views         # the other hand-off views in build/views, after make signoff
+make eco-layout    # revision 2 in metal only on the release 1.1 layout, in build/outhaul_sync_eco1/finish
+make eco-bench     # the bench on the patched copy of the sources
+make eco-signoff   # the change's views, sign-off and project checks, which make signoff runs last
 ```
+
+`make signoff` builds release 1.1's layout, signs it off under
+`signoff/outhaul_sync.toml` and runs its project checks, then checks that the
+routed DEF is the one of `flow/outhaul_sync/base.def.sha256`, applies the
+change, signs it off under `signoff/outhaul_sync_eco1.toml` and runs the
+change's project checks (`ECO_SIGNOFF_CHECKS` in `flow/outhaul_sync/block.mk`).
+Each part prints its verdict, and make fails if either fails. `doc/flow.rst`
+describes the files of a change in metal only.
 
 `make ci` starts each part as soon as its input exists. The function group
 (bench, coverage, mutants, on 4 jobs) runs beside the flow (8 threads). The
@@ -195,6 +288,11 @@ adds the other views from the finish folder and the last `make signoff`, and
 before `make signoff`. `doc/integration.rst` says what each view is, what it is
 built from and what was checked on it.
 
+Revision 2's abstract and models are committed in `views/eco1/` and built by
+`make eco-views-models`. Its abstract equals release 1.1's, and its models
+differ by up to 0.131 ns (`make eco-views-compare`, Integration notes, Views
+of revision 2).
+
 | view | file |
 |---|---|
 | GDS | `outhaul_sync.gds` |
@@ -213,3 +311,4 @@ built from and what was checked on it.
 - `doc/floorplan.rst`, `doc/correlation.rst`: layout and correlation notes
 - `doc/flow.rst`: the flow library, its stages and make targets, a block's files and the set-up's tightenings
 - `runs/`: the run table and a record of each run that decided something
+- `eco/eco1/`: revision 2's RTL, model and bench changes as patches
