@@ -340,7 +340,7 @@ The last lines of run ``eco1_record``::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS outhaul_sync_eco1: 31 passed; not applicable: levels, faults, record
 
-RELEASE_RUNS
+Release runs: see README.
 
 Not run or not checked
 ----------------------

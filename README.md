@@ -16,7 +16,7 @@ made in metal only on those spares.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT, revision 2 of the block: an interrupt
+Release 1.2 is commit a70cba5, revision 2 of the block: an interrupt
 per lane for a null found (`IRQ_STATUS[3]` and `[4]`, with their enables) and
 the ID 0x4F530002, made in metal only on release 1.1's spare cells. No cell
 of release 1.1 was added, removed or moved, and only Metal1 to Metal5 and
@@ -27,9 +27,10 @@ the change has its own sign-off configuration,
 release 1.1 layout of the same run. The interface note's section "Revision 2:
 null found per lane" gives the change.
 
-MAKE_SIGNOFF_RESULT
-
-RELEASE_RESULT
+The change's full sign-off with `--record` in the development build (run
+`eco1_record`, commit e7ffbc2) ended in **SIGNOFF PASS** with 31 checks. A
+`make signoff` from a clean checkout of a70cba5 and the `--release` runs of
+both configurations had not ended when this was written.
 
 The block is **not signed off**, because `signoff/pending` still lists the
 four misses of release 1.1 (see Open items). They concern the base layout,
