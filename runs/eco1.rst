@@ -340,7 +340,7 @@ The last lines of run ``eco1_record``::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS outhaul_sync_eco1: 31 passed; not applicable: levels, faults, record
 
-Release runs: see README.
+The release runs, ``make signoff`` from a clean checkout among them, are in ``runs/release_1_2.rst``.
 
 Not run or not checked
 ----------------------

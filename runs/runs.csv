@@ -76,3 +76,6 @@ eco1_layout,2026-12-24,10bfc3e,eco,0.511,0.000,0.075,,0,2214141,signoff of every
 eco1_record,2026-12-24,e7ffbc2,eco,0.511,0.000,0.075,,0,2214141,full sign-off of the change with --record (-j 10): SIGNOFF PASS 31 checks in about 3100 s; frozen 0 changes on 8 items; 86 nets rerouted
 release_1_2_interrupted,2026-12-24,a70cba5,finish,,,,,,,make signoff in a clean clone: its sign-off run was stopped by hand at the crossings check while three sign-off runs filled the machine's memory (6 GB left); the build folder was emptied and make signoff started again as run release_1_2
 eco1_release_stopped,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 3 jobs in the development build: stopped by hand after the grid check for memory, with the clean clone's sign-off; run again as eco1_release
+release_1_2,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,make signoff in a fresh clone: release 1.1 layout SIGNOFF PASS 31 (16 project checks passed; detours and views-timing listed) and the change SIGNOFF PASS 32 (8 passed; views-timing listed); exit 0 after 7099 s
+release_1_2_bars,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build: SIGNOFF PASS 31 in 5395 s
+eco1_release_oom,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 4 jobs beside the clean run: killed by the out-of-memory killer after 2860 s (its score set to go first)

@@ -27,10 +27,18 @@ the change has its own sign-off configuration,
 release 1.1 layout of the same run. The interface note's section "Revision 2:
 null found per lane" gives the change.
 
-The change's full sign-off with `--record` in the development build (run
-`eco1_record`, commit e7ffbc2) ended in **SIGNOFF PASS** with 31 checks. A
-`make signoff` from a clean checkout of a70cba5 and the `--release` runs of
-both configurations had not ended when this was written.
+From a clean checkout of a70cba5, `make signoff` (run `release_1_2`, 7,099 s)
+ended with exit 0. Release 1.1's layout ended in **SIGNOFF PASS** with 31
+checks, its routed DEF matched the base digest, and its project checks gave 16
+passed and two listed misses (`detours`, `views-timing`). The change then
+ended in **SIGNOFF PASS** with 32 checks under its own configuration, its
+frozen check found no change, and its project checks (the bench on the
+patched copy, scan shift, views, `irq-lanes1` and their bad cases) gave 8
+passed and one listed miss (`views-timing`, the same `scan_in[6]` difference
+as release 1.1's, on a path the change does not touch). `signoff run
+signoff/outhaul_sync.toml --release` (run `release_1_2_bars`) ended in
+**SIGNOFF PASS** with 31 checks. The change's `--release` run (run `eco1_release`) had not ended when this was written. The run record is
+`runs/release_1_2.rst`, and the change's own is `runs/eco1.rst`.
 
 The block is **not signed off**, because `signoff/pending` still lists the
 four misses of release 1.1 (see Open items). They concern the base layout,
