@@ -18,7 +18,8 @@ in metal only (``runs/eco1.rst``). It was judged in three runs.
 * run ``eco1_release``: ``signoff run signoff/outhaul_sync_eco1.toml --release
   -j 10`` in the development build at the same commit, whose routed DEF of the
   change equals the clean clone's, after the clean clone's run had ended.
-  It had not ended when this was written. A first try on 4 jobs beside the clean clone's run was ended by
+  It ended in ``SIGNOFF PASS outhaul_sync_eco1: 32 passed; not applicable: levels,
+  faults`` after 3,506 s. A first try on 4 jobs beside the clean clone's run was ended by
   the kernel's out-of-memory killer after 2,860 s (exit 137), as we had set
   its score to be taken first and spare the clean run.
 

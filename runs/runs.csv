@@ -79,3 +79,4 @@ eco1_release_stopped,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with
 release_1_2,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,make signoff in a fresh clone: release 1.1 layout SIGNOFF PASS 31 (16 project checks passed; detours and views-timing listed) and the change SIGNOFF PASS 32 (8 passed; views-timing listed); exit 0 after 7099 s
 release_1_2_bars,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build: SIGNOFF PASS 31 in 5395 s
 eco1_release_oom,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 4 jobs beside the clean run: killed by the out-of-memory killer after 2860 s (its score set to go first)
+eco1_release,2026-12-24,a70cba5,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the development build (its ECO DEF equal to the clean clone's): SIGNOFF PASS 32 in 3506 s

@@ -37,7 +37,7 @@ patched copy, scan shift, views, `irq-lanes1` and their bad cases) gave 8
 passed and one listed miss (`views-timing`, the same `scan_in[6]` difference
 as release 1.1's, on a path the change does not touch). `signoff run
 signoff/outhaul_sync.toml --release` (run `release_1_2_bars`) ended in
-**SIGNOFF PASS** with 31 checks. The change's `--release` run (run `eco1_release`) had not ended when this was written. The run record is
+**SIGNOFF PASS** with 31 checks. `signoff run signoff/outhaul_sync_eco1.toml --release` (run `eco1_release`) ended in **SIGNOFF PASS** with 32 checks. The run record is
 `runs/release_1_2.rst`, and the change's own is `runs/eco1.rst`.
 
 The block is **not signed off**, because `signoff/pending` still lists the
