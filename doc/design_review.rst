@@ -404,7 +404,7 @@ change itself.
      - moderate
      - Found by the change's first timing run: the write strobe of words 2 and
        3 had 0.44 ns of slack, and one more long wire on it left 0.19 ns at
-       ``IRQ_STATUS[1]`` and 1.1 ns short at the new bit.
+       ``IRQ_STATUS[1]`` and 1.1 ns short at the new bit (run ``eco1_first_map``).
      - Each new bit takes its own copy of the strobe from the word decode
        and the register write, and reaches its flop through one mux.
      - The ECO stage's slack of every new net, and sign-off's ``slack``.
@@ -413,7 +413,7 @@ change itself.
      - Found by comparing the change's timing models with release 1.1's:
        long wires on the run flags, whose copies also drive
        ``chanN_ready`` and ``symN_valid``, moved those pins' clock-to-output
-       arcs by up to 0.36 ns.
+       arcs by up to 0.36 ns (run ``eco1_views_second_map``).
      - The run flag crosses to each lane through a spare buffer of its own.
        The buffer's input still adds a short wire to the flag, and the arcs
        move by up to 0.13 ns (``chan1_ready``, slow corner).

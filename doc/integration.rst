@@ -655,7 +655,9 @@ the pins and the supply straps of release 1.1. Its views are built by
 ``make eco-views-models`` from the changed database, and its own sign-off
 configuration holds the committed copies in ``views/eco1/`` equal to them.
 ``make eco-views-compare`` gives the largest change of any timing table from
-release 1.1's models to revision 2's, at the first model's grid points.
+release 1.1's models to revision 2's, at the first model's grid points. The figures below are
+from the layout of run ``eco1_record`` (commit e7ffbc2), whose routed DEF the
+clean run ``release_1_2`` (commit a70cba5) built again exactly.
 
 .. list-table::
    :header-rows: 1

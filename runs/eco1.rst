@@ -50,18 +50,21 @@ Three trials on the way each failed one way:
 
 * The first mapping loaded the word-2 write strobe, which had 0.44 ns of slack
   in the base, with a long wire and three gates. ``IRQ_STATUS[1]`` fell to
-  0.19 ns and the new bit missed by 1.109 ns at the stage's extraction. Each
+  0.19 ns and the new bit missed by 1.109 ns at the stage's extraction (run
+  ``eco1_first_map``, commit 882b09c). Each
   new bit now decodes its own strobe from the word decode and the register
   write, and reaches its flop through one mux.
 * Sign-off's ``equiv`` on the second mapping failed at ``bridge_read_data[3]``,
   ``[4]`` and ``core_irq``, with the null-found flops and bits 3 and 4 left
-  without a partner. The run flags reset to 1, so their flops hold the
+  without a partner (run ``eco1_logic``, commit 882b09c). The run flags reset to 1, so their flops hold the
   inverse, and the mapping had gated each lane's decision with "stopped". With
-  the flops read as "stopped", ``equiv`` passed (6 of 6).
+  the flops read as "stopped", ``equiv`` passed (6 of 6, run ``eco1_equiv``).
 * The models of the second mapping moved ``chan0_ready`` and ``sym0_valid``
   clock-to-output by up to 0.36 ns, since long wires hung on the run flag's
-  copies that drive those pins. The flag now crosses to each lane through a
-  spare buffer, and the models move by up to 0.13 ns (Integration notes,
+  copies that drive those pins (run ``eco1_views_second_map``, compared by the
+  script that became ``scripts/compare_models.py``). The flag now crosses to each lane through a
+  spare buffer, and the models move by up to 0.131 ns (run ``eco1_record``'s
+  layout, commit e7ffbc2; Integration notes,
   Views of revision 2).
 
 Spare cells used

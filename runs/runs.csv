@@ -80,3 +80,4 @@ release_1_2,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,make signoff 
 release_1_2_bars,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build: SIGNOFF PASS 31 in 5395 s
 eco1_release_oom,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 4 jobs beside the clean run: killed by the out-of-memory killer after 2860 s (its score set to go first)
 eco1_release,2026-12-24,a70cba5,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the development build (its ECO DEF equal to the clean clone's): SIGNOFF PASS 32 in 3506 s
+eco1_views_second_map,2026-12-24,882b09c,eco,,,,,,,timing models of the second mapping against release 1.1's: chan0_ready and sym0_valid clock-to-output moved by up to 0.36 ns (slow) through long wires on the run flags' copies

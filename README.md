@@ -299,7 +299,7 @@ built from and what was checked on it.
 
 Revision 2's abstract and models are committed in `views/eco1/` and built by
 `make eco-views-models`. Its abstract equals release 1.1's, and its models
-differ by up to 0.131 ns (`make eco-views-compare`, Integration notes, Views
+differ by up to 0.131 ns (`make eco-views-compare` on the layout of run `eco1_record`, commit e7ffbc2, which run `release_1_2` rebuilt exactly; Integration notes, Views
 of revision 2).
 
 | view | file |
