@@ -24,8 +24,8 @@ if {$view eq "abstract"} {
 # TIMING MODEL
 # One corner a session: with several loaded, every model takes the slow corner's
 # clock-to-output. The SDC comes without set_driving_cell, which write_timing_model
-# would count into every arc. The SPEF is the finish stage's own extraction, scaled
-# to the corner as the stages read it.
+# would count into every arc. The SPEF is OpenROAD's extraction of the routed DEF
+# (flow/stages/views_extract.tcl), scaled to the corner as the stages read it.
 source $flow_dir/lib/stage.tcl
 set corner ""
 foreach key $corners {
