@@ -81,3 +81,9 @@ release_1_2_bars,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,signoff 
 eco1_release_oom,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 4 jobs beside the clean run: killed by the out-of-memory killer after 2860 s (its score set to go first)
 eco1_release,2026-12-24,a70cba5,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the development build (its ECO DEF equal to the clean clone's): SIGNOFF PASS 32 in 3506 s
 eco1_views_second_map,2026-12-24,882b09c,eco,,,,,,,timing models of the second mapping against release 1.1's: chan0_ready and sym0_valid clock-to-output moved by up to 0.36 ns (slow) through long wires on the run flags' copies
+views_extraction_split,2026-12-24,a70cba5,views,,,,,,,flat views top on the finish stage's SPEF (slow and typical): scan_in[6] difference is 0.076 ns extraction and 0.000 ns model; model part at most 0.004 ns on every pair
+views_extraction_tools,2026-12-24,a70cba5,views,,,,,,,routed DEF extracted by the router and by OpenROAD with the same rules: OpenROAD's SPEF body equals sign-off's; scan-in net behind scan_in[6] 0.442 ns Elmore in the router's and 0.504 ns in OpenROAD's
+views_openroad,2026-12-24,9ee4b13,views,,,,,,,models on OpenROAD's extraction of release 1.1's DEF: views-timing largest difference 0.004 ns (was 0.075 ns); views-check and views-timing-bad pass
+eco1_views_openroad,2026-12-24,9ee4b13,eco,,,,,,,models of revision 2 on OpenROAD's extraction: views-timing largest difference 0.004 ns; views-check and views-timing-bad pass; against release 1.1's models up to 0.127 ns (sym0_valid)
+release_1_3_bars_oom,2026-12-24,9ee4b13,finish,,,,,,,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build beside the clean run: killed by the out-of-memory killer after 2791 s (its score set to go first), with every group finished so far passing
+release_1_3,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,make signoff in a clean clone: SIGNOFF PASS 31 and 32 for release 1.1's layout and revision 2; project checks 17 passed and 1 listed (detours) and 9 passed; views-timing 0.004 ns against 0.015 ns; exit 0 in 8360 s
