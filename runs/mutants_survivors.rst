@@ -75,7 +75,7 @@ the interface note forbids such a reset, so no test was written for it.
 Proofs
 ------
 
-eqcheck, through ``tools/eqcheck_rtl.sh`` (``make mutant-equivalence``),
+The equivalence checker, through ``tools/eqcheck_rtl.sh`` (``make mutant-equivalence``),
 ended undecided on both mutants, because a register really differs and the
 checker finds no relation between the registers. The Tools notes (RTL against a
 changed copy of the RTL) give the jobs:
@@ -146,6 +146,113 @@ need. A direct miter of
 the two cut tops of mutant 93 under the same harness stayed undecided: the
 reachability run reached frame 733 in 1200 s without an invariant.
 
+Proof of mutant 0 with hints
+----------------------------
+
+The equivalence checker reads hint files that state a relation between the
+registers of two designs and checks every line itself. The relation that
+mutant 0 needs is not a pairing, since the RTL's read-back word keeps its last
+value while the search is idle and the mutant's is cleared. We therefore lead
+the proof through a third design, the RTL with a ghost of the mutant's word and
+of its two delayed copies that nothing reads
+(``tests/cases/mutant_readback_start_ghost.patch``). The RTL and the ghost
+design pair by name. The hints (``tests/cases/mutant_readback_start.lec``) map
+the mutant's three registers onto the ghost registers and state the invariants
+of the ghost design:
+
+* while the search is idle and a scratch word is pending, the ghost word is zero
+* outside the idle state, the ghost word equals the RTL's word
+* the first copy agrees except in the idle and done states and the first
+  threshold cycle, the second copy except in the idle and done states and the
+  first two threshold cycles
+
+``make mutant-readback-proof`` builds the ghost design from the patch and runs
+the check at ``impulse_unit`` in mode ``reset``, with free registers, a reset of
+8 ``clk`` edges, every input and the macros' read data free in every cycle,
+and 4 threads. The hints make the job take ``golden_x: free``, because the
+checker runs no chain of designs under ``dont_care``, so an x of the RTL must
+agree whatever value it takes. Both links of the chain were proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - compared at
+     - hints
+     - verdict
+     - time
+   * - ``mutant_readback_unit``
+     - ``impulse_unit``
+     - ``mutant_readback_start.lec``
+     - ``EQUIVALENT (exit 0)``, RTL to ghost proved, ghost to mutant proved
+       (job written by hand before the script took it over)
+     - 42 s wall, 146 s CPU, 0.8 GB
+   * - ``mutant_readback_unit_make``
+     - ``impulse_unit``
+     - the same, from ``make mutant-readback-proof``
+     - ``EQUIVALENT (exit 0)``
+     - 53 s with the references, 48 s in the checker
+   * - ``mutant_readback_weak``
+     - ``impulse_unit``
+     - without the idle invariant (``make mutant-readback-proof-bad``)
+     - ``INCONCLUSIVE (exit 2)``, ghost to mutant not proved
+     - 600 s budget
+   * - ``mutant_readback_top``
+     - ``outhaul_sync``
+     - the same hints with hierarchical names
+     - ``INCONCLUSIVE (exit 2)``, RTL to ghost proved, ghost to mutant not
+       proved in time
+     - 1500 s budget
+   * - ``mutant_readback_top_unset``
+     - ``outhaul_sync``
+     - the same, with ``unset_registers: chosen_after_reset``
+     - ``INCONCLUSIVE (exit 2)``, the same
+     - 900 s budget
+
+The claim of the passing run, as the checker states it::
+
+    mode reset, with registers free (not paired one to one), assuming the run
+    starts from a reset, 8 ticks of clk: rst_n=0; control_rule: off; boxes,
+    compared at their pins alone: 6
+
+So the mutant's impulse unit cannot be told from the RTL's at the unit's ports
+and at the pins of its six SRAMs, from a reset of 8 ``clk`` edges on, under any
+inputs. The unit is the only place where the mutant changes the top, and the
+top reaches it only through these ports, so the same holds at the top. That
+step is argued, not checked by the tool. Glitches on the clock and the reset
+are not looked at, as in every job of this block.
+
+At the top the first link (RTL to ghost) was proved within the budget. For the
+second link every goal of the hints' relation was proved (64,648 of 64,648),
+but the link was still open when the budget ran out, with the registers without
+a reset (the interpolators and squarers of the lanes) left without a partner in
+a second round. With two clocks no tick of the reset counts, so those registers
+power up freely. The top run with ``unset_registers: chosen_after_reset``, which
+the checker proposed and which would have weakened the claim, ended the same.
+
+Mutant 93 with the checker
+--------------------------
+
+No job was found that can prove mutant 93, and we know why. In mode
+``reset`` the resets are free inputs after the first reset, and a core reset of
+one cycle between two ``axi_clk`` edges with a request raised tells the mutant
+apart (see Diagnosis). The job file has no rule for the length of a reset, and a
+reset cannot be held after the first one either: a job with ``rst_n`` both as
+reset and as constant is refused with ``rst_n in both constants and reset would
+never leave reset``. A pass on mutant 93 would therefore be a fault of the
+checker. The proof of its request invariant under 8-cycle resets (Proofs)
+remains the argument for this mutant. No checker run on mutant 93 was made in
+this round.
+
+Not run in this round
+---------------------
+
+* ``make mutant-equivalence`` (both mutants at the top without hints), which
+  still ends undecided, as above.
+* A hint proof at the top that passes, and the check of mutant 0 against a copy
+  that really differs (the bad case weakens the hints instead).
+* Sign-off was not run. Its mutant draw is unchanged and both mutants stay in it.
+
 Figures
 -------
 
@@ -182,8 +289,9 @@ Not run
 * No bad case of the read-back proof ends in a trace of the RTL after a reset
   (above).
 * The reduction of each mutant to its invariant is argued above from the RTL,
-  not checked by a tool. No proof of either mutant at the ports was completed.
-* ``make mutant-equivalence`` itself was not run. The eqcheck runs above
+  not checked by a tool. Mutant 0 was later proved at the ports of the impulse
+  unit (Proof of mutant 0 with hints), mutant 93 at no ports.
+* ``make mutant-equivalence`` itself was not run. The equivalence checker runs above
   called the script directly, and the first one (mutant 0 at the top) ran the
   same job written by hand before the script took it over.
 * The bench holds twelve runs, sign-off's limit, so a new test would have had
