@@ -233,8 +233,9 @@ Of revision 2:
   clock-to-output arcs by up to 0.127 ns, through the run flags' new loads. A
   chip timed with release 1.1's models must be timed again.
 - CI with the change's part (the bench on the patched copy, the digest check
-  and the change's stage) passed once, for the submission of commit 2746ea9,
-  in 1,570 s. Its parts' times are not on this machine.
+  and the change's stage) passed for the submission of commit 2746ea9 in
+  1,570 s, and in a fresh clone of b933d67 on this machine in 1,468 s (run
+  `ci_b933d67`, parts below).
 
 Of release 1.1, still open in release 1.3:
 
@@ -309,22 +310,25 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran once in a fresh clone of commit 44225df, with an empty HOME,
-alone on the machine (run `ci_44225df`). It passed in 1,466 s, against the aim
-of 1,800 s, and `make ci` reported these parts:
+`.ci/run` ran in a fresh clone of commit b933d67, with an empty HOME, alone
+on the machine (run `ci_b933d67`). It passed in 1,468 s, against the aim of
+1,800 s, and `make ci` reported these parts:
 
 | part | start | end | wall time |
 |---|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 0 s | 884 s | 884 s |
-| `ci-place`: synthesis to the placed design | 0 s | 84 s | 84 s |
-| `ci-floorplan`: floorplan check, its bad case, feed points | 84 s | 158 s | 74 s |
-| `ci-early`: sign-off's early checks (4 jobs) | 84 s | 289 s | 205 s |
-| `ci-finish`: clock tree to the routed GDS | 84 s | 271 s | 187 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 271 s | 549 s | 278 s |
-| `ci-layout`: sign-off's layout checks (8 jobs) | 271 s | 1,456 s | 1,185 s |
-| `ci` | 0 s | 1,456 s | 1,456 s |
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 913 s | 912 s |
+| `ci-place`: synthesis to the placed design | 1 s | 86 s | 85 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 86 s | 179 s | 93 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 86 s | 293 s | 207 s |
+| `ci-finish`: clock tree to the routed GDS | 86 s | 249 s | 163 s |
+| `ci-eco`: bench on the patched copy, digest check, the change's stage | 249 s | 345 s | 96 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 249 s | 520 s | 271 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 249 s | 1,458 s | 1,209 s |
+| `ci` | 0 s | 1,458 s | 1,458 s |
 
-The proof's bad case named the changed gate as a suspect on this run. CI of
+The submission of commit 2746ea9 passed CI in 1,570 s. Release 1.1's CI
+(commit 44225df, run `ci_44225df`) passed here in 1,466 s without the change's
+part, and its proof's bad case named the changed gate as a suspect. CI of
 release 1.0 took 2,211 s alone, with its parts one after another, and failed
 then in that bad case. The submission of commit 98378a2, which carried the
 bad case's fix, landed, so its CI passed, but its log and times are not on
