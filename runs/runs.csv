@@ -95,3 +95,5 @@ mutant_readback_weak,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proo
 release_1_3_bars,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 10 in the clean clone after its make signoff: SIGNOFF PASS 31 in 3150 s
 eco1_release_1_3,2026-12-25,9ee4b13,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the clean clone after the base --release run: SIGNOFF PASS 32 in 2911 s
 ci_b933d67,2026-12-25,b933d67,ci,,,,,,,.ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1468 s; ci-eco 96 s, ci-layout 1209 s, ci-function 912 s
+mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: EQUIVALENT exit 0 in 38 s
+mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: INCONCLUSIVE exit 2 after the 600 s budget (595 s wall); the bad case passes

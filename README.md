@@ -20,10 +20,10 @@ Release 1.3 is commit 9ee4b13. It changes no layout: release 1.1's layout
 and revision 2 on it are those of release 1.2. The timing models of both are
 now built on OpenROAD's extraction of the routed DEF, the extraction that
 sign-off makes, in place of the router's own, and agree with flat timing on
-sign-off's SPEF within 0.004 ns at every port, where they had differed by
-0.075 ns at `scan_in[6]`. `make views-timing` now holds them to 0.015 ns, the
-models' own error, in place of 0.06 ns, and `views-timing` has left
-`signoff/pending` (`runs/views_extraction.rst`).
+sign-off's SPEF within 0.004 ns at every port (run `release_1_3`), where they
+had differed by 0.075 ns at `scan_in[6]` (run `release_1_2`). `make
+views-timing` now holds them to 0.015 ns, the models' own error, in place of
+0.06 ns, and `views-timing` has left `signoff/pending` (`runs/views_extraction.rst`).
 
 From a clean checkout of 9ee4b13, `make signoff` (run `release_1_3`, 8,360 s)
 ended with exit 0. Release 1.1's layout ended in **SIGNOFF PASS** with 31
@@ -49,13 +49,14 @@ What changed since release 1.2:
   `tools/README.rst` lists the step.
 - The committed models in `views/` and `views/eco1/` were built again. The
   abstracts did not change. Revision 2's models differ from release 1.1's by
-  up to 0.127 ns (Integration notes, Views of revision 2).
+  up to 0.127 ns (run `eco1_views_openroad`; Integration notes, Views of
+  revision 2).
 - The bound of `make views-timing` is 0.015 ns.
 
 After release 1.3, `make signoff` also runs `make mutant-readback-proof` and
 its bad case, which prove mutant 0 equal to the RTL at the impulse unit
 (`runs/mutants_survivors.rst`). Each was run once on its own in the development
-build. No clean `make signoff` has run with them, and they change no layout.
+build (runs `mutant_readback_main` and `mutant_readback_weak_main`). No clean `make signoff` has run with them, and they change no layout.
 
 ## Release 1.2
 
@@ -118,7 +119,8 @@ What changed since release 1.1:
   applies the change, builds its views, signs it off under its own
   configuration and runs its project checks.
 - The change's views in `views/eco1`. The abstract is unchanged, and the
-  models move by up to 0.131 ns (`doc/integration.rst`).
+  models moved by up to 0.131 ns (run `eco1_record`, models on the router's
+  extraction; 0.127 ns since release 1.3, `doc/integration.rst`).
 - CI also runs the bench on the patched copy, the digest check and the
   change's stage.
 
@@ -256,9 +258,10 @@ Of release 1.1, still open in release 1.3:
   design, by the argument in `runs/mutants_survivors.rst`. Since release 1.3,
   `make mutant-readback-proof` has the equivalence checker prove mutant 0
   equal to the RTL at the ports of the impulse unit and its SRAMs, from a
-  reset, through a ghost design and hints (38 s). Its bad case, hints without
-  the idle invariant, stays undecided (10 minutes). At the top the same job
-  stays undecided, and that the top follows from the unit is argued. No job
+  reset, through a ghost design and hints (38 s, run `mutant_readback_main`).
+  Its bad case, hints without the idle invariant, stays undecided (10 minutes,
+  run `mutant_readback_weak_main`). At the top the same job stays undecided
+  after 1,500 s (run `mutant_readback_top`), and that the top follows from the unit is argued. No job
   can prove mutant 93, since it differs only under a core reset shorter than
   the interface note allows and the checker's job has no rule for a reset's
   length. `make mutant-invariants` proves, with Yosys and ABC, the one
