@@ -99,6 +99,16 @@ lassign [lmap value $shadow { expr {round($value * $dbu)} }] x1 y1 x2 y2
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 puts [format "floorplan: lane 1 band kept clear from %.1f to %.1f um" [lindex $shadow 0] [lindex $shadow 2]]
 
+# UNDER THE UPPER ROW
+# Lane 1's logic that overflows its band was placed in the south channel right under the
+# upper row's west 512x64 and under the loop macro, across a macro from the rest of the
+# lane. Those stretches are kept clear of global placement, and the macros' pin logic
+# lies beside them.
+set channel_bottom [expr {$core_bottom + $average_height + $macro_halo}]
+set channel_top [expr {$upper_y - $macro_halo}]
+soft_blockage $block [list $core_left $channel_bottom [expr {$core_left + $average_width}] $channel_top]
+soft_blockage $block [list [expr {[[$loop getBBox] xMin] / double($dbu)}] $channel_bottom $core_right $channel_top]
+
 # LANE 0 SHADOW
 # The same holds for the rows above lane 0's state macro, whose pins face the lane 0 band
 # below it. Global placement is kept out of them up to the banks, and out of the corner
