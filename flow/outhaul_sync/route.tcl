@@ -1,6 +1,8 @@
 # SETTINGS
 set congestion_iterations 50
 set antenna_ratio_margin 20                     ;# percent below the LEF's antenna ratios
+set detour_ratio 2.5                            ;# routed length over the pins' half-perimeter
+set detour_min_span 50.0                        ;# um
 
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -33,6 +35,18 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# DETOURS
+# Detailed routing takes a few short nets far round a crowded spot. Each is routed again
+# on its own once every other net is in place, where it finds a short way.
+set detoured [route_detoured_nets $block $detour_ratio $detour_min_span]
+if {[llength $detoured]} {
+    global_route -start_incremental
+    eco_destroy_wires $detoured
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_detours.rpt -verbose 1
+}
+puts "route: [llength $detoured] detoured nets routed again, [llength [route_detoured_nets $block $detour_ratio $detour_min_span]] left"
 
 # FILL
 # Fill cells only: the decap cells break the Metal1 spacing rule M1.b.
