@@ -1,5 +1,5 @@
 # ECO 1: NULL FOUND PER LANE, REVISION 2
-# The change of eco/eco1 on the spares of release 1.1. Gates read base nets by the names
+# The change of eco/eco1 on the spares of release 1.4. Gates read base nets by the names
 # of the release's routed netlist, which the base digest holds fixed. A spare flop keeps
 # its clock and scan pins, so its Q stays on its chain and the logic reads Q_N or Q.
 # The register write strobe of words 2 and 3 has little slack, so each new bit takes its
@@ -10,7 +10,7 @@
 
 set eco_gates {
     lane0_run       buf   {A near:_000020_ X new:lane0_stopped}
-    lane0_found     nor2  {A near:_112220_ B new:lane0_stopped Y new:lane0_found}
+    lane0_found     nor2  {A near:_112219_ B new:lane0_stopped Y new:lane0_found}
     lane0_seen      flop  {D new:lane0_found RESET_B tree:_002845_ Q_N new:lane0_seen_n}
     lane1_run       buf   {A near:_000021_ X new:lane1_stopped}
     lane1_found     nor2  {A near:_112719_ B new:lane1_stopped Y new:lane1_found}
@@ -33,14 +33,14 @@ set eco_gates {
     enable4_next    mux2  {A0 new:enable4 A1 tree:u_control.u_control_regs.core_data[4] S new:write3 X new:enable4_next}
     enable4         flop  {D new:enable4_next RESET_B tree:_002845_ Q new:enable4}
 
-    read3_enable_n  nand2 {A new:enable3 B net9016 Y new:read3_enable_n}
+    read3_enable_n  nand2 {A new:enable3 B _064097_ Y new:read3_enable_n}
     read3_kept_n    nand2 {A near:_064137_ B new:read3_enable_n Y new:read3_kept_n}
-    read3_term      aoi21 {A1 new:status3 A2 net23276 B1 new:read3_kept_n Y new:read3_term}
-    read4_status_n  nand2 {A new:status4 B net23276 Y new:read4_status_n}
-    read4_enable_n  nand2 {A new:enable4 B net9016 Y new:read4_enable_n}
+    read3_term      aoi21 {A1 new:status3 A2 _063827_ B1 new:read3_kept_n Y new:read3_term}
+    read4_status_n  nand2 {A new:status4 B _063827_ Y new:read4_status_n}
+    read4_enable_n  nand2 {A new:enable4 B _064097_ Y new:read4_enable_n}
     read4_any       nand2 {A new:read4_status_n B new:read4_enable_n Y new:read4_any}
     read4_kept_n    inv   {A near:_064797_ Y new:read4_kept_n}
-    read4_term      aoi21 {A1 new:read4_any A2 net8299 B1 new:read4_kept_n Y new:read4_term}
+    read4_term      aoi21 {A1 new:read4_any A2 net8431 B1 new:read4_kept_n Y new:read4_term}
 
     irq4_n          nand2 {A new:status4 B new:enable4 Y new:irq4_n}
     irq_kept_n      nand2 {A near:_051002_ B new:irq4_n Y new:irq_kept_n}
@@ -56,7 +56,7 @@ set eco_gates {
 # word 0 term, which bit 1 takes.
 set eco_rewires {
     {_177667_ A  new:read3_term}
-    {_192609_ C  new:read4_term}
+    {remap20748 C  new:read4_term}
     {_164532_ A1 new:irq_term}
     {_192593_ A  new:id1_term}
     {_204051_ A  high}
