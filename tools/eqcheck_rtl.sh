@@ -39,18 +39,30 @@ for parameter in $parameters; do
     parameter_args="$parameter_args -G $parameter"
 done
 
+# EQ_BOXES names modules of the RTL that every design keeps as black boxes, compared at their
+# pins alone like the macros.
+box_args=""
+for box in ${EQ_BOXES:-}; do
+    box_args="$box_args --blackbox $box"
+done
+
 # REFERENCE AND CANDIDATE
 # The checker reads word-level cells only in the golden, so the candidate's reference is
 # mapped to single-bit gates by Yosys, with no optimisation. The macros and the kit cells
 # stay cells of the libraries in both.
-gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes --threads "${EQ_THREADS:-4}" \
+gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes $box_args --threads "${EQ_THREADS:-4}" \
     --findings "$work/in/golden.findings" -o "$work/in/golden.v" -f "$golden_list"
-gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes --threads "${EQ_THREADS:-4}" \
+gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes $box_args --threads "${EQ_THREADS:-4}" \
     --findings "$work/in/candidate.findings" -o "$work/in/candidate_ref.v" -f "$candidate_list"
 read_libs=""
 for lib in $libs; do
     read_libs="$read_libs read_liberty -lib $lib;"
 done
+candidate_inputs="'in/candidate.v'"
+if [ -n "$box_args" ]; then
+    read_libs="$read_libs read_verilog -lib $work/in/candidate_ref.v.boxes;"
+    candidate_inputs="$candidate_inputs, 'in/candidate_ref.v.boxes'"
+fi
 TMPDIR=/tmp yosys -q -l "$work/result/gates.log" -p "$read_libs read_verilog -icells $work/in/candidate_ref.v; \
     hierarchy -top $top; techmap; opt_clean; setundef -zero; write_verilog -noattr -noexpr $work/in/candidate.v"
 
@@ -71,9 +83,11 @@ if [ -n "${EQ_HINTS:-}" ]; then
     cp "$EQ_HINTS" "$work/in/hints/"
     if [ -n "${EQ_MIDDLE:-}" ]; then
         middle=${EQ_MIDDLE%%:*}
-        gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes --threads "${EQ_THREADS:-4}" \
+        gatesyn ref --top "$top" $parameter_args $lib_args --all-boxes $box_args --threads "${EQ_THREADS:-4}" \
             --findings "$work/in/$middle.findings" -o "$work/in/hints/$middle.v" -f "${EQ_MIDDLE#*:}"
         cp "$work/in/golden.v.boxes" "$work/in/hints/$middle.v.boxes"
+        # The checker reads a middle netlist from its one file, so boxes of the RTL go into it.
+        [ -z "$box_args" ] || cat "$work/in/golden.v.boxes" >> "$work/in/hints/$middle.v"
     fi
     hints_line="hints: ['in/hints']"
     golden_x=free
@@ -82,7 +96,7 @@ fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/golden.v', 'in/golden.v.boxes']
-  - ['in/candidate.v']
+  - [$candidate_inputs]
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
@@ -96,6 +110,7 @@ constants: $constants
 reset: $resets
 reset_cycles: 8
 threads: ${EQ_THREADS:-4}
+${EQ_UNSET:+unset_registers: $EQ_UNSET}
 budget_wall_s: ${EQ_BUDGET_S:-600}
 report_json: 'result/report.json'
 log_file: 'result/eqcheck.log'
