@@ -233,16 +233,145 @@ the checker proposed and which would have weakened the claim, ended the same.
 Mutant 93 with the checker
 --------------------------
 
-No job was found that can prove mutant 93, and we know why. In mode
+No job on the block's own ports can prove mutant 93, and we know why. In mode
 ``reset`` the resets are free inputs after the first reset, and a core reset of
 one cycle between two ``axi_clk`` edges with a request raised tells the mutant
 apart (see Diagnosis). The job file has no rule for the length of a reset, and a
 reset cannot be held after the first one either: a job with ``rst_n`` both as
 reset and as constant is refused with ``rst_n in both constants and reset would
-never leave reset``. A pass on mutant 93 would therefore be a fault of the
-checker. The proof of its request invariant under 8-cycle resets (Proofs)
-remains the argument for this mutant. No checker run on mutant 93 was made in
-this round.
+never leave reset``. A pass of such a job would therefore be a fault of the
+checker. The rule can only be stated by a wrapper around the top, which the
+next section tries. Its job stayed undecided, so the proof of the request
+invariant under 8-cycle resets (Proofs) remains the argument for this mutant.
+
+Mutant 93 under the reset rule
+------------------------------
+
+The job compares a wrapper of the top (``tests/cases/mutant_reset_env.v``,
+module ``mutant_reset_env``), the same around the RTL, the ghost design and the
+mutant. It has the top's ports except ``axi_clk`` and changes two things:
+
+* ``axi_clk`` is made from ``clk`` by the kit's clock gate, enabled by a flop that
+  toggles on every ``clk`` edge and has no reset. It rises with every other
+  rising edge of ``clk``, in either alignment, as the interface note requires.
+  The job then has one clock, which the checker needs to count the ticks of the
+  first reset (Tools notes, Boxes of the RTL and the power-up).
+* Each reset pin reaches the block through ``reset_length_rule``. The block's
+  reset falls with the pin in the same frame. It rises on the first ``clk`` edge
+  that finds the pin high, if the pin was low before at least 7 edges of ``clk``
+  and 3 of ``axi_clk`` since it fell. Otherwise it stays low until a later low
+  stretch of the pin meets the rule.
+
+The lanes, the phase-reference unit and the impulse unit are boxes
+(``EQ_BOXES``), so their outputs are free and their inputs are compared in every
+frame. ``test_mode`` and ``scan_en`` are held at 0, the functional mode.
+
+The rule hides no legal sequence. A reset held for 8 ``clk`` cycles has at least
+8 ``clk`` edges between its fall and its rise, counting one that comes with the
+rise, and 4 of them are ``axi_clk`` edges, so it always passes. Its release then
+moves from the pin's rise to the next ``clk`` edge. The checker leaves free
+whether a flop takes an edge that comes with the end of its clear, so the block
+may take that edge as its first after the release. Between the pin's rise and
+that edge no register of either design changes, and every register that the
+reset clears holds its reset value, so no port can tell the two release times
+apart. With ``test_mode`` at 0 no reset pin reaches a port through logic alone.
+
+The rule admits no reset that the block would see as shorter than 7 ``clk``
+edges and 3 ``axi_clk`` edges, and the ``axi_clk`` count keeps the request
+argument of the Diagnosis intact, since the AXI side drops its request at its
+third edge. It does let through resets of 7 ``clk`` edges that start between two
+edges, one edge short of the note, which only widens the claim. A rule that lets
+through one-cycle resets must fail (below).
+
+The hints (``tests/cases/mutant_axi_reset_first_stage.lec``) lead through the
+RTL with a ghost of the mutant's two stages beside ``u_axi_reset_core``'s own
+(``tests/cases/mutant_axi_reset_first_stage_ghost.patch``). They map the mutant's
+stages onto the ghost's and state twelve invariants of the ghost design: where
+the stages may differ (in reset, and in the cycle after it with the register
+file idle and ``request_seen`` low), that the AXI side is quiet from the rule's
+release to the end of the handshake reset, and how far a counted reset has got
+(``handshake_rst_n`` low after one edge, ``core_live`` low after two, the AXI
+side's request low after three ``axi_clk`` edges). The job runs in mode
+``reset`` with ``unset_registers: coupled``, ``golden_x: free`` and 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wrapper
+     - verdict
+     - time
+   * - ``mutant_reset_proof``
+     - rule of 8 edges (7 ``clk`` and 3 ``axi_clk`` before the release)
+     - ``INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its
+       wall budget; no-proof no relation between the registers was found``
+     - 480 s budget, 474 s wall, 2,293 s CPU, 0.7 GB
+   * - ``mutant_reset_proof_short``
+     - rule of 1 edge (``RESET_EDGES=1``)
+     - ``NOT-EQUIVALENT (exit 1)``, ``the designs differ at
+       u_block.u_impulse.step_request in frame 25917``
+     - 102 s wall, 167 s CPU, 0.9 GB
+
+In the bad case the pin ``rst_n`` is low for one frame and the block's reset for
+three frames, which hold one ``clk`` edge. Eleven frames later the two designs
+drive different step requests into the impulse unit. The hints are not taken
+there (``u_core_rule.clk_low[3] names no net``), since a rule of one edge reads no
+count and its counters are dropped, so the trace comes from the checker's own
+search. In the run with the rule of 8 edges that search ended with
+``no trace: no run was found that reaches a case in which the designs part``.
+
+In the undecided run the link from the RTL to the ghost was proved. Of the link
+from the ghost to the mutant the checker proved 2,843 of 2,951 goals and left the
+rest ``not decided``: the next state of the register file's registers that read
+``core_axi_rst_n`` (``bridge_read_data``, ``bridge_response``, ``core_address``,
+``core_data``, ``core_write``, ``orphan``, ``state``) and of every invariant. The
+same job with an earlier set of invariants and a budget of 900 s ended the same
+after 862 s. On a copy of the job with the RTL in place of the mutant and stubs in
+place of the units, ``eqcheck open`` lists eight of the invariants as shown over
+one step, those on the rule's counts, the core's reset synchronizer and the
+stages in reset. It lists the four that carry the quiet AXI side through the
+release and the cycle after it as not shown, without a state. Invariants of the
+same kind passed in seconds on a job that holds only the two reset synchronizers
+of the core, ``u_axi_reset_core`` and two flops that read it, so what stays open is
+the part on the AXI side. All twelve hold over one step in Yosys on the ghost
+design alone, after a first step that settles the sampled values.
+
+Earlier forms of the job, all with the same boxes and held inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - verdict
+   * - ``mutant_reset_first``
+     - ``axi_clk`` from a flop on the falling edge of ``clk`` and an AND gate, a rule
+       clocked by ``clk`` gated with the pin, no hints, 300 s
+     - ``INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up
+       its share at 246 s; no-proof no relation between the registers was found``,
+       with ``u_axi_reset_core.first_stage``'s clear named as the point that differs
+   * - ``mutant_reset_unseen``
+     - ``axi_clk`` and rule as above, hints, ``unset_registers: unseen``
+     - ``NOT-EQUIVALENT (exit 1): power-up-shows ... the golden alone may show its
+       power-up, and then differs from itself``, after 23 s
+   * - ``mutant_reset_coupled``
+     - ``axi_clk`` as above, a rule whose flag was cleared by logic of the pin and of
+       its count, hints, ``unset_registers: coupled``, 420 s
+     - ``INCONCLUSIVE (exit 2)``, the same words, with the invariants and the
+       register file's goals ``not decided``, then the rule's registers
+   * - ``mutant_reset_long``
+     - the final wrapper, an earlier set of invariants, 900 s
+     - ``INCONCLUSIVE (exit 2): no-proof no relation between the registers was
+       found`` after 862 s
+   * - ``mutant_reset_short_plain``
+     - the final wrapper with ``RESET_EDGES=1``, no hints
+     - ``NOT-EQUIVALENT (exit 1)`` after 125 s, at the impulse unit's
+       ``step_request`` pin
+
+A pass here would have proved the two designs equal at the ports of the wrapper
+and at every pin of the three units. The units are the same in both designs and
+see the same pins, so the step to the top would be the argument of Proof of
+mutant 0 with hints, with the top's ``axi_clk`` and reset pins under the rule.
 
 Not run in this round
 ---------------------
@@ -251,6 +380,12 @@ Not run in this round
   still ends undecided, as above.
 * A hint proof at the top that passes, and the check of mutant 0 against a copy
   that really differs (the bad case weakens the hints instead).
+* The targets ``mutant-reset-proof`` and ``mutant-reset-proof-bad`` were not
+  added, because the proof of mutant 93 under the reset rule did not decide. Its
+  runs called ``tools/eqcheck_rtl.sh`` with the settings of that section, on RTL
+  lists with the wrapper added (``build/mutants/reset_env``).
+* The wrapper holds ``test_mode`` at 0, so scan test with the synchronizers
+  bypassed is not covered, and no run compared the top itself under the rule.
 * Sign-off was not run. Its mutant draw is unchanged and both mutants stay in it.
 
 Figures

@@ -97,3 +97,10 @@ eco1_release_1_3,2026-12-25,9ee4b13,eco,0.511,0.000,0.075,,0,2214141,signoff run
 ci_b933d67,2026-12-25,b933d67,ci,,,,,,,.ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1468 s; ci-eco 96 s, ci-layout 1209 s, ci-function 912 s
 mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: EQUIVALENT exit 0 in 38 s
 mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: INCONCLUSIVE exit 2 after the 600 s budget (595 s wall); the bad case passes
+mutant_reset_first,2026-12-25,d186e78,function,,,,,,,equivalence checker on mutant 93 against the RTL in a first wrapper of the top (axi_clk from a falling-edge flop and an AND; reset rule clocked by clk gated with the pin; units as boxes; no hints; wrapper and lists in the build folder): INCONCLUSIVE exit 2 after 300 s; no relation between the registers; u_axi_reset_core first stage's clear differs
+mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the ghost chain and hints and unset_registers unseen: NOT-EQUIVALENT exit 1 (power-up-shows: the RTL alone shows its power-up) in 23 s
+mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and unset_registers coupled: INCONCLUSIVE exit 2 after the 420 s budget; invariants and register file goals not decided
+mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk through the kit's clock gate; rule of 7 clk and 3 axi_clk edges) with an earlier set of invariants and a 900 s budget: INCONCLUSIVE exit 2 (no relation between the registers) after 862 s; RTL to ghost proved
+mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: NOT-EQUIVALENT exit 1 in 125 s; difference at the impulse unit's step_request pin
+mutant_reset_proof,2026-12-25,030a526,function,,,,,,,tools/eqcheck_rtl.sh on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
+mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: NOT-EQUIVALENT exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge

@@ -262,9 +262,11 @@ Of release 1.1, still open in release 1.3:
   Its bad case, hints without the idle invariant, stays undecided (10 minutes,
   run `mutant_readback_weak_main`). At the top the same job stays undecided
   after 1,500 s (run `mutant_readback_top`), and that the top follows from the unit is argued. No job
-  can prove mutant 93, since it differs only under a core reset shorter than
-  the interface note allows and the checker's job has no rule for a reset's
-  length. `make mutant-invariants` proves, with Yosys and ABC, the one
+  on the block's ports can prove mutant 93, since it differs only under a core
+  reset shorter than the interface note allows and the checker's job has no rule
+  for a reset's length. A wrapper of the top that holds each reset to the rule
+  leaves the checker undecided after 480 s (run `mutant_reset_proof`), and with
+  one-cycle resets it finds the trace (run `mutant_reset_proof_short`). `make mutant-invariants` proves, with Yosys and ABC, the one
   condition on which each mutant rests. Both mutants stay in the draw.
 - The models' clock-to-output arcs carry no derate, and the views cross-check
   reads them so and holds only for slews of 0.5 ns or less at the block's
