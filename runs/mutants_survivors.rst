@@ -330,10 +330,12 @@ after 862 s. On a copy of the job with the RTL in place of the mutant and stubs 
 place of the units, ``eqcheck open`` lists eight of the invariants as shown over
 one step, those on the rule's counts, the core's reset synchronizer and the
 stages in reset. It lists the four that carry the quiet AXI side through the
-release and the cycle after it as not shown, without a state. Invariants of the
-same kind passed in seconds on a job that holds only the two reset synchronizers
-of the core, ``u_axi_reset_core`` and two flops that read it, so what stays open is
-the part on the AXI side. All twelve hold over one step in Yosys on the ghost
+release and the cycle after it as not shown, without a state. Three of them tie a
+state of the core's clock to registers of the AXI side, which run on the gated
+clock, and the fourth rests on one of those. None of the eight shown does. Lines
+of the same kind passed in seconds on a job that holds only the two reset
+synchronizers of the core, ``u_axi_reset_core`` and two flops that read it, so what
+stays open is the part on the AXI side. All twelve hold over one step in Yosys on the ghost
 design alone, after a first step that settles the sampled values.
 
 Earlier forms of the job, all with the same boxes and held inputs:
