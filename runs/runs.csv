@@ -104,3 +104,4 @@ mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk t
 mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: NOT-EQUIVALENT exit 1 in 125 s; difference at the impulse unit's step_request pin
 mutant_reset_proof,2026-12-25,030a526,function,,,,,,,tools/eqcheck_rtl.sh on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
 mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: NOT-EQUIVALENT exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
+mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): EQUIVALENT exit 0 in 37 s
