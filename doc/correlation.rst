@@ -510,6 +510,72 @@ is the release layout.
 * The stage margins were not set again, since seeds 2 and 3 miss and detours
   remain.
 
+Release 1.4 and placement seeds
+-------------------------------
+
+Release 1.4 keeps lane 1's overflow out of the south channel under the upper
+row and routes detoured nets again after detailed routing
+(``runs/detours_channel.rst``). Its layouts have no detour at any of the
+three seeds, and every layer lies within 5% of sign-off's extraction on each
+(Metal5 C -2.8%, -2.0% and -2.5%). The estimate after the tree still misses
+on each seed, each time on one to four endpoints with about 1.4 ns of routed
+slack (runs ``seed1_c4c2ff0``, ``seeds2_c4c2ff0`` and ``seeds3_c4c2ff0``,
+sign-off's SPEF of each layout by ``--only parasitics,slack``).
+
+.. list-table:: After the clock tree against sign-off's SPEF, release 1.4 flow
+   :header-rows: 1
+
+   * - seed
+     - routed detours
+     - sign-off setup / hold
+     - setup, most optimistic
+     - over 0.25 ns
+     - hold, most optimistic
+     - the same tree database on global routes
+   * - 1 (release)
+     - 0
+     - +0.513 / +0.101 ns
+     - +0.686 ns (``u_phase_ref.z_current[11]``)
+     - 1 of 500
+     - +0.042 ns
+     - +0.182 ns, none over
+   * - 2
+     - 0
+     - +0.703 / +0.104 ns
+     - +0.267 ns (``g_lane1.u_lane1.u_fifo.entries[9][39]``)
+     - 4 of 500
+     - -0.053 ns
+     - +0.169 ns, none over
+   * - 3
+     - 0
+     - +0.549 / +0.097 ns
+     - +0.389 ns (``u_lane0.u_nco.cosine[2]``)
+     - 1 of 500
+     - -0.066 ns
+     - +0.225 ns, none over
+
+* The worst endpoint of seed 1 ends a path of weak cells on long wires in the
+  row under the north strip. A ``sg13g2_buf_1`` drives 825 um and a
+  ``sg13g2_nand2_1`` 527 um there, both routed nearly straight but on Metal5
+  between close neighbours, at 0.25 fF/um against the estimate's 0.17 at the
+  slow corner. With slews of 0.9 to 1.3 ns the three gates took 1.06 ns more
+  than estimated, and the endpoint has 1.405 ns of routed slack.
+* On seed 3 the worst routed path runs through a long string of repair
+  buffers from lane 0's NCO phase index. Each stage extracts a little above
+  its estimate, and the string adds 0.89 ns.
+* The last column times the database after the tree on global routes, with
+  the route stage's layer adjustments, in place of placement wires, against
+  the same margin of 0.50 ns (``estimate_parasitics -global_routing``). Every
+  seed then passes, and the mean optimism falls to -0.68 to -0.96 ns. This is
+  the estimate that a repair after the tree on global-route parasitics would
+  work to. The flow was not changed to it in release 1.4, because the repairs
+  after the tree then change every layout, and their margin has to be set
+  again from new seeds. Until then the misses stand in ``signoff/pending``
+  (``correlation-signoff`` for the release layout, ``correlation-seeds`` for
+  seeds 2 and 3).
+* Release 1.1's layout passed with 13 ps to spare. Its worst endpoints were
+  others, and we did not look for the cause of the change.
+
 Running the checks
 ------------------
 

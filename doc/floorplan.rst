@@ -38,10 +38,10 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - utilization at the floorplan, before the spare cells
      - 63.05%
    * - utilization at the floorplan, with the spare cells
-     - 63.47%
+     - 63.42%
 
 These figures are those of the frozen netlist (128,949 cells, 15,398
-registers) on the frozen outline, as the floorplan stage of the release 1.1
+registers) on the frozen outline, as the floorplan stage of the release 1.4
 layout printed them. The outline was recomputed from every new netlist until
 the RTL freeze, when the core's width and height were written into the setup
 file. The frozen core is 1.44 um narrower than the one computed for that
@@ -98,6 +98,15 @@ two such areas are kept clear:
   bank A, up to the north edge of the core. These are soft blockages, which
   the legalizer and the repairs may still use.
 
+* the south channel under the upper row's west 512x64 and under the loop
+  macro, over the channel's full height. These are soft blockages. Lane 1 does
+  not fit its band, and the placer had put about a third of it into the
+  channel right under these two macros, whose other side is the lane 1 band.
+  Nets between the two halves then went round a macro, and 40 of them were
+  detours on the release 1.1 layout. With the stretches kept clear, lane 1's
+  overflow lies in the middle of the channel, below the upper row's gaps, and
+  the pin logic of the west macros and of the loop macro lies beside them.
+
 Release 1.0 also had a region for lane 1's output FIFO at the east end of the
 lane 1 band. It held no cell, because its group was filled before the scan
 swap, which rebuilds every flop, and the FIFO's cells are all flops. Filled
@@ -108,6 +117,9 @@ raised the routed detours on all three placement seeds, so it was removed
 ``make detours`` counts the routed nets that are 2.5 times their pins'
 half-perimeter or longer. With ``DETOUR_PLACED=1`` it judges a placed
 database by the macros in the way, which reads low against the routed count.
+A few short nets that detailed routing takes round a crowded spot are routed
+again on their own at the end of the route stage. On release 1.4 no net is a
+detour at placement seeds 1, 2 and 3 (``runs/detours_channel.rst``).
 
 Spare cells
 -----------
@@ -151,9 +163,10 @@ The count follows from a share of about 1% of the cell area, 20,516 um2 of the
 (5.71 mm2) would need a pitch of sqrt(5.71 mm2 / 73), or 280 um, if every
 point had room. About a fifth of the points fall on macros, halos or
 blockages with no room within half a pitch, so we take 230 um. Of its 104 grid
-points, 84 carry a cluster and 20 are left empty. The rows free of macros,
-halos and blockages cover 3.16 mm2, so a cluster serves about 0.038 mm2, a
-square of 194 um.
+points, 74 carry a cluster and 30 are left empty, ten of them in the channel
+stretches that are kept clear under the upper row. The rows free of macros,
+halos and blockages cover about 2.95 mm2, so a cluster serves about
+0.040 mm2, a square of 200 um.
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +174,13 @@ square of 194 um.
    * - figure
      - value
    * - clusters
-     - 84
+     - 74
    * - spare cells
-     - 1,596, of them 168 flops and 420 tie cells
+     - 1,406, of them 148 flops and 370 tie cells
    * - area
-     - 23,776 um2, 1.15% of the cell area
+     - 20,945 um2, 1.01% of the cell area
    * - utilization at the floorplan
-     - 63.05% before, 63.47% with them
+     - 63.05% before, 63.42% with them
 
 Every spare is named ``spare_<cluster>_<kind>_<index>``, placed FIXED, and kept
 out of the repairs by a don't-touch mark, which the clock tree stage lifts
@@ -280,7 +293,7 @@ most 8 loads a buffer.
      - flops a chain
    * - ``clk``
      - 15
-     - 1030 to 1031, the 168 spare flops among them
+     - 1028 to 1029, the 148 spare flops among them
    * - ``axi_clk``
      - 1
      - 114
@@ -299,22 +312,24 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - figure
      - value
    * - utilization after placement
-     - 64.71%
+     - 64.68%
    * - setup WNS, slow corner, ideal clocks
-     - +0.58 ns
+     - -0.08 ns
    * - setup TNS
-     - 0.00 ns
+     - -0.08 ns
    * - ``scan_en`` tree
-     - 2226 buffers in 4 levels
-   * - global route, 30 rounds
-     - 478 gcell edges over the adjusted capacity by 721 tracks, none over the
-       full capacity
+     - 2222 buffers in 4 levels
+   * - global route
+     - 17 gcell edges over the adjusted capacity by 18 tracks, none over the
+       full capacity (release 1.1: 478 edges by 721 tracks)
    * - routed nets with a detour
-     - 40 (48.4 mm of wire for 16.5 mm of span)
+     - 0 (release 1.1: 40)
 
-These are the figures of the release 1.1 layout (seed 1), from its place
-stage and ``make detours``. Most gcell edges over their adjusted capacity lie
-in the south channel. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15
+These are the figures of the release 1.4 layout (seed 1), from its place and
+route stages and ``make detours``. The one setup miss after placement is
+repaired by the clock tree stage. The tightest spot of the global route lies
+between the two lane state macros, where detailed routing took the three
+short detours of seeds 1 and 3 that the route stage then routed again. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15
 above) are those of the routing step. The run record "Spare cells, detours
 and placement seeds" gives the detours by cause and seed.
 

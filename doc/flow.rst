@@ -91,8 +91,12 @@ since OpenROAD, KLayout and sign-off read the DEF.
   x first alone, seed 3 found no clear tap early enough for bank A's even
   macro and clocked it 0.45 ns behind its registers.
 * The route stage routes globally, repairs on the global routes, fixes
-  antennas, routes in detail and fills. It extracts the routed block and
-  times it with the capacitance scaled per corner.
+  antennas, routes in detail and fills. Before the fill, every net that
+  detailed routing made 2.5 times its pins' half-perimeter or longer (of
+  50 um of span or more, ``detour_ratio`` and ``detour_min_span``) is routed
+  again on its own, with the rest in place (``route_detoured_nets``). It
+  extracts the routed block and times it with the capacitance scaled per
+  corner.
 * The finish stage extracts again and repairs the routed block only when
   functional setup or hold, shift-mode hold, or a slew or load limit misses,
   and then runs only the repairs of what misses.

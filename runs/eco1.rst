@@ -221,6 +221,55 @@ The picture ``doc/outhaul_sync_eco1.png`` (``make eco-picture``) shows the
 cells around the change, its new nets as lines from driver to loads, and the
 spares in use.
 
+On release 1.4
+--------------
+
+Release 1.4 is a new all-layer base (``runs/detours_channel.rst``), so the
+change was made again on its routed database, by the same stage and the same
+33 gates. Synthesis is that of release 1.1, but the repairs of the new layout
+gave other names to some buffered and inverted copies, and reused four names
+of the old mapping for other signals. We compared every net and pin that the
+change reads or moves between the two routed netlists, by the synthesized net
+behind buffers and inverters and its polarity, and took for each the name that
+carries the same signal in release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read by
+     - release 1.1
+     - release 1.4
+     - signal
+   * - ``lane0_found``
+     - ``_112220_``
+     - ``_112219_``
+     - inverse of ``_112217_``; ``_112220_`` now carries ``_112217_`` itself
+   * - ``read3_enable_n``, ``read4_enable_n``
+     - ``net9016``
+     - ``_064097_``
+     - inverse of ``_064096_``
+   * - ``read3_term``, ``read4_status_n``
+     - ``net23276``
+     - ``_063827_``
+     - inverse of ``_063826_``
+   * - ``read4_term``
+     - ``net8299``
+     - ``net8431``
+     - inverse of ``_063912_``
+   * - the moved pin of ``read4_term``
+     - ``_192609_`` C
+     - ``remap20748`` C
+     - the same NAND4 of ``_079078_``, ``_079079_``, ``_064796_``, ``_064797_``
+
+Every other name reads the same signal in both. Sign-off's ``equiv`` passed on
+the change (6 of 6, 175 s, before the release run). The gates took 33 spares
+in 5 clusters (38 to 42, between x = 1,267 and 2,194 um at y = 1,041 to
+1,045 um, the boundary of the lane bands): 8 NAND2, 4 O21AI (as NAND2 or as
+O21AI), 4 A21OI (as NOR2 or as A21OI), 4 NOR2 (one as an inverter), 4 MUX2,
+2 BUF, 1 INV and 6 of the 148 reset scan flops. No kind ran short. The router routed 50 of the
+81 touched nets again with no violation, and the stage's extraction gives
+setup +0.507 ns and hold +0.076 ns.
+
 Bench and proofs of revision 2
 ------------------------------
 

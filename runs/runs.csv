@@ -105,3 +105,18 @@ mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper wit
 mutant_reset_proof,2026-12-25,030a526,function,,,,,,,tools/eqcheck_rtl.sh on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
 mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: NOT-EQUIVALENT exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
 mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): EQUIVALENT exit 0 in 37 s
+channel_loop_east_open,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): loop macro beside the east 512x64, east end open; 198 nets with a macro in the way, 22 detours predicted at 2.5"
+channel_loop_shadow,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): the same with the hard shadow over the loop macro; 176 in the way, 5 predicted; control logic drawn over the shadow"
+channel_loop_top,2026-12-25,d186e78,place,-3.56,-16.78,,,,,"trial (uncommitted): loop macro top-aligned with the 512x64s; 173 in the way, 9 predicted; control read-back paths far"
+channel_west_rows,2026-12-25,d186e78,place,0.28,,,,,,"trial (uncommitted): the same, middle of the west channel stretch kept clear with 10 rows at each side; 182 in the way, 32 predicted"
+channel_lane1_band35,2026-12-25,d186e78,place,0.29,,,,,,"trial (uncommitted): the same with the lane 1 band at 35%; 176 in the way, 25 predicted"
+channel_cleared,2026-12-25,d186e78,finish,0.466,0.000,0.076,,0,,"trial (uncommitted, later 65a1481): both stretches under the upper row kept clear; placed 67 in the way, 0 predicted, WNS -0.08 after placement; routed detours 1"
+channel_loop_mx,2026-12-25,d186e78,finish,0.562,0.000,0.083,,0,,"trial (uncommitted): loop macro beside the east 512x64 in MX, west stretch kept clear; placed 63 in the way; routed detours 10 round the loop macro"
+channel_context_density,2026-12-25,d186e78,place,-16.96,,,,,,"trial (uncommitted): cleared stretches and cells between the lane state macros held to 55%; the placer raised its density to 0.75; 413 in the way"
+channel_cleared_seed2,2026-12-25,d186e78,finish,0.655,0.000,0.074,,0,,"seed 2 of channel_cleared: 29 in the way placed, routed detours 0"
+channel_cleared_seed3,2026-12-25,d186e78,finish,0.493,0.000,0.078,,0,,"seed 3 of channel_cleared: 27 in the way placed, routed detours 2 (short nets between the lane state macros)"
+reroute_detour_test,2026-12-25,d186e78,finish,,,,,0,,"the one detoured net of channel_cleared routed again alone on the finished database: 164.6 to 65.9 um, no violation"
+seed1_c4c2ff0,2026-12-25,c4c2ff0,finish,0.513,0.000,0.101,,0,,"release 1.4 layout, sign-off --only parasitics,slack: detours 0 (1 routed again); correlation-signoff fails 1 of 500 (+0.686 ns at u_phase_ref.z_current[11]); on global routes +0.182 ns"
+seeds2_c4c2ff0,2026-12-25,c4c2ff0,finish,0.703,0.000,0.104,,0,,"seed 2, sign-off --only parasitics,slack: detours 0; correlation-signoff fails 4 of 500 (+0.267 ns); on global routes +0.169 ns, none over"
+seeds3_c4c2ff0,2026-12-25,c4c2ff0,finish,0.549,0.000,0.097,,0,,"seed 3, sign-off --only parasitics,slack: detours 0 (2 routed again); correlation-signoff fails 1 of 500 (+0.389 ns); on global routes +0.225 ns, none over"
+eco1_on_1_4,2026-12-25,bf9c693,eco,0.507,0.000,0.076,,0,,"ECO 1 stage on release 1.4 after four base names were matched again: 33 spares in clusters 38 to 42, 50 of 81 touched nets routed again; sign-off --only equiv 6 of 6"
