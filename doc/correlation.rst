@@ -568,11 +568,73 @@ sign-off's SPEF of each layout by ``--only parasitics,slack``).
   the same margin of 0.50 ns (``estimate_parasitics -global_routing``). Every
   seed then passes, and the mean optimism falls to -0.68 to -0.96 ns. This is
   the estimate that a repair after the tree on global-route parasitics would
-  work to. The flow was not changed to it in release 1.4, because the repairs
-  after the tree then change every layout, and their margin has to be set
-  again from new seeds. Until then the misses stand in ``signoff/pending``
-  (``correlation-signoff`` for the release layout, ``correlation-seeds`` for
-  seeds 2 and 3).
+  work to.
+
+We then built two trials of such a flow at all three seeds, from release
+1.4's placements, with the tree stage routing globally and repairing on those
+parasitics at its margin of 0.50 ns, and each judged on sign-off's SPEF of its
+own layout.
+
+.. list-table:: Trials with the repairs after the tree on global routes
+   :header-rows: 1
+
+   * - trial, seed
+     - sign-off setup / hold
+     - detours
+     - tree stage on global routes, most optimistic
+     - over 0.25 ns
+   * - repairs on global routes, 1
+     - +0.490 / +0.060 ns
+     - 0
+     - +0.089 ns (``u_phase_ref.z_current[9]``)
+     - none
+   * - repairs on global routes, 2
+     - +0.679 / +0.100 ns
+     - 0
+     - +0.414 ns (``scan_out[11]``)
+     - 3 of 500
+   * - repairs on global routes, 3
+     - +0.480 / +0.096 ns
+     - 0
+     - -0.217 ns (``scan_out[2]``)
+     - none
+   * - also the output buffer strings kept, 1
+     - +0.486 / +0.056 ns
+     - 0
+     - -0.315 ns (``u_phase_ref.b_odd_data[3]``)
+     - none
+   * - also the output buffer strings kept, 2
+     - +0.704 / +0.102 ns
+     - 0
+     - +0.066 ns (``fft_strip_ens[2]``)
+     - none
+   * - also the output buffer strings kept, 3
+     - +0.479 / +0.091 ns
+     - 0
+     - -0.294 ns (``u_phase_ref.b_odd_data[3]``)
+     - none
+
+* In the first trial seed 2 missed at ``scan_out[11]``. The buffer that ends
+  the chain, ``scan_out_buffer_11``, drives 0.22 pF to the south edge. It was
+  a ``sg13g2_buf_4`` after the tree, and the shift-mode hold repair of the
+  route stage shrank it to ``sg13g2_buf_1`` to add delay, which took 1.08 ns
+  of functional setup that the tree stage had counted on. The port buffers
+  were already kept out of the repairs after the tree for the same reason.
+  The second trial also keeps every buffer between an output port and its
+  logic, and passes on all three seeds. Hold against the estimate passes in
+  both trials.
+* The second trial's hold slack at seed 1, +0.056 ns, is the lowest of the
+  six layouts, against +0.101 ns on release 1.4. The detour count stays at
+  none.
+* These trials ran as uncommitted changes on release 1.4's flow (runs
+  ``gr_seed1`` to ``gr_seed3`` and ``gr_keep_seed1`` to ``gr_keep_seed3``).
+  The same change, with the tree stage's global routing in a procedure that
+  the correlation check also calls, is commit 8202d16 on a branch of its own.
+  It was not built in that form. It changes the cells and wires after the
+  tree, so it needs an all-layer release of its own, on which revision 2 must
+  be mapped again. Until then the misses stand in
+  ``signoff/pending`` (``correlation-signoff`` for the release layout,
+  ``correlation-seeds`` for seeds 2 and 3).
 * Release 1.1's layout passed with 13 ps to spare. Its worst endpoints were
   others, and we did not look for the cause of the change.
 

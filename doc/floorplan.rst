@@ -256,9 +256,10 @@ piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
 to 0.61% on that netlist, with the same congestion and slack, so we keep
 75.6 um.
 
-Sign-off's static analysis of the release 1.1 layout (run ``release_1_1``),
-at the typical corner with the workload's activity (153.5 mW) and the feed
-points as sources, gives the drops below.
+Sign-off's static analysis of the release 1.4 layout (run ``release_1_4``),
+at the typical corner with the workload's activity (152.5 mW) and the feed
+points as sources, gives the drops below. Release 1.1's layout had 0.167% and
+0.125%.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +268,10 @@ points as sources, gives the drops below.
      - worst drop
      - limit
    * - VDD
-     - 2.01 mV (0.167%)
+     - 3.31 mV (0.276%)
      - 2.5%
    * - VSS
-     - 1.50 mV (0.125%)
+     - 1.76 mV (0.147%)
      - 2.5%
 
 Scan

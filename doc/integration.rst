@@ -6,19 +6,19 @@ GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
 figures come from the release 1.1 layout (commit a0dad7d, sign-off run
-``release_1_1``). The abstract and the timing models were made from that layout
-and the flow's own extraction of it, and the SPEF copies are those that
-``release_1_1`` wrote. A few figures that we have not measured again on this
-layout are marked as those of the release 1.0 layout.
+``release_1_1``), unless they are marked as those of release 1.4 or of the
+release 1.0 layout. Release 1.4 is a new all-layer base with the same RTL,
+outline and supply grid, and its views differ from release 1.1's as the
+section "Views of release 1.4" gives.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower-left corner. The core
 lies 7.68 um (16 sites) inside the east and west edges and 7.56 um (2 rows)
-inside the north and south edges. The layout carries 84 clusters of spare
-cells (1,596 cells, 168 of them reset scan flops in the ``clk`` chains) for
-later changes in metal only. They are named ``spare_*``, placed fixed, and on
+inside the north and south edges. The release 1.4 layout carries 74 clusters of spare
+cells (1,406 cells, 148 of them reset scan flops in the ``clk`` chains) for
+later changes in metal only, and release 1.1's carried 84. They are named ``spare_*``, placed fixed, and on
 no port.
 
 .. list-table::
@@ -625,11 +625,47 @@ Not covered are the shift mode, the clock pins' own arcs beyond their effect
 on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
 loads other than 15 fF.
 
+Views of release 1.4
+--------------------
+
+Release 1.4 keeps the outline, the supply straps, the pin layers and the edge
+and strip of every pin, but its floorplan lays two more placement blockages,
+and the pin step places the pins anew. Against release 1.1's committed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4 against release 1.1
+   * - abstract LEF
+     - 298 of 442 pins moved along their edges, within their strips, by up to
+       246 um (``fft_prs_im[8]``), among them 111 AXI, 50 FFT, 77 channel and
+       38 ``sym0`` pins, and 154 pins changed layer between Metal2 and
+       Metal4 (north and south) or Metal3 and Metal5 (east and west); the
+       antenna figures changed with the wires
+   * - Liberty, slow_1p08V_125C
+     - changed, by up to 1.942 ns (``axi_aresetn`` setup to ``axi_clk``,
+       which fell from 2.15 to 0.21 ns)
+   * - Liberty, typ_1p20V_25C
+     - changed, by up to 1.211 ns (the same arc)
+   * - Liberty, fast_1p32V_m40C
+     - changed, by up to 0.817 ns (the same arc)
+   * - GDS, netlists, SPEF
+     - changed in every layer
+   * - constraints
+     - unchanged
+
+The figures come from ``scripts/compare_models.py`` between the committed
+models of release 1.3 and 1.4, and from the two abstracts. A chip top must
+take release 1.4's abstract and models together. Whether the pin step reads
+the new blockages was not checked, nor whether laying them after the pins
+would have kept release 1.1's pin places.
+
 Views of revision 2
 -------------------
 
-Revision 2 (release 1.2) changes metal only, so the chip keeps the outline,
-the pins and the supply straps of release 1.1. Its views are built by
+Revision 2 changes metal only, so the chip keeps the outline, the pins and the
+supply straps of its base, release 1.4 (release 1.1 until release 1.3). Its views are built by
 ``make eco-views-models`` from the changed database, and its own sign-off
 configuration holds the committed copies in ``views/eco1/`` equal to them.
 ``make eco-views-compare`` gives the largest change of any timing table from

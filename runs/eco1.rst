@@ -392,7 +392,7 @@ The last lines of run ``eco1_record``::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS outhaul_sync_eco1: 31 passed; not applicable: levels, faults, record
 
-The release runs, ``make signoff`` from a clean checkout among them, are in ``runs/release_1_2.rst``.
+The release runs, ``make signoff`` from a clean checkout among them, are in ``runs/release_1_2.rst``. Revision 2 on release 1.4 was signed off in run ``release_1_4`` (``runs/release_1_4.rst``).
 
 Not run or not checked
 ----------------------

@@ -327,8 +327,8 @@ rest ``not decided``: the next state of the register file's registers that read
 ``core_data``, ``core_write``, ``orphan``, ``state``) and of every invariant. The
 same job with an earlier set of invariants and a budget of 900 s ended the same
 after 862 s. On a copy of the job with the RTL in place of the mutant and stubs in
-place of the units, ``eqcheck open`` lists eight of the invariants as shown over
-one step, those on the rule's counts, the core's reset synchronizer and the
+place of the units, the equivalence checker's list of open goals shows eight
+of the invariants as proved over one step, those on the rule's counts, the core's reset synchronizer and the
 stages in reset. It lists the four that carry the quiet AXI side through the
 release and the cycle after it as not shown, without a state. Three of them tie a
 state of the core's clock to registers of the AXI side, which run on the gated
@@ -384,7 +384,7 @@ Not run in this round
   that really differs (the bad case weakens the hints instead).
 * The targets ``mutant-reset-proof`` and ``mutant-reset-proof-bad`` were not
   added, because the proof of mutant 93 under the reset rule did not decide. Its
-  runs called ``tools/eqcheck_rtl.sh`` with the settings of that section, on RTL
+  runs called the equivalence script of ``tools/`` with the settings of that section, on RTL
   lists with the wrapper added (``build/mutants/reset_env``).
 * The wrapper holds ``test_mode`` at 0, so scan test with the synchronizers
   bypassed is not covered, and no run compared the top itself under the rule.

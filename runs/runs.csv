@@ -102,7 +102,7 @@ mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the 
 mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and unset_registers coupled: INCONCLUSIVE exit 2 after the 420 s budget; invariants and register file goals not decided
 mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk through the kit's clock gate; rule of 7 clk and 3 axi_clk edges) with an earlier set of invariants and a 900 s budget: INCONCLUSIVE exit 2 (no relation between the registers) after 862 s; RTL to ghost proved
 mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: NOT-EQUIVALENT exit 1 in 125 s; difference at the impulse unit's step_request pin
-mutant_reset_proof,2026-12-25,030a526,function,,,,,,,tools/eqcheck_rtl.sh on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
+mutant_reset_proof,2026-12-25,030a526,function,,,,,,,the equivalence script of tools/ on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
 mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: NOT-EQUIVALENT exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
 mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): EQUIVALENT exit 0 in 37 s
 channel_loop_east_open,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): loop macro beside the east 512x64, east end open; 198 nets with a macro in the way, 22 detours predicted at 2.5"
@@ -120,3 +120,12 @@ seed1_c4c2ff0,2026-12-25,c4c2ff0,finish,0.513,0.000,0.101,,0,,"release 1.4 layou
 seeds2_c4c2ff0,2026-12-25,c4c2ff0,finish,0.703,0.000,0.104,,0,,"seed 2, sign-off --only parasitics,slack: detours 0; correlation-signoff fails 4 of 500 (+0.267 ns); on global routes +0.169 ns, none over"
 seeds3_c4c2ff0,2026-12-25,c4c2ff0,finish,0.549,0.000,0.097,,0,,"seed 3, sign-off --only parasitics,slack: detours 0 (2 routed again); correlation-signoff fails 1 of 500 (+0.389 ns); on global routes +0.225 ns, none over"
 eco1_on_1_4,2026-12-25,bf9c693,eco,0.507,0.000,0.076,,0,,"ECO 1 stage on release 1.4 after four base names were matched again: 33 spares in clusters 38 to 42, 50 of 81 touched nets routed again; sign-off --only equiv 6 of 6"
+record_base_1_4,2026-12-25,f7e5576,finish,0.513,0.000,0.101,,0,2213534,"signoff run --record --only placement,routing,power,slack,constrained of release 1.4 in the development build: wire 7270840 um, power 152.46 mW"
+record_eco1_1_4,2026-12-25,f7e5576,eco,0.511,0.000,0.101,,0,2213534,"the same for revision 2 on release 1.4: wire 7279720 um, power 152.44 mW"
+gr_seed1,2026-12-25,03624f1,finish,0.490,0.000,0.060,,0,,"trial (uncommitted): tree stage repairs on global-route parasitics, seed 1; sign-off --only parasitics,slack; tree estimate on global routes +0.089 ns at worst, none over"
+gr_seed2,2026-12-25,03624f1,finish,0.679,0.000,0.100,,0,,"the same, seed 2: 3 of 500 over, +0.414 ns at scan_out[11], whose chain-end buffer shift hold repair shrank from buf_4 to buf_1"
+gr_seed3,2026-12-25,03624f1,finish,0.480,0.000,0.096,,0,,"the same, seed 3: -0.217 ns at worst, none over"
+gr_keep_seed1,2026-12-25,03624f1,finish,0.486,0.000,0.056,,0,,"trial (uncommitted, as 8202d16): also the buffers behind each output port buffer kept; -0.315 ns at worst, none over; detours 0"
+gr_keep_seed2,2026-12-25,03624f1,finish,0.704,0.000,0.102,,0,,"the same, seed 2: +0.066 ns at worst, none over; detours 0"
+gr_keep_seed3,2026-12-25,03624f1,finish,0.479,0.000,0.091,,0,,"the same, seed 3: -0.294 ns at worst, none over; detours 0"
+eq_final_1_4,2026-12-25,03624f1,finish,,,,,,,"make equivalence and equivalence-bad on release 1.4's routed netlist in the development build (routed DEF equal to release_1_4's): EQUIVALENT in two steps (replace, strict); the changed netlist fails (exit 2)"
