@@ -630,9 +630,12 @@ own layout.
   ``gr_seed1`` to ``gr_seed3`` and ``gr_keep_seed1`` to ``gr_keep_seed3``).
   The same change, with the tree stage's global routing in a procedure that
   the correlation check also calls, is commit 8202d16 on a branch of its own.
-  It was not built in that form. It changes the cells and wires after the
-  tree, so it needs an all-layer release of its own, on which revision 2 must
-  be mapped again. Until then the misses stand in
+  Built at seed 1 from that commit (run ``candidate_8202d16_seed1``), it gave
+  the same sign-off slacks as the trial (+0.486 and +0.056 ns), and ``make
+  correlation-signoff``, which now times the tree stage on global routes,
+  passed with -0.315 ns at worst. Seeds 2 and 3 were not built from the
+  commit. It changes the cells and wires after the tree, so it needs an
+  all-layer release of its own, on which revision 2 must be mapped again. Until then the misses stand in
   ``signoff/pending`` (``correlation-signoff`` for the release layout,
   ``correlation-seeds`` for seeds 2 and 3).
 * Release 1.1's layout passed with 13 ps to spare. Its worst endpoints were

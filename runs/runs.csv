@@ -129,3 +129,4 @@ gr_keep_seed1,2026-12-25,03624f1,finish,0.486,0.000,0.056,,0,,"trial (uncommitte
 gr_keep_seed2,2026-12-25,03624f1,finish,0.704,0.000,0.102,,0,,"the same, seed 2: +0.066 ns at worst, none over; detours 0"
 gr_keep_seed3,2026-12-25,03624f1,finish,0.479,0.000,0.091,,0,,"the same, seed 3: -0.294 ns at worst, none over; detours 0"
 eq_final_1_4,2026-12-25,03624f1,finish,,,,,,,"make equivalence and equivalence-bad on release 1.4's routed netlist in the development build (routed DEF equal to release_1_4's): EQUIVALENT in two steps (replace, strict); the changed netlist fails (exit 2)"
+candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the candidate commit built at seed 1 (4 threads), sign-off --only parasitics,slack: slacks equal to gr_keep_seed1; make detours passes; make correlation-signoff passes (setup -0.315 ns, hold +0.000 ns at worst)"
