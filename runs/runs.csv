@@ -130,3 +130,6 @@ gr_keep_seed2,2026-12-25,03624f1,finish,0.704,0.000,0.102,,0,,"the same, seed 2:
 gr_keep_seed3,2026-12-25,03624f1,finish,0.479,0.000,0.091,,0,,"the same, seed 3: -0.294 ns at worst, none over; detours 0"
 eq_final_1_4,2026-12-25,03624f1,finish,,,,,,,"make equivalence and equivalence-bad on release 1.4's routed netlist in the development build (routed DEF equal to release_1_4's): EQUIVALENT in two steps (replace, strict); the changed netlist fails (exit 2)"
 candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the candidate commit built at seed 1 (4 threads), sign-off --only parasitics,slack: slacks equal to gr_keep_seed1; make detours passes; make correlation-signoff passes (setup -0.315 ns, hold +0.000 ns at worst)"
+release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff in a fresh clone: exit 0 in 7152 s; release 1.4 SIGNOFF PASS 31 (project checks 19 passed, 1 listed: correlation-signoff; detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
+release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
+eco1_release_1_4,2026-12-25,03624f1,eco,0.511,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone, beside release_1_4_bars: SIGNOFF PASS 32 in 4039 s"

@@ -8,11 +8,71 @@ interpolator and flag the null symbol. A phase-reference unit and an impulse
 unit on the link to the chip's FFT engine estimate the integer frequency offset
 and the channel impulse response, and a PI loop per ensemble steers the
 interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
-single-port SRAMs and 84 clusters of spare cells for later changes in metal
-only. Revision 2 (release 1.2) adds an interrupt per lane for a null found,
-made in metal only on those spares.
+single-port SRAMs and 74 clusters of spare cells for later changes in metal
+only. Revision 2 adds an interrupt per lane for a null found, made in metal
+only on those spares. Release 1.4 is the current all-layer base, and revision
+2 is made on it.
 
 ![layout](doc/layout.png)
+
+## Release 1.4
+
+Release 1.4 is commit 03624f1, a new all-layer base with the RTL and outline
+of release 1.1, on which revision 2 is made again in metal only. Its
+floorplan keeps the south channel under the upper row's west 512x64 and under
+the loop macro clear of placement, where lane 1's overflow had sat across a
+macro from the rest of the lane, and the route stage routes again on its own
+every net that detailed routing took 2.5 times its pins' half-perimeter or
+further. `make detours` now finds no detour on the release layout (40 on
+release 1.1) and none at placement seeds 2 and 3 (19 and 10), and `detours`
+has left `signoff/pending` (`runs/detours_channel.rst`).
+
+From a clean checkout of 03624f1, `make signoff` (run `release_1_4`)
+ended with exit 0 after 7,152 s. Release 1.4's layout ended in **SIGNOFF
+PASS** with 31 checks, the rebuilt check of the new views and the record check
+of the renewed figures among them, and its project checks gave 19 passed and
+one listed miss (`correlation-signoff`); `make detours` passed. Revision 2
+then ended in **SIGNOFF PASS** with 32 checks: its base matched release 1.4's
+digest, its frozen check found no change to ports, placement, clock tree, base
+layers, pins, pin order, outline or TopMetal1 (81 nets routed again), and its
+project checks gave 9 passed and no listed miss. In the same clone, `signoff run signoff/outhaul_sync.toml
+--release` (run `release_1_4_bars`) ended in **SIGNOFF PASS** with 31 checks,
+and `signoff run signoff/outhaul_sync_eco1.toml --release` (run
+`eco1_release_1_4`), beside it, in **SIGNOFF PASS** with 32. The run record is
+`runs/release_1_4.rst`.
+
+The block is **not signed off**, because `signoff/pending` lists three
+misses (see Open items): the post-CTS estimate on the release layout
+(`correlation-signoff`) and on seeds 2 and 3 (`correlation-seeds`), and the
+equivalence proof of the two surviving mutants. Release 1.1's layout passed
+the post-CTS estimate with 13 ps to spare, and release 1.4's misses it at one
+endpoint by 0.436 ns. A flow that repairs on global routes after the tree
+passed at all three seeds in a trial (commit 8202d16, not in this release).
+
+What changed since release 1.3:
+
+- Two soft blockages in the floorplan and a second routing of detoured nets in
+  the route stage (`route_detoured_nets` in `flow/lib/route.tcl`). Ten spare
+  clusters fell in the cleared stretches, which leaves 74 (1.01% of the cell
+  area).
+- Every layer changed. The pin step placed 298 of the 442 pins anew along
+  their edges, within their strips, by up to 246 um, and the models changed by
+  up to 1.942 ns (`axi_aresetn` setup, which fell from 2.15 to 0.21 ns).
+  `views/` holds the new views (Integration notes, Views of release 1.4). The
+  commit that renewed them, cdd5941, says wrongly that the abstracts did not
+  change: they are unchanged only between release 1.4 and revision 2.
+- Revision 2 reads four base nets and moves one base pin under new names,
+  since the repairs of the new layout reused the old names for other signals
+  (`runs/eco1.rst`, On release 1.4). The digest in
+  `flow/outhaul_sync/base.def.sha256` is release 1.4's.
+- `runs/signoff.csv` holds the figures of both layouts, renewed with
+  `--record` (runs `record_base_1_4`, `record_eco1_1_4`).
+- The equivalence script keeps named modules as boxes and sets the power-up
+  rule of unset registers, for the wrapper job of mutant 93
+  (`runs/mutants_survivors.rst`, Mutant 93 under the reset rule).
+
+Release 1.3's layouts are still built from its own commit, 9ee4b13. The
+commits after 03624f1 change records and notes only.
 
 ## Release 1.3
 
@@ -165,32 +225,39 @@ the first ECO's file, which that commit lacks. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `release_1_1` on commit a0dad7d, unless
-its row names another run.
+Every figure below comes from the run `release_1_4` on commit 03624f1 (release
+1.4's layout), unless its row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.511 ns (func, slow) |
-| hold slack, every mode and corner | >= 0 | +0.075 ns (fast) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.513 ns (func, slow) |
+| hold slack, every mode and corner | >= 0 | +0.101 ns (fast) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
-| static IR drop per rail | <= 2.5% | 0.17% (VDD), 0.12% (VSS) |
+| static IR drop per rail | <= 2.5% | 0.28% (VDD), 0.15% (VSS) |
 | DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run, see below) |
-| port skew, slow corner | <= 0.5 ns | 0.079 ns (clk) |
-| clock slew at registers, typical | <= 150 ps | 68 ps |
+| port skew, slow corner | <= 0.5 ns | 0.074 ns (clk) |
+| clock slew at registers, typical | <= 150 ps | 65 ps |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 146,399 placed with buffers and 1,596 spares |
-| spare cells | about 1% of the cell area | 84 clusters, 23,776 um2 (1.15%) |
-| power, workload | | 153.5 mW |
-| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.2% (C) and 1.2% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup +0.154 ns at worst, hold -0.017 ns; none over (seeds 2 and 3 miss, see Open items) |
-| routed detours (`make detours`) | none | 40 (listed miss) |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, by CI of commit 44225df (run `ci_44225df`, same routed DEF) |
+| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 146,248 placed with buffers and 1,406 spares |
+| spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01%) |
+| power, workload | | 152.5 mW |
+| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 2.8% (C) and 1.5% (R) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup: 1 endpoint over, +0.686 ns at worst (listed miss); hold +0.042 ns at worst, none over (run `seed1_c4c2ff0`, same layout) |
+| routed detours (`make detours`) | none | 0 (40 on release 1.1) |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, and its bad case fails (run `eq_final_1_4`, development build of 03624f1, same routed DEF) |
 
 ## Status
+
+Closed in release 1.4 (`runs/detours_channel.rst`):
+
+- The detour count: no routed net is 2.5 times its pins' half-perimeter or
+  longer on the release layout, nor at placement seeds 2 and 3.
+- The floorplan note's outline and utilization figures are those of the
+  signed-off layout and its run.
 
 Closed in release 1.3 (`runs/views_extraction.rst`):
 
@@ -214,7 +281,7 @@ Closed in release 1.1, each with its record in `runs/`:
   (`runs/spares_detours.rst`).
 - The post-CTS estimate on the release layout: no endpoint of 500 is over the
   bound (setup +0.154 ns at worst, hold -0.017 ns), and every layer lies
-  within 5% of sign-off's extraction.
+  within 5% of sign-off's extraction. Release 1.4's layout misses it again (see Open items).
 - Hand-off views checked by sign-off, and the models against flat timing at
   every port but one (`runs/views_rebuilt.rst`).
 - The base digest for a later change in metal only, with its bad case.
@@ -239,20 +306,21 @@ Of revision 2:
   1,570 s, and in a fresh clone of b933d67 on this machine in 1,468 s (run
   `ci_b933d67`, parts below).
 
-Of release 1.1, still open in release 1.3:
+Still open in release 1.4:
 
-- `detours` in `signoff/pending`: `make detours` counts 40 routed nets 2.5
-  times their pins' half-perimeter or longer (19 and 10 at seeds 2 and 3),
-  against none. Lane 1 (0.64 mm2 of logic by its nets) does not fit the
-  0.60 mm2 of rows in its band and spills into the south channel, and 25 of
-  the 40 join its output logic below the 256x32 to the `sym1` pins. Every hold
-  of lane 1 or its FIFO that was tried made the count worse
-  (`runs/spares_detours.rst`). The stage margins were not set again.
-- `correlation-seeds` in `signoff/pending`: the post-CTS estimate passes on
-  seed 1 and misses on seeds 2 and 3 (5 and 2 of 500 setup endpoints over
-  0.25 ns, worst +1.355 ns), on paths whose routed nets go round congestion,
-  and seed 3's Metal5 capacitance lies 5.1% above the set-up's. Repairs after
-  the tree on global-route parasitics were not tried (`doc/correlation.rst`).
+- `correlation-signoff` and `correlation-seeds` in `signoff/pending`: the
+  estimate after the clock tree, with its margin of 0.50 ns, is more than
+  0.25 ns optimistic on 1, 4 and 1 of the 500 worst setup endpoints at seeds 1
+  (the release layout), 2 and 3, by up to +0.686 ns, each time on an endpoint
+  with about 1.4 ns of routed slack. Weak cells drive long wires in crowded
+  rows, where extraction finds up to half again the capacitance of the
+  estimate's one crowding per layer. Release 1.1's layout had passed with
+  13 ps to spare. A trial flow whose tree stage repairs on global-route
+  parasitics, and which keeps the buffers behind each output port out of the
+  later repairs, passed at all three seeds (worst +0.066 ns, runs
+  `gr_keep_seed1` to `gr_keep_seed3`). It is commit 8202d16 on a branch of its
+  own, needs an all-layer release of its own with revision 2 mapped again, and
+  is not in release 1.4 (`doc/correlation.rst`).
 - `mutant-equivalence` in `signoff/pending`: mutants 0 and 93 still survive.
   No port sequence within the specification's rules tells either from the
   design, by the argument in `runs/mutants_survivors.rst`. Since release 1.3,
@@ -295,12 +363,12 @@ make ci            # the test command: bench, mutants and coverage beside the ro
 make signoff       # rebuild and run the whole sign-off and the project's checks
 make views-models  # abstract and timing models in build/views, which make signoff builds first
 make views         # the other hand-off views in build/views, after make signoff
-make eco-layout    # revision 2 in metal only on the release 1.1 layout, in build/outhaul_sync_eco1/finish
+make eco-layout    # revision 2 in metal only on the release 1.4 layout, in build/outhaul_sync_eco1/finish
 make eco-bench     # the bench on the patched copy of the sources
 make eco-signoff   # the change's views, sign-off and project checks, which make signoff runs last
 ```
 
-`make signoff` builds release 1.1's layout, signs it off under
+`make signoff` builds release 1.4's layout, signs it off under
 `signoff/outhaul_sync.toml` and runs its project checks, then checks that the
 routed DEF is the one of `flow/outhaul_sync/base.def.sha256`, applies the
 change, signs it off under `signoff/outhaul_sync_eco1.toml` and runs the
