@@ -44,7 +44,8 @@ density and does not see that no vertical layer crosses an SRAM.
 Trials
 ------
 
-Each trial was built at seed 1 to placement (4 threads) and judged there. The
+Each trial was built at seed 1 to placement (4 threads) and judged there, as
+an uncommitted change on commit d186e78; ``runs/runs.csv`` has a row for each. The
 placed counts are those of ``make detours DETOUR_PLACED=1``, at the check's
 ratio of 2.5 and at 1.5.
 
@@ -52,53 +53,63 @@ ratio of 2.5 and at 1.5.
    :header-rows: 1
 
    * - trial
+     - run
      - nets with a macro in the way
      - at 2.5
      - at 1.5
      - setup WNS after placement
    * - release 1.1
+     - release 1.1 (placement of ``release_1_3``, commit 9ee4b13)
      - 140
      - 4
      - 70
      - +0.58 ns
    * - loop macro beside the east 512x64, east end open
+     - ``channel_loop_east_open``
      - 198
      - 22
      - 103
      - +0.59 ns
    * - the same, with the hard shadow over the loop macro too
+     - ``channel_loop_shadow``
      - 176
      - 5
      - 99
      - +0.59 ns
    * - the loop macro's top in line with the 512x64s
+     - ``channel_loop_top``
      - 173
      - 9
      - 89
      - -3.56 ns
    * - the same, with the middle of the west stretch kept clear (10 rows left
        at each side)
+     - ``channel_west_rows``
      - 182
      - 32
      - 109
      - +0.28 ns
    * - the same, with the lane 1 band at 35% of the height
+     - ``channel_lane1_band35``
      - 176
      - 25
      - 107
      - +0.29 ns
    * - loop macro in place, both stretches kept clear over their full height
        (kept)
+     - ``channel_cleared``
      - 67
      - 0
      - 23
      - -0.08 ns
    * - loop macro beside the east 512x64 in MX, the west stretch kept clear
+     - ``channel_loop_mx``
      - 63
      - 1
      - 21
      - +0.57 ns
    * - the kept trial, cells between the lane state macros held to 55%
+     - ``channel_context_density``
      - 413
      - 20
      - 152
@@ -132,7 +143,7 @@ hook). The route log states how many were routed again and how many remain.
 Figures
 -------
 
-.. list-table:: By placement seed, the release 1.4 flow, 4 threads
+.. list-table:: By placement seed, the release 1.4 flow, 4 threads (runs ``channel_cleared``, ``channel_cleared_seed2`` and ``channel_cleared_seed3`` before the new step; ``seed1_c4c2ff0``, ``seeds2_c4c2ff0`` and ``seeds3_c4c2ff0`` on commit c4c2ff0)
    :header-rows: 1
 
    * - seed

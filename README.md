@@ -246,7 +246,7 @@ Every figure below comes from the run `release_1_4` on commit 03624f1 (release
 | spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01%) |
 | power, workload | | 152.5 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 2.8% (C) and 1.5% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup: 1 endpoint over, +0.686 ns at worst (listed miss); hold +0.042 ns at worst, none over (run `seed1_c4c2ff0`, same layout) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup: 1 endpoint over, +0.686 ns at worst (listed miss); hold +0.042 ns at worst, none over |
 | routed detours (`make detours`) | none | 0 (40 on release 1.1) |
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, and its bad case fails (run `eq_final_1_4`, development build of 03624f1, same routed DEF) |
 
