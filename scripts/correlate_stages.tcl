@@ -70,14 +70,19 @@ if {$role eq "routed"} {
 
 # STAGE ESTIMATE
 # The stage is timed as its own step timed it: ideal clocks before the tree, then
-# propagated, with wires estimated from placement.
+# propagated, with wires estimated from placement before the tree and on global routes
+# after it.
 set stage $role
 set report_file [setting REPORT_FILE $project_dir/build/checks/correlation/$stage.rpt]
 set from_stage $stage
 set ::clock_tree_built [expr {$stage ne "place"}]
 source $flow_dir/$block_name/setup.tcl
-if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    route_global_estimate $min_routing_layer $max_routing_layer $layer_adjustments $repair_route_iterations
+} else {
+    estimate_parasitics -placement
+}
 set margin(setup) $setup_margin($stage)
 set margin(hold) $hold_margin($stage)
 

@@ -23,3 +23,14 @@ proc route_detoured_nets {block ratio shortest} {
     }
     return $detoured
 }
+
+# GLOBAL ROUTES FOR TIMING
+# Routes globally with the block's layer adjustments and times the wires on the routes.
+proc route_global_estimate {min_layer max_layer layer_adjustments iterations} {
+    set_routing_layers -signal $min_layer-$max_layer
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $iterations
+    estimate_parasitics -global_routing
+}

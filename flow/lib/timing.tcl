@@ -106,6 +106,26 @@ proc timing_keep_port_buffers {block} {
             $inst setDoNotTouch 1
             incr count
         }
+        # An output keeps the whole string of buffers behind its port buffer, such as
+        # the buffer that ends a scan chain, which shift hold repair also shrank.
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set seen {}
+        while {$net ne "NULL" && [$net getName] ni $seen} {
+            lappend seen [$net getName]
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} break
+            if {![$driver isDoNotTouch]} {
+                $driver setDoNotTouch 1
+                incr count
+            }
+            set net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+            }
+        }
     }
     return $count
 }

@@ -81,7 +81,10 @@ dict for {name item} $detached {
 }
 
 # REPAIR
-estimate_parasitics -placement
+# The repairs time the wires on global routes, which see each net's layers and its way
+# round the macros and through crowded rows, where placement wires do not.
+route_global_estimate $min_routing_layer $max_routing_layer $layer_adjustments $repair_route_iterations
+global_route -start_incremental
 repair_design -slew_margin $slew_margin(cts) -cap_margin $cap_margin(cts)
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -setup_margin $setup_margin(cts) -hold_margin $hold_margin(cts)
@@ -91,4 +94,5 @@ timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(cts
 detailed_placement
 check_placement -verbose
 global_connect
+global_route -end_incremental
 puts "clock: [timing_keep_port_buffers $block] port buffers kept out of the later repairs"

@@ -115,6 +115,7 @@ set place_seed [setting_from_env PLACE_SEED 1]
 # CLOCK TREE
 set report_clocks {clk axi_clk}                 ;# the first clocks the macros
 set macro_clock_pin A_CLK
+set repair_route_iterations 50                  ;# global routing rounds for the repairs after the tree
 
 # GLOBAL ROUTE
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
