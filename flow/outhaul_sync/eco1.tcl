@@ -1,5 +1,5 @@
 # ECO 1: NULL FOUND PER LANE, REVISION 2
-# The change of eco/eco1 on the spares of release 1.4. Gates read base nets by the names
+# The change of eco/eco1 on the spares of release 1.5. Gates read base nets by the names
 # of the release's routed netlist, which the base digest holds fixed. A spare flop keeps
 # its clock and scan pins, so its Q stays on its chain and the logic reads Q_N or Q.
 # The register write strobe of words 2 and 3 has little slack, so each new bit takes its
