@@ -3,33 +3,33 @@ outhaul_sync,bench_lane_msps,111
 outhaul_sync,bench_latency_cycles,14
 outhaul_sync,bench_window_end_ns,297549
 outhaul_sync,bench_window_start_ns,27279.3
-outhaul_sync,cell_area_um2,2.21353e+06
+outhaul_sync,cell_area_um2,2.23882e+06
 outhaul_sync,core_area_um2,5.70726e+06
 outhaul_sync,die_area_um2,5.78169e+06
 outhaul_sync,excepted_endpoints,1
 outhaul_sync,exceptions,4
-outhaul_sync,hold_slack_ns,0.101161
+outhaul_sync,hold_slack_ns,0.056278
 outhaul_sync,max_delays_ns,18.009
 outhaul_sync,period_ns,9.009
-outhaul_sync,power_mw,152.456
-outhaul_sync,setup_slack_ns,0.51253
+outhaul_sync,power_mw,153.079
+outhaul_sync,setup_slack_ns,0.485855
 outhaul_sync,synth_cells,128949
 outhaul_sync,timed_endpoints,87526
-outhaul_sync,wire_length_um,7.27084e+06
+outhaul_sync,wire_length_um,7.37395e+06
 outhaul_sync_eco1,bench_lane_msps,111
 outhaul_sync_eco1,bench_latency_cycles,14
 outhaul_sync_eco1,bench_window_end_ns,297549
 outhaul_sync_eco1,bench_window_start_ns,27279.3
-outhaul_sync_eco1,cell_area_um2,2.21353e+06
+outhaul_sync_eco1,cell_area_um2,2.23882e+06
 outhaul_sync_eco1,core_area_um2,5.70726e+06
 outhaul_sync_eco1,die_area_um2,5.78169e+06
 outhaul_sync_eco1,excepted_endpoints,1
 outhaul_sync_eco1,exceptions,4
-outhaul_sync_eco1,hold_slack_ns,0.101268
+outhaul_sync_eco1,hold_slack_ns,0.056294
 outhaul_sync_eco1,max_delays_ns,18.009
 outhaul_sync_eco1,period_ns,9.009
-outhaul_sync_eco1,power_mw,152.438
-outhaul_sync_eco1,setup_slack_ns,0.511162
+outhaul_sync_eco1,power_mw,153.06
+outhaul_sync_eco1,setup_slack_ns,0.485164
 outhaul_sync_eco1,synth_cells,128603
 outhaul_sync_eco1,timed_endpoints,87550
-outhaul_sync_eco1,wire_length_um,7.27972e+06
+outhaul_sync_eco1,wire_length_um,7.38279e+06
