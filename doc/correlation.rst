@@ -641,6 +641,58 @@ own layout.
 * Release 1.1's layout passed with 13 ps to spare. Its worst endpoints were
   others, and we did not look for the cause of the change.
 
+Release 1.5 and placement seeds
+-------------------------------
+
+Release 1.5 takes the second trial's flow into the flow library. The tree
+stage routes globally and repairs on those parasitics
+(``route_global_estimate``), and every buffer between an output port and its
+logic stays out of the repairs after the tree. ``make correlation-signoff``
+times the tree stage on the same global routes. We built the release commit at
+all three seeds, with floorplan and outline unchanged, and judged each on
+sign-off's SPEF of its own layout (runs ``release_1_5_seed1`` to
+``release_1_5_seed3``).
+
+.. list-table:: Release 1.5 at three placement seeds
+   :header-rows: 1
+
+   * - seed
+     - sign-off setup / hold
+     - detours
+     - setup, most optimistic
+     - hold, most optimistic
+     - over 0.25 ns
+   * - 1 (release)
+     - +0.486 / +0.056 ns
+     - 0
+     - -0.315 ns (``u_phase_ref.b_odd_data[3]``)
+     - +0.000 ns (``u_lane0.u_input.skid_q[12]``)
+     - none
+   * - 2
+     - +0.704 / +0.102 ns
+     - 0
+     - +0.066 ns (``fft_strip_ens[2]``)
+     - -0.005 ns (``u_impulse.upper.u_average4.u_macro/A_DIN[14]``)
+     - none
+   * - 3
+     - +0.479 / +0.091 ns
+     - 0
+     - -0.294 ns (``u_phase_ref.b_odd_data[3]``)
+     - -0.027 ns (``u_impulse.u_input.pin_data[24]``)
+     - none
+
+* Every seed keeps all 500 endpoints within 0.25 ns at slow setup and fast
+  hold, and the layer check passes at each (every figure within 5%). The
+  slacks equal those of the trials at the same seeds, so the committed flow
+  does what the trial did.
+* The mean optimism of the tree stage is -0.65 ns at seeds 2 and 3, so the
+  stage now works to a pessimistic estimate. Against release 1.4 at seed 1
+  the layout has 1,550 more placed cells (147,798), 1.1% more cell area,
+  1.4% more wire and 0.4% more power (runs ``record_base_1_4`` and
+  ``record_base_1_5``), and sign-off's setup slack is 27 ps lower (+0.486 ns).
+* Release 1.5's hold slack at seed 1 is +0.056 ns, against +0.101 ns on
+  release 1.4, and stays the lowest of the three seeds.
+
 Running the checks
 ------------------
 

@@ -661,11 +661,44 @@ take release 1.4's abstract and models together. Whether the pin step reads
 the new blockages was not checked, nor whether laying them after the pins
 would have kept release 1.1's pin places.
 
+Views of release 1.5
+--------------------
+
+Release 1.5 keeps release 1.4's floorplan, pins and supply straps and changes
+the cells and wires after the clock tree. Against release 1.4's committed
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.5 against release 1.4
+   * - abstract LEF
+     - every pin in the same place and layer; only the antenna figures
+       changed, with the wires
+   * - Liberty, slow_1p08V_125C
+     - changed, by up to 1.549 ns (``axi_aresetn`` setup to ``clk``)
+   * - Liberty, typ_1p20V_25C
+     - changed, by up to 0.963 ns (the same arc)
+   * - Liberty, fast_1p32V_m40C
+     - changed, by up to 0.641 ns (the same arc)
+   * - GDS, netlists, SPEF
+     - changed in every layer above the placement of the clock tree
+   * - constraints
+     - unchanged
+
+The figures come from ``scripts/compare_models.py`` between the committed
+models of release 1.4 and 1.5. The ``axi_aresetn`` arcs to ``clk`` also
+moved most in release 1.4. We did not trace the path behind them. Each corner's model is
+written in a session of its own, so the fast model carries the fast corner's
+delays (a clock-to-output of 0.38 ns at ``axi_rresp[1]``, against 0.90 ns in
+the slow model).
+
 Views of revision 2
 -------------------
 
 Revision 2 changes metal only, so the chip keeps the outline, the pins and the
-supply straps of its base, release 1.4 (release 1.1 until release 1.3). Its views are built by
+supply straps of its base, release 1.5 (release 1.4 in release 1.4, release 1.1 until release 1.3). Its views are built by
 ``make eco-views-models`` from the changed database, and its own sign-off
 configuration holds the committed copies in ``views/eco1/`` equal to them.
 ``make eco-views-compare`` gives the largest change of any timing table from
@@ -696,3 +729,8 @@ The run flags of both lanes now also feed a spare buffer each, whose wire
 moves the ``chanN_ready`` and ``symN_valid`` clock-to-output arcs by up to these
 amounts. Every other arc moves by less. A chip top timed with release 1.1's
 models should be timed again with revision 2's.
+
+On release 1.5 the same comparison (``make eco-views-compare`` on the
+development build of commit b272c69) gives an unchanged abstract and models
+that differ by up to 0.070 ns (slow, ``sym1_valid``), 0.040 ns (typical,
+``chan1_ready``) and 0.025 ns (fast, ``sym1_valid``).

@@ -270,6 +270,20 @@ O21AI), 4 A21OI (as NOR2 or as A21OI), 4 NOR2 (one as an inverter), 4 MUX2,
 81 touched nets again with no violation, and the stage's extraction gives
 setup +0.507 ns and hold +0.076 ns.
 
+On release 1.5
+--------------
+
+Release 1.5 changes the cells and wires after the clock tree
+(``doc/correlation.rst``, Release 1.5 and placement seeds), so the change was
+made again on its routed database. This time no name moved: for every net and
+pin that the change reads or moves, the synthesized net behind buffers and
+inverters and its polarity are the same in release 1.5's routed netlist as in
+release 1.4's, and each rewired cell keeps its kind, its other inputs and its
+loads. The mapping of release 1.4 therefore stands unchanged. The stage took
+the same 33 spares in the same 5 clusters, and routed 50 of the 81 touched
+nets again with no violation (run ``eco_layout_1_5``). Sign-off's ``equiv``
+passed on the change (6 of 6, 203 s, run ``eco1_equiv_1_5``).
+
 Bench and proofs of revision 2
 ------------------------------
 

@@ -133,3 +133,10 @@ candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the can
 release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff in a fresh clone: exit 0 in 7152 s; release 1.4 SIGNOFF PASS 31 (project checks 19 passed, 1 listed: correlation-signoff; detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
 eco1_release_1_4,2026-12-25,03624f1,eco,0.511,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone, beside release_1_4_bars: SIGNOFF PASS 32 in 4039 s"
+eco_layout_1_5,2026-12-25,337e396,eco,0.463,0.000,0.113,,0,,"make eco-layout THREADS=4 on release 1.5's development build (seed 1): revision 2's 33 gates on 33 spares in 5 clusters, 50 of 81 touched nets routed again with 0 violations; stage timing setup +0.463 ns, hold +0.036 ns (fast)"
+eco1_equiv_1_5,2026-12-25,337e396,eco,,,,,,,"signoff run signoff/outhaul_sync_eco1.toml --only equiv -j 2 on revision 2 over release 1.5: PASS 6 of 6 in 203 s"
+release_1_5_seed1,2026-12-25,337e396,finish,0.486,0.000,0.056,,0,2238820,"development build of release 1.5 at seed 1 (the build of candidate_8202d16_seed1, whose flow files equal 337e396's, so make finish found every stage current): make correlation-signoff passes (setup -0.315 ns, hold +0.000 ns at worst); make detours 0"
+release_1_5_seed2,2026-12-25,337e396,finish,0.704,0.000,0.102,,0,,"337e396 built at placement seed 2 (4 threads), sign-off --only parasitics,slack -j 3: make correlation-signoff passes (setup +0.066 ns at fft_strip_ens[2], hold -0.005 ns at worst, none over); make detours 0"
+release_1_5_seed3,2026-12-25,337e396,finish,0.479,0.000,0.091,,0,,"337e396 built at placement seed 3 (4 threads), sign-off --only parasitics,slack -j 3: make correlation-signoff passes (setup -0.294 ns, hold -0.027 ns at worst, none over); make detours 0"
+record_base_1_5,2026-12-25,b272c69,finish,0.486,0.000,0.056,,0,2238820,"signoff run --record --only placement,routing,power,slack,constrained -j 4 of release 1.5 in the development build: wire 7373950 um, power 153.08 mW, 5 passed"
+record_eco1_1_5,2026-12-25,b272c69,eco,0.485,0.000,0.056,,0,2238820,"the same for revision 2 on release 1.5: wire 7382790 um, power 153.06 mW, 5 passed"

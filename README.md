@@ -10,10 +10,46 @@ and the channel impulse response, and a PI loop per ensemble steers the
 interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
 single-port SRAMs and 74 clusters of spare cells for later changes in metal
 only. Revision 2 adds an interrupt per lane for a null found, made in metal
-only on those spares. Release 1.4 is the current all-layer base, and revision
+only on those spares. Release 1.5 is the current all-layer base, and revision
 2 is made on it.
 
 ![layout](doc/layout.png)
+
+## Release 1.5
+
+Release 1.5 is a new all-layer base with the RTL, outline and floorplan of
+release 1.4, on which revision 2 is made again in metal only. Its clock tree
+stage routes globally and repairs on those parasitics, and every buffer
+between an output port and its logic stays out of the repairs after the tree
+(`route_global_estimate` in `flow/lib/route.tcl`, `timing_keep_port_buffers`
+in `flow/lib/timing.tcl`). `make correlation-signoff`, which now times the
+tree stage on the same global routes, passes on the release layout and at
+placement seeds 2 and 3: no endpoint of 500 is more than 0.25 ns optimistic
+(worst -0.315, +0.066 and -0.294 ns at slow setup, runs `release_1_5_seed1`
+to `release_1_5_seed3`). `correlation-signoff` and `correlation-seeds` have
+left `signoff/pending` (`doc/correlation.rst`, Release 1.5 and placement
+seeds).
+
+What changed since release 1.4:
+
+- The flow library's tree stage repairs on global-route parasitics, and the
+  port buffer strings stay out of later repairs. On release 1.4, shift-mode
+  hold repair had shrunk the buffer that ends scan chain 11 from `buf_4` to
+  `buf_1`.
+- Every layer above the placement changed. The pins did not move; the models
+  moved by up to 1.549 ns (`axi_aresetn` setup to `clk`; Integration notes,
+  Views of release 1.5).
+- Revision 2 keeps release 1.4's mapping, since every base net and pin that it
+  reads carries the same signal on the new layout (`runs/eco1.rst`, On
+  release 1.5). The digest in `flow/outhaul_sync/base.def.sha256` is release
+  1.5's.
+- `runs/signoff.csv` holds the figures of both layouts, renewed with
+  `--record` (runs `record_base_1_5`, `record_eco1_1_5`): setup +0.486 ns,
+  hold +0.056 ns, cell area 1.1% and power 0.4% above release 1.4's.
+
+The run record of the release's clean `make signoff` and `--release` runs is
+`runs/release_1_5.rst`. The block is **not signed off**, because
+`signoff/pending` still lists `mutant-equivalence` (see Open items).
 
 ## Release 1.4
 
@@ -226,12 +262,13 @@ the first ECO's file, which that commit lacks. This was not run.
 ## Targets and results
 
 Every figure below comes from the run `release_1_4` on commit 03624f1 (release
-1.4's layout), unless its row names another run.
+1.4's layout), unless its row names another run or release 1.5. Release 1.5's
+rows come from its development build until its clean run is recorded.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.513 ns (func, slow) |
-| hold slack, every mode and corner | >= 0 | +0.101 ns (fast) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.486 ns (func, slow; release 1.5, run `record_base_1_5`) |
+| hold slack, every mode and corner | >= 0 | +0.056 ns (fast; release 1.5, run `record_base_1_5`) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
 | static IR drop per rail | <= 2.5% | 0.28% (VDD), 0.15% (VSS) |
@@ -242,15 +279,21 @@ Every figure below comes from the run `release_1_4` on commit 03624f1 (release
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 146,248 placed with buffers and 1,406 spares |
+| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 147,798 placed with buffers and 1,406 spares (release 1.5) |
 | spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01%) |
-| power, workload | | 152.5 mW |
+| power, workload | | 153.1 mW (release 1.5, run `record_base_1_5`) |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 2.8% (C) and 1.5% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | setup: 1 endpoint over, +0.686 ns at worst (listed miss); hold +0.042 ns at worst, none over |
-| routed detours (`make detours`) | none | 0 (40 on release 1.1) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | release 1.5: none over at seeds 1, 2 and 3; setup -0.315, +0.066 and -0.294 ns at worst, hold +0.000 ns at worst (runs `release_1_5_seed1` to `release_1_5_seed3`) |
+| routed detours (`make detours`) | none | 0 on release 1.4 and 1.5, and at seeds 2 and 3 of both (40 on release 1.1) |
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, and its bad case fails (run `eq_final_1_4`, development build of 03624f1, same routed DEF) |
 
 ## Status
+
+Closed in release 1.5 (`doc/correlation.rst`, Release 1.5 and placement seeds):
+
+- The post-CTS estimate on the release layout and at placement seeds 2 and 3:
+  no endpoint of 500 is more than 0.25 ns optimistic at slow setup or fast
+  hold, and every layer lies within 5% of sign-off's extraction at each seed.
 
 Closed in release 1.4 (`runs/detours_channel.rst`):
 
@@ -281,7 +324,7 @@ Closed in release 1.1, each with its record in `runs/`:
   (`runs/spares_detours.rst`).
 - The post-CTS estimate on the release layout: no endpoint of 500 is over the
   bound (setup +0.154 ns at worst, hold -0.017 ns), and every layer lies
-  within 5% of sign-off's extraction. Release 1.4's layout misses it again (see Open items).
+  within 5% of sign-off's extraction. Release 1.4's layout missed it again, and release 1.5 closes it.
 - Hand-off views checked by sign-off, and the models against flat timing at
   every port but one (`runs/views_rebuilt.rst`).
 - The base digest for a later change in metal only, with its bad case.
@@ -306,21 +349,8 @@ Of revision 2:
   1,570 s, and in a fresh clone of b933d67 on this machine in 1,468 s (run
   `ci_b933d67`, parts below).
 
-Still open in release 1.4:
+Still open in release 1.5:
 
-- `correlation-signoff` and `correlation-seeds` in `signoff/pending`: the
-  estimate after the clock tree, with its margin of 0.50 ns, is more than
-  0.25 ns optimistic on 1, 4 and 1 of the 500 worst setup endpoints at seeds 1
-  (the release layout), 2 and 3, by up to +0.686 ns, each time on an endpoint
-  with about 1.4 ns of routed slack. Weak cells drive long wires in crowded
-  rows, where extraction finds up to half again the capacitance of the
-  estimate's one crowding per layer. Release 1.1's layout had passed with
-  13 ps to spare. A trial flow whose tree stage repairs on global-route
-  parasitics, and which keeps the buffers behind each output port out of the
-  later repairs, passed at all three seeds (worst +0.066 ns, runs
-  `gr_keep_seed1` to `gr_keep_seed3`). It is commit 8202d16 on a branch of its
-  own, needs an all-layer release of its own with revision 2 mapped again, and
-  is not in release 1.4 (`doc/correlation.rst`).
 - `mutant-equivalence` in `signoff/pending`: mutants 0 and 93 still survive.
   No port sequence within the specification's rules tells either from the
   design, by the argument in `runs/mutants_survivors.rst`. Since release 1.3,
@@ -363,12 +393,12 @@ make ci            # the test command: bench, mutants and coverage beside the ro
 make signoff       # rebuild and run the whole sign-off and the project's checks
 make views-models  # abstract and timing models in build/views, which make signoff builds first
 make views         # the other hand-off views in build/views, after make signoff
-make eco-layout    # revision 2 in metal only on the release 1.4 layout, in build/outhaul_sync_eco1/finish
+make eco-layout    # revision 2 in metal only on the release 1.5 layout, in build/outhaul_sync_eco1/finish
 make eco-bench     # the bench on the patched copy of the sources
 make eco-signoff   # the change's views, sign-off and project checks, which make signoff runs last
 ```
 
-`make signoff` builds release 1.4's layout, signs it off under
+`make signoff` builds release 1.5's layout, signs it off under
 `signoff/outhaul_sync.toml` and runs its project checks, then checks that the
 routed DEF is the one of `flow/outhaul_sync/base.def.sha256`, applies the
 change, signs it off under `signoff/outhaul_sync_eco1.toml` and runs the
@@ -428,9 +458,9 @@ before `make signoff`. `doc/integration.rst` says what each view is, what it is
 built from and what was checked on it.
 
 Revision 2's abstract and models are committed in `views/eco1/` and built by
-`make eco-views-models`. Its abstract equals release 1.1's, and its models
-differ by up to 0.127 ns (`make eco-views-compare`, run `eco1_views_openroad` on
-the layouts of run `release_1_2`; Integration notes, Views of revision 2).
+`make eco-views-models`. Its abstract equals release 1.5's, and its models
+differ by up to 0.070 ns (`make eco-views-compare` on the development build of
+release 1.5; Integration notes, Views of revision 2).
 
 | view | file |
 |---|---|
