@@ -43,6 +43,11 @@ EQ_RTL_SCRIPT := tools/eqcheck_rtl.sh
 EQ_RTL_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' EQ_THREADS=$(THREADS) \
     $(EQ_RTL_SCRIPT) $(1) $(2) $(TECH_DIR) $(3) $(TOP) '$(PARAMETERS)'
 
+# The last verdict line of a log, and the exit code that it states. A target compares the two, so
+# that a script that stopped before the checker answered is never taken for its answer.
+EQ_VERDICT = grep -h -o 'Verdict: .*' $(1) | tail -1
+EQ_STATED_EXIT = sed -n 's/.*Verdict: [A-Z-]* (exit \([0-9]\)).*/\1/p' $(1) | tail -1
+
 # RULES
 .PHONY: tool-versions equivalence equivalence-bad sim
 
