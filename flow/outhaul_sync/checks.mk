@@ -60,7 +60,7 @@ mutant-equivalence: $(MUTANT_DIR)/rtl.f $(foreach mutant,$(MUTANTS),$(MUTANT_DIR
 	@status=0; for mutant in $(MUTANTS); do \
 	    $(call EQ_RTL_PROOF,$(MUTANT_DIR)/rtl.f,$(MUTANT_DIR)/$$mutant.f,$(MUTANT_DIR)/$$mutant/equivalence) \
 	        > $(MUTANT_DIR)/$$mutant/equivalence.log 2>&1 || status=1; \
-	    echo "$$mutant: $$(grep -h -o 'Verdict: .*' $(MUTANT_DIR)/$$mutant/equivalence.log | tail -1)"; \
+	    echo "$$mutant: $$($(call EQ_VERDICT,$(MUTANT_DIR)/$$mutant/equivalence.log))"; \
 	done; exit $$status
 
 mutant-invariants: $(MUTANT_DIR)/readback_start/rtl
@@ -90,15 +90,58 @@ READBACK_HINTS := tests/cases/mutant_readback_start.lec
 
 mutant-readback-proof: $(MUTANT_DIR)/rtl.f $(MUTANT_DIR)/readback_start.f $(MUTANT_DIR)/readback_start_ghost.f $(TECH_DIR)/tech.tcl
 	@$(call READBACK_UNIT_PROOF,$(READBACK_HINTS),$(MUTANT_DIR)/readback_start/unit_proof); status=$$?; \
-	grep -h -o 'Verdict: .*' $(MUTANT_DIR)/readback_start/unit_proof.log | tail -1; exit $$status
+	$(call EQ_VERDICT,$(MUTANT_DIR)/readback_start/unit_proof.log); exit $$status
 
 mutant-readback-proof-bad: $(MUTANT_DIR)/rtl.f $(MUTANT_DIR)/readback_start.f $(MUTANT_DIR)/readback_start_ghost.f $(TECH_DIR)/tech.tcl
 	@mkdir -p $(MUTANT_DIR)/readback_weak
 	@grep -v "pending == 1'b0" $(READBACK_HINTS) > $(MUTANT_DIR)/readback_weak/mutant_readback_start.lec
 	@$(call READBACK_UNIT_PROOF,$(CURDIR)/$(MUTANT_DIR)/readback_weak/mutant_readback_start.lec,$(MUTANT_DIR)/readback_weak/unit_proof); status=$$?; \
-	grep -h -o 'Verdict: .*' $(MUTANT_DIR)/readback_weak/unit_proof.log | tail -1; \
+	$(call EQ_VERDICT,$(MUTANT_DIR)/readback_weak/unit_proof.log); \
 	case $$status in 1|2) echo "mutant-readback-proof-bad: the weakened hints do not prove mutant 0 (exit $$status)";; \
 	    *) echo "mutant-readback-proof-bad: FAIL, exit $$status with the weakened hints"; exit 1;; esac
+
+# READ-BACK PROOF AT THE TOP
+# The unit's hints with their names moved into u_impulse, proved at the top with the lanes and the
+# phase reference as boxes. Their registers without reset then have no part in the search, and their
+# pins are compared in every cycle. Both targets run on a fixed 3 threads within a wall budget. A
+# proof passes only on exit 0. The bad case drops the invariant of the idle word, and only the
+# checker's own answer of a difference (exit 1) or of no answer within the budget (exit 2) passes it.
+MUTANT_THREADS := 3
+MUTANT_BUDGET_S := 300
+MUTANT_LIMIT_S := 600
+READBACK_TOP_DIR := $(MUTANT_DIR)/readback_top
+READBACK_TOP_BOXES := sync_lane phase_ref
+READBACK_TOP_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' \
+    EQ_THREADS=$(MUTANT_THREADS) EQ_BUDGET_S=$(MUTANT_BUDGET_S) EQ_BOXES='$(READBACK_TOP_BOXES)' EQ_HINTS=$(CURDIR)/$(1) \
+    EQ_MIDDLE=ghost:$(CURDIR)/$(MUTANT_DIR)/readback_start_ghost.f timeout $(MUTANT_LIMIT_S) $(EQ_RTL_SCRIPT) \
+    $(MUTANT_DIR)/rtl.f $(MUTANT_DIR)/readback_start.f $(TECH_DIR) $(2) $(TOP) '$(PARAMETERS)' > $(2).log 2>&1
+READBACK_TOP_INPUTS := $(MUTANT_DIR)/rtl.f $(MUTANT_DIR)/readback_start.f $(MUTANT_DIR)/readback_start_ghost.f $(TECH_DIR)/tech.tcl
+
+.PHONY: mutant-readback-top-proof mutant-readback-top-proof-bad
+
+$(READBACK_TOP_DIR)/hints/mutant_readback_start.lec: $(READBACK_HINTS)
+	@mkdir -p $(@D)
+	@sed -e '/^#/d' -e 's/\<\(ghost\|B\):/\1:u_impulse./g' -e 's/^middle ghost ghost.v impulse_unit$$/middle ghost ghost.v $(TOP)/' $< > $@
+	@grep -q '^middle ghost ghost.v $(TOP)$$' $@
+
+$(READBACK_TOP_DIR)/weak/mutant_readback_start.lec: $(READBACK_TOP_DIR)/hints/mutant_readback_start.lec
+	@mkdir -p $(@D)
+	@grep -v "pending == 1'b0" $< > $@
+	@test $$(($$(wc -l < $<) - $$(wc -l < $@))) -eq 1
+
+mutant-readback-top-proof: $(READBACK_TOP_INPUTS) $(READBACK_TOP_DIR)/hints/mutant_readback_start.lec
+	@$(call READBACK_TOP_PROOF,$(READBACK_TOP_DIR)/hints/mutant_readback_start.lec,$(READBACK_TOP_DIR)/proof); status=$$?; \
+	$(call EQ_VERDICT,$(READBACK_TOP_DIR)/proof.log); \
+	if [ $$status -ne 0 ] || [ "$$($(call EQ_STATED_EXIT,$(READBACK_TOP_DIR)/proof.log))" != 0 ]; then \
+	    echo "mutant-readback-top-proof: FAIL, exit $$status"; exit 1; fi; \
+	echo "mutant-readback-top-proof: PASS, mutant 0 equals the RTL at $(TOP)"
+
+mutant-readback-top-proof-bad: $(READBACK_TOP_INPUTS) $(READBACK_TOP_DIR)/weak/mutant_readback_start.lec
+	@$(call READBACK_TOP_PROOF,$(READBACK_TOP_DIR)/weak/mutant_readback_start.lec,$(READBACK_TOP_DIR)/weak_proof); status=$$?; \
+	$(call EQ_VERDICT,$(READBACK_TOP_DIR)/weak_proof.log); \
+	case "$$status:$$($(call EQ_STATED_EXIT,$(READBACK_TOP_DIR)/weak_proof.log))" in \
+	    1:1|2:2) echo "mutant-readback-top-proof-bad: PASS, the weakened hints do not prove mutant 0 (exit $$status)";; \
+	    *) echo "mutant-readback-top-proof-bad: FAIL, exit $$status with the weakened hints"; exit 1;; esac
 
 # IRQ BITS WITH ONE LANE
 # The register file built with LANES = 1 must hold IRQ_STATUS[4] and IRQ_ENABLE[4] at 0 from
