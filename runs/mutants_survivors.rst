@@ -75,10 +75,11 @@ the interface note forbids such a reset, so no test was written for it.
 Proofs
 ------
 
-The equivalence checker, through ``tools/eqcheck_rtl.sh`` (``make mutant-equivalence``),
-ended undecided on both mutants, because a register really differs and the
+The equivalence checker, through the equivalence script of ``tools/``
+(``make mutant-equivalence``), ended undecided on both mutants, because a register really differs and the
 checker finds no relation between the registers. The Tools notes (RTL against a
-changed copy of the RTL) give the jobs:
+changed copy of the RTL) give the jobs, and the checker's own lines are in
+``tools/mutant_verdicts.txt`` under the run ``mutant_equivalence``:
 
 .. list-table::
    :header-rows: 1
@@ -86,20 +87,20 @@ changed copy of the RTL) give the jobs:
    * - mutant
      - compared at
      - budget
-     - verdict
+     - result
    * - 0
      - ``outhaul_sync``
      - 900 s, 4 threads
-     - ``INCONCLUSIVE (exit 2): budget-exhausted ... no-proof no relation between the registers was found``
+     - undecided, no relation between the registers found
    * - 0
      - ``impulse_unit``
      - 300 s, 4 threads
-     - the same, naming ``readback_word`` as a point that differs, with
-       ``no trace: runs made paired registers differ, but no port showed it``
+     - undecided, with ``readback_word`` named as a register that differs and no
+       run found in which a port shows it
    * - 93
      - ``outhaul_sync``
      - 600 s, 3 threads
-     - ``INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out``
+     - undecided when the budget ran out
 
 Each invariant was then proved with Yosys and ABC's property directed
 reachability (``make mutant-invariants``, ``scripts/prove_cut_property.sh``).
@@ -166,12 +167,17 @@ of the ghost design:
   threshold cycle, the second copy except in the idle and done states and the
   first two threshold cycles
 
+Both proofs below start from a reset of the design, with free registers, and
+take every input and every SRAM's read data free in every cycle. Because the
+checker runs a chain of designs only when an x of the RTL must agree whatever
+value it takes, the script sets that stricter reading whenever hints are given.
+
+At the impulse unit
+~~~~~~~~~~~~~~~~~~~
+
 ``make mutant-readback-proof`` builds the ghost design from the patch and runs
-the check at ``impulse_unit`` in mode ``reset``, with free registers, a reset of
-8 ``clk`` edges, every input and the macros' read data free in every cycle,
-and 4 threads. The hints make the job take ``golden_x: free``, because the
-checker runs no chain of designs under ``dont_care``, so an x of the RTL must
-agree whatever value it takes. Both links of the chain were proved:
+the check at ``impulse_unit`` with a reset of 8 ``clk`` edges and 4 threads. The
+unit's six SRAMs are compared at their pins.
 
 .. list-table::
    :header-rows: 1
@@ -179,70 +185,136 @@ agree whatever value it takes. Both links of the chain were proved:
    * - run
      - compared at
      - hints
-     - verdict
+     - result
      - time
    * - ``mutant_readback_unit``
      - ``impulse_unit``
      - ``mutant_readback_start.lec``
-     - ``EQUIVALENT (exit 0)``, RTL to ghost proved, ghost to mutant proved
-       (job written by hand before the script took it over)
+     - equivalent, both links of the chain proved (job written by hand before
+       the script took it over)
      - 42 s wall, 146 s CPU, 0.8 GB
    * - ``mutant_readback_unit_make``
      - ``impulse_unit``
      - the same, from ``make mutant-readback-proof``
-     - ``EQUIVALENT (exit 0)``
+     - equivalent
      - 53 s with the references, 48 s in the checker
    * - ``mutant_readback_weak``
      - ``impulse_unit``
      - without the idle invariant (``make mutant-readback-proof-bad``)
-     - ``INCONCLUSIVE (exit 2)``, ghost to mutant not proved
+     - undecided when the budget ran out, ghost to mutant not proved
      - 600 s budget
    * - ``mutant_readback_top``
-     - ``outhaul_sync``
+     - ``outhaul_sync``, no boxes
      - the same hints with hierarchical names
-     - ``INCONCLUSIVE (exit 2)``, RTL to ghost proved, ghost to mutant not
-       proved in time
+     - undecided when the budget ran out, RTL to ghost proved, ghost to mutant
+       not proved in time
      - 1500 s budget
    * - ``mutant_readback_top_unset``
-     - ``outhaul_sync``
-     - the same, with ``unset_registers: chosen_after_reset``
-     - ``INCONCLUSIVE (exit 2)``, the same
+     - ``outhaul_sync``, no boxes
+     - the same, with registers without a reset taken as set after the reset
+     - undecided, the same
      - 900 s budget
-
-The claim of the passing run, as the checker states it::
-
-    mode reset, with registers free (not paired one to one), assuming the run
-    starts from a reset, 8 ticks of clk: rst_n=0; control_rule: off; boxes,
-    compared at their pins alone: 6
 
 So the mutant's impulse unit cannot be told from the RTL's at the unit's ports
 and at the pins of its six SRAMs, from a reset of 8 ``clk`` edges on, under any
-inputs. The unit is the only place where the mutant changes the top, and the
-top reaches it only through these ports, so the same holds at the top. That
-step is argued, not checked by the tool. Glitches on the clock and the reset
-are not looked at, as in every job of this block.
+inputs. The checker's lines are in ``tools/mutant_verdicts.txt``.
 
-At the top the first link (RTL to ghost) was proved within the budget. For the
-second link every goal of the hints' relation was proved (64,648 of 64,648),
-but the link was still open when the budget ran out, with the registers without
-a reset (the interpolators and squarers of the lanes) left without a partner in
-a second round. With two clocks no tick of the reset counts, so those registers
-power up freely. The top run with ``unset_registers: chosen_after_reset``, which
-the checker proposed and which would have weakened the claim, ended the same.
+The first top runs failed on the lanes. Every goal of the hints' relation was
+proved (64,648 of 64,648), but the link from the ghost to the mutant was still
+open when the budget ran out, with the registers without a reset (the
+interpolators and squarers of the lanes) left without a partner in a second
+round. The run that took those registers as set after the reset, which the
+checker proposed and which would have weakened the claim, ended the same.
+
+At the top
+~~~~~~~~~~
+
+The top job now keeps the lanes and the phase-reference unit as boxes
+(``EQ_BOXES``), so their registers without a reset drop out of the search. The
+hints are the unit's, with each name moved into ``u_impulse``, and make writes
+them from the unit's file. The job compares both clocks and both resets and
+holds ``scan_en`` at 0. ``test_mode`` is free. ``axi_control`` stays in the job,
+so the AXI ports are compared directly.
+
+A box stands for a unit that is the same in both designs. Its outputs are free
+inputs of the job, the same in both designs, and its inputs are compared in
+every cycle. A pass therefore shows that the two tops agree at their ports and
+at every pin of the two lanes and the phase-reference unit. Since the mutant
+changes only the impulse unit, the boxed units are equal copies, and equal
+copies that receive equal inputs from the same start give equal outputs. The
+tops therefore agree at their ports with the units in place, provided the
+registers without a reset inside a boxed unit power up alike in both designs,
+which is the meaning of comparing two designs with the same unit.
+
+With two clocks the checker counts no clock edge inside the reset. Its claim
+then starts from any state of the registers once both resets are asserted
+together, so it covers the state after a reset of the interface note's 8
+``clk`` cycles as well. After that first reset both reset pins are free inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - boxes
+     - hints
+     - result
+     - time
+   * - ``mutant_readback_top_control``
+     - lanes, phase reference, ``axi_control`` (10 with the SRAMs)
+     - top hints
+     - equivalent, both links proved
+     - 33 s wall, 98 s CPU
+   * - ``mutant_readback_top_lanes``
+     - lanes, phase reference (9 with the SRAMs)
+     - top hints
+     - equivalent, both links proved
+     - 27 s wall, 56 s CPU
+   * - ``mutant_readback_top_weak``
+     - lanes, phase reference
+     - without the idle invariant
+     - undecided when the 300 s budget ran out, no relation found
+     - 296 s wall
+   * - ``mutant_readback_top_make``
+     - lanes, phase reference
+     - ``make mutant-readback-top-proof``
+     - equivalent
+     - 29 s
+   * - ``mutant_readback_top_make_bad``
+     - lanes, phase reference
+     - ``make mutant-readback-top-proof-bad``
+     - undecided when the 300 s budget ran out, so the bad case passes
+     - 298 s
+
+``make mutant-readback-top-proof`` passes only when the checker answers
+equivalent (exit 0) within a 300 s budget on 3 threads, and the whole target is
+stopped after 600 s. Undecided, a time-out or any other end fails it.
+``make mutant-readback-top-proof-bad`` drops the idle invariant and passes only
+when the checker itself answers not equivalent or undecided within the same
+budget. On this branch it ends undecided, as the unit's bad case does. A
+refused job, a crash, a time-out of the target or an equivalent answer fails
+it. Both targets read the verdict through the tools' make include, which
+compares the script's exit code with the one that the verdict line states.
+``make mutant-readback-proof`` still passes with that change (run
+``mutant_readback_unit_boxes_tools``).
+
+The undecided weak run took 1,956 s of CPU in 296 s on a job file that asked
+for 3 threads, so the checker's workers outrun that setting. Every run of this
+round was therefore held to three cores with ``taskset``, and the make targets
+ran the same way.
 
 Mutant 93 with the checker
 --------------------------
 
-No job on the block's own ports can prove mutant 93, and we know why. In mode
-``reset`` the resets are free inputs after the first reset, and a core reset of
-one cycle between two ``axi_clk`` edges with a request raised tells the mutant
-apart (see Diagnosis). The job file has no rule for the length of a reset, and a
-reset cannot be held after the first one either: a job with ``rst_n`` both as
-reset and as constant is refused with ``rst_n in both constants and reset would
-never leave reset``. A pass of such a job would therefore be a fault of the
-checker. The rule can only be stated by a wrapper around the top, which the
-next section tries. Its job stayed undecided, so the proof of the request
-invariant under 8-cycle resets (Proofs) remains the argument for this mutant.
+No job on the block's own ports can prove mutant 93, and we know why. From
+the first reset on, the resets are free inputs, and a core reset of one cycle
+between two ``axi_clk`` edges with a request raised tells the mutant apart (see
+Diagnosis). The job file has no rule for the length of a reset, and a reset
+cannot be held after the first one either, since the checker refuses a job that
+names ``rst_n`` both as reset and as held input. A pass of such a job would
+therefore be a fault of the checker. The rule can only be stated by a wrapper
+around the top, which the next section tries. Its job stayed undecided, so the
+proof of the request invariant under 8-cycle resets (Proofs) remains the
+argument for this mutant.
 
 Mutant 93 under the reset rule
 ------------------------------
@@ -291,52 +363,36 @@ the stages may differ (in reset, and in the cycle after it with the register
 file idle and ``request_seen`` low), that the AXI side is quiet from the rule's
 release to the end of the handshake reset, and how far a counted reset has got
 (``handshake_rst_n`` low after one edge, ``core_live`` low after two, the AXI
-side's request low after three ``axi_clk`` edges). The job runs in mode
-``reset`` with ``unset_registers: coupled``, ``golden_x: free`` and 4 threads.
+side's request low after three ``axi_clk`` edges). The job starts from a reset of
+8 ``clk`` edges with 4 threads, ``EQ_UNSET`` set so that paired registers without
+a reset power up alike in both designs, and the stricter reading of an x that
+hints need.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - wrapper
-     - verdict
+     - result
      - time
    * - ``mutant_reset_proof``
      - rule of 8 edges (7 ``clk`` and 3 ``axi_clk`` before the release)
-     - ``INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its
-       wall budget; no-proof no relation between the registers was found``
+     - undecided when the budget ran out, no relation between the registers
+       found
      - 480 s budget, 474 s wall, 2,293 s CPU, 0.7 GB
    * - ``mutant_reset_proof_short``
      - rule of 1 edge (``RESET_EDGES=1``)
-     - ``NOT-EQUIVALENT (exit 1)``, ``the designs differ at
-       u_block.u_impulse.step_request in frame 25917``
+     - not equivalent, with a trace in which the two designs drive different
+       step requests into the impulse unit at frame 25,917
      - 102 s wall, 167 s CPU, 0.9 GB
 
 In the bad case the pin ``rst_n`` is low for one frame and the block's reset for
 three frames, which hold one ``clk`` edge. Eleven frames later the two designs
 drive different step requests into the impulse unit. The hints are not taken
-there (``u_core_rule.clk_low[3] names no net``), since a rule of one edge reads no
-count and its counters are dropped, so the trace comes from the checker's own
-search. In the run with the rule of 8 edges that search ended with
-``no trace: no run was found that reaches a case in which the designs part``.
-
-In the undecided run the link from the RTL to the ghost was proved. Of the link
-from the ghost to the mutant the checker proved 2,843 of 2,951 goals and left the
-rest ``not decided``: the next state of the register file's registers that read
-``core_axi_rst_n`` (``bridge_read_data``, ``bridge_response``, ``core_address``,
-``core_data``, ``core_write``, ``orphan``, ``state``) and of every invariant. The
-same job with an earlier set of invariants and a budget of 900 s ended the same
-after 862 s. On a copy of the job with the RTL in place of the mutant and stubs in
-place of the units, the equivalence checker's list of open goals shows eight
-of the invariants as proved over one step, those on the rule's counts, the core's reset synchronizer and the
-stages in reset. It lists the four that carry the quiet AXI side through the
-release and the cycle after it as not shown, without a state. Three of them tie a
-state of the core's clock to registers of the AXI side, which run on the gated
-clock, and the fourth rests on one of those. None of the eight shown does. Lines
-of the same kind passed in seconds on a job that holds only the two reset
-synchronizers of the core, ``u_axi_reset_core`` and two flops that read it, so what
-stays open is the part on the AXI side. All twelve hold over one step in Yosys on the ghost
-design alone, after a first step that settles the sampled values.
+there, since a rule of one edge reads no count and its counters are dropped, so
+the checker refuses the line that names ``clk_low``, and the trace comes from its
+own search. In the run with the rule of 8 edges that search found no run in which
+the designs part.
 
 Earlier forms of the job, all with the same boxes and held inputs:
 
@@ -345,49 +401,167 @@ Earlier forms of the job, all with the same boxes and held inputs:
 
    * - run
      - change
-     - verdict
+     - result
    * - ``mutant_reset_first``
      - ``axi_clk`` from a flop on the falling edge of ``clk`` and an AND gate, a rule
        clocked by ``clk`` gated with the pin, no hints, 300 s
-     - ``INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up
-       its share at 246 s; no-proof no relation between the registers was found``,
-       with ``u_axi_reset_core.first_stage``'s clear named as the point that differs
+     - undecided at 246 s, no relation found, with the clear of
+       ``u_axi_reset_core.first_stage`` named as the point that differs
    * - ``mutant_reset_unseen``
-     - ``axi_clk`` and rule as above, hints, ``unset_registers: unseen``
-     - ``NOT-EQUIVALENT (exit 1): power-up-shows ... the golden alone may show its
-       power-up, and then differs from itself``, after 23 s
+     - ``axi_clk`` and rule as above, hints, and registers without a reset
+       required to stay unseen
+     - not equivalent after 23 s, because the RTL alone shows its power-up
    * - ``mutant_reset_coupled``
-     - ``axi_clk`` as above, a rule whose flag was cleared by logic of the pin and of
-       its count, hints, ``unset_registers: coupled``, 420 s
-     - ``INCONCLUSIVE (exit 2)``, the same words, with the invariants and the
-       register file's goals ``not decided``, then the rule's registers
+     - ``axi_clk`` as above, a rule whose flag was cleared by logic of the pin and
+       of its count, hints, paired registers powering up alike, 420 s
+     - undecided when the budget ran out, with the invariants and the register
+       file's goals open, then the rule's registers
    * - ``mutant_reset_long``
      - the final wrapper, an earlier set of invariants, 900 s
-     - ``INCONCLUSIVE (exit 2): no-proof no relation between the registers was
-       found`` after 862 s
+     - undecided after 862 s, no relation found
    * - ``mutant_reset_short_plain``
      - the final wrapper with ``RESET_EDGES=1``, no hints
-     - ``NOT-EQUIVALENT (exit 1)`` after 125 s, at the impulse unit's
-       ``step_request`` pin
+     - not equivalent after 125 s, at the impulse unit's ``step_request`` pin
 
 A pass here would have proved the two designs equal at the ports of the wrapper
 and at every pin of the three units. The units are the same in both designs and
-see the same pins, so the step to the top would be the argument of Proof of
-mutant 0 with hints, with the top's ``axi_clk`` and reset pins under the rule.
+see the same pins, so the step to the top would be the argument of At the top
+(Proof of mutant 0 with hints), with the top's ``axi_clk`` and reset pins under
+the rule.
+
+What stays open in mutant 93
+----------------------------
+
+The last record read the undecided run as four invariants that carry the quiet
+AXI side through the release and could not be shown over one step. That reading
+was wrong. We ran the same job with the RTL in place of the mutant, with the
+same wrapper, ghost design, hints and invariants. The link from the ghost to the
+candidate was proved in 3 s, invariants included, so the twelve invariants are
+inductive for the checker. The checker's one-step listing of open goals prints
+the same failing states for that passing job as for the mutant's, so those
+states are no sign of a weak invariant.
+
+What the mutant's job leaves open is the register file. The step proves 2,843
+of 2,951 goals. The first one it cannot show is the next state of
+``bridge_response[0]``, and the rest of the registers that read
+``core_axi_rst_n`` stay open with it (``state``, ``orphan``, ``core_write``,
+``core_address``, ``core_data``, ``bridge_response``, ``bridge_read_data``). The
+invariants already confine the difference of the two second stages to the idle
+state with ``request_seen`` low, where none of these registers loads. The mutant's
+netlist differs from the RTL's in the mutated flop alone, and with the RTL as
+candidate the same registers pair at once.
+
+The runs that tried to close this point, each on the committed wrapper unless
+noted, with 3 threads held to three cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the job
+     - result
+   * - ``mutant_reset_counted``
+     - a trial wrapper whose counts follow the block's own reset instead of the
+       pin, 780 s budget (not kept)
+     - undecided when the budget ran out, the same open goals
+   * - ``mutant_reset_control``
+     - the RTL in place of the mutant, with the trial wrapper
+     - equivalent in 3 s
+   * - ``mutant_reset_control_pin``
+     - the RTL in place of the mutant, with the committed wrapper
+     - equivalent in 3 s
+   * - ``mutant_reset_core_only``
+     - only the four invariants of the core side
+     - undecided, ``bridge_response[0]`` not shown
+   * - ``mutant_reset_one_inv``
+     - only the invariant of the core synchronizer
+     - undecided, ``bridge_response[0]`` false under the weaker relation, as it
+       should be
+   * - ``mutant_reset_window``
+     - the two second stages stated equal outside the idle and acknowledge
+       states, as an extra invariant
+     - undecided, ``bridge_response[0]`` not shown
+   * - ``mutant_reset_same``
+     - the two second stages stated equal everywhere, which is false
+     - undecided, the same
+   * - ``mutant_reset_cutpoints``
+     - cut points on the decoded response, the read values and the bridge address
+     - undecided, the same
+   * - ``mutant_reset_cuts``
+     - cut points on ``take_request``, ``next_state`` and ``answer_due``
+     - undecided, with ``next_state`` and ``answer_due`` reported as not the
+       same in the two designs
+   * - ``mutant_reset_cross_two``
+     - ``state`` and ``orphan`` stated equal in the ghost and the mutant
+     - undecided, those two invariants proved, the pairs still open
+   * - ``mutant_reset_cross``
+     - every register of the cluster stated equal in the ghost and the mutant
+     - undecided, all seven invariants proved (2,857 of 2,965 goals), the pairs
+       still open
+   * - ``mutant_reset_maps``
+     - the cluster mapped onto the ghost's registers in place of pairs by name
+     - undecided, the same
+   * - ``mutant_reset_maps_cross``
+     - mappings and the equal-register invariants together
+     - undecided, the same
+   * - ``mutant_reset_renamed``
+     - the ghost's cluster renamed, mapped from the RTL, and stated equal to the
+       mutant's
+     - undecided, RTL to ghost proved, the first open goal moves to the
+       ``freq_write`` pin of lane 1
+   * - ``mutant_reset_cross_false``
+     - a false invariant across the designs (the mutant's first stage equal to
+       the RTL's)
+     - left open, so such invariants are read as written
+   * - ``mutant_reset_steps``
+     - a step budget of 10^9
+     - undecided, the step budget ran out after 36 s
+   * - ``mutant_reset_search_moved``
+     - the search for moved registers only
+     - undecided, the registers did not move like gates
+   * - ``mutant_reset_search_points``
+     - one sweep over the compare points
+     - refused, since that search takes no hints
+   * - ``mutant_reset_race_hold``
+     - an edge never taken as a clear ends, for the diagnosis only (it would
+       weaken the claim)
+     - undecided, ``bridge_response[0]`` not shown
+
+The runs used hint files written beside the jobs from the committed one, with
+short word names, and the job inputs of ``mutant_reset_proof`` built again on
+this branch. Neither is kept, since none of them decided. The checker's lines
+for each run are in ``tools/mutant_verdicts.txt``.
+
+So the cause is not the reset rule nor the invariants. The checker does not
+carry the pairs of a register cluster whose next state reads a register that
+differs between the designs, even when invariants that it proves make the
+cluster equal. Neither a longer budget nor the other settings in its help
+change that. Two ways forward were not tried. One is a ghost design with a
+second register file that reads the mutant's stages, mapped one to one onto the
+mutant's, with the ghost's own register file stated equal to it. Its registers
+without a reset would need a start shared with the RTL's. The other is to prove
+the register file's part by the property route of Proofs.
+
+The claim was not weakened. The rule, the boxes, the held ``test_mode`` and
+``scan_en``, and the reset of 8 ``clk`` edges are those of ``mutant_reset_proof``,
+and the trial wrapper of ``mutant_reset_counted`` counts only the edges that the
+block's own reset sees, which still admits every reset of the note's length.
 
 Not run in this round
 ---------------------
 
 * ``make mutant-equivalence`` (both mutants at the top without hints), which
   still ends undecided, as above.
-* A hint proof at the top that passes, and the check of mutant 0 against a copy
-  that really differs (the bad case weakens the hints instead).
+* The check of mutant 0 against a copy that really differs (the bad cases
+  weaken the hints instead).
 * The targets ``mutant-reset-proof`` and ``mutant-reset-proof-bad`` were not
   added, because the proof of mutant 93 under the reset rule did not decide. Its
-  runs called the equivalence script of ``tools/`` with the settings of that section, on RTL
-  lists with the wrapper added (``build/mutants/reset_env``).
+  runs called the equivalence script of ``tools/`` with the settings of that
+  section, on RTL lists with the wrapper added (``build/mutants/reset_env``).
 * The wrapper holds ``test_mode`` at 0, so scan test with the synchronizers
   bypassed is not covered, and no run compared the top itself under the rule.
+* ``make mutant-readback-top-proof`` and its bad case were added beside
+  ``make mutant-readback-proof`` but not to sign-off's checks.
 * Sign-off was not run. Its mutant draw is unchanged and both mutants stay in it.
 
 Figures
@@ -427,7 +601,8 @@ Not run
   (above).
 * The reduction of each mutant to its invariant is argued above from the RTL,
   not checked by a tool. Mutant 0 was later proved at the ports of the impulse
-  unit (Proof of mutant 0 with hints), mutant 93 at no ports.
+  unit and then at the top's ports with the lanes and the phase reference as
+  boxes (Proof of mutant 0 with hints), mutant 93 at no ports.
 * ``make mutant-equivalence`` itself was not run. The equivalence checker runs above
   called the script directly, and the first one (mutant 0 at the top) ran the
   same job written by hand before the script took it over.

@@ -133,3 +133,28 @@ candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the can
 release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff in a fresh clone: exit 0 in 7152 s; release 1.4 SIGNOFF PASS 31 (project checks 19 passed, 1 listed: correlation-signoff; detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
 eco1_release_1_4,2026-12-25,03624f1,eco,0.511,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone, beside release_1_4_bars: SIGNOFF PASS 32 in 4039 s"
+mutant_readback_top_control,2026-12-25,337e396,function,,,,,,,mutant 0 at outhaul_sync with the read-back hints moved into u_impulse and sync_lane phase_ref axi_control as boxes (both clocks and resets; scan_en 0; 3 threads held to three cores): equivalent in 33 s (98 s CPU; 0.5 GB); 10 boxes with the SRAMs
+mutant_readback_top_lanes,2026-12-25,337e396,function,,,,,,,the same with sync_lane and phase_ref as boxes only (AXI ports compared): equivalent in 27 s (56 s CPU; 0.4 GB); 9 boxes with the SRAMs
+mutant_readback_top_weak,2026-12-25,337e396,function,,,,,,,"the same without the idle invariant and a 300 s budget, not pinned: undecided at the budget (296 s wall; 1956 s CPU on a job of 3 threads)"
+mutant_readback_top_make,2026-12-25,246e26e,function,,,,,,,make mutant-readback-top-proof (targets as committed in 759c900; 3 threads held to three cores): equivalent in 29 s; the target passes
+mutant_readback_top_make_bad,2026-12-25,246e26e,function,,,,,,,make mutant-readback-top-proof-bad (idle invariant dropped): undecided at the 300 s budget (298 s wall; 836 s CPU); the bad case passes
+mutant_readback_unit_boxes_tools,2026-12-25,759c900,function,,,,,,,make mutant-readback-proof after the verdict lines moved into the tools make include: equivalent; the target passes
+mutant_reset_counted,2026-12-25,759c900,function,,,,,,,mutant 93 in a trial wrapper whose counts follow the block's own reset (not kept) with the twelve invariants and a 780 s budget (3 threads held to three cores): undecided at the budget (2256 s CPU; 0.8 GB); 2843 of 2951 step goals proved and bridge_response[0] not shown
+mutant_reset_control,2026-12-25,759c900,function,,,,,,,the same job with the RTL in place of the mutant (trial wrapper): equivalent in 3 s; both links and the twelve invariants proved
+mutant_reset_control_pin,2026-12-25,759c900,function,,,,,,,the RTL in place of the mutant in the committed wrapper with the same hints: equivalent in 3 s
+mutant_reset_core_only,2026-12-25,759c900,function,,,,,,,mutant 93 with only the four core-side invariants (120 s budget): undecided; bridge_response[0] not shown
+mutant_reset_one_inv,2026-12-25,759c900,function,,,,,,,only the core synchronizer invariant (100 s): undecided; bridge_response[0] false under the weaker relation
+mutant_reset_window,2026-12-25,759c900,function,,,,,,,the twelve invariants and the two second stages stated equal outside idle and acknowledge (100 s): undecided; bridge_response[0] not shown
+mutant_reset_same,2026-12-25,759c900,function,,,,,,,the two second stages stated equal everywhere (false; 60 s): undecided; the same
+mutant_reset_cutpoints,2026-12-25,759c900,function,,,,,,,cut points on low_value unit_read_data bridge_address decode_response (120 s): undecided; the same
+mutant_reset_cuts,2026-12-25,759c900,function,,,,,,,cut points on take_request next_state answer_due (120 s): undecided; next_state and answer_due not the same in the two designs
+mutant_reset_cross_two,2026-12-25,759c900,function,,,,,,,state and orphan stated equal in the ghost and the mutant (120 s): undecided; those invariants proved and the pairs open
+mutant_reset_cross,2026-12-25,759c900,function,,,,,,,all seven registers of the cluster stated equal in the ghost and the mutant (150 s): undecided; 2857 of 2965 step goals proved and the pairs open
+mutant_reset_maps,2026-12-25,759c900,function,,,,,,,the cluster mapped onto the ghost's registers (120 s): undecided; the same
+mutant_reset_maps_cross,2026-12-25,759c900,function,,,,,,,mappings and equal-register invariants together (150 s): undecided; the same
+mutant_reset_renamed,2026-12-25,759c900,function,,,,,,,the ghost's cluster renamed and mapped from the RTL and stated equal to the mutant's (150 s): undecided; RTL to ghost proved; first open goal at lane 1's freq_write pin
+mutant_reset_cross_false,2026-12-25,759c900,function,,,,,,,a false invariant across the designs added (100 s): left open; undecided
+mutant_reset_steps,2026-12-25,759c900,function,,,,,,,a step budget of 10^9: undecided when the step budget ran out after 36 s
+mutant_reset_search_moved,2026-12-25,759c900,function,,,,,,,the search for moved registers only: undecided after 1 s (registers did not move like gates)
+mutant_reset_search_points,2026-12-25,759c900,function,,,,,,,one sweep over compare points: refused beside hints
+mutant_reset_race_hold,2026-12-25,759c900,function,,,,,,,"an edge never taken as a clear ends, for the diagnosis only (150 s): undecided; bridge_response[0] not shown"
