@@ -298,9 +298,9 @@ compares the script's exit code with the one that the verdict line states.
 ``mutant_readback_unit_boxes_tools``).
 
 The undecided weak run took 1,956 s of CPU in 296 s on a job file that asked
-for 3 threads, so the checker's workers outrun that setting. Every run of this
-round was therefore held to three cores with ``taskset``, and the make targets
-ran the same way.
+for 3 threads, so the checker's workers outrun that setting, and that run used
+more than the three cores that this round was given. Every later run of this
+round, the make targets included, was held to three cores with ``taskset``.
 
 Mutant 93 with the checker
 --------------------------

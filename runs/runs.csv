@@ -133,9 +133,9 @@ candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the can
 release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff in a fresh clone: exit 0 in 7152 s; release 1.4 SIGNOFF PASS 31 (project checks 19 passed, 1 listed: correlation-signoff; detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
 eco1_release_1_4,2026-12-25,03624f1,eco,0.511,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone, beside release_1_4_bars: SIGNOFF PASS 32 in 4039 s"
-mutant_readback_top_control,2026-12-25,337e396,function,,,,,,,mutant 0 at outhaul_sync with the read-back hints moved into u_impulse and sync_lane phase_ref axi_control as boxes (both clocks and resets; scan_en 0; 3 threads held to three cores): equivalent in 33 s (98 s CPU; 0.5 GB); 10 boxes with the SRAMs
+mutant_readback_top_control,2026-12-25,337e396,function,,,,,,,mutant 0 at outhaul_sync with the read-back hints moved into u_impulse and sync_lane phase_ref axi_control as boxes (both clocks and resets; scan_en 0; 3 threads, not pinned): equivalent in 33 s (98 s CPU; 0.5 GB); 10 boxes with the SRAMs
 mutant_readback_top_lanes,2026-12-25,337e396,function,,,,,,,the same with sync_lane and phase_ref as boxes only (AXI ports compared): equivalent in 27 s (56 s CPU; 0.4 GB); 9 boxes with the SRAMs
-mutant_readback_top_weak,2026-12-25,337e396,function,,,,,,,"the same without the idle invariant and a 300 s budget, not pinned: undecided at the budget (296 s wall; 1956 s CPU on a job of 3 threads)"
+mutant_readback_top_weak,2026-12-25,337e396,function,,,,,,,"the same without the idle invariant and a 300 s budget, not pinned: undecided at the budget (296 s wall; 1956 s CPU on a job of 3 threads, so more than three cores)"
 mutant_readback_top_make,2026-12-25,246e26e,function,,,,,,,make mutant-readback-top-proof (targets as committed in 759c900; 3 threads held to three cores): equivalent in 29 s; the target passes
 mutant_readback_top_make_bad,2026-12-25,246e26e,function,,,,,,,make mutant-readback-top-proof-bad (idle invariant dropped): undecided at the 300 s budget (298 s wall; 836 s CPU); the bad case passes
 mutant_readback_unit_boxes_tools,2026-12-25,759c900,function,,,,,,,make mutant-readback-proof after the verdict lines moved into the tools make include: equivalent; the target passes
