@@ -297,6 +297,13 @@ compares the script's exit code with the one that the verdict line states.
 ``make mutant-readback-proof`` still passes with that change (run
 ``mutant_readback_unit_boxes_tools``).
 
+Each target was seen to fail once. With the weakened hints copied over its own,
+``make mutant-readback-top-proof`` ended undecided at its budget and failed
+(``mutant_readback_top_make_swapped``). With the full hints copied over the
+weakened ones, the bad case was answered equivalent and failed
+(``mutant_readback_top_make_bad_swapped``). The proof passed again in 28 s once
+its own hints were back (``mutant_readback_top_make_again``).
+
 The undecided weak run took 1,956 s of CPU in 296 s on a job file that asked
 for 3 threads, so the checker's workers outrun that setting, and that run used
 more than the three cores that this round was given. Every later run of this

@@ -158,3 +158,6 @@ mutant_reset_steps,2026-12-25,759c900,function,,,,,,,a step budget of 10^9: unde
 mutant_reset_search_moved,2026-12-25,759c900,function,,,,,,,the search for moved registers only: undecided after 1 s (registers did not move like gates)
 mutant_reset_search_points,2026-12-25,759c900,function,,,,,,,one sweep over compare points: refused beside hints
 mutant_reset_race_hold,2026-12-25,759c900,function,,,,,,,"an edge never taken as a clear ends, for the diagnosis only (150 s): undecided; bridge_response[0] not shown"
+mutant_readback_top_make_bad_swapped,2026-12-25,464a9f8,function,,,,,,,"make mutant-readback-top-proof-bad with the full top hints copied over the weakened file: equivalent in 25 s, so the bad case fails as it must"
+mutant_readback_top_make_swapped,2026-12-25,464a9f8,function,,,,,,,"make mutant-readback-top-proof with the weakened hints copied over its own: undecided at the 300 s budget, so the proof target fails as it must"
+mutant_readback_top_make_again,2026-12-25,464a9f8,function,,,,,,,make mutant-readback-top-proof with its own hints restored: equivalent in 28 s; passes
