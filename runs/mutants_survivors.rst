@@ -539,11 +539,58 @@ short word names, and the job inputs of ``mutant_reset_proof`` built again on
 this branch. Neither is kept, since none of them decided. The checker's lines
 for each run are in ``tools/mutant_verdicts.txt``.
 
+To search faster we cut the problem down to a job of ``control_regs`` alone, with
+the core's reset synchronizer, a request flop that the core reset clears, and the
+RTL, mutant and ghost forms of ``u_axi_reset_core`` around it. A run takes a few
+seconds. It shows the same open step with the same kind of invariants, and proves
+with the RTL as candidate. Removing readers of ``core_axi_rst_n`` one at a time
+left ``state[0]`` open with ``take_request`` as the only reader. When the checker is
+told that a register never takes the edge at which its clear ends, the hints
+prove the small job, whole or cut down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - job
+     - result
+   * - ``mutant_reset_regs_job``
+     - register file alone, mutant against RTL through the ghost
+     - the hints leave ``bridge_response[0]`` open, and the checker's own
+       search then finds the small designs equivalent
+   * - ``mutant_reset_regs_control``
+     - the same with the RTL as candidate
+     - equivalent through the hints
+   * - ``mutant_reset_regs_take``
+     - ``core_axi_rst_n`` read by ``take_request`` alone
+     - the hints leave ``state[0]`` open
+   * - ``mutant_reset_regs_take_race_hold``
+     - the same, with no edge taken as a clear ends
+     - equivalent through the hints
+   * - ``mutant_reset_regs_race_hold``
+     - the whole register file, with no edge taken as a clear ends
+     - equivalent through the hints
+   * - ``mutant_reset_race_hold_cleared``
+     - the block's job with no edge taken as a clear ends, and the cleared
+       registers stated during the core reset
+     - undecided, ``bridge_response[0]`` not shown
+
+So one cause is the edge at which the core reset's clear ends. The checker lets
+each register either take that edge or not, and does not hold a register of the
+ghost and its partner in the mutant to the same choice. In the chip that clear
+comes from the second stage of ``u_core_reset``, a flop on the same clock, so it
+ends a clock-to-output delay after the edge and no register takes the edge,
+which the removal checks of sign-off's timing cover. Telling the checker so is a
+weakening in its own terms, and its verdict names it, so no make target uses
+it. It is also not enough for the block's job, which stays open with it, so the
+block holds a second cause that the small job lacks.
+
 So the cause is not the reset rule nor the invariants. The checker does not
 carry the pairs of a register cluster whose next state reads a register that
 differs between the designs, even when invariants that it proves make the
-cluster equal. Neither a longer budget nor the other settings in its help
-change that. Two ways forward were not tried. One is a ghost design with a
+cluster equal. In the small job that comes from the edge at which the core
+reset ends, and in the block from that and a second cause not found. Neither a
+longer budget nor the other settings in its help change that. Two ways forward were not tried. One is a ghost design with a
 second register file that reads the mutant's stages, mapped one to one onto the
 mutant's, with the ghost's own register file stated equal to it. Its registers
 without a reset would need a start shared with the RTL's. The other is to prove
