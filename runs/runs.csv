@@ -161,9 +161,9 @@ mutant_reset_race_hold,2026-12-25,759c900,function,,,,,,,"an edge never taken as
 mutant_readback_top_make_bad_swapped,2026-12-25,464a9f8,function,,,,,,,"make mutant-readback-top-proof-bad with the full top hints copied over the weakened file: equivalent in 25 s, so the bad case fails as it must"
 mutant_readback_top_make_swapped,2026-12-25,464a9f8,function,,,,,,,"make mutant-readback-top-proof with the weakened hints copied over its own: undecided at the 300 s budget, so the proof target fails as it must"
 mutant_readback_top_make_again,2026-12-25,464a9f8,function,,,,,,,make mutant-readback-top-proof with its own hints restored: equivalent in 28 s; passes
-mutant_reset_regs_job,2026-12-25,b797969,function,,,,,,,"a job of control_regs with the core reset synchronizer, a request flop cleared by the core reset and the RTL, mutant and ghost forms of u_axi_reset_core (scratch wrapper, not kept): hints leave bridge_response[0] open; the checker's own search then finds the small designs equivalent in 11 s"
-mutant_reset_regs_control,2026-12-25,b797969,function,,,,,,,the same small job with the RTL as candidate: equivalent through the hints
-mutant_reset_regs_take,2026-12-25,b797969,function,,,,,,,the small job with core_axi_rst_n read by take_request alone and the payload loaded every cycle: hints leave state[0] open
-mutant_reset_regs_take_race_hold,2026-12-25,b797969,function,,,,,,,the same with no edge taken as a clear ends (a weakening the verdict names; diagnosis only): equivalent through the hints
-mutant_reset_regs_race_hold,2026-12-25,b797969,function,,,,,,,the whole small job with no edge taken as a clear ends (diagnosis only): equivalent through the hints
-mutant_reset_race_hold_cleared,2026-12-25,b797969,function,,,,,,,the block's job of mutant 93 with no edge taken as a clear ends and the cleared registers stated during the core reset (150 s): undecided; bridge_response[0] not shown
+mutant_reset_regs_job,2026-12-25,7d2ece5,function,,,,,,,"a job of control_regs with the core reset synchronizer, a request flop cleared by the core reset and the RTL, mutant and ghost forms of u_axi_reset_core (scratch wrapper, not kept): hints leave bridge_response[0] open; the checker's own search then finds the small designs equivalent in 11 s"
+mutant_reset_regs_control,2026-12-25,7d2ece5,function,,,,,,,the same small job with the RTL as candidate: equivalent through the hints
+mutant_reset_regs_take,2026-12-25,7d2ece5,function,,,,,,,the small job with core_axi_rst_n read by take_request alone and the payload loaded every cycle: hints leave state[0] open
+mutant_reset_regs_take_race_hold,2026-12-25,7d2ece5,function,,,,,,,the same with no edge taken as a clear ends (a weakening the verdict names; diagnosis only): equivalent through the hints
+mutant_reset_regs_race_hold,2026-12-25,7d2ece5,function,,,,,,,the whole small job with no edge taken as a clear ends (diagnosis only): equivalent through the hints
+mutant_reset_race_hold_cleared,2026-12-25,7d2ece5,function,,,,,,,the block's job of mutant 93 with no edge taken as a clear ends and the cleared registers stated during the core reset (150 s): undecided; bridge_response[0] not shown
