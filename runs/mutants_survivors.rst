@@ -583,7 +583,11 @@ ends a clock-to-output delay after the edge and no register takes the edge,
 which the removal checks of sign-off's timing cover. Telling the checker so is a
 weakening in its own terms, and its verdict names it, so no make target uses
 it. It is also not enough for the block's job, which stays open with it, so the
-block holds a second cause that the small job lacks.
+block holds a second cause that the small job lacks. That cause does not lie in
+the invariants, which still prove on the block's control job with the edge held
+(``mutant_reset_control_hold``), nor in bus traffic, since the block's job stays
+open with ``axi_awvalid``, ``axi_arvalid`` and ``axi_wvalid`` held at 0, with and
+without the edge held (``mutant_reset_quiet_bus``, ``mutant_reset_quiet_bus_hold``).
 
 So the cause is not the reset rule nor the invariants. The checker does not
 carry the pairs of a register cluster whose next state reads a register that
