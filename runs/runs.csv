@@ -168,5 +168,5 @@ mutant_reset_regs_take_race_hold,2026-12-25,7d2ece5,function,,,,,,,the same with
 mutant_reset_regs_race_hold,2026-12-25,7d2ece5,function,,,,,,,the whole small job with no edge taken as a clear ends (diagnosis only): equivalent through the hints
 mutant_reset_race_hold_cleared,2026-12-25,7d2ece5,function,,,,,,,the block's job of mutant 93 with no edge taken as a clear ends and the cleared registers stated during the core reset (150 s): undecided; bridge_response[0] not shown
 mutant_reset_control_hold,2026-12-25,c754032,function,,,,,,,the RTL in place of mutant 93 in the committed wrapper with no edge taken as a clear ends (diagnosis only): equivalent in 4 s through the hints
-mutant_reset_quiet_bus,2026-12-25,7d2ece5,function,,,,,,,the block job of mutant 93 with axi_awvalid axi_arvalid axi_wvalid held at 0 (diagnosis only; 120 s): undecided; bridge_response[0] not shown
+mutant_reset_quiet_bus,2026-12-25,eb561b8,function,,,,,,,the block job of mutant 93 with axi_awvalid axi_arvalid axi_wvalid held at 0 (diagnosis only; 120 s): undecided; bridge_response[0] not shown
 mutant_reset_quiet_bus_hold,2026-12-25,c754032,function,,,,,,,the same with no edge taken as a clear ends (150 s): undecided; bridge_response[0] not shown
