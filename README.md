@@ -328,14 +328,19 @@ Still open in release 1.4:
   equal to the RTL at the ports of the impulse unit and its SRAMs, from a
   reset, through a ghost design and hints (38 s, run `mutant_readback_main`).
   Its bad case, hints without the idle invariant, stays undecided (10 minutes,
-  run `mutant_readback_weak_main`). At the top the same job stays undecided
-  after 1,500 s (run `mutant_readback_top`), and that the top follows from the unit is argued. No job
-  on the block's ports can prove mutant 93, since it differs only under a core
-  reset shorter than the interface note allows and the checker's job has no rule
-  for a reset's length. A wrapper of the top that holds each reset to the rule
-  leaves the checker undecided after 480 s (run `mutant_reset_proof`), and with
-  one-cycle resets it finds the trace (run `mutant_reset_proof_short`). `make mutant-invariants` proves, with Yosys and ABC, the one
-  condition on which each mutant rests. Both mutants stay in the draw.
+  run `mutant_readback_weak_main`). With the lanes and the phase reference as
+  boxes, `make mutant-readback-top-proof` proves mutant 0 at the top's ports
+  too (29 s, run `mutant_readback_top_make`), and its bad case stays undecided
+  (run `mutant_readback_top_make_bad`). Neither target is in sign-off's checks
+  yet. No job on the block's ports can prove mutant 93, since it differs only
+  under a core reset shorter than the interface note allows and the checker's
+  job has no rule for a reset's length. A wrapper of the top that holds each
+  reset to the rule leaves the checker undecided (run `mutant_reset_proof`), and
+  with one-cycle resets it finds the trace (run `mutant_reset_proof_short`).
+  What stays open there is the register file, not the invariants
+  (`runs/mutants_survivors.rst`, What stays open in mutant 93). `make
+  mutant-invariants` proves, with Yosys and ABC, the one condition on which each
+  mutant rests. Both mutants stay in the draw.
 - The models' clock-to-output arcs carry no derate, and the views cross-check
   reads them so and holds only for slews of 0.5 ns or less at the block's
   pins. The models against flat timing cover neither the shift mode nor other
