@@ -657,9 +657,16 @@ and the pin step places the pins anew. Against release 1.1's committed views:
 
 The figures come from ``scripts/compare_models.py`` between the committed
 models of release 1.3 and 1.4, and from the two abstracts. A chip top must
-take release 1.4's abstract and models together. Whether the pin step reads
-the new blockages was not checked, nor whether laying them after the pins
-would have kept release 1.1's pin places.
+take release 1.4's abstract and models together.
+
+The pin step reads the new blockages. A floorplan of commit 58a69d6 with the
+two blockages under the upper row laid after the pin step instead of before
+it (run ``pins_after_blockages``, floorplan stage only, not committed) places
+all 442 pins exactly where release 1.1 has them, layer included, while release
+1.4's and 1.5's floorplans keep 144 of them. A later all-layer release could
+so return to release 1.1's pins. Release 1.5 keeps release 1.4's pins, since
+the change moves placement and would have to be judged at the three seeds
+again.
 
 Views of release 1.5
 --------------------

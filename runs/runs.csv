@@ -12,7 +12,7 @@ finish_port_buffers,2026-12-23,d39e92e,finish,0.545,0.000,0.090,0,0,2175241,no r
 rules_baseline,2026-12-23,f849a3c,finish,0.692,0.000,0.071,,0,,new RTL on the previous set-up; layer figures 1 of 8 within 5%; post-CTS setup 8 of 500 over 0.25 ns
 layer_rc_rules,2026-12-23,f849a3c,finish,0.470,0.000,0.061,,0,,layer RC from the extraction rules; scaled extraction per corner; shift-mode hold repair; reset port buffers; post-CTS setup 1 of 500 over
 stage_margins,2026-12-23,f849a3c,finish,0.520,0.000,0.087,,0,2162800,setup margins 0.55 / 0.50 ns at placement / tree; crowding from two layouts; post-CTS 0 of 500 over; sign-off setup 0.824 hold 0.115 ns
-frozen,2026-12-23,3709ad8,finish,0.520,0.000,0.087,0,0,2162823,outline frozen; RTL 174d838; sign-off layout and timing groups all pass (setup 0.824 ns, hold 0.115 ns, IR 0.20%)
+frozen,2026-12-23,3709ad8,finish,0.520,0.000,0.087,0,0,2162823,"outline frozen; RTL 174d838; sign-off layout and timing groups all pass (setup 0.824 ns, hold 0.115 ns, IR 0.20%)"
 detour_mirror_impulse,2026-12-23,f2d6c5c,place,0.73,0.00,,,,,lane 0 macro MX with chan0 above it; impulse held in south channel; 72 nets with a macro in the way; 17 predicted detours
 detour_mirror_share17,2026-12-23,f2d6c5c,place,0.73,0.00,,,,,lane 0 MX; impulse and control held; channel share 0.17; placer buffers off; 222 in the way; 46 predicted; lane 1 spills over lane 0 macro
 detour_mirror_control,2026-12-23,f2d6c5c,place,0.62,0.00,,,,,lane 0 MX; impulse and control held; placer buffers on; 371 in the way; 130 predicted
@@ -44,8 +44,8 @@ record2,2026-12-24,88f6711,finish,0.629,0.000,0.070,,0,2201027,whole sign-off wi
 release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make signoff from a clean checkout at 4 threads: SIGNOFF PASS (30 checks) and every project check of SIGNOFF_CHECKS passes; same routed DEF and figures as record2; make detours fails with 12
 release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
 ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
-ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand
-routing_be2140d,2026-12-24,2d48ec4,finish,,,,,0,,sign-off routing check alone (-j 4) on the flow library move build (layout files equal to be2140d): markers at tile edges on every strip at 37 and 46.3 um, third pass at 29.1 um; passed in 1601 s beside other work
+ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,".ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand"
+routing_be2140d,2026-12-24,2d48ec4,finish,,,,,0,,"sign-off routing check alone (-j 4) on the flow library move build (layout files equal to be2140d): markers at tile edges on every strip at 37 and 46.3 um, third pass at 29.1 um; passed in 1601 s beside other work"
 views_rebuilt,2026-12-24,3d14e72,views,,,,,,,make views-models on the release layout from the routed database and the finish SPEF in 67 s; byte-identical on a second build; signoff --only rebuilt PASS 4 of 4; a spoiled hold value in the slow model and a moved LEF pin each FAIL 3 of 4
 views_timing,2026-12-24,3d14e72,views,,,,,,,flat top on sign-off SPEF against the models at 436 port bits: largest difference 0.043 (slow) 0.032 (typ) 0.023 (fast) ns against 0.06; 0.093 before the top SPEF joined the port nets; model alone 0.058 ns at scan_in[15]
 views_timing_bad,2026-12-24,3d14e72,views,,,,,,,setup arcs of fft_strip_ready moved by 0.2 ns in a copy of the slow model: fails on that port alone (-0.213 ns)
@@ -62,11 +62,11 @@ seeds_fifo_region,2026-12-24,bf597fd,finish,0.104,0.000,0.067,,0,,FIFO region fi
 seed3_taps_y,2026-12-24,a32716c,finish,0.527,0.000,0.088,,0,,seed 3 with trunks that may run y first: every SRAM clock 0.44 to 1.25 ns ahead of its registers (bank A even -0.45 before); 12 routed detours; no finish repair
 seeds_2dc8748,2026-12-24,2dc8748,finish,0.459,0.000,0.047,,0,,trunks y first where only that L is clear and finish repairs only what misses; seeds 1 2 3: detours 38 21 12; flow WNS +0.459 +0.608 +0.527; sign-off slack seeds 2 3 +0.661 +0.599 hold +0.086 +0.104; correlation seed 1 5 over (+0.479 ns skid_i[0]) seed 2 2 over (+0.405 ns cosine[8]) and Metal5 C -5.3% seed 3 2 over (+1.327 ns coefficients[81])
 seeds_50db720,2026-12-24,50db720,finish,0.423,0.000,0.049,,0,,repairs after the tree with -skip_size_down; seeds 1 2 3: detours 38 17 8; flow WNS +0.423 +0.610 +0.557; correlation seed 1 7 over (+0.492 ns skid_i[9]) seed 2 5 over (+0.462 ns) and Metal5 C -5.7% seed 3 3 over (+1.375 ns); the chan1 port buffer still shrank from buf_8 to buf_1 in the shift-mode hold repair; reverted
-seeds_e9d1b05,2026-12-24,e9d1b05,finish,0.463,0.000,0.050,,0,2214141,the release flow: trunks y first where only that L is clear, finish repairs only what misses, port buffers kept after the tree; seeds 1 2 3: detours 40 19 10; flow WNS +0.463 +0.611 +0.554; sign-off setup +0.511 +0.671 +0.605 hold +0.075 +0.087 +0.102; correlation seed 1 passes (+0.154 ns) seed 2 5 over (+0.286 ns u_lane0.u_nco.cosine[8]) seed 3 2 over (+1.355 ns lane 1 coefficients[81]) and Metal5 C -5.1%
+seeds_e9d1b05,2026-12-24,e9d1b05,finish,0.463,0.000,0.050,,0,2214141,"the release flow: trunks y first where only that L is clear, finish repairs only what misses, port buffers kept after the tree; seeds 1 2 3: detours 40 19 10; flow WNS +0.463 +0.611 +0.554; sign-off setup +0.511 +0.671 +0.605 hold +0.075 +0.087 +0.102; correlation seed 1 passes (+0.154 ns) seed 2 5 over (+0.286 ns u_lane0.u_nco.cosine[8]) seed 3 2 over (+1.355 ns lane 1 coefficients[81]) and Metal5 C -5.1%"
 record_1_1,2026-12-24,9b4bebe,finish,0.511,0.000,0.075,,0,2214141,signoff --record --only placement exceptions slack constrained power size routing parasitics electrical rebuilt on seed 1: 13 figures written; 153.5 mW; wire 7.567 m; correlation-signoff passes on its SPEF
 ci_layout_8_threads,2026-12-24,a0dad7d,finish,0.463,0.000,0.050,,0,,make finish THREADS=8 as CI builds it: routed DEF equal to the 4-thread release layout (same digest)
 release_1_1,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,make signoff from a clean clone: SIGNOFF PASS 31 checks; project checks 16 passed 2 listed misses (detours 40 and views-timing 0.075 ns at scan_in[6]) 0 failed; 2930 s; IR 0.167% VDD 0.125% VSS; 153.5 mW
-equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy INCONCLUSIVE (unmatched-registers, the spare flops), with them removed REJECTED (undriven nets); with their driven nets held at 0 both steps EQUIVALENT; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)
+equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,"make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy INCONCLUSIVE (unmatched-registers, the spare flops), with them removed REJECTED (undriven nets); with their driven nets held at 0 both steps EQUIVALENT; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)"
 release_1_1_bars,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,signoff run --release -j 10 after make signoff in the clean clone: SIGNOFF PASS 31 checks in 2585 s
 ci_44225df,2026-12-24,44225df,finish,0.511,0.000,0.075,,0,2214141,.ci/run alone in a fresh clone with an empty HOME: passed in 1466 s (make ci 1456 s: function 884 s; place 84; floorplan checks 74; early 205; finish 187; proof and bad case 278; layout checks 1185); routed DEF equal to the release layout
 eco1_first_map,2026-12-24,882b09c,eco,-1.109,-1.109,0.227,,,2214141,ECO stage trial on the release 1.1 layout: the first mapping loaded the word-2 write strobe; IRQ_STATUS[1] fell to 0.19 ns and the new bit missed by 1.109 ns at the stage's extraction
@@ -75,7 +75,7 @@ eco1_equiv,2026-12-24,10bfc3e,eco,0.441,0.000,0.228,,,2214141,signoff --only equ
 eco1_layout,2026-12-24,10bfc3e,eco,0.511,0.000,0.075,,0,2214141,signoff of every layout and logic check of the change (-j 10): 23 passed; goals failed only for the bench figures that the run left out
 eco1_record,2026-12-24,e7ffbc2,eco,0.511,0.000,0.075,,0,2214141,full sign-off of the change with --record (-j 10): SIGNOFF PASS 31 checks in about 3100 s; frozen 0 changes on 8 items; 86 nets rerouted
 release_1_2_interrupted,2026-12-24,a70cba5,finish,,,,,,,make signoff in a clean clone: its sign-off run was stopped by hand at the crossings check while three sign-off runs filled the machine's memory (6 GB left); the build folder was emptied and make signoff started again as run release_1_2
-eco1_release_stopped,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 3 jobs in the development build: stopped by hand after the grid check for memory, with the clean clone's sign-off; run again as eco1_release
+eco1_release_stopped,2026-12-24,a70cba5,eco,,,,,,,"signoff run of the change with --release on 3 jobs in the development build: stopped by hand after the grid check for memory, with the clean clone's sign-off; run again as eco1_release"
 release_1_2,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,make signoff in a fresh clone: release 1.1 layout SIGNOFF PASS 31 (16 project checks passed; detours and views-timing listed) and the change SIGNOFF PASS 32 (8 passed; views-timing listed); exit 0 after 7099 s
 release_1_2_bars,2026-12-24,a70cba5,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build: SIGNOFF PASS 31 in 5395 s
 eco1_release_oom,2026-12-24,a70cba5,eco,,,,,,,signoff run of the change with --release on 4 jobs beside the clean run: killed by the out-of-memory killer after 2860 s (its score set to go first)
@@ -85,7 +85,7 @@ views_extraction_split,2026-12-24,a70cba5,views,,,,,,,flat views top on the fini
 views_extraction_tools,2026-12-24,a70cba5,views,,,,,,,routed DEF extracted by the router and by OpenROAD with the same rules: OpenROAD's SPEF body equals sign-off's; scan-in net behind scan_in[6] 0.442 ns Elmore in the router's and 0.504 ns in OpenROAD's
 views_openroad,2026-12-24,9ee4b13,views,,,,,,,models on OpenROAD's extraction of release 1.1's DEF: views-timing largest difference 0.004 ns (was 0.075 ns); views-check and views-timing-bad pass
 eco1_views_openroad,2026-12-24,9ee4b13,eco,,,,,,,models of revision 2 on OpenROAD's extraction: views-timing largest difference 0.004 ns; views-check and views-timing-bad pass; against release 1.1's models up to 0.127 ns (sym0_valid)
-release_1_3_bars_oom,2026-12-24,9ee4b13,finish,,,,,,,signoff run signoff/outhaul_sync.toml --release -j 4 in the development build beside the clean run: killed by the out-of-memory killer after 2791 s (its score set to go first), with every group finished so far passing
+release_1_3_bars_oom,2026-12-24,9ee4b13,finish,,,,,,,"signoff run signoff/outhaul_sync.toml --release -j 4 in the development build beside the clean run: killed by the out-of-memory killer after 2791 s (its score set to go first), with every group finished so far passing"
 release_1_3,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,make signoff in a clean clone: SIGNOFF PASS 31 and 32 for release 1.1's layout and revision 2; project checks 17 passed and 1 listed (detours) and 9 passed; views-timing 0.004 ns against 0.015 ns; exit 0 in 8360 s
 mutant_readback_unit,2026-12-24,2746ea9,function,,,,,,,equivalence checker on mutant 0 against the RTL at impulse_unit with hints through a ghost of the mutant's read-back word (job written by hand; mode reset; golden_x free; 4 threads): EQUIVALENT exit 0 in 42 s
 mutant_readback_top,2026-12-24,2746ea9,function,,,,,,,the same hints at outhaul_sync (both clocks and resets; scan_en 0): INCONCLUSIVE exit 2 after 1500 s; RTL to ghost proved; all 64648 goals of the ghost to mutant relation proved but the link open
@@ -94,7 +94,7 @@ mutant_readback_unit_make,2026-12-24,a747ad1,function,,,,,,,make mutant-readback
 mutant_readback_weak,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof-bad (hints without the idle invariant): INCONCLUSIVE exit 2 after the 600 s budget as required; 595 s
 release_1_3_bars,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 10 in the clean clone after its make signoff: SIGNOFF PASS 31 in 3150 s
 eco1_release_1_3,2026-12-25,9ee4b13,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the clean clone after the base --release run: SIGNOFF PASS 32 in 2911 s
-ci_b933d67,2026-12-25,b933d67,ci,,,,,,,.ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1468 s; ci-eco 96 s, ci-layout 1209 s, ci-function 912 s
+ci_b933d67,2026-12-25,b933d67,ci,,,,,,,".ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1468 s; ci-eco 96 s, ci-layout 1209 s, ci-function 912 s"
 mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: EQUIVALENT exit 0 in 38 s
 mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: INCONCLUSIVE exit 2 after the 600 s budget (595 s wall); the bad case passes
 mutant_reset_first,2026-12-25,d186e78,function,,,,,,,equivalence checker on mutant 93 against the RTL in a first wrapper of the top (axi_clk from a falling-edge flop and an AND; reset rule clocked by clk gated with the pin; units as boxes; no hints; wrapper and lists in the build folder): INCONCLUSIVE exit 2 after 300 s; no relation between the registers; u_axi_reset_core first stage's clear differs
@@ -112,7 +112,7 @@ channel_west_rows,2026-12-25,d186e78,place,0.28,,,,,,"trial (uncommitted): the s
 channel_lane1_band35,2026-12-25,d186e78,place,0.29,,,,,,"trial (uncommitted): the same with the lane 1 band at 35%; 176 in the way, 25 predicted"
 channel_cleared,2026-12-25,d186e78,finish,0.466,0.000,0.076,,0,,"trial (uncommitted, later 65a1481): both stretches under the upper row kept clear; placed 67 in the way, 0 predicted, WNS -0.08 after placement; routed detours 1"
 channel_loop_mx,2026-12-25,d186e78,finish,0.562,0.000,0.083,,0,,"trial (uncommitted): loop macro beside the east 512x64 in MX, west stretch kept clear; placed 63 in the way; routed detours 10 round the loop macro"
-channel_context_density,2026-12-25,d186e78,place,-16.96,,,,,,"trial (uncommitted): cleared stretches and cells between the lane state macros held to 55%; the placer raised its density to 0.75; 413 in the way"
+channel_context_density,2026-12-25,d186e78,place,-16.96,,,,,,trial (uncommitted): cleared stretches and cells between the lane state macros held to 55%; the placer raised its density to 0.75; 413 in the way
 channel_cleared_seed2,2026-12-25,d186e78,finish,0.655,0.000,0.074,,0,,"seed 2 of channel_cleared: 29 in the way placed, routed detours 0"
 channel_cleared_seed3,2026-12-25,d186e78,finish,0.493,0.000,0.078,,0,,"seed 3 of channel_cleared: 27 in the way placed, routed detours 2 (short nets between the lane state macros)"
 reroute_detour_test,2026-12-25,d186e78,finish,,,,,0,,"the one detoured net of channel_cleared routed again alone on the finished database: 164.6 to 65.9 um, no violation"
@@ -134,13 +134,13 @@ release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff
 release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
 eco1_release_1_4,2026-12-25,03624f1,eco,0.511,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone, beside release_1_4_bars: SIGNOFF PASS 32 in 4039 s"
 eco_layout_1_5,2026-12-25,337e396,eco,0.463,0.000,0.113,,0,,"make eco-layout THREADS=4 on release 1.5's development build (seed 1): revision 2's 33 gates on 33 spares in 5 clusters, 50 of 81 touched nets routed again with 0 violations; stage timing setup +0.463 ns, hold +0.036 ns (fast)"
-eco1_equiv_1_5,2026-12-25,337e396,eco,,,,,,,"signoff run signoff/outhaul_sync_eco1.toml --only equiv -j 2 on revision 2 over release 1.5: PASS 6 of 6 in 203 s"
+eco1_equiv_1_5,2026-12-25,337e396,eco,,,,,,,signoff run signoff/outhaul_sync_eco1.toml --only equiv -j 2 on revision 2 over release 1.5: PASS 6 of 6 in 203 s
 release_1_5_seed1,2026-12-25,337e396,finish,0.486,0.000,0.056,,0,2238820,"development build of release 1.5 at seed 1 (the build of candidate_8202d16_seed1, whose flow files equal 337e396's, so make finish found every stage current): make correlation-signoff passes (setup -0.315 ns, hold +0.000 ns at worst); make detours 0"
 release_1_5_seed2,2026-12-25,337e396,finish,0.704,0.000,0.102,,0,,"337e396 built at placement seed 2 (4 threads), sign-off --only parasitics,slack -j 3: make correlation-signoff passes (setup +0.066 ns at fft_strip_ens[2], hold -0.005 ns at worst, none over); make detours 0"
 release_1_5_seed3,2026-12-25,337e396,finish,0.479,0.000,0.091,,0,,"337e396 built at placement seed 3 (4 threads), sign-off --only parasitics,slack -j 3: make correlation-signoff passes (setup -0.294 ns, hold -0.027 ns at worst, none over); make detours 0"
 record_base_1_5,2026-12-25,b272c69,finish,0.486,0.000,0.056,,0,2238820,"signoff run --record --only placement,routing,power,slack,constrained -j 4 of release 1.5 in the development build: wire 7373950 um, power 153.08 mW, 5 passed"
 record_eco1_1_5,2026-12-25,b272c69,eco,0.485,0.000,0.056,,0,2238820,"the same for revision 2 on release 1.5: wire 7382790 um, power 153.06 mW, 5 passed"
-mutant_readback_top_control,2026-12-25,337e396,function,,,,,,,mutant 0 at outhaul_sync with the read-back hints moved into u_impulse and sync_lane phase_ref axi_control as boxes (both clocks and resets; scan_en 0; 3 threads, not pinned): equivalent in 33 s (98 s CPU; 0.5 GB); 10 boxes with the SRAMs
+mutant_readback_top_control,2026-12-25,337e396,function,,,,,,,"mutant 0 at outhaul_sync with the read-back hints moved into u_impulse and sync_lane phase_ref axi_control as boxes (both clocks and resets; scan_en 0; 3 threads, not pinned): equivalent in 33 s (98 s CPU; 0.5 GB); 10 boxes with the SRAMs"
 mutant_readback_top_lanes,2026-12-25,337e396,function,,,,,,,the same with sync_lane and phase_ref as boxes only (AXI ports compared): equivalent in 27 s (56 s CPU; 0.4 GB); 9 boxes with the SRAMs
 mutant_readback_top_weak,2026-12-25,337e396,function,,,,,,,"the same without the idle invariant and a 300 s budget, not pinned: undecided at the budget (296 s wall; 1956 s CPU on a job of 3 threads, so more than three cores)"
 mutant_readback_top_make,2026-12-25,246e26e,function,,,,,,,make mutant-readback-top-proof (targets as committed in 759c900; 3 threads held to three cores): equivalent in 29 s; the target passes
@@ -177,3 +177,4 @@ mutant_reset_race_hold_cleared,2026-12-25,7d2ece5,function,,,,,,,the block's job
 mutant_reset_control_hold,2026-12-25,c754032,function,,,,,,,the RTL in place of mutant 93 in the committed wrapper with no edge taken as a clear ends (diagnosis only): equivalent in 4 s through the hints
 mutant_reset_quiet_bus,2026-12-25,eb561b8,function,,,,,,,the block job of mutant 93 with axi_awvalid axi_arvalid axi_wvalid held at 0 (diagnosis only; 120 s): undecided; bridge_response[0] not shown
 mutant_reset_quiet_bus_hold,2026-12-25,c754032,function,,,,,,,the same with no edge taken as a clear ends (150 s): undecided; bridge_response[0] not shown
+pins_after_blockages,2026-12-25,58a69d6,floorplan,,,,,,,"trial, not committed: the floorplan hook with the two soft blockages under the upper row laid after place_pins; 442 of 442 pins in release 1.1's place and layer (views/outhaul_sync.lef of a0dad7d), against 144 for release 1.4 and 1.5"
