@@ -178,3 +178,5 @@ mutant_reset_control_hold,2026-12-25,c754032,function,,,,,,,the RTL in place of 
 mutant_reset_quiet_bus,2026-12-25,eb561b8,function,,,,,,,the block job of mutant 93 with axi_awvalid axi_arvalid axi_wvalid held at 0 (diagnosis only; 120 s): undecided; bridge_response[0] not shown
 mutant_reset_quiet_bus_hold,2026-12-25,c754032,function,,,,,,,the same with no edge taken as a clear ends (150 s): undecided; bridge_response[0] not shown
 pins_after_blockages,2026-12-25,58a69d6,floorplan,,,,,,,"trial, not committed: the floorplan hook with the two soft blockages under the upper row laid after place_pins; 442 of 442 pins in release 1.1's place and layer (views/outhaul_sync.lef of a0dad7d), against 144 for release 1.4 and 1.5"
+mutant_readback_top_main,2026-12-25,55b1c79,function,,,,,,,"make mutant-readback-top-proof on main after the merge, on cores 9 to 11: equivalent, 30 s"
+mutant_readback_top_bad_main,2026-12-25,55b1c79,function,,,,,,,"make mutant-readback-top-proof-bad on main, on cores 9 to 11: undecided at the 300 s budget as required (exit 2), 299 s wall, 2.8 cores on average"
