@@ -443,8 +443,9 @@ The last record read the undecided run as four invariants that carry the quiet
 AXI side through the release and could not be shown over one step. That reading
 was wrong. We ran the same job with the RTL in place of the mutant, with the
 same wrapper, ghost design, hints and invariants. The link from the ghost to the
-candidate was proved in 3 s, invariants included, so the twelve invariants are
-inductive for the checker. The checker's one-step listing of open goals prints
+candidate was proved in 3 s. We read that as proof that the twelve invariants are
+inductive for the checker, which the runs of What the invariants give (below) show
+to be wrong. The checker's one-step listing of open goals prints
 the same failing states for that passing job as for the mutant's, so those
 states are no sign of a weak invariant.
 
@@ -605,6 +606,127 @@ The claim was not weakened. The rule, the boxes, the held ``test_mode`` and
 and the trial wrapper of ``mutant_reset_counted`` counts only the edges that the
 block's own reset sees, which still admits every reset of the note's length.
 
+A chain through a selecting design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We then split the hard link in two. The selecting design
+(``tests/cases/mutant_axi_reset_first_stage_select.patch``) is the RTL with the
+ghost's two stages, and its register file reads a selected level. Outside the idle
+state with ``request_seen`` low, and with ``handshake_rst_n`` high, it reads the
+mutant's second stage, where the invariants make the two stages agree. Elsewhere it
+reads the RTL's own. The register file's three readers of ``core_axi_rst_n`` are the
+only change, apart from the ports that carry the mutant's level to it.
+
+* RTL to the selecting design. The job runs through the ghost design, states the
+  twelve invariants on it and maps the selecting design's copy of the mutant's
+  stages onto the ghost's (``tests/cases/mutant_axi_reset_first_stage_select.lec``).
+  In every state that the invariants allow, the selected level equals the RTL's, so
+  no pair of the register file sees different inputs.
+* Selecting design to the mutant. The committed hints, with the selecting design as
+  golden and as middle design. The selected level differs from the mutant's only
+  where no register reads it.
+
+The equivalence script takes one middle design, so each link ran as a job of its own.
+Equivalence is transitive, so two passing links would have closed the chain. Every
+job kept the claim of ``mutant_reset_proof``: the same wrapper and rule, the units as
+boxes, ``test_mode`` and ``scan_en`` held at 0, the reset of 8 ``clk`` edges, paired
+registers without a reset powering up alike, and every edge at which a clear ends
+taken either way. The jobs ran on 3 threads held to three cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - job
+     - result
+   * - ``mutant_chain_control``
+     - the RTL against itself through the ghost design, to check the set-up
+     - equivalent in 5 s
+   * - ``mutant_chain_link1_first``
+     - RTL to the selecting design, its copy of the stages left to pair by name
+     - undecided at 219 s, that copy without a partner
+   * - ``mutant_chain_link1``
+     - RTL to the selecting design, 240 s budget
+     - undecided when the budget ran out, 2,847 of 2,955 step goals proved, the
+       register file's cluster and all twelve invariants not decided
+   * - ``mutant_chain_link2``
+     - selecting design to the mutant, 240 s budget
+     - undecided when the budget ran out, 2,843 of 2,951 step goals proved, the
+       same cluster not decided
+   * - ``mutant_chain_link1_plain``
+     - the selecting design with the RTL's level in both arms (diagnosis)
+     - equivalent in 5 s
+   * - ``mutant_chain_link1_no_handshake``
+     - the selection without the ``handshake_rst_n`` term (diagnosis, 20 s)
+     - undecided, the same open goals
+
+So the chain does not close. Its first link stays open in the same way as the old
+link, although there the two register files read equal levels in every state that the
+invariants allow. The inputs that differ in the old link are therefore not the cause.
+
+What the invariants give
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last record took the control job, with the RTL as candidate, as proof that the
+checker holds the twelve invariants. That reading was wrong. The checker passes over
+invariants that a link does not need. The ghost design against itself passes in 4 s
+with the hints credited (``mutant_chain_self``), and so does the same job with a false
+invariant added, ``core_live`` always high (``mutant_chain_self_false``). With the RTL
+as candidate no pair depends on the invariants, so its pass says nothing about them.
+
+The checker's one-step listing of that job shows all twelve as not shown, with the
+remark that they are too weak or want more time. It gives no state for them, and it
+lists every invariant of a set once one of them is not shown, so we grew the set one
+invariant at a time (``mutant_chain_self_subsets``). Numbered by their order in the
+hint file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - invariants
+     - one-step listing
+   * - 1, 3, 7 to 12 (the first stages, the order of the core reset's stages, the
+       rule's counts and what they imply)
+     - all shown
+   * - any of 2 (where the second stages may differ), 4, 5 and 6 (the AXI side
+       quiet from the release to the end of the handshake reset) added
+     - none shown
+   * - the same with no edge taken as a clear ends (diagnosis only)
+     - none shown
+   * - all twelve with the kit's clock gate read as an enable, with and without an
+       edge taken as a clear ends (diagnosis only)
+     - none shown
+
+The twelve are nevertheless inductive in a plain model of the design. We built the ghost design in the wrapper with
+Yosys, with the lanes, the phase reference and the impulse unit cut out and their
+outputs free, the kit's clock gate modelled as a latch and an AND gate, and every
+flop and clear turned into logic of one fast clock. SAT then proves that a state which
+meets the twelve meets them again one ``clk`` period later
+(``mutant_chain_model``). That holds with the reset pins free to change at every
+half period and with the clock gate's enable free in every period. Leaving one
+invariant out of the assumption gives a counterexample at once, so the check is live.
+The model was a diagnosis and is not kept.
+
+So the open part of mutant 93 lies in the checker's step. It does not establish the
+invariants that carry the AXI side through the release and bound the window of the
+second stages, and every link that needs them stays open: the old link, both links of
+the chain, and the earlier forms that stated the cluster equal across the designs. This
+is the second cause that the last record could not find. The first cause, the edge at
+which the core reset's clear ends, is separate and still applies to the small job.
+
+Two further tries did not change this. Invariants keyed on the core count and on the
+toggle flop of the AXI clock, in place of the AXI count, are inductive in the model
+even with a clear that acts half a period late, but the checker showed only five of
+them together (``mutant_chain_self_clock_keyed``). Mapping the rules' flops across
+the designs changed nothing, and the checker refuses a name for the second value that
+it reports for the core rule's flop, since no net has that name.
+
+The other way named in the last record, a ghost with a second register file that reads
+the mutant's stages, was not built. It would need the ghost's two register files stated
+equal by invariants over the same window, which is the kind of statement the step does
+not establish, and the payload registers of the second file, which have no reset,
+would power up apart from the RTL's.
+
 Not run in this round
 ---------------------
 
@@ -613,9 +735,13 @@ Not run in this round
 * The check of mutant 0 against a copy that really differs (the bad cases
   weaken the hints instead).
 * The targets ``mutant-reset-proof`` and ``mutant-reset-proof-bad`` were not
-  added, because the proof of mutant 93 under the reset rule did not decide. Its
-  runs called the equivalence script of ``tools/`` with the settings of that
-  section, on RTL lists with the wrapper added (``build/mutants/reset_env``).
+  added, because neither the single link nor the chain through the selecting design
+  decided. So no chain was run with ``RESET_EDGES=1`` or with a hint or middle
+  design broken on purpose. The runs called the equivalence script of ``tools/`` with
+  the settings of that section, on RTL lists with the wrapper added
+  (``build/mutants/reset_env``).
+* The chain was not run as one job. The checker takes two middle designs in one
+  chain (Tools notes), but the equivalence script takes one.
 * The wrapper holds ``test_mode`` at 0, so scan test with the synchronizers
   bypassed is not covered, and no run compared the top itself under the rule.
 * ``make mutant-readback-top-proof`` and its bad case were added beside

@@ -178,3 +178,19 @@ mutant_reset_control_hold,2026-12-25,c754032,function,,,,,,,the RTL in place of 
 mutant_reset_quiet_bus,2026-12-25,eb561b8,function,,,,,,,the block job of mutant 93 with axi_awvalid axi_arvalid axi_wvalid held at 0 (diagnosis only; 120 s): undecided; bridge_response[0] not shown
 mutant_reset_quiet_bus_hold,2026-12-25,c754032,function,,,,,,,the same with no edge taken as a clear ends (150 s): undecided; bridge_response[0] not shown
 pins_after_blockages,2026-12-25,58a69d6,floorplan,,,,,,,"trial, not committed: the floorplan hook with the two soft blockages under the upper row laid after place_pins; 442 of 442 pins in release 1.1's place and layer (views/outhaul_sync.lef of a0dad7d), against 144 for release 1.4 and 1.5"
+mutant_chain_control,2026-12-25,8127a27,function,,,,,,,"set-up check of the chain jobs: the RTL against itself through the ghost design in the wrapper with the committed hints (3 threads on three cores): equivalent in 5 s"
+mutant_chain_link1_first,2026-12-25,8127a27,function,,,,,,,"first link of mutant 93's chain, RTL to the selecting design through the ghost, its copy of the mutant's stages left to pair by name (240 s budget): undecided at 219 s; that copy without a partner; 2847 of 2955 step goals proved"
+mutant_chain_link1,2026-12-25,8127a27,function,,,,,,,"RTL to the selecting design with tests/cases/mutant_axi_reset_first_stage_select.lec (240 s): undecided at the budget (235 s); 2847 of 2955 step goals proved; the register file's cluster and the twelve invariants not decided"
+mutant_chain_link2,2026-12-25,8127a27,function,,,,,,,"second link, selecting design to mutant 93 with the committed hints and the selecting design as middle (240 s): undecided at the budget (241 s); 2843 of 2951 step goals proved; the same cluster not decided"
+mutant_chain_link1_plain,2026-12-25,8127a27,function,,,,,,,"diagnosis: the selecting design with the RTL's level in both arms, first link: equivalent in 5 s"
+mutant_chain_link1_no_handshake,2026-12-25,8127a27,function,,,,,,,"diagnosis: the selection without the handshake_rst_n term, first link (20 s and the one-step listing): undecided; the same cluster false under the relation"
+mutant_chain_link1_hold,2026-12-25,8127a27,function,,,,,,,"diagnosis: one-step listing of the first link with no edge taken as a clear ends: the same open goals"
+mutant_chain_link1_sync_rule,2026-12-25,8127a27,function,,,,,,,"diagnosis: a wrapper copy whose rule flop is cleared on the clock edge (not kept), first link and the ghost against itself (20 s and 60 s): not conclusive, as registers of the rule no longer pair by name and the eight invariants shown before are not"
+mutant_chain_self,2026-12-25,8127a27,function,,,,,,,"the ghost design against itself through the ghost with the twelve invariants: equivalent in 4 s with the hints credited; the one-step listing shows all twelve not shown (2927 of 2951 goals)"
+mutant_chain_self_false,2026-12-25,8127a27,function,,,,,,,"the same with a false invariant added (core_live always high): equivalent in 3 s with the hints credited, so invariants a link does not need are passed over"
+mutant_chain_self_subsets,2026-12-25,8127a27,function,,,,,,,"about 40 one-step listings of the ghost against itself with the invariants added one at a time: lines 1 3 and 7 to 12 of the hint file shown together; adding any of lines 2 4 5 6 leaves none shown; the same with no edge taken as a clear ends; three more invariants on registers held in their clear shown only with no edge taken"
+mutant_chain_self_gate_enable,2026-12-25,8127a27,function,,,,,,,"diagnosis: one-step listing with the kit's clock gate read as an enable, with and without an edge taken as a clear ends: all twelve not shown"
+mutant_chain_self_clock_keyed,2026-12-25,8127a27,function,,,,,,,"sixteen invariants keyed on the core count and the AXI clock's toggle flop (inductive in the Yosys model with a late clear) in one-step listings: five shown together"
+mutant_chain_model,2026-12-25,8127a27,function,,,,,,,"Yosys model of the ghost design in the wrapper (units cut out; clock gate as latch and AND; one fast clock; not kept): SAT proves the twelve invariants inductive over one clk period in under 1 s, also with reset pins free every half period and a free gate enable; with one invariant left out of the assumption a counterexample comes at once"
+mutant_chain_two_middles,2026-12-25,8127a27,function,,,,,,,"one-step listing of a hint file with two middle designs in one chain (ghost and a copy of it): all three links proved, so the checker takes a chain of two"
+mutant_chain_lemma_probe,2026-12-25,8127a27,function,,,,,,,"diagnosis: lemma lines stating each invariant's next value under all twelve: states printed for several of them, one with test_mode high although the job holds it at 0, so these states were not used"
