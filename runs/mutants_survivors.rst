@@ -707,6 +707,24 @@ half period and with the clock gate's enable free in every period. Leaving one
 invariant out of the assumption gives a counterexample at once, so the check is live.
 The model was a diagnosis and is not kept.
 
+We then gave the model the freedoms that the checker takes at a clear. In one form no
+flop takes the edge at which its clear ends. In the other each flop chooses for itself
+at every such edge, so a synchronizer stage may leave reset while the flop that drives
+its clear has not. With the reset pins free at every half period, the twelve stayed
+inductive in both forms (``mutant_chain_model_races``).
+
+In the checker, with no edge taken as a clear ends (diagnosis only), the set grows
+further once the clears are stated. These are shown together with the eight: every
+register of the AXI side that ``axi_rst_n`` clears is at its reset value while the AXI
+reset synchronizer's second stage is low, that synchronizer's stages are low while the
+AXI rule holds its reset and leave reset in order, the core reset's stages hold the
+register file idle and the second stages low, and ``handshake_rst_n`` and ``core_live``
+are low from the core rule's release until the core synchronizer's second stage rises
+(``mutant_chain_self_clears``, 20 invariants). The AXI side's quiet state after the
+release, and with it the invariants that need it, is still not shown. With every edge
+taken either way, as the claim requires, the clear of the AXI reset synchronizer under
+the AXI rule is not shown either.
+
 So the open part of mutant 93 lies in the checker's step. It does not establish the
 invariants that carry the AXI side through the release and bound the window of the
 second stages, and every link that needs them stays open: the old link, both links of
