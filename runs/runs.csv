@@ -193,6 +193,6 @@ mutant_chain_self_gate_enable,2026-12-25,8127a27,function,,,,,,,"diagnosis: one-
 mutant_chain_self_clock_keyed,2026-12-25,8127a27,function,,,,,,,"sixteen invariants keyed on the core count and the AXI clock's toggle flop (inductive in the Yosys model with a late clear) in one-step listings: five shown together"
 mutant_chain_model,2026-12-25,8127a27,function,,,,,,,"Yosys model of the ghost design in the wrapper (units cut out; clock gate as latch and AND; one fast clock; not kept): SAT proves the twelve invariants inductive over one clk period in under 1 s, also with reset pins free every half period and a free gate enable; with one invariant left out of the assumption a counterexample comes at once"
 mutant_chain_two_middles,2026-12-25,8127a27,function,,,,,,,"one-step listing of a hint file with two middle designs in one chain (ghost and a copy of it): all three links proved, so the checker takes a chain of two"
-mutant_chain_lemma_probe,2026-12-25,8127a27,function,,,,,,,"diagnosis: lemma lines stating each invariant's next value under all twelve: states printed for several of them, one with test_mode high although the job holds it at 0, so these states were not used"
+mutant_chain_lemma_probe,2026-12-25,8127a27,function,,,,,,,"diagnosis: hint lines that state each invariant's next value under all twelve as goals of their own: states printed for several of them, one with test_mode high although the job holds it at 0, so these states were not used"
 mutant_chain_model_races,2026-12-25,8127a27,function,,,,,,,"the Yosys model of mutant_chain_model with every clear's end delayed by half a period (no flop takes the edge at which its clear ends) and with a free choice per flop at each such edge; reset pins free every half period: the twelve invariants inductive in both (SAT; not kept)"
 mutant_chain_self_clears,2026-12-25,8127a27,function,,,,,,,"about 40 one-step listings of the ghost against itself with invariants on registers held in their clears: with no edge taken as a clear ends (diagnosis only) 20 shown together (the eight and clear facts of the core and AXI sides); the AXI side quiet after the release not shown; with edges taken either way the AXI rule's clear of its synchronizer not shown"
