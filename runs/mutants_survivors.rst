@@ -697,9 +697,9 @@ hint file:
        edge taken as a clear ends (diagnosis only)
      - none shown
 
-The twelve are nevertheless inductive in a plain model of the design. We built the ghost design in the wrapper with
-Yosys, with the lanes, the phase reference and the impulse unit cut out and their
-outputs free, the kit's clock gate modelled as a latch and an AND gate, and every
+The twelve are nevertheless inductive in a plain model of the design. We built the
+ghost design in the wrapper with Yosys, with the lanes, the phase reference and the
+impulse unit cut out and their outputs free, the kit's clock gate modelled as a latch and an AND gate, and every
 flop and clear turned into logic of one fast clock. SAT then proves that a state which
 meets the twelve meets them again one ``clk`` period later
 (``mutant_chain_model``). That holds with the reset pins free to change at every
@@ -725,7 +725,8 @@ release, and with it the invariants that need it, is still not shown. With every
 taken either way, as the claim requires, the clear of the AXI reset synchronizer under
 the AXI rule is not shown either.
 
-So the open part of mutant 93 lies in the checker's step. It does not establish the
+As far as these runs show, the open part of mutant 93 lies in the checker's step and
+not in the design or the invariants. The step does not establish the
 invariants that carry the AXI side through the release and bound the window of the
 second stages, and every link that needs them stays open: the old link, both links of
 the chain, and the earlier forms that stated the cluster equal across the designs. This
