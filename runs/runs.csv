@@ -43,14 +43,14 @@ detour_corner_rc_no_taps,2026-12-23,2d48ec4,finish,0.667,0.000,0.081,,0,,not ado
 record2,2026-12-24,88f6711,finish,0.629,0.000,0.070,,0,2201027,whole sign-off with --record on the layout of detour_corner_rc: SIGNOFF PASS (29 checks); setup 0.747 hold 0.091 ns; IR 0.19% VDD with the regenerated feed points; correlation-signoff passes (+0.237 ns); 12 detours
 release,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,release 1.0: make signoff from a clean checkout at 4 threads: SIGNOFF PASS (30 checks) and every project check of SIGNOFF_CHECKS passes; same routed DEF and figures as record2; make detours fails with 12
 release_bars,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,signoff run --release on the release build: SIGNOFF PASS (30 checks) in 2479 s
-ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof EQUIVALENT in two steps
-ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,".ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself EQUIVALENT in two steps; fixed in 24ed572 and the bad case passed by hand"
+ci_5e2bac6,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,.ci/run in a fresh clone at 8 threads beside the release run: passed in 2292 s; same routed DEF as release; proof equivalent in two steps
+ci_5e2bac6_alone,2026-12-24,5e2bac6,finish,0.629,0.000,0.070,,0,2201027,".ci/run alone in a fresh clone: failed after 2211 s in equivalence-bad (proof undecided without naming the changed gate, which drove an SRAM data pin); the proof itself equivalent in two steps; fixed in 24ed572 and the bad case passed by hand"
 routing_be2140d,2026-12-24,2d48ec4,finish,,,,,0,,"sign-off routing check alone (-j 4) on the flow library move build (layout files equal to be2140d): markers at tile edges on every strip at 37 and 46.3 um, third pass at 29.1 um; passed in 1601 s beside other work"
 views_rebuilt,2026-12-24,3d14e72,views,,,,,,,make views-models on the release layout from the routed database and the finish SPEF in 67 s; byte-identical on a second build; signoff --only rebuilt PASS 4 of 4; a spoiled hold value in the slow model and a moved LEF pin each FAIL 3 of 4
 views_timing,2026-12-24,3d14e72,views,,,,,,,flat top on sign-off SPEF against the models at 436 port bits: largest difference 0.043 (slow) 0.032 (typ) 0.023 (fast) ns against 0.06; 0.093 before the top SPEF joined the port nets; model alone 0.058 ns at scan_in[15]
 views_timing_bad,2026-12-24,3d14e72,views,,,,,,,setup arcs of fft_strip_ready moved by 0.2 ns in a copy of the slow model: fails on that port alone (-0.213 ns)
 mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design bench mutants at -j 4: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 806 s
-mutant_equivalence,2026-12-24,98378a2,function,,,,,,,equivalence checker on each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 INCONCLUSIVE at the top after 900 s and at impulse_unit after 300 s; mutant 93 INCONCLUSIVE at the top after 600 s
+mutant_equivalence,2026-12-24,98378a2,function,,,,,,,equivalence checker on each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 undecided at the top after 900 s and at impulse_unit after 300 s; mutant 93 undecided at the top after 600 s
 mutant_invariants,2026-12-24,00b5d86,function,,,,,,,make mutant-invariants: read-back invariant of mutant 0 and request invariant of the RTL under 8-cycle resets PROVED from any start in 9 s; bad cases end in traces: one-cycle resets at frame 1042 and the read-back invariant without a reset at frame 0; no RTL trace of the read-back case after a reset in 900 s
 mutants_after,2026-12-24,7fdbaa2,function,,,,,,,signoff run --only lock design bench mutants at -j 4 on the branch with the proofs: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 783 s
 spares1,2026-12-24,19a189f,finish,0.323,0.000,0.143,,0,2239100,spare step on the release 1.0 floorplan (empty FIFO region) seed 1: 84 clusters 1596 cells; sign-off partial run (placement structure crossings equiv electrical slack constrained routing) all pass with no new entry; 7 routed detours; flow finish WNS +0.295
@@ -66,7 +66,7 @@ seeds_e9d1b05,2026-12-24,e9d1b05,finish,0.463,0.000,0.050,,0,2214141,"the releas
 record_1_1,2026-12-24,9b4bebe,finish,0.511,0.000,0.075,,0,2214141,signoff --record --only placement exceptions slack constrained power size routing parasitics electrical rebuilt on seed 1: 13 figures written; 153.5 mW; wire 7.567 m; correlation-signoff passes on its SPEF
 ci_layout_8_threads,2026-12-24,a0dad7d,finish,0.463,0.000,0.050,,0,,make finish THREADS=8 as CI builds it: routed DEF equal to the 4-thread release layout (same digest)
 release_1_1,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,make signoff from a clean clone: SIGNOFF PASS 31 checks; project checks 16 passed 2 listed misses (detours 40 and views-timing 0.075 ns at scan_in[6]) 0 failed; 2930 s; IR 0.167% VDD 0.125% VSS; 153.5 mW
-equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,"make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy INCONCLUSIVE (unmatched-registers, the spare flops), with them removed REJECTED (undriven nets); with their driven nets held at 0 both steps EQUIVALENT; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)"
+equivalence_spares,2026-12-24,1c9a85d,finish,,,,,,,"make equivalence on the seed 1 layout of 2dc8748: with the spares in the copy undecided (unmatched registers, the spare flops), with them removed refused (undriven nets); with their driven nets held at 0 both steps equivalent; equivalence-bad fails at its changed gate (exit 2, the register it feeds named)"
 release_1_1_bars,2026-12-24,a0dad7d,finish,0.511,0.000,0.075,,0,2214141,signoff run --release -j 10 after make signoff in the clean clone: SIGNOFF PASS 31 checks in 2585 s
 ci_44225df,2026-12-24,44225df,finish,0.511,0.000,0.075,,0,2214141,.ci/run alone in a fresh clone with an empty HOME: passed in 1466 s (make ci 1456 s: function 884 s; place 84; floorplan checks 74; early 205; finish 187; proof and bad case 278; layout checks 1185); routed DEF equal to the release layout
 eco1_first_map,2026-12-24,882b09c,eco,-1.109,-1.109,0.227,,,2214141,ECO stage trial on the release 1.1 layout: the first mapping loaded the word-2 write strobe; IRQ_STATUS[1] fell to 0.19 ns and the new bit missed by 1.109 ns at the stage's extraction
@@ -87,24 +87,24 @@ views_openroad,2026-12-24,9ee4b13,views,,,,,,,models on OpenROAD's extraction of
 eco1_views_openroad,2026-12-24,9ee4b13,eco,,,,,,,models of revision 2 on OpenROAD's extraction: views-timing largest difference 0.004 ns; views-check and views-timing-bad pass; against release 1.1's models up to 0.127 ns (sym0_valid)
 release_1_3_bars_oom,2026-12-24,9ee4b13,finish,,,,,,,"signoff run signoff/outhaul_sync.toml --release -j 4 in the development build beside the clean run: killed by the out-of-memory killer after 2791 s (its score set to go first), with every group finished so far passing"
 release_1_3,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,make signoff in a clean clone: SIGNOFF PASS 31 and 32 for release 1.1's layout and revision 2; project checks 17 passed and 1 listed (detours) and 9 passed; views-timing 0.004 ns against 0.015 ns; exit 0 in 8360 s
-mutant_readback_unit,2026-12-24,2746ea9,function,,,,,,,equivalence checker on mutant 0 against the RTL at impulse_unit with hints through a ghost of the mutant's read-back word (job written by hand; mode reset; golden_x free; 4 threads): EQUIVALENT exit 0 in 42 s
-mutant_readback_top,2026-12-24,2746ea9,function,,,,,,,the same hints at outhaul_sync (both clocks and resets; scan_en 0): INCONCLUSIVE exit 2 after 1500 s; RTL to ghost proved; all 64648 goals of the ghost to mutant relation proved but the link open
-mutant_readback_top_unset,2026-12-24,2746ea9,function,,,,,,,the same with unset_registers chosen_after_reset: INCONCLUSIVE exit 2 after 900 s
-mutant_readback_unit_make,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof: EQUIVALENT exit 0; 53 s with the references and 48 s in the checker
-mutant_readback_weak,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof-bad (hints without the idle invariant): INCONCLUSIVE exit 2 after the 600 s budget as required; 595 s
+mutant_readback_unit,2026-12-24,2746ea9,function,,,,,,,equivalence checker on mutant 0 against the RTL at impulse_unit with hints through a ghost of the mutant's read-back word (job written by hand; mode reset; golden_x free; 4 threads): equivalent exit 0 in 42 s
+mutant_readback_top,2026-12-24,2746ea9,function,,,,,,,the same hints at outhaul_sync (both clocks and resets; scan_en 0): undecided exit 2 after 1500 s; RTL to ghost proved; all 64648 goals of the ghost to mutant relation proved but the link open
+mutant_readback_top_unset,2026-12-24,2746ea9,function,,,,,,,the same with unset_registers chosen_after_reset: undecided exit 2 after 900 s
+mutant_readback_unit_make,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof: equivalent exit 0; 53 s with the references and 48 s in the checker
+mutant_readback_weak,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof-bad (hints without the idle invariant): undecided exit 2 after the 600 s budget as required; 595 s
 release_1_3_bars,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 10 in the clean clone after its make signoff: SIGNOFF PASS 31 in 3150 s
 eco1_release_1_3,2026-12-25,9ee4b13,eco,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync_eco1.toml --release -j 10 in the clean clone after the base --release run: SIGNOFF PASS 32 in 2911 s
 ci_b933d67,2026-12-25,b933d67,ci,,,,,,,".ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1468 s; ci-eco 96 s, ci-layout 1209 s, ci-function 912 s"
-mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: EQUIVALENT exit 0 in 38 s
-mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: INCONCLUSIVE exit 2 after the 600 s budget (595 s wall); the bad case passes
-mutant_reset_first,2026-12-25,d186e78,function,,,,,,,equivalence checker on mutant 93 against the RTL in a first wrapper of the top (axi_clk from a falling-edge flop and an AND; reset rule clocked by clk gated with the pin; units as boxes; no hints; wrapper and lists in the build folder): INCONCLUSIVE exit 2 after 300 s; no relation between the registers; u_axi_reset_core first stage's clear differs
-mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the ghost chain and hints and unset_registers unseen: NOT-EQUIVALENT exit 1 (power-up-shows: the RTL alone shows its power-up) in 23 s
-mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and unset_registers coupled: INCONCLUSIVE exit 2 after the 420 s budget; invariants and register file goals not decided
-mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk through the kit's clock gate; rule of 7 clk and 3 axi_clk edges) with an earlier set of invariants and a 900 s budget: INCONCLUSIVE exit 2 (no relation between the registers) after 862 s; RTL to ghost proved
-mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: NOT-EQUIVALENT exit 1 in 125 s; difference at the impulse unit's step_request pin
-mutant_reset_proof,2026-12-25,030a526,function,,,,,,,the equivalence script of tools/ on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): INCONCLUSIVE exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
-mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: NOT-EQUIVALENT exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
-mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): EQUIVALENT exit 0 in 37 s
+mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: equivalent exit 0 in 38 s
+mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: undecided exit 2 after the 600 s budget (595 s wall); the bad case passes
+mutant_reset_first,2026-12-25,d186e78,function,,,,,,,equivalence checker on mutant 93 against the RTL in a first wrapper of the top (axi_clk from a falling-edge flop and an AND; reset rule clocked by clk gated with the pin; units as boxes; no hints; wrapper and lists in the build folder): undecided exit 2 after 300 s; no relation between the registers; u_axi_reset_core first stage's clear differs
+mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the ghost chain and hints and unset_registers unseen: not equivalent exit 1 (the RTL alone shows its power-up) in 23 s
+mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and unset_registers coupled: undecided exit 2 after the 420 s budget; invariants and register file goals not decided
+mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk through the kit's clock gate; rule of 7 clk and 3 axi_clk edges) with an earlier set of invariants and a 900 s budget: undecided exit 2 (no relation between the registers) after 862 s; RTL to ghost proved
+mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: not equivalent exit 1 in 125 s; difference at the impulse unit's step_request pin
+mutant_reset_proof,2026-12-25,030a526,function,,,,,,,the equivalence script of tools/ on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): undecided exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
+mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: not equivalent exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
+mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): equivalent exit 0 in 37 s
 channel_loop_east_open,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): loop macro beside the east 512x64, east end open; 198 nets with a macro in the way, 22 detours predicted at 2.5"
 channel_loop_shadow,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): the same with the hard shadow over the loop macro; 176 in the way, 5 predicted; control logic drawn over the shadow"
 channel_loop_top,2026-12-25,d186e78,place,-3.56,-16.78,,,,,"trial (uncommitted): loop macro top-aligned with the 512x64s; 173 in the way, 9 predicted; control read-back paths far"
@@ -128,7 +128,7 @@ gr_seed3,2026-12-25,03624f1,finish,0.480,0.000,0.096,,0,,"the same, seed 3: -0.2
 gr_keep_seed1,2026-12-25,03624f1,finish,0.486,0.000,0.056,,0,,"trial (uncommitted, as 8202d16): also the buffers behind each output port buffer kept; -0.315 ns at worst, none over; detours 0"
 gr_keep_seed2,2026-12-25,03624f1,finish,0.704,0.000,0.102,,0,,"the same, seed 2: +0.066 ns at worst, none over; detours 0"
 gr_keep_seed3,2026-12-25,03624f1,finish,0.479,0.000,0.091,,0,,"the same, seed 3: -0.294 ns at worst, none over; detours 0"
-eq_final_1_4,2026-12-25,03624f1,finish,,,,,,,"make equivalence and equivalence-bad on release 1.4's routed netlist in the development build (routed DEF equal to release_1_4's): EQUIVALENT in two steps (replace, strict); the changed netlist fails (exit 2)"
+eq_final_1_4,2026-12-25,03624f1,finish,,,,,,,"make equivalence and equivalence-bad on release 1.4's routed netlist in the development build (routed DEF equal to release_1_4's): equivalent in two steps (replace, strict); the changed netlist fails (exit 2)"
 candidate_8202d16_seed1,2026-12-25,8202d16,finish,0.486,0.000,0.056,,0,,"the candidate commit built at seed 1 (4 threads), sign-off --only parasitics,slack: slacks equal to gr_keep_seed1; make detours passes; make correlation-signoff passes (setup -0.315 ns, hold +0.000 ns at worst)"
 release_1_4,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"make signoff in a fresh clone: exit 0 in 7152 s; release 1.4 SIGNOFF PASS 31 (project checks 19 passed, 1 listed: correlation-signoff; detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_4_bars,2026-12-25,03624f1,finish,0.513,0.000,0.101,,0,2213534,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone after its make signoff, beside eco1_release_1_4: SIGNOFF PASS 31 in 3837 s"
@@ -198,3 +198,5 @@ mutant_chain_two_middles,2026-12-25,8127a27,function,,,,,,,"one-step listing of 
 mutant_chain_lemma_probe,2026-12-25,8127a27,function,,,,,,,"diagnosis: hint lines that state each invariant's next value under all twelve as goals of their own: states printed for several of them, one with test_mode high although the job holds it at 0, so these states were not used"
 mutant_chain_model_races,2026-12-25,8127a27,function,,,,,,,"the Yosys model of mutant_chain_model with every clear's end delayed by half a period (no flop takes the edge at which its clear ends) and with a free choice per flop at each such edge; reset pins free every half period: the twelve invariants inductive in both (SAT; not kept)"
 mutant_chain_self_clears,2026-12-25,8127a27,function,,,,,,,"about 40 one-step listings of the ghost against itself with invariants on registers held in their clears: with no edge taken as a clear ends (diagnosis only) 20 shown together (the eight and clear facts of the core and AXI sides); the AXI side quiet after the release not shown; with edges taken either way the AXI rule's clear of its synchronizer not shown"
+release_1_5_bars_oom,2026-12-25,58a69d6,finish,,,,,,,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, started beside the revision 2 part of make signoff and a run of the kit's extra DRC rules: ended by the kernel's out-of-memory killer after 1026 s (its oom score raised on purpose), 10 checks passed until then; run again as release_1_5_bars"
+extra_drc_1_5,2026-12-25,58a69d6,finish,,,,,,,"signoff run --only drc -j 1 with a scratch copy of signoff/outhaul_sync.toml that sets [decks] extra_rules = true, on release 1.5's development build: stopped by hand after 1 h 45 min with no result, to free memory for the release runs; the kit's extra rules stay not run"
