@@ -256,10 +256,12 @@ piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
 to 0.61% on that netlist, with the same congestion and slack, so we keep
 75.6 um.
 
-Sign-off's static analysis of the release 1.4 layout (run ``release_1_4``),
-at the typical corner with the workload's activity (152.5 mW) and the feed
+Sign-off's static analysis of the release 1.5 layout (run ``release_1_5``),
+at the typical corner with the workload's activity (153.1 mW) and the feed
 points as sources, gives the drops below. Release 1.1's layout had 0.167% and
-0.125%.
+0.125%, and release 1.4's 0.276% and 0.147%. The worst VDD point has stayed
+since release 1.4 in the top row at about (1640, 1947) um, among the input
+buffers of the ``fft_cir_im`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +270,10 @@ points as sources, gives the drops below. Release 1.1's layout had 0.167% and
      - worst drop
      - limit
    * - VDD
-     - 3.31 mV (0.276%)
+     - 2.72 mV (0.227%)
      - 2.5%
    * - VSS
-     - 1.76 mV (0.147%)
+     - 1.69 mV (0.141%)
      - 2.5%
 
 Scan
@@ -321,13 +323,14 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - ``scan_en`` tree
      - 2222 buffers in 4 levels
    * - global route
-     - 17 gcell edges over the adjusted capacity by 18 tracks, none over the
-       full capacity (release 1.1: 478 edges by 721 tracks)
+     - 20 gcell edges over the adjusted capacity by 20 tracks at the route
+       stage, none over the full capacity (release 1.4: 17 edges by 18
+       tracks, release 1.1: 478 edges by 721 tracks)
    * - routed nets with a detour
      - 0 (release 1.1: 40)
 
-These are the figures of the release 1.4 layout (seed 1), from its place and
-route stages and ``make detours``. The one setup miss after placement is
+These are the figures of the release 1.5 layout (seed 1), from its place and
+route stages and ``make detours``. Its placement stage is release 1.4's. The one setup miss after placement is
 repaired by the clock tree stage. The tightest spot of the global route lies
 between the two lane state macros, where detailed routing took the three
 short detours of seeds 1 and 3 that the route stage then routed again. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15

@@ -200,3 +200,6 @@ mutant_chain_model_races,2026-12-25,8127a27,function,,,,,,,"the Yosys model of m
 mutant_chain_self_clears,2026-12-25,8127a27,function,,,,,,,"about 40 one-step listings of the ghost against itself with invariants on registers held in their clears: with no edge taken as a clear ends (diagnosis only) 20 shown together (the eight and clear facts of the core and AXI sides); the AXI side quiet after the release not shown; with edges taken either way the AXI rule's clear of its synchronizer not shown"
 release_1_5_bars_oom,2026-12-25,58a69d6,finish,,,,,,,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, started beside the revision 2 part of make signoff and a run of the kit's extra DRC rules: ended by the kernel's out-of-memory killer after 1026 s (its oom score raised on purpose), 10 checks passed until then; run again as release_1_5_bars"
 extra_drc_1_5,2026-12-25,58a69d6,finish,,,,,,,"signoff run --only drc -j 1 with a scratch copy of signoff/outhaul_sync.toml that sets [decks] extra_rules = true, on release 1.5's development build: stopped by hand after 1 h 45 min with no result, to free memory for the release runs; the kit's extra rules stay not run"
+eq_final_1_5,2026-12-25,0b5c9aa,finish,,,,,,,"make equivalence and equivalence-bad with CI's settings (routed netlist, scan_out removed) on release 1.5's routed netlist in the development build (routed DEF equal to release_1_5's): equivalent in two steps (replace, strict) in 46 s; the changed netlist fails (exit 2) with the changed gate _133836_ named as the suspect, 145 s"
+release_1_5,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"make signoff in a fresh clone: 9267 s, both status files 0; release 1.5 SIGNOFF PASS 31 (project checks 20 passed, none listed; correlation-signoff and detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
+release_1_5_bars,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, beside the end of its make signoff and then beside eco1_release_1_5: SIGNOFF PASS 31 in 4737 s"

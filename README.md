@@ -17,7 +17,7 @@ only on those spares. Release 1.5 is the current all-layer base, and revision
 
 ## Release 1.5
 
-Release 1.5 is a new all-layer base with the RTL, outline and floorplan of
+Release 1.5 is commit 58a69d6, a new all-layer base with the RTL, outline and floorplan of
 release 1.4, on which revision 2 is made again in metal only. Its clock tree
 stage routes globally and repairs on those parasitics, and every buffer
 between an output port and its logic stays out of the repairs after the tree
@@ -36,7 +36,7 @@ What changed since release 1.4:
   port buffer strings stay out of later repairs. On release 1.4, shift-mode
   hold repair had shrunk the buffer that ends scan chain 11 from `buf_4` to
   `buf_1`.
-- Every layer above the placement changed. The pins did not move; the models
+- The cells and wires from the clock tree on changed. The pins did not move; the models
   moved by up to 1.549 ns (`axi_aresetn` setup to `clk`; Integration notes,
   Views of release 1.5).
 - Revision 2 keeps release 1.4's mapping, since every base net and pin that it
@@ -47,9 +47,26 @@ What changed since release 1.4:
   `--record` (runs `record_base_1_5`, `record_eco1_1_5`): setup +0.486 ns,
   hold +0.056 ns, cell area 1.1% and power 0.4% above release 1.4's.
 
-The run record of the release's clean `make signoff` and `--release` runs is
-`runs/release_1_5.rst`. The block is **not signed off**, because
-`signoff/pending` still lists `mutant-equivalence` (see Open items).
+From a clean checkout of 58a69d6, `make signoff` (run `release_1_5`, 9,267 s)
+left both status files at 0. Release 1.5's layout ended in **SIGNOFF PASS**
+with 31 checks, and its project checks gave 20 passed and no listed miss, the
+post-CTS estimate and the detour count among them. Revision 2 then ended in
+**SIGNOFF PASS** with 32 checks: its base matched release 1.5's digest, its
+frozen check found no change to ports, placement, clock tree, base layers,
+pins, pin order, outline or TopMetal1 (81 nets routed again), and its project
+checks gave 9 passed and no listed miss. In the same clone, `signoff run
+signoff/outhaul_sync.toml --release` (run `release_1_5_bars`) ended in
+**SIGNOFF PASS** with 31 checks. `signoff run signoff/outhaul_sync_eco1.toml --release` (run `eco1_release_1_5`) had not ended when this was written. The run record
+is `runs/release_1_5.rst`.
+
+The block is **not signed off**, because `signoff/pending` still lists
+`mutant-equivalence`, now for mutant 93 alone (see Open items).
+
+After release 1.5, commit 3aac227 adds `make mutant-readback-top-proof` and
+its bad case to `make signoff`. Both passed when run on their own, and no
+clean `make signoff` has run with them. Later commits change records and
+notes only. Release 1.4's layouts are still built from its own commit,
+03624f1.
 
 ## Release 1.4
 
@@ -261,33 +278,41 @@ the first ECO's file, which that commit lacks. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `release_1_4` on commit 03624f1 (release
-1.4's layout), unless its row names another run or release 1.5. Release 1.5's
-rows come from its development build until its clean run is recorded.
+Every figure below comes from the run `release_1_5` on commit 58a69d6 (release
+1.5's layout), unless its row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.486 ns (func, slow; release 1.5, run `record_base_1_5`) |
-| hold slack, every mode and corner | >= 0 | +0.056 ns (fast; release 1.5, run `record_base_1_5`) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.486 ns (func, slow) |
+| hold slack, every mode and corner | >= 0 | +0.056 ns (fast) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
-| static IR drop per rail | <= 2.5% | 0.28% (VDD), 0.15% (VSS) |
-| DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run, see below) |
-| port skew, slow corner | <= 0.5 ns | 0.074 ns (clk) |
-| clock slew at registers, typical | <= 150 ps | 65 ps |
+| static IR drop per rail | <= 2.5% | 0.23% (VDD), 0.14% (VSS) |
+| DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run to the end, see Open items) |
+| port skew, slow corner | <= 0.5 ns | 0.120 ns |
+| clock slew at registers, typical | <= 150 ps | 64 ps |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 147,798 placed with buffers and 1,406 spares (release 1.5) |
-| spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01%) |
-| power, workload | | 153.1 mW (release 1.5, run `record_base_1_5`) |
-| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 2.8% (C) and 1.5% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | release 1.5: none over at seeds 1, 2 and 3; setup -0.315, +0.066 and -0.294 ns at worst, hold +0.000 ns at worst (runs `release_1_5_seed1` to `release_1_5_seed3`) |
-| routed detours (`make detours`) | none | 0 on release 1.4 and 1.5, and at seeds 2 and 3 of both (40 on release 1.1) |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, EQUIVALENT, and its bad case fails (run `eq_final_1_4`, development build of 03624f1, same routed DEF) |
+| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 147,798 placed with buffers and 1,406 spares |
+| spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01% of the synthesized cell area) |
+| power, workload | | 153.1 mW |
+| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 4.2% (C) and 1.5% (R) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup -0.315 ns and hold +0.000 ns at worst (-0.294 and +0.066 ns setup at seeds 3 and 2, runs `release_1_5_seed2` and `release_1_5_seed3`) |
+| routed detours (`make detours`) | none | 0, and 0 at seeds 2 and 3 (40 on release 1.1) |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_5`, development build of release 1.5, same routed DEF) |
 
 ## Status
+
+Closed after release 1.5 (`runs/mutants_survivors.rst`):
+
+- Mutant 0: the equivalence checker proves it equal to the RTL at the top's
+  ports, with the lanes and the phase reference as boxes (`make
+  mutant-readback-top-proof`, 30 s, run `mutant_readback_top_main`), and its
+  bad case stays undecided as it must (run `mutant_readback_top_bad_main`).
+  `make signoff` runs both since commit 3aac227. Release 1.5's clean run was
+  made before and did not run them.
 
 Closed in release 1.5 (`doc/correlation.rst`, Release 1.5 and placement seeds):
 
@@ -351,32 +376,31 @@ Of revision 2:
 
 Still open in release 1.5:
 
-- `mutant-equivalence` in `signoff/pending`: mutants 0 and 93 still survive.
-  No port sequence within the specification's rules tells either from the
-  design, by the argument in `runs/mutants_survivors.rst`. Since release 1.3,
-  `make mutant-readback-proof` has the equivalence checker prove mutant 0
-  equal to the RTL at the ports of the impulse unit and its SRAMs, from a
-  reset, through a ghost design and hints (38 s, run `mutant_readback_main`).
-  Its bad case, hints without the idle invariant, stays undecided (10 minutes,
-  run `mutant_readback_weak_main`). With the lanes and the phase reference as
-  boxes, `make mutant-readback-top-proof` proves mutant 0 at the top's ports
-  too (29 s, run `mutant_readback_top_make`), and its bad case stays undecided
-  (run `mutant_readback_top_make_bad`). Neither target is in sign-off's checks
-  yet. No job on the block's ports can prove mutant 93, since it differs only
-  under a core reset shorter than the interface note allows and the checker's
-  job has no rule for a reset's length. A wrapper of the top that holds each
-  reset to the rule leaves the checker undecided (run `mutant_reset_proof`), and
-  with one-cycle resets it finds the trace (run `mutant_reset_proof_short`).
-  What stays open there is the register file, not the invariants
-  (`runs/mutants_survivors.rst`, What stays open in mutant 93). `make
-  mutant-invariants` proves, with Yosys and ABC, the one condition on which each
-  mutant rests. Both mutants stay in the draw.
+- `mutant-equivalence` in `signoff/pending`, for mutant 93 alone. It differs
+  from the RTL only under a core reset shorter than the 8 cycles that the
+  interface note requires, so no test within the rules can kill it, and the
+  equivalence checker has not proved it equal under the rule. On a wrapper of
+  the top that holds each reset to the rule, the checker stays undecided (run
+  `mutant_reset_proof`), and a chain through a middle design left both links
+  undecided (`runs/mutants_survivors.rst`, What stays open in mutant 93). With
+  one-cycle resets it finds the trace (run `mutant_reset_proof_short`). `make
+  mutant-invariants` proves, with Yosys and ABC, the condition on which the
+  mutant rests. It stays in the draw.
+- The equivalence checker's workers are not bound by its thread setting: one
+  3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
+  cores, so a run beside other work takes more than its share.
+- Release 1.5's hold slack is +0.056 ns at the fast corner, the least of the
+  recent layouts, against +0.101 ns on release 1.4.
+- The worst VDD drop point (top row, among the `fft_cir_im` input buffers)
+  was not traced further. It is 0.23% against the limit of 2.5%.
 - The models' clock-to-output arcs carry no derate, and the views cross-check
   reads them so and holds only for slews of 0.5 ns or less at the block's
   pins. The models against flat timing cover neither the shift mode nor other
   drivers and loads than the locked ones (`doc/integration.rst`).
-- The kit's extra DRC rules were not run. Sign-off leaves them out of a release
-  of a block over 10,000 cells, and on this die they would take over an hour.
+- The kit's extra DRC rules were not run to the end. Sign-off leaves them out
+  of a release of a block over 10,000 cells. One run on release 1.5's layout
+  gave no result after 1 h 45 min and was stopped to free memory for the
+  release runs (run `extra_drc_1_5`).
 - Sign-off's RTL check rests on random cycles for the multipliers' compare
   points. The equivalence proof covers them.
 - The owner-access bound of 112 cycles was reached by a lane-level random
