@@ -22,7 +22,9 @@ placement seeds). Revision 2 is made on it again in metal only, with release
   applicable: frozen, levels, faults`` after 4,737 s.
 * run ``eco1_release_1_5``: ``signoff run signoff/outhaul_sync_eco1.toml
   --release -j 5 --out build/signoff/eco1_release_bars`` in the clean clone,
-  after ``make signoff`` had ended. It had not ended when this was written.
+  after ``make signoff`` had ended, beside the run above. It ended in
+  ``SIGNOFF PASS outhaul_sync_eco1: 32 passed; not applicable: levels,
+  faults`` after 4,214 s.
 
 Result
 ------
@@ -30,7 +32,7 @@ Result
 Release 1.5's layout in ``release_1_5``::
 
     PASS  rebuilt      4 of 4 items passed, 6 s
-    PASS  record       19 of 19 items passed
+    PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS outhaul_sync: 31 passed; not applicable: frozen, levels, faults
 
 and its project checks::

@@ -203,3 +203,4 @@ extra_drc_1_5,2026-12-25,58a69d6,finish,,,,,,,"signoff run --only drc -j 1 with 
 eq_final_1_5,2026-12-25,0b5c9aa,finish,,,,,,,"make equivalence and equivalence-bad with CI's settings (routed netlist, scan_out removed) on release 1.5's routed netlist in the development build (routed DEF equal to release_1_5's): equivalent in two steps (replace, strict) in 46 s; the changed netlist fails (exit 2) with the changed gate _133836_ named as the suspect, 145 s"
 release_1_5,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"make signoff in a fresh clone: 9267 s, both status files 0; release 1.5 SIGNOFF PASS 31 (project checks 20 passed, none listed; correlation-signoff and detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_5_bars,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, beside the end of its make signoff and then beside eco1_release_1_5: SIGNOFF PASS 31 in 4737 s"
+eco1_release_1_5,2026-12-25,58a69d6,eco,0.485,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone after its make signoff, beside release_1_5_bars: SIGNOFF PASS 32 in 4214 s"
