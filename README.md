@@ -57,7 +57,7 @@ pins, pin order, outline or TopMetal1 (81 nets routed again), and its project
 checks gave 9 passed and no listed miss. In the same clone, `signoff run
 signoff/outhaul_sync.toml --release` (run `release_1_5_bars`) ended in
 **SIGNOFF PASS** with 31 checks. `signoff run signoff/outhaul_sync_eco1.toml --release` (run
-`eco1_release_1_5`), after it, ended in **SIGNOFF PASS** with 32. The run record
+`eco1_release_1_5`), partly beside it, ended in **SIGNOFF PASS** with 32. The run record
 is `runs/release_1_5.rst`.
 
 The block is **not signed off**, because `signoff/pending` still lists
