@@ -300,7 +300,7 @@ Every figure below comes from the run `release_1_5` on commit 58a69d6 (release
 | spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01% of the synthesized cell area) |
 | power, workload | | 153.1 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 4.2% (C) and 1.5% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup -0.315 ns and hold +0.000 ns at worst (-0.294 and +0.066 ns setup at seeds 3 and 2, runs `release_1_5_seed2` and `release_1_5_seed3`) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup -0.315 ns and hold +0.000 ns at worst (+0.066 and -0.294 ns setup at seeds 2 and 3, runs `release_1_5_seed2` and `release_1_5_seed3`) |
 | routed detours (`make detours`) | none | 0, and 0 at seeds 2 and 3 (40 on release 1.1) |
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_5`, development build of release 1.5, same routed DEF) |
 
