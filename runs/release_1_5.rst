@@ -135,7 +135,11 @@ runs, so the extra rules stay not run.
 Not run
 -------
 
-* CI was not run on this machine for 58a69d6. The submission of 03624f1
+* CI was not run on this machine for 58a69d6 itself. ``.ci/run`` of the later
+  commit fbad3ec, whose flow and checks are 58a69d6's plus the two mutant-0
+  targets (which CI does not run), passed alone in 1,847 s (run
+  ``ci_fbad3ec``), 47 s over the aim of 30 minutes, with sign-off's layout
+  checks at 1,574 s. The submission of 03624f1
   passed CI in 1,701 s, and 58a69d6 adds a global route to the tree stage,
   which CI's flow runs too. The proof of the routed netlist that CI makes was
   run on the development build's identical layout (run ``eq_final_1_5``):

@@ -204,3 +204,4 @@ eq_final_1_5,2026-12-25,0b5c9aa,finish,,,,,,,"make equivalence and equivalence-b
 release_1_5,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"make signoff in a fresh clone: 9267 s, both status files 0; release 1.5 SIGNOFF PASS 31 (project checks 20 passed, none listed; correlation-signoff and detours pass) and revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted; project checks 9 passed)"
 release_1_5_bars,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, beside the end of its make signoff and then beside eco1_release_1_5: SIGNOFF PASS 31 in 4737 s"
 eco1_release_1_5,2026-12-25,58a69d6,eco,0.485,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone after its make signoff, beside release_1_5_bars: SIGNOFF PASS 32 in 4214 s"
+ci_fbad3ec,2026-12-25,fbad3ec,finish,,,,,,,".ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1847 s, 47 s over the aim of 1800 s; parts: function 891 s, place 72 s, floorplan 93 s, early 206 s, finish 188 s, eco 97 s, equivalence 293 s, layout 1574 s (from 261 to 1835 s)"

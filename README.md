@@ -387,6 +387,11 @@ Still open in release 1.5:
   one-cycle resets it finds the trace (run `mutant_reset_proof_short`). `make
   mutant-invariants` proves, with Yosys and ABC, the condition on which the
   mutant rests. It stays in the draw.
+- CI is over its aim of 30 minutes. `.ci/run` of commit fbad3ec passed alone
+  on the machine in 1,847 s (run `ci_fbad3ec`). Sign-off's layout checks took
+  1,574 s of it, from 261 s to 1,835 s, against 1,209 s for commit b933d67.
+  The tree stage's global route is new since then, but the rise lies in the
+  layout checks, and its cause was not traced.
 - The equivalence checker's workers are not bound by its thread setting: one
   3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
   cores, so a run beside other work takes more than its share.
