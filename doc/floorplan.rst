@@ -329,8 +329,8 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - routed nets with a detour
      - 0 (release 1.1: 40)
 
-These are the figures of the release 1.5 layout (seed 1), from its place and
-route stages and ``make detours``. Its placement stage is release 1.4's. The one setup miss after placement is
+These are the figures of the release 1.5 layout (seed 1, run ``release_1_5``,
+commit 58a69d6), from its place and route stages and ``make detours``. Its placement stage is release 1.4's. The one setup miss after placement is
 repaired by the clock tree stage. The tightest spot of the global route lies
 between the two lane state macros, where detailed routing took the three
 short detours of seeds 1 and 3 that the route stage then routed again. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15

@@ -695,7 +695,8 @@ views:
      - unchanged
 
 The figures come from ``scripts/compare_models.py`` between the committed
-models of release 1.4 and 1.5. The ``axi_aresetn`` arcs to ``clk`` also
+models of release 1.4 (commit 03624f1) and 1.5 (commit b272c69, built on the
+development build whose routed DEF equals run ``release_1_5``'s). The ``axi_aresetn`` arcs to ``clk`` also
 moved most in release 1.4. We did not trace the path behind them. Each corner's model is
 written in a session of its own, so the fast model carries the fast corner's
 delays (a clock-to-output of 0.38 ns at ``axi_rresp[1]``, against 0.90 ns in

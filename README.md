@@ -495,7 +495,7 @@ built from and what was checked on it.
 Revision 2's abstract and models are committed in `views/eco1/` and built by
 `make eco-views-models`. Its abstract equals release 1.5's, and its models
 differ by up to 0.070 ns (`make eco-views-compare` on the development build of
-release 1.5; Integration notes, Views of revision 2).
+release 1.5 at commit b272c69; Integration notes, Views of revision 2).
 
 | view | file |
 |---|---|
