@@ -86,7 +86,7 @@ BASE_DIGEST := flow/outhaul_sync/base.def.sha256
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
+    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad mutant-reset-cluster-proof mutant-reset-cluster-proof-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
 
 # METAL-ONLY ECO
 # The change after release 1.1 (patches in eco/eco1, stage in eco1.tcl beside this file),

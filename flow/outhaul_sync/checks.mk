@@ -32,8 +32,9 @@ bridge-paths-bad:
 # property directed reachability proves from any start of the registers. The read-back
 # word is checked on the mutant with the unit's macros cut out, the core's request on the
 # RTL with the units cut out, under the clocks and the minimum reset length of the
-# interface note. Each bad case must end in a trace: the read-back invariant with no
-# reset at the start, and the request invariant with resets of one cycle.
+# interface note, and so is the condition of mutant 93's proof below, that its request gate
+# never acts while the core is out of reset. Each bad case must end in a trace: the read-back
+# invariant with no reset at the start, and the two request conditions with resets of one cycle.
 MUTANT_DIR := build/mutants
 MUTANTS := readback_start axi_reset_first_stage
 PROVE_CUT = scripts/prove_cut_property.sh
@@ -66,6 +67,7 @@ mutant-equivalence: $(MUTANT_DIR)/rtl.f $(foreach mutant,$(MUTANTS),$(MUTANT_DIR
 mutant-invariants: $(MUTANT_DIR)/readback_start/rtl
 	@$(call READBACK_PROOF,$(MUTANT_DIR)/readback_start/rtl,readback,any,tests/formal/readback_harness.sv)
 	@$(call REQUEST_PROOF,request,any,tests/formal/bridge_request_harness.sv)
+	@$(call REQUEST_PROOF,request_gate,any,tests/formal/request_gate_harness.sv)
 
 mutant-invariants-bad:
 	@mkdir -p $(MUTANT_DIR)/readback_idle $(MUTANT_DIR)/request_short
@@ -75,7 +77,11 @@ mutant-invariants-bad:
 	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: read-back invariant without a reset, exit $$status and no trace"; exit 1; fi
 	@PROOF_ENGINE='bmc3 -F 2000' $(call REQUEST_PROOF,request_short,zero,$(MUTANT_DIR)/request_short/harness.sv); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: request invariant with short resets, exit $$status and no trace"; exit 1; fi
-	@echo "mutant-invariants-bad: both invariants fail where they should"
+	@mkdir -p $(MUTANT_DIR)/request_gate_short
+	@sed "s/4'd8/4'd1/g" tests/formal/request_gate_harness.sv > $(MUTANT_DIR)/request_gate_short/harness.sv
+	@PROOF_ENGINE='bmc3 -F 2000' $(call REQUEST_PROOF,request_gate_short,zero,$(MUTANT_DIR)/request_gate_short/harness.sv); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-invariants-bad: request gate with short resets, exit $$status and no trace"; exit 1; fi
+	@echo "mutant-invariants-bad: all three conditions fail where they should"
 
 # READ-BACK PROOF
 # Mutant 0 against the RTL at impulse_unit, from a reset of 8 clk edges. The hints lead through
@@ -142,6 +148,60 @@ mutant-readback-top-proof-bad: $(READBACK_TOP_INPUTS) $(READBACK_TOP_DIR)/weak/m
 	case "$$status:$$($(call EQ_STATED_EXIT,$(READBACK_TOP_DIR)/weak_proof.log))" in \
 	    1:1|2:2) echo "mutant-readback-top-proof-bad: PASS, the weakened hints do not prove mutant 0 (exit $$status)";; \
 	    *) echo "mutant-readback-top-proof-bad: FAIL, exit $$status with the weakened hints"; exit 1;; esac
+
+# MUTANT 93 AT THE PORTS OF THE PART IT CHANGES
+# Mutant 93 against the RTL at the ports of mutant_axi_reset_cluster: the core's reset
+# synchronizer, u_axi_reset_core and the register file, the only reader of its level, with the
+# bridge request through the gate of tests/cases/mutant_request_gate.v. Every input is free after
+# a first reset of 8 clk edges, test_mode included, and paired registers without a reset power up
+# alike in both designs. mutant-invariants proves on the RTL's top that the gate never changes the
+# request while the core is out of reset. The bad case opens the gate in both designs, and only
+# the checker's answer of a difference (exit 1) passes it.
+RESET_CLUSTER_DIR := $(MUTANT_DIR)/reset_cluster
+RESET_CLUSTER := tests/cases/mutant_axi_reset_cluster.v
+REQUEST_GATE := tests/cases/mutant_request_gate.v
+RESET_CLUSTER_PROOF = EQ_CLOCKS=clk EQ_RESETS=rst_n=0 EQ_CONSTANTS= EQ_UNSET=coupled \
+    EQ_THREADS=$(MUTANT_THREADS) EQ_BUDGET_S=$(MUTANT_BUDGET_S) timeout $(MUTANT_LIMIT_S) $(EQ_RTL_SCRIPT) \
+    $(1)/golden.f $(1)/mutant.f $(TECH_DIR) $(1)/proof mutant_axi_reset_cluster '$(PARAMETERS)' > $(1)/proof.log 2>&1
+
+.PHONY: mutant-reset-cluster-proof mutant-reset-cluster-proof-bad
+
+# The mutant's copy of the cluster names the mutant's synchronizer for u_axi_reset_core.
+$(RESET_CLUSTER_DIR)/cluster_mutant.v: $(RESET_CLUSTER)
+	@mkdir -p $(@D)
+	@sed 's/^\( *\)reset_level_sync u_axi_reset_core/\1reset_level_sync_mutant u_axi_reset_core/' $< > $@
+	@test $$(grep -c '^ *reset_level_sync_mutant u_axi_reset_core' $@) -eq 1
+
+$(RESET_CLUSTER_DIR)/golden.f: $(MUTANT_DIR)/rtl.f $(RESET_CLUSTER) $(REQUEST_GATE)
+	@mkdir -p $(@D)
+	@{ cat $<; echo $(CURDIR)/$(RESET_CLUSTER); echo $(CURDIR)/$(REQUEST_GATE); } > $@
+
+$(RESET_CLUSTER_DIR)/mutant.f: $(MUTANT_DIR)/axi_reset_first_stage.f $(RESET_CLUSTER_DIR)/cluster_mutant.v $(REQUEST_GATE)
+	@{ cat $<; echo $(CURDIR)/$(RESET_CLUSTER_DIR)/cluster_mutant.v; echo $(CURDIR)/$(REQUEST_GATE); } > $@
+
+# The bad case: both lists with a gate that always passes the request.
+$(RESET_CLUSTER_DIR)_open/gate.v: $(REQUEST_GATE)
+	@mkdir -p $(@D)
+	@sed 's/assign gated = request & open;/assign gated = request;/' $< > $@
+	@test $$(grep -c '^ *assign gated = request;' $@) -eq 1
+
+$(RESET_CLUSTER_DIR)_open/golden.f $(RESET_CLUSTER_DIR)_open/mutant.f: $(RESET_CLUSTER_DIR)_open/%.f: $(RESET_CLUSTER_DIR)/%.f $(RESET_CLUSTER_DIR)_open/gate.v
+	@sed 's#^$(CURDIR)/$(REQUEST_GATE)$$#$(CURDIR)/$(RESET_CLUSTER_DIR)_open/gate.v#' $< > $@
+	@test $$(grep -c '_open/gate.v$$' $@) -eq 1
+
+mutant-reset-cluster-proof: $(RESET_CLUSTER_DIR)/golden.f $(RESET_CLUSTER_DIR)/mutant.f $(TECH_DIR)/tech.tcl
+	@$(call RESET_CLUSTER_PROOF,$(RESET_CLUSTER_DIR)); status=$$?; \
+	$(call EQ_VERDICT,$(RESET_CLUSTER_DIR)/proof.log); \
+	if [ $$status -ne 0 ] || [ "$$($(call EQ_STATED_EXIT,$(RESET_CLUSTER_DIR)/proof.log))" != 0 ]; then \
+	    echo "mutant-reset-cluster-proof: FAIL, exit $$status"; exit 1; fi; \
+	echo "mutant-reset-cluster-proof: PASS, mutant 93 equals the RTL at mutant_axi_reset_cluster"
+
+mutant-reset-cluster-proof-bad: $(RESET_CLUSTER_DIR)_open/golden.f $(RESET_CLUSTER_DIR)_open/mutant.f $(TECH_DIR)/tech.tcl
+	@$(call RESET_CLUSTER_PROOF,$(RESET_CLUSTER_DIR)_open); status=$$?; \
+	$(call EQ_VERDICT,$(RESET_CLUSTER_DIR)_open/proof.log); \
+	case "$$status:$$($(call EQ_STATED_EXIT,$(RESET_CLUSTER_DIR)_open/proof.log))" in \
+	    1:1) echo "mutant-reset-cluster-proof-bad: PASS, without the gate mutant 93 differs at mutant_axi_reset_cluster";; \
+	    *) echo "mutant-reset-cluster-proof-bad: FAIL, exit $$status with the gate open"; exit 1;; esac
 
 # IRQ BITS WITH ONE LANE
 # The register file built with LANES = 1 must hold IRQ_STATUS[4] and IRQ_ENABLE[4] at 0 from
