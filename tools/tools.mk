@@ -43,6 +43,10 @@ EQ_RTL_SCRIPT := tools/eqcheck_rtl.sh
 EQ_RTL_PROOF = EQ_CLOCKS='$(CLOCK_PORTS)' EQ_RESETS='$(RESET_LEVELS)' EQ_CONSTANTS='$(SCAN_ENABLE)=0' EQ_THREADS=$(THREADS) \
     $(EQ_RTL_SCRIPT) $(1) $(2) $(TECH_DIR) $(3) $(TOP) '$(PARAMETERS)'
 
+# Registers without a reset that the two designs pair power up alike in both, for jobs that
+# compare a changed copy of the RTL with the RTL.
+EQ_POWERUP_ALIKE := EQ_UNSET=coupled
+
 # The last verdict line of a log, and the exit code that it states. A target compares the two, so
 # that a script that stopped before the checker answered is never taken for its answer.
 EQ_VERDICT = grep -h -o 'Verdict: .*' $(1) | tail -1
