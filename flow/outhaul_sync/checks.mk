@@ -160,7 +160,7 @@ mutant-readback-top-proof-bad: $(READBACK_TOP_INPUTS) $(READBACK_TOP_DIR)/weak/m
 RESET_CLUSTER_DIR := $(MUTANT_DIR)/reset_cluster
 RESET_CLUSTER := tests/cases/mutant_axi_reset_cluster.v
 REQUEST_GATE := tests/cases/mutant_request_gate.v
-RESET_CLUSTER_PROOF = EQ_CLOCKS=clk EQ_RESETS=rst_n=0 EQ_CONSTANTS= EQ_UNSET=coupled \
+RESET_CLUSTER_PROOF = EQ_CLOCKS=clk EQ_RESETS=rst_n=0 EQ_CONSTANTS= $(EQ_POWERUP_ALIKE) \
     EQ_THREADS=$(MUTANT_THREADS) EQ_BUDGET_S=$(MUTANT_BUDGET_S) timeout $(MUTANT_LIMIT_S) $(EQ_RTL_SCRIPT) \
     $(1)/golden.f $(1)/mutant.f $(TECH_DIR) $(1)/proof mutant_axi_reset_cluster '$(PARAMETERS)' > $(1)/proof.log 2>&1
 
