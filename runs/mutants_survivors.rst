@@ -8,6 +8,13 @@ within the rules of the interface note (Clocks and resets) tells either from
 the RTL. The RTL and the bench were not changed, and both mutants stay in the
 draw.
 
+The equivalence checker proves mutant 0 equal to the RTL at the top's ports
+(Proof of mutant 0 with hints), and mutant 93 at the ports of the part that
+it changes, with a condition on the request that property directed
+reachability proves on the top (Mutant 93 at the ports of the part it
+changes). The step from those ports to the top's is an argument, given in
+that section.
+
 The mutants
 -----------
 
@@ -439,6 +446,11 @@ the rule.
 What stays open in mutant 93
 ----------------------------
 
+This section and the next two record the attempts to prove mutant 93 in one job at
+the ports of a wrapper of the whole top. They stayed undecided, and still do. The
+proof that closed the mutant came later and takes another route (Mutant 93 at the
+ports of the part it changes).
+
 The last record read the undecided run as four invariants that carry the quiet
 AXI side through the release and could not be shown over one step. That reading
 was wrong. We ran the same job with the RTL in place of the mutant, with the
@@ -746,8 +758,119 @@ equal by invariants over the same window, which is the kind of statement the ste
 not establish, and the payload registers of the second file, which have no reset,
 would power up apart from the RTL's.
 
+Mutant 93 at the ports of the part it changes
+---------------------------------------------
+
+The jobs above carry the whole top, so the checker has to find for itself why
+the AXI side is quiet while the core leaves reset, and it never did. This proof
+leaves the AXI side out, states its quiet state as a condition on the
+request, and proves that condition on the RTL's top with another tool. Runs
+``mutant_cluster`` to ``request_gate_invariant`` of ``runs/runs.csv``, on the
+development build of commit 85012cb and on 8f79f06, which differs from it only
+in how the make target names one setting.
+
+The part and its gate
+~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 93 changes only ``u_axi_reset_core``, and the register file
+``u_control.u_control_regs`` is the only reader of its level ``core_axi_rst_n``.
+The wrapper ``mutant_axi_reset_cluster`` (``tests/cases/mutant_axi_reset_cluster.v``)
+holds the core's reset synchronizer ``u_core_reset``, ``u_axi_reset_core`` and the
+register file. Its ports are ``clk``, ``rst_n``, ``axi_aresetn``, ``test_mode``, the
+synchronized ``core_rst_n`` and every port of the register file that the rest of
+the top drives or reads, so ``core_axi_rst_n`` stays inside. The mutant's copy
+names the mutant's synchronizer for ``u_axi_reset_core`` and is otherwise the same.
+
+The bridge request reaches the register file through ``mutant_request_gate``
+(``tests/cases/mutant_request_gate.v``): two flops that ``core_rst_n`` clears, the
+first loading 1 and the second the first, and the request passed only while the
+second is high. The gate is therefore shut during every core reset, however short,
+and until the second ``clk`` edge after the clear ends.
+
+Two proofs
+~~~~~~~~~~
+
+1. The equivalence checker proves the RTL's and the mutant's wrapper equal at
+   the wrapper's ports (``make mutant-reset-cluster-proof``, 4 s, no hints). After
+   a first reset of 8 ``clk`` edges every input is free in every frame, ``rst_n`` and
+   ``test_mode`` included, so core resets of any length, and resets that come
+   straight from the pin, are covered. Each register may take or skip the edge at
+   which its clear ends, independently in the two designs. Paired registers
+   without a reset power up alike in both designs.
+2. Property directed reachability proves on the RTL's top that the gate never
+   changes the request while the core is out of reset: whenever ``core_rst_n`` is
+   high and the gate is shut, the request is low (``make mutant-invariants``,
+   ``tests/formal/request_gate_harness.sv``, from any start of the registers). The
+   harness is that of the request invariant in Proofs, with the gate added: the
+   lanes, the phase reference and the impulse unit cut out with their outputs free,
+   ``test_mode`` any constant, ``axi_clk`` rising with every other ``clk`` edge,
+   both resets low at the start, each changing only while ``clk`` is low and rising
+   only after 8 ``clk`` edges low.
+
+Each was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - proof 1 with the gate open in both designs (``make
+       mutant-reset-cluster-proof-bad``, the target's own bad case)
+     - not equivalent, a difference at ``lane0_freq_tag[1]`` in frame 20: a core
+       reset ends while the request is up, the mutant's first stage has sampled
+       ``axi_aresetn`` during the reset, and its register file takes the request one
+       cycle before the RTL's
+   * - proof 1 with the open gate in place of the gate
+     - fails (``mutant_cluster_swapped``)
+   * - the bad case with the gate in place of the open one
+     - fails, since the checker answers equivalent (``mutant_cluster_swapped``)
+   * - proof 2 with resets of one cycle (``make mutant-invariants-bad``)
+     - a trace in frame 1041 by bounded model checking: a one-cycle core reset that
+       the AXI side misses, with its request up after the gate shut
+
+From the wrapper to the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool joins the two proofs; the step is this argument. Take any sequence at
+the top's ports within the interface note's rules, and the RTL's and the
+mutant's tops started alike. Everything outside the wrapper is the same in both
+tops and reads only the pins and the wrapper's ports. Suppose the wrapper's ports
+first differ between the two tops at frame t. Up to t the rest of the top has seen
+the same values in both, so the wrapper's inputs agree in both tops through t, and
+so do the gate's flops, which read only ``clk`` and ``core_rst_n``. By proof 2 on
+the RTL's top, whenever ``core_rst_n`` was high the gate passed the request
+unchanged. Whenever it was low, ``request_seen``, the register file's only reader
+of the request, was held in its clear. The recovery and removal checks of
+sign-off's timing keep that flop from taking an edge at which its clear ends: in
+the functional mode the clear comes from ``u_core_reset``'s second flop, and in the
+shift mode from the pin, which is timed at its input delay on ``clk``. So the
+request is read only at edges where the gate passed it, and each top's part behaves as its
+gated wrapper on the same inputs, and by proof 1 those agree through t, which
+contradicts the choice of t. The two tops therefore agree at every port.
+
+What the claim does not cover:
+
+* The step above is reasoning written here, not a tool's result.
+* Proof 2 holds ``test_mode`` constant, as the two modes do, and lets the resets
+  change only while ``clk`` is low. A reset that falls while ``clk`` is high clears the
+  same flops before the same next edge, and a release is timed as above. Proof 1
+  needs neither.
+* Like every mutant proof here, it compares RTL, before the scan chains are
+  stitched, and takes registers without a reset as powering up alike.
+* The proof shows that no legal sequence tells mutant 93 from the RTL. No bench
+  test can kill it, so it still survives sign-off's mutant check and stays in the
+  draw.
+
+``make mutant-equivalence``, the job of both mutants at the top's ports without
+hints or wrappers, was not changed and still ends undecided.
+
 Not run in this round
 ---------------------
+
+This list is that of the round before the cluster proof. Since then ``make
+mutant-readback-top-proof`` and its bad case run in ``make signoff`` (commit
+3aac227), and so do ``make mutant-reset-cluster-proof`` and its bad case (commit
+8f79f06).
 
 * ``make mutant-equivalence`` (both mutants at the top without hints), which
   still ends undecided, as above.
@@ -805,7 +928,8 @@ Not run
 * The reduction of each mutant to its invariant is argued above from the RTL,
   not checked by a tool. Mutant 0 was later proved at the ports of the impulse
   unit and then at the top's ports with the lanes and the phase reference as
-  boxes (Proof of mutant 0 with hints), mutant 93 at no ports.
+  boxes (Proof of mutant 0 with hints), and mutant 93 at the ports of the part
+  it changes (Mutant 93 at the ports of the part it changes).
 * ``make mutant-equivalence`` itself was not run. The equivalence checker runs above
   called the script directly, and the first one (mutant 0 at the top) ran the
   same job written by hand before the script took it over.

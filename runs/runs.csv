@@ -50,7 +50,7 @@ views_rebuilt,2026-12-24,3d14e72,views,,,,,,,make views-models on the release la
 views_timing,2026-12-24,3d14e72,views,,,,,,,flat top on sign-off SPEF against the models at 436 port bits: largest difference 0.043 (slow) 0.032 (typ) 0.023 (fast) ns against 0.06; 0.093 before the top SPEF joined the port nets; model alone 0.058 ns at scan_in[15]
 views_timing_bad,2026-12-24,3d14e72,views,,,,,,,setup arcs of fft_strip_ready moved by 0.2 ns in a copy of the slow model: fails on that port alone (-0.213 ns)
 mutants_before,2026-12-24,98378a2,function,,,,,,,signoff run --only lock design bench mutants at -j 4: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 806 s
-mutant_equivalence,2026-12-24,98378a2,function,,,,,,,equivalence checker on each survivor's RTL copy against the RTL with the job of tools/eqcheck_rtl.sh (0f726c8): mutant 0 undecided at the top after 900 s and at impulse_unit after 300 s; mutant 93 undecided at the top after 600 s
+mutant_equivalence,2026-12-24,98378a2,function,,,,,,,equivalence checker on each survivor's RTL copy against the RTL with the RTL equivalence script of tools/ (0f726c8): mutant 0 undecided at the top after 900 s and at impulse_unit after 300 s; mutant 93 undecided at the top after 600 s
 mutant_invariants,2026-12-24,00b5d86,function,,,,,,,make mutant-invariants: read-back invariant of mutant 0 and request invariant of the RTL under 8-cycle resets PROVED from any start in 9 s; bad cases end in traces: one-cycle resets at frame 1042 and the read-back invariant without a reset at frame 0; no RTL trace of the read-back case after a reset in 900 s
 mutants_after,2026-12-24,7fdbaa2,function,,,,,,,signoff run --only lock design bench mutants at -j 4 on the branch with the proofs: all draw 29 of 30 (96.7%) and control draw 19 of 20 (95%); survivors 0 and 93; 783 s
 spares1,2026-12-24,19a189f,finish,0.323,0.000,0.143,,0,2239100,spare step on the release 1.0 floorplan (empty FIFO region) seed 1: 84 clusters 1596 cells; sign-off partial run (placement structure crossings equiv electrical slack constrained routing) all pass with no new entry; 7 routed detours; flow finish WNS +0.295
@@ -87,9 +87,9 @@ views_openroad,2026-12-24,9ee4b13,views,,,,,,,models on OpenROAD's extraction of
 eco1_views_openroad,2026-12-24,9ee4b13,eco,,,,,,,models of revision 2 on OpenROAD's extraction: views-timing largest difference 0.004 ns; views-check and views-timing-bad pass; against release 1.1's models up to 0.127 ns (sym0_valid)
 release_1_3_bars_oom,2026-12-24,9ee4b13,finish,,,,,,,"signoff run signoff/outhaul_sync.toml --release -j 4 in the development build beside the clean run: killed by the out-of-memory killer after 2791 s (its score set to go first), with every group finished so far passing"
 release_1_3,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,make signoff in a clean clone: SIGNOFF PASS 31 and 32 for release 1.1's layout and revision 2; project checks 17 passed and 1 listed (detours) and 9 passed; views-timing 0.004 ns against 0.015 ns; exit 0 in 8360 s
-mutant_readback_unit,2026-12-24,2746ea9,function,,,,,,,equivalence checker on mutant 0 against the RTL at impulse_unit with hints through a ghost of the mutant's read-back word (job written by hand; mode reset; golden_x free; 4 threads): equivalent exit 0 in 42 s
+mutant_readback_unit,2026-12-24,2746ea9,function,,,,,,,equivalence checker on mutant 0 against the RTL at impulse_unit with hints through a ghost of the mutant's read-back word (job written by hand; from a reset; an x of the golden free; 4 threads): equivalent exit 0 in 42 s
 mutant_readback_top,2026-12-24,2746ea9,function,,,,,,,the same hints at outhaul_sync (both clocks and resets; scan_en 0): undecided exit 2 after 1500 s; RTL to ghost proved; all 64648 goals of the ghost to mutant relation proved but the link open
-mutant_readback_top_unset,2026-12-24,2746ea9,function,,,,,,,the same with unset_registers chosen_after_reset: undecided exit 2 after 900 s
+mutant_readback_top_unset,2026-12-24,2746ea9,function,,,,,,,the same with registers without a reset chosen after the reset: undecided exit 2 after 900 s
 mutant_readback_unit_make,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof: equivalent exit 0; 53 s with the references and 48 s in the checker
 mutant_readback_weak,2026-12-24,a747ad1,function,,,,,,,make mutant-readback-proof-bad (hints without the idle invariant): undecided exit 2 after the 600 s budget as required; 595 s
 release_1_3_bars,2026-12-25,9ee4b13,finish,0.511,0.000,0.075,,0,2214141,signoff run signoff/outhaul_sync.toml --release -j 10 in the clean clone after its make signoff: SIGNOFF PASS 31 in 3150 s
@@ -98,11 +98,11 @@ ci_b933d67,2026-12-25,b933d67,ci,,,,,,,".ci/run in a fresh clone with an empty H
 mutant_readback_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof in the development build after the proof joined main: equivalent exit 0 in 38 s
 mutant_readback_weak_main,2026-12-25,a849467,function,,,,,,,make mutant-readback-proof-bad in the development build: undecided exit 2 after the 600 s budget (595 s wall); the bad case passes
 mutant_reset_first,2026-12-25,d186e78,function,,,,,,,equivalence checker on mutant 93 against the RTL in a first wrapper of the top (axi_clk from a falling-edge flop and an AND; reset rule clocked by clk gated with the pin; units as boxes; no hints; wrapper and lists in the build folder): undecided exit 2 after 300 s; no relation between the registers; u_axi_reset_core first stage's clear differs
-mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the ghost chain and hints and unset_registers unseen: not equivalent exit 1 (the RTL alone shows its power-up) in 23 s
-mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and unset_registers coupled: undecided exit 2 after the 420 s budget; invariants and register file goals not decided
+mutant_reset_unseen,2026-12-25,d186e78,function,,,,,,,the same wrapper with the ghost chain and hints and registers without a reset required to stay unseen: not equivalent exit 1 (the RTL alone shows its power-up) in 23 s
+mutant_reset_coupled,2026-12-25,d186e78,function,,,,,,,the same with a rule whose flag was cleared by logic of the pin and its count and paired registers without a reset powering up alike: undecided exit 2 after the 420 s budget; invariants and register file goals not decided
 mutant_reset_long,2026-12-25,d186e78,function,,,,,,,the final wrapper (axi_clk through the kit's clock gate; rule of 7 clk and 3 axi_clk edges) with an earlier set of invariants and a 900 s budget: undecided exit 2 (no relation between the registers) after 862 s; RTL to ghost proved
 mutant_reset_short_plain,2026-12-25,d186e78,function,,,,,,,the final wrapper with RESET_EDGES=1 and no hints: not equivalent exit 1 in 125 s; difference at the impulse unit's step_request pin
-mutant_reset_proof,2026-12-25,030a526,function,,,,,,,the equivalence script of tools/ on mutant 93 in mutant_reset_env through the ghost and hints (mode reset; unset_registers coupled; units as boxes; test_mode and scan_en 0; 4 threads): undecided exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
+mutant_reset_proof,2026-12-25,030a526,function,,,,,,,the equivalence script of tools/ on mutant 93 in mutant_reset_env through the ghost and hints (from a reset; paired registers without a reset powering up alike; units as boxes; test_mode and scan_en 0; 4 threads): undecided exit 2 at the 480 s budget (474 s wall; 2293 s CPU; 0.7 GB); RTL to ghost proved; ghost to mutant 2843 of 2951 goals proved and the rest not decided; no trace
 mutant_reset_proof_short,2026-12-25,030a526,function,,,,,,,the same job with RESET_EDGES=1: not equivalent exit 1 in 102 s (167 s CPU; 0.9 GB); difference at u_block.u_impulse.step_request in frame 25917 after a reset over one clk edge
 mutant_readback_boxes,2026-12-25,42d8b2a,function,,,,,,,make mutant-readback-proof after the equivalence script took EQ_BOXES and EQ_UNSET (both unset there): equivalent exit 0 in 37 s
 channel_loop_east_open,2026-12-25,d186e78,place,0.59,0.00,,,,,"trial (uncommitted): loop macro beside the east 512x64, east end open; 198 nets with a macro in the way, 22 detours predicted at 2.5"
@@ -205,3 +205,12 @@ release_1_5,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"make signoff
 release_1_5_bars,2026-12-25,58a69d6,finish,0.486,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, beside the end of its make signoff and then beside eco1_release_1_5: SIGNOFF PASS 31 in 4737 s"
 eco1_release_1_5,2026-12-25,58a69d6,eco,0.485,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone after its make signoff, beside release_1_5_bars: SIGNOFF PASS 32 in 4214 s"
 ci_fbad3ec,2026-12-25,fbad3ec,finish,,,,,,,".ci/run in a fresh clone with an empty HOME, alone on the machine: passed in 1847 s, 47 s over the aim of 1800 s; parts: function 891 s, place 72 s, floorplan 93 s, early 206 s, finish 188 s, eco 97 s, equivalence 293 s, layout 1574 s (from 261 to 1835 s)"
+mutant_cluster_first,2026-12-25,0ffa479,function,,,,,,,"the equivalence script of tools/ on mutant 93 in a first form of mutant_axi_reset_cluster (request gated by core_rst_n and a copy of the handshake reset; test_mode free; paired registers without a reset powering up alike; 3 threads on three cores): not equivalent exit 1 in 2 s; the trace switches test_mode so that core_rst_n rises with a clk edge, which request_seen takes as its clear ends"
+mutant_cluster_handshake,2026-12-25,0ffa479,function,,,,,,,"the same with the request gated by the copy of the handshake reset alone: not equivalent exit 1 in 2 s; test_mode switches twice so that core_rst_n is low for one frame between two edges, which the copy never sees"
+mutant_cluster_handshake_scan0,2026-12-25,0ffa479,function,,,,,,,"the same with test_mode held at 0: undecided exit 2 at its 300 s budget, no relation found"
+mutant_cluster_handshake_hints,2026-12-25,0ffa479,function,,,,,,,"the same through a ghost design with four invariants: undecided exit 2 at 300 s; the checker's one-step listing names the copy of the handshake reset as differing between the ghost and the mutant"
+mutant_cluster_scan0,2026-12-25,0ffa479,function,,,,,,,"mutant_axi_reset_cluster with the two-stage request gate, test_mode held at 0, no hints: equivalent exit 0 in 13 s"
+mutant_cluster,2026-12-25,0ffa479,function,,,,,,,"the same with test_mode free: equivalent exit 0 in 3 s (working tree of 85012cb)"
+mutant_cluster_make,2026-12-25,85012cb,function,,,,,,,"make mutant-reset-cluster-proof in the development build: equivalent exit 0 in 4 s; make mutant-reset-cluster-proof-bad (gate open in both designs): not equivalent exit 1 in 3 s"
+mutant_cluster_swapped,2026-12-25,85012cb,function,,,,,,,"make mutant-reset-cluster-proof with the open gate in place of the gate: FAIL (not equivalent exit 1); make mutant-reset-cluster-proof-bad with the gate in place of the open one: FAIL (equivalent exit 0)"
+request_gate_invariant,2026-12-25,85012cb,function,,,,,,,"make mutant-invariants with the request gate's condition added: read-back, request and request gate conditions PROVED by ABC pdr from any start, 10 s; make mutant-invariants-bad: all three fail, the request gate with one-cycle resets asserted in frame 1041 by bmc3, 121 s"
