@@ -263,6 +263,18 @@ points as sources, gives the drops below. Release 1.1's layout had 0.167% and
 since release 1.4 in the top row at about (1640, 1947) um, among the input
 buffers of the ``fft_cir_im`` pins.
 
+That point lies at the east end of such a rail piece. The phase reference's
+``u_bank_b_even`` macro stands at x 1670.72 um with its top at 1958.04 um, so its
+25 um halo reaches past the core's top edge and cuts every rail above y
+1596.6 um at x 1645.7 um. The VDD straps at x 1652.0 and 1727.6 um cross the
+macro and drop no vias to the rails above that height, so the top rows from
+the strap at x 1576.4 um to the halo are fed from the west end alone, 69 um
+from the worst point. The ``fft_cir_im`` input buffers, which switch with the
+FFT link's data, sit on that piece. We read this from the node voltages and
+branch currents of VDD in sign-off's IR analysis of run ``release_1_5``, and
+the macro's place from the routed DEF. At 0.227% of
+drop against the limit of 2.5% it needs no change, so the floorplan keeps it.
+
 .. list-table::
    :header-rows: 1
 

@@ -375,30 +375,30 @@ Of revision 2:
   1,570 s, and in a fresh clone of b933d67 on this machine in 1,468 s (run
   `ci_b933d67`, parts below).
 
-Still open in release 1.5:
+Still open in release 1.6:
 
-- `mutant-equivalence` in `signoff/pending`, for mutant 93 alone. It differs
-  from the RTL only under a core reset shorter than the 8 cycles that the
-  interface note requires, so no test within the rules can kill it, and the
-  equivalence checker has not proved it equal under the rule. On a wrapper of
-  the top that holds each reset to the rule, the checker stays undecided (run
-  `mutant_reset_proof`), and a chain through a middle design left both links
-  undecided (`runs/mutants_survivors.rst`, What stays open in mutant 93). With
-  one-cycle resets it finds the trace (run `mutant_reset_proof_short`). `make
-  mutant-invariants` proves, with Yosys and ABC, the condition on which the
-  mutant rests. It stays in the draw.
-- CI is over its aim of 30 minutes. `.ci/run` of commit fbad3ec passed alone
-  on the machine in 1,847 s (run `ci_fbad3ec`). Sign-off's layout checks took
-  1,574 s of it, from 261 s to 1,835 s, against 1,209 s for commit b933d67.
-  The tree stage's global route is new since then, but the rise lies in the
-  layout checks, and its cause was not traced.
+- CI is at its aim of 30 minutes, not under it with room. `.ci/run` of commit
+  fbad3ec passed alone on the machine in 1,847 s, 47 s over (run
+  `ci_fbad3ec`), and CI passed for the submission of commit 0ffa479 in
+  1,769 s. Sign-off's layout checks took
+  1,574 s of the first, from 261 s to 1,835 s, against 1,209 s for commit
+  b933d67, and sign-off's routing check 1,570 s of those. That check runs the
+  router's DRC check on three strips of the die, one after another, first with
+  tiles of 37 um and then of 46.3 um, and a third time with tiles of 29.1 um
+  when the first two leave markers at the same places. On release 1.5's layout
+  it ran all nine, and the third pass took 375 s (`ci_fbad3ec`); on release
+  1.0's it ran six (`runs/ci_time.rst`). How many ran in CI of b933d67 was not
+  kept, so the third pass is the likely cause of the rise but is not shown to be.
 - The equivalence checker's workers are not bound by its thread setting: one
   3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
   cores, so a run beside other work takes more than its share.
 - Release 1.5's hold slack is +0.056 ns at the fast corner, the least of the
   recent layouts, against +0.101 ns on release 1.4.
 - The worst VDD drop point (top row, among the `fft_cir_im` input buffers)
-  was not traced further. It is 0.23% against the limit of 2.5%.
+  is the east end of a rail piece fed from its west end alone, since the
+  halo of the phase reference's `u_bank_b_even` macro reaches the core's top
+  edge (`doc/floorplan.rst`, Power grid). It is 0.23% against the limit of 2.5%,
+  and the floorplan keeps it.
 - The models' clock-to-output arcs carry no derate, and the views cross-check
   reads them so and holds only for slews of 0.5 ns or less at the block's
   pins. The models against flat timing cover neither the shift mode nor other
