@@ -112,7 +112,9 @@ The worst VDD drop lies where it lay in release 1.4, in the top row at
 (1640, 1947) um, among a row of ``sg13g2_buf_2`` input buffers of the
 ``fft_cir_im`` pins on the north edge. The drop falls from 3.31 to 2.72 mV
 there. It stays far under the limit of 2.5% (30 mV). Why that spot is the
-worst was not traced further.
+worst was not traced in this release; a later reading of the same run's IR
+analysis found it at the end of a rail piece fed from one end beside the halo of
+``u_phase_ref.u_bank_b_even`` (``doc/floorplan.rst``, Power grid).
 
 ``signoff/pending`` keeps one row, ``mutant-equivalence``, now for mutant 93
 alone (``runs/mutants_survivors.rst``). The block is therefore not signed off.
