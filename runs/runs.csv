@@ -214,3 +214,7 @@ mutant_cluster,2026-12-25,0ffa479,function,,,,,,,"the same with test_mode free: 
 mutant_cluster_make,2026-12-25,85012cb,function,,,,,,,"make mutant-reset-cluster-proof in the development build: equivalent exit 0 in 4 s; make mutant-reset-cluster-proof-bad (gate open in both designs): not equivalent exit 1 in 3 s"
 mutant_cluster_swapped,2026-12-25,85012cb,function,,,,,,,"make mutant-reset-cluster-proof with the open gate in place of the gate: FAIL (not equivalent exit 1); make mutant-reset-cluster-proof-bad with the gate in place of the open one: FAIL (equivalent exit 0)"
 request_gate_invariant,2026-12-25,85012cb,function,,,,,,,"make mutant-invariants with the request gate's condition added: read-back, request and request gate conditions PROVED by ABC pdr from any start, 10 s; make mutant-invariants-bad: all three fail, the request gate with one-cycle resets asserted in frame 1041 by bmc3, 121 s"
+release_1_6,2026-12-25,8f79f06,finish,0.486,0.000,0.056,,0,2238821,"make signoff in a fresh clone: 7432 s, exit 2; release 1.6 (layout and routed DEF equal to release 1.5's) SIGNOFF PASS 31, project checks 24 passed, none listed (mutant-reset-cluster-proof and its bad case among them); revision 2's sign-off ended by the out-of-memory killer after its crossings check, beside release_1_6_bars; its project checks 9 passed"
+release_1_6_bars,2026-12-25,8f79f06,finish,0.486,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync.toml --release -j 5 in the clean clone, beside revision 2's part of make signoff and then beside eco1_release_1_6: SIGNOFF PASS 31 in 4598 s"
+eco1_release_1_6,2026-12-25,8f79f06,eco,0.485,0.000,0.056,,0,2238821,"signoff run signoff/outhaul_sync_eco1.toml --release -j 5 in the clean clone after its make signoff, beside release_1_6_bars until 18:27: SIGNOFF PASS 32 in 4564 s (frozen 0 changes, 81 nets rerouted)"
+release_1_6_eco,2026-12-25,8f79f06,eco,0.485,0.000,0.056,,0,2238821,"make eco-signoff again in the clean clone of release_1_6, alone on the machine after both --release runs: base digest matched; revision 2 SIGNOFF PASS 32 (frozen 0 changes, 81 nets rerouted); project checks of eco1 9 passed, none listed; exit 0 in 3329 s"

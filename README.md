@@ -10,10 +10,49 @@ and the channel impulse response, and a PI loop per ensemble steers the
 interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
 single-port SRAMs and 74 clusters of spare cells for later changes in metal
 only. Revision 2 adds an interrupt per lane for a null found, made in metal
-only on those spares. Release 1.5 is the current all-layer base, and revision
-2 is made on it.
+only on those spares. Release 1.6 is the current release: release 1.5's
+all-layer base and revision 2 on it, with nothing left in `signoff/pending`.
 
 ![layout](doc/layout.png)
+
+## Release 1.6
+
+Release 1.6 is commit 8f79f06. Its RTL, flow files, layout, views and revision
+2 are those of release 1.5, and its routed DEF from a clean build equals
+release 1.5's. It closes the last row of `signoff/pending`: the equivalence
+checker proves mutant 93 equal to the RTL at the ports of the part that it
+changes, the core's reset synchronizer, `u_axi_reset_core` and the register
+file, with the bridge request through a gate (`make
+mutant-reset-cluster-proof`, 4 s). Property directed reachability proves on
+the RTL's top, under the interface note's clocks and resets, that the gate
+never changes the request while the core is out of reset (`make
+mutant-invariants`). The step from the part's ports to the top's is an
+argument, not a tool's result (`runs/mutants_survivors.rst`, Mutant 93 at
+the ports of the part it changes). Both new targets and their bad cases run in
+`make signoff`, and `signoff/pending` is empty.
+
+From a clean checkout of 8f79f06, `make signoff` (run `release_1_6`) gave
+**SIGNOFF PASS** with 31 checks for release 1.6's layout, and its project
+checks gave 24 passed and no listed miss, the two mutant proofs at the top and
+the cluster among them. The sign-off of revision 2 in the same run was ended by
+the out-of-memory killer, beside the base's `--release` run, so make exited with
+2. Run again alone in the same clone, `make eco-signoff`, the last step of `make
+signoff` (run `release_1_6_eco`, 3,329 s), matched the base digest and ended in
+**SIGNOFF PASS** with 32 checks: the frozen check found no change to ports,
+placement, clock tree, base layers, pins, pin order, outline or TopMetal1 (81
+nets routed again), and the change's project checks gave 9 passed and no listed
+miss. In the same clone, `signoff run signoff/outhaul_sync.toml --release` (run
+`release_1_6_bars`, 4,598 s) ended in **SIGNOFF PASS** with 31 checks, and
+`signoff run signoff/outhaul_sync_eco1.toml --release` (run
+`eco1_release_1_6`, 4,564 s) in **SIGNOFF PASS** with 32. The run record is
+`runs/release_1_6.rst`.
+
+The block is **signed off** as release 1.6, commit 8f79f06: both
+configurations end in SIGNOFF PASS in the clean clone, under `make signoff` and
+under `--release`, every project check passes, and `signoff/pending` is empty.
+`make signoff` did not finish as one run, as said above. The open items below
+are weaknesses and notes, none a failing check. Later commits change records
+and notes only.
 
 ## Release 1.5
 
@@ -60,14 +99,11 @@ signoff/outhaul_sync.toml --release` (run `release_1_5_bars`) ended in
 `eco1_release_1_5`), partly beside it, ended in **SIGNOFF PASS** with 32. The run record
 is `runs/release_1_5.rst`.
 
-The block is **not signed off**, because `signoff/pending` still lists
-`mutant-equivalence`, now for mutant 93 alone (see Open items).
-
-After release 1.5, commit 3aac227 adds `make mutant-readback-top-proof` and
-its bad case to `make signoff`. Both passed when run on their own, and no
-clean `make signoff` has run with them. Later commits change records and
-notes only. Release 1.4's layouts are still built from its own commit,
-03624f1.
+Release 1.5 was not signed off, because `signoff/pending` still listed
+`mutant-equivalence` for mutant 93. Commit 3aac227 then added `make
+mutant-readback-top-proof` and its bad case to `make signoff`, and the first
+clean run with them was release 1.6's. Release 1.4's layouts are still built
+from its own commit, 03624f1.
 
 ## Release 1.4
 
@@ -280,7 +316,9 @@ the first ECO's file, which that commit lacks. This was not run.
 ## Targets and results
 
 Every figure below comes from the run `release_1_5` on commit 58a69d6 (release
-1.5's layout), unless its row names another run.
+1.5's layout), unless its row names another run. Release 1.6 keeps that
+layout: its clean run `release_1_6` on commit 8f79f06 rebuilt the same routed
+DEF, and sign-off's record check passed on the recorded figures.
 
 | target | limit | measured |
 |---|---|---|
@@ -306,6 +344,19 @@ Every figure below comes from the run `release_1_5` on commit 58a69d6 (release
 
 ## Status
 
+Closed in release 1.6 (`runs/mutants_survivors.rst`, Mutant 93 at the ports of
+the part it changes):
+
+- Mutant 93: the equivalence checker proves it equal to the RTL at the ports
+  of the part it changes, with the bridge request through a gate, in 4 s
+  (`make mutant-reset-cluster-proof`, run `mutant_cluster_make`), and finds the
+  difference when the gate is open (its bad case). Property directed
+  reachability proves that the gate never acts on the RTL's top under the
+  interface note's clocks and resets (`make mutant-invariants`, run
+  `request_gate_invariant`), and fails with resets of one cycle. The step to
+  the top's ports is reasoned in the record, not done by a tool. Mutant 93
+  stays in sign-off's draw, where it still survives the bench.
+
 Closed after release 1.5 (`runs/mutants_survivors.rst`):
 
 - Mutant 0: the equivalence checker proves it equal to the RTL at the top's
@@ -313,7 +364,7 @@ Closed after release 1.5 (`runs/mutants_survivors.rst`):
   mutant-readback-top-proof`, 30 s, run `mutant_readback_top_main`), and its
   bad case stays undecided as it must (run `mutant_readback_top_bad_main`).
   `make signoff` runs both since commit 3aac227. Release 1.5's clean run was
-  made before and did not run them.
+  made before and did not run them; release 1.6's passed them (`release_1_6`).
 
 Closed in release 1.5 (`doc/correlation.rst`, Release 1.5 and placement seeds):
 
@@ -392,8 +443,13 @@ Still open in release 1.6:
 - The equivalence checker's workers are not bound by its thread setting: one
   3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
   cores, so a run beside other work takes more than its share.
-- Release 1.5's hold slack is +0.056 ns at the fast corner, the least of the
-  recent layouts, against +0.101 ns on release 1.4.
+- Release 1.6's hold slack, that of release 1.5's layout, is +0.056 ns at the
+  fast corner, the least of the recent layouts, against +0.101 ns on release
+  1.4.
+- Two sign-off runs side by side can exhaust the machine's 48 GB. In
+  `release_1_6` the out-of-memory killer ended revision 2's sign-off beside the
+  base's `--release` run, and its part was run again alone. The same pairing
+  had passed for release 1.5.
 - The worst VDD drop point (top row, among the `fft_cir_im` input buffers)
   is the east end of a rail piece fed from its west end alone, since the
   halo of the phase reference's `u_bank_b_even` macro reaches the core's top
@@ -428,12 +484,12 @@ make ci            # the test command: bench, mutants and coverage beside the ro
 make signoff       # rebuild and run the whole sign-off and the project's checks
 make views-models  # abstract and timing models in build/views, which make signoff builds first
 make views         # the other hand-off views in build/views, after make signoff
-make eco-layout    # revision 2 in metal only on the release 1.5 layout, in build/outhaul_sync_eco1/finish
+make eco-layout    # revision 2 in metal only on the release 1.6 layout (release 1.5's), in build/outhaul_sync_eco1/finish
 make eco-bench     # the bench on the patched copy of the sources
 make eco-signoff   # the change's views, sign-off and project checks, which make signoff runs last
 ```
 
-`make signoff` builds release 1.5's layout, signs it off under
+`make signoff` builds release 1.6's layout (release 1.5's), signs it off under
 `signoff/outhaul_sync.toml` and runs its project checks, then checks that the
 routed DEF is the one of `flow/outhaul_sync/base.def.sha256`, applies the
 change, signs it off under `signoff/outhaul_sync_eco1.toml` and runs the
