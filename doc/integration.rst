@@ -671,6 +671,11 @@ again.
 Views of release 1.5
 --------------------
 
+Release 1.6 (commit 8f79f06) keeps release 1.5's layout, so no view changed.
+Its clean run rebuilt the routed DEF of release 1.5, and sign-off's rebuilt check
+found the views that it built equal to the committed ones for both
+configurations (runs ``release_1_6`` and ``release_1_6_eco``).
+
 Release 1.5 keeps release 1.4's floorplan, pins and supply straps and changes
 the cells and wires after the clock tree. Against release 1.4's committed
 views:

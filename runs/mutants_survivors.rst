@@ -864,6 +864,11 @@ What the claim does not cover:
 ``make mutant-equivalence``, the job of both mutants at the top's ports without
 hints or wrappers, was not changed and still ends undecided.
 
+In the clean ``make signoff`` of release 1.6 (run ``release_1_6``), ``make
+mutant-reset-cluster-proof`` and its bad case passed, and ``make
+mutant-invariants`` proved the request gate's condition with the other two
+(``runs/release_1_6.rst``).
+
 Not run in this round
 ---------------------
 
