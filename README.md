@@ -428,10 +428,10 @@ Of revision 2:
 
 Still open in release 1.6:
 
-- CI is at its aim of 30 minutes, not under it with room. `.ci/run` of commit
-  fbad3ec passed alone on the machine in 1,847 s, 47 s over (run
-  `ci_fbad3ec`), and CI passed for the submission of commit 0ffa479 in
-  1,769 s. Sign-off's layout checks took
+- CI has little room under its aim of 30 minutes. `.ci/run` of commit 1ec96e4
+  passed alone on the machine in 1,616 s (run `ci_1ec96e4`, parts below),
+  CI passed for the submission of commit 0ffa479 in 1,769 s, and `.ci/run`
+  of commit fbad3ec took 1,847 s alone (run `ci_fbad3ec`), 47 s over. Sign-off's layout checks took
   1,574 s of the first, from 261 s to 1,835 s, against 1,209 s for commit
   b933d67, and sign-off's routing check 1,570 s of those. That check runs the
   router's DRC check on three strips of the die, one after another, first with
@@ -440,6 +440,8 @@ Still open in release 1.6:
   it ran all nine, and the third pass took 375 s (`ci_fbad3ec`); on release
   1.0's it ran six (`runs/ci_time.rst`). How many ran in CI of b933d67 was not
   kept, so the third pass is the likely cause of the rise but is not shown to be.
+  In `ci_1ec96e4` the same nine passes took 1,381 s in all, so the part's time
+  moves by a few minutes from run to run with the machine.
 - The equivalence checker's workers are not bound by its thread setting: one
   3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
   cores, so a run beside other work takes more than its share.
@@ -504,21 +506,24 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran in a fresh clone of commit b933d67, with an empty HOME, alone
-on the machine (run `ci_b933d67`). It passed in 1,468 s, against the aim of
+`.ci/run` ran in a fresh clone of commit 1ec96e4, with an empty HOME, alone
+on the machine (run `ci_1ec96e4`). It passed in 1,616 s, against the aim of
 1,800 s, and `make ci` reported these parts:
 
 | part | start | end | wall time |
 |---|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 913 s | 912 s |
-| `ci-place`: synthesis to the placed design | 1 s | 86 s | 85 s |
-| `ci-floorplan`: floorplan check, its bad case, feed points | 86 s | 179 s | 93 s |
-| `ci-early`: sign-off's early checks (4 jobs) | 86 s | 293 s | 207 s |
-| `ci-finish`: clock tree to the routed GDS | 86 s | 249 s | 163 s |
-| `ci-eco`: bench on the patched copy, digest check, the change's stage | 249 s | 345 s | 96 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 249 s | 520 s | 271 s |
-| `ci-layout`: sign-off's layout checks (8 jobs) | 249 s | 1,458 s | 1,209 s |
-| `ci` | 0 s | 1,458 s | 1,458 s |
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 0 s | 819 s | 819 s |
+| `ci-place`: synthesis to the placed design | 0 s | 66 s | 66 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 66 s | 157 s | 91 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 66 s | 247 s | 181 s |
+| `ci-finish`: clock tree to the routed GDS | 66 s | 222 s | 156 s |
+| `ci-eco`: bench on the patched copy, digest check, the change's stage | 222 s | 296 s | 74 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 222 s | 416 s | 194 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 222 s | 1,606 s | 1,384 s |
+| `ci` | 0 s | 1,606 s | 1,606 s |
+
+Commit b933d67's run (`ci_b933d67`) took 1,468 s, with 1,209 s in the layout
+part.
 
 The submission of commit 2746ea9 passed CI in 1,570 s. Release 1.1's CI
 (commit 44225df, run `ci_44225df`) passed here in 1,466 s without the change's
