@@ -114,8 +114,8 @@ Not run
 
 * ``make signoff`` as one run to exit 0: its revision 2 part was ended by the
   out-of-memory killer and passed when run again alone (above).
-* CI was not run on this machine for 8f79f06. It adds no part to CI, whose
-  checks are those of 0ffa479, for whose submission CI passed in 1,769 s.
+* CI of 8f79f06 itself. ``.ci/run`` of the later commit 1ec96e4, which
+  changes records and notes only, passed alone in 1,616 s (run ``ci_1ec96e4``).
 * The kit's extra DRC rules, as in release 1.5.
 * ``make mutant-equivalence``, the job of both mutants at the top's ports
   without hints or wrappers, which stays undecided and is not among the
