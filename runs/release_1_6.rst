@@ -90,17 +90,17 @@ Revision 2's ``--release`` run (``eco1_release_1_6``)::
 
 Its frozen check against the base database of the same run found 0 cells
 added, removed, resized or moved and 81 nets routed again. Revision 2's
-figures are those of release 1.5: setup +0.485 ns, hold +0.056 ns, power
+figures in that run are those of release 1.5: setup +0.485 ns, hold +0.056 ns, power
 153.06 mW, wire 7,383 mm, 1,098,262 vias, IR drop 0.23%.
 
 The routed DEF of the clean build equals release 1.5's from its clean run
 (``release_1_5``) and that of the development build (comment lines left out),
 so the committed digest, views and recorded figures stand, and the record
-check passed on them. The figures are release 1.5's: setup +0.486 ns (func,
+check passed on them. The figures of ``release_1_6``'s sign-off report are release 1.5's: setup +0.486 ns (func,
 slow), hold +0.056 ns (fast), power 153.08 mW, wire 7,374 mm, 1,097,994 vias,
 cell area 2,238,821 um2.
 
-The post-CTS estimate against sign-off's timing: setup -0.315 ns at its most
+The post-CTS estimate against sign-off's timing in ``release_1_6``: setup -0.315 ns at its most
 optimistic and hold +0.000 ns, none of 500 endpoints over 0.25 ns, as in
 release 1.5.
 

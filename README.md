@@ -23,10 +23,10 @@ release 1.5's. It closes the last row of `signoff/pending`: the equivalence
 checker proves mutant 93 equal to the RTL at the ports of the part that it
 changes, the core's reset synchronizer, `u_axi_reset_core` and the register
 file, with the bridge request through a gate (`make
-mutant-reset-cluster-proof`, 4 s). Property directed reachability proves on
+mutant-reset-cluster-proof`, 4 s, run `mutant_cluster_make` on commit 85012cb). Property directed reachability proves on
 the RTL's top, under the interface note's clocks and resets, that the gate
 never changes the request while the core is out of reset (`make
-mutant-invariants`). The step from the part's ports to the top's is an
+mutant-invariants`, run `request_gate_invariant` on 85012cb). The step from the part's ports to the top's is an
 argument, not a tool's result (`runs/mutants_survivors.rst`, Mutant 93 at
 the ports of the part it changes). Both new targets and their bad cases run in
 `make signoff`, and `signoff/pending` is empty.
@@ -432,7 +432,7 @@ Still open in release 1.6:
   passed alone on the machine in 1,616 s (run `ci_1ec96e4`, parts below),
   CI passed for the submission of commit 0ffa479 in 1,769 s, and `.ci/run`
   of commit fbad3ec took 1,847 s alone (run `ci_fbad3ec`), 47 s over. Sign-off's layout checks took
-  1,574 s of the first, from 261 s to 1,835 s, against 1,209 s for commit
+  1,574 s of that last run, from 261 s to 1,835 s, against 1,209 s for commit
   b933d67, and sign-off's routing check 1,570 s of those. That check runs the
   router's DRC check on three strips of the die, one after another, first with
   tiles of 37 um and then of 46.3 um, and a third time with tiles of 29.1 um
