@@ -57,6 +57,8 @@ module control_regs #(
     input  wire        lane1_drop_pulse,
     input  wire        lane0_nostart_pulse,
     input  wire        lane1_nostart_pulse,
+    input  wire        lane0_null_pulse,
+    input  wire        lane1_null_pulse,
     input  wire        prs_estimate_pulse,
     input  wire        prs_drop_pulse,
     input  wire        prs_skip_pulse,
@@ -68,6 +70,9 @@ module control_regs #(
     localparam RESP_DECERR = 2'b11;
 
     localparam ENSEMBLES = 19 * LANES;
+
+    // IRQ bit 4 is lane 1's null found, built only with lane 1.
+    localparam [4:0] IRQ_BUILT = (LANES > 1) ? 5'b11111 : 5'b01111;
 
     localparam STATE_IDLE   = 3'd0;
     localparam STATE_DECODE = 3'd1;
@@ -124,8 +129,8 @@ module control_regs #(
 
     // REGISTERS
     reg  [3:0]  ctrl;
-    reg  [2:0]  irq_status;
-    reg  [2:0]  irq_enable;
+    reg  [4:0]  irq_status;
+    reg  [4:0]  irq_enable;
     reg  [27:0] null_fields;
     reg  [19:0] cir_fields;
     reg  [15:0] kp;
@@ -149,10 +154,10 @@ module control_regs #(
     always @* begin
         low_mapped = 1'b1;
         case (word_index)
-            6'd0:    low_value = 32'h4F530001;
+            6'd0:    low_value = 32'h4F530002;
             6'd1:    low_value = {28'd0, ctrl};
-            6'd2:    low_value = {29'd0, irq_status};
-            6'd3:    low_value = {29'd0, irq_enable};
+            6'd2:    low_value = {27'd0, irq_status};
+            6'd3:    low_value = {27'd0, irq_enable};
             6'd4:    low_value = {4'd0, null_fields};
             6'd5:    low_value = {12'd0, cir_fields};
             6'd6:    low_value = {16'd0, kp};
@@ -307,7 +312,7 @@ module control_regs #(
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ctrl        <= 4'hF;
-            irq_enable  <= 3'd0;
+            irq_enable  <= 5'd0;
             null_fields <= 28'h0402043;
             cir_fields  <= 20'h32040;
             kp          <= 16'h0100;
@@ -315,7 +320,7 @@ module control_regs #(
         end else if (register_write) begin
             case (word_index)
                 6'd1:    ctrl        <= core_data[3:0];
-                6'd3:    irq_enable  <= core_data[2:0];
+                6'd3:    irq_enable  <= core_data[4:0] & IRQ_BUILT;
                 6'd4:    null_fields <= core_data[27:0];
                 6'd5:    cir_fields  <= core_data[19:0];
                 6'd6:    kp          <= core_data[15:0];
@@ -351,11 +356,27 @@ module control_regs #(
     wire prs_skip      = prs_skip_pulse & unit_run[2];
     wire cir_drop      = cir_drop_pulse & unit_run[3];
 
-    wire [2:0] irq_clear = (register_write && word_index == 6'd2) ? core_data[2:0] : 3'd0;
+    // A lane's null found enters through a flop of its own, on the free clock, gated
+    // by the lane's run flag like the other events.
+    reg lane0_null_seen;
+    reg lane1_null_seen;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            irq_status     <= 3'd0;
+            lane0_null_seen <= 1'b0;
+            lane1_null_seen <= 1'b0;
+        end else begin
+            lane0_null_seen <= lane0_null_pulse & unit_run[0];
+            lane1_null_seen <= lane1_null_pulse & unit_run[1] & (LANES > 1);
+        end
+    end
+
+    wire [4:0] irq_clear = (register_write && word_index == 6'd2) ? core_data[4:0] : 5'd0;
+    wire [4:0] irq_set   = {lane1_null_seen, lane0_null_seen, cir_drop, prs_drop, prs_estimate};
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            irq_status     <= 5'd0;
             lane0_drops    <= 32'd0;
             lane1_drops    <= 32'd0;
             lane0_nostarts <= 32'd0;
@@ -364,7 +385,7 @@ module control_regs #(
             prs_skips      <= 32'd0;
             cir_drops      <= 32'd0;
         end else begin
-            irq_status     <= (irq_status & ~irq_clear) | {cir_drop, prs_drop, prs_estimate};
+            irq_status     <= ((irq_status & ~irq_clear) | irq_set) & IRQ_BUILT;
             lane0_drops    <= lane0_drops + {31'd0, lane0_drop};
             lane1_drops    <= lane1_drops + {31'd0, lane1_drop};
             lane0_nostarts <= lane0_nostarts + {31'd0, lane0_nostart};

@@ -23,7 +23,8 @@ module lane_null (
     input  wire [31:0] null_config,
 
     output wire        push_valid,
-    output wire [39:0] push_data
+    output wire [39:0] push_data,
+    output wire        null_found
 );
 
     localparam [17:0] NULL_LENGTH = 18'd2656;
@@ -160,6 +161,10 @@ module lane_null (
 
     assign push_valid = marking;
     assign push_data = {round_i, round_q, round_tag, symbol_mark, frame_mark, null_mark};
+
+    // A null found: the block end that sets the frame position, live or in the
+    // shadow, for whichever ensemble the lane is on.
+    assign null_found = reload;
 
     // COUNTERS
     function [17:0] next_fpos;

@@ -167,6 +167,8 @@ module outhaul_sync #(
     wire        lane1_drop_pulse;
     wire        lane0_nostart_pulse;
     wire        lane1_nostart_pulse;
+    wire        lane0_null_pulse;
+    wire        lane1_null_pulse;
     wire        prs_estimate_pulse;
     wire        prs_drop_pulse;
     wire        prs_skip_pulse;
@@ -230,6 +232,8 @@ module outhaul_sync #(
         .lane1_drop_pulse      (lane1_drop_pulse),
         .lane0_nostart_pulse   (lane0_nostart_pulse),
         .lane1_nostart_pulse   (lane1_nostart_pulse),
+        .lane0_null_pulse      (lane0_null_pulse),
+        .lane1_null_pulse      (lane1_null_pulse),
         .prs_estimate_pulse    (prs_estimate_pulse),
         .prs_drop_pulse        (prs_drop_pulse),
         .prs_skip_pulse        (prs_skip_pulse),
@@ -304,7 +308,8 @@ module outhaul_sync #(
         .freq_read_data  (lane0_freq_read_data),
         .null_config     (null_config),
         .drop_pulse      (lane0_drop_pulse),
-        .nostart_pulse   (lane0_nostart_pulse)
+        .nostart_pulse   (lane0_nostart_pulse),
+        .null_found      (lane0_null_pulse)
     );
 
     assign chan0_ready = lane0_in_ready & unit_run[0];
@@ -357,7 +362,8 @@ module outhaul_sync #(
                 .freq_read_data  (lane1_freq_read_data),
                 .null_config     (null_config),
                 .drop_pulse      (lane1_drop_pulse),
-                .nostart_pulse   (lane1_nostart_pulse)
+                .nostart_pulse   (lane1_nostart_pulse),
+                .null_found      (lane1_null_pulse)
             );
 
             assign chan1_ready = lane1_in_ready & unit_run[1];
@@ -379,6 +385,7 @@ module outhaul_sync #(
             assign lane1_freq_read_data = 32'd0;
             assign lane1_drop_pulse     = 1'b0;
             assign lane1_nostart_pulse  = 1'b0;
+            assign lane1_null_pulse     = 1'b0;
             assign lane1_offer_waiting  = 1'b0;
 
             wire [40:0] unused_lane1_inputs = {chan1_valid, chan1_i, chan1_q, chan1_tag, chan1_start,

@@ -40,7 +40,8 @@ module sync_lane #(
     input  wire [31:0] null_config,
 
     output wire        drop_pulse,
-    output wire        nostart_pulse
+    output wire        nostart_pulse,
+    output wire        null_found
 );
 
     // HEAD
@@ -276,7 +277,8 @@ module sync_lane #(
         .word7_save     (word7_save),
         .null_config    (null_config),
         .push_valid     (push_valid),
-        .push_data      (push_data)
+        .push_data      (push_data),
+        .null_found     (null_found)
     );
 
     // OUTPUT

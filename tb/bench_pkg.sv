@@ -25,7 +25,7 @@ package bench_pkg;
   localparam bit [15:0] ADDR_PRS_SKIP = 16'h0034;
   localparam bit [15:0] ADDR_CIR_DROP = 16'h0038;
 
-  localparam bit [31:0] ID_VALUE = 32'h4F530001;
+  localparam bit [31:0] ID_VALUE = BLOCK_ID;
   localparam bit [31:0] CTRL_RESET = 32'h0000000F;
   localparam bit [31:0] NULL_CFG_RESET = 32'h00402043;
   localparam bit [31:0] CIR_CFG_RESET = 32'h00032040;

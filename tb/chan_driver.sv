@@ -31,6 +31,7 @@ module chan_driver #(parameter LANE = 0) (
   real start_phase[32];
   longint dip_first[32];             // dip over these sample indices
   longint dip_last[32];
+  longint dip_period[32];            // repeats the dip when above 0
   real dip_scale[32];
   bit full_scale[32];
 
@@ -47,6 +48,7 @@ module chan_driver #(parameter LANE = 0) (
       start_phase[t] = 0.7 * t;
       dip_first[t] = -1;
       dip_last[t] = -1;
+      dip_period[t] = 0;
       dip_scale[t] = 1.0;
       full_scale[t] = 0;
     end
@@ -102,7 +104,12 @@ module chan_driver #(parameter LANE = 0) (
       return;
     end
     level = amplitude[sample_tag];
-    if (n >= dip_first[sample_tag] && n <= dip_last[sample_tag]) level = level * dip_scale[sample_tag];
+    if (dip_period[sample_tag] > 0) begin
+      if (n % dip_period[sample_tag] >= dip_first[sample_tag] && n % dip_period[sample_tag] <= dip_last[sample_tag])
+        level = level * dip_scale[sample_tag];
+    end else if (n >= dip_first[sample_tag] && n <= dip_last[sample_tag]) begin
+      level = level * dip_scale[sample_tag];
+    end
     angle = 6.283185307179586 * tone[sample_tag] * n + start_phase[sample_tag];
     i_value = limit16(level * $cos(angle) + $urandom_range(0, 2 * noise) - noise);
     q_value = limit16(level * $sin(angle) + $urandom_range(0, 2 * noise) - noise);

@@ -108,6 +108,9 @@ module automatic lane_scoreboard #(
   int nostart_bursts;
   int dropped_since_reset;                 // as LANEn_DROP and LANEn_NOSTART count them
   int nostart_since_reset;
+  int nulls_since_reset;                   // nulls found by the model
+  int last_null_accept;                    // input that closed the block of the latest one
+  int hold;                                // extra cycles of lag, set by the bench
   int spacing_violations;
   int latency_checks;
   int latency_value;
@@ -147,6 +150,7 @@ module automatic lane_scoreboard #(
     write_ids = 0;
     in_reset = 0;
     summarized = 0;
+    hold = 0;
     restart(-1);
   end
 
@@ -190,7 +194,7 @@ module automatic lane_scoreboard #(
     // still lands ahead of the samples of that edge.
     edges.push_back(sample);
     cycles <= cycles + 1;
-    process_until(cycles - LAG);
+    process_until(cycles - LAG - hold);
   end
 
   final begin
@@ -252,7 +256,18 @@ module automatic lane_scoreboard #(
   endfunction
 
   function void set_null_config(bit [31:0] cfg);
-    changes.push_back('{cycle: cycles, value: cfg});
+    set_null_config_at(cfg, cycles);
+  endfunction
+
+  // A change for the samples accepted from the given cycle on, which must not have been checked yet.
+  function void set_null_config_at(bit [31:0] cfg, int cycle);
+    int position;
+    if (cycle <= processed)
+      fail($sformatf("NULL_CFG change for cycle %0d reported after that cycle was checked", cycle));
+    position = changes.size();
+    while (position > 0 && changes[position - 1].cycle > cycle)
+      position--;
+    changes.insert(position, '{cycle: cycle, value: cfg});
   endfunction
 
   // Returns the model to its state after a core reset, as rst_n low does.
@@ -312,6 +327,8 @@ module automatic lane_scoreboard #(
     announced.delete();
     dropped_since_reset = 0;
     nostart_since_reset = 0;
+    nulls_since_reset = 0;
+    last_null_accept = -1;
     null_config = NULL_CFG_DEFAULT;
     last_tag = -1;
     last_start = -1;
@@ -420,6 +437,10 @@ module automatic lane_scoreboard #(
         next[c].expected.push_back('{out: out, seq: input_seq, accept: sample.cycle,
                                      empty_point: last_empty, ready_mark: ready_high,
                                      excused: sample.cycle < excuse_until, order_reported: 0});
+    if (next[0].model.null_found) begin
+      nulls_since_reset++;
+      last_null_accept = sample.cycle;
+    end
     unique_list(next, tag, current.list);
     if (current.list.size() > candidates_peak)
       candidates_peak = current.list.size();

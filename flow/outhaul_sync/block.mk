@@ -79,20 +79,11 @@ VIEWS_TIMING_BAD_NS := 0.2
 VIEWS_TIMING_BAD_CORNER := slow_1p08V_125C
 
 # BASE DIGEST
-# The released base's routed DEF, for a later change in metal only.
+# The release's routed DEF, for a later change in metal only.
 BASE_DIGEST := flow/outhaul_sync/base.def.sha256
 
 # PROJECT CHECKS
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad mutant-reset-cluster-proof mutant-reset-cluster-proof-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
-
-# METAL-ONLY ECO
-# The change after release 1.1 (patches in eco/eco1, stage in eco1.tcl beside this file),
-# and the checks that make signoff runs on it after its own sign-off.
-ECO := eco1
-ECO_SIGNOFF_CHECKS := eco-bench scan-shift scan-shift-bad views views-check views-check-bad views-timing \
-    irq-lanes1 irq-lanes1-bad
-# The block's own checks of the change read its RTL from the patched copy.
-ECO_CHECK_SETTINGS = IRQ_RTL_DIR=$(ECO_SRC)/rtl
+    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad mutant-reset-cluster-proof mutant-reset-cluster-proof-bad irq-lanes1 irq-lanes1-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
