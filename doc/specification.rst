@@ -449,8 +449,10 @@ For each frame of ensemble e:
   and no loop-state write. Otherwise threshold = (peak x frac) >> 8 with
   frac = ``CIR_CFG[7:0]`` read after tap 255, and first = the lowest t with
   a(t) > threshold.
-* error = first - target (9-bit signed), with target = ``CIR_CFG[15:8]`` read
-  at the frame's ``last``.
+* error = target - first (9-bit signed), with target = ``CIR_CFG[15:8]`` read
+  at the frame's ``last``. A first arrival later than the target means that
+  the symbol buffer's windows start too early, so the step falls and the lane
+  makes fewer outputs per input until the windows move onto the symbol.
 * integ_new = sat32(integ + ki x error), then
   step = clamp(2^31 + integ_new + kp x error, 2^31 - 2^24, 2^31 + 2^24),
   computed in 34-bit signed arithmetic, with kp = ``PI_KP[15:0]`` and

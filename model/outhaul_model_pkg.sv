@@ -558,7 +558,7 @@ package outhaul_model_pkg;
       first[ens] = 8'(arrival);
 
       // PI loop on the updated integrator
-      error = int'($signed(9'(arrival - int'(target))));
+      error = int'($signed(9'(int'(target) - arrival)));
       sum = longint'(integ[ens]) + longint'(pi_ki) * error;
       if (sum > 64'sd2147483647)
         sum = 64'sd2147483647;

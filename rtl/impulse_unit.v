@@ -424,7 +424,7 @@ module impulse_unit #(
             update_ens   <= frame_ens;
             update_first <= first;
             update_peak  <= peak;
-            update_error <= {1'b0, first} - {1'b0, target};
+            update_error <= {1'b0, target} - {1'b0, first};
         end
     end
 
