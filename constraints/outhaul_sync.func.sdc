@@ -5,6 +5,12 @@ create_clock -name clk -period 9.009 [get_ports clk]
 create_clock -name axi_clk -period 18.018 [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip brings the two clock pins within 0.15 ns of each other, so every path between
+# the clocks carries that skew on top of the uncertainty of each clock.
+foreach {from to} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 0.45
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.2
+}
 
 # MODE
 # Functional mode holds test_mode low, which puts the reset synchronizers in the reset path.

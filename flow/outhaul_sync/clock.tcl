@@ -36,8 +36,48 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 spare_keep $block 1
 report_cts
 
-# Port budgets follow the tree's mean arrival from here on.
+# TREE BALANCE
+# axi_clk reaches far fewer registers than clk, and its tree came out about 1.7 ns
+# shorter at the slow corner. Buffers strung at its root bring its mean arrival to clk's,
+# so that a chip that balances its own sinks of both clocks drives the two pins together,
+# as the constraints time them. Each buffer is added while it brings the slow corner's
+# gap nearer zero.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_port [$block findBTerm axi_clk]
+set balance_port_net [$balance_port getNet]
+set balance_box [$balance_port getBBox]
+set core [$block getCoreArea]
+set balance_location [list [$balance_box xCenter] [expr {max([$balance_box yCenter], [$core yMin])}]]
+set reference {}
+foreach corner {slow fast} {
+    dict set reference $corner [mean_clock_arrival clk $corner]
+}
+set balance_gap [expr {[dict get $reference slow] - [lindex [clock_sink_spread $balance_port_net $clock_buffers slow] 0]}]
+set balance_step 0.0
+set balance_count 0
+while {$balance_gap > $balance_step / 2.0} {
+    if {$balance_count >= 40} { error "clock: axi_clk still [format %.3f $balance_gap] ns short after $balance_count buffers" }
+    set loads [clock_net_loads $balance_port_net]
+    set net [clock_new_buffer $block sg13g2_buf_4 clock_balance_$balance_count $balance_port_net $balance_location {A X}]
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    incr balance_count
+    estimate_parasitics -placement
+    set gap [expr {[dict get $reference slow] - [lindex [clock_sink_spread $balance_port_net $clock_buffers slow] 0]}]
+    set balance_step [expr {$balance_gap - $gap}]
+    set balance_gap $gap
+}
+foreach corner {slow fast} {
+    puts [format "clock: %d buffers at the axi_clk root, mean arrival %s: clk %.3f ns, axi_clk %.3f ns" $balance_count $corner \
+              [dict get $reference $corner] [mean_clock_arrival axi_clk $corner]]
+}
+detailed_placement
+
+# Port budgets follow the tree's mean arrival from here on.
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
