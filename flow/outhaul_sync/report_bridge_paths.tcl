@@ -19,8 +19,9 @@ foreach corner {slow fast} variable {SPEF_SLOW SPEF_FAST} {
 }
 
 # CROSSING PATHS
-# Each strobe and its receiving flop, the handshake resets into the strobes, and the
-# payload into the core's copies.
+# Each strobe and its receiving flop, the handshake resets into the strobes, the payload
+# into the core's copies and the response into the AXI side, for setup and hold at both
+# corners.
 set axi u_control.u_axi_slave
 set core u_control.u_control_regs
 set paths [list \
@@ -31,6 +32,10 @@ set paths [list \
     "$core.core_irq*" "$axi.axi_irq*" \
     "$core.core_live*" "$axi.channels_open*" \
     "$axi.bridge_write*" "$core.core_write*" \
+    "$axi.bridge_address*" "$core.core_address*" \
+    "$axi.bridge_data*" "$core.core_data*" \
+    "$core.bridge_response*" "$axi.axi_bresp*" \
+    "$core.bridge_response*" "$axi.axi_rresp*" \
     "$core.bridge_read_data*" "$axi.axi_rdata*"]
 lappend paths {*}[setting BRIDGE_EXTRA_PAIRS ""]
 set channel [open $report_file w]
@@ -43,7 +48,7 @@ foreach {from to} $paths {
         incr missing
         continue
     }
-    foreach {corner delay} {slow max fast min} {
+    foreach {corner delay} {slow max slow min fast max fast min} {
         set ends [find_timing_paths -from $from_cells -to $to_cells -path_delay $delay -corner $corner]
         if {![llength $ends]} {
             puts $channel "UNTIMED $from -> $to ($corner, $delay)"
@@ -51,7 +56,7 @@ foreach {from to} $paths {
             continue
         }
         set end [lindex $ends 0]
-        puts $channel [format "%-4s %-4s %8.3f ns  %s -> %s" $corner $delay [get_property $end slack] \
+        puts $channel [format "%-4s %-5s %8.3f ns  %s -> %s" $corner [dict get {max setup min hold} $delay] [get_property $end slack] \
                            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
 }
