@@ -32,8 +32,9 @@ set paths [list \
     "$core.core_irq*" "$axi.axi_irq*" \
     "$core.core_live*" "$axi.channels_open*" \
     "$axi.bridge_write*" "$core.core_write*" \
-    "$axi.bridge_address*" "$core.core_address*" \
-    "$axi.bridge_data*" "$core.core_data*" \
+    "$axi.write_address*" "$core.core_address*" \
+    "$axi.read_address*" "$core.core_address*" \
+    "$axi.write_data*" "$core.core_data*" \
     "$core.bridge_response*" "$axi.axi_bresp*" \
     "$core.bridge_response*" "$axi.axi_rresp*" \
     "$core.bridge_read_data*" "$axi.axi_rdata*"]
