@@ -85,7 +85,8 @@
       "+test=axi_reset",
       "+test=bridge_resets",
       "+test=registers",
-      "+test=units"
+      "+test=units",
+      "+test=loop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2115,6 +2115,209 @@ module outhaul_tb;
     report_latency();
   endtask
 
+  // LOOP SIGN
+  // Lane 0 tag 0 runs at the nominal rate under a symbol grid of 5,104
+  // inputs, and the symbol buffer cuts a window at every 2,552nd output from
+  // the first. Symbol 0 begins start_tap outputs into the first window. Each
+  // window's CIR frame carries the impulse at the outputs from the window
+  // start to the symbol start, as the lane's outputs show them, so the loop
+  // must pull the first arrival onto the target tap.
+  localparam bit [31:0] LOOP_CIR_CFG = 32'h00002080;
+  localparam bit [31:0] LOOP_KP = 32'h0000FFFF;
+  localparam bit [31:0] LOOP_KI = 32'h00001000;
+  localparam int LOOP_TARGET = 32;
+  localparam int LOOP_UPDATES = 28;
+  localparam int LOOP_AMPLITUDE = 30000;
+  localparam int SYMBOL_INPUTS = 2 * SYMBOL_LENGTH;
+  localparam int LANE_LATENCY = 14;
+
+  // One window moves the impulse by 2,552 / 2^31 taps per unit of step, so
+  // kp and ki act as gains of 0.078 and 0.0049 taps per tap of error. From
+  // ten taps off, the first arrival crosses the target near update 16 and
+  // overshoots by at most 3 taps, reached near update 27. One tap more covers
+  // the rounding to whole outputs and the point in the window at which each
+  // update lands.
+  localparam int LOOP_TOLERANCE = 4;
+
+  bit loop_watch = 0;
+  int loop_start_tap;
+  longint loop_inputs;
+  longint loop_input_at [64];        // input index taken in each cycle, -1 for none
+  longint loop_outputs;
+  int loop_unmatched;                // outputs with no input LANE_LATENCY cycles before them
+  longint symbol_first_input;
+  longint window_output [LOOP_UPDATES];
+  longint symbol_output [LOOP_UPDATES];
+  int windows_seen;
+  int symbols_seen;
+  int frames_sent;
+  int loop_tap [LOOP_UPDATES];       // impulse tap of each window's frame
+  int loop_left;                     // window in which the impulse left the taps, -1 while none
+
+  task automatic send_loop_frames();
+    while (frames_sent < windows_seen && frames_sent < LOOP_UPDATES && loop_left < 0) begin
+      int k;
+      int tap;
+      fft_frame frame;
+      k = frames_sent;
+      if (k < symbols_seen) begin
+        tap = int'(symbol_output[k] - window_output[k]);
+      end else if (loop_outputs - window_output[k] >= TAPS) begin
+        tap = TAPS;
+      end else begin
+        break;
+      end
+      loop_tap[k] = tap;
+      if (tap < 0 || tap >= TAPS) begin
+        loop_left = k;
+        break;
+      end
+      frame = new(0);
+      for (int t = 0; t < BINS; t++) begin
+        frame.re[t] = 0;
+        frame.im[t] = 0;
+      end
+      frame.re[tap] = LOOP_AMPLITUDE;
+      queue_cir(frame);
+      frames_sent++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (loop_watch) begin
+      loop_input_at[cycle % 64] = -1;
+      if (chan0_valid && chan0_ready && chan0_tag == 0) begin
+        loop_input_at[cycle % 64] = loop_inputs;
+        loop_inputs++;
+      end
+      if (sym0_valid && sym0_ready && sym0_tag == 0) begin
+        longint input_index;
+        input_index = loop_input_at[(cycle - LANE_LATENCY) % 64];
+        if (input_index < 0) loop_unmatched++;
+        if (loop_outputs % SYMBOL_LENGTH == 0 && windows_seen < LOOP_UPDATES) begin
+          window_output[windows_seen] = loop_outputs;
+          if (windows_seen == 0) symbol_first_input = input_index + 2 * loop_start_tap;
+          windows_seen++;
+        end
+        while (windows_seen > 0 && symbols_seen < LOOP_UPDATES &&
+               input_index >= symbol_first_input + longint'(SYMBOL_INPUTS) * symbols_seen) begin
+          symbol_output[symbols_seen] = loop_outputs;
+          symbols_seen++;
+        end
+        loop_outputs++;
+        send_loop_frames();
+      end
+    end
+  end
+
+  // Tag 0 pauses from the end of each CIR frame until the lane checker's
+  // step window has passed, so that the update lands where no sample can
+  // tell when the lane took it. Symbols are counted in inputs, so the pause
+  // moves nothing.
+  bit loop_feed = 0;
+
+  always @(posedge clk)
+    if (loop_feed && lane0_driver.bursts.size() < 3 && !(engine.cir_busy && engine.cir_index >= BINS - 16) &&
+        cycle > engine.cir_previous_last + 64)
+      add_burst(0, 0, 1);
+
+  function void loop_fail(string message);
+    errors++;
+    $error("loop: %s", message);
+  endfunction
+
+  task automatic loop_phase(int start_tap);
+    int firsts [$];
+    string arrivals;
+    int low;
+    int high;
+    set_loop(LOOP_CIR_CFG, LOOP_KP, LOOP_KI);
+    loop_start_tap = start_tap;
+    loop_inputs = 0;
+    loop_outputs = 0;
+    loop_unmatched = 0;
+    foreach (loop_input_at[n]) loop_input_at[n] = -1;
+    windows_seen = 0;
+    symbols_seen = 0;
+    frames_sent = 0;
+    loop_left = -1;
+    loop_watch = 1;
+    loop_feed = 1;
+
+    // First arrival after each update
+    for (int k = 0; k < LOOP_UPDATES && loop_left < 0; k++) begin
+      bit [31:0] count;
+      bit [31:0] result;
+      int waited;
+      count = 0;
+      waited = 0;
+      while (loop_left < 0 && frames_sent <= k) @(posedge clk);
+      engine.wait_sent();
+      while (loop_left < 0 && count != k + 1 && waited < BINS) begin
+        wait_cycles(16);
+        waited += 16;
+        reg_read(cir_count_address(0), count);
+      end
+      if (loop_left >= 0) break;
+      if (count != k + 1) begin
+        report($sformatf("CIR_COUNT[0] is %0d %0d cycles after frame %0d was sent", count, waited, k));
+        break;
+      end
+      reg_read(cir_result_address(0), result);
+      firsts.push_back(int'(result[7:0]));
+      if (result[7:0] != loop_tap[k])
+        report($sformatf("CIR_RESULT[0] first arrival %0d after frame %0d, its impulse was at tap %0d", result[7:0],
+                         k, loop_tap[k]));
+    end
+    loop_watch = 0;
+
+    arrivals = "";
+    foreach (firsts[n]) arrivals = {arrivals, $sformatf(" %0d", firsts[n])};
+    $display("cycle %0d: loop from tap %0d, first arrivals%s", cycle, start_tap, arrivals);
+    if (loop_unmatched != 0)
+      report($sformatf("%0d outputs of tag 0 had no input %0d cycles before them", loop_unmatched, LANE_LATENCY));
+
+    // Never further out than the start, nor past the target by more than the tolerance
+    low = start_tap < LOOP_TARGET ? start_tap : LOOP_TARGET - LOOP_TOLERANCE;
+    high = start_tap > LOOP_TARGET ? start_tap : LOOP_TARGET + LOOP_TOLERANCE;
+    if (loop_left >= 0)
+      loop_fail($sformatf("from tap %0d the impulse left the taps in window %0d (tap %0d)", start_tap, loop_left,
+                          loop_tap[loop_left]));
+    foreach (firsts[n])
+      if (firsts[n] < low || firsts[n] > high) begin
+        loop_fail($sformatf("from tap %0d the first arrival after update %0d is %0d, outside %0d to %0d", start_tap,
+                            n + 1, firsts[n], low, high));
+        break;
+      end
+    if (firsts.size() == LOOP_UPDATES && (firsts[$] < LOOP_TARGET - LOOP_TOLERANCE ||
+                                          firsts[$] > LOOP_TARGET + LOOP_TOLERANCE))
+      loop_fail($sformatf("from tap %0d the first arrival after %0d updates is %0d, target %0d within %0d", start_tap,
+                          LOOP_UPDATES, firsts[$], LOOP_TARGET, LOOP_TOLERANCE));
+    if (firsts.size() != LOOP_UPDATES && loop_left < 0)
+      loop_fail($sformatf("from tap %0d only %0d of %0d loop updates were read", start_tap, firsts.size(),
+                          LOOP_UPDATES));
+
+    loop_feed = 0;
+    drain_lanes();
+    engine.cir_queue.delete();
+    engine.wait_sent();
+    drain_checks();
+  endtask
+
+  task automatic test_loop();
+    watchdog = 340000;
+    start_up();
+    loop_phase(42);
+
+    // Second phase from a core reset, ten taps early
+    core_reset(8);
+    wait_ready();
+    wait_cycles(4);
+    loop_phase(22);
+    check_cir_accounts();
+    report_latency();
+  endtask
+
   // CORE RESET
   // Reset placed with both lanes mid-burst, the PRS and CIR inputs mid-frame
   // and a strip frame half sent, on a rising edge of axi_clk so that it ends
@@ -3169,6 +3372,7 @@ module outhaul_tb;
       "bridge_resets": test_bridge_resets();
       "registers": test_registers();
       "units": test_units();
+      "loop": test_loop();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
