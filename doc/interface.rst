@@ -151,15 +151,8 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   burst spacing rule above is kept.
 * An owner access (a ``FREQ`` access or a step update) that has waited 63
   cycles for the lane's state macro makes the lane hold ``chanN_ready`` low
-  until the access is made, and it is made within 112 cycles. With the spacing
-  rule broken on every round, an AXI access to ``FREQ`` that meets an idle
-  bridge still has its response offered within 63 ``axi_clk`` cycles of the
-  edge that accepts the later of its address and data (seen by the master at
-  the 64th edge), and within 127 (seen at the 128th) when it waits behind
-  another ``FREQ`` access, such as a read accepted together with a ``FREQ``
-  write. Both
-  figures assume ``axi_bready`` and ``axi_rready`` high. A channelizer that
-  keeps the rule never meets this case.
+  until the access is made, and it is made within 112 cycles. A channelizer
+  that keeps the rule never meets this case.
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the
@@ -210,7 +203,7 @@ from the first value of a frame.
   previous frame (copying its averages or having its loop update accepted)
   when the next frame starts, never while it waits on ``fft_strip_ready`` or
   on a lane taking a step update. With back-to-back frames the pins see it low
-  before value 4 of the frame.
+  before value 4 of the frame. It is then low for at most 128 cycles.
 * ``fft_strip_ready`` acts in the cycle in which it is sampled, like
   ``symN_ready``.
 
@@ -227,8 +220,6 @@ ef53506, in cycles from the edge that accepts a frame's last value, with
      - 2,105
    * - last stripped bin (bin 2047) handed over
      - 4,157
-   * - ``fft_cir_ready`` low before value 4, back-to-back CIR frames
-     - 65 or 66, in some frames 128
    * - period of back-to-back CIR frames
      - 2,114
 
@@ -251,14 +242,13 @@ AXI4-Lite (south edge, on ``axi_clk``)
    * - read data
      - ``axi_rvalid`` (out), ``axi_rready``, ``axi_rdata[31:0]`` (out), ``axi_rresp[1:0]`` (out)
    * - interrupt
-     - ``axi_irq`` (out), level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - ``axi_irq`` (out), level
 
 * The slave handles one access at a time. A write needs both its address and
   its data. When a write and a read are both waiting, the write goes first.
 * An access is outstanding from its acceptance until its response is offered.
-  Its response is offered 14 ``clk`` cycles (7 ``axi_clk`` cycles) after the
-  acceptance, as measured in the simulator's ``bridge_resets`` test on the RTL
-  with the handshake reset for a write and a read (8 cycles before it).
+  The acceptance of a write is the edge that accepts the later of its address
+  and data.
 * Address bits [1:0] are ignored. A write whose ``axi_wstrb`` is not 4'b1111
   changes nothing and returns SLVERR at any address.
 * Responses are OKAY, SLVERR and DECERR. SLVERR is returned for a partial
@@ -267,6 +257,31 @@ AXI4-Lite (south edge, on ``axi_clk``)
   address and for an access to a lane or ensemble that is not built. DECERR
   takes precedence over SLVERR, except for a partial write.
 * Read-only registers ignore writes and return OKAY.
+* ``axi_irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` two or three ``clk`` cycles
+  later, so a change that lasts a single ``clk`` cycle can be missed. It is low
+  while ``axi_aresetn`` is low and until the third ``axi_clk`` edge after it
+  rises.
+
+With ``axi_bready`` and ``axi_rready`` high and no access ahead, the master
+sees the response at the ``axi_clk`` edge below, counted from the edge that
+accepts the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response seen at
+   * - partial write (SLVERR)
+     - 2nd edge
+   * - registers 0x0000 to 0x0038, ``PRS_RESULT``, writes to ``CIR_RESULT``
+       and ``CIR_COUNT``, DECERR, SLVERR of a disabled unit
+     - 7th edge
+   * - ``STEP``, reads of ``CIR_RESULT`` and ``CIR_COUNT``
+     - 9th edge, at most the 14th behind operations of the PI loop
+   * - ``FREQ``
+     - from the 8th edge, at most the 64th, or the 128th behind another
+       ``FREQ`` access (such as a read accepted together with a ``FREQ``
+       write), whether or not the channelizer keeps the spacing rule
 
 Registers
 ---------
@@ -416,7 +431,12 @@ Where requests meet
    * - step update (loop or ``STEP`` write) against a load, live or shadow copy
      - As for ``FREQ``, with the window ending at the first sample accepted 8
        cycles after the lane takes the update. Within the window it applies
-       from the edge on which the lane takes it.
+       from the edge on which the lane takes it. While the impulse unit and
+       the lane run, a loop update is taken by the lane within 43 cycles of
+       the edge that accepts the frame's last value, and a ``STEP`` write
+       within 47 cycles of its acceptance, if no other update for that lane
+       is sent ahead of it and the channelizer keeps the spacing rule. A
+       breach of the rule adds up to 94 cycles.
    * - ``FREQ`` write and a step update for the same lane in one cycle
      - Both are applied. They take turns on the state macro, and each owns its
        own field.
@@ -428,21 +448,31 @@ Where requests meet
        sent first.
    * - PRS frame while both banks are busy
      - Dropped and counted; ``PRS_DROP`` and ``IRQ_STATUS[1]``.
+   * - PRS frame whose first bin is accepted on the edge of the handshake of
+       stripped bin 2047
+     - That bank counts as free for the frame. With the other bank busy, the
+       frame is taken into it (or skipped if its ensemble is armed).
    * - PRS frame, with a bank free, of an ensemble that holds a result and
        was armed by the drop of another ensemble's frame
      - Skipped once (``PRS_SKIP``), so that the bank stays free for a starved
        ensemble. The ensemble's next frame is taken as usual.
    * - AXI access outstanding when ``rst_n`` falls, sent to the core or
        still held
-     - Completes with SLVERR once the AXI side sees the core reset, at the
-       second ``axi_clk`` edge after ``rst_n`` falls. A response that the core
-       gave before that stands: one offered on the first or second
-       ``axi_clk`` edge after ``rst_n`` falls may still be OKAY. A write may
-       or may not have taken effect.
+     - The AXI side sees the core reset at the second ``axi_clk`` edge after
+       ``rst_n`` falls. A response offered up to that edge stands and may be
+       OKAY. A later one is SLVERR, and with ``axi_bready`` and ``axi_rready``
+       high the master sees it at the fourth edge after the fall, or at the
+       fifth for an access that waited behind another whose response was
+       taken on the last edge before the fall or on the first after it. A
+       write may or may not have taken effect.
    * - access accepted on the first or second ``axi_clk`` edge after ``rst_n``
        falls
      - The readies are still high on these two edges. The access never
-       reaches the core and completes with SLVERR.
+       reaches the core and completes with SLVERR. With ``axi_bready`` and
+       ``axi_rready`` high the master sees it at the fifth edge after the fall
+       when it was accepted on the first, and at the fourth when accepted on
+       the second. A partial write is answered at the second edge after its
+       acceptance, as always.
    * - response already offered when ``rst_n`` falls
      - Kept until its handshake, as AXI requires.
    * - lone write address or write data beat when ``rst_n`` falls
@@ -532,8 +562,8 @@ detector and markers). This can happen in any ensemble of the lane.
 * A write of 1 to the bit clears it, and a write of 0 leaves it. When a null
   found would set the bit on the same edge as a write of 1 clears it, the bit
   stays set.
-* ``IRQ_ENABLE[3]`` and ``[4]`` gate the bits into ``axi_irq``, which is high
-  while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, as before.
+* ``IRQ_ENABLE[3]`` and ``[4]`` gate the bits into ``axi_irq`` like the lower
+  bits.
 * The frame marker ``symN_frame`` is not a null found. After a reset, and in
   an ensemble that carries no signal, the markers run freely from frame
   position 0 and ``symN_frame`` is set once a frame with no null found, so

@@ -423,7 +423,8 @@ stripped bin 2047.
   there is not counted again when it ends.
 * Frames with ``ens`` of 19 x LANES or more are dropped and counted in
   ``PRS_DROP``. A taken frame of bad length is counted in ``PRS_DROP`` when it
-  ends.
+  ends. A drop for ``ens`` out of range or for a bad length changes no starved
+  or armed flag.
 
 Impulse unit
 ------------
