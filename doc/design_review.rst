@@ -346,8 +346,8 @@ Revision 2 adds an interrupt per lane for a null found, and the ID of
 revision 2, as the first change after the all-layer release. The lane's null
 detector now reports its end-of-null decision to the register file, where a
 flop on the free-running clock takes it, gated by the lane's run flag, and
-sets ``IRQ_STATUS[3]`` or ``[4]`` (Interface, Revision 2: null found per
-lane). This changes the architecture: a signal crosses from each lane's gated
+sets ``IRQ_STATUS[3]`` or ``[4]`` (Interface, Null
+found). This changes the architecture: a signal crosses from each lane's gated
 clock to the register file. The cases below were worked through the change
 before and while it was made. RV-5 to RV-7 were found by the runs of the
 change itself.

@@ -291,7 +291,11 @@ Changes in metal only
 
 A change after an all-layer release is made on that release's routed
 database, on its spare cells, so that no cell is added, removed or moved. The
-block's ``block.mk`` names the change (``ECO``), and its files are:
+block's ``block.mk`` names the change (``ECO``), and its files are listed
+below. Release 1.7 names none, since its RTL carries revision 2: that change's
+files (``eco/eco1``, ``flow/outhaul_sync/eco1.tcl`` and
+``signoff/outhaul_sync_eco1.toml``) stay in the tree and run at commit
+8f79f06, on release 1.6's layout. A change's files are:
 
 * ``eco/<ECO>/*.patch``: the RTL, model and bench changes, for ``patch -p1``
   on a copy of ``rtl/``, ``model/`` and ``tb/``. The frozen sources stay as

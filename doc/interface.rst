@@ -300,7 +300,7 @@ the listed fields read as zero and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4F530001
+     - 0x4F530002
      - block identifier and version
    * - 0x0004
      - ``CTRL``
@@ -312,7 +312,8 @@ the listed fields read as zero and ignore writes.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] PRS estimate done, [1] PRS frame dropped, [2] CIR frame dropped
+     - [0] PRS estimate done, [1] PRS frame dropped, [2] CIR frame dropped,
+       [3] lane 0 null found, [4] lane 1 null found
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -512,38 +513,8 @@ sample n is derotated, so sample n + 1 is the first one derotated with the new
 frequency. A step update that lands there is already used in the phase add of
 sample n.
 
-Revision 2: null found per lane
--------------------------------
-
-Revision 2 is release 1.2 of the block, made from release 1.1 by a change in
-metal only. Everything above holds for it, with the changes in this section.
-Revision 1 (releases 1.0 and 1.1) reads ``ID`` = 0x4F530001 and has bits 0 to 2
-alone in ``IRQ_STATUS`` and ``IRQ_ENABLE``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0x4F530002
-     - block identifier and version
-   * - 0x0008
-     - ``IRQ_STATUS``
-     - RW1C
-     - 0
-     - [0] PRS estimate done, [1] PRS frame dropped, [2] CIR frame dropped,
-       [3] lane 0 null found, [4] lane 1 null found
-   * - 0x000C
-     - ``IRQ_ENABLE``
-     - RW
-     - 0
-     - same bits as ``IRQ_STATUS``
+Null found
+----------
 
 A null is found when a lane's null detector ends a block that is not a dip
 after a run of at least ``NULL_CFG[15:8]`` dip blocks, and so sets the frame

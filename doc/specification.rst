@@ -722,13 +722,11 @@ frozen core to 63.05% at the floorplan.
   TopMetal1 vertical straps, which carry the supply pins. TopMetal2 stays with
   the chip.
 
-Revision 2
-----------
+Null-found interrupts
+---------------------
 
-Revision 2 (release 1.2) is a change in metal only on release 1.1, made on the
-spare cells from a patched copy of this RTL (``eco/eco1``). It adds a null
-found per lane to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and the ID 0x4F530002
-(Interface, Revision 2: null found per lane).
+Each lane's null found sets a bit of ``IRQ_STATUS`` (bit 3 for lane 0, bit 4
+for lane 1), which ``IRQ_ENABLE`` passes to the interrupt like bits 0 to 2.
 
 * ``lane_null`` brings out its end-of-null decision (``null_found``), the
   block end that reloads the frame position, live or in the shadow. It is
