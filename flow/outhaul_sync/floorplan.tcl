@@ -103,10 +103,14 @@ puts [format "floorplan: lane 1 band kept clear from %.1f to %.1f um" [lindex $s
 # Lane 1's logic that overflows its band was placed in the south channel right under the
 # upper row's west 512x64 and under the loop macro, across a macro from the rest of the
 # lane. Those stretches are kept clear of global placement, and the macros' pin logic
-# lies beside them.
+# lies beside them. The rows next to the west macro's pins stay open for its read
+# registers, which were otherwise placed in the lane 1 band, across the macro from their
+# data pins, where their scan and reset nets went round the macro.
 set channel_bottom [expr {$core_bottom + $average_height + $macro_halo}]
 set channel_top [expr {$upper_y - $macro_halo}]
-soft_blockage $block [list $core_left $channel_bottom [expr {$core_left + $average_width}] $channel_top]
+set pin_rows 4
+soft_blockage $block [list $core_left $channel_bottom [expr {$core_left + $average_width}] \
+                          [expr {$channel_top - $pin_rows * $row_height}]]
 soft_blockage $block [list [expr {[[$loop getBBox] xMin] / double($dbu)}] $channel_bottom $core_right $channel_top]
 
 # LANE 0 SHADOW
