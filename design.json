@@ -85,8 +85,7 @@
       "+test=axi_reset",
       "+test=bridge_resets",
       "+test=registers",
-      "+test=units",
-      "+test=loop"
+      "+test=units"
     ]
   },
   "spec": "doc/specification.rst",

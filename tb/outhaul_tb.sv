@@ -2304,9 +2304,12 @@ module outhaul_tb;
     drain_checks();
   endtask
 
+  // The loop phases follow the cir test in its run, since the bench holds twelve runs at most.
   task automatic test_loop();
-    watchdog = 340000;
-    start_up();
+    watchdog = cycle + 340000;
+    core_reset(8);
+    wait_ready();
+    wait_cycles(4);
     loop_phase(42);
 
     // Second phase from a core reset, ten taps early
@@ -3366,13 +3369,15 @@ module outhaul_tb;
       "owner_writes": test_owner_writes();
       "null": test_null();
       "prs": test_prs();
-      "cir": test_cir();
+      "cir": begin
+        test_cir();
+        test_loop();
+      end
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "bridge_resets": test_bridge_resets();
       "registers": test_registers();
       "units": test_units();
-      "loop": test_loop();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
