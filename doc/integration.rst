@@ -104,29 +104,37 @@ Clocks
 ------
 
 * ``clk`` (111 MHz, 9.009 ns) and ``axi_clk`` (55.5 MHz, 18.018 ns) come from
-  one source. ``axi_clk`` rises with every other ``clk`` rising edge, and both
-  rise together at the block's pins. The constraints create both clocks at
-  their pins with their rising edges at 0, and every path between the two
-  clocks is timed as a single-cycle path, so the bridge's data crosses without
-  a synchronizer.
-  A skew between the two clocks at the pins takes from those paths and was not
-  analysed.
-* The port budgets count from each clock's mean arrival at its registers. The
-  chip balances each of its trees to that insertion delay, ``clk`` and
-  ``axi_clk`` each to its own figure below. The two trees inside the block differ
-  by about 1.7 ns at the slow corner.
+  one source, and ``axi_clk`` rises with every other ``clk`` rising edge.
+  Every path between the two clocks is timed as a single-cycle path, so the
+  bridge's data crosses without a synchronizer.
+* The two clocks must rise together at the block's pins, within 0.15 ns of
+  each other at every corner. The constraints create both clocks at their pins
+  with their rising edges at 0 and add 0.15 ns to the clock uncertainty of
+  every path between them, for setup and for hold, in both modes.
+* The block's two trees are balanced to each other. Thirteen buffers at the
+  ``axi_clk`` root bring its mean arrival at the registers to within 0.12 ns
+  of that of ``clk`` at every corner (table below). A chip that balances each
+  of its trees to the block's insertion delay for that clock therefore drives
+  the ``axi_clk`` pin up to 0.114 ns after the ``clk`` pin, which leaves
+  0.036 ns of the tolerance to its own skew between its ``clk`` and
+  ``axi_clk`` sinks. A chip that balances the two pins to each other instead
+  has the whole tolerance, and its own ``axi_clk`` sinks then run ahead of
+  its ``clk`` sinks by the difference in the table.
+* The port budgets count from each clock's mean arrival at its registers.
 * The Liberty models also carry ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` on both clock pins. For ``clk`` at the slow corner
-  they span 1.026 to 2.387 ns over clock slews up to 0.5 ns. A tool that
-  balances to the maximum would clock the chip's registers about 0.24 ns later
-  than the budgets allow for, so the chip must balance to the mean.
+  ``max_clock_tree_path`` on both clock pins. Over clock slews up to 0.5 ns at
+  the slow corner they span 0.757 to 2.356 ns for ``clk``, whose SRAMs are
+  clocked ahead of its registers, and 1.954 to 2.206 ns for ``axi_clk``. A
+  tool that balances ``clk`` to its maximum would clock the chip's registers
+  0.05 to 0.24 ns later than the budgets allow for, so the chip must balance
+  to the mean.
 * In scan shift both clock ports run at 20 MHz (50 ns) from the tester.
 
 The insertion delays below are the mean clock arrival at the registers in the
-functional mode, from the timing of the sign-off run ``release_1_1`` with its
-own extraction of this layout. Its clocks check puts the registers on port paths
-at most 0.079 ns from the mean for ``clk`` (slow corner) and 0.0028 ns for
-``axi_clk`` at any corner.
+functional mode, from sign-off's timing of the release 1.7 layout with its own
+extraction (run ``record_1_7``, commit f52ecbd). The registers of ``clk`` lie
+from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
+1.998 to 2.005 ns.
 
 .. list-table::
    :header-rows: 1
@@ -134,15 +142,44 @@ at most 0.079 ns from the mean for ``clk`` (slow corner) and 0.0028 ns for
    * - corner
      - ``clk``
      - ``axi_clk``
+     - ``clk`` less ``axi_clk``
    * - slow_1p08V_125C
-     - 2.149 ns
-     - 0.426 ns
+     - 2.112 ns
+     - 2.001 ns
+     - 0.111 ns
    * - typ_1p20V_25C
-     - 1.372 ns
-     - 0.270 ns
+     - 1.361 ns
+     - 1.247 ns
+     - 0.114 ns
    * - fast_1p32V_m40C
-     - 0.917 ns
-     - 0.183 ns
+     - 0.925 ns
+     - 0.850 ns
+     - 0.076 ns
+
+``make bridge-paths`` times every pair of registers across the bridge on
+sign-off's extraction of the same layout, with the 0.15 ns between the pins in
+the uncertainty. The least slack of each direction is below (run
+``record_1_7``). Sign-off's own slack check passes every path at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``axi_clk`` into ``clk`` (request, write, address, data)
+     - +5.955 ns
+     - +1.048 ns
+     - +7.563 ns
+     - +0.271 ns
+   * - ``clk`` into ``axi_clk`` (acknowledge, response, read data, interrupt,
+       channels open)
+     - +6.306 ns
+     - +0.440 ns
+     - +7.639 ns
+     - +0.055 ns
 
 Port timing
 -----------
