@@ -322,10 +322,16 @@ def read_sdc(path, ports):
         clocks[name] = {"period": period, "rise": rise, "fall": fall, "ports": sources}
 
     def set_clock_uncertainty(options, value, *names):
+        sides = [side for side in ("setup", "hold") if "-" + side in options] or ["setup", "hold"]
+        if "-from" in options:
+            for source in tcl_names(tcl, [options["-from"]]):
+                for target in tcl_names(tcl, [options["-to"]]):
+                    for side in sides:
+                        uncertainty[(source, target, side)] = float(value)
+            return
         for clock in tcl_names(tcl, names):
-            for side in ("setup", "hold"):
-                if "-" + side in options or not options:
-                    uncertainty[(clock, side)] = float(value)
+            for side in sides:
+                uncertainty[(clock, side)] = float(value)
 
     # After the clock tree, sign-off's SDC procedure at_mean_arrival refers each budget to
     # a register near the clock's mean arrival. The check stands in that arrival, read
@@ -369,7 +375,7 @@ def read_sdc(path, ports):
         "get_full_name": ("", lambda options, name: name),
         "at_mean_arrival": ("", at_mean_arrival),
         "create_clock": ("-add -name= -period= -waveform=", create_clock),
-        "set_clock_uncertainty": ("-setup -hold", set_clock_uncertainty),
+        "set_clock_uncertainty": ("-setup -hold -from= -to=", set_clock_uncertainty),
         "set_input_delay": (delay_options, lambda options, *rest: port_delay("in", options, *rest)),
         "set_output_delay": (delay_options, lambda options, *rest: port_delay("out", options, *rest)),
         "set_case_analysis": ("", lambda options, value, targets: constants.update(
@@ -513,17 +519,17 @@ def check_liberty(part, model, ports, sdc, latency, slew, exempt):
                 if side == "min":
                     required = hold_window(window, clocks[launch], clocks[capture])
                     margin = ((delay + start - value if direction == "in" else value - start + delay)
-                              - required - uncertainty.get((capture, "hold"), 0.0))
+                              - required - uncertainty.get((launch, capture, "hold"), uncertainty.get((capture, "hold"), 0.0)))
                 elif bounds:
                     # The bound replaces the clock relation. Where it ignores clock latency,
                     # the capture clock's insertion delay, which the model's setup value
                     # has taken off, is added back in place of the budget's.
                     _, _, bound, ignore_latency = bounds[0]
-                    margin = (bound - uncertainty.get((capture, "setup"), 0.0) - delay - value
+                    margin = (bound - uncertainty.get((launch, capture, "setup"), uncertainty.get((capture, "setup"), 0.0)) - delay - value
                               - (offset(capture, True) if ignore_latency else start))
                     relation += ", max_delay %.3f ns" % bound
                 else:
-                    margin = (window - uncertainty.get((capture, "setup"), 0.0) - delay
+                    margin = (window - uncertainty.get((launch, capture, "setup"), uncertainty.get((capture, "setup"), 0.0)) - delay
                               + (start if direction == "out" else -start) - value)
                 margins.append((check, direction, margin, port, relation))
             if not groups:
