@@ -5,20 +5,19 @@ Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
 GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
-figures come from the release 1.1 layout (commit a0dad7d, sign-off run
-``release_1_1``), unless they are marked as those of release 1.4 or of the
-release 1.0 layout. Release 1.4 is a new all-layer base with the same RTL,
-outline and supply grid, and its views differ from release 1.1's as the
-section "Views of release 1.4" gives.
+figures come from the release 1.7 layout (commit f52ecbd) and its sign-off run
+``record_1_7``, unless a figure names another run. Release 1.7 is a new
+all-layer layout, and its views differ from release 1.6's as the section
+"Views of release 1.7" gives.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower-left corner. The core
 lies 7.68 um (16 sites) inside the east and west edges and 7.56 um (2 rows)
-inside the north and south edges. The release 1.4 layout carries 74 clusters of spare
-cells (1,406 cells, 148 of them reset scan flops in the ``clk`` chains) for
-later changes in metal only, and release 1.1's carried 84. They are named ``spare_*``, placed fixed, and on
+inside the north and south edges. The layout carries 77 clusters of spare
+cells (1,463 cells, 154 of them reset scan flops in the ``clk`` chains) for
+later changes in metal only. They are named ``spare_*``, placed fixed, and on
 no port.
 
 .. list-table::
@@ -32,9 +31,9 @@ no port.
      - 2926.08 x 1950.48 um, from (7.68, 7.56) to (2933.76, 1958.04) um
 
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, at least three
-routing tracks from its neighbour. Each group of ports sits on one edge, on the
-two layers that the router uses in the direction across that edge. The spans
-below are read from the LEF.
+routing tracks from its neighbour on the same layer. Each group of ports sits on
+one edge, on the two layers that the router uses in the direction across that
+edge. The spans below are read from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -46,23 +45,23 @@ below are read from the LEF.
    * - ``chan0_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 1023.44 to 1168.54 um
+     - y 1175.90 to 1210.12 um
    * - ``chan1_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 826.88 to 979.54 um
+     - y 954.14 to 983.32 um
    * - ``sym0_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 984.38 to 1013.56 um
+     - y 984.38 to 1014.82 um
    * - ``sym1_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 613.94 to 799.36 um
+     - y 613.94 to 924.10 um
    * - ``fft_*`` (123 pins)
      - north
      - Metal2, Metal4
-     - x 1459.10 to 1645.06 um
+     - x 1306.46 to 1645.06 um
    * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]`` (153 pins)
      - south
@@ -93,12 +92,10 @@ Power
 * The block's static IR drop is its own share of the chip budget, 2.5% per
   rail. It was computed with ideal supplies at the points where TopMetal2
   straps at a 100 um pitch cross the TopMetal1 straps (762 points on VDD, 780
-  on VSS). The sign-off run ``release_1_1`` gave 0.167% (2.01 mV) on VDD and
-  0.125% (1.50 mV) on VSS.
-  A wider TopMetal2 pitch raises the drop inside the block.
-* Two of the VDD points lie on the short strap at x 17.42 um (y 1257.56 and
-  1357.56 um). Sign-off runs before ``record2`` had read a stale copy of the
-  feed points without them, which can only have raised their VDD drop.
+  on VSS). The sign-off run ``record_1_7`` gave 0.221% (2.65 mV) on VDD and
+  0.117% (1.41 mV) on VSS. Two of the VDD points lie on the short strap at
+  x 17.42 um (y 1257.56 and 1357.56 um). A wider TopMetal2 pitch raises the
+  drop inside the block.
 
 Clocks
 ------
@@ -186,9 +183,10 @@ Port timing
 
 The functional constraints give every port a budget outside the block, counted
 from the mean arrival of its clock. The minimum delay is 0 on every port. The
-block was signed off with a clock uncertainty of 0.3 ns for setup and 0.05 ns
-for hold, every input driven by ``sg13g2_buf_4``, 15 fF on every output and
-derates of 5% on cells and nets.
+block is timed with a clock uncertainty of 0.3 ns for setup and 0.05 ns for
+hold, and of 0.45 ns and 0.2 ns on paths between the two clocks, every input
+driven by ``sg13g2_buf_4``, 15 fF on every output and derates of 5% on cells
+and nets.
 
 .. list-table::
    :header-rows: 1
@@ -232,24 +230,20 @@ period and only 3.16 ns of it are used inside the block. The FFT pins sit in
 the gap between the phase-reference banks. The PRS and CIR inputs go straight
 into their port registers, the stripped channel's outputs come from registers,
 and the handshake outputs leave their registers through one AND gate with the
-unit's run flag. In the release 1.0 layout only the registers of the PRS
-samples and their ``last`` flag sat beside the pins. The PRS ensemble registers
-and the stripped channel's output registers lay below bank B (x 1860 to
-2057 um, y 1304 to 1572 um), and the CIR input registers near the south edge
-(x 2175 to 2592 um, y 291 to 431 um). We have not measured these places again
-on the release 1.1 layout. ``fft_strip_ready``, like ``symN_ready``, acts in
-the cycle in which it is sampled. In the flat timing of Models against flat
-timing it has the least setup slack of any input into ``clk`` at every corner.
-The least setup margin of the models (below) is that of ``rst_n`` into
-``axi_clk``.
+unit's run flag. ``fft_strip_ready``, like ``symN_ready``, acts in the cycle in
+which it is sampled. It has the least setup margin of any input in the models
+at every corner (below). In the flat timing of Models against flat timing it
+also has the least setup slack of any input into ``clk``, apart from
+``axi_aresetn``, whose paths into ``clk`` are bounded instead.
 
 The models' tables span slews at the pins and output loads. We read them at
 their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
-block's pins to 0.5 ns or less. On the models of the release 1.0 layout, with
-slews up to 1.0 ns, 12 inputs at the fast corner missed hold, ``axi_aresetn``
-by 0.018 ns. Over the tables' full range of 2.5 ns, inputs missed hold at every
-corner there (25 inputs at the slow corner, 128 inputs at the fast one).
+block's pins to 0.5 ns or less. At the fast corner the hold margin of the AXI
+inputs is as little as 0.007 ns. With slews up to 1.0 ns, 41 AXI inputs miss
+hold at the typical corner and 68 at the fast corner, by up to 0.066 ns
+(``axi_araddr[3]``). Over the tables' full range of 2.5 ns, inputs miss hold at
+every corner (68 at the slow corner, 154 at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -260,29 +254,33 @@ corner there (25 inputs at the slow corner, 128 inputs at the fast one).
      - hold, inputs
      - hold, outputs
    * - slow_1p08V_125C
-     - +0.372 ns, ``rst_n`` into ``axi_clk``
-     - +1.139 ns, ``fft_strip_im[4]``
-     - +0.267 ns, ``axi_awaddr[11]``
-     - +0.321 ns, ``axi_bresp[1]``
+     - +0.459 ns, ``fft_strip_ready``
+     - +0.889 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.212 ns, ``axi_araddr[6]``
+     - +0.422 ns, ``axi_rdata[17]``
    * - typ_1p20V_25C
-     - +1.255 ns, ``rst_n`` into ``axi_clk``
-     - +1.790 ns, ``fft_strip_im[4]``
-     - +0.109 ns, ``axi_awaddr[11]``
-     - +0.179 ns, ``axi_bresp[1]``
+     - +1.328 ns, ``fft_strip_ready``
+     - +1.581 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.065 ns, ``axi_araddr[6]``
+     - +0.242 ns, ``axi_rdata[17]``
    * - fast_1p32V_m40C
-     - +1.775 ns, ``rst_n`` into ``axi_clk``
-     - +2.144 ns, ``scan_out[5]``
-     - +0.042 ns, ``axi_awaddr[11]``
-     - +0.104 ns, ``axi_bresp[1]``
+     - +1.840 ns, ``fft_strip_ready``
+     - +1.946 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.007 ns, ``axi_araddr[3]``
+     - +0.140 ns, ``axi_rdata[17]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
-value, with the insertion delay above and the clock uncertainty, as
-``make views-check`` computes it from the models built from the flow's
-extraction (run ``release_1_1``). The models' clock-to-output arcs carry no
-derate, while their setup and hold arcs already hold the block's derates of 5%
-(see Models against flat timing). The output margins above are therefore read
-without the 5% late derate, which the chip must put on the block's arcs as it
-does on its own cells.
+value, with each clock's mean insertion delay from sign-off's timing of run
+``record_1_7`` and the clock uncertainty, the 0.15 ns between the pins
+included, as ``make views-check`` computes it from the built models. Of these
+margins only the output margin of ``scan_out[0]``, whose arc starts at
+``axi_clk``, carries the uncertainty between the clocks. The hold figures for
+slews beyond 0.5 ns come from the same computation.
+
+The models' clock-to-output arcs carry no derate, while their setup and hold
+arcs already hold the block's derates of 5% (see Models against flat timing).
+The output margins above are therefore read without the 5% late derate, which
+the chip must put on the block's arcs as it does on its own cells.
 
 Resets
 ------
@@ -372,10 +370,11 @@ Hand-off views
 The abstract and the timing models are built by ``make views-models`` from the
 routed database in the finish folder. The models are timed on an extraction of
 the routed DEF by OpenROAD with the kit's rules, the extraction that sign-off
-makes, scaled to each corner as the flow's stages read it. ``make signoff`` builds them
-before it runs sign-off, and sign-off's rebuilt check then holds the committed
-copies in ``views/`` equal to them. Each of the four files begins with a comment
-line that names its generator, and the built files carry the same line.
+makes, scaled to each corner as the flow's stages read it. ``make signoff``
+builds them before it runs sign-off, and sign-off's rebuilt check then holds the
+committed copies in ``views/`` equal to them. Each of the four files begins with
+a comment line that names its generator, and the built files carry the same
+line.
 ``make views`` adds the other views from the finish folder and from sign-off's
 run of the same layout, and refuses to run when either the models or sign-off's
 parasitics belong to another layout. ``make views-check`` holds the views
@@ -439,8 +438,9 @@ After a layout change the committed models are renewed with
      - the budgets against the chip's own timing
 
 The SPEF copies are sign-off's own files. The models' extraction has the same
-body, since both are OpenROAD's extraction of the same DEF with the same rules
-(run ``views_extraction_tools``).
+body as sign-off's typical SPEF, since both are OpenROAD's extraction of the
+same DEF with the same rules. In run ``record_1_7`` the two files differ in
+their date line alone.
 
 Models against flat timing
 --------------------------
@@ -462,17 +462,16 @@ library that the check writes, so that each port sees exactly its budget.
 * A capturing register's setup is the port's output budget and its hold is 0.
   Its pin loads the block's output with 15 fF.
 * The budgets, driver and load are read from the locked limits, the clock
-  periods and uncertainties too. Both runs take the block's derates of 5% on
-  cells and wires.
+  periods and uncertainties too. The limits give no uncertainty between the
+  two clocks, so both runs time the paths between them with each clock's own.
+  Both runs take the block's derates of 5% on cells and wires.
 
 The flat run reads the routed netlist and sign-off's SPEF of the corner under
 the block's instance (``read_spef -path``). The check also writes a SPEF of the
 top that joins each of the top's nets to the block's pin by a resistor of
 1 milliohm. Without it the 436 port nets are left unjoined to their drivers and
-the wire inside the block is passed over. On the release 1.0 layout this moved
-the setup slack of ``scan_in[15]`` by 0.055 ns.
-The check fails if any driver is left partly unannotated. The abstract run reads
-the built model of the corner.
+the wire inside the block is passed over. The check fails if any driver is left
+partly unannotated. The abstract run reads the built model of the corner.
 
 For every port, check (setup, hold) and clock, the worst slack of both runs is
 compared, 868 pairs at each corner. A pair that is timed in one run only fails,
@@ -480,21 +479,15 @@ as does a run that ends without its last line. The difference must stay within
 0.015 ns, the error of the model itself (table interpolation and the pin
 capacitance).
 
-Until release 1.2 the models were built on the router's own extraction, and the
-bound was 0.06 ns, of which 0.045 ns was left for the two extractions. On the
-release 1.1 layout that check failed at ``scan_in[6]`` alone, by up to 0.075 ns
-(slow hold). Behind the pin's input buffer a scan-in net of 558 fF runs to the
-first flop of its chain. Timing the flat top once more on the router's
-extraction split the difference into 0.076 ns of extraction and at most
-0.004 ns of model, at any port and corner (run ``views_extraction_split``). The
-router's extraction cuts that net into 38 resistors, OpenROAD's into 24, with
-equal total resistance (1,550 and 1,560 ohm) and capacitance within 2%, and
-the Elmore delay to the flop is 0.442 ns in the first and 0.504 ns in the
-second. The models are now built on OpenROAD's extraction.
+The models are built on OpenROAD's extraction, as sign-off's SPEF is, so the
+bound is left to the model alone. The router's own extraction cuts long nets
+into other pieces, and it had put the delay of a long scan-in net beyond the
+bound (run ``views_extraction_split``).
 
 The table gives the largest difference (model less flat, in ns) of each port
-group, over both clocks, from the run ``views_openroad`` on the release 1.1
-layout. A negative setup or hold figure means that the model is pessimistic.
+group, over both clocks, from ``make views-timing`` on the SPEF of run
+``record_1_7``. A negative setup or hold figure means that the model is
+pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -507,151 +500,148 @@ layout. A negative setup or hold figure means that the model is pessimistic.
      - fast, setup
      - fast, hold
    * - ``chan0_*`` in
-     - -0.001
-     - 0.000
-     - -0.001
-     - 0.000
-     - -0.001
+     - -0.003
+     - +0.001
+     - -0.003
+     - +0.001
+     - -0.002
      - 0.000
    * - ``chan0_*`` out
-     - 0.000
+     - -0.001
      - 0.000
      - -0.001
      - 0.000
-     - 0.000
+     - -0.001
      - 0.000
    * - ``chan1_*`` in
      - -0.001
      - 0.000
-     - -0.001
+     - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - ``chan1_*`` out
      - 0.000
      - 0.000
+     - -0.001
      - 0.000
-     - 0.000
-     - 0.000
+     - -0.001
      - 0.000
    * - ``sym0_*`` in
-     - -0.001
-     - +0.001
-     - -0.001
+     - 0.000
+     - 0.000
+     - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - ``sym0_*`` out
+     - -0.003
+     - -0.002
+     - -0.002
      - -0.001
-     - 0.000
-     - -0.001
-     - 0.000
      - -0.001
      - 0.000
    * - ``sym1_*`` in
-     - -0.001
+     - -0.002
      - +0.001
      - -0.001
      - +0.001
      - -0.001
      - +0.001
    * - ``sym1_*`` out
+     - -0.002
      - -0.001
      - -0.002
      - -0.001
-     - 0.000
      - -0.001
-     - 0.000
+     - -0.001
    * - ``fft_prs_*`` in
      - -0.001
      - +0.001
+     - -0.001
+     - +0.001
      - 0.000
-     - 0.000
-     - 0.000
-     - 0.000
+     - +0.001
    * - ``fft_prs_*`` out
      - 0.000
-     - 0.000
+     - -0.002
      - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - ``fft_strip_*`` in
-     - -0.002
-     - +0.002
      - -0.001
      - +0.001
      - -0.001
      - +0.001
+     - -0.001
+     - 0.000
    * - ``fft_strip_*`` out
-     - -0.001
-     - 0.000
-     - -0.001
-     - 0.000
-     - -0.001
+     - -0.003
+     - -0.002
+     - -0.002
+     - -0.002
+     - -0.002
      - 0.000
    * - ``fft_cir_*`` in
-     - -0.001
+     - -0.002
      - +0.001
      - -0.001
      - +0.001
-     - 0.000
-     - 0.000
+     - -0.001
+     - +0.001
    * - ``fft_cir_*`` out
-     - -0.001
      - 0.000
-     - -0.001
      - 0.000
-     - -0.001
+     - 0.000
+     - 0.000
+     - 0.000
      - 0.000
    * - ``axi_*`` in
-     - -0.004
-     - +0.001
-     - -0.003
-     - +0.001
      - -0.002
+     - +0.001
+     - -0.001
+     - +0.001
+     - -0.001
      - +0.001
    * - ``axi_*`` out
-     - -0.001
-     - 0.000
-     - -0.001
+     - -0.005
      - -0.001
      - -0.001
-     - 0.000
+     - -0.001
+     - +0.001
+     - -0.001
    * - ``rst_n``, ``scan_in[15:0]``
-     - -0.002
-     - +0.002
-     - -0.002
+     - -0.001
      - +0.001
-     - -0.002
-     - +0.001
+     - -0.001
+     - 0.000
+     - -0.001
+     - 0.000
    * - ``scan_out[15:0]``
      - -0.001
+     - -0.003
+     - -0.001
      - -0.002
      - -0.001
      - -0.001
-     - -0.001
-     - -0.001
 
-Every pair agrees within 0.004 ns (``axi_wvalid`` setup at the slow corner).
+Every pair agrees within 0.005 ns (``axi_arready`` setup at the slow corner).
 
-The views timing runs also showed two things that the chip must follow when it
-times the block on its model.
+The chip must follow two things when it times the block on its model.
 
 * The models' clock-to-output arcs carry no derate, while their setup and hold
   arcs already hold the block's derates. With the derate taken off the block's
-  instance, the outputs read 0.14 to 0.20 ns more slack than flat timing at the
-  slow corner on the release 1.0 layout, and the inputs did not move. The chip
-  must therefore apply its 5% cell derates to the block as to its own cells,
-  and never derate the model's checks.
+  instance, the outputs read more slack on the model than flat, and the inputs
+  do not move. The chip must therefore apply its 5% cell derates to the block
+  as to its own cells, and never derate the model's checks.
 * The model folds the clock insertion into its arcs, so the functional SDC's
   bound on ``axi_aresetn`` into ``clk`` (``set_max_delay -ignore_clock_latency``)
-  cannot be carried over. On the release 1.0 layout it read +7.229 ns of slack
-  on the model at the slow corner, against +5.430 ns flat, about the insertion
-  delay of ``clk``. The top times that path as a single-cycle path in both
-  runs, where the two agree (-2.122 ns flat and -2.129 ns on the model at the
-  slow corner). On the model the chip can keep the clock latency in
-  that bound and shorten it by the difference of the two insertion delays
+  cannot be carried over. On the model it would read about the insertion delay
+  of ``clk`` more slack than flat. The top times that path as a single-cycle
+  path in both runs, where the two agree (-2.688 ns flat and -2.689 ns on the
+  model at the slow corner). On the model the chip can keep the clock latency
+  in that bound and shorten it by the difference of the two insertion delays
   (Clocks, above).
 
 ``make views-timing-bad`` moves the setup arcs of ``fft_strip_ready`` in a copy
@@ -662,125 +652,103 @@ Not covered are the shift mode, the clock pins' own arcs beyond their effect
 on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
 loads other than 15 fF.
 
-Views of release 1.4
+Views of release 1.7
 --------------------
 
-Release 1.4 keeps the outline, the supply straps, the pin layers and the edge
-and strip of every pin, but its floorplan lays two more placement blockages,
-and the pin step places the pins anew. Against release 1.1's committed views:
+Release 1.7 is a new all-layer layout. Its RTL carries revision 2's null-found
+interrupts and the fix of the PI loop's sign, its ``axi_clk`` tree is balanced
+to the ``clk`` tree by 13 buffers at its root, and its floorplan keeps four rows
+open under the upper row's west 512x64 macro. The outline, the supply straps
+and the edge and layers of every pin group are those of release 1.6. Against
+release 1.6's committed views (commit 8f79f06):
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - release 1.4 against release 1.1
+     - release 1.7 against release 1.6
    * - abstract LEF
-     - 298 of 442 pins moved along their edges, within their strips, by up to
-       246 um (``fft_prs_im[8]``), among them 111 AXI, 50 FFT, 77 channel and
-       38 ``sym0`` pins, and 154 pins changed layer between Metal2 and
-       Metal4 (north and south) or Metal3 and Metal5 (east and west); the
-       antenna figures changed with the wires
+     - 293 of 440 signal pins moved along their edges, by up to 234.72 um
+       (``fft_prs_im[10]``) and by 11.34 um or less for half of them. Among
+       them are 109 AXI, 77 channel, 51 symbol, 38 FFT and 14 ``scan_out``
+       pins, and ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``. 172 pins
+       changed layer between Metal2 and Metal4 (north and south) or Metal3 and
+       Metal5 (east and west), 11 of them in place. The supply pins are
+       unchanged, and the antenna figures of 428 pins changed with the wires.
    * - Liberty, slow_1p08V_125C
-     - changed, by up to 1.942 ns (``axi_aresetn`` setup to ``axi_clk``,
-       which fell from 2.15 to 0.21 ns)
+     - changed, by up to 2.687 ns (``axi_aresetn`` setup to ``clk``, which
+       fell from 2.836 to 0.149 ns)
    * - Liberty, typ_1p20V_25C
-     - changed, by up to 1.211 ns (the same arc)
+     - changed, by up to 1.650 ns (the same arc)
    * - Liberty, fast_1p32V_m40C
-     - changed, by up to 0.817 ns (the same arc)
+     - changed, by up to 1.101 ns (the same arc)
    * - GDS, netlists, SPEF
      - changed in every layer
    * - constraints
-     - unchanged
+     - both modes add a clock uncertainty of 0.45 ns for setup and 0.2 ns for
+       hold on paths between ``clk`` and ``axi_clk``
 
-The figures come from ``scripts/compare_models.py`` between the committed
-models of release 1.3 and 1.4, and from the two abstracts. A chip top must
-take release 1.4's abstract and models together.
+The Liberty figures come from ``scripts/compare_models.py`` between the
+committed models of release 1.6 and 1.7, over the whole range of the tables,
+and the pin figures from the two abstracts. The groups that moved furthest are
+``fft_prs_*`` (up to 234.72 um), ``chan0_*`` (194.04 um), ``sym1_*``
+(105.84 um), ``axi_*`` (63.36 um) and ``chan1_*`` (56.70 um). Every other pin
+moved by 28.80 um or less. A chip top must take release 1.7's abstract and
+models together.
 
-The pin step reads the new blockages. A floorplan of commit 58a69d6 with the
-two blockages under the upper row laid after the pin step instead of before
-it (run ``pins_after_blockages``, floorplan stage only, not committed) places
-all 442 pins exactly where release 1.1 has them, layer included, while release
-1.4's and 1.5's floorplans keep 144 of them. A later all-layer release could
-so return to release 1.1's pins. Release 1.5 keeps release 1.4's pins, since
-the change moves placement and would have to be judged at the three seeds
-again.
-
-Views of release 1.5
---------------------
-
-Release 1.6 (commit 8f79f06) keeps release 1.5's layout, so no view changed.
-Its clean run rebuilt the routed DEF of release 1.5, and sign-off's rebuilt check
-found the views that it built equal to the committed ones for both
-configurations (runs ``release_1_6`` and ``release_1_6_eco``).
-
-Release 1.5 keeps release 1.4's floorplan, pins and supply straps and changes
-the cells and wires after the clock tree. Against release 1.4's committed
-views:
+The arcs that moved most are those of the AXI side. The root buffers lengthen
+the ``axi_clk`` clock tree paths by 1.60 ns at the slow corner, and the arcs of
+the ``axi_*`` ports move with them, by 0.72 to 1.84 ns there. Their
+clock-to-output arcs are later, their setup arcs smaller and their hold arcs
+larger. The ``axi_aresetn`` arcs to ``clk`` move most of all, and we did not
+trace the path behind them. The table gives the change (release 1.7 less
+release 1.6, in ns) read at clock and data slews of 0.1 ns and a load of 15 fF,
+on the rising clock edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - release 1.5 against release 1.4
-   * - abstract LEF
-     - every pin in the same place and layer; only the antenna figures
-       changed, with the wires
-   * - Liberty, slow_1p08V_125C
-     - changed, by up to 1.549 ns (``axi_aresetn`` setup to ``clk``)
-   * - Liberty, typ_1p20V_25C
-     - changed, by up to 0.963 ns (the same arc)
-   * - Liberty, fast_1p32V_m40C
-     - changed, by up to 0.641 ns (the same arc)
-   * - GDS, netlists, SPEF
-     - changed in every layer above the placement of the clock tree
-   * - constraints
-     - unchanged
+   * - arcs
+     - slow
+     - typical
+     - fast
+   * - ``axi_clk`` clock tree paths
+     - +1.60
+     - +1.00
+     - +0.68
+   * - ``axi_*`` clock-to-output
+     - +0.72 to +1.74
+     - +0.45 to +1.07
+     - +0.31 to +0.73
+   * - ``axi_*`` setup to ``axi_clk``
+     - -1.17 to -1.70
+     - -0.71 to -1.06
+     - -0.51 to -0.72
+   * - ``axi_*`` hold to ``axi_clk``
+     - +1.43 to +1.84
+     - +0.89 to +1.15
+     - +0.61 to +0.78
+   * - ``axi_aresetn`` setup to ``clk``
+     - -2.56 to -2.68
+     - -1.58 to -1.64
+     - -1.07 to -1.08
+   * - ``axi_aresetn`` hold to ``clk``
+     - +2.28 to +2.39
+     - +1.41 to +1.46
+     - +0.94 to +0.96
+   * - ``sym1_*`` clock-to-output
+     - -0.16 to +1.19
+     - -0.10 to +0.68
+     - -0.04 to +0.40
 
-The figures come from ``scripts/compare_models.py`` between the committed
-models of release 1.4 (commit 03624f1) and 1.5 (commit b272c69, built on the
-development build whose routed DEF equals run ``release_1_5``'s). The ``axi_aresetn`` arcs to ``clk`` also
-moved most in release 1.4. We did not trace the path behind them. Each corner's model is
-written in a session of its own, so the fast model carries the fast corner's
-delays (a clock-to-output of 0.38 ns at ``axi_rresp[1]``, against 0.90 ns in
-the slow model).
+The ``rst_n`` and ``scan_in[0]`` arcs into ``axi_clk`` move the same way as
+those of the ``axi_*`` ports, by 0.80 to 1.10 ns at the slow corner. Of the
+other ports, the ``sym1_*`` outputs moved most, by up to 1.19 ns
+(``sym1_q[0]``), and every other arc by less than 0.80 ns. The port budgets
+count from each clock's mean arrival, which moves with the root buffers, but a
+chip that balanced its own ``axi_clk`` sinks to release 1.6's insertion delay
+must balance them again (Clocks).
 
-Views of revision 2
--------------------
-
-Revision 2 changes metal only, so the chip keeps the outline, the pins and the
-supply straps of its base, release 1.5 (release 1.4 in release 1.4, release 1.1 until release 1.3). Its views are built by
-``make eco-views-models`` from the changed database, and its own sign-off
-configuration holds the committed copies in ``views/eco1/`` equal to them.
-``make eco-views-compare`` gives the largest change of any timing table from
-release 1.1's models to revision 2's, at the first model's grid points. The figures below are
-from the models of run ``eco1_views_openroad``, built on the layouts of the clean
-run ``release_1_2`` (commit a70cba5).
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - revision 2 against release 1.1
-   * - abstract LEF
-     - unchanged, byte for byte
-   * - Liberty, slow_1p08V_125C
-     - changed, by up to 0.127 ns (``sym0_valid`` clock-to-output, falling)
-   * - Liberty, typ_1p20V_25C
-     - changed, by up to 0.072 ns (``chan0_ready``)
-   * - Liberty, fast_1p32V_m40C
-     - changed, by up to 0.042 ns (``chan0_ready``)
-   * - GDS, netlists, SPEF
-     - changed: new wires on Metal1 to Metal5 and the spare cells in use.
-       TopMetal1 and every cell place are those of release 1.1.
-   * - constraints
-     - unchanged
-
-The run flags of both lanes now also feed a spare buffer each, whose wire
-moves the ``chanN_ready`` and ``symN_valid`` clock-to-output arcs by up to these
-amounts. Every other arc moves by less. A chip top timed with release 1.1's
-models should be timed again with revision 2's.
-
-On release 1.5 the same comparison (``make eco-views-compare`` on the
-development build of commit b272c69) gives an unchanged abstract and models
-that differ by up to 0.070 ns (slow, ``sym1_valid``), 0.040 ns (typical,
-``chan1_ready``) and 0.025 ns (fast, ``sym1_valid``).
+The models in ``views/eco1/`` hold revision 2 as a metal-only change of an
+earlier layout. Release 1.7 carries that change in its RTL and its own views,
+so those models do not apply to it.
