@@ -64,7 +64,7 @@ Three trials on the way each failed one way:
   copies that drive those pins (run ``eco1_views_second_map``, compared by the
   script that became ``scripts/compare_models.py``). The flag now crosses to each lane through a
   spare buffer, and the models move by up to 0.131 ns (run ``eco1_record``'s
-  layout, commit e7ffbc2; Integration notes,
+  layout, commit e7ffbc2; Integration notes at commit 8f79f06,
   Views of revision 2).
 
 Spare cells used
