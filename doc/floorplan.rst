@@ -28,7 +28,7 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - figure
      - value
    * - cells, flops as scan flops
-     - 2,051,555 um2
+     - 2,049,693 um2
    * - macros
      - 1,547,092 um2
    * - core
@@ -36,16 +36,15 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - die
      - 2941.44 x 1965.60 um
    * - utilization at the floorplan, before the spare cells
-     - 63.05%
+     - 63.02%
    * - utilization at the floorplan, with the spare cells
-     - 63.42%
+     - 63.40%
 
-These figures are those of the frozen netlist (128,949 cells, 15,398
-registers) on the frozen outline, as the floorplan stage of the release 1.4
+These figures are those of the release 1.7 netlist (128,586 cells, 15,404
+registers) on the frozen outline, as the floorplan stage of the release 1.7
 layout printed them. The outline was recomputed from every new netlist until
 the RTL freeze, when the core's width and height were written into the setup
-file. The frozen core is 1.44 um narrower than the one computed for that
-netlist (2927.52 um), which gives 63.05% in place of 63.02%.
+file, and every later netlist keeps that core.
 
 Macros
 ------
@@ -99,13 +98,17 @@ two such areas are kept clear:
   the legalizer and the repairs may still use.
 
 * the south channel under the upper row's west 512x64 and under the loop
-  macro, over the channel's full height. These are soft blockages. Lane 1 does
-  not fit its band, and the placer had put about a third of it into the
-  channel right under these two macros, whose other side is the lane 1 band.
-  Nets between the two halves then went round a macro, and 40 of them were
-  detours on the release 1.1 layout. With the stretches kept clear, lane 1's
-  overflow lies in the middle of the channel, below the upper row's gaps, and
-  the pin logic of the west macros and of the loop macro lies beside them.
+  macro, over the channel's full height, but for the four rows next to the
+  west macro's pins. These are soft blockages. Lane 1 does not fit its band,
+  and the placer had put about a third of it into the channel right under
+  these two macros, whose other side is the lane 1 band. Nets between the two
+  halves then went round a macro, and 40 of them were detours on the release
+  1.1 layout. With the stretches kept clear, lane 1's overflow lies in the
+  middle of the channel, below the upper row's gaps, and the pin logic of the
+  west macros and of the loop macro lies beside them. The four open rows hold
+  the west macro's read registers. Without them, global placement put five of
+  its 64 read registers above the macro, in the lane 1 band, and their scan
+  and reset nets went round the macro (release 1.7, ``runs/release_1_7.rst``).
 
 Release 1.0 also had a region for lane 1's output FIFO at the east end of the
 lane 1 band. It held no cell, because its group was filled before the scan
@@ -119,7 +122,8 @@ half-perimeter or longer. With ``DETOUR_PLACED=1`` it judges a placed
 database by the macros in the way, which reads low against the routed count.
 A few short nets that detailed routing takes round a crowded spot are routed
 again on their own at the end of the route stage. On release 1.4 no net is a
-detour at placement seeds 1, 2 and 3 (``runs/detours_channel.rst``).
+detour at placement seeds 1, 2 and 3 (``runs/detours_channel.rst``), and on
+release 1.7 none at seed 1. Seeds 2 and 3 were not run on release 1.7.
 
 Spare cells
 -----------
@@ -163,7 +167,7 @@ The count follows from a share of about 1% of the cell area, 20,516 um2 of the
 (5.71 mm2) would need a pitch of sqrt(5.71 mm2 / 73), or 280 um, if every
 point had room. About a fifth of the points fall on macros, halos or
 blockages with no room within half a pitch, so we take 230 um. Of its 104 grid
-points, 74 carry a cluster and 30 are left empty, ten of them in the channel
+points, 77 carry a cluster and 27 are left empty, most of them in the channel
 stretches that are kept clear under the upper row. The rows free of macros,
 halos and blockages cover about 2.95 mm2, so a cluster serves about
 0.040 mm2, a square of 200 um.
@@ -174,13 +178,13 @@ halos and blockages cover about 2.95 mm2, so a cluster serves about
    * - figure
      - value
    * - clusters
-     - 74
+     - 77
    * - spare cells
-     - 1,406, of them 148 flops and 370 tie cells
+     - 1,463, of them 154 flops and 385 tie cells
    * - area
-     - 20,945 um2, 1.01% of the cell area
+     - 21,795 um2, 1.05% of the cell area
    * - utilization at the floorplan
-     - 63.05% before, 63.42% with them
+     - 63.02% before, 63.40% with them
 
 Every spare is named ``spare_<cluster>_<kind>_<index>``, placed FIXED, and kept
 out of the repairs by a don't-touch mark, which the clock tree stage lifts
@@ -256,24 +260,15 @@ piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
 to 0.61% on that netlist, with the same congestion and slack, so we keep
 75.6 um.
 
-Sign-off's static analysis of the release 1.5 layout (run ``release_1_5``),
-at the typical corner with the workload's activity (153.1 mW) and the feed
-points as sources, gives the drops below. Release 1.1's layout had 0.167% and
-0.125%, and release 1.4's 0.276% and 0.147%. The worst VDD point has stayed
-since release 1.4 in the top row at about (1640, 1947) um, among the input
-buffers of the ``fft_cir_im`` pins.
-
-That point lies at the east end of such a rail piece. The phase reference's
-``u_bank_b_even`` macro stands at x 1670.72 um with its top at 1958.04 um, so its
-25 um halo reaches past the core's top edge and cuts every rail above y
-1596.6 um at x 1645.7 um. The VDD straps at x 1652.0 and 1727.6 um cross the
-macro and drop no vias to the rails above that height, so the top rows from
-the strap at x 1576.4 um to the halo are fed from the west end alone, 69 um
-from the worst point. The ``fft_cir_im`` input buffers, which switch with the
-FFT link's data, sit on that piece. We read this from the node voltages and
-branch currents of VDD in sign-off's IR analysis of run ``release_1_5``, and
-the macro's place from the routed DEF. At 0.227% of
-drop against the limit of 2.5% it needs no change, so the floorplan keeps it.
+Sign-off's static analysis of the release 1.7 layout (run
+``record_1_7_trim``), at the typical corner with the workload's activity
+(153.1 mW) and the feed points as sources, gives the drops below. The worst
+VDD point lies at (2139.5, 502.5) um, in the upper row's channel between the
+east 512x64 and the loop macro. On release 1.5 it lay in the top row at
+about (1640, 1947) um, at the east end of a rail piece that the halo of
+``u_bank_b_even`` cuts off from its east strap, with 0.227% of drop. The new
+point was not traced. At 0.221% against the limit of 2.5% the floorplan
+keeps both.
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +277,10 @@ drop against the limit of 2.5% it needs no change, so the floorplan keeps it.
      - worst drop
      - limit
    * - VDD
-     - 2.72 mV (0.227%)
+     - 2.65 mV (0.221%)
      - 2.5%
    * - VSS
-     - 1.69 mV (0.141%)
+     - 1.41 mV (0.117%)
      - 2.5%
 
 Scan
@@ -308,7 +303,7 @@ most 8 loads a buffer.
      - flops a chain
    * - ``clk``
      - 15
-     - 1028 to 1029, the 148 spare flops among them
+     - 1029 to 1030, the 154 spare flops among them
    * - ``axi_clk``
      - 1
      - 114
@@ -327,27 +322,25 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - figure
      - value
    * - utilization after placement
-     - 64.68%
+     - 64.66%
    * - setup WNS, slow corner, ideal clocks
-     - -0.08 ns
+     - +0.58 ns
    * - setup TNS
-     - -0.08 ns
+     - 0.00 ns
    * - ``scan_en`` tree
-     - 2222 buffers in 4 levels
+     - 2225 buffers in 4 levels
    * - global route
-     - 20 gcell edges over the adjusted capacity by 20 tracks at the route
-       stage, none over the full capacity (release 1.4: 17 edges by 18
-       tracks, release 1.1: 478 edges by 721 tracks)
+     - 10 gcell edges over the adjusted capacity by 10 tracks at the route
+       stage, none over the full capacity (release 1.1: 478 edges by 721
+       tracks)
    * - routed nets with a detour
      - 0 (release 1.1: 40)
 
-These are the figures of the release 1.5 layout (seed 1, run ``release_1_5``,
-commit 58a69d6), from its place and route stages and ``make detours``. Its placement stage is release 1.4's. The one setup miss after placement is
-repaired by the clock tree stage. The tightest spot of the global route lies
-between the two lane state macros, where detailed routing took the three
-short detours of seeds 1 and 3 that the route stage then routed again. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15
-above) are those of the routing step. The run record "Spare cells, detours
-and placement seeds" gives the detours by cause and seed.
+These are the figures of the release 1.7 layout (seed 1, commit 3477acf),
+from its place and route stages and ``make detours``. The adjustments (0.65
+on Metal2, 0.5 on Metal3, 0.15 above) are those of the routing step.
+The run record "Spare cells, detours and placement seeds" gives the detours
+of earlier layouts by cause and seed.
 
 Floorplan check
 ---------------

@@ -5,8 +5,8 @@ Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
 GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
-figures come from the release 1.7 layout (commit f52ecbd) and its sign-off run
-``record_1_7``, unless a figure names another run. Release 1.7 is a new
+figures come from the release 1.7 layout (commit 3477acf) and its sign-off run
+``record_1_7_trim``, unless a figure names another run. Release 1.7 is a new
 all-layer layout, and its views differ from release 1.6's as the section
 "Views of release 1.7" gives.
 
@@ -92,7 +92,7 @@ Power
 * The block's static IR drop is its own share of the chip budget, 2.5% per
   rail. It was computed with ideal supplies at the points where TopMetal2
   straps at a 100 um pitch cross the TopMetal1 straps (762 points on VDD, 780
-  on VSS). The sign-off run ``record_1_7`` gave 0.221% (2.65 mV) on VDD and
+  on VSS). The sign-off run ``record_1_7_trim`` gave 0.221% (2.65 mV) on VDD and
   0.117% (1.41 mV) on VSS. Two of the VDD points lie on the short strap at
   x 17.42 um (y 1257.56 and 1357.56 um). A wider TopMetal2 pitch raises the
   drop inside the block.
@@ -108,20 +108,20 @@ Clocks
   each other at every corner. The constraints create both clocks at their pins
   with their rising edges at 0 and add 0.15 ns to the clock uncertainty of
   every path between them, for setup and for hold, in both modes.
-* The block's two trees are balanced to each other. Thirteen buffers at the
-  ``axi_clk`` root bring its mean arrival at the registers to within 0.12 ns
+* The block's two trees are balanced to each other. Fourteen buffers at the
+  ``axi_clk`` root bring its mean arrival at the registers to within 0.04 ns
   of that of ``clk`` at every corner (table below). A chip that balances each
   of its trees to the block's insertion delay for that clock therefore drives
-  the ``axi_clk`` pin up to 0.114 ns after the ``clk`` pin, which leaves
-  0.036 ns of the tolerance to its own skew between its ``clk`` and
-  ``axi_clk`` sinks. A chip that balances the two pins to each other instead
-  has the whole tolerance, and its own ``axi_clk`` sinks then run ahead of
-  its ``clk`` sinks by the difference in the table.
+  the two pins at most 0.037 ns apart, which leaves 0.113 ns of the tolerance
+  to its own skew between its ``clk`` and ``axi_clk`` sinks. A chip that
+  balances the two pins to each other instead has the whole tolerance, and its
+  own ``clk`` and ``axi_clk`` sinks are then apart by the difference in the
+  table.
 * The port budgets count from each clock's mean arrival at its registers.
 * The Liberty models also carry ``min_clock_tree_path`` and
   ``max_clock_tree_path`` on both clock pins. Over clock slews up to 0.5 ns at
   the slow corner they span 0.757 to 2.356 ns for ``clk``, whose SRAMs are
-  clocked ahead of its registers, and 1.954 to 2.206 ns for ``axi_clk``. A
+  clocked ahead of its registers, and 2.077 to 2.331 ns for ``axi_clk``. A
   tool that balances ``clk`` to its maximum would clock the chip's registers
   0.05 to 0.24 ns later than the budgets allow for, so the chip must balance
   to the mean.
@@ -129,9 +129,9 @@ Clocks
 
 The insertion delays below are the mean clock arrival at the registers in the
 functional mode, from sign-off's timing of the release 1.7 layout with its own
-extraction (run ``record_1_7``, commit f52ecbd). The registers of ``clk`` lie
-from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
-1.998 to 2.005 ns.
+extraction (run ``record_1_7_trim``, commit 3477acf). The registers of ``clk``
+lie from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
+2.123 to 2.132 ns.
 
 .. list-table::
    :header-rows: 1
@@ -142,21 +142,24 @@ from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
      - ``clk`` less ``axi_clk``
    * - slow_1p08V_125C
      - 2.112 ns
-     - 2.001 ns
-     - 0.111 ns
+     - 2.126 ns
+     - -0.014 ns
    * - typ_1p20V_25C
      - 1.361 ns
-     - 1.247 ns
-     - 0.114 ns
+     - 1.324 ns
+     - 0.037 ns
    * - fast_1p32V_m40C
      - 0.925 ns
-     - 0.850 ns
-     - 0.076 ns
+     - 0.902 ns
+     - 0.023 ns
 
 ``make bridge-paths`` times every pair of registers across the bridge on
 sign-off's extraction of the same layout, with the 0.15 ns between the pins in
 the uncertainty. The least slack of each direction is below (run
-``record_1_7``). Sign-off's own slack check passes every path at every corner.
+``record_1_7_trim``). Sign-off's own slack check passes every path at every
+corner. Its report reads the hold of ``bridge_ack`` into ``ack_seen`` at the
+fast corner at +0.028 ns, the block's least hold slack, where ``make
+bridge-paths`` reads +0.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +170,16 @@ the uncertainty. The least slack of each direction is below (run
      - setup, fast
      - hold, fast
    * - ``axi_clk`` into ``clk`` (request, write, address, data)
-     - +5.955 ns
-     - +1.048 ns
-     - +7.563 ns
-     - +0.271 ns
+     - +5.824 ns
+     - +1.166 ns
+     - +7.508 ns
+     - +0.320 ns
    * - ``clk`` into ``axi_clk`` (acknowledge, response, read data, interrupt,
        channels open)
-     - +6.306 ns
-     - +0.440 ns
-     - +7.639 ns
-     - +0.055 ns
+     - +6.497 ns
+     - +0.309 ns
+     - +7.712 ns
+     - +0.000 ns
 
 Port timing
 -----------
@@ -240,10 +243,11 @@ The models' tables span slews at the pins and output loads. We read them at
 their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
 block's pins to 0.5 ns or less. At the fast corner the hold margin of the AXI
-inputs is as little as 0.007 ns. With slews up to 1.0 ns, 41 AXI inputs miss
-hold at the typical corner and 68 at the fast corner, by up to 0.066 ns
-(``axi_araddr[3]``). Over the tables' full range of 2.5 ns, inputs miss hold at
-every corner (68 at the slow corner, 154 at the fast one).
+inputs is as little as 0.004 ns. With slews up to 1.0 ns, 44 AXI inputs miss
+hold at the typical corner and 70 at the fast corner, by up to 0.069 ns
+(``axi_araddr[6]``). Over the tables' full range of 2.5 ns, inputs miss hold at
+every corner (68 at the slow corner, 83 at the typical and 154 at the fast
+one).
 
 .. list-table::
    :header-rows: 1
@@ -255,23 +259,23 @@ every corner (68 at the slow corner, 154 at the fast one).
      - hold, outputs
    * - slow_1p08V_125C
      - +0.459 ns, ``fft_strip_ready``
-     - +0.889 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.212 ns, ``axi_araddr[6]``
-     - +0.422 ns, ``axi_rdata[17]``
+     - +0.762 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.205 ns, ``axi_araddr[6]``
+     - +0.414 ns, ``axi_rdata[17]``
    * - typ_1p20V_25C
      - +1.328 ns, ``fft_strip_ready``
-     - +1.581 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.065 ns, ``axi_araddr[6]``
-     - +0.242 ns, ``axi_rdata[17]``
+     - +1.503 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.061 ns, ``axi_araddr[6]``
+     - +0.237 ns, ``axi_rdata[17]``
    * - fast_1p32V_m40C
      - +1.840 ns, ``fft_strip_ready``
-     - +1.946 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.007 ns, ``axi_araddr[3]``
-     - +0.140 ns, ``axi_rdata[17]``
+     - +1.893 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.004 ns, ``axi_araddr[6]``
+     - +0.137 ns, ``axi_rdata[17]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
 value, with each clock's mean insertion delay from sign-off's timing of run
-``record_1_7`` and the clock uncertainty, the 0.15 ns between the pins
+``record_1_7_trim`` and the clock uncertainty, the 0.15 ns between the pins
 included, as ``make views-check`` computes it from the built models. Of these
 margins only the output margin of ``scan_out[0]``, whose arc starts at
 ``axi_clk``, carries the uncertainty between the clocks. The hold figures for
@@ -439,7 +443,7 @@ After a layout change the committed models are renewed with
 
 The SPEF copies are sign-off's own files. The models' extraction has the same
 body as sign-off's typical SPEF, since both are OpenROAD's extraction of the
-same DEF with the same rules. In run ``record_1_7`` the two files differ in
+same DEF with the same rules. In run ``record_1_7_trim`` the two files differ in
 their date line alone.
 
 Models against flat timing
@@ -486,7 +490,7 @@ bound (run ``views_extraction_split``).
 
 The table gives the largest difference (model less flat, in ns) of each port
 group, over both clocks, from ``make views-timing`` on the SPEF of run
-``record_1_7``. A negative setup or hold figure means that the model is
+``record_1_7_trim``. A negative setup or hold figure means that the model is
 pessimistic.
 
 .. list-table::
@@ -510,7 +514,7 @@ pessimistic.
      - -0.001
      - 0.000
      - -0.001
-     - 0.000
+     - -0.001
      - -0.001
      - 0.000
    * - ``chan1_*`` in
@@ -575,7 +579,7 @@ pessimistic.
      - -0.001
      - +0.001
      - -0.001
-     - 0.000
+     - +0.001
    * - ``fft_strip_*`` out
      - -0.003
      - -0.002
@@ -639,8 +643,8 @@ The chip must follow two things when it times the block on its model.
   bound on ``axi_aresetn`` into ``clk`` (``set_max_delay -ignore_clock_latency``)
   cannot be carried over. On the model it would read about the insertion delay
   of ``clk`` more slack than flat. The top times that path as a single-cycle
-  path in both runs, where the two agree (-2.688 ns flat and -2.689 ns on the
-  model at the slow corner). On the model the chip can keep the clock latency
+  path in both runs, where the two agree (-2.817 ns flat and on the model at
+  the slow corner). On the model the chip can keep the clock latency
   in that bound and shorten it by the difference of the two insertion delays
   (Clocks, above).
 
@@ -657,7 +661,7 @@ Views of release 1.7
 
 Release 1.7 is a new all-layer layout. Its RTL carries revision 2's null-found
 interrupts and the fix of the PI loop's sign, its ``axi_clk`` tree is balanced
-to the ``clk`` tree by 13 buffers at its root, and its floorplan keeps four rows
+to the ``clk`` tree by 14 buffers at its root, and its floorplan keeps four rows
 open under the upper row's west 512x64 macro. The outline, the supply straps
 and the edge and layers of every pin group are those of release 1.6. Against
 release 1.6's committed views (commit 8f79f06):
@@ -676,12 +680,12 @@ release 1.6's committed views (commit 8f79f06):
        Metal5 (east and west), 11 of them in place. The supply pins are
        unchanged, and the antenna figures of 428 pins changed with the wires.
    * - Liberty, slow_1p08V_125C
-     - changed, by up to 2.687 ns (``axi_aresetn`` setup to ``clk``, which
-       fell from 2.836 to 0.149 ns)
+     - changed, by up to 2.685 ns (``axi_aresetn`` setup to ``clk``)
    * - Liberty, typ_1p20V_25C
-     - changed, by up to 1.650 ns (the same arc)
+     - changed, by up to 1.649 ns (the same arc)
    * - Liberty, fast_1p32V_m40C
-     - changed, by up to 1.101 ns (the same arc)
+     - changed, by up to 1.117 ns (``axi_wdata[31]`` hold to ``axi_clk`` at
+       slews of 2.5 ns)
    * - GDS, netlists, SPEF
      - changed in every layer
    * - constraints
@@ -697,8 +701,8 @@ moved by 28.80 um or less. A chip top must take release 1.7's abstract and
 models together.
 
 The arcs that moved most are those of the AXI side. The root buffers lengthen
-the ``axi_clk`` clock tree paths by 1.60 ns at the slow corner, and the arcs of
-the ``axi_*`` ports move with them, by 0.72 to 1.84 ns there. Their
+the ``axi_clk`` clock tree paths by 1.74 ns at the slow corner, and the arcs of
+the ``axi_*`` ports move with them, by 0.87 to 1.97 ns there. Their
 clock-to-output arcs are later, their setup arcs smaller and their hold arcs
 larger. The ``axi_aresetn`` arcs to ``clk`` move most of all, and we did not
 trace the path behind them. The table gives the change (release 1.7 less
@@ -713,28 +717,28 @@ on the rising clock edge.
      - typical
      - fast
    * - ``axi_clk`` clock tree paths
-     - +1.60
-     - +1.00
-     - +0.68
+     - +1.74
+     - +1.08
+     - +0.73
    * - ``axi_*`` clock-to-output
-     - +0.72 to +1.74
-     - +0.45 to +1.07
-     - +0.31 to +0.73
+     - +0.87 to +1.86
+     - +0.54 to +1.15
+     - +0.37 to +0.78
    * - ``axi_*`` setup to ``axi_clk``
-     - -1.17 to -1.70
-     - -0.71 to -1.06
-     - -0.51 to -0.72
+     - -1.28 to -1.82
+     - -0.78 to -1.13
+     - -0.56 to -0.77
    * - ``axi_*`` hold to ``axi_clk``
-     - +1.43 to +1.84
-     - +0.89 to +1.15
-     - +0.61 to +0.78
+     - +1.56 to +1.97
+     - +0.97 to +1.23
+     - +0.66 to +0.83
    * - ``axi_aresetn`` setup to ``clk``
      - -2.56 to -2.68
      - -1.58 to -1.64
-     - -1.07 to -1.08
+     - -1.06 to -1.08
    * - ``axi_aresetn`` hold to ``clk``
-     - +2.28 to +2.39
-     - +1.41 to +1.46
+     - +2.27 to +2.39
+     - +1.40 to +1.46
      - +0.94 to +0.96
    * - ``sym1_*`` clock-to-output
      - -0.16 to +1.19
@@ -742,13 +746,12 @@ on the rising clock edge.
      - -0.04 to +0.40
 
 The ``rst_n`` and ``scan_in[0]`` arcs into ``axi_clk`` move the same way as
-those of the ``axi_*`` ports, by 0.80 to 1.10 ns at the slow corner. Of the
+those of the ``axi_*`` ports, by 0.92 to 1.22 ns at the slow corner. Of the
 other ports, the ``sym1_*`` outputs moved most, by up to 1.19 ns
 (``sym1_q[0]``), and every other arc by less than 0.80 ns. The port budgets
 count from each clock's mean arrival, which moves with the root buffers, but a
 chip that balanced its own ``axi_clk`` sinks to release 1.6's insertion delay
 must balance them again (Clocks).
 
-The models in ``views/eco1/`` hold revision 2 as a metal-only change of an
-earlier layout. Release 1.7 carries that change in its RTL and its own views,
-so those models do not apply to it.
+Revision 2's views, a metal-only change of release 1.6's layout, are at commit
+8f79f06. Release 1.7 carries that change in its RTL and in its own views.

@@ -568,8 +568,12 @@ for its data.
 Clocks, resets and test
 -----------------------
 
-* ``clk`` and ``axi_clk`` arrive aligned at the block's pins. Both are created
-  in the constraints, so every path between them is timed.
+* ``clk`` and ``axi_clk`` rise together at the block's pins, within 0.15 ns
+  of each other. Both are created in the constraints at their pins, so every
+  path between them is timed, with the 0.15 ns added to its clock
+  uncertainty. A string of buffers at the ``axi_clk`` root brings that tree's
+  mean arrival at its registers to the ``clk`` tree's. The clock stage builds
+  it on placement estimates, and the finish stage trims it on its extraction.
 * Each reset is asserted asynchronously and released through a two-stage
   ``reset_sync`` in its own clock domain: ``rst_n`` into ``clk`` and
   ``axi_aresetn`` into ``axi_clk``. The bridge sees the other domain's reset
