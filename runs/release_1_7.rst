@@ -237,4 +237,37 @@ Runs
   gate (run ``eq_final_1_7``, ``make equivalence`` and ``equivalence-bad`` as
   CI runs them).
 
-RELEASE_RUNS_RECORD
+Release runs
+------------
+
+Release 1.7 is commit 000bbb9.
+
+* run ``release_1_7``: ``make signoff`` in a fresh clone of 000bbb9, with
+  ``build/`` an empty folder under ``/var/cache``, at the block's 4 threads and
+  10 sign-off jobs, alone on the machine. It started at 05:28:17 and ended
+  with exit 0 after 2,652 s. The rebuilt routed DEF matched the digest of
+  ``record_1_7_trim``'s layout, so the development runs above hold for it.
+
+Sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 354 s
+    PASS  mutants      2 of 2 items passed, 1238 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS outhaul_sync: 31 passed; not applicable: frozen, levels, faults
+
+and the project checks::
+
+    PASS hold: 0 of 500 endpoints over 0.25 ns
+    bridge paths: 13 pairs, 0 missing or untimed; report build/checks/bridge_paths.rpt
+    irq-lanes1: PASS, LANES = 1 on rtl holds bit 4 at 0 (proved)
+    PASS detours: 0 detoured nets, 0 allowed, 0 without wire
+    check-base-digest: build/outhaul_sync/finish/outhaul_sync.def is the layout of flow/outhaul_sync/base.def.sha256
+    largest difference 0.005 ns against the bound of 0.015 ns
+    project checks: 26 passed, 0 listed misses, 0 failed
+
+* run ``release_1_7_bars``: ``signoff run signoff/outhaul_sync.toml --release
+  -j 10 --out build/signoff/release_bars`` in the same clone, alone on the
+  machine after ``make signoff``. It ended in ``SIGNOFF PASS outhaul_sync: 31
+  passed; not applicable: frozen, levels, faults`` after 1,385 s, with the
+  same figures.
