@@ -271,3 +271,8 @@ and the project checks::
   machine after ``make signoff``. It ended in ``SIGNOFF PASS outhaul_sync: 31
   passed; not applicable: frozen, levels, faults`` after 1,385 s, with the
   same figures.
+* run ``ci_dbb5bf2``: ``.ci/run`` in a fresh clone of dbb5bf2, started with
+  only ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` in its environment, alone on
+  the machine. It passed in 666 s. The CI layout, at 8 threads, gave the same
+  setup (+0.666 ns) and hold (+0.028 ns) as the release layout, and its proof
+  of the routed netlist and the proof's bad case passed.

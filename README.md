@@ -7,471 +7,205 @@ an NCO, resample them to 2.048 Msps through an 8-tap, 64-phase polyphase
 interpolator and flag the null symbol. A phase-reference unit and an impulse
 unit on the link to the chip's FFT engine estimate the integer frequency offset
 and the channel impulse response, and a PI loop per ensemble steers the
-interpolator. Control is AXI4-Lite. The block holds about 128,900 cells, 12
-single-port SRAMs and 74 clusters of spare cells for later changes in metal
-only. Revision 2 adds an interrupt per lane for a null found, made in metal
-only on those spares. Release 1.6 is the current release: release 1.5's
-all-layer base and revision 2 on it, with nothing left in `signoff/pending`.
+interpolator. Control is AXI4-Lite, with an interrupt per lane for a null
+found. The block holds about 128,600 cells, 12 single-port SRAMs and 77
+clusters of spare cells for later changes in metal only. Release 1.7 is the
+current release, a new all-layer layout.
 
 ![layout](doc/layout.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit 8f79f06. Its RTL, flow files, layout, views and revision
-2 are those of release 1.5, and its routed DEF from a clean build equals
-release 1.5's. It closes the last row of `signoff/pending`: the equivalence
-checker proves mutant 93 equal to the RTL at the ports of the part that it
-changes, the core's reset synchronizer, `u_axi_reset_core` and the register
-file, with the bridge request through a gate (`make
-mutant-reset-cluster-proof`, 4 s, run `mutant_cluster_make` on commit 85012cb). Property directed reachability proves on
-the RTL's top, under the interface note's clocks and resets, that the gate
-never changes the request while the core is out of reset (`make
-mutant-invariants`, run `request_gate_invariant` on 85012cb). The step from the part's ports to the top's is an
-argument, not a tool's result (`runs/mutants_survivors.rst`, Mutant 93 at
-the ports of the part it changes). Both new targets and their bad cases run in
-`make signoff`, and `signoff/pending` is empty.
+Release 1.7 is commit 000bbb9, a new all-layer layout with the outline,
+pin edges and supply grid of the earlier releases. It mends two faults of
+release 1.6 (`runs/release_1_7.rst`):
 
-From a clean checkout of 8f79f06, `make signoff` (run `release_1_6`) gave
-**SIGNOFF PASS** with 31 checks for release 1.6's layout, and its project
-checks gave 24 passed and no listed miss, the two mutant proofs at the top and
-the cluster among them. The sign-off of revision 2 in the same run was ended by
-the out-of-memory killer, beside the base's `--release` run, so make exited with
-2. Run again alone in the same clone, `make eco-signoff`, the last step of `make
-signoff` (run `release_1_6_eco`, 3,329 s), matched the base digest and ended in
-**SIGNOFF PASS** with 32 checks: the frozen check found no change to ports,
-placement, clock tree, base layers, pins, pin order, outline or TopMetal1 (81
-nets routed again), and the change's project checks gave 9 passed and no listed
-miss. In the same clone, `signoff run signoff/outhaul_sync.toml --release` (run
-`release_1_6_bars`, 4,598 s) ended in **SIGNOFF PASS** with 31 checks, and
-`signoff run signoff/outhaul_sync_eco1.toml --release` (run
-`eco1_release_1_6`, 4,564 s) in **SIGNOFF PASS** with 32. The run record is
-`runs/release_1_6.rst`.
+- The PI loop drove the first arrival away from its target, because its error
+  was first arrival minus target. The error is now target - first in the RTL
+  (`impulse_unit`), the reference model and the specification's loop formula.
+  The bench's `cir` run ends with two closed-loop phases that cut windows at
+  fixed output counts and place each CIR frame's impulse where the lane's own
+  outputs put the symbol start. From ten taps late and ten taps early, the
+  first arrival reaches 29 and 35 within 28 updates against the target 32,
+  where the old RTL drove it to 181 and out of the window, and the test fails
+  on the old RTL.
+- The constraints timed the bridge between `clk` and `axi_clk` with the pins
+  aligned, while the integration notes asked the chip to balance the two
+  trees, 1.7 ns apart, to their own insertion delays. The clock stage now
+  strings buffers at the `axi_clk` root, and the finish stage trims the
+  string on its extraction (14 buffers in all), which brings the two trees'
+  mean arrivals within 0.037 ns of each other at every corner. The
+  constraints add 0.15 ns of skew between the pins to every path between the
+  clocks. The integration notes (Clocks) give the chip that one relationship,
+  the two pins rising together within 0.15 ns, and the least bridge slacks in
+  each direction at both corners.
 
-The block is **signed off** as release 1.6, commit 8f79f06: both
-configurations end in SIGNOFF PASS in the clean clone, under `make signoff` and
-under `--release`, every project check passes, and `signoff/pending` is empty.
-`make signoff` did not finish as one run, as said above. The open items below
-are weaknesses and notes, none a failing check. Later commits change records
-and notes only.
+The RTL also carries revision 2's null-found interrupts (`IRQ_STATUS[3]` and
+`[4]`, ID 0x4F530002), which earlier layouts got in metal only. The new layout
+needs no metal-only change, so `make signoff` and CI build and sign off one
+configuration. Revision 2's ECO files (`eco/eco1`, `flow/outhaul_sync/eco1.tcl`,
+`signoff/outhaul_sync_eco1.toml`, `flow/eco.mk`, `flow/stages/metal_eco.tcl`
+and `flow/lib/eco`) stay in the tree, outside the build and CI, and run at
+commit 8f79f06 on release 1.6's layout. The flow's metal-only step serves the
+next change on this layout, whose digest is in
+`flow/outhaul_sync/base.def.sha256`.
 
-## Release 1.5
+The floorplan keeps four rows open under the upper row's west 512x64 macro
+for its read registers, which had landed across the macro, where a scan link
+and a reset net went round it (`make detours` found two). The views check
+reads the clock uncertainty between the two clocks. Every figure of the
+integration notes is now the release 1.7 layout's, and the interface note
+gives the AXI response times as a table, the reset and interrupt timing, and
+the bounds of `fft_cir_ready` and of the step-update window.
 
-Release 1.5 is commit 58a69d6, a new all-layer base with the RTL, outline and floorplan of
-release 1.4, on which revision 2 is made again in metal only. Its clock tree
-stage routes globally and repairs on those parasitics, and every buffer
-between an output port and its logic stays out of the repairs after the tree
-(`route_global_estimate` in `flow/lib/route.tcl`, `timing_keep_port_buffers`
-in `flow/lib/timing.tcl`). `make correlation-signoff`, which now times the
-tree stage on the same global routes, passes on the release layout and at
-placement seeds 2 and 3: no endpoint of 500 is more than 0.25 ns optimistic
-(worst -0.315, +0.066 and -0.294 ns at slow setup, runs `release_1_5_seed1`
-to `release_1_5_seed3`). `correlation-signoff` and `correlation-seeds` have
-left `signoff/pending` (`doc/correlation.rst`, Release 1.5 and placement
-seeds).
+From a clean checkout of 000bbb9, `make signoff` (run `release_1_7`, 2,652 s)
+ended with exit 0: **SIGNOFF PASS** with 31 checks, the record check of the
+committed figures among them, and 26 project checks passed with no listed
+miss. Its routed DEF matched the committed base digest. In the same clone,
+`signoff run signoff/outhaul_sync.toml --release` (run `release_1_7_bars`,
+1,385 s) ended in **SIGNOFF PASS** with 31 checks. In a fresh clone of commit
+dbb5bf2, which adds the release runs' record, `.ci/run` passed in 666 s (run
+`ci_dbb5bf2`). The run record is `runs/release_1_7.rst`.
 
-What changed since release 1.4:
+The block is **signed off** as release 1.7, commit 000bbb9: `make signoff`
+ended in SIGNOFF PASS as one run, every project check passed, and
+`signoff/pending` is empty. The open items below are weaknesses and notes,
+none a failing check. Later commits change records and notes only.
 
-- The flow library's tree stage repairs on global-route parasitics, and the
-  port buffer strings stay out of later repairs. On release 1.4, shift-mode
-  hold repair had shrunk the buffer that ends scan chain 11 from `buf_4` to
-  `buf_1`.
-- The cells and wires from the clock tree on changed. The pins did not move; the models
-  moved by up to 1.549 ns (`axi_aresetn` setup to `clk`; Integration notes,
-  Views of release 1.5).
-- Revision 2 keeps release 1.4's mapping, since every base net and pin that it
-  reads carries the same signal on the new layout (`runs/eco1.rst`, On
-  release 1.5). The digest in `flow/outhaul_sync/base.def.sha256` is release
-  1.5's.
-- `runs/signoff.csv` holds the figures of both layouts, renewed with
-  `--record` (runs `record_base_1_5`, `record_eco1_1_5`): setup +0.486 ns,
-  hold +0.056 ns, cell area 1.1% and power 0.4% above release 1.4's.
+## Earlier releases
 
-From a clean checkout of 58a69d6, `make signoff` (run `release_1_5`, 9,267 s)
-left both status files at 0. Release 1.5's layout ended in **SIGNOFF PASS**
-with 31 checks, and its project checks gave 20 passed and no listed miss, the
-post-CTS estimate and the detour count among them. Revision 2 then ended in
-**SIGNOFF PASS** with 32 checks: its base matched release 1.5's digest, its
-frozen check found no change to ports, placement, clock tree, base layers,
-pins, pin order, outline or TopMetal1 (81 nets routed again), and its project
-checks gave 9 passed and no listed miss. In the same clone, `signoff run
-signoff/outhaul_sync.toml --release` (run `release_1_5_bars`) ended in
-**SIGNOFF PASS** with 31 checks. `signoff run signoff/outhaul_sync_eco1.toml --release` (run
-`eco1_release_1_5`), partly beside it, ended in **SIGNOFF PASS** with 32. The run record
-is `runs/release_1_5.rst`.
+Each release is built from its own commit with `make signoff`, and its run
+record is in `runs/`.
 
-Release 1.5 was not signed off, because `signoff/pending` still listed
-`mutant-equivalence` for mutant 93. Commit 3aac227 then added `make
-mutant-readback-top-proof` and its bad case to `make signoff`, and the first
-clean run with them was release 1.6's. Release 1.4's layouts are still built
-from its own commit, 03624f1.
+| release | commit | what it was | record |
+|---|---|---|---|
+| 1.6 | 8f79f06 | release 1.5's layout and revision 2 on it, with the proof of mutant 93; signed off | `runs/release_1_6.rst` |
+| 1.5 | 58a69d6 | all-layer base whose tree stage repairs on global routes, revision 2 on it | `runs/release_1_5.rst` |
+| 1.4 | 03624f1 | all-layer base with the south channel kept clear, revision 2 made again | `runs/release_1_4.rst` |
+| 1.3 | 9ee4b13 | timing models on sign-off's extraction | `runs/release_1_3.rst` |
+| 1.2 | a70cba5 | revision 2 in metal only on release 1.1's spares | `runs/release_1_2.rst`, `runs/eco1.rst` |
+| 1.1 | a0dad7d | the first all-layer base with spare cells | `runs/release_1_1.rst` |
+| 1.0 | 5e2bac6 | the first layout, without spares | `runs/release_1_0.rst` |
 
-## Release 1.4
-
-Release 1.4 is commit 03624f1, a new all-layer base with the RTL and outline
-of release 1.1, on which revision 2 is made again in metal only. Its
-floorplan keeps the south channel under the upper row's west 512x64 and under
-the loop macro clear of placement, where lane 1's overflow had sat across a
-macro from the rest of the lane, and the route stage routes again on its own
-every net that detailed routing took 2.5 times its pins' half-perimeter or
-further. `make detours` now finds no detour on the release layout (40 on
-release 1.1) and none at placement seeds 2 and 3 (19 and 10), and `detours`
-has left `signoff/pending` (`runs/detours_channel.rst`).
-
-From a clean checkout of 03624f1, `make signoff` (run `release_1_4`)
-ended with exit 0 after 7,152 s. Release 1.4's layout ended in **SIGNOFF
-PASS** with 31 checks, the rebuilt check of the new views and the record check
-of the renewed figures among them, and its project checks gave 19 passed and
-one listed miss (`correlation-signoff`); `make detours` passed. Revision 2
-then ended in **SIGNOFF PASS** with 32 checks: its base matched release 1.4's
-digest, its frozen check found no change to ports, placement, clock tree, base
-layers, pins, pin order, outline or TopMetal1 (81 nets routed again), and its
-project checks gave 9 passed and no listed miss. In the same clone, `signoff run signoff/outhaul_sync.toml
---release` (run `release_1_4_bars`) ended in **SIGNOFF PASS** with 31 checks,
-and `signoff run signoff/outhaul_sync_eco1.toml --release` (run
-`eco1_release_1_4`), beside it, in **SIGNOFF PASS** with 32. The run record is
-`runs/release_1_4.rst`.
-
-The block is **not signed off**, because `signoff/pending` lists three
-misses (see Open items): the post-CTS estimate on the release layout
-(`correlation-signoff`) and on seeds 2 and 3 (`correlation-seeds`), and the
-equivalence proof of the two surviving mutants. Release 1.1's layout passed
-the post-CTS estimate with 13 ps to spare, and release 1.4's misses it at one
-endpoint by 0.436 ns. A flow that repairs on global routes after the tree
-passed at all three seeds in a trial (commit 8202d16, not in this release).
-
-What changed since release 1.3:
-
-- Two soft blockages in the floorplan and a second routing of detoured nets in
-  the route stage (`route_detoured_nets` in `flow/lib/route.tcl`). Ten spare
-  clusters fell in the cleared stretches, which leaves 74 (1.01% of the cell
-  area).
-- Every layer changed. The pin step placed 298 of the 442 pins anew along
-  their edges, within their strips, by up to 246 um, and the models changed by
-  up to 1.942 ns (`axi_aresetn` setup, which fell from 2.15 to 0.21 ns).
-  `views/` holds the new views (Integration notes, Views of release 1.4). The
-  commit that renewed them, cdd5941, says wrongly that the abstracts did not
-  change: they are unchanged only between release 1.4 and revision 2.
-- Revision 2 reads four base nets and moves one base pin under new names,
-  since the repairs of the new layout reused the old names for other signals
-  (`runs/eco1.rst`, On release 1.4). The digest in
-  `flow/outhaul_sync/base.def.sha256` is release 1.4's.
-- `runs/signoff.csv` holds the figures of both layouts, renewed with
-  `--record` (runs `record_base_1_4`, `record_eco1_1_4`).
-- The equivalence script keeps named modules as boxes and sets the power-up
-  rule of unset registers, for the wrapper job of mutant 93
-  (`runs/mutants_survivors.rst`, Mutant 93 under the reset rule).
-
-Release 1.3's layouts are still built from its own commit, 9ee4b13. The
-commits after 03624f1 change records and notes only.
-
-## Release 1.3
-
-Release 1.3 is commit 9ee4b13. It changes no layout: release 1.1's layout
-and revision 2 on it are those of release 1.2. The timing models of both are
-now built on OpenROAD's extraction of the routed DEF, the extraction that
-sign-off makes, in place of the router's own, and agree with flat timing on
-sign-off's SPEF within 0.004 ns at every port (run `release_1_3`), where they
-had differed by 0.075 ns at `scan_in[6]` (run `release_1_2`). `make
-views-timing` now holds them to 0.015 ns, the models' own error, in place of
-0.06 ns, and `views-timing` has left `signoff/pending` (`runs/views_extraction.rst`).
-
-From a clean checkout of 9ee4b13, `make signoff` (run `release_1_3`, 8,360 s)
-ended with exit 0. Release 1.1's layout ended in **SIGNOFF PASS** with 31
-checks, the rebuilt check of the new models among them, and its project checks
-gave 17 passed and one listed miss (`detours`). Revision 2 ended in
-**SIGNOFF PASS** with 32 checks, and its project checks gave 9 passed and no
-listed miss. In the same clone, `signoff run signoff/outhaul_sync.toml
---release` (run `release_1_3_bars`) ended in **SIGNOFF PASS** with 31 checks,
-and `signoff run signoff/outhaul_sync_eco1.toml --release` (run
-`eco1_release_1_3`) in **SIGNOFF PASS** with 32. Both routed DEFs equal
-release 1.2's, so the layout figures below are unchanged. The run record is
-`runs/release_1_3.rst`.
-
-The block is **not signed off**, because `signoff/pending` still lists three
-misses of release 1.1 (see Open items): the detour count, the post-CTS
-estimate on placement seeds 2 and 3, and the equivalence proof of the two
-surviving mutants.
-
-What changed since release 1.2:
-
-- `make views-models` extracts the routed DEF with OpenROAD
-  (`flow/stages/views_extract.tcl`) and times each corner's model on it.
-  `tools/README.rst` lists the step.
-- The committed models in `views/` and `views/eco1/` were built again. The
-  abstracts did not change. Revision 2's models differ from release 1.1's by
-  up to 0.127 ns (run `eco1_views_openroad`; Integration notes, Views of
-  revision 2).
-- The bound of `make views-timing` is 0.015 ns.
-
-After release 1.3, `make signoff` also runs `make mutant-readback-proof` and
-its bad case, which prove mutant 0 equal to the RTL at the impulse unit
-(`runs/mutants_survivors.rst`). Each was run once on its own in the development
-build (runs `mutant_readback_main` and `mutant_readback_weak_main`). No clean `make signoff` has run with them, and they change no layout.
-
-## Release 1.2
-
-Release 1.2 is commit a70cba5, revision 2 of the block: an interrupt
-per lane for a null found (`IRQ_STATUS[3]` and `[4]`, with their enables) and
-the ID 0x4F530002, made in metal only on release 1.1's spare cells. No cell
-of release 1.1 was added, removed or moved, and only Metal1 to Metal5 and
-their vias changed (`runs/eco1.rst`). The RTL, model and bench changes are
-patches in `eco/eco1`, so the frozen sources still build release 1.1, and
-the change has its own sign-off configuration,
-`signoff/outhaul_sync_eco1.toml`, with a `[frozen]` table that starts from the
-release 1.1 layout of the same run. The interface note's section "Revision 2:
-null found per lane" gives the change.
-
-From a clean checkout of a70cba5, `make signoff` (run `release_1_2`, 7,099 s)
-ended with exit 0. Release 1.1's layout ended in **SIGNOFF PASS** with 31
-checks, its routed DEF matched the base digest, and its project checks gave 16
-passed and two listed misses (`detours`, `views-timing`). The change then
-ended in **SIGNOFF PASS** with 32 checks under its own configuration, its
-frozen check found no change, and its project checks (the bench on the
-patched copy, scan shift, views, `irq-lanes1` and their bad cases) gave 8
-passed and one listed miss (`views-timing`, the same `scan_in[6]` difference
-as release 1.1's, on a path the change does not touch). `signoff run
-signoff/outhaul_sync.toml --release` (run `release_1_2_bars`) ended in
-**SIGNOFF PASS** with 31 checks. `signoff run signoff/outhaul_sync_eco1.toml --release` (run `eco1_release`) ended in **SIGNOFF PASS** with 32 checks. The run record is
-`runs/release_1_2.rst`, and the change's own is `runs/eco1.rst`.
-
-The block is **not signed off**, because `signoff/pending` still lists the
-four misses of release 1.1 (see Open items). They concern the base layout,
-which revision 2 shares. Release 1.1 is still built by `make finish` from
-this commit, and its routed DEF is checked against the release's digest, and
-from its own commit a0dad7d.
-
-Revision 2 against release 1.1, from the change's full sign-off with
-`--record` (run `eco1_record`, commit e7ffbc2) and release 1.1's run
-`release_1_1`:
-
-| figure | release 1.1 | revision 2 |
-|---|---|---|
-| setup slack, func, slow | +0.511 ns | +0.511 ns |
-| hold slack, fast | +0.0745 ns | +0.0745 ns |
-| static IR drop, worst rail | 0.167% | 0.167% |
-| power, workload | 153.48 mW | 153.47 mW |
-| cells added, removed, resized, moved | | 0, 0, 0, 0 |
-| nets routed again, signal wire | | 86, +0.18% |
-| frozen: ports, placement, clock tree, base layers, pins, pin order, outline, TopMetal1 | | 0 changes each |
-| spares used | | 33 of 1,596, in 9 clusters, 6 of them flops |
-| bench, coverage, mutants | all pass | all pass, 99.66% lines, 29 of 30 and 19 of 20 |
-
-What changed since release 1.1:
-
-- Revision 2's RTL, model and bench as patches (`eco/eco1`), and `make
-  eco-source`, `eco-synth` and `eco-bench`, which build the patched copy,
-  synthesize it as the reference netlist and run the bench on it.
-- A flow step for changes in metal only (`flow/lib/eco/spare_eco.tcl`,
-  `flow/stages/metal_eco.tcl`): it maps a change written as gates onto the
-  nearest free spares, reconnects them and routes only the touched nets. The
-  block's change is `flow/outhaul_sync/eco1.tcl` (33 spares in 9 clusters).
-- `make signoff` checks the rebuilt base against release 1.1's digest,
-  applies the change, builds its views, signs it off under its own
-  configuration and runs its project checks.
-- The change's views in `views/eco1`. The abstract is unchanged, and the
-  models moved by up to 0.131 ns (run `eco1_record`, models on the router's
-  extraction; 0.127 ns since release 1.3, `doc/integration.rst`).
-- CI also runs the bench on the patched copy, the digest check and the
-  change's stage.
-
-## Release 1.1
-
-Release 1.1 is commit a0dad7d, the all-layer base on which later fixes are
-made in metal only. The RTL and the outline are those of release 1.0. From a
-clean checkout of that commit, `make signoff` (run `release_1_1`) ended in
-**SIGNOFF PASS** with 31 checks, the rebuilt check of the committed views among them, and `signoff run signoff/outhaul_sync.toml
---release` (run `release_1_1_bars`) ended in **SIGNOFF PASS** with 31 checks too. Of the project checks that `make signoff` runs, 16 passed, every `-bad` case
-among them, and two failed as listed misses (`detours` and `views-timing`).
-
-The block is **not signed off**, because `signoff/pending` lists four misses
-of the project's own checks (see Open items): the detour count, the
-post-CTS estimate on placement seeds 2 and 3, the equivalence proof of the two
-surviving mutants, and the timing models against flat timing at one scan
-input. The run record is `runs/release_1_1.rst`.
-
-What changed since release 1.0:
-
-- 84 clusters of spare cells (1,596 cells, 1.15% of the cell area, among them
-  168 reset scan flops on the `clk` tree and in the scan chains), placed by a
-  new spare-cell step of the flow library (`doc/floorplan.rst`).
-- A clock trunk to an SRAM may run in y first where only that path is clear
-  of the macros, the finish stage repairs only what misses, and the port
-  buffers are kept out of the repairs after the clock tree. Each fixed a miss
-  that a placement seed showed (`runs/spares_detours.rst`).
-- Lane 1's FIFO region went, since it held no cell in release 1.0.
-- The abstract LEF and the Liberty models are committed in `views/` and
-  compared by sign-off's rebuilt check, and `make views-timing` holds the
-  models to flat timing of a top of our own.
-- `make signoff` also runs the detour count, a check of the routed DEF
-  against the committed base digest (`flow/outhaul_sync/base.def.sha256`), the
-  mutant invariant proofs and the views timing check, and prints a check that
-  `signoff/pending` lists as a listed miss.
-- CI starts each part as soon as its input exists.
-
-Release 1.0 is still built from its own commit, 5e2bac6, in a clean checkout
-with `make signoff`. Its layout has no spare cells. Its sign-off run is
-expected to fail the lock check now, since the locked limits have since gained
-the first ECO's file, which that commit lacks. This was not run.
+Release 1.0's sign-off is expected to fail the lock check now, since the
+locked limits gained the first ECO's file after it. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `release_1_5` on commit 58a69d6 (release
-1.5's layout), unless its row names another run. Release 1.6 keeps that
-layout: its clean run `release_1_6` on commit 8f79f06 rebuilt the same routed
-DEF, and sign-off's record check passed on the recorded figures.
+Every figure below comes from the run `release_1_7` on commit 000bbb9
+(release 1.7's layout), unless its row names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.486 ns (func, slow) |
-| hold slack, every mode and corner | >= 0 | +0.056 ns (fast) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.666 ns (func, slow) |
+| hold slack, every mode and corner | >= 0 | +0.028 ns (fast, `bridge_ack` into `ack_seen`) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
-| static IR drop per rail | <= 2.5% | 0.23% (VDD), 0.14% (VSS) |
+| static IR drop per rail | <= 2.5% | 0.221% (VDD), 0.117% (VSS) |
 | DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run to the end, see Open items) |
-| port skew, slow corner | <= 0.5 ns | 0.120 ns |
-| clock slew at registers, typical | <= 150 ps | 64 ps |
+| port skew | <= 0.5 ns | 0.090 ns |
+| clock slew at registers, typical | <= 150 ps | 66 ps |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,949 synthesized (122,681 logic, 15,398 flops); 147,798 placed with buffers and 1,406 spares |
-| spare cells | about 1% of the cell area | 74 clusters, 20,945 um2 (1.01% of the synthesized cell area) |
+| cells | planned about 128,500 | 128,586 synthesized (122,092 logic, 15,404 flops); 148,225 placed with buffers and 1,463 spares |
+| spare cells | about 1% of the cell area | 77 clusters, 21,795 um2 (1.05% of the cell area at the floorplan) |
 | power, workload | | 153.1 mW |
-| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 4.2% (C) and 1.5% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup -0.315 ns and hold +0.000 ns at worst (+0.066 and -0.294 ns setup at seeds 2 and 3, runs `release_1_5_seed2` and `release_1_5_seed3`) |
-| routed detours (`make detours`) | none | 0, and 0 at seeds 2 and 3 (40 on release 1.1) |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_5`, development build of release 1.5, same routed DEF) |
+| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.8% (C) and 1.6% (R) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup +0.000 ns and hold -0.012 ns at worst |
+| routed detours (`make detours`) | none | 0 |
+| clock pins | rise together within 0.15 ns | every bridge path met with the 0.15 ns in the uncertainty: least hold +0.028 ns (fast, sign-off), least setup +5.824 ns (slow, `make bridge-paths`); trees within 0.037 ns |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_7`, development build, same routed DEF as `record_1_7_trim`) |
 
 ## Status
 
-Closed in release 1.6 (`runs/mutants_survivors.rst`, Mutant 93 at the ports of
-the part it changes):
+Closed in release 1.7 (`runs/release_1_7.rst`):
 
-- Mutant 93: the equivalence checker proves it equal to the RTL at the ports
-  of the part it changes, with the bridge request through a gate, in 4 s
-  (`make mutant-reset-cluster-proof`, run `mutant_cluster_make`), and finds the
-  difference when the gate is open (its bad case). Property directed
-  reachability proves that the gate never acts on the RTL's top under the
-  interface note's clocks and resets (`make mutant-invariants`, run
-  `request_gate_invariant`), and fails with resets of one cycle. The step to
-  the top's ports is reasoned in the record, not done by a tool. Mutant 93
-  stays in sign-off's draw, where it still survives the bench.
+- The PI loop's sign: the error is target - first, and the bench's closed-loop
+  phases pull the first arrival onto the target from either side. They fail
+  on the old RTL, with its model or with the new one.
+- One clock relationship at the pins: the two pins rise together within
+  0.15 ns, the constraints time every path between the clocks with that skew,
+  and the block's two trees are balanced to within 0.037 ns. The setup and
+  hold of every bridge pair in both directions, at the slow and fast corners,
+  are in the run record, and the integration notes' Clocks tables are those
+  of this layout.
+- The interface note's response times, reset and interrupt timing, and the
+  meetings that it had left open, each derived from the RTL.
 
-Closed after release 1.5 (`runs/mutants_survivors.rst`):
+Closed in earlier releases, each with its record in `runs/`:
 
-- Mutant 0: the equivalence checker proves it equal to the RTL at the top's
-  ports, with the lanes and the phase reference as boxes (`make
-  mutant-readback-top-proof`, 30 s, run `mutant_readback_top_main`), and its
-  bad case stays undecided as it must (run `mutant_readback_top_bad_main`).
-  `make signoff` runs both since commit 3aac227. Release 1.5's clean run was
-  made before and did not run them; release 1.6's passed them (`release_1_6`).
-
-Closed in release 1.5 (`doc/correlation.rst`, Release 1.5 and placement seeds):
-
-- The post-CTS estimate on the release layout and at placement seeds 2 and 3:
-  no endpoint of 500 is more than 0.25 ns optimistic at slow setup or fast
-  hold, and every layer lies within 5% of sign-off's extraction at each seed.
-
-Closed in release 1.4 (`runs/detours_channel.rst`):
-
-- The detour count: no routed net is 2.5 times its pins' half-perimeter or
-  longer on the release layout, nor at placement seeds 2 and 3.
-- The floorplan note's outline and utilization figures are those of the
-  signed-off layout and its run.
-
-Closed in release 1.3 (`runs/views_extraction.rst`):
-
-- The timing models against flat timing on sign-off's SPEF: every port of
-  both layouts within 0.004 ns, against the bound of 0.015 ns.
-
-Closed in release 1.2 (`runs/eco1.rst`):
-
-- Revision 2 in metal only on release 1.1's spares, with its own sign-off
-  configuration and a frozen check that finds no change to ports, placement,
-  clock tree, base layers, pins, pin order, outline or TopMetal1.
-- The model and bench of revision 2, with tests written from the interface
-  note, each seen failing once on a faulty copy of the RTL.
-- The rebuilt base checked against release 1.1's digest before the change.
-
-Closed in release 1.1, each with its record in `runs/`:
-
-- Spare cells in the base layers, in the scan chains and on the free clock
-  tree. The floorplan check, the scan shift through all 16 chains, sign-off's
-  structure and equivalence checks and the proof pass with them
-  (`runs/spares_detours.rst`).
-- The post-CTS estimate on the release layout: no endpoint of 500 is over the
-  bound (setup +0.154 ns at worst, hold -0.017 ns), and every layer lies
-  within 5% of sign-off's extraction. Release 1.4's layout missed it again, and release 1.5 closes it.
-- Hand-off views checked by sign-off, and the models against flat timing at
-  every port but one (`runs/views_rebuilt.rst`).
-- The base digest for a later change in metal only, with its bad case.
-- CI under 30 minutes: `.ci/run` of commit 44225df passed alone on
-  the machine in 1,466 s (run `ci_44225df`), against 2,211 s for release 1.0.
+- Mutants 93 and 0, the two survivors of sign-off's draw, proved equal to the
+  RTL by the equivalence checker at the ports of the part that each changes
+  (`make mutant-reset-cluster-proof`, `make mutant-readback-top-proof`), with
+  the conditions of the first proved by property directed reachability (`make
+  mutant-invariants`). The step from the part's ports to the top's is
+  reasoned in `runs/mutants_survivors.rst`, not done by a tool. Both mutants
+  still survive the bench and stay in sign-off's draw.
+- The post-CTS estimate within 0.25 ns of routed timing on 500 endpoints, at
+  placement seeds 1 to 3 (release 1.5, `doc/correlation.rst`).
+- No routed detour (release 1.4, `runs/detours_channel.rst`).
+- The timing models against flat timing within 0.015 ns (release 1.3,
+  `runs/views_extraction.rst`).
+- A metal-only change with its own sign-off and frozen check (release 1.2,
+  `runs/eco1.rst`), and spare cells in the base layers (release 1.1).
 
 ## Open items
 
-Of revision 2:
-
-- The bench's meeting case finds the edge on which a block closes through
-  `NULL_CFG`, and so rests on that register reaching the null detector with
-  no flop between, which the RTL has and the interface note does not promise.
-- `make irq-lanes1` proves the LANES = 1 rule on `control_regs` alone. On
-  release 1.1's RTL, whose registers have three bits, it passes with nothing
-  to prove, so it runs only on the patched copy.
-- Revision 2's models move the lanes' `chanN_ready` and `symN_valid`
-  clock-to-output arcs by up to 0.127 ns, through the run flags' new loads. A
-  chip timed with release 1.1's models must be timed again.
-- CI with the change's part (the bench on the patched copy, the digest check
-  and the change's stage) passed for the submission of commit 2746ea9 in
-  1,570 s, and in a fresh clone of b933d67 on this machine in 1,468 s (run
-  `ci_b933d67`, parts below).
-
-Still open in release 1.6:
-
-- CI has little room under its aim of 30 minutes. `.ci/run` of commit 1ec96e4
-  passed alone on the machine in 1,616 s (run `ci_1ec96e4`, parts below),
-  CI passed for the submission of commit 0ffa479 in 1,769 s, and `.ci/run`
-  of commit fbad3ec took 1,847 s alone (run `ci_fbad3ec`), 47 s over. Sign-off's layout checks took
-  1,574 s of that last run, from 261 s to 1,835 s, against 1,209 s for commit
-  b933d67, and sign-off's routing check 1,570 s of those. That check runs the
-  router's DRC check on three strips of the die, one after another, first with
-  tiles of 37 um and then of 46.3 um, and a third time with tiles of 29.1 um
-  when the first two leave markers at the same places. On release 1.5's layout
-  it ran all nine, and the third pass took 375 s (`ci_fbad3ec`); on release
-  1.0's it ran six (`runs/ci_time.rst`). How many ran in CI of b933d67 was not
-  kept, so the third pass is the likely cause of the rise but is not shown to be.
-  In `ci_1ec96e4` the same nine passes took 1,381 s in all, so the part's time
-  moves by a few minutes from run to run with the machine.
-- The equivalence checker's workers are not bound by its thread setting: one
-  3-thread mutant job averaged 6.7 cores. The mutant targets do not pin their
-  cores, so a run beside other work takes more than its share.
-- Release 1.6's hold slack, that of release 1.5's layout, is +0.056 ns at the
-  fast corner, the least of the recent layouts, against +0.101 ns on release
-  1.4.
-- Two sign-off runs side by side can exhaust the machine's 48 GB. In
-  `release_1_6` the out-of-memory killer ended revision 2's sign-off beside the
-  base's `--release` run, and its part was run again alone. The same pairing
-  had passed for release 1.5.
-- The worst VDD drop point (top row, among the `fft_cir_im` input buffers)
-  is the east end of a rail piece fed from its west end alone, since the
-  halo of the phase reference's `u_bank_b_even` macro reaches the core's top
-  edge (`doc/floorplan.rst`, Power grid). It is 0.23% against the limit of 2.5%,
-  and the floorplan keeps it.
-- The models' clock-to-output arcs carry no derate, and the views cross-check
-  reads them so and holds only for slews of 0.5 ns or less at the block's
-  pins. The models against flat timing cover neither the shift mode nor other
-  drivers and loads than the locked ones (`doc/integration.rst`).
+- Hold slack is +0.028 ns, at `bridge_ack` into `ack_seen` at the fast corner,
+  the least of any release. The trim of the `axi_clk` string moved those
+  registers later and took it from the hold checks from `clk` into
+  `axi_clk`, which carry the 0.15 ns between the pins. `make bridge-paths`,
+  whose timer reads the bridge's hold about 0.03 ns lower than sign-off's,
+  reads that path at +0.000 ns.
+- The trim counts whole buffers of 0.125 ns at the slow corner and judges the
+  slow corner alone, so the trees stay up to 0.037 ns apart (typical).
+- `ID` still reads 0x4F530002, as on revision 2, so software cannot tell the
+  turned loop sign from the ID.
+- The loop phases pause lane 0's input for about 75 cycles at the end of each
+  CIR frame, so that the lane checker's step window closes. The first
+  arrivals were the same without the pause in the simulator, but the bench
+  does not run the loop without it. From tap 22 the loop peaks at tap 35,
+  one tap inside the check's bound.
+- The loop phases run at LANES = 2 only, on lane 0.
+- Placement seeds 2 and 3 were not run on release 1.7. The post-CTS estimate
+  and the detour count passed at seed 1, and at seeds 2 and 3 on release
+  1.5's layout.
+- The least port margin of the models is +0.004 ns, hold of `axi_araddr[6]`
+  at the fast corner with slews up to 0.5 ns (Integration notes, Port
+  timing).
+- The `axi_*` arcs of the models moved by up to 1.97 ns with the `axi_clk`
+  root buffers, and 293 of 440 pins moved along their edges. A chip timed
+  with release 1.6's views must take release 1.7's together.
+- The equivalence checker's workers are not bound by its thread setting, and
+  the mutant targets do not pin their cores, so a run beside other work takes
+  more than its share.
+- Two sign-off runs side by side can exhaust the machine's 48 GB, as in
+  release 1.6's run, so the release runs were made one after another.
+- The worst VDD drop point, 0.221% against the limit of 2.5%, lies at
+  (2139.5, 502.5) um between the upper row's east 512x64 and the loop macro.
+  It was not traced on this layout (`doc/floorplan.rst`, Power grid).
+- The models' clock-to-output arcs carry no derate, and the views check reads
+  them so and holds only for slews of 0.5 ns or less at the block's pins. The
+  models against flat timing cover neither the shift mode nor other drivers
+  and loads than the locked ones (`doc/integration.rst`).
 - The kit's extra DRC rules were not run to the end. Sign-off leaves them out
-  of a release of a block over 10,000 cells. One run on release 1.5's layout
-  gave no result after 1 h 45 min and was stopped to free memory for the
-  release runs (run `extra_drc_1_5`).
+  of a release of a block over 10,000 cells, and one run on release 1.5's
+  layout gave no result after 1 h 45 min.
 - Sign-off's RTL check rests on random cycles for the multipliers' compare
   points. The equivalence proof covers them.
 - The owner-access bound of 112 cycles was reached by a lane-level random
-  search. The AXI figures of 63 and 127 `axi_clk` cycles are counted from the
-  RTL, and the bench asserts 64 for a lone access.
+  search, and the step-update bounds of the interface note (43 and 47 cycles,
+  94 more with the spacing rule broken) rest on it and on the RTL. The bound
+  of 127 cycles for `fft_cir_ready` was derived and not seen in simulation.
+  The `FREQ` response bounds (the 64th and 128th `axi_clk` edge) are counted
+  from the RTL, and the bench asserts the 64th for a lone access.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
+- The bench's null-found meeting case rests on `NULL_CFG` reaching the null
+  detector with no flop between, which the RTL has and the interface note
+  does not promise.
 
 ## Building
 
@@ -486,18 +220,12 @@ make ci            # the test command: bench, mutants and coverage beside the ro
 make signoff       # rebuild and run the whole sign-off and the project's checks
 make views-models  # abstract and timing models in build/views, which make signoff builds first
 make views         # the other hand-off views in build/views, after make signoff
-make eco-layout    # revision 2 in metal only on the release 1.6 layout (release 1.5's), in build/outhaul_sync_eco1/finish
-make eco-bench     # the bench on the patched copy of the sources
-make eco-signoff   # the change's views, sign-off and project checks, which make signoff runs last
 ```
 
-`make signoff` builds release 1.6's layout (release 1.5's), signs it off under
-`signoff/outhaul_sync.toml` and runs its project checks, then checks that the
-routed DEF is the one of `flow/outhaul_sync/base.def.sha256`, applies the
-change, signs it off under `signoff/outhaul_sync_eco1.toml` and runs the
-change's project checks (`ECO_SIGNOFF_CHECKS` in `flow/outhaul_sync/block.mk`).
-Each part prints its verdict, and make fails if either fails. `doc/flow.rst`
-describes the files of a change in metal only.
+`make signoff` builds the layout, its abstract and models, signs it off under
+`signoff/outhaul_sync.toml` and runs the project checks (`SIGNOFF_CHECKS` in
+`flow/outhaul_sync/block.mk`). It prints each verdict and fails if sign-off or
+a check fails. `doc/flow.rst` describes the files of a change in metal only.
 
 `make ci` starts each part as soon as its input exists. The function group
 (bench, coverage, mutants, on 4 jobs) runs beside the flow (8 threads). The
@@ -506,37 +234,24 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran in a fresh clone of commit 1ec96e4, with an empty HOME, alone
-on the machine (run `ci_1ec96e4`). It passed in 1,616 s, against the aim of
+`.ci/run` ran in a fresh clone of commit dbb5bf2, with an empty HOME, alone
+on the machine (run `ci_dbb5bf2`). It passed in 666 s, against the aim of
 1,800 s, and `make ci` reported these parts:
 
 | part | start | end | wall time |
 |---|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 0 s | 819 s | 819 s |
-| `ci-place`: synthesis to the placed design | 0 s | 66 s | 66 s |
-| `ci-floorplan`: floorplan check, its bad case, feed points | 66 s | 157 s | 91 s |
-| `ci-early`: sign-off's early checks (4 jobs) | 66 s | 247 s | 181 s |
-| `ci-finish`: clock tree to the routed GDS | 66 s | 222 s | 156 s |
-| `ci-eco`: bench on the patched copy, digest check, the change's stage | 222 s | 296 s | 74 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 222 s | 416 s | 194 s |
-| `ci-layout`: sign-off's layout checks (8 jobs) | 222 s | 1,606 s | 1,384 s |
-| `ci` | 0 s | 1,606 s | 1,606 s |
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 588 s | 587 s |
+| `ci-place`: synthesis to the placed design | 1 s | 37 s | 36 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 37 s | 70 s | 33 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 37 s | 140 s | 103 s |
+| `ci-finish`: clock tree to the routed GDS | 37 s | 123 s | 86 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 123 s | 226 s | 103 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 123 s | 658 s | 535 s |
+| `ci` | 0 s | 658 s | 658 s |
 
-Commit b933d67's run (`ci_b933d67`) took 1,468 s, with 1,209 s in the layout
-part.
-
-The submission of commit 2746ea9 passed CI in 1,570 s. Release 1.1's CI
-(commit 44225df, run `ci_44225df`) passed here in 1,466 s without the change's
-part, and its proof's bad case named the changed gate as a suspect. CI of
-release 1.0 took 2,211 s alone, with its parts one after another, and failed
-then in that bad case. The submission of commit 98378a2, which carried the
-bad case's fix, landed, so its CI passed, but its log and times are not on
-this machine.
-
-The run record "CI time" traces the release 1.0 CI runs and why their layout
-part grew from the 1,113 s measured on commit be2140d: sign-off's routing
-check takes two thirds of it, and no log of that earlier run was left to
-compare.
+Release 1.6's CI took 1,616 s on another machine of the same kind (run
+`ci_1ec96e4`), 1,384 s of it in the layout part. Why this machine ran it in
+less than half the time was not looked into.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and is never committed.
@@ -545,18 +260,14 @@ machines and is never committed.
 
 The abstract LEF and the Liberty models are committed in `views/`. `make
 views-models` builds them in `build/views` from the routed layout and
-OpenROAD's extraction of its DEF, which equals sign-off's, `make signoff` does so before sign-off, and sign-off's
-rebuilt check holds the committed copies equal to the built ones. `make views`
-adds the other views from the finish folder and the last `make signoff`, and
-`make views-check` and `make views-timing` check them. After a layout change,
-`make finish views-models views-update` renews `views/`, which is committed
-before `make signoff`. `doc/integration.rst` says what each view is, what it is
-built from and what was checked on it.
-
-Revision 2's abstract and models are committed in `views/eco1/` and built by
-`make eco-views-models`. Its abstract equals release 1.5's, and its models
-differ by up to 0.070 ns (`make eco-views-compare` on the development build of
-release 1.5 at commit b272c69; Integration notes, Views of revision 2).
+OpenROAD's extraction of its DEF, which equals sign-off's. `make signoff`
+does so before sign-off, and sign-off's rebuilt check holds the committed
+copies equal to the built ones. `make views` adds the other views from the
+finish folder and the last `make signoff`, and `make views-check` and `make
+views-timing` check them. After a layout change, `make finish views-models
+views-update` renews `views/`, which is committed before `make signoff`.
+`doc/integration.rst` says what each view is, what it is built from and what
+was checked on it.
 
 | view | file |
 |---|---|
@@ -576,4 +287,4 @@ release 1.5 at commit b272c69; Integration notes, Views of revision 2).
 - `doc/floorplan.rst`, `doc/correlation.rst`: layout and correlation notes
 - `doc/flow.rst`: the flow library, its stages and make targets, a block's files and the set-up's tightenings
 - `runs/`: the run table and a record of each run that decided something
-- `eco/eco1/`: revision 2's RTL, model and bench changes as patches
+- `eco/eco1/`: revision 2's RTL, model and bench changes as patches, which run at commit 8f79f06
