@@ -419,3 +419,52 @@ change itself.
        move by up to 0.13 ns (``chan1_ready``, slow corner).
      - The integration notes' comparison of the two releases' models.
 
+
+Release 1.7: loop sign and the clock pins
+-----------------------------------------
+
+Two faults of the signed-off release 1.6 changed the RTL and the constraints,
+and release 1.7 is a new all-layer layout. The cases below were worked through
+the RTL, the constraints and the integration notes, and RV-10 was found by
+the new layout's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV-8
+     - serious
+     - With the loop error as first - target, a first arrival ten taps late
+       raised the step, the lane made more outputs per input and the windows
+       started earlier still: 42 went to 181 in 28 updates, and from ten taps
+       early the impulse left the window.
+     - The error is target - first in the RTL, the model and the
+       specification's loop formula.
+     - Bench ``cir``: two closed-loop phases whose impulse follows the lane's
+       own outputs. Both fail on the old RTL.
+   * - RV-9
+     - serious
+     - The notes asked the chip to balance each tree to the block's insertion
+       delay, 1.7 ns apart, while the constraints timed the bridge with the
+       pins aligned. Each hold check from ``clk`` into ``axi_clk`` took that
+       difference as credit, 0.73 ns at the fast corner.
+     - The two pins rise together within 0.15 ns, which the constraints add
+       to every path between the clocks. A string of buffers at the
+       ``axi_clk`` root balances the two trees, so a chip that balances to
+       the insertion delays drives the pins together.
+     - Sign-off's ``slack`` in both modes at every corner, and ``make
+       bridge-paths``, which gives every pair's setup and hold at both
+       corners.
+   * - RV-10
+     - moderate
+     - Found by sign-off's timing of the first layout: the string was
+       measured before the SRAMs' clock taps loaded the ``clk`` tree and on
+       placement estimates, so the routed trees were still 0.114 ns apart.
+     - The finish stage trims the string on its extraction (one buffer
+       more), which leaves 0.037 ns.
+     - Sign-off's clock arrivals, in the integration notes' Clocks table.
