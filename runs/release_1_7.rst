@@ -30,8 +30,10 @@ step. First arrivals after each of 28 loop updates, in the simulator:
      - 42 42 41 40 39 38 37 ... 30 30 29 29
      - 22 22 23 24 25 26 27 ... 34 34 35 35
 
-The loop check fails on 1aafa0b with four errors, with that commit's model as
-well as with the new one, and passes on 8b4ce43. The check allows 4 taps
+The loop check fails on 1aafa0b's RTL with four errors, and with that
+commit's model they are the run's only errors, so the loop check alone
+catches the sign. With the new model the scoreboards fail as well. It passes
+on 8b4ce43. The check allows 4 taps
 around the target after 28 updates. With the gains of the test (0.078 and
 0.0049 taps per tap of error and window) the loop crosses the target near
 update 16 and overshoots by at most 3 taps, so the run from tap 22, which

@@ -124,7 +124,7 @@ Closed in release 1.7 (`runs/release_1_7.rst`):
 
 - The PI loop's sign: the error is target - first, and the bench's closed-loop
   phases pull the first arrival onto the target from either side. They fail
-  on the old RTL, with its model or with the new one.
+  on the old RTL, on the loop check alone with the old model.
 - One clock relationship at the pins: the two pins rise together within
   0.15 ns, the constraints time every path between the clocks with that skew,
   and the block's two trees are balanced to within 0.037 ns. The setup and
