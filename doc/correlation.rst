@@ -693,6 +693,25 @@ sign-off's SPEF of its own layout (runs ``release_1_5_seed1`` to
 * Release 1.5's hold slack at seed 1 is +0.056 ns, against +0.101 ns on
   release 1.4, and stays the lowest of the three seeds.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new all-layer layout of new RTL on release 1.5's flow, with
+four more open rows under the upper row's west macro, a string of buffers at
+the ``axi_clk`` root and the finish stage's trim of it. Its clean run
+(``release_1_7``, commit 000bbb9) gave, at seed 1 alone:
+
+* layers against sign-off's typical SPEF: every figure within 5%, the largest
+  Metal5's capacitance (-3.8%) and Metal4's resistance (+1.6%);
+* the tree stage against sign-off's timing, 500 endpoints: most optimistic
+  +0.000 ns at slow setup (``g_lane1.u_lane1.u_nco.sine[7]``) and +0.078 ns at
+  fast hold (``u_control.u_axi_slave.axi_rdata[14]``), none over 0.25 ns;
+* sign-off's setup +0.666 ns and hold +0.028 ns.
+
+The trim moves the ``axi_clk`` registers after the tree stage, which the
+estimate cannot see, and the hold figure at ``axi_rdata[14]`` is one of the
+paths it moves. Seeds 2 and 3 were not built for release 1.7.
+
 Running the checks
 ------------------
 

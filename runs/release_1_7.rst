@@ -15,7 +15,8 @@ lane made more outputs per input, and the symbol buffer's windows started
 earlier still. The bench's new loop phases (in the ``cir`` run) cut a window
 at every 2,552nd output of lane 0, tag 0, and send a CIR frame whose only tap
 lies where that window sees the symbol start, so the impulse follows the
-step. First arrivals after each of 28 loop updates, in the simulator:
+step. First arrivals after each of 28 loop updates, in the simulator (runs
+``loop_sign_old`` and ``loop_sign_new``, on the commits named in the table):
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,8 @@ corner on release 1.1's layout. A chip that does so drives the ``clk`` pin
 The clock stage now strings ``sg13g2_buf_4`` buffers at the ``axi_clk`` root
 until its mean arrival meets that of ``clk`` at the slow corner, and the
 constraints add 0.15 ns between the pins to the uncertainty of every path
-between the clocks. On the tree stage's placement estimate::
+between the clocks. On the tree stage's placement estimate (the layout of
+``record_1_7``, commit f52ecbd, and the same in ``release_1_7``)::
 
     clock: 13 buffers at the axi_clk root, mean arrival slow: clk 2.019 ns, axi_clk 1.995 ns
     clock: 13 buffers at the axi_clk root, mean arrival fast: clk 0.866 ns, axi_clk 0.846 ns
@@ -90,7 +92,8 @@ A chip that balances each tree to the block's insertion delay for that clock
 would then drive the ``axi_clk`` pin up to 0.114 ns after the ``clk`` pin, and
 keep only 0.036 ns of the 0.15 ns for its own skew. The finish stage therefore
 measures the gap again on its extraction and trims the string by the gap's
-worth of buffers, rounded::
+worth of buffers, rounded (run ``trim_check``, commit 666a1c4, and the same
+in ``release_1_7``)::
 
     eco: axi_clk 0.105 ns ahead of clk at the slow corner, 13 buffers of 0.125 ns at its root, trim +1
     eco: 1 buffers added to the axi_clk string
@@ -213,7 +216,8 @@ registers above it after global placement, and a sixth there after
 legalizing, because the soft blockage under the upper row's west macro also
 covered the rows next to its pins. The blockage now stops four rows short of
 the macro's halo, and no read register lies above the macro. ``make detours``
-then found no detour in 32,291 nets, and three more spare clusters fit (77).
+then found no detour in 32,291 nets (run ``record_1_7``, commit f52ecbd), and
+three more spare clusters fit (77).
 
 Runs
 ----

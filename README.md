@@ -26,15 +26,17 @@ release 1.6 (`runs/release_1_7.rst`):
   The bench's `cir` run ends with two closed-loop phases that cut windows at
   fixed output counts and place each CIR frame's impulse where the lane's own
   outputs put the symbol start. From ten taps late and ten taps early, the
-  first arrival reaches 29 and 35 within 28 updates against the target 32,
-  where the old RTL drove it to 181 and out of the window, and the test fails
-  on the old RTL.
+  first arrival reaches 29 and 35 within 28 updates against the target 32
+  (run `loop_sign_new`, commit 8b4ce43), where the old RTL drove it to 181
+  and out of the window, and the test fails on the old RTL (run
+  `loop_sign_old`, commit 1aafa0b).
 - The constraints timed the bridge between `clk` and `axi_clk` with the pins
   aligned, while the integration notes asked the chip to balance the two
   trees, 1.7 ns apart, to their own insertion delays. The clock stage now
   strings buffers at the `axi_clk` root, and the finish stage trims the
   string on its extraction (14 buffers in all), which brings the two trees'
-  mean arrivals within 0.037 ns of each other at every corner. The
+  mean arrivals within 0.037 ns of each other at every corner (run
+  `release_1_7`). The
   constraints add 0.15 ns of skew between the pins to every path between the
   clocks. The integration notes (Clocks) give the chip that one relationship,
   the two pins rising together within 0.15 ns, and the least bridge slacks in
@@ -113,7 +115,7 @@ Every figure below comes from the run `release_1_7` on commit 000bbb9
 | spare cells | about 1% of the cell area | 77 clusters, 21,795 um2 (1.05% of the cell area at the floorplan) |
 | power, workload | | 153.1 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.8% (C) and 1.6% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup +0.000 ns and hold -0.012 ns at worst |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup +0.000 ns and hold +0.078 ns at worst |
 | routed detours (`make detours`) | none | 0 |
 | clock pins | rise together within 0.15 ns | every bridge path met with the 0.15 ns in the uncertainty: least hold +0.028 ns (fast, sign-off), least setup +5.824 ns (slow, `make bridge-paths`); trees within 0.037 ns |
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_7`, development build, same routed DEF as `record_1_7_trim`) |
@@ -127,7 +129,8 @@ Closed in release 1.7 (`runs/release_1_7.rst`):
   on the old RTL, on the loop check alone with the old model.
 - One clock relationship at the pins: the two pins rise together within
   0.15 ns, the constraints time every path between the clocks with that skew,
-  and the block's two trees are balanced to within 0.037 ns. The setup and
+  and the block's two trees are balanced to within 0.037 ns (run
+  `release_1_7`). The setup and
   hold of every bridge pair in both directions, at the slow and fast corners,
   are in the run record, and the integration notes' Clocks tables are those
   of this layout.
@@ -153,14 +156,15 @@ Closed in earlier releases, each with its record in `runs/`:
 
 ## Open items
 
-- Hold slack is +0.028 ns, at `bridge_ack` into `ack_seen` at the fast corner,
-  the least of any release. The trim of the `axi_clk` string moved those
+- Hold slack is +0.028 ns, at `bridge_ack` into `ack_seen` at the fast corner
+  (run `release_1_7`, commit 000bbb9), the least of any release. The trim of the `axi_clk` string moved those
   registers later and took it from the hold checks from `clk` into
   `axi_clk`, which carry the 0.15 ns between the pins. `make bridge-paths`,
   whose timer reads the bridge's hold about 0.03 ns lower than sign-off's,
   reads that path at +0.000 ns.
 - The trim counts whole buffers of 0.125 ns at the slow corner and judges the
-  slow corner alone, so the trees stay up to 0.037 ns apart (typical).
+  slow corner alone, so the trees stay up to 0.037 ns apart (typical, run
+  `release_1_7`).
 - `ID` still reads 0x4F530002, as on revision 2, so software cannot tell the
   turned loop sign from the ID.
 - The loop phases pause lane 0's input for about 75 cycles at the end of each
@@ -173,17 +177,20 @@ Closed in earlier releases, each with its record in `runs/`:
   and the detour count passed at seed 1, and at seeds 2 and 3 on release
   1.5's layout.
 - The least port margin of the models is +0.004 ns, hold of `axi_araddr[6]`
-  at the fast corner with slews up to 0.5 ns (Integration notes, Port
-  timing).
+  at the fast corner with slews up to 0.5 ns (`make views-check` in run
+  `release_1_7`; Integration notes, Port timing).
 - The `axi_*` arcs of the models moved by up to 1.97 ns with the `axi_clk`
-  root buffers, and 293 of 440 pins moved along their edges. A chip timed
+  root buffers, and 293 of 440 pins moved along their edges (the committed
+  views of 000bbb9 against those of 8f79f06, by `scripts/compare_models.py`
+  and the two abstracts). A chip timed
   with release 1.6's views must take release 1.7's together.
 - The equivalence checker's workers are not bound by its thread setting, and
   the mutant targets do not pin their cores, so a run beside other work takes
   more than its share.
 - Two sign-off runs side by side can exhaust the machine's 48 GB, as in
   release 1.6's run, so the release runs were made one after another.
-- The worst VDD drop point, 0.221% against the limit of 2.5%, lies at
+- The worst VDD drop point, 0.221% against the limit of 2.5% (run
+  `release_1_7`), lies at
   (2139.5, 502.5) um between the upper row's east 512x64 and the loop macro.
   It was not traced on this layout (`doc/floorplan.rst`, Power grid).
 - The models' clock-to-output arcs carry no derate, and the views check reads
@@ -192,7 +199,7 @@ Closed in earlier releases, each with its record in `runs/`:
   and loads than the locked ones (`doc/integration.rst`).
 - The kit's extra DRC rules were not run to the end. Sign-off leaves them out
   of a release of a block over 10,000 cells, and one run on release 1.5's
-  layout gave no result after 1 h 45 min.
+  layout gave no result after 1 h 45 min (run `extra_drc_1_5`).
 - Sign-off's RTL check rests on random cycles for the multipliers' compare
   points. The equivalence proof covers them.
 - The owner-access bound of 112 cycles was reached by a lane-level random
