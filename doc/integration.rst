@@ -362,7 +362,9 @@ stopped:
   offer made on the stopping edge is shown once the bit is set.
 * Its counters and ``IRQ_STATUS`` bits take no events, and AXI accesses to its
   memories return SLVERR. The SLVERR follows the ``CTRL`` bit itself, also
-  while the unit still runs to finish an offer.
+  while the unit still runs to finish an offer. A ``STEP`` access follows
+  ``CTRL[3]`` alone: a write for a disabled lane returns OKAY, and its step
+  update waits until the lane is enabled.
 * A step update for a disabled lane is never taken, so the impulse unit keeps
   running with its own bit cleared until that lane is enabled again and takes
   the update. A receiver that holds its ready low keeps its unit running in

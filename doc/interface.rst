@@ -65,7 +65,8 @@ clearing of the bridge handshake in both domains.
 Channelizer input, lane N (west edge)
 -------------------------------------
 
-One sample per cycle on valid/ready. ``N`` is 0 or 1.
+One sample per cycle on valid/ready. ``N`` is 0 or 1. With LANES = 1 the
+lane-1 outputs are tied low and its inputs are not read.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,8 @@ Symbol-buffer output, lane N (east edge)
      - sample lies in the null symbol (frame position below 2656)
 
 An output is taken on a rising edge with ``symN_valid`` and ``symN_ready`` both
-high. ``symN_ready`` acts in the cycle in which it is sampled.
+high. ``symN_ready`` acts in the cycle in which it is sampled. With LANES = 1
+the lane-1 outputs are tied low and its inputs are not read.
 
 * The latency is counted from the edge that accepts the input sample that
   completes an output (the sample whose phase add carries) to the edge that
@@ -324,7 +326,9 @@ the listed fields read as zero and ignore writes.
      - RW
      - 0x00402043
      - [3:0] dip threshold shift (3), [7:4] average shift (4),
-       [15:8] minimum dip blocks (32), [27:16] alignment offset (64)
+       [15:8] minimum dip blocks (32), [27:16] alignment offset (64).
+       Software keeps [27:16] at most 2551. Larger values give undefined
+       markers.
    * - 0x0014
      - ``CIR_CFG``
      - RW
@@ -436,8 +440,10 @@ Where requests meet
        the lane run, a loop update is taken by the lane within 43 cycles of
        the edge that accepts the frame's last value, and a ``STEP`` write
        within 47 cycles of its acceptance, if no other update for that lane
-       is sent ahead of it and the channelizer keeps the spacing rule. A
-       breach of the rule adds up to 94 cycles.
+       is sent ahead of it and the channelizer keeps the spacing rule. An
+       update that waits behind another for the same lane is taken within 44
+       cycles after that one is taken (36 on lane 0). A breach of the rule
+       adds up to 94 cycles to each of these bounds.
    * - ``FREQ`` write and a step update for the same lane in one cycle
      - Both are applied. They take turns on the state macro, and each owns its
        own field.
@@ -505,7 +511,9 @@ Where requests meet
        never taken, so the impulse unit runs until that lane is enabled again.
    * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
        ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
-     - SLVERR; nothing changes.
+     - SLVERR; nothing changes. A ``STEP`` access follows ``CTRL[3]`` alone.
+       A write for a disabled lane returns OKAY, and its step update waits
+       until the lane is enabled.
 
 A sample boundary lies between two consecutive samples of one ensemble. A
 ``FREQ`` write that lands before sample n changes the increment added after

@@ -195,8 +195,8 @@ For each output sample (oi, oq) of an ensemble, in order:
 
   - Not a dip: if dip_run >= ``NULL_CFG[15:8]``, a null has ended. The
     counters are set at once to fpos = 2656 + align and spos = align, with
-    align = ``NULL_CFG[27:16]`` as it stands at that block end (at most 2551),
-    and the next output sample of the ensemble carries these positions.
+    align = ``NULL_CFG[27:16]`` as it stands at that block end, and the next
+    output sample of the ensemble carries these positions.
     Then average = average + ((level - average) >>> avg) in 25-bit signed
     arithmetic, kept as 24 bits, with avg = ``NULL_CFG[7:4]``. dip_run = 0.
   - A dip: dip_run = min(dip_run + 1, 255). The average is not changed.

@@ -16,49 +16,32 @@ current release, a new all-layer layout.
 
 ## Release 1.7
 
-Release 1.7 is commit 000bbb9, a new all-layer layout with the outline,
-pin edges and supply grid of the earlier releases. It mends two faults of
-release 1.6 (`runs/release_1_7.rst`):
+Release 1.7 is commit 000bbb9, a new all-layer layout with the outline, pin
+edges and supply grid of the earlier releases. Its run record is
+`runs/release_1_7.rst`.
 
-- The PI loop drove the first arrival away from its target, because its error
-  was first arrival minus target. The error is now target - first in the RTL
-  (`impulse_unit`), the reference model and the specification's loop formula.
-  The bench's `cir` run ends with two closed-loop phases that cut windows at
-  fixed output counts and place each CIR frame's impulse where the lane's own
-  outputs put the symbol start. From ten taps late and ten taps early, the
-  first arrival reaches 29 and 35 within 28 updates against the target 32
-  (run `loop_sign_new`, commit 8b4ce43), where the old RTL drove it to 181
-  and out of the window, and the test fails on the old RTL (run
-  `loop_sign_old`, commit 1aafa0b).
-- The constraints timed the bridge between `clk` and `axi_clk` with the pins
-  aligned, while the integration notes asked the chip to balance the two
-  trees, 1.7 ns apart, to their own insertion delays. The clock stage now
-  strings buffers at the `axi_clk` root, and the finish stage trims the
-  string on its extraction (14 buffers in all), which brings the two trees'
-  mean arrivals within 0.037 ns of each other at every corner (run
-  `release_1_7`). The
-  constraints add 0.15 ns of skew between the pins to every path between the
-  clocks. The integration notes (Clocks) give the chip that one relationship,
-  the two pins rising together within 0.15 ns, and the least bridge slacks in
-  each direction at both corners.
-
-The RTL also carries revision 2's null-found interrupts (`IRQ_STATUS[3]` and
-`[4]`, ID 0x4F530002), which earlier layouts got in metal only. The new layout
-needs no metal-only change, so `make signoff` and CI build and sign off one
-configuration. Revision 2's ECO files (`eco/eco1`, `flow/outhaul_sync/eco1.tcl`,
-`signoff/outhaul_sync_eco1.toml`, `flow/eco.mk`, `flow/stages/metal_eco.tcl`
-and `flow/lib/eco`) stay in the tree, outside the build and CI, and run at
-commit 8f79f06 on release 1.6's layout. The flow's metal-only step serves the
-next change on this layout, whose digest is in
-`flow/outhaul_sync/base.def.sha256`.
-
-The floorplan keeps four rows open under the upper row's west 512x64 macro
-for its read registers, which had landed across the macro, where a scan link
-and a reset net went round it (`make detours` found two). The views check
-reads the clock uncertainty between the two clocks. Every figure of the
-integration notes is now the release 1.7 layout's, and the interface note
-gives the AXI response times as a table, the reset and interrupt timing, and
-the bounds of `fft_cir_ready` and of the step-update window.
+- The PI loop's error is target - first arrival, in the RTL (`impulse_unit`),
+  the reference model and the specification's loop formula. The bench's `cir`
+  run ends with two closed-loop phases, started ten taps late and ten taps
+  early, that require the first arrival within 4 taps of the target after 28
+  updates.
+- `clk` and `axi_clk` rise together within 0.15 ns at the block's pins. The
+  constraints add that skew to every path between the clocks. A string of 14
+  buffers at the `axi_clk` root, placed by the clock stage and trimmed by the
+  finish stage on its extraction, keeps the two trees' mean arrivals within
+  0.037 ns of each other at every corner (run `release_1_7`). The integration
+  notes (Clocks) give the chip that relationship and the least bridge slacks.
+- The RTL carries revision 2's null-found interrupts (`IRQ_STATUS[3]` and
+  `[4]`), and `ID` reads 0x4F530002. `make signoff` and CI build and sign off
+  this one configuration. Revision 2's ECO files (`eco/eco1`,
+  `flow/outhaul_sync/eco1.tcl`, `signoff/outhaul_sync_eco1.toml`,
+  `flow/eco.mk`, `flow/stages/metal_eco.tcl` and `flow/lib/eco`) stay in the
+  tree, outside the build and CI, and run at commit 8f79f06 on release 1.6's
+  layout. The flow's metal-only step serves the next change on this layout,
+  whose digest is in `flow/outhaul_sync/base.def.sha256`.
+- The floorplan keeps four rows open under the upper row's west 512x64 macro
+  for its read registers, and the layout has no routed detour (run
+  `release_1_7`).
 
 From a clean checkout of 000bbb9, `make signoff` (run `release_1_7`, 2,652 s)
 ended with exit 0: **SIGNOFF PASS** with 31 checks, the record check of the
@@ -67,12 +50,12 @@ miss. Its routed DEF matched the committed base digest. In the same clone,
 `signoff run signoff/outhaul_sync.toml --release` (run `release_1_7_bars`,
 1,385 s) ended in **SIGNOFF PASS** with 31 checks. In a fresh clone of commit
 dbb5bf2, which adds the release runs' record, `.ci/run` passed in 666 s (run
-`ci_dbb5bf2`). The run record is `runs/release_1_7.rst`.
+`ci_dbb5bf2`).
 
 The block is **signed off** as release 1.7, commit 000bbb9: `make signoff`
 ended in SIGNOFF PASS as one run, every project check passed, and
 `signoff/pending` is empty. The open items below are weaknesses and notes,
-none a failing check. Later commits change records and notes only.
+none a failing check. Later commits change run records and documents only.
 
 ## Earlier releases
 
@@ -124,18 +107,14 @@ Every figure below comes from the run `release_1_7` on commit 000bbb9
 
 Closed in release 1.7 (`runs/release_1_7.rst`):
 
-- The PI loop's sign: the error is target - first, and the bench's closed-loop
-  phases pull the first arrival onto the target from either side. They fail
-  on the old RTL, on the loop check alone with the old model.
-- One clock relationship at the pins: the two pins rise together within
-  0.15 ns, the constraints time every path between the clocks with that skew,
-  and the block's two trees are balanced to within 0.037 ns (run
-  `release_1_7`). The setup and
-  hold of every bridge pair in both directions, at the slow and fast corners,
-  are in the run record, and the integration notes' Clocks tables are those
-  of this layout.
-- The interface note's response times, reset and interrupt timing, and the
-  meetings that it had left open, each derived from the RTL.
+- The PI loop's sign, with the bench's closed-loop phases in the `cir` run.
+- One clock relationship at the pins, timed in the constraints of both modes,
+  with the setup and hold of every bridge pair in both directions at the slow
+  and fast corners in the run record.
+- The interface note's response times, reset and interrupt timing, the
+  bounds of `fft_cir_ready` and of the step-update window, and the outcome
+  wherever requests meet, derived from the RTL (completed after 000bbb9, in
+  documents only).
 
 Closed in earlier releases, each with its record in `runs/`:
 
@@ -202,12 +181,12 @@ Closed in earlier releases, each with its record in `runs/`:
   layout gave no result after 1 h 45 min (run `extra_drc_1_5`).
 - Sign-off's RTL check rests on random cycles for the multipliers' compare
   points. The equivalence proof covers them.
-- The owner-access bound of 112 cycles was reached by a lane-level random
-  search, and the step-update bounds of the interface note (43 and 47 cycles,
-  94 more with the spacing rule broken) rest on it and on the RTL. The bound
-  of 127 cycles for `fft_cir_ready` was derived and not seen in simulation.
-  The `FREQ` response bounds (the 64th and 128th `axi_clk` edge) are counted
-  from the RTL, and the bench asserts the 64th for a lone access.
+- The interface note's owner-access bound was reached by a lane-level random
+  search, and its step-update bounds rest on that bound and on the RTL. For
+  an update that waits behind another, the PI loop's worst order of
+  operations was run only in a directed bench of the loop outside the
+  repository, not at the top. The `FREQ` response bounds are counted from the
+  RTL, and the bench asserts the bound of a lone access.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
 - The bench's null-found meeting case rests on `NULL_CFG` reaching the null
