@@ -65,8 +65,9 @@ clearing of the bridge handshake in both domains.
 Channelizer input, lane N (west edge)
 -------------------------------------
 
-One sample per cycle on valid/ready. ``N`` is 0 or 1. With LANES = 1 the
-lane-1 outputs are tied low and its inputs are not read.
+One sample per cycle on valid/ready. ``N`` is 0 or 1, here and in the
+symbol-buffer output. With LANES = 1 the lane-1 outputs are tied low and its
+inputs are not read.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +144,7 @@ Symbol-buffer output, lane N (east edge)
      - sample lies in the null symbol (frame position below 2656)
 
 An output is taken on a rising edge with ``symN_valid`` and ``symN_ready`` both
-high. ``symN_ready`` acts in the cycle in which it is sampled. With LANES = 1
-the lane-1 outputs are tied low and its inputs are not read.
+high. ``symN_ready`` acts in the cycle in which it is sampled.
 
 * The latency is counted from the edge that accepts the input sample that
   completes an output (the sample whose phase add carries) to the edge that
