@@ -187,6 +187,12 @@ Closed in earlier releases, each with its record in `runs/`:
   operations was run only in a directed bench of the loop outside the
   repository, not at the top. The `FREQ` response bounds are counted from the
   RTL, and the bench asserts the bound of a lone access.
+- The bench's lane checkers take a `STEP` update as on time up to 48 cycles
+  after the write is accepted. They check neither the interface note's
+  47-cycle bound nor the 44-cycle bound of an update that waits behind
+  another.
+- The bench states the lane latency of 14 cycles twice, in the lane checker
+  and in the loop phases of the `cir` run.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
 - The bench's null-found meeting case rests on `NULL_CFG` reaching the null
