@@ -323,6 +323,7 @@ def read_sdc(path, ports):
 
     def set_clock_uncertainty(options, value, *names):
         sides = [side for side in ("setup", "hold") if "-" + side in options] or ["setup", "hold"]
+        need(("-from" in options) == ("-to" in options), "-from and -to are read only together")
         if "-from" in options:
             for source in tcl_names(tcl, [options["-from"]]):
                 for target in tcl_names(tcl, [options["-to"]]):
@@ -448,6 +449,10 @@ def check_liberty(part, model, ports, sdc, latency, slew, exempt):
     clocks, uncertainty, budgets, constants, loads, max_delays = sdc
     clock_of = {port: name for name, clock in clocks.items() for port in clock["ports"]}
 
+    # An uncertainty set between the two clocks stands before the capture clock's own.
+    def clock_uncertainty(launch, capture, side):
+        return uncertainty.get((launch, capture, side), uncertainty.get((capture, side), 0.0))
+
     # PINS
     missing, extra = set(ports) - set(pins), set(pins) - set(ports)
     wrong = [name for name in set(ports) & set(pins)
@@ -519,17 +524,17 @@ def check_liberty(part, model, ports, sdc, latency, slew, exempt):
                 if side == "min":
                     required = hold_window(window, clocks[launch], clocks[capture])
                     margin = ((delay + start - value if direction == "in" else value - start + delay)
-                              - required - uncertainty.get((launch, capture, "hold"), uncertainty.get((capture, "hold"), 0.0)))
+                              - required - clock_uncertainty(launch, capture, "hold"))
                 elif bounds:
                     # The bound replaces the clock relation. Where it ignores clock latency,
                     # the capture clock's insertion delay, which the model's setup value
                     # has taken off, is added back in place of the budget's.
                     _, _, bound, ignore_latency = bounds[0]
-                    margin = (bound - uncertainty.get((launch, capture, "setup"), uncertainty.get((capture, "setup"), 0.0)) - delay - value
+                    margin = (bound - clock_uncertainty(launch, capture, "setup") - delay - value
                               - (offset(capture, True) if ignore_latency else start))
                     relation += ", max_delay %.3f ns" % bound
                 else:
-                    margin = (window - uncertainty.get((launch, capture, "setup"), uncertainty.get((capture, "setup"), 0.0)) - delay
+                    margin = (window - clock_uncertainty(launch, capture, "setup") - delay
                               + (start if direction == "out" else -start) - value)
                 margins.append((check, direction, margin, port, relation))
             if not groups:
