@@ -55,7 +55,12 @@ dbb5bf2, which adds the release runs' record, `.ci/run` passed in 666 s (run
 The block is **signed off** as release 1.7, commit 000bbb9: `make signoff`
 ended in SIGNOFF PASS as one run, every project check passed, and
 `signoff/pending` is empty. The open items below are weaknesses and notes,
-none a failing check. Later commits change run records and documents only.
+none a failing check. Later commits change run records and documents, and
+in 8c96dc9 the views check's code without changing its report. From a fresh
+clone of 8c96dc9, `make signoff` (run `signoff_8c96dc9`, 3,315 s) ended with
+exit 0 and **SIGNOFF PASS** with 30 checks, the routed DEF matching the base
+digest and 26 project checks passed. The lock comparison, not applicable in
+that clone, passed in the working checkout.
 
 ## Earlier releases
 
