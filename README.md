@@ -198,6 +198,10 @@ Closed in earlier releases, each with its record in `runs/`:
   another.
 - The bench states the lane latency of 14 cycles twice, in the lane checker
   and in the loop phases of the `cir` run.
+- The buffer insertion at the `axi_clk` root is written twice, in the clock
+  stage and in the finish stage's trim, and the trim prints an empty list of
+  repairs when it changes only the string. Both stay until the next layout,
+  since changing them would rebuild the released one.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
 - The bench's null-found meeting case rests on `NULL_CFG` reaching the null
