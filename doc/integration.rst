@@ -367,7 +367,8 @@ stopped:
   update waits until the lane is enabled.
 * A step update for a disabled lane is never taken, so the impulse unit keeps
   running with its own bit cleared until that lane is enabled again and takes
-  the update. A receiver that holds its ready low keeps its unit running in
+  the update, within the bound of the interface note's step-update row (Where
+  requests meet). A receiver that holds its ready low keeps its unit running in
   the same way. A stopped impulse unit sends no step update.
 
 Hand-off views

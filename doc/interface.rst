@@ -107,7 +107,11 @@ A sample is accepted on a rising ``clk`` edge at which ``chanN_valid`` and
   holds the lane's state macro for 16 cycles, and the rule leaves free macro
   cycles for frequency and step writes. A burst that starts earlier is not
   lost, but the lane holds ``chanN_ready`` low until the previous swap has
-  finished, and samples already accepted behind it leave late.
+  finished, and samples already accepted behind it leave late. A lane that a
+  ``CTRL`` write enables again meets its last burst before the stop and its
+  first after it one cycle apart, as such a burst, and bursts that start up
+  to 296 cycles after the edge that accepts that write can wait in the same
+  way.
 * ``chanN_ready`` also falls when the output FIFO could not take every sample
   in flight. It is low during reset, during the memory sweep and while the lane
   is disabled in ``CTRL``.
@@ -150,11 +154,13 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   completes an output (the sample whose phase add carries) to the edge that
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
-  burst spacing rule above is kept.
+  burst spacing rule above is kept and the burst does not wait after a stop.
 * An owner access (a ``FREQ`` access or a step update) that has waited 63
   cycles for the lane's state macro makes the lane hold ``chanN_ready`` low
   until the access is made, and it is made within 112 cycles. A channelizer
-  that keeps the rule never meets this case.
+  that keeps the rule meets this case only with an access made up to 296
+  cycles after a ``CTRL`` write enables the stopped lane (Where requests
+  meet, the step-update row).
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the
@@ -443,7 +449,14 @@ Where requests meet
        is sent ahead of it and the channelizer keeps the spacing rule. An
        update that waits behind another for the same lane is taken within 44
        cycles after that one is taken (36 on lane 0). A breach of the rule
-       adds up to 94 cycles to each of these bounds.
+       adds up to 94 cycles to each of these bounds. While the impulse unit
+       runs, an update made before the edge that accepts the ``CTRL`` write
+       that enables its stopped lane is taken within 104 cycles after that
+       edge, if no other update for that lane is sent ahead of it, and a
+       breach adds up to 31 cycles. The lane meets its last burst before the
+       stop and its first after it as a breach, so the 94 cycles are added for
+       the updates that wait behind such an update and for those made up to
+       296 cycles after that edge.
    * - ``FREQ`` write and a step update for the same lane in one cycle
      - Both are applied. They take turns on the state macro, and each owns its
        own field.
@@ -508,7 +521,8 @@ Where requests meet
      - Every offer stays until it is taken, and the unit stops on the edge at
        which no offer is left. Until then it runs as usual. Readies of the unit
        fall in the cycle after it stops. A step update for a disabled lane is
-       never taken, so the impulse unit runs until that lane is enabled again.
+       never taken, so the impulse unit runs until that lane is enabled again
+       and takes it, within the bound of the step-update row.
    * - macro access of a disabled unit (``FREQ``, ``STEP``, a read of
        ``CIR_RESULT``, ``CIR_COUNT`` or ``PRS_RESULT``)
      - SLVERR; nothing changes. A ``STEP`` access follows ``CTRL[3]`` alone.

@@ -293,7 +293,11 @@ swaps the state:
   skid buffer, the second again after a yielded cycle, and then the access
   (62 + 16 + 1 + 16 + 1 + 16 = 112). While the spacing rule is kept no access
   waits 63 cycles, so the lane never holds ``chanN_ready`` low for an owner
-  access.
+  access, except after a stop. A lane that is enabled again meets its last
+  burst before the stop and its first after it one cycle apart, as in a
+  breach, and bursts that start up to 296 cycles after the ``CTRL`` write
+  that enables it can wait for the macro (interface note, Where requests
+  meet).
 * An AXI access to ``FREQ`` that meets an idle bridge, with ``axi_bready`` or
   ``axi_rready`` high, has its response offered at most 63 ``axi_clk`` cycles
   after the edge that accepts the later of its address and data, so the
