@@ -453,10 +453,10 @@ Where requests meet
        runs, an update made before the edge that accepts the ``CTRL`` write
        that enables its stopped lane is taken within 104 cycles after that
        edge, if no other update for that lane is sent ahead of it, and a
-       breach adds up to 31 cycles. The lane meets its last burst before the
-       stop and its first after it as a breach, so the 94 cycles are added for
-       the updates that wait behind such an update and for those made up to
-       296 cycles after that edge.
+       breach adds up to 31 cycles. As the lane meets the stop as a breach
+       (Channelizer input), the 94 cycles are added for the updates that wait
+       behind such an update and for those made up to 296 cycles after that
+       edge.
    * - ``FREQ`` write and a step update for the same lane in one cycle
      - Both are applied. They take turns on the state macro, and each owns its
        own field.

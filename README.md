@@ -193,17 +193,16 @@ Closed in earlier releases, each with its record in `runs/`:
   repository, not at the top. The bounds for a stopped lane that is enabled
   again rest on a bounded model check of the lane's input and context logic,
   with the register file, the PI loop and the channelizer as a stand-in
-  environment, also outside the repository: with the spacing rule kept it ran
-  with three ensemble tags (five for an update already offered), and at
-  least 30 cycles past each bound. The span of 296 cycles in which later
-  updates can be late is derived by hand and was not checked. The `FREQ` response bounds
-  are counted from the RTL, and the bench asserts the bound of a lone access.
+  environment, also outside the repository (run `stopped_lane_bmc`): with
+  the spacing rule kept it ran with three ensemble tags (five for an update
+  already offered). The span in which later updates can be late is derived
+  by hand and was not checked. The `FREQ` response bounds are counted from
+  the RTL, and the bench asserts the bound of a lone access.
 - A lane that a `CTRL` write enables again meets its last burst before the
   stop and its first after it as a breach of the spacing rule, even when the
-  channelizer kept the rule. A step update that waited for it can then take
-  104 cycles from that write, and bursts that start in the next 296 cycles
-  can leave late. The interface note states this, and no bench run checks
-  these bounds.
+  channelizer kept the rule, so step updates and bursts after the stop can
+  be late (interface note, the step-update row). No bench run checks these
+  bounds.
 - The bench's lane checkers take a `STEP` update as on time up to 48 cycles
   after the write is accepted. They check neither the interface note's
   47-cycle bound nor the 44-cycle bound of an update that waits behind
