@@ -161,7 +161,7 @@ endif
 # on lines of their own, without $(MAKE), so that make -n only prints them.
 CI_OUT := build/signoff/ci
 CI_TIMES := $(CI_OUT)/times.txt
-CI_PARTS := ci-function ci-early ci-floorplan ci-layout ci-equivalence
+CI_PARTS := ci-function ci-ports ci-early ci-floorplan ci-layout ci-equivalence
 # A change in metal only adds its bench on the patched copy, the digest check of the
 # routed base and the change's stage.
 ifdef ECO
@@ -190,6 +190,12 @@ ci-function:
 	@$(CI_START)
 	$(CI_PREPARE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
+	@$(CI_STOP)
+
+# The block's own checks on the RTL's ports at another build parameter, in the simulator.
+ci-ports:
+	@$(CI_START)
+	$(MAKE) --no-print-directory $(CI_PORT_CHECKS)
 	@$(CI_STOP)
 
 # FLOW

@@ -147,6 +147,9 @@ it that is out of date.
    * - ``ci-function``
      - the table check, then sign-off's lock, design, bench, coverage and
        mutant checks on ``CI_FUNCTION_JOBS`` jobs
+   * - ``ci-ports``
+     - the block's checks of its ports at another build parameter
+       (``CI_PORT_CHECKS``), in the simulator on the RTL
    * - ``ci-place``, ``ci-finish``
      - builds to ``place``, then to ``finish``
    * - ``ci-early``
@@ -184,6 +187,13 @@ it that is out of date.
      - this block's own check, in ``flow/outhaul_sync/checks.mk``. It times
        every strobe of the clock bridge on sign-off's SPEF, and a pair with a
        missing flop must fail
+   * - ``lanes1-ports``, ``lanes1-ports-bad``
+     - this block's own check, in ``flow/outhaul_sync/checks.mk``. It runs
+       the top built with LANES = 1 in the simulator, with both lanes' inputs
+       carrying bursts and ``CTRL[1]`` reading 1, and fails when a lane-1
+       output is not 0 or lane 0 hands over no output. The RTL with
+       ``LANES1_PATCH`` applied, which builds lane 1 as well, must fail on
+       ``chan1_ready``
    * - ``detours``
      - counts routed nets 2.5 times their pins' half-perimeter or longer, and
        fails while any remain
@@ -230,7 +240,7 @@ A block's files
    * - ``flow/<block>/block.mk``
      - make settings: top and parameters, design description, macros,
        thread and job counts, scan ports, the test inputs of the bad cases,
-       the CI preparation step, the picture and ``SIGNOFF_CHECKS``
+       the CI preparation step and port checks, the picture and ``SIGNOFF_CHECKS``
    * - ``flow/<block>/checks.mk``
      - the block's own checks, if it has any, which the Makefile includes
    * - ``flow/<block>/check_floorplan.tcl``
@@ -577,6 +587,6 @@ Open points
   step that puts in no decap cell. The route stage fills with fill cells alone.
 * ``detours`` has no ``-bad`` target. It and ``correlation-signoff`` were seen
   to fail on real layouts (runs ``final1`` and ``rebuild_2727ae8``).
-* The block's scan and reset benches (``tests/scan_shift``, ``tests/xcheck``)
-  and its table generator stay outside its folder and are named from
-  ``block.mk``.
+* The block's scan, reset and one-lane benches (``tests/scan_shift``,
+  ``tests/xcheck``, ``tests/lanes1``) and its table generator stay outside
+  its folder and are named from ``block.mk``.

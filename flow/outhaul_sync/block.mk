@@ -36,6 +36,11 @@ SPARE_CELLS := spare_*
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 XCHECK_PATCH := tests/cases/xcheck_count_without_reset.patch
 
+# LANE-1 PORTS WITH ONE LANE
+# The bad case builds lane 1 at LANES = 1 as well.
+LANES1_BENCH := tests/lanes1/lanes1_ports_tb.sv
+LANES1_PATCH := tests/cases/mutant_lane1_generate.patch
+
 # FLOORPLAN CHECK
 # A floorplan that breaks every rule of the check, and how many of them it breaks.
 BAD_FLOORPLAN := tests/cases/check_floorplan_bad.def
@@ -44,6 +49,9 @@ BAD_FLOORPLAN_FAILS := 8
 # CONTINUOUS INTEGRATION
 # The generated tables of the model and RTL must match their generator.
 CI_PREPARE := python3 scripts/gen_tables.py --check
+
+# The checks of the RTL's ports that CI runs beside the bench.
+CI_PORT_CHECKS := lanes1-ports lanes1-ports-bad
 
 # LAYOUT PICTURE
 PICTURE := doc/layout.png
@@ -86,4 +94,4 @@ BASE_DIGEST := flow/outhaul_sync/base.def.sha256
 # The checks that make signoff runs after sign-off, in this order. The bridge checks are
 # the block's own, in checks.mk beside this file.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad xcheck xcheck-bad correlation correlation-signoff \
-    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad mutant-reset-cluster-proof mutant-reset-cluster-proof-bad irq-lanes1 irq-lanes1-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad
+    bridge-paths bridge-paths-bad mutant-invariants mutant-invariants-bad mutant-readback-proof mutant-readback-proof-bad mutant-readback-top-proof mutant-readback-top-proof-bad mutant-reset-cluster-proof mutant-reset-cluster-proof-bad irq-lanes1 irq-lanes1-bad lanes1-ports lanes1-ports-bad detours check-base-digest check-base-digest-bad views views-check views-check-bad views-timing views-timing-bad

@@ -244,3 +244,36 @@ irq-lanes1-bad:
 	@$(call IRQ_PROOF,2,irq_lanes2); \
 	case "$$verdict" in trace*) ;; *) echo "irq-lanes1-bad: FAIL, LANES = 2 on $(IRQ_RTL_DIR) gave no trace: $$verdict"; exit 1;; esac; \
 	echo "irq-lanes1-bad: PASS, LANES = 2 on $(IRQ_RTL_DIR) sets bit 4 ($$verdict)"
+
+# LANE-1 PORTS WITH ONE LANE
+# The top built with LANES = 1 must hold every lane-1 output at 0 from the reset on, while
+# CTRL[1] reads 1 and both lanes' inputs carry bursts, and lane 0 must hand over outputs. The
+# bench runs in the simulator on the RTL. The bad case builds lane 1 at LANES = 1 as well
+# (LANES1_PATCH), which must raise chan1_ready.
+LANES1_DIR := $(CHECKS_DIR)/lanes1
+LANES1_RUN = $(call SIM_CHECK,lanes1_ports_tb) $(KIT_MODELS) $(1) $(LANES1_BENCH) > $(2) 2>&1
+LANES1_LINES := '^(CTRL|lane|chan1_|sym1_|LANES1 PORTS)'
+
+.PHONY: lanes1-ports lanes1-ports-bad
+
+lanes1-ports:
+	@mkdir -p $(LANES1_DIR)
+	@$(call LANES1_RUN,$(RTL_FILES),$(LANES1_DIR)/lanes1_ports.log); status=$$?; \
+	grep -E $(LANES1_LINES) $(LANES1_DIR)/lanes1_ports.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^LANES1 PORTS PASS$$' $(LANES1_DIR)/lanes1_ports.log; then \
+	    echo "lanes1-ports: FAIL, exit $$status, see $(LANES1_DIR)/lanes1_ports.log"; exit 1; \
+	fi; \
+	echo "lanes1-ports: PASS, every lane-1 output stays 0 with LANES = 1"
+
+lanes1-ports-bad:
+	@rm -rf $(LANES1_DIR)/faulty
+	@mkdir -p $(LANES1_DIR)/faulty
+	@cp -r rtl $(LANES1_DIR)/faulty/
+	@patch -s -p1 -d $(LANES1_DIR)/faulty < $(LANES1_PATCH)
+	@$(call LANES1_RUN,$(addprefix $(LANES1_DIR)/faulty/,$(RTL_FILES)),$(LANES1_DIR)/lanes1_ports_bad.log); status=$$?; \
+	grep -E $(LANES1_LINES) $(LANES1_DIR)/lanes1_ports_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^LANES1 PORTS FAIL$$' $(LANES1_DIR)/lanes1_ports_bad.log \
+	    || ! grep -q '^chan1_ready not 0 in ' $(LANES1_DIR)/lanes1_ports_bad.log; then \
+	    echo "lanes1-ports-bad: FAIL, expected chan1_ready to rise, got exit $$status"; exit 1; \
+	fi; \
+	echo "lanes1-ports-bad: PASS, the RTL with $(LANES1_PATCH) fails"
