@@ -55,8 +55,10 @@ dbb5bf2, which adds the release runs' record, `.ci/run` passed in 666 s (run
 The block is **signed off** as release 1.7, commit 000bbb9: `make signoff`
 ended in SIGNOFF PASS as one run, every project check passed, and
 `signoff/pending` is empty. The open items below are weaknesses and notes,
-none a failing check. Later commits change run records and documents, and
-in 8c96dc9 the views check's code without changing its report. From a fresh
+none a failing check. Later commits change run records and documents, in
+8c96dc9 the views check's code without changing its report, and in cfbfadc
+add the check of the lane-1 ports at LANES = 1 to CI and to the project
+checks, without changing the RTL or the layout. From a fresh
 clone of 8c96dc9, `make signoff` (run `signoff_8c96dc9`, 3,315 s) ended with
 exit 0 and **SIGNOFF PASS** with 30 checks, the routed DEF matching the base
 digest and 26 project checks passed. The lock comparison, not applicable in
@@ -121,6 +123,15 @@ Closed in release 1.7 (`runs/release_1_7.rst`):
   wherever requests meet, derived from the RTL (completed after 000bbb9, in
   documents only).
 
+Closed after release 1.7, in checks only:
+
+- The lane-1 outputs at LANES = 1. `make lanes1-ports` runs the top built
+  with one lane in the simulator and holds every lane-1 output at 0 while
+  `CTRL[1]` reads 1 and both lanes' inputs carry bursts. Its bad case, the
+  RTL with lane 1 built at LANES = 1 as well, fails on `chan1_ready` (run
+  `lanes1_ports_cfbfadc`). CI runs both in its `ci-ports` part, and `make
+  signoff` runs both as project checks.
+
 Closed in earlier releases, each with its record in `runs/`:
 
 - Mutants 93 and 0, the two survivors of sign-off's draw, proved equal to the
@@ -156,7 +167,11 @@ Closed in earlier releases, each with its record in `runs/`:
   arrivals were the same without the pause in the simulator, but the bench
   does not run the loop without it. From tap 22 the loop peaks at tap 35,
   one tap inside the check's bound.
-- The loop phases run at LANES = 2 only, on lane 0.
+- The loop phases run at LANES = 2 only, on lane 0. The bench's tests run
+  at LANES = 2 only. The top at LANES = 1 runs only in `make lanes1-ports`:
+  3,000 cycles with the FFT link idle and one `CTRL` write and read, which
+  checks the lane-1 outputs and that lane 0 hands over outputs, not lane 0's
+  results.
 - Placement seeds 2 and 3 were not run on release 1.7. The post-CTS estimate
   and the detour count passed at seed 1, and at seeds 2 and 3 on release
   1.5's layout.
@@ -246,20 +261,24 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran in a fresh clone of commit dbb5bf2, with an empty HOME, alone
-on the machine (run `ci_dbb5bf2`). It passed in 666 s, against the aim of
+`.ci/run` ran in a fresh clone of commit cfbfadc, with an empty HOME, alone
+on the machine (run `ci_cfbfadc`). It passed in 741 s, against the aim of
 1,800 s, and `make ci` reported these parts:
 
 | part | start | end | wall time |
 |---|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 588 s | 587 s |
-| `ci-place`: synthesis to the placed design | 1 s | 37 s | 36 s |
-| `ci-floorplan`: floorplan check, its bad case, feed points | 37 s | 70 s | 33 s |
-| `ci-early`: sign-off's early checks (4 jobs) | 37 s | 140 s | 103 s |
-| `ci-finish`: clock tree to the routed GDS | 37 s | 123 s | 86 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 123 s | 226 s | 103 s |
-| `ci-layout`: sign-off's layout checks (8 jobs) | 123 s | 658 s | 535 s |
-| `ci` | 0 s | 658 s | 658 s |
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 707 s | 706 s |
+| `ci-ports`: the lane-1 ports at LANES = 1 and its bad case | 1 s | 1 s | 0 s |
+| `ci-place`: synthesis to the placed design | 1 s | 41 s | 40 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 41 s | 78 s | 37 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 41 s | 156 s | 115 s |
+| `ci-finish`: clock tree to the routed GDS | 41 s | 138 s | 97 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 138 s | 295 s | 157 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 138 s | 731 s | 593 s |
+| `ci` | 0 s | 731 s | 731 s |
+
+The same clone with the RTL changed to build lane 1 at LANES = 1 as well
+failed `make ci-ports` on `chan1_ready` (run `lanes1_ports_cfbfadc`).
 
 Release 1.6's CI took 1,616 s on another machine of the same kind (run
 `ci_1ec96e4`), 1,384 s of it in the layout part. Why this machine ran it in
