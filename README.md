@@ -62,7 +62,11 @@ checks, without changing the RTL or the layout. From a fresh
 clone of 8c96dc9, `make signoff` (run `signoff_8c96dc9`, 3,315 s) ended with
 exit 0 and **SIGNOFF PASS** with 30 checks, the routed DEF matching the base
 digest and 26 project checks passed. The lock comparison, not applicable in
-that clone, passed in the working checkout.
+that clone, passed in the working checkout. From a fresh clone of 8ce5f22,
+which holds the check of the lane-1 ports, `make signoff` (run
+`signoff_8ce5f22`, 3,256 s) ended with exit 0 and **SIGNOFF PASS** with 30
+checks, the routed DEF matching the base digest and 28 project checks
+passed, `lanes1-ports` and its bad case among them.
 
 ## Earlier releases
 
