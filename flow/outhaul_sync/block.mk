@@ -37,8 +37,9 @@ XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 XCHECK_PATCH := tests/cases/xcheck_count_without_reset.patch
 
 # LANE-1 PORTS WITH ONE LANE
-# The bad case builds lane 1 at LANES = 1 as well.
-LANES1_BENCH := tests/lanes1/lanes1_ports_tb.sv
+# The bench takes the bench's AXI master with its package. The bad case builds lane 1 at
+# LANES = 1 as well.
+LANES1_BENCH := model/outhaul_model_pkg.sv tb/bench_pkg.sv tb/axi_master.sv tests/lanes1/lanes1_ports_tb.sv
 LANES1_PATCH := tests/cases/mutant_lane1_generate.patch
 
 # FLOORPLAN CHECK

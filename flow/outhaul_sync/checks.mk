@@ -251,7 +251,7 @@ irq-lanes1-bad:
 # bench runs in the simulator on the RTL. The bad case builds lane 1 at LANES = 1 as well
 # (LANES1_PATCH), which must raise chan1_ready.
 LANES1_DIR := $(CHECKS_DIR)/lanes1
-LANES1_RUN = $(call SIM_CHECK,lanes1_ports_tb) $(KIT_MODELS) $(1) $(LANES1_BENCH) > $(2) 2>&1
+LANES1_RUN = $(call SIM_CHECK,lanes1_ports_tb) $(addprefix -I,$(BENCH_INCLUDES)) $(KIT_MODELS) $(1) $(LANES1_BENCH) > $(2) 2>&1
 LANES1_LINES := '^(CTRL|lane|chan1_|sym1_|LANES1 PORTS)'
 
 .PHONY: lanes1-ports lanes1-ports-bad

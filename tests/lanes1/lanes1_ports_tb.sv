@@ -28,21 +28,24 @@ module lanes1_ports_tb;
     wire       chan_ready [2];
     int        taken [2];
 
-    // AXI4-LITE MASTER
-    reg        axi_awvalid = 1'b0;
-    reg [15:0] axi_awaddr = 16'h0000;
-    reg        axi_wvalid = 1'b0;
-    reg [31:0] axi_wdata = 32'h0000_0000;
-    reg        axi_arvalid = 1'b0;
-    reg [15:0] axi_araddr = 16'h0000;
-    wire       axi_awready;
-    wire       axi_wready;
-    wire       axi_bvalid;
-    wire [1:0] axi_bresp;
-    wire       axi_arready;
-    wire       axi_rvalid;
+    // AXI4-LITE
+    wire        axi_awvalid;
+    wire        axi_awready;
+    wire [15:0] axi_awaddr;
+    wire        axi_wvalid;
+    wire        axi_wready;
+    wire [31:0] axi_wdata;
+    wire [3:0]  axi_wstrb;
+    wire        axi_bvalid;
+    wire        axi_bready;
+    wire [1:0]  axi_bresp;
+    wire        axi_arvalid;
+    wire        axi_arready;
+    wire [15:0] axi_araddr;
+    wire        axi_rvalid;
+    wire        axi_rready;
     wire [31:0] axi_rdata;
-    wire [1:0] axi_rresp;
+    wire [1:0]  axi_rresp;
 
     // OUTPUTS
     wire        sym0_valid;
@@ -119,15 +122,15 @@ module lanes1_ports_tb;
         .axi_wvalid      (axi_wvalid),
         .axi_wready      (axi_wready),
         .axi_wdata       (axi_wdata),
-        .axi_wstrb       (4'hF),
+        .axi_wstrb       (axi_wstrb),
         .axi_bvalid      (axi_bvalid),
-        .axi_bready      (1'b1),
+        .axi_bready      (axi_bready),
         .axi_bresp       (axi_bresp),
         .axi_arvalid     (axi_arvalid),
         .axi_arready     (axi_arready),
         .axi_araddr      (axi_araddr),
         .axi_rvalid      (axi_rvalid),
-        .axi_rready      (1'b1),
+        .axi_rready      (axi_rready),
         .axi_rdata       (axi_rdata),
         .axi_rresp       (axi_rresp),
         .axi_irq         ()
@@ -163,44 +166,6 @@ module lanes1_ports_tb;
         end
     end
 
-    // AXI ACCESSES
-    // One access at a time, driven after a falling axi_clk edge.
-    task automatic axi_read(input [15:0] address, output [31:0] data, output [1:0] response);
-        @(negedge axi_clk);
-        axi_araddr  = address;
-        axi_arvalid = 1'b1;
-        do @(posedge axi_clk); while (axi_arready !== 1'b1);
-        @(negedge axi_clk);
-        axi_arvalid = 1'b0;
-        while (axi_rvalid !== 1'b1) @(negedge axi_clk);
-        data = axi_rdata;
-        response = axi_rresp;
-        @(posedge axi_clk);
-    endtask
-
-    task automatic axi_write(input [15:0] address, input [31:0] data, output [1:0] response);
-        bit address_taken;
-        bit data_taken;
-        @(negedge axi_clk);
-        axi_awaddr  = address;
-        axi_awvalid = 1'b1;
-        axi_wdata   = data;
-        axi_wvalid  = 1'b1;
-        address_taken = 0;
-        data_taken = 0;
-        while (!(address_taken && data_taken)) begin
-            @(posedge axi_clk);
-            if (axi_awvalid && axi_awready === 1'b1) address_taken = 1;
-            if (axi_wvalid && axi_wready === 1'b1) data_taken = 1;
-            @(negedge axi_clk);
-            if (address_taken) axi_awvalid = 1'b0;
-            if (data_taken) axi_wvalid = 1'b0;
-        end
-        while (axi_bvalid !== 1'b1) @(negedge axi_clk);
-        response = axi_bresp;
-        @(posedge axi_clk);
-    endtask
-
     // RUN AND CHECK
     wire [LANE1_OUTPUTS-1:0] lane1_outputs = {chan_ready[1], sym1_valid, |sym1_i, |sym1_q, |sym1_tag,
                                               sym1_symbol, sym1_frame, sym1_null};
@@ -211,6 +176,17 @@ module lanes1_ports_tb;
     int cycle = 0;
     int outputs0 = 0;
     bit checking = 1'b1;
+
+    // AXI MASTER
+    // The bench's master, which gives up on an access that is not answered.
+    axi_master axi (
+        .axi_clk(axi_clk), .axi_aresetn(axi_aresetn), .clk_cycle(longint'(cycle)),
+        .awvalid(axi_awvalid), .awready(axi_awready), .awaddr(axi_awaddr),
+        .wvalid(axi_wvalid), .wready(axi_wready), .wdata(axi_wdata), .wstrb(axi_wstrb),
+        .bvalid(axi_bvalid), .bready(axi_bready), .bresp(axi_bresp),
+        .arvalid(axi_arvalid), .arready(axi_arready), .araddr(axi_araddr),
+        .rvalid(axi_rvalid), .rready(axi_rready), .rdata(axi_rdata), .rresp(axi_rresp)
+    );
 
     // From the first cycle of the reset on, a lane-1 output that is not 0 is counted, an
     // unknown one included.
@@ -229,8 +205,8 @@ module lanes1_ports_tb;
     end
 
     initial begin
-        logic [31:0] ctrl;
-        logic [1:0]  response;
+        bit [31:0] ctrl;
+        int response;
         int failed;
 
         failed = 0;
@@ -248,14 +224,15 @@ module lanes1_ports_tb;
         // CTRL keeps its reset value 0xF; it is written once more and read, so that the run
         // is seen to have lane 1 enabled.
         repeat (600) @(negedge clk);
-        axi_write(16'h0004, 32'h0000_000F, response);
-        if (response !== 2'b00) begin
-            $display("CTRL write answered %b, not OKAY", response);
+        axi.write(16'h0004, 32'h0000_000F, 4'hF, response);
+        if (response != bench_pkg::OKAY) begin
+            $display("CTRL write answered %s, not OKAY", bench_pkg::response_name(response));
             failed++;
         end
-        axi_read(16'h0004, ctrl, response);
-        if (response !== 2'b00 || ctrl !== 32'h0000_000F) begin
-            $display("CTRL read 0x%08h with response %b, not 0x0000000F with OKAY", ctrl, response);
+        axi.read(16'h0004, ctrl, response);
+        if (response != bench_pkg::OKAY || ctrl != 32'h0000_000F) begin
+            $display("CTRL read 0x%08h with %s, not 0x0000000F with OKAY", ctrl,
+                     bench_pkg::response_name(response));
             failed++;
         end else begin
             $display("CTRL reads 0x%08h: lane 1 is enabled", ctrl);
@@ -266,6 +243,10 @@ module lanes1_ports_tb;
 
         $display("lane 0 took %0d samples and handed over %0d outputs; lane 1 took %0d samples",
                  taken[0], outputs0, taken[1]);
+        if (axi.errors != 0) begin
+            $display("the AXI master reported %0d errors", axi.errors);
+            failed++;
+        end
         if (outputs0 == 0) begin
             $display("lane 0 handed over no output: the bursts reached no lane");
             failed++;
@@ -273,7 +254,7 @@ module lanes1_ports_tb;
         for (int index = 0; index < LANE1_OUTPUTS; index++) begin
             if (high[index] != 0) begin
                 $display("%s not 0 in %0d of %0d cycles, first in cycle %0d", names[index], high[index],
-                         RUN_CYCLES, first_high[index]);
+                         cycle, first_high[index]);
                 failed++;
             end
         end
@@ -281,7 +262,7 @@ module lanes1_ports_tb;
             $error("%0d checks failed", failed);
             $display("LANES1 PORTS FAIL");
         end else begin
-            $display("lane-1 outputs 0 in all %0d cycles", RUN_CYCLES);
+            $display("lane-1 outputs 0 in all %0d cycles", cycle);
             $display("LANES1 PORTS PASS");
         end
         $finish;
