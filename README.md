@@ -66,7 +66,11 @@ that clone, passed in the working checkout. From a fresh clone of 8ce5f22,
 which holds the check of the lane-1 ports, `make signoff` (run
 `signoff_8ce5f22`, 3,256 s) ended with exit 0 and **SIGNOFF PASS** with 30
 checks, the routed DEF matching the base digest and 28 project checks
-passed, `lanes1-ports` and its bad case among them.
+passed, `lanes1-ports` and its bad case among them. Commit 8dd32bb gives
+that check's bench the bench's AXI master, which gives up on an unanswered
+access; `.ci/run` of 8dd32bb in a fresh clone passed in 870 s (run
+`ci_8dd32bb`), with the check passing and its bad case failing on
+`chan1_ready` as before. `make signoff` was not run again on it.
 
 ## Earlier releases
 
