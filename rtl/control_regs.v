@@ -346,18 +346,19 @@ module control_regs #(
 
     // EVENTS
     // A stopped unit may hold a pulse output high, so every event counts only
-    // while its unit runs.
-    wire lane0_drop    = lane0_drop_pulse & unit_run[0];
-    wire lane1_drop    = lane1_drop_pulse & unit_run[1];
-    wire lane0_nostart = lane0_nostart_pulse & unit_run[0];
-    wire lane1_nostart = lane1_nostart_pulse & unit_run[1];
+    // on an edge of its unit's clock. A lane's clock can run on after its run
+    // flag falls, so the top gates a lane's events with that clock's enable.
+    wire lane0_drop    = lane0_drop_pulse;
+    wire lane1_drop    = lane1_drop_pulse;
+    wire lane0_nostart = lane0_nostart_pulse;
+    wire lane1_nostart = lane1_nostart_pulse;
     wire prs_estimate  = prs_estimate_pulse & unit_run[2];
     wire prs_drop      = prs_drop_pulse & unit_run[2];
     wire prs_skip      = prs_skip_pulse & unit_run[2];
     wire cir_drop      = cir_drop_pulse & unit_run[3];
 
     // A lane's null found enters through a flop of its own, on the free clock, gated
-    // by the lane's run flag like the other events.
+    // by the lane's clock enable at the top like the other lane events.
     reg lane0_null_seen;
     reg lane1_null_seen;
 
@@ -366,8 +367,8 @@ module control_regs #(
             lane0_null_seen <= 1'b0;
             lane1_null_seen <= 1'b0;
         end else begin
-            lane0_null_seen <= lane0_null_pulse & unit_run[0];
-            lane1_null_seen <= lane1_null_pulse & unit_run[1] & (LANES > 1);
+            lane0_null_seen <= lane0_null_pulse;
+            lane1_null_seen <= lane1_null_pulse & (LANES > 1);
         end
     end
 

@@ -14,6 +14,7 @@ module lane_context (
     output wire        swap_allowed,
     output reg         sweep_done,
     output reg         owner_hold,        // from the 63rd cycle of an owner wait
+    output wire        macro_busy,        // a swap or an owner access is under way
 
     input  wire        head_valid,
     input  wire        head_boundary,
@@ -112,6 +113,10 @@ module lane_context (
     wire owner_yield = head_held & owner_waiting & ~yielded & ~swap_running;
 
     assign swap_allowed = sweep_done & ~swap_running & ~owner_yield;
+
+    // A swap or an owner access that has started runs to its end, patches
+    // included, so the lane keeps its clock until they are done.
+    assign macro_busy = swap_running | freq_busy | (freq_patch_delay != 2'd0) | (step_patch_delay != 3'd0);
     assign step_ready = port_free & ~step_held & (step_patch_delay == 3'd0) & ~(freq_want & freq_turn);
     assign freq_read_data = read_word[63:32];
 

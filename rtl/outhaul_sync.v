@@ -265,14 +265,26 @@ module outhaul_sync #(
 
     assign unit_offer_waiting = {step_offer_waiting, strip_offer_waiting, lane1_offer_waiting, lane0_offer_waiting};
 
+    // LANES
+    // A lane's clock runs while its run flag is high and, after the flag has
+    // fallen, until the work that it has under way is done, so that a stop
+    // never freezes a swap, a waiting burst start or an owner access. The
+    // lane sees its input valid, its output ready and step offers only while
+    // the flag is high, and its events count on every edge of its clock.
+    wire lane0_drop_raw;
+    wire lane0_nostart_raw;
+    wire lane0_null_raw;
+
     // LANE 0
     wire lane0_clk;
+    wire lane0_busy;
+    wire lane0_clock_on = unit_run[0] | lane0_busy;
     wire lane0_in_ready;
     wire lane0_out_valid;
 
     clock_gate u_gate_lane0 (
         .clk         (clk),
-        .enable      (unit_run[0]),
+        .enable      (lane0_clock_on),
         .test_enable (scan_en),
         .gated_clk   (lane0_clk)
     );
@@ -282,21 +294,21 @@ module outhaul_sync #(
     ) u_lane0 (
         .clk             (lane0_clk),
         .rst_n           (core_rst_n),
-        .in_valid        (chan0_valid),
+        .in_valid        (chan0_valid & unit_run[0]),
         .in_ready        (lane0_in_ready),
         .in_i            (chan0_i),
         .in_q            (chan0_q),
         .in_tag          (chan0_tag),
         .in_start        (chan0_start),
         .out_valid       (lane0_out_valid),
-        .out_ready       (sym0_ready),
+        .out_ready       (sym0_ready & unit_run[0]),
         .out_i           (sym0_i),
         .out_q           (sym0_q),
         .out_tag         (sym0_tag),
         .out_symbol      (sym0_symbol),
         .out_frame       (sym0_frame),
         .out_null        (sym0_null),
-        .step_valid      (step0_valid & unit_run[3]),
+        .step_valid      (step0_valid & unit_run[3] & unit_run[0]),
         .step_ready      (lane0_step_ready),
         .step_tag        (step0_tag),
         .step_value      (step0_value),
@@ -307,13 +319,18 @@ module outhaul_sync #(
         .freq_done       (lane0_freq_done),
         .freq_read_data  (lane0_freq_read_data),
         .null_config     (null_config),
-        .drop_pulse      (lane0_drop_pulse),
-        .nostart_pulse   (lane0_nostart_pulse),
-        .null_found      (lane0_null_pulse)
+        .drop_pulse      (lane0_drop_raw),
+        .nostart_pulse   (lane0_nostart_raw),
+        .null_found      (lane0_null_raw),
+        .busy            (lane0_busy)
     );
 
     assign chan0_ready = lane0_in_ready & unit_run[0];
     assign sym0_valid  = lane0_out_valid & unit_run[0];
+
+    assign lane0_drop_pulse    = lane0_drop_raw & lane0_clock_on;
+    assign lane0_nostart_pulse = lane0_nostart_raw & lane0_clock_on;
+    assign lane0_null_pulse    = lane0_null_raw & lane0_clock_on;
 
     assign lane0_offer_waiting = lane0_out_valid & ~sym0_ready;
 
@@ -321,12 +338,17 @@ module outhaul_sync #(
     generate
         if (LANES > 1) begin : g_lane1
             wire lane1_clk;
+            wire lane1_busy;
+            wire lane1_clock_on = unit_run[1] | lane1_busy;
             wire lane1_in_ready;
             wire lane1_out_valid;
+            wire lane1_drop_raw;
+            wire lane1_nostart_raw;
+            wire lane1_null_raw;
 
             clock_gate u_gate_lane1 (
                 .clk         (clk),
-                .enable      (unit_run[1]),
+                .enable      (lane1_clock_on),
                 .test_enable (scan_en),
                 .gated_clk   (lane1_clk)
             );
@@ -336,21 +358,21 @@ module outhaul_sync #(
             ) u_lane1 (
                 .clk             (lane1_clk),
                 .rst_n           (core_rst_n),
-                .in_valid        (chan1_valid),
+                .in_valid        (chan1_valid & unit_run[1]),
                 .in_ready        (lane1_in_ready),
                 .in_i            (chan1_i),
                 .in_q            (chan1_q),
                 .in_tag          (chan1_tag),
                 .in_start        (chan1_start),
                 .out_valid       (lane1_out_valid),
-                .out_ready       (sym1_ready),
+                .out_ready       (sym1_ready & unit_run[1]),
                 .out_i           (sym1_i),
                 .out_q           (sym1_q),
                 .out_tag         (sym1_tag),
                 .out_symbol      (sym1_symbol),
                 .out_frame       (sym1_frame),
                 .out_null        (sym1_null),
-                .step_valid      (step1_valid & unit_run[3]),
+                .step_valid      (step1_valid & unit_run[3] & unit_run[1]),
                 .step_ready      (lane1_step_ready),
                 .step_tag        (step1_tag),
                 .step_value      (step1_value),
@@ -361,13 +383,18 @@ module outhaul_sync #(
                 .freq_done       (lane1_freq_done),
                 .freq_read_data  (lane1_freq_read_data),
                 .null_config     (null_config),
-                .drop_pulse      (lane1_drop_pulse),
-                .nostart_pulse   (lane1_nostart_pulse),
-                .null_found      (lane1_null_pulse)
+                .drop_pulse      (lane1_drop_raw),
+                .nostart_pulse   (lane1_nostart_raw),
+                .null_found      (lane1_null_raw),
+                .busy            (lane1_busy)
             );
 
             assign chan1_ready = lane1_in_ready & unit_run[1];
             assign sym1_valid  = lane1_out_valid & unit_run[1];
+
+            assign lane1_drop_pulse    = lane1_drop_raw & lane1_clock_on;
+            assign lane1_nostart_pulse = lane1_nostart_raw & lane1_clock_on;
+            assign lane1_null_pulse    = lane1_null_raw & lane1_clock_on;
 
             assign lane1_offer_waiting = lane1_out_valid & ~sym1_ready;
         end else begin : g_no_lane1

@@ -41,12 +41,18 @@ module sync_lane #(
 
     output wire        drop_pulse,
     output wire        nostart_pulse,
-    output wire        null_found
+    output wire        null_found,
+
+    // WORK UNDER WAY
+    // A swap or owner access runs, or a burst start or skid sample waits for
+    // the state macro. The lane's clock must run while this is high.
+    output wire        busy
 );
 
     // HEAD
     wire        sweep_done;
     wire        owner_hold;
+    wire        macro_busy;
     wire        swap_allowed;
     wire        swap_start;
     wire        head_held;
@@ -134,6 +140,7 @@ module sync_lane #(
         .swap_allowed     (swap_allowed),
         .sweep_done       (sweep_done),
         .owner_hold       (owner_hold),
+        .macro_busy       (macro_busy),
         .head_valid       (head_valid),
         .head_boundary    (head_boundary),
         .head_tag         (head_tag),
@@ -176,6 +183,8 @@ module sync_lane #(
         .step_patch_tag   (step_patch_tag),
         .step_patch_value (step_patch_value)
     );
+
+    assign busy = macro_busy | head_waiting | skid_valid;
 
     // DEROTATOR
     wire        phase_valid;
