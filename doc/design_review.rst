@@ -373,7 +373,8 @@ change itself.
      - serious
      - A stopped lane holds its registers, so a decision that was true when
        its clock stopped stays true and would set the bit in every cycle.
-     - The decision is gated by the lane's run flag, as every other event.
+     - The decision is gated by the enable of the lane's clock gate, as every
+       other lane event.
      - Bench ``null``: both lanes stopped by ``CTRL`` at five offsets around a
        null's closing cycle. Each null counts once, and a bit cleared during
        the stop stays clear.

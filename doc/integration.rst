@@ -349,8 +349,13 @@ Disabling a unit
 Each ``CTRL`` bit stops the clock of its unit (lane 0, lane 1, phase reference,
 impulse unit). The unit stops at the first edge after the bit is cleared at
 which it has no output offered or every offer is taken, so a stop never
-withdraws an offer. The chip can rely on the following once the unit has
-stopped:
+withdraws an offer. A lane's ports stop on that edge, and its clock runs on
+until a context swap under way, a burst start or skid sample waiting for the
+state macro and an owner access have finished. That is at most 16 more edges
+of its clock while the channelizer keeps the burst spacing rule and 47 after
+a breach. The lane takes no input and hands over no output in those cycles,
+and a burst after the restart meets a free state macro. The chip can rely on
+the following once the unit has stopped:
 
 * The unit's handshake outputs are low. ``chanN_ready``, ``fft_prs_ready`` and
   ``fft_cir_ready`` do not take transfers. ``symN_valid`` and
@@ -361,7 +366,8 @@ stopped:
 * The unit's registers and memories hold while its clock is stopped, so an
   offer made on the stopping edge is shown once the bit is set.
 * Its counters and ``IRQ_STATUS`` bits take no events, and AXI accesses to its
-  memories return SLVERR. The SLVERR follows the ``CTRL`` bit itself, also
+  memories return SLVERR. Events that a lane makes while its clock runs on
+  are counted. The SLVERR follows the ``CTRL`` bit itself, also
   while the unit still runs to finish an offer. A ``STEP`` access follows
   ``CTRL[3]`` alone: a write for a disabled lane returns OKAY, and its step
   update waits until the lane is enabled.

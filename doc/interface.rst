@@ -107,11 +107,7 @@ A sample is accepted on a rising ``clk`` edge at which ``chanN_valid`` and
   holds the lane's state macro for 16 cycles, and the rule leaves free macro
   cycles for frequency and step writes. A burst that starts earlier is not
   lost, but the lane holds ``chanN_ready`` low until the previous swap has
-  finished, and samples already accepted behind it leave late. A lane that a
-  ``CTRL`` write enables again meets its last burst before the stop and its
-  first after it one cycle apart, as such a burst, and bursts that start up
-  to 296 cycles after the edge that accepts that write can wait in the same
-  way.
+  finished, and samples already accepted behind it leave late.
 * ``chanN_ready`` also falls when the output FIFO could not take every sample
   in flight. It is low during reset, during the memory sweep and while the lane
   is disabled in ``CTRL``.
@@ -154,13 +150,10 @@ high. ``symN_ready`` acts in the cycle in which it is sampled.
   completes an output (the sample whose phase add carries) to the edge that
   hands the output over. With ``symN_ready`` high and the output FIFO empty it
   is exactly 14 cycles, the first output of a burst included, as long as the
-  burst spacing rule above is kept and the burst does not wait after a stop.
+  burst spacing rule above is kept.
 * An owner access (a ``FREQ`` access or a step update) that has waited 63
   cycles for the lane's state macro makes the lane hold ``chanN_ready`` low
-  until the access is made, and it is made within 112 cycles. A channelizer
-  that keeps the rule meets this case only with an access made up to 296
-  cycles after a ``CTRL`` write enables the stopped lane (Where requests
-  meet, the step-update row).
+  until the access is made, and it is made within 112 cycles.
 * Back-pressure never stalls the lane pipeline. The output FIFO (17 samples
   with the output register) takes the samples in flight, and ``chanN_ready``
   falls before it can overflow. After back-pressure the outputs leave late, in order, until the
@@ -453,10 +446,7 @@ Where requests meet
        runs, an update made before the edge that accepts the ``CTRL`` write
        that enables its stopped lane is taken within 104 cycles after that
        edge, if no other update for that lane is sent ahead of it, and a
-       breach adds up to 31 cycles. As the lane meets the stop as a breach
-       (Channelizer input), the 94 cycles are added for the updates that wait
-       behind such an update and for those made up to 296 cycles after that
-       edge.
+       breach adds up to 31 cycles.
    * - ``FREQ`` write and a step update for the same lane in one cycle
      - Both are applied. They take turns on the state macro, and each owns its
        own field.

@@ -293,11 +293,7 @@ swaps the state:
   skid buffer, the second again after a yielded cycle, and then the access
   (62 + 16 + 1 + 16 + 1 + 16 = 112). While the spacing rule is kept no access
   waits 63 cycles, so the lane never holds ``chanN_ready`` low for an owner
-  access, except after a stop. A lane that is enabled again meets its last
-  burst before the stop and its first after it one cycle apart, as in a
-  breach, and bursts that start up to 296 cycles after the ``CTRL`` write
-  that enables it can wait for the macro (interface note, Where requests
-  meet).
+  access.
 * An AXI access to ``FREQ`` that meets an idle bridge, with ``axi_bready`` or
   ``axi_rready`` high, has its response offered at most 63 ``axi_clk`` cycles
   after the edge that accepts the later of its address and data, so the
@@ -589,9 +585,9 @@ Clocks, resets and test
 * Each reset must be held low for at least 8 ``clk`` cycles.
 * One clock gate (``clock_gate``, the kit's ``sg13g2_slgcp_1``) feeds each lane,
   the phase-reference unit and the impulse unit. Its enable is the unit's run
-  flag and its test enable is ``scan_en``. The register file, the bridge, the
-  reset synchronizers, the run flags and the readies' enable terms run on the
-  free clock.
+  flag, for a lane ORed with the lane's ``busy`` (below), and its test enable
+  is ``scan_en``. The register file, the bridge, the reset synchronizers, the
+  run flags and the readies' enable terms run on the free clock.
 * A unit's run flag follows its ``CTRL`` bit, but it falls only between output
   transfers. It is set while the bit is set, and once the bit is cleared it
   falls at the first edge at which no output of the unit offers or every offer
@@ -606,12 +602,22 @@ Clocks, resets and test
 * While the bit is clear and the flag still set, the unit runs as usual: it
   takes input, and its events are counted. Only the SLVERR of its macro
   accesses follows the bit itself.
+* A lane's ``busy`` is high while a context swap runs, a burst start or a
+  skid sample waits for the state macro, or an owner access is being made,
+  up to the end of its patch of the live registers. After the run flag has
+  fallen, the lane's clock runs until ``busy`` is low, so a stop never
+  freezes that work and the next burst start after a restart finds the
+  macro free. The lane sees ``chanN_valid``, ``symN_ready`` and the step
+  offers ANDed with its run flag, so it takes nothing and hands nothing over
+  while the clock runs on. Its drop, no-start and null-found events are
+  ANDed with the clock gate's enable at the top level, so each event is
+  counted once, on the next edge of the lane's clock.
 * Every register and macro of a gated unit is on its gated clock, so a stopped
   unit loses nothing (the lane's macro read register included). A stripped
   frame can pause in the middle while the phase-reference unit is stopped.
 * Every handshake output of a gated unit passes one AND gate with the unit's
   run flag at the top level, so a stopped unit never shows a stale handshake.
-  The AND term is the clock gate's enable, never the ``CTRL`` bit. These
+  The AND term is the run flag, never the ``CTRL`` bit. These
   outputs are ``chanN_ready``, ``symN_valid``, ``fft_prs_ready``,
   ``fft_strip_valid``, ``fft_cir_ready`` and the step ports between the
   impulse unit and the lanes. The AND is the only gate between each of these
@@ -740,7 +746,8 @@ for lane 1), which ``IRQ_ENABLE`` passes to the interrupt like bits 0 to 2.
   block end that reloads the frame position, live or in the shadow. It is
   combinational and on the lane's gated clock.
 * ``control_regs`` takes each lane's decision into a flop of its own on the
-  free-running ``clk`` (``laneN_null_seen``), gated by the lane's run flag.
+  free-running ``clk`` (``laneN_null_seen``), gated by the enable of the
+  lane's clock gate.
   The flop sets ``IRQ_STATUS[3 + N]`` on the next edge, so the bit is set two
   cycles after the decision. A set and a clear on the same edge leave the bit
   set.
