@@ -429,6 +429,17 @@ module outhaul_tb;
   bit high_residual [2][TAGS];
   bit [31:0] phase_mu [2][TAGS];
 
+  // Inputs completing an output
+  typedef struct {
+    int tag;
+    longint accepted;
+    bit after_restart;
+  } completion_t;
+
+  bit completion_watch [2] = '{0, 0};
+  longint restart_edge [2] = '{-1, -1};    // enabling CTRL write accepted
+  completion_t completions [2][$];
+
   task automatic track_phase(int lane, logic valid, logic ready, logic [4:0] tag);
     bit [32:0] sum;
     int m;
@@ -436,6 +447,9 @@ module outhaul_tb;
     sum = {1'b0, phase_mu[lane][tag]} + {1'b0, phase_step[lane][tag]};
     phase_mu[lane][tag] = sum[31:0];
     if (!sum[32]) return;
+    if (completion_watch[lane])
+      completions[lane].push_back('{tag: int'(tag), accepted: cycle,
+                                    after_restart: restart_edge[lane] >= 0 && cycle > restart_edge[lane]});
     m = sum[31] ? 63 : int'(sum[30:25]);
     phase_seen[lane][tag][m] = 1;
     if (sum[31]) high_residual[lane][tag] = 1;
@@ -3200,6 +3214,424 @@ module outhaul_tb;
     wait_cycles(20 + offset % 4);
   endtask
 
+  // LANE STOPPED AT EVERY OFFSET FROM A BURST START
+  // A one-sample burst start is taken and the lane stopped a chosen number of
+  // cycles later, with the next burst start held at the input until a second
+  // CTRL write enables the lane. Every output of the restart must leave exactly
+  // RESTART_LATENCY cycles after its input. The sample before the stop is of a
+  // tag whose next sample completes no output, so that nothing waits across the
+  // stop and the lane checker measures the outputs of the restart as well.
+  localparam int LAST_STOP_OFFSET = 24;
+  localparam int RESTART_LATENCY = 14;
+  localparam int BURST_SPACING = 18;
+  localparam int STOP_WAIT = 64;
+
+  // No loop update reaches these tags in this test, so the phase tracker knows their step.
+  localparam int STOP_TAGS [5] = '{6, 9, 13, 16, 18};
+
+  longint burst_edge [2] = '{-1, -1};      // latest burst start taken
+  int burst_live [2] = '{-1, -1};
+  bit stop_armed [2] = '{0, 0};            // next chanN_ready low is the stop
+  bit stopped [2] = '{0, 0};
+  longint stop_edge [2];                   // last edge with chanN_ready high
+  longint stop_burst [2];                  // burst start that the stop met
+  int stop_delay [2] = '{7, 7};            // from stopping write to stop_edge
+  int stop_hits [2][2][LAST_STOP_OFFSET + 1];
+  int stop_beyond [2] = '{0, 0};
+  int stop_rounds [2] = '{0, 0};
+  int stop_primes [2] = '{0, 0};
+  int restart_outputs [2] = '{0, 0};
+  int restart_late [2] = '{0, 0};
+
+  task automatic watch_stop(int lane, logic in_valid, logic in_ready, logic [4:0] in_tag, logic out_valid,
+                            logic out_ready, logic [4:0] out_tag);
+    // Burst starts
+    if (in_valid && in_ready && in_tag < TAGS && int'(in_tag) != burst_live[lane]) begin
+      burst_edge[lane] = cycle;
+      burst_live[lane] = int'(in_tag);
+    end
+
+    // Stop until the enabling write
+    if (stop_armed[lane] && !in_ready) begin
+      stop_armed[lane] = 0;
+      stopped[lane] = 1;
+      stop_edge[lane] = cycle - 1;
+      stop_burst[lane] = burst_edge[lane];
+    end
+    if (stopped[lane]) begin
+      if (in_ready) report($sformatf("chan%0d_ready high with lane %0d stopped", lane, lane));
+      if (out_valid) report($sformatf("sym%0d_valid high with lane %0d stopped", lane, lane));
+      if (restart_edge[lane] >= 0 && cycle >= restart_edge[lane]) stopped[lane] = 0;
+    end
+
+    // Outputs of the restart
+    if (out_valid && out_ready && completion_watch[lane]) begin
+      completion_t head;
+      if (completions[lane].size() == 0) begin
+        report($sformatf("lane %0d: output of tag %0d with no input recorded that completes it", lane, out_tag));
+      end else begin
+        head = completions[lane].pop_front();
+        if (head.tag != int'(out_tag)) begin
+          report($sformatf("lane %0d: output of tag %0d where the input at cycle %0d completes one of tag %0d", lane,
+                           out_tag, head.accepted, head.tag));
+        end else if (head.after_restart) begin
+          restart_outputs[lane]++;
+          if (cycle - head.accepted != RESTART_LATENCY) begin
+            restart_late[lane]++;
+            report($sformatf("lane %0d: output of tag %0d left %0d cycles after its input at cycle %0d, taken after the restart, expected %0d",
+                             lane, out_tag, cycle - head.accepted, head.accepted, RESTART_LATENCY));
+          end
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      burst_live = '{-1, -1};
+    end else begin
+      watch_stop(0, chan0_valid, chan0_ready, chan0_tag, sym0_valid, sym0_ready, sym0_tag);
+      watch_stop(1, chan1_valid, chan1_ready, chan1_tag, sym1_valid, sym1_ready, sym1_tag);
+    end
+  end
+
+  // Next sample completes no output
+  function automatic bit quiet_next(int lane, int tag);
+    bit [32:0] sum;
+    sum = {1'b0, phase_mu[lane][tag]} + {1'b0, phase_step[lane][tag]};
+    return !sum[32];
+  endfunction
+
+  // Burst with an output, ending quiet
+  function automatic int quiet_length(int lane, int tag, int shortest);
+    for (int length = shortest; length < shortest + 4; length++) begin
+      bit [31:0] mu;
+      bit [32:0] sum;
+      int outputs;
+      mu = phase_mu[lane][tag];
+      outputs = 0;
+      for (int n = 0; n <= length; n++) begin
+        sum = {1'b0, mu} + {1'b0, phase_step[lane][tag]};
+        mu = sum[31:0];
+        if (n < length) outputs += sum[32];
+      end
+      if (outputs > 0 && !sum[32]) return length;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic offers_start(int lane, int tag);
+    if (lane == 0) return chan0_valid && chan0_tag == tag && chan0_start;
+    return chan1_valid && chan1_tag == tag && chan1_start;
+  endfunction
+
+  function automatic int latency_checks_of(int lane);
+    return lane == 0 ? lane0_score.latency_checks : lane1_score.latency_checks;
+  endfunction
+
+  // Outputs left and checked
+  task automatic settle_lane(int lane);
+    int waited;
+    if (lane == 0) lane0_driver.wait_idle();
+    else lane1_driver.wait_idle();
+    waited = 0;
+    while (completions[lane].size() > 0 && waited < STOP_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (completions[lane].size() > 0)
+      report($sformatf("lane %0d: %0d outputs still owed %0d cycles after the last input", lane,
+                       completions[lane].size(), STOP_WAIT));
+    completions[lane].delete();
+    wait_cycles(8);
+  endtask
+
+  // One more quiet tag
+  task automatic prime_stop_tag(int lane);
+    for (int n = 0; n < $size(STOP_TAGS); n++) begin
+      int tag;
+      tag = STOP_TAGS[n];
+      if (!quiet_next(lane, tag) && tag != burst_live[lane]) begin
+        add_burst(lane, tag, quiet_length(lane, tag, 1));
+        settle_lane(lane);
+        stop_primes[lane]++;
+        return;
+      end
+    end
+    report($sformatf("stimulus: no tag of lane %0d left to make quiet", lane));
+  endtask
+
+  // Quiet tag for a stop
+  task automatic quiet_tag(input int lane, input int round, input int excluded, output int chosen);
+    chosen = -1;
+    for (int attempt = 0; attempt < 3 && chosen < 0; attempt++) begin
+      for (int n = 0; n < $size(STOP_TAGS); n++) begin
+        int tag;
+        tag = STOP_TAGS[(n + round) % $size(STOP_TAGS)];
+        if (chosen < 0 && quiet_next(lane, tag) && tag != burst_live[lane] && tag != excluded) chosen = tag;
+      end
+      if (chosen < 0) prime_stop_tag(lane);
+    end
+    if (chosen < 0) report($sformatf("stimulus: lane %0d has no quiet tag for a stop", lane));
+  endtask
+
+  // Lead samples of NULL_TAG, a one-sample burst start of stop_tag and, with drops set,
+  // offset dropped samples, with the lane stopped offset cycles after that burst start.
+  // seen is the offset found at the ports, or -1.
+  task automatic stop_and_restart(input int lane, input int lead, input int stop_tag, input bit start_flag,
+                                  input bit drops, input int offset, input int next_tag, input int next_length,
+                                  input int hold, output int seen);
+    longint axi_edge;
+    longint write_edge;
+    longint start_edge;
+    longint enable_edge;
+    longint accepted;
+    int waited;
+    restart_edge[lane] = -1;
+
+    // Burst start, then the stopping write
+    @(posedge axi_clk);
+    axi_edge = cycle;
+    write_edge = axi_edge + 4;
+    while (write_edge + stop_delay[lane] - offset - lead < axi_edge + 4) write_edge += 2;
+    start_edge = write_edge + stop_delay[lane] - offset;
+    stop_armed[lane] = 1;
+    fork
+      begin
+        do @(posedge clk); while (cycle < start_edge - lead - 2);
+        #(DRIVE_DELAY);
+        if (lead > 0) add_burst(lane, NULL_TAG, lead);
+        add_burst(lane, stop_tag, 1, start_flag);
+        if (drops && offset > 0) add_burst(lane, TAGS + offset % 13, offset, 0);
+        add_burst(lane, next_tag, next_length, 1, offset + 3 > BURST_SPACING ? offset + 3 : BURST_SPACING);
+      end
+      write_at(write_edge, ADDR_CTRL, ctrl_value & ~(32'h1 << lane), accepted);
+    join
+    ctrl_value = ctrl_value & ~(32'h1 << lane);
+
+    // Stop seen at the ports
+    waited = 0;
+    while (stop_armed[lane] && waited < STOP_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = -1;
+    if (stop_armed[lane]) begin
+      stop_armed[lane] = 0;
+      stop_edge[lane] = cycle;
+      report($sformatf("lane %0d: chan%0d_ready still high %0d cycles after the CTRL write that stops it", lane, lane,
+                       STOP_WAIT));
+    end else if (stop_edge[lane] < accepted) begin
+      report($sformatf("lane %0d: chan%0d_ready fell after cycle %0d, before the CTRL write accepted at %0d", lane,
+                       lane, stop_edge[lane], accepted));
+    end else begin
+      stop_delay[lane] = int'(stop_edge[lane] - accepted);
+      seen = int'(stop_edge[lane] - stop_burst[lane]);
+    end
+
+    // The lane checker skips the stop, as outputs of inputs before it may wait through it.
+    #(DRIVE_DELAY);
+    paused = lane;
+
+    // Enabling write, burst start held
+    enable_edge = accepted + 2 * ((stop_edge[lane] + hold - accepted + 1) / 2);
+    restart_edge[lane] = enable_edge;
+    while (cycle < enable_edge - 2) @(posedge clk);
+    if (!offers_start(lane, next_tag))
+      report($sformatf("stimulus: lane %0d stopped at offset %0d with no burst start of tag %0d offered", lane, seen,
+                       next_tag));
+    paused = -1;
+    write_at(enable_edge, ADDR_CTRL, ctrl_value | (32'h1 << lane), accepted);
+    ctrl_value = ctrl_value | (32'h1 << lane);
+    stopped[lane] = 0;
+    settle_lane(lane);
+    restart_edge[lane] = -1;
+  endtask
+
+  // Nothing waits across these stops, so the lane checker must measure every output of the restart.
+  task automatic stop_round(int lane, int pass, int offset, int round);
+    int stop_tag;
+    int next_tag;
+    int measured;
+    int outputs;
+    int seen;
+    quiet_tag(lane, round, -1, stop_tag);
+    if (stop_tag < 0) return;
+    next_tag = STOP_TAGS[(2 * round + 1) % $size(STOP_TAGS)];
+    if (next_tag == stop_tag) next_tag = STOP_TAGS[(2 * round + 2) % $size(STOP_TAGS)];
+    measured = latency_checks_of(lane);
+    outputs = restart_outputs[lane];
+
+    stop_and_restart(lane, 0, stop_tag, pass == 0, (offset + pass) % 2 == 0, offset, next_tag,
+                     quiet_length(lane, next_tag, 1 + round % 3), 24 + 9 * ((offset + pass) % 5), seen);
+
+    outputs = restart_outputs[lane] - outputs;
+    measured = latency_checks_of(lane) - measured;
+    if (outputs == 0)
+      report($sformatf("stimulus: no output on lane %0d after the restart at offset %0d", lane, seen));
+    if (measured != outputs)
+      report($sformatf("lane %0d: the lane checker measured %0d of the %0d outputs after the restart at offset %0d",
+                       lane, measured, outputs, seen));
+    if (seen > LAST_STOP_OFFSET) stop_beyond[lane]++;
+    else if (seen >= 0) stop_hits[lane][pass][seen]++;
+    stop_rounds[lane]++;
+  endtask
+
+  // Pass 0 takes the burst starts with chanN_start high, pass 1 with it low.
+  task automatic stop_sweep(int lane);
+    checks_held = 1;
+    while (check_busy) @(posedge clk);
+    completions[lane].delete();
+    completion_watch[lane] = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset <= LAST_STOP_OFFSET; offset++)
+        stop_round(lane, pass, offset, pass * (LAST_STOP_OFFSET + 1) + offset);
+    completion_watch[lane] = 0;
+    checks_held = 0;
+
+    // Offsets covered
+    for (int pass = 0; pass < 2; pass++) begin
+      string missed;
+      missed = "";
+      for (int offset = 0; offset <= LAST_STOP_OFFSET; offset++)
+        if (stop_hits[lane][pass][offset] == 0) missed = {missed, $sformatf(" %0d", offset)};
+      if (missed != "")
+        report($sformatf("lane %0d: no stop at offsets%s from a burst start with chan%0d_start %s", lane, missed, lane,
+                         pass == 0 ? "high" : "low"));
+    end
+    drain_lanes();
+    check_lane_counters($sformatf("after the stops of lane %0d", lane));
+    $display("cycle %0d: lane %0d stopped in %0d rounds, offsets 0 to %0d from a burst start each hit with chan%0d_start high and low (%0d beyond), %0d cycles after the CTRL write; %0d outputs after the restarts, %0d late; %0d tags made quiet",
+             cycle, lane, stop_rounds[lane], LAST_STOP_OFFSET, lane, stop_beyond[lane], stop_delay[lane],
+             restart_outputs[lane], restart_late[lane], stop_primes[lane]);
+  endtask
+
+  // NULL FOUND WHILE A STOPPED LANE RUNS ON
+  // A null closes about 14 cycles after input 127 of a chunk. A one-sample burst
+  // start right after that input keeps the lane's clock running through its swap,
+  // so a stop up to 12 cycles later meets the null while the lane runs on, and
+  // the null must still set the lane's IRQ_STATUS bit.
+  localparam int LAST_NULL_OFFSET = 14;
+
+  // Burst closing a 64-output block
+  function automatic int block_length(int lane, int tag);
+    bit [31:0] mu;
+    bit [32:0] sum;
+    longint outputs;
+    mu = phase_mu[lane][tag];
+    outputs = output_count[lane][tag];
+    for (int length = 0; length <= 4 * 64; length++) begin
+      sum = {1'b0, mu} + {1'b0, phase_step[lane][tag]};
+      if (outputs % 64 == 0 && !sum[32]) return length;
+      mu = sum[31:0];
+      outputs += sum[32];
+    end
+    return -1;
+  endfunction
+
+  // Dip of the next chunk
+  task automatic place_chunk_dip(int lane);
+    if (lane == 0) begin
+      lane0_driver.dip_first[NULL_TAG] = lane0_driver.sample_count[NULL_TAG] + CHUNK / 2 - 2;
+      lane0_driver.dip_last[NULL_TAG] = lane0_driver.sample_count[NULL_TAG] + CHUNK - 3;
+    end else begin
+      lane1_driver.dip_first[NULL_TAG] = lane1_driver.sample_count[NULL_TAG] + CHUNK / 2 - 2;
+      lane1_driver.dip_last[NULL_TAG] = lane1_driver.sample_count[NULL_TAG] + CHUNK - 3;
+    end
+    chunk_samples[lane] = 0;
+  endtask
+
+  task automatic null_stop_rounds(int lane);
+    int bit_index;
+    int length;
+    int nulls;
+    int stop_tag;
+    int seen;
+    int found;
+    int set_count;
+    int rounds;
+    int outputs;
+    int late;
+    real amplitude;
+    bit [31:0] status;
+    bit_index = IRQ_LANE0_NULL + lane;
+    set_count = 0;
+    rounds = 0;
+    checks_held = 1;
+    while (check_busy) @(posedge clk);
+    set_null_cfg(CHUNK_NULL_CFG);
+    amplitude = lane == 0 ? lane0_driver.amplitude[NULL_TAG] : lane1_driver.amplitude[NULL_TAG];
+    if (lane == 0) begin
+      lane0_driver.amplitude[NULL_TAG] = 12000.0;
+      lane0_driver.dip_scale[NULL_TAG] = 0.0;
+    end else begin
+      lane1_driver.amplitude[NULL_TAG] = 12000.0;
+      lane1_driver.dip_scale[NULL_TAG] = 0.0;
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h1 << bit_index);
+
+    // Block alignment and first chunk
+    length = block_length(lane, NULL_TAG);
+    if (length < 0) report($sformatf("stimulus: no burst of tag %0d on lane %0d closes a block", NULL_TAG, lane));
+    if (length > 0) begin
+      add_burst(lane, NULL_TAG, length);
+      settle_lane(lane);
+    end
+    place_chunk_dip(lane);
+    nulls = model_nulls(lane);
+    add_burst(lane, NULL_TAG, CHUNK);
+    settle_lane(lane);
+    if (model_nulls(lane) != nulls)
+      report($sformatf("stimulus: the model found a null in the first chunk of lane %0d", lane));
+    reg_expect(ADDR_IRQ_STATUS, 0, 32'h1 << bit_index, "after a chunk with no null");
+
+    // Stops around each null
+    outputs = restart_outputs[lane];
+    late = restart_late[lane];
+    completions[lane].delete();
+    completion_watch[lane] = 1;
+    for (int offset = 0; offset <= LAST_NULL_OFFSET; offset += 2) begin
+      quiet_tag(lane, offset, NULL_TAG, stop_tag);
+      if (stop_tag < 0) break;
+      place_chunk_dip(lane);
+      nulls = model_nulls(lane);
+      stop_and_restart(lane, CHUNK / 2, stop_tag, 1, 0, offset, NULL_TAG, CHUNK / 2, 30, seen);
+      found = model_nulls(lane) - nulls;
+      reg_read(ADDR_IRQ_STATUS, status);
+      if (found != 1 || model_null_accept(lane) != chunk_closing[lane]) begin
+        report($sformatf("stimulus: the model found %0d nulls in a chunk of lane %0d, the latest after input %0d, not %0d",
+                         found, lane, model_null_accept(lane), chunk_closing[lane]));
+      end else if (!status[bit_index]) begin
+        report($sformatf("lane %0d: the null closed by input 127 at cycle %0d, with a stop at offset %0d from the burst start after it, left IRQ_STATUS[%0d] clear",
+                         lane, chunk_closing[lane], seen, bit_index));
+      end else begin
+        set_count++;
+      end
+      rounds++;
+      reg_write(ADDR_IRQ_STATUS, 32'h1 << bit_index);
+    end
+    completion_watch[lane] = 0;
+
+    // Lane settings restored
+    if (lane == 0) begin
+      lane0_driver.amplitude[NULL_TAG] = amplitude;
+      lane0_driver.dip_first[NULL_TAG] = -1;
+      lane0_driver.dip_last[NULL_TAG] = -1;
+      lane0_driver.dip_scale[NULL_TAG] = 1.0;
+    end else begin
+      lane1_driver.amplitude[NULL_TAG] = amplitude;
+      lane1_driver.dip_first[NULL_TAG] = -1;
+      lane1_driver.dip_last[NULL_TAG] = -1;
+      lane1_driver.dip_scale[NULL_TAG] = 1.0;
+    end
+    set_null_cfg(NULL_CFG_RESET);
+    checks_held = 0;
+    check_lane_counters($sformatf("after the null stops of lane %0d", lane));
+    $display("cycle %0d: lane %0d stopped at offsets 0 to %0d from a burst start right after the input that closes a null: %0d of %0d nulls set IRQ_STATUS[%0d]; %0d outputs after the restarts, %0d late",
+             cycle, lane, LAST_NULL_OFFSET, set_count, rounds, bit_index, restart_outputs[lane] - outputs,
+             restart_late[lane] - late);
+  endtask
+
   task automatic test_units();
     int tags [$];
     int functional [4];
@@ -3262,6 +3694,12 @@ module outhaul_tb;
     if (prs_taken != 2) report($sformatf("%0d PRS frames stripped after the stops, expected 2", prs_taken));
     check_prs_accounts(0);
     $display("cycle %0d: %0d stops with an offer held", cycle, stop_cases);
+
+    // Stops at every swap offset
+    for (int lane = 0; lane < 2; lane++) stop_sweep(lane);
+    for (int lane = 0; lane < 2; lane++) null_stop_rounds(lane);
+    if (lane0_score.spacing_violations != 0 || lane1_score.spacing_violations != 0)
+      report("bench broke the burst spacing rule");
 
     // Test mode bypasses the reset synchronizers, so every reset acts at
     // once and the core readies rise two cycles sooner.
@@ -3351,6 +3789,23 @@ module outhaul_tb;
     chunk_outputs = '{0, 0};
     start_parity = -1;
     align_last = '{-1000, -1000};
+    completion_watch = '{0, 0};
+    restart_edge = '{-1, -1};
+    completions[0].delete();
+    completions[1].delete();
+    burst_edge = '{-1, -1};
+    burst_live = '{-1, -1};
+    stop_armed = '{0, 0};
+    stopped = '{0, 0};
+    stop_delay = '{7, 7};
+    stop_beyond = '{0, 0};
+    stop_rounds = '{0, 0};
+    stop_primes = '{0, 0};
+    restart_outputs = '{0, 0};
+    restart_late = '{0, 0};
+    for (int lane = 0; lane < 2; lane++)
+      for (int pass = 0; pass < 2; pass++)
+        for (int offset = 0; offset <= LAST_STOP_OFFSET; offset++) stop_hits[lane][pass][offset] = 0;
     reset_expectations();
   endtask
 
