@@ -405,7 +405,8 @@ address are unmapped (DECERR).
 
 * The counters and ``IRQ_STATUS`` take a unit's events only while the unit
   runs, which includes the cycles after its ``CTRL`` bit is cleared until its
-  last offer is taken.
+  last offer is taken and, for a lane, until the work under way in its state
+  macro has ended.
 * ``NULL_CFG`` should be changed only while the lanes are idle. The block end
   at which a change takes effect is free.
 
@@ -540,8 +541,9 @@ detector and markers). This can happen in any ensemble of the lane.
   (frame position 2656 + align), which may leave the block before or after
   the bit is set, as the lane's output FIFO holds it.
 * As for bits 0 to 2, the bit takes the lane's events only while the lane runs
-  (see the notes under Registers), and a null found while the lane is stopped
-  is lost.
+  (see the notes under Registers). A lane's clock runs on after its ports stop
+  until its context swap has ended (Integration notes, Disabling a unit), and
+  a null found in those cycles sets the bit. A stopped lane finds no null.
 * A write of 1 to the bit clears it, and a write of 0 leaves it. When a null
   found would set the bit on the same edge as a write of 1 clears it, the bit
   stays set.
