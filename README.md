@@ -8,69 +8,50 @@ interpolator and flag the null symbol. A phase-reference unit and an impulse
 unit on the link to the chip's FFT engine estimate the integer frequency offset
 and the channel impulse response, and a PI loop per ensemble steers the
 interpolator. Control is AXI4-Lite, with an interrupt per lane for a null
-found. The block holds about 128,600 cells, 12 single-port SRAMs and 77
-clusters of spare cells for later changes in metal only. Release 1.7 is the
+found. The block holds about 128,700 cells, 12 single-port SRAMs and 77
+clusters of spare cells for later changes in metal only. Release 1.8 is the
 current release, a new all-layer layout.
 
 ![layout](doc/layout.png)
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit 000bbb9, a new all-layer layout with the outline, pin
-edges and supply grid of the earlier releases. Its run record is
-`runs/release_1_7.rst`.
+Release 1.8 is a new all-layer layout of the RTL of commit 3642503, with the
+outline, pin edges and supply grid of the earlier releases. Its run record is
+`runs/release_1_8.rst`.
 
-- The PI loop's error is target - first arrival, in the RTL (`impulse_unit`),
-  the reference model and the specification's loop formula. The bench's `cir`
-  run ends with two closed-loop phases, started ten taps late and ten taps
-  early, that require the first arrival within 4 taps of the target after 28
-  updates.
-- `clk` and `axi_clk` rise together within 0.15 ns at the block's pins. The
-  constraints add that skew to every path between the clocks. A string of 14
-  buffers at the `axi_clk` root, placed by the clock stage and trimmed by the
-  finish stage on its extraction, keeps the two trees' mean arrivals within
-  0.037 ns of each other at every corner (run `release_1_7`). The integration
-  notes (Clocks) give the chip that relationship and the least bridge slacks.
-- The RTL carries revision 2's null-found interrupts (`IRQ_STATUS[3]` and
-  `[4]`), and `ID` reads 0x4F530002. `make signoff` and CI build and sign off
-  this one configuration. Revision 2's ECO files (`eco/eco1`,
-  `flow/outhaul_sync/eco1.tcl`, `signoff/outhaul_sync_eco1.toml`,
-  `flow/eco.mk`, `flow/stages/metal_eco.tcl` and `flow/lib/eco`) stay in the
-  tree, outside the build and CI, and run at commit 8f79f06 on release 1.6's
-  layout. The flow's metal-only step serves the next change on this layout,
-  whose digest is in `flow/outhaul_sync/base.def.sha256`.
-- The floorplan keeps four rows open under the upper row's west 512x64 macro
-  for its read registers, and the layout has no routed detour (run
-  `release_1_7`).
+- A lane that a `CTRL` write stops no longer freezes a context swap, a burst
+  start or skid sample waiting for the state macro, or an owner access. Its
+  ports stop as before, and its clock runs on until that work has ended, at
+  most 16 edges while the channelizer keeps the spacing rule and 47 after a
+  breach (Integration notes, Disabling a unit). Release 1.7 froze the swap,
+  so the first burst after the restart waited with `chanN_ready` low and its
+  outputs left up to 29 cycles after their inputs.
+- The lane's drop, no-start and null-found events are gated by its clock
+  enable, so the events of the cycles in which the clock runs on are
+  counted.
+- The bench's `units` run stops each lane in 50 rounds, 0 to 24 cycles after
+  a burst start, with `chanN_start` high and low, holds the next burst start
+  through the stop and requires every output of a sample accepted after the
+  enabling write to leave 14 cycles after its input. It fails on release
+  1.7's RTL with `FIGURE latency_cycles 29`.
+- The interface note, the specification and the integration notes no longer
+  treat a restart as a breach of the spacing rule.
+- Revision 2's ECO files (`eco/eco1`, `flow/outhaul_sync/eco1.tcl`,
+  `signoff/outhaul_sync_eco1.toml`, `flow/eco.mk`,
+  `flow/stages/metal_eco.tcl` and `flow/lib/eco`) stay in the tree, outside
+  the build and CI, and run at commit 8f79f06 on release 1.6's layout. The
+  flow's metal-only step serves the next change on this layout, whose digest
+  is in `flow/outhaul_sync/base.def.sha256`.
 
-From a clean checkout of 000bbb9, `make signoff` (run `release_1_7`, 2,652 s)
-ended with exit 0: **SIGNOFF PASS** with 31 checks, the record check of the
-committed figures among them, and 26 project checks passed with no listed
-miss. Its routed DEF matched the committed base digest. In the same clone,
-`signoff run signoff/outhaul_sync.toml --release` (run `release_1_7_bars`,
-1,385 s) ended in **SIGNOFF PASS** with 31 checks. In a fresh clone of commit
-dbb5bf2, which adds the release runs' record, `.ci/run` passed in 666 s (run
-`ci_dbb5bf2`).
-
-The block is **signed off** as release 1.7, commit 000bbb9: `make signoff`
-ended in SIGNOFF PASS as one run, every project check passed, and
-`signoff/pending` is empty. The open items below are weaknesses and notes,
-none a failing check. Later commits change run records and documents, in
-8c96dc9 the views check's code without changing its report, and in cfbfadc
-add the check of the lane-1 ports at LANES = 1 to CI and to the project
-checks, without changing the RTL or the layout. From a fresh
-clone of 8c96dc9, `make signoff` (run `signoff_8c96dc9`, 3,315 s) ended with
-exit 0 and **SIGNOFF PASS** with 30 checks, the routed DEF matching the base
-digest and 26 project checks passed. The lock comparison, not applicable in
-that clone, passed in the working checkout. From a fresh clone of 8ce5f22,
-which holds the check of the lane-1 ports, `make signoff` (run
-`signoff_8ce5f22`, 3,256 s) ended with exit 0 and **SIGNOFF PASS** with 30
-checks, the routed DEF matching the base digest and 28 project checks
-passed, `lanes1-ports` and its bad case among them. Commit 8dd32bb gives
-that check's bench the bench's AXI master, which gives up on an unanswered
-access; `.ci/run` of 8dd32bb in a fresh clone passed in 870 s (run
-`ci_8dd32bb`), with the check passing and its bad case failing on
-`chan1_ready` as before. `make signoff` was not run again on it.
+`signoff run --record` on the layout of ebdddb8 in the development build
+(run `record_1_8`) ended in **SIGNOFF PASS** with 30 checks, and the
+equivalence checker proved the routed netlist equal to the RTL (run
+`eq_final_1_8`). Its bench predates the `units` run's stop case, and its
+mutant draw left mutant 26 (`u_lane0.busy` stuck at 0) alive. The units run
+of the current bench fails on that mutant (run `mutant26_units`). The release
+check, `make signoff` from a clean checkout, is recorded in
+`runs/release_1_8.rst`.
 
 ## Earlier releases
 
@@ -79,6 +60,7 @@ record is in `runs/`.
 
 | release | commit | what it was | record |
 |---|---|---|---|
+| 1.7 | 000bbb9 | all-layer layout with the PI loop's sign turned and the `axi_clk` tree balanced to `clk`; signed off | `runs/release_1_7.rst` |
 | 1.6 | 8f79f06 | release 1.5's layout and revision 2 on it, with the proof of mutant 93; signed off | `runs/release_1_6.rst` |
 | 1.5 | 58a69d6 | all-layer base whose tree stage repairs on global routes, revision 2 on it | `runs/release_1_5.rst` |
 | 1.4 | 03624f1 | all-layer base with the south channel kept clear, revision 2 made again | `runs/release_1_4.rst` |
@@ -92,24 +74,25 @@ locked limits gained the first ECO's file after it. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `release_1_7` on commit 000bbb9
-(release 1.7's layout), unless its row names another run.
+Every figure below comes from the run `record_1_8`, sign-off's record run
+on the layout of commit ebdddb8 in the development build, unless its row
+names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.666 ns (func, slow) |
-| hold slack, every mode and corner | >= 0 | +0.028 ns (fast, `bridge_ack` into `ack_seen`) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.769 ns (func, slow, output to `scan_out[0]`) |
+| hold slack, every mode and corner | >= 0 | +0.053 ns (fast, `bridge_ack` into `ack_seen`) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
-| latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14 |
-| static IR drop per rail | <= 2.5% | 0.221% (VDD), 0.117% (VSS) |
+| latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14, the `units` run's restarts after a stop included (run `bench_stop_d9c6b57`) |
+| static IR drop per rail | <= 2.5% | 0.145% (VDD), 0.184% (VSS) |
 | DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run to the end, see Open items) |
-| port skew | <= 0.5 ns | 0.090 ns |
-| clock slew at registers, typical | <= 150 ps | 66 ps |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
+| port skew | <= 0.5 ns | 0.074 ns |
+| clock slew at registers, typical | <= 150 ps | 65 ps |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95% (a new survivor, mutant 26, met the bench before the `units` run's stop case; see Open items) |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,586 synthesized (122,092 logic, 15,404 flops); 148,225 placed with buffers and 1,463 spares |
+| cells | planned about 128,500 | 128,681 synthesized (122,517 logic, 15,404 flops); 148,708 placed with buffers and 1,463 spares |
 | spare cells | about 1% of the cell area | 77 clusters, 21,795 um2 (1.05% of the cell area at the floorplan) |
 | power, workload | | 153.1 mW |
 | layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.8% (C) and 1.6% (R) |
@@ -119,6 +102,14 @@ Every figure below comes from the run `release_1_7` on commit 000bbb9
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_7`, development build, same routed DEF as `record_1_7_trim`) |
 
 ## Status
+
+Closed in release 1.8 (`runs/release_1_8.rst`):
+
+- A lane stopped in `CTRL` and enabled again: every output of a sample
+  accepted after the enabling write leaves exactly 14 cycles after its
+  input, at every stop offset from 0 to 24 cycles after a burst start on
+  both lanes, and the lane's events of the cycles in which its clock runs on
+  are counted (the `units` run, run `bench_stop_d9c6b57`).
 
 Closed in release 1.7 (`runs/release_1_7.rst`):
 
@@ -159,15 +150,14 @@ Closed in earlier releases, each with its record in `runs/`:
 
 ## Open items
 
-- Hold slack is +0.028 ns, at `bridge_ack` into `ack_seen` at the fast corner
-  (run `release_1_7`, commit 000bbb9), the least of any release. The trim of the `axi_clk` string moved those
-  registers later and took it from the hold checks from `clk` into
-  `axi_clk`, which carry the 0.15 ns between the pins. `make bridge-paths`,
-  whose timer reads the bridge's hold about 0.03 ns lower than sign-off's,
-  reads that path at +0.000 ns.
-- The trim counts whole buffers of 0.125 ns at the slow corner and judges the
-  slow corner alone, so the trees stay up to 0.037 ns apart (typical, run
-  `release_1_7`).
+- Hold slack is +0.053 ns, at `bridge_ack` into `ack_seen` at the fast corner
+  (run `record_1_8`). The trim of the `axi_clk` string moves those registers
+  later and takes it from the hold checks from `clk` into `axi_clk`, which
+  carry the 0.15 ns between the pins. `make bridge-paths` reads the bridge's
+  hold about 0.03 ns lower than sign-off's timer.
+- The trim counts whole buffers of 0.127 ns at the slow corner and judges the
+  slow corner alone, so the trees stay up to 0.060 ns apart (slow, `axi_clk`
+  later, run `record_1_8`).
 - `ID` still reads 0x4F530002, as on revision 2, so software cannot tell the
   turned loop sign from the ID.
 - The loop phases pause lane 0's input for about 75 cycles at the end of each
@@ -180,26 +170,27 @@ Closed in earlier releases, each with its record in `runs/`:
   3,000 cycles with the FFT link idle and one `CTRL` write and read, which
   checks the lane-1 outputs and that lane 0 hands over outputs, not lane 0's
   results.
-- Placement seeds 2 and 3 were not run on release 1.7. The post-CTS estimate
-  and the detour count passed at seed 1, and at seeds 2 and 3 on release
-  1.5's layout.
+- Placement seeds 2 and 3 were not run on release 1.7 or 1.8. The post-CTS
+  estimate and the detour count passed at seed 1, and at seeds 2 and 3 on
+  release 1.5's layout.
 - The least port margin of the models is +0.004 ns, hold of `axi_araddr[6]`
   at the fast corner with slews up to 0.5 ns (`make views-check` in run
   `release_1_7`; Integration notes, Port timing).
-- The `axi_*` arcs of the models moved by up to 1.97 ns with the `axi_clk`
-  root buffers, and 293 of 440 pins moved along their edges (the committed
-  views of 000bbb9 against those of 8f79f06, by `scripts/compare_models.py`
-  and the two abstracts). A chip timed
-  with release 1.6's views must take release 1.7's together.
+- The models' arcs moved by up to 2.07 ns (`sym1_valid` from `clk`, slow
+  corner, faster in release 1.8), and 267 of 440 pins moved along their
+  edges (the committed views of ebdddb8 against those of 000bbb9, by
+  `scripts/compare_models.py` and the two abstracts). A chip timed with
+  release 1.7's views must take release 1.8's together.
 - The equivalence checker's workers are not bound by its thread setting, and
   the mutant targets do not pin their cores, so a run beside other work takes
   more than its share.
 - Two sign-off runs side by side can exhaust the machine's 48 GB, as in
   release 1.6's run, so the release runs were made one after another.
-- The worst VDD drop point, 0.221% against the limit of 2.5% (run
-  `release_1_7`), lies at
-  (2139.5, 502.5) um between the upper row's east 512x64 and the loop macro.
-  It was not traced on this layout (`doc/floorplan.rst`, Power grid).
+- The worst drop, 0.184% of VSS against the limit of 2.5% (run
+  `record_1_8`), lies at (1279.9, 15.5) um, at the clock trunk buffer of
+  the first averaging macro on the south edge. VDD's worst, 0.145%, lies at
+  (1636.9, 1946.2) um in the phase reference. Neither point was traced
+  (`doc/floorplan.rst`, Power grid).
 - The models' clock-to-output arcs carry no derate, and the views check reads
   them so and holds only for slews of 0.5 ns or less at the block's pins. The
   models against flat timing cover neither the shift mode nor other drivers
@@ -213,29 +204,32 @@ Closed in earlier releases, each with its record in `runs/`:
   search, and its step-update bounds rest on that bound and on the RTL. For
   an update that waits behind another, the PI loop's worst order of
   operations was run only in a directed bench of the loop outside the
-  repository, not at the top. The bounds for a stopped lane that is enabled
-  again rest on a bounded model check of the lane's input and context logic,
-  with the register file, the PI loop and the channelizer as a stand-in
-  environment, also outside the repository (run `stopped_lane_bmc`): with
-  the spacing rule kept it ran with three ensemble tags (five for an update
-  already offered). The span in which later updates can be late is derived
-  by hand and was not checked. The `FREQ` response bounds are counted from
-  the RTL, and the bench asserts the bound of a lone access.
-- A lane that a `CTRL` write enables again meets its last burst before the
-  stop and its first after it as a breach of the spacing rule, even when the
-  channelizer kept the rule, so step updates and bursts after the stop can
-  be late (interface note, the step-update row). No bench run checks these
-  bounds.
+  repository, not at the top. The bounds for an update to a stopped lane
+  that is enabled again (104 cycles after the enabling write, and 31 more
+  with a breach) rest on a bounded model check of release 1.7's lane input
+  and context logic, with the register file, the PI loop and the channelizer
+  as a stand-in environment, also outside the repository (run
+  `stopped_lane_bmc`). That lane froze at the stop. The check was not run
+  again on release 1.8's lane, which runs on until its swap has ended, and
+  no bench run checks these bounds. The `FREQ` response bounds are counted
+  from the RTL, and the bench asserts the bound of a lone access.
+- A lane's clock runs on after a stop for at most 16 edges with the spacing
+  rule kept and 47 after a breach (Integration notes, Disabling a unit).
+  Both bounds are counted from the RTL. A probe of the `units` run outside
+  the repository saw at most 16 edges on either lane (run `probe_run_on`),
+  and no run made the breach case. A stop with a `FREQ`
+  access or a step update in flight was not run either.
 - The bench's lane checkers take a `STEP` update as on time up to 48 cycles
   after the write is accepted. They check neither the interface note's
   47-cycle bound nor the 44-cycle bound of an update that waits behind
   another.
-- The bench states the lane latency of 14 cycles twice, in the lane checker
-  and in the loop phases of the `cir` run.
+- The bench states the lane latency of 14 cycles three times, in the lane
+  checker, in the loop phases of the `cir` run and in the `units` run's
+  stops.
 - The buffer insertion at the `axi_clk` root is written twice, in the clock
   stage and in the finish stage's trim, and the trim prints an empty list of
-  repairs when it changes only the string. Both stay until the next layout,
-  since changing them would rebuild the released one.
+  repairs when it changes only the string. Both were left so in release
+  1.8, whose change is confined to the lanes' stop.
 - The bridge cases in the cycle in which a reset is asserted rest on the
   review and on the timing report, since simulation has no metastability.
 - The bench's null-found meeting case rests on `NULL_CFG` reaching the null
