@@ -85,7 +85,11 @@ since OpenROAD, KLayout and sign-off read the DEF.
   does not keep.
 * The cts stage buffers the ports, builds the clock trees with the SRAM clock
   pins taken off, gives each SRAM its own gate copy and trunk from the
-  ungated tree, and repairs setup, and hold in both modes. A trunk starts at
+  ungated tree, and repairs setup, and hold in both modes. An input that
+  meets a kept cell, or whose farthest load lies more than ``port_reach``
+  (100 um) from its pin, gets its buffer by hand, since the port buffering
+  passes such inputs by. A scan chain's head far inside the die had left a
+  1 mm wire on ``scan_in[15]``. A trunk starts at
   a tap whose path to the SRAM's pin crosses no macro, where there is one.
   The path is an L, x first or, where only that one is clear, y first. With
   x first alone, seed 3 found no clear tap early enough for bank A's even
@@ -366,6 +370,14 @@ sources that file, and each hook passes its own stage's entries to
 * ``clock.tcl`` takes ``cts``, also for the shift-mode hold repair.
 * ``route.tcl`` takes ``groute`` for the repair on global routes.
 * ``eco.tcl`` takes ``route`` for the repair on the routed block.
+
+The block can ask for more hold slack on chosen inputs than the margin gives
+(``input_hold_tightening`` in ``setup.tcl``, triples of clock, margin and
+ports). Before their hold repair, ``clock.tcl`` and ``route.tcl`` lower those
+inputs' minimum input delay from the SDC's 0 to minus that margin
+(``timing_tighten_input_hold``), and the next read of the SDC restores it.
+Outhaul-SYNC gives the AXI inputs 0.10 ns, since the models read their hold
+with clock slews up to 0.5 ns at the pins.
 
 ``scripts/correlate_stages.tcl`` reads the margin of the stage that it judges.
 Synthesis reads no margin and takes the late derate ``synth_late_derate``

@@ -91,6 +91,17 @@ proc timing_repair_shift_hold {func_sdc shift_sdc corners setup_margin hold_marg
     }
 }
 
+# Lowers the minimum input delay of the given inputs from the SDC's 0 to -margin, so that
+# hold repair leaves them margin more slack. Triples of clock, margin and port patterns.
+# The next read of the SDC ends it.
+proc timing_tighten_input_hold {tightenings} {
+    foreach {clock margin patterns} $tightenings {
+        set ports [get_ports $patterns]
+        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
+        puts [format "input hold: %d inputs on %s held to %.3f ns more slack" [llength $ports] $clock $margin]
+    }
+}
+
 # Keeps the buffers between the ports and the logic out of the repairs that follow.
 # Hold repair in the shift mode shrank them to add delay, which costs functional setup
 # that it does not see and that the estimate after the tree had counted on.

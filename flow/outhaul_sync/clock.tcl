@@ -14,14 +14,31 @@ set macro_trunk_span 600.0                      ;# um between trunk repeaters, f
 # put in only those that its repairs needed.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # buffer_ports passes by an input that meets a kept cell, such as the reset bypass, so
-# those ports get their buffer by hand. The kept cell itself stays as it is.
+# those ports get their buffer by hand. The kept cell itself stays as it is. It also
+# passes by an input that already drives a buffer from placement, which can lie far
+# inside, such as the head of a scan chain. A data input whose farthest load lies beyond
+# port_reach gets a buffer at its pin too, so that no long wire hangs on the pin.
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set net [$bterm getNet]
-    if {![llength [lmap iterm [$net getITerms] { if {![[$iterm getInst] isDoNotTouch]} continue; set iterm }]]} continue
+    set kept [llength [lmap iterm [$net getITerms] { if {![[$iterm getInst] isDoNotTouch]} continue; set iterm }]]
+    set box [$bterm getBBox]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - [$box xCenter]) + abs($y - [$box yCenter]))}]
+    }
+    set far [expr {[$bterm getName] ni $clock_ports && $reach > $port_reach * $dbu}]
+    if {!$kept && !$far} continue
     set stem port_[string map {[ _ ] _} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $stem -net_name ${stem}_net
     puts "clock: port [$bterm getName] buffered by hand"
+    # The repairs below would take a far port's buffer out again as one of a pair.
+    if {!$far} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match $stem* [[$iterm getInst] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
 }
 detailed_placement
 
@@ -127,6 +144,7 @@ route_global_estimate $min_routing_layer $max_routing_layer $layer_adjustments $
 global_route -start_incremental
 repair_design -slew_margin $slew_margin(cts) -cap_margin $cap_margin(cts)
 repair_timing -setup -setup_margin $setup_margin(cts)
+timing_tighten_input_hold $input_hold_tightening
 repair_timing -hold -setup_margin $setup_margin(cts) -hold_margin $hold_margin(cts)
 timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(cts) $hold_margin(cts)
 

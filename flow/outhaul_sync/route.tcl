@@ -19,6 +19,7 @@ timing_summary groute {slow fast}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin(groute) -cap_margin $cap_margin(groute)
 repair_timing -setup -setup_margin $setup_margin(groute)
+timing_tighten_input_hold $input_hold_tightening
 repair_timing -hold -setup_margin $setup_margin(groute) -hold_margin $hold_margin(groute)
 timing_repair_shift_hold $sdc_file $sdc_shift_file {slow fast} $setup_margin(groute) $hold_margin(groute)
 detailed_placement

@@ -114,6 +114,12 @@ set place_seed [setting_from_env PLACE_SEED 1]
 
 # CLOCK TREE
 set report_clocks {clk axi_clk}                 ;# the first clocks the macros
+set port_reach 100.0                            ;# um from a pin to its farthest load before a buffer goes in
+# The models read the AXI inputs' hold with clock slews up to 0.5 ns at the pins, which
+# costs them up to 0.13 ns against the SDC's driver, so hold repair gives them that much
+# more slack than the SDC asks for.
+set input_hold_tightening {axi_clk 0.10 {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb*
+    axi_bready axi_arvalid axi_araddr* axi_rready}}
 set macro_clock_pin A_CLK
 set repair_route_iterations 50                  ;# global routing rounds for the repairs after the tree
 
