@@ -92,52 +92,94 @@ RTL were kept outside the repository.
 Layout
 ------
 
-The flow ran from synthesis to the routed GDS with the settings of release
-1.7 (run ``record_1_8``, commit ebdddb8). The finish stage's trim added one
-buffer to the ``axi_clk`` string, as on release 1.7::
+The first layout of the new RTL (run ``first_1_8``, commit ebdddb8) ran with
+release 1.7's flow and passed sign-off's record run with 30 checks. Its
+``make signoff`` in a fresh clone (run ``release_1_8_first``, commit b986134)
+ended in SIGNOFF PASS as well, but three project checks failed::
 
-    eco: axi_clk 0.073 ns ahead of clk at the slow corner, 13 buffers of 0.127 ns at its root, trim +1
-    eco: 1 buffers added to the axi_clk string
+    FAIL liberty fast_1p32V_m40C: hold inputs worst -0.001 ns at axi_araddr[14] (axi_clk to axi_clk), outputs worst +0.140 ns at axi_bresp[0] (axi_clk to axi_clk), 434 port and clock pairs; 1 below zero: axi_araddr[14] -0.001
+    FAIL slow_1p08V_125C: scan_in[15] setup from clk differs by -0.051 ns (flat +1.181, abstract +1.130), over 0.015 ns
+    project checks: 25 passed, 0 listed misses, 3 failed
 
-Sign-off's figures of the two layouts:
+The third was ``views-check-bad``, which requires its two planted faults
+alone and met the hold miss besides them.
+
+* ``scan_in[15]``: placement had buffered the pin with a ``sg13g2_buf_8``
+  1,031 um inside the die, at the head of scan chain 15, and the clock
+  stage's port buffering passes by an input that already drives a buffer.
+  The pin carried the whole wire, which the models lump into the pin, so they
+  read the port 0.05 ns away from flat timing. The clock hook now buffers by
+  hand every data input whose farthest load lies more than 100 um from its
+  pin (``port_reach``). The first try left the repairs free to take that
+  buffer out again as one of a pair, and ``views-timing`` still read
+  0.058 ns. The buffer is now kept out of the repairs.
+* ``axi_araddr[14]``: the models read the AXI inputs' hold with clock slews
+  up to 0.5 ns at the pins, which takes up to 0.13 ns from the margin that
+  the SDC's driver leaves, and the repairs' 0.10 ns hold margin left 1 ps
+  too little at this input. Before their hold repair the clock and route
+  hooks now lower the AXI inputs' minimum input delay from 0 to -0.10 ns
+  (``input_hold_tightening``), so the repair leaves them 0.10 ns more.
+
+On the layout of the changed flow (commit 8db52df) every project check that
+reads the layout passed with its bad case in the development build (run
+``checks_1_8``). ``views-timing`` gave a largest difference of 0.007 ns, and
+``views-check`` a least hold margin of +0.047 ns (``rst_n`` at the fast
+corner)::
+
+    largest difference 0.007 ns against the bound of 0.015 ns
+    VIEWS TIMING PASS
+    PASS liberty fast_1p32V_m40C: hold inputs worst +0.047 ns at rst_n (clk to axi_clk), outputs worst +0.139 ns at axi_rresp[0] (axi_clk to axi_clk), 434 port and clock pairs
+    VIEWS CHECK PASS
+
+Sign-off's figures of the layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.7 (``release_1_7``)
+     - first layout (``first_1_8``)
      - release 1.8 (``record_1_8``)
    * - setup slack
      - +0.666 ns
-     - +0.769 ns (func, slow, output to ``scan_out[0]``)
+     - +0.769 ns
+     - +0.794 ns (func, slow, output to ``scan_out[0]``)
    * - hold slack
      - +0.028 ns
-     - +0.053 ns (fast, ``bridge_ack`` into ``ack_seen``)
+     - +0.053 ns
+     - +0.073 ns (fast, ``bridge_ack`` into ``ack_seen``)
    * - synthesized cells
      - 128,586
+     - 128,681
      - 128,681
    * - cell area
      - 2.238 mm2
      - 2.240 mm2
+     - 2.241 mm2
    * - wire length
      - 7.323 m
      - 7.285 m
+     - 7.282 m
    * - static IR drop, VDD and VSS
      - 0.221% and 0.117%
      - 0.145% and 0.184%
+     - 0.152% and 0.245%
    * - workload power
      - 153.1 mW
      - 153.1 mW
+     - 153.0 mW
    * - ``clk`` less ``axi_clk`` mean arrival, slow, typical, fast
      - -0.014, 0.037, 0.023 ns (``trim_check``)
      - -0.060, 0.029, 0.041 ns
+     - -0.050, 0.038, 0.046 ns
 
 The routed netlist was proved equal to the RTL in two steps, and the proof's
 bad case, one NAND2 turned into a NOR2, failed as required once its generator
-was mended (run ``eq_final_1_8``). The generator had taken a gate in the phase
-reference's read-valid pipeline, whose cone reaches a bank macro. The proof of
-that netlist ended without an answer and named the macro's ``A_REN`` as the
-point that differs, which the target does not accept::
+was mended (runs ``eq_first_1_8`` and ``eq_final_1_8``). On the first layout
+the generator had taken a gate in the phase reference's read-valid pipeline,
+whose cone reaches a bank macro. The proof of that netlist ended without an
+answer and named the macro's ``A_REN`` as the point that differs, which the
+target does not accept::
 
     Verdict: INCONCLUSIVE (exit 2): unmatched-registers u_phase_ref.u_bank_a_even.u_macro.A_REN differs, with registers that no name pairs
     equivalence-bad: expected a difference at _114278_, got exit 2
@@ -151,14 +193,30 @@ The generator now takes a gate whose fan-out cone holds no macro and at most
 Runs
 ----
 
-* run ``record_1_8``: ``make finish``, ``make views-models views-update``,
+* run ``first_1_8``: ``make finish``, ``make views-models views-update``,
   ``make base-digest picture`` and ``signoff run --record -j 10`` on ebdddb8
   in the development build. SIGNOFF PASS with 30 checks, 1,543 s. Its bench
-  and mutant draw ran on the bench before the stop case. The draw left
+  and mutant draw ran on the bench before the stop case, and the draw left
   mutants 0 and 93, whose proofs are in ``runs/mutants_survivors.rst``, and
   mutant 26, which the units run of c990cc6 catches.
-* run ``eq_final_1_8``: ``make equivalence`` and ``equivalence-bad`` on the
-  routed netlist, as CI runs them.
+* run ``release_1_8_first``: ``make signoff`` in a fresh clone of b986134,
+  alone: exit 2 after 3,093 s, with the three project checks above failed.
+  Its mutant draw caught mutant 26 (96.7%, 29 of 30).
+* run ``checks_1_8``: the flow change's layout in the development build,
+  sign-off's slack, electrical, parasitics and clocks groups and the project
+  checks that read the layout.
+* run ``record_1_8``: ``make finish``, ``make views-models views-update``,
+  ``make base-digest picture`` and ``signoff run --record -j 10`` on 8db52df
+  in the development build. SIGNOFF PASS with 30 checks in 1,917 s, mutants
+  96.7% (survivors 0 and 93).
+* runs ``eq_first_1_8`` and ``eq_final_1_8``: ``make equivalence`` and
+  ``equivalence-bad`` on the routed netlists of the two layouts, as CI runs
+  them.
+
+Release runs
+------------
+
+The release's own runs from a clean checkout are added below once made.
 
 Not run
 -------

@@ -17,7 +17,8 @@ current release, a new all-layer layout.
 ## Release 1.8
 
 Release 1.8 is a new all-layer layout of the RTL of commit 3642503, with the
-outline, pin edges and supply grid of the earlier releases. Its run record is
+outline, pin edges and supply grid of the earlier releases, built by the flow
+of commit 8622c76 (layout commit 8db52df). Its run record is
 `runs/release_1_8.rst`.
 
 - A lane that a `CTRL` write stops no longer freezes a context swap, a burst
@@ -37,6 +38,15 @@ outline, pin edges and supply grid of the earlier releases. Its run record is
   1.7's RTL with `FIGURE latency_cycles 29`.
 - The interface note, the specification and the integration notes no longer
   treat a restart as a breach of the spacing rule.
+- The flow buffers by hand every data input whose farthest load lies more
+  than 100 um from its pin, and keeps that buffer, since a scan chain's head
+  1 mm inside had left `scan_in[15]`'s models 0.05 ns from flat timing. It
+  also gives the AXI inputs 0.10 ns more hold slack than the SDC asks for,
+  since the models' hold at `axi_araddr[14]` with 0.5 ns slews at the pins
+  was 1 ps short (`doc/flow.rst`, Margins).
+- The equivalence proof's bad case swaps a gate whose fan-out cone holds no
+  macro, since on the new layout the first candidate's difference showed
+  only at a macro pin, which the target does not accept.
 - Revision 2's ECO files (`eco/eco1`, `flow/outhaul_sync/eco1.tcl`,
   `signoff/outhaul_sync_eco1.toml`, `flow/eco.mk`,
   `flow/stages/metal_eco.tcl` and `flow/lib/eco`) stay in the tree, outside
@@ -44,14 +54,15 @@ outline, pin edges and supply grid of the earlier releases. Its run record is
   flow's metal-only step serves the next change on this layout, whose digest
   is in `flow/outhaul_sync/base.def.sha256`.
 
-`signoff run --record` on the layout of ebdddb8 in the development build
-(run `record_1_8`) ended in **SIGNOFF PASS** with 30 checks, and the
-equivalence checker proved the routed netlist equal to the RTL (run
-`eq_final_1_8`). Its bench predates the `units` run's stop case, and its
-mutant draw left mutant 26 (`u_lane0.busy` stuck at 0) alive. The units run
-of the current bench fails on that mutant (run `mutant26_units`). The release
-check, `make signoff` from a clean checkout, is recorded in
-`runs/release_1_8.rst`.
+The first layout of the new RTL (run `release_1_8_first`, commit b986134)
+ended `make signoff` in SIGNOFF PASS but failed three project checks on the
+models (`views-check`, its bad case and `views-timing`), which the flow
+change above mends. On the layout of 8db52df, `signoff run --record` in the
+development build (run `record_1_8`) ended in **SIGNOFF PASS** with 30
+checks, every project check that reads the layout passed with its bad case
+(run `checks_1_8`), and the equivalence checker proved the routed netlist
+equal to the RTL (run `eq_final_1_8`). The release check, `make signoff`
+from a clean checkout, is recorded in `runs/release_1_8.rst`.
 
 ## Earlier releases
 
@@ -75,31 +86,31 @@ locked limits gained the first ECO's file after it. This was not run.
 ## Targets and results
 
 Every figure below comes from the run `record_1_8`, sign-off's record run
-on the layout of commit ebdddb8 in the development build, unless its row
+on the layout of commit 8db52df in the development build, unless its row
 names another run.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.769 ns (func, slow, output to `scan_out[0]`) |
-| hold slack, every mode and corner | >= 0 | +0.053 ns (fast, `bridge_ack` into `ack_seen`) |
+| setup slack, every mode and corner | >= 0 at 9.009 ns | +0.794 ns (func, slow, output to `scan_out[0]`) |
+| hold slack, every mode and corner | >= 0 | +0.073 ns (fast, `bridge_ack` into `ack_seen`) |
 | lane input rate (`FIGURE lane_msps`) | >= 77.824 Msps | 111.0 Msps |
 | latency (`FIGURE latency_cycles`) | <= 16 cycles, planned 14 | 14, the `units` run's restarts after a stop included (run `bench_stop_d9c6b57`) |
-| static IR drop per rail | <= 2.5% | 0.145% (VDD), 0.184% (VSS) |
+| static IR drop per rail | <= 2.5% | 0.152% (VDD), 0.245% (VSS) |
 | DRC, LVS, antennas, router check | clean | clean (the kit's extra DRC rules not run to the end, see Open items) |
-| port skew | <= 0.5 ns | 0.074 ns |
+| port skew | <= 0.5 ns | 0.089 ns |
 | clock slew at registers, typical | <= 150 ps | 65 ps |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95% (a new survivor, mutant 26, met the bench before the `units` run's stop case; see Open items) |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% |
 | line and branch coverage | 90% | 99.7%, 99.6% |
 | die area (goal) | <= 5,781,695 um2 | 5,781,694 um2 |
 | outline | 3:2, frozen | core 2926.08 x 1950.48 um, die 2941.44 x 1965.60 um |
-| cells | planned about 128,500 | 128,681 synthesized (122,517 logic, 15,404 flops); 148,708 placed with buffers and 1,463 spares |
+| cells | planned about 128,500 | 128,681 synthesized (122,517 logic, 15,404 flops); 148,690 placed with buffers and 1,463 spares |
 | spare cells | about 1% of the cell area | 77 clusters, 21,795 um2 (1.05% of the cell area at the floorplan) |
-| power, workload | | 153.1 mW |
-| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.8% (C) and 1.6% (R) |
-| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup +0.000 ns and hold +0.078 ns at worst |
+| power, workload | | 153.0 mW |
+| layer RC against sign-off's extraction, nets over 100 um | within 5% | every layer within 3.4% (C) and 1.3% (R) (`make correlation-signoff`, run `checks_1_8`) |
+| post-CTS estimate against sign-off's routed timing, 500 worst endpoints | at most 0.25 ns optimistic | none over; setup -0.130 ns and hold +0.065 ns at worst (run `checks_1_8`) |
 | routed detours (`make detours`) | none | 0 |
-| clock pins | rise together within 0.15 ns | every bridge path met with the 0.15 ns in the uncertainty: least hold +0.028 ns (fast, sign-off), least setup +5.824 ns (slow, `make bridge-paths`); trees within 0.037 ns |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_7`, development build, same routed DEF as `record_1_7_trim`) |
+| clock pins | rise together within 0.15 ns | every bridge path met with the 0.15 ns in the uncertainty: least hold +0.073 ns (fast, sign-off), least setup +5.601 ns (slow, `make bridge-paths` in run `checks_1_8`); trees within 0.050 ns |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, equivalent, and its bad case fails at the changed gate (run `eq_final_1_8`, development build, same routed DEF as `record_1_8`) |
 
 ## Status
 
@@ -150,13 +161,13 @@ Closed in earlier releases, each with its record in `runs/`:
 
 ## Open items
 
-- Hold slack is +0.053 ns, at `bridge_ack` into `ack_seen` at the fast corner
+- Hold slack is +0.073 ns, at `bridge_ack` into `ack_seen` at the fast corner
   (run `record_1_8`). The trim of the `axi_clk` string moves those registers
   later and takes it from the hold checks from `clk` into `axi_clk`, which
   carry the 0.15 ns between the pins. `make bridge-paths` reads the bridge's
   hold about 0.03 ns lower than sign-off's timer.
 - The trim counts whole buffers of 0.127 ns at the slow corner and judges the
-  slow corner alone, so the trees stay up to 0.060 ns apart (slow, `axi_clk`
+  slow corner alone, so the trees stay up to 0.050 ns apart (slow, `axi_clk`
   later, run `record_1_8`).
 - `ID` still reads 0x4F530002, as on revision 2, so software cannot tell the
   turned loop sign from the ID.
@@ -173,12 +184,12 @@ Closed in earlier releases, each with its record in `runs/`:
 - Placement seeds 2 and 3 were not run on release 1.7 or 1.8. The post-CTS
   estimate and the detour count passed at seed 1, and at seeds 2 and 3 on
   release 1.5's layout.
-- The least port margin of the models is +0.004 ns, hold of `axi_araddr[6]`
-  at the fast corner with slews up to 0.5 ns (`make views-check` in run
-  `release_1_7`; Integration notes, Port timing).
-- The models' arcs moved by up to 2.07 ns (`sym1_valid` from `clk`, slow
+- The least port margin of the models is +0.047 ns, hold of `rst_n` at the
+  fast corner with slews up to 0.5 ns (`make views-check` in run
+  `checks_1_8`; Integration notes, Port timing).
+- The models' arcs moved by up to 1.93 ns (`sym1_valid` from `clk`, slow
   corner, faster in release 1.8), and 267 of 440 pins moved along their
-  edges (the committed views of ebdddb8 against those of 000bbb9, by
+  edges (the committed views of 8db52df against those of 000bbb9, by
   `scripts/compare_models.py` and the two abstracts). A chip timed with
   release 1.7's views must take release 1.8's together.
 - The equivalence checker's workers are not bound by its thread setting, and
@@ -186,11 +197,10 @@ Closed in earlier releases, each with its record in `runs/`:
   more than its share.
 - Two sign-off runs side by side can exhaust the machine's 48 GB, as in
   release 1.6's run, so the release runs were made one after another.
-- The worst drop, 0.184% of VSS against the limit of 2.5% (run
-  `record_1_8`), lies at (1279.9, 15.5) um, at the clock trunk buffer of
-  the first averaging macro on the south edge. VDD's worst, 0.145%, lies at
-  (1636.9, 1946.2) um in the phase reference. Neither point was traced
-  (`doc/floorplan.rst`, Power grid).
+- The worst drop, 0.245% of VSS against the limit of 2.5% (run
+  `record_1_8`), lies at (1283.5, 566.7) um. VDD's worst, 0.152%, lies at
+  (1641.6, 1939.6) um, at an input buffer of the north edge. Neither point
+  was traced (`doc/floorplan.rst`, Power grid).
 - The models' clock-to-output arcs carry no derate, and the views check reads
   them so and holds only for slews of 0.5 ns or less at the block's pins. The
   models against flat timing cover neither the shift mode nor other drivers
