@@ -712,6 +712,41 @@ The trim moves the ``axi_clk`` registers after the tree stage, which the
 estimate cannot see, and the hold figure at ``axi_rdata[14]`` is one of the
 paths it moves. Seeds 2 and 3 were not built for release 1.7.
 
+Release 1.8
+-----------
+
+Release 1.8 is a new all-layer layout of the lanes' new RTL. Its flow buffers
+far data inputs at their pins and gives the AXI inputs 0.10 ns more hold
+slack in the repairs, and the finish stage trims the ``axi_clk`` string as on
+release 1.7. We judged the layout of commit 8db52df at seed 1 alone, with
+``make correlation`` and ``make correlation-signoff`` on sign-off's SPEF of
+that layout (run ``checks_1_8``). Sign-off's slacks come from run
+``record_1_8``.
+
+.. list-table:: Release 1.8, seed 1
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - layers against sign-off's typical SPEF, 13,745 nets
+     - every figure within 5%, the largest Metal3's capacitance (+3.4%) and
+       Metal4's resistance (+1.3%), the sample +1.4% (600.2 against
+       591.9 pF)
+   * - tree stage, setup at the slow corner, 500 endpoints
+     - most optimistic -0.130 ns (``g_lane1.u_lane1.u_nco.sine[0]``), none
+       over 0.25 ns
+   * - tree stage, hold at the fast corner, 500 endpoints
+     - most optimistic +0.065 ns (``u_control.u_axi_slave.write_address[0]``,
+       its scan input), none over 0.25 ns
+   * - sign-off's setup and hold slack
+     - +0.794 ns and +0.073 ns
+
+``make correlation`` prints the layers against the router's extraction
+without judging them. There the set-up's Metal2 capacitance lies 7.5% under
+the measured value and its Metal4 capacitance 5.7% over it. The stages pass
+against that extraction as well. Seeds 2 and 3 were not built for release
+1.8.
+
 Running the checks
 ------------------
 

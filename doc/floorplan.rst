@@ -28,7 +28,7 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - figure
      - value
    * - cells, flops as scan flops
-     - 2,049,693 um2
+     - 2,048,459 um2
    * - macros
      - 1,547,092 um2
    * - core
@@ -36,15 +36,16 @@ keeps the core's corner on the tracks of Metal1 to Metal5.
    * - die
      - 2941.44 x 1965.60 um
    * - utilization at the floorplan, before the spare cells
-     - 63.02%
+     - 63.00%
    * - utilization at the floorplan, with the spare cells
-     - 63.40%
+     - 63.38%
 
-These figures are those of the release 1.7 netlist (128,586 cells, 15,404
-registers) on the frozen outline, as the floorplan stage of the release 1.7
-layout printed them. The outline was recomputed from every new netlist until
-the RTL freeze, when the core's width and height were written into the setup
-file, and every later netlist keeps that core.
+These figures are those of the release 1.8 netlist (128,681 cells and 15,404
+registers, as sign-off's run ``record_1_8`` counts them) on the frozen
+outline, as the floorplan stage of the release 1.8 layout printed them. The
+outline was recomputed from every new netlist until the RTL freeze, when the
+core's width and height were written into the setup file, and every later
+netlist keeps that core.
 
 Macros
 ------
@@ -123,7 +124,8 @@ database by the macros in the way, which reads low against the routed count.
 A few short nets that detailed routing takes round a crowded spot are routed
 again on their own at the end of the route stage. On release 1.4 no net is a
 detour at placement seeds 1, 2 and 3 (``runs/detours_channel.rst``), and on
-release 1.7 none at seed 1. Seeds 2 and 3 were not run on release 1.7.
+release 1.8 none of 32,108 nets at seed 1 (run ``checks_1_8``). Seeds 2 and 3
+were not run on release 1.7 or 1.8.
 
 Spare cells
 -----------
@@ -184,7 +186,7 @@ halos and blockages cover about 2.95 mm2, so a cluster serves about
    * - area
      - 21,795 um2, 1.05% of the cell area
    * - utilization at the floorplan
-     - 63.02% before, 63.40% with them
+     - 63.00% before, 63.38% with them
 
 Every spare is named ``spare_<cluster>_<kind>_<index>``, placed FIXED, and kept
 out of the repairs by a don't-touch mark, which the clock tree stage lifts
@@ -251,7 +253,7 @@ Metal4 pins run the full height of the macro, but part of ``VDD!`` stops
 
 The chip feeds the block where its TopMetal2 straps cross the block's
 TopMetal1 straps. We take a TopMetal2 pitch of 100 um, so every TopMetal1 strap
-is fed at least every 100 um, which gives 760 feed points on VDD and 780 on
+is fed at least every 100 um, which gives 762 feed points on VDD and 780 on
 VSS. The floorplan step writes them as sign-off power sources.
 
 The rails are cut at every macro halo, and a rail piece between a halo and the
@@ -260,15 +262,17 @@ piece beside the AXI gap reached 1.37% of drop. At 75.6 um the worst drop fell
 to 0.61% on that netlist, with the same congestion and slack, so we keep
 75.6 um.
 
-Sign-off's static analysis of the release 1.7 layout (run
-``record_1_7_trim``), at the typical corner with the workload's activity
-(153.1 mW) and the feed points as sources, gives the drops below. The worst
-VDD point lies at (2139.5, 502.5) um, in the upper row's channel between the
-east 512x64 and the loop macro. On release 1.5 it lay in the top row at
-about (1640, 1947) um, at the east end of a rail piece that the halo of
-``u_bank_b_even`` cuts off from its east strap, with 0.227% of drop. The new
-point was not traced. At 0.221% against the limit of 2.5% the floorplan
-keeps both.
+Sign-off's static analysis of the release 1.8 layout (run ``record_1_8``,
+commit 8db52df), at the typical corner with the workload's activity
+(153.0 mW) and the feed points as sources, gives the drops below. The worst
+VDD point lies at (1641.6, 1939.6) um, at ``input21358`` near the core's
+north edge. That is close to where it lay on release 1.5, at about
+(1640, 1947) um, at the east end of a rail piece that the halo of
+``u_bank_b_even`` cuts off from its east strap, with 0.227% of drop. On
+release 1.7 it lay at (2139.5, 502.5) um, in the upper row's channel. The
+worst VSS point lies at (1283.5, 566.7) um, at ``_146441_``. Neither point of
+release 1.8 was traced. At 0.245% against the limit of 2.5% the floorplan
+keeps both pitches.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +281,10 @@ keeps both.
      - worst drop
      - limit
    * - VDD
-     - 2.65 mV (0.221%)
+     - 1.82 mV (0.152%)
      - 2.5%
    * - VSS
-     - 1.41 mV (0.117%)
+     - 2.94 mV (0.245%)
      - 2.5%
 
 Scan
@@ -322,23 +326,27 @@ the placement margin of 0.55 ns follow, then detailed placement.
    * - figure
      - value
    * - utilization after placement
-     - 64.66%
+     - 64.67%
    * - setup WNS, slow corner, ideal clocks
-     - +0.58 ns
+     - -1.67 ns, at ``u_control.u_control_regs.bridge_read_data[4]`` alone
+       (the next endpoint +0.50 ns)
    * - setup TNS
-     - 0.00 ns
+     - -1.67 ns
    * - ``scan_en`` tree
      - 2225 buffers in 4 levels
    * - global route
-     - 10 gcell edges over the adjusted capacity by 10 tracks at the route
+     - 7 gcell edges over the adjusted capacity by 7 tracks at the route
        stage, none over the full capacity (release 1.1: 478 edges by 721
        tracks)
    * - routed nets with a detour
      - 0 (release 1.1: 40)
 
-These are the figures of the release 1.7 layout (seed 1, commit 3477acf),
-from its place and route stages and ``make detours``. The adjustments (0.65
-on Metal2, 0.5 on Metal3, 0.15 above) are those of the routing step.
+These are the figures of the release 1.8 layout (seed 1, commit 8db52df),
+from its place and route stages and ``make detours`` (run ``checks_1_8``). The
+one failing endpoint after placement was not traced. The clock tree stage's
+repair met it, and that stage ended with +0.589 ns of setup slack at the slow
+corner. The adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above) are those
+of the routing step.
 The run record "Spare cells, detours and placement seeds" gives the detours
 of earlier layouts by cause and seed.
 

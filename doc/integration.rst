@@ -5,10 +5,11 @@ Outhaul-SYNC is delivered as one flat hard block (``outhaul_sync``) with its
 GDS, abstract LEF, a Liberty timing model per corner, the netlist with and
 without supplies, a SPEF per corner and the constraints of both modes. These
 notes give what the chip needs to place, feed, clock and time the block. The
-figures come from the release 1.7 layout (commit 3477acf) and its sign-off run
-``record_1_7_trim``, unless a figure names another run. Release 1.7 is a new
-all-layer layout, and its views differ from release 1.6's as the section
-"Views of release 1.7" gives.
+figures come from the release 1.8 layout (commit 8db52df) and its sign-off run
+``record_1_8``, unless a figure names another run. The project checks of the
+same layout, such as ``make views-check`` and ``make bridge-paths``, form run
+``checks_1_8``. Release 1.8 is a new all-layer layout, and its views differ
+from release 1.7's as the section "Views of release 1.8" gives.
 
 Outline and pins
 ----------------
@@ -33,7 +34,7 @@ no port.
 Every signal pin is a 0.2 x 0.72 um shape on the die edge, at least three
 routing tracks from its neighbour on the same layer. Each group of ports sits on
 one edge, on the two layers that the router uses in the direction across that
-edge. The spans below are read from the LEF.
+edge. The spans below are read from release 1.8's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -45,23 +46,23 @@ edge. The spans below are read from the LEF.
    * - ``chan0_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 1175.90 to 1210.12 um
+     - y 1080.14 to 1171.06 um
    * - ``chan1_*`` (40 pins)
      - west
      - Metal3, Metal5
-     - y 954.14 to 983.32 um
+     - y 879.80 to 983.32 um
    * - ``sym0_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 984.38 to 1014.82 um
+     - y 984.38 to 1012.30 um
    * - ``sym1_*`` (42 pins)
      - east
      - Metal3, Metal5
-     - y 613.94 to 924.10 um
+     - y 613.94 to 741.40 um
    * - ``fft_*`` (123 pins)
      - north
      - Metal2, Metal4
-     - x 1306.46 to 1645.06 um
+     - x 1305.02 to 1645.06 um
    * - ``axi_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]`` (153 pins)
      - south
@@ -92,8 +93,8 @@ Power
 * The block's static IR drop is its own share of the chip budget, 2.5% per
   rail. It was computed with ideal supplies at the points where TopMetal2
   straps at a 100 um pitch cross the TopMetal1 straps (762 points on VDD, 780
-  on VSS). The sign-off run ``record_1_7_trim`` gave 0.221% (2.65 mV) on VDD and
-  0.117% (1.41 mV) on VSS. Two of the VDD points lie on the short strap at
+  on VSS). The sign-off run ``record_1_8`` gave 0.152% (1.82 mV) on VDD and
+  0.245% (2.94 mV) on VSS. Two of the VDD points lie on the short strap at
   x 17.42 um (y 1257.56 and 1357.56 um). A wider TopMetal2 pitch raises the
   drop inside the block.
 
@@ -109,10 +110,10 @@ Clocks
   with their rising edges at 0 and add 0.15 ns to the clock uncertainty of
   every path between them, for setup and for hold, in both modes.
 * The block's two trees are balanced to each other. Fourteen buffers at the
-  ``axi_clk`` root bring its mean arrival at the registers to within 0.04 ns
+  ``axi_clk`` root bring its mean arrival at the registers to within 0.05 ns
   of that of ``clk`` at every corner (table below). A chip that balances each
   of its trees to the block's insertion delay for that clock therefore drives
-  the two pins at most 0.037 ns apart, which leaves 0.113 ns of the tolerance
+  the two pins at most 0.050 ns apart, which leaves 0.100 ns of the tolerance
   to its own skew between its ``clk`` and ``axi_clk`` sinks. A chip that
   balances the two pins to each other instead has the whole tolerance, and its
   own ``clk`` and ``axi_clk`` sinks are then apart by the difference in the
@@ -120,18 +121,20 @@ Clocks
 * The port budgets count from each clock's mean arrival at its registers.
 * The Liberty models also carry ``min_clock_tree_path`` and
   ``max_clock_tree_path`` on both clock pins. Over clock slews up to 0.5 ns at
-  the slow corner they span 0.757 to 2.356 ns for ``clk``, whose SRAMs are
-  clocked ahead of its registers, and 2.077 to 2.331 ns for ``axi_clk``. A
-  tool that balances ``clk`` to its maximum would clock the chip's registers
-  0.05 to 0.24 ns later than the budgets allow for, so the chip must balance
-  to the mean.
+  the slow corner they span 0.753 to 2.453 ns for ``clk``, whose SRAMs are
+  clocked ahead of its registers, and 2.188 to 2.448 ns for ``axi_clk`` (run
+  ``checks_1_8``). The maximum of ``clk`` lies 0.07 ns (at a clock slew of 0)
+  to 0.26 ns (at 0.5 ns) above its mean arrival of 2.194 ns. A tool that
+  balances ``clk`` to its maximum would therefore clock the chip's registers
+  that much later than the budgets allow for, so the chip must balance to the
+  mean.
 * In scan shift both clock ports run at 20 MHz (50 ns) from the tester.
 
 The insertion delays below are the mean clock arrival at the registers in the
-functional mode, from sign-off's timing of the release 1.7 layout with its own
-extraction (run ``record_1_7_trim``, commit 3477acf). The registers of ``clk``
-lie from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
-2.123 to 2.132 ns.
+functional mode, from sign-off's timing of the release 1.8 layout with its own
+extraction (run ``record_1_8``, commit 8db52df). The 15,444 registers of
+``clk`` lie from 2.121 to 2.283 ns at the slow corner, and the 114 of
+``axi_clk`` from 2.235 to 2.249 ns.
 
 .. list-table::
    :header-rows: 1
@@ -141,25 +144,25 @@ lie from 2.043 to 2.202 ns at the slow corner, and those of ``axi_clk`` from
      - ``axi_clk``
      - ``clk`` less ``axi_clk``
    * - slow_1p08V_125C
-     - 2.112 ns
-     - 2.126 ns
-     - -0.014 ns
+     - 2.194 ns
+     - 2.244 ns
+     - -0.050 ns
    * - typ_1p20V_25C
-     - 1.361 ns
-     - 1.324 ns
-     - 0.037 ns
+     - 1.431 ns
+     - 1.393 ns
+     - 0.038 ns
    * - fast_1p32V_m40C
-     - 0.925 ns
-     - 0.902 ns
-     - 0.023 ns
+     - 0.989 ns
+     - 0.943 ns
+     - 0.046 ns
 
 ``make bridge-paths`` times every pair of registers across the bridge on
 sign-off's extraction of the same layout, with the 0.15 ns between the pins in
 the uncertainty. The least slack of each direction is below (run
-``record_1_7_trim``). Sign-off's own slack check passes every path at every
+``checks_1_8``). Sign-off's own slack check passes every path at every
 corner. Its report reads the hold of ``bridge_ack`` into ``ack_seen`` at the
-fast corner at +0.028 ns, the block's least hold slack, where ``make
-bridge-paths`` reads +0.000 ns.
+fast corner at +0.073 ns, the block's least hold slack, where ``make
+bridge-paths`` reads +0.044 ns.
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +173,16 @@ bridge-paths`` reads +0.000 ns.
      - setup, fast
      - hold, fast
    * - ``axi_clk`` into ``clk`` (request, write, address, data)
-     - +5.824 ns
-     - +1.166 ns
-     - +7.508 ns
-     - +0.320 ns
+     - +5.601 ns
+     - +1.134 ns
+     - +7.482 ns
+     - +0.287 ns
    * - ``clk`` into ``axi_clk`` (acknowledge, response, read data, interrupt,
        channels open)
-     - +6.497 ns
-     - +0.309 ns
-     - +7.712 ns
-     - +0.000 ns
+     - +6.177 ns
+     - +0.358 ns
+     - +7.609 ns
+     - +0.044 ns
 
 Port timing
 -----------
@@ -242,12 +245,13 @@ also has the least setup slack of any input into ``clk``, apart from
 The models' tables span slews at the pins and output loads. We read them at
 their worst over clock and data slews from 0 to 0.5 ns and over loads up to
 15 fF. The margins below hold only while the chip keeps every slew at the
-block's pins to 0.5 ns or less. At the fast corner the hold margin of the AXI
-inputs is as little as 0.004 ns. With slews up to 1.0 ns, 44 AXI inputs miss
-hold at the typical corner and 70 at the fast corner, by up to 0.069 ns
-(``axi_araddr[6]``). Over the tables' full range of 2.5 ns, inputs miss hold at
-every corner (68 at the slow corner, 83 at the typical and 154 at the fast
-one).
+block's pins to 0.5 ns or less. At the fast corner the least hold margin of
+an input is 0.047 ns (``rst_n`` into ``axi_clk``), and that of the AXI inputs
+0.073 ns (``axi_aresetn``). With slews up to 1.0 ns, ``rst_n`` and
+``scan_in[0]`` miss hold into ``axi_clk`` at the fast corner, by up to
+0.025 ns, and no input misses at the other corners. Over the tables' full
+range of 2.5 ns, inputs miss hold at every corner (2 at the slow corner, 26 at
+the typical and 156 at the fast one).
 
 .. list-table::
    :header-rows: 1
@@ -258,28 +262,31 @@ one).
      - hold, inputs
      - hold, outputs
    * - slow_1p08V_125C
-     - +0.459 ns, ``fft_strip_ready``
-     - +0.762 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.205 ns, ``axi_araddr[6]``
-     - +0.414 ns, ``axi_rdata[17]``
+     - +0.788 ns, ``fft_strip_ready``
+     - +0.705 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.358 ns, ``rst_n`` into ``axi_clk``
+     - +0.416 ns, ``axi_rresp[0]``
    * - typ_1p20V_25C
-     - +1.328 ns, ``fft_strip_ready``
-     - +1.503 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.061 ns, ``axi_araddr[6]``
-     - +0.237 ns, ``axi_rdata[17]``
+     - +1.500 ns, ``fft_strip_ready``
+     - +1.502 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.170 ns, ``axi_aresetn``
+     - +0.239 ns, ``axi_rresp[0]``
    * - fast_1p32V_m40C
-     - +1.840 ns, ``fft_strip_ready``
-     - +1.893 ns, ``scan_out[0]`` from ``axi_clk``
-     - +0.004 ns, ``axi_araddr[6]``
-     - +0.137 ns, ``axi_rdata[17]``
+     - +1.941 ns, ``fft_strip_ready``
+     - +1.919 ns, ``scan_out[0]`` from ``axi_clk``
+     - +0.047 ns, ``rst_n`` into ``axi_clk``
+     - +0.139 ns, ``axi_rresp[0]``
 
 Each margin is the budget less the model's setup, hold or clock-to-output
 value, with each clock's mean insertion delay from sign-off's timing of run
-``record_1_7_trim`` and the clock uncertainty, the 0.15 ns between the pins
-included, as ``make views-check`` computes it from the built models. Of these
-margins only the output margin of ``scan_out[0]``, whose arc starts at
-``axi_clk``, carries the uncertainty between the clocks. The hold figures for
-slews beyond 0.5 ns come from the same computation.
+``record_1_8`` and the clock uncertainty, the 0.15 ns between the pins
+included, as ``make views-check`` computes it from the built models (run
+``checks_1_8``). Of these margins the output margin of ``scan_out[0]``, whose
+arc starts at ``axi_clk``, and the hold margin of ``rst_n`` into ``axi_clk``
+carry the uncertainty between the clocks. The hold figures for slews beyond
+0.5 ns come from the same computation. We ran the check's script on the
+committed models of release 1.8 with its slew bound set to 1.0 and to 2.5 ns,
+and counted the inputs with a negative hold margin.
 
 The models' clock-to-output arcs carry no derate, while their setup and hold
 arcs already hold the block's derates of 5% (see Models against flat timing).
@@ -452,8 +459,9 @@ After a layout change the committed models are renewed with
 
 The SPEF copies are sign-off's own files. The models' extraction has the same
 body as sign-off's typical SPEF, since both are OpenROAD's extraction of the
-same DEF with the same rules. In run ``record_1_7_trim`` the two files differ in
-their date line alone.
+same DEF with the same rules. In run ``checks_1_8`` the two files differ in
+their date line alone, and the three SPEF copies in ``build/views`` equal
+sign-off's files byte for byte.
 
 Models against flat timing
 --------------------------
@@ -498,9 +506,9 @@ into other pieces, and it had put the delay of a long scan-in net beyond the
 bound (run ``views_extraction_split``).
 
 The table gives the largest difference (model less flat, in ns) of each port
-group, over both clocks, from ``make views-timing`` on the SPEF of run
-``record_1_7_trim``. A negative setup or hold figure means that the model is
-pessimistic.
+group, over both clocks, from ``make views-timing`` on sign-off's SPEF of the
+release 1.8 layout (run ``checks_1_8``). A negative setup or hold figure means
+that the model is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -513,17 +521,17 @@ pessimistic.
      - fast, setup
      - fast, hold
    * - ``chan0_*`` in
-     - -0.003
+     - -0.005
      - +0.001
-     - -0.003
-     - +0.001
-     - -0.002
+     - -0.004
+     - 0.000
+     - -0.001
      - 0.000
    * - ``chan0_*`` out
-     - -0.001
      - 0.000
-     - -0.001
-     - -0.001
+     - 0.000
+     - 0.000
+     - 0.000
      - -0.001
      - 0.000
    * - ``chan1_*`` in
@@ -536,35 +544,35 @@ pessimistic.
    * - ``chan1_*`` out
      - 0.000
      - 0.000
-     - -0.001
      - 0.000
-     - -0.001
+     - 0.000
+     - 0.000
      - 0.000
    * - ``sym0_*`` in
+     - -0.001
      - 0.000
-     - 0.000
-     - 0.000
+     - -0.001
      - 0.000
      - 0.000
      - 0.000
    * - ``sym0_*`` out
-     - -0.003
-     - -0.002
-     - -0.002
      - -0.001
      - -0.001
-     - 0.000
+     - -0.001
+     - -0.001
+     - -0.001
+     - -0.001
    * - ``sym1_*`` in
-     - -0.002
-     - +0.001
      - -0.001
      - +0.001
-     - -0.001
-     - +0.001
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
    * - ``sym1_*`` out
-     - -0.002
      - -0.001
-     - -0.002
+     - -0.001
+     - -0.001
      - -0.001
      - -0.001
      - -0.001
@@ -572,47 +580,47 @@ pessimistic.
      - -0.001
      - +0.001
      - -0.001
-     - +0.001
      - 0.000
-     - +0.001
+     - 0.000
+     - 0.000
    * - ``fft_prs_*`` out
      - 0.000
-     - -0.002
+     - 0.000
      - 0.000
      - 0.000
      - 0.000
      - 0.000
    * - ``fft_strip_*`` in
-     - -0.001
+     - -0.002
      - +0.001
-     - -0.001
+     - -0.002
      - +0.001
      - -0.001
      - +0.001
    * - ``fft_strip_*`` out
-     - -0.003
-     - -0.002
-     - -0.002
-     - -0.002
-     - -0.002
+     - -0.001
+     - 0.000
+     - -0.001
+     - 0.000
+     - -0.001
      - 0.000
    * - ``fft_cir_*`` in
-     - -0.002
-     - +0.001
      - -0.001
      - +0.001
      - -0.001
      - +0.001
+     - -0.001
+     - 0.000
    * - ``fft_cir_*`` out
      - 0.000
      - 0.000
-     - 0.000
+     - -0.001
      - 0.000
      - 0.000
      - 0.000
    * - ``axi_*`` in
      - -0.002
-     - +0.001
+     - +0.002
      - -0.001
      - +0.001
      - -0.001
@@ -622,24 +630,25 @@ pessimistic.
      - -0.001
      - -0.001
      - -0.001
-     - +0.001
+     - -0.001
      - -0.001
    * - ``rst_n``, ``scan_in[15:0]``
-     - -0.001
-     - +0.001
-     - -0.001
      - 0.000
-     - -0.001
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
      - 0.000
    * - ``scan_out[15:0]``
-     - -0.001
-     - -0.003
+     - -0.007
+     - 0.000
+     - -0.002
      - -0.001
      - -0.002
      - -0.001
-     - -0.001
 
-Every pair agrees within 0.005 ns (``axi_arready`` setup at the slow corner).
+Every pair agrees within 0.007 ns (``scan_out[0]`` setup from ``axi_clk`` at
+the slow corner).
 
 The chip must follow two things when it times the block on its model.
 
@@ -652,8 +661,8 @@ The chip must follow two things when it times the block on its model.
   bound on ``axi_aresetn`` into ``clk`` (``set_max_delay -ignore_clock_latency``)
   cannot be carried over. On the model it would read about the insertion delay
   of ``clk`` more slack than flat. The top times that path as a single-cycle
-  path in both runs, where the two agree (-2.817 ns flat and on the model at
-  the slow corner). On the model the chip can keep the clock latency
+  path in both runs, where the two agree (-2.955 ns flat and -2.956 ns on the
+  model at the slow corner). On the model the chip can keep the clock latency
   in that bound and shorten it by the difference of the two insertion delays
   (Clocks, above).
 
@@ -665,58 +674,57 @@ Not covered are the shift mode, the clock pins' own arcs beyond their effect
 on the port paths, slews at the pins other than those of ``sg13g2_buf_4``, and
 loads other than 15 fF.
 
-Views of release 1.7
+Views of release 1.8
 --------------------
 
-Release 1.7 is a new all-layer layout. Its RTL carries revision 2's null-found
-interrupts and the fix of the PI loop's sign, its ``axi_clk`` tree is balanced
-to the ``clk`` tree by 14 buffers at its root, and its floorplan keeps four rows
-open under the upper row's west 512x64 macro. The outline, the supply straps
-and the edge and layers of every pin group are those of release 1.6. Against
-release 1.6's committed views (commit 8f79f06):
+Release 1.8 is a new all-layer layout. Its RTL lets a lane's clock run on
+after a ``CTRL`` stop until its context swap has ended (Disabling a unit). Its
+flow buffers at the pin every data input whose farthest load lies more than
+100 um away, and its hold repair leaves the AXI inputs 0.10 ns more slack than
+the constraints ask for. The ``axi_clk`` string again has 14 buffers. The
+outline, the obstructions, the supply pins and the edge and layers of every
+pin group are those of release 1.7. Against release 1.7's committed views
+(commit 000bbb9):
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - release 1.7 against release 1.6
+     - release 1.8 against release 1.7
    * - abstract LEF
-     - 293 of 440 signal pins moved along their edges, by up to 234.72 um
-       (``fft_prs_im[10]``) and by 11.34 um or less for half of them. Among
-       them are 109 AXI, 77 channel, 51 symbol, 38 FFT and 14 ``scan_out``
-       pins, and ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``. 172 pins
-       changed layer between Metal2 and Metal4 (north and south) or Metal3 and
-       Metal5 (east and west), 11 of them in place. The supply pins are
-       unchanged, and the antenna figures of 428 pins changed with the wires.
+     - 267 of 440 signal pins moved along their edges, by up to 182.70 um
+       (``sym1_valid``) and by 12.96 um or less for half of them. Among them
+       are 101 AXI, 79 channel, 39 symbol, 35 FFT and 9 ``scan_out`` pins,
+       and ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``. 158 pins changed
+       layer between Metal2 and Metal4 (north and south) or Metal3 and Metal5
+       (east and west), 19 of them in place. The supply pins and the
+       obstructions are unchanged, and the antenna figures of 432 pins
+       changed with the wires.
    * - Liberty, slow_1p08V_125C
-     - changed, by up to 2.685 ns (``axi_aresetn`` setup to ``clk``)
+     - changed, by up to 1.929 ns (``sym1_valid`` clock-to-output at a clock
+       slew of 2.5 ns and a load of 0.3 pF)
    * - Liberty, typ_1p20V_25C
-     - changed, by up to 1.649 ns (the same arc)
+     - changed, by up to 1.104 ns (the same arc)
    * - Liberty, fast_1p32V_m40C
-     - changed, by up to 1.117 ns (``axi_wdata[31]`` hold to ``axi_clk`` at
-       slews of 2.5 ns)
+     - changed, by up to 0.647 ns (the same arc)
    * - GDS, netlists, SPEF
-     - changed in every layer
+     - new files of the new layout, not compared with release 1.7's
    * - constraints
-     - both modes add a clock uncertainty of 0.45 ns for setup and 0.2 ns for
-       hold on paths between ``clk`` and ``axi_clk``
+     - unchanged
 
 The Liberty figures come from ``scripts/compare_models.py`` between the
-committed models of release 1.6 and 1.7, over the whole range of the tables,
-and the pin figures from the two abstracts. The groups that moved furthest are
-``fft_prs_*`` (up to 234.72 um), ``chan0_*`` (194.04 um), ``sym1_*``
-(105.84 um), ``axi_*`` (63.36 um) and ``chan1_*`` (56.70 um). Every other pin
-moved by 28.80 um or less. A chip top must take release 1.7's abstract and
-models together.
+committed models of release 1.7 and 1.8, over the whole range of the tables,
+and the pin figures from a comparison of the pin rectangles of the two
+abstracts. The groups that moved furthest are ``sym1_*`` (up to 182.70 um),
+``fft_prs_*`` (169.92 um), ``chan0_*`` (128.52 um), ``chan1_*`` (100.80 um)
+and ``axi_*`` (57.60 um). Every other pin moved by 24.48 um or less
+(``scan_en``). A chip top must take release 1.8's abstract and models
+together.
 
-The arcs that moved most are those of the AXI side. The root buffers lengthen
-the ``axi_clk`` clock tree paths by 1.74 ns at the slow corner, and the arcs of
-the ``axi_*`` ports move with them, by 0.87 to 1.97 ns there. Their
-clock-to-output arcs are later, their setup arcs smaller and their hold arcs
-larger. The ``axi_aresetn`` arcs to ``clk`` move most of all, and we did not
-trace the path behind them. The table gives the change (release 1.7 less
-release 1.6, in ns) read at clock and data slews of 0.1 ns and a load of 15 fF,
-on the rising clock edge.
+The table gives the change of the arcs that moved most (release 1.8 less
+release 1.7, in ns). Each arc is read at clock and data slews of 0.1 ns and a
+load of 15 fF, on the rising clock edge, as the larger of its rise and fall
+values. The clock tree paths are given as their minimum and maximum.
 
 .. list-table::
    :header-rows: 1
@@ -726,41 +734,65 @@ on the rising clock edge.
      - typical
      - fast
    * - ``axi_clk`` clock tree paths
-     - +1.74
-     - +1.08
-     - +0.73
-   * - ``axi_*`` clock-to-output
-     - +0.87 to +1.86
-     - +0.54 to +1.15
-     - +0.37 to +0.78
-   * - ``axi_*`` setup to ``axi_clk``
-     - -1.28 to -1.82
-     - -0.78 to -1.13
-     - -0.56 to -0.77
-   * - ``axi_*`` hold to ``axi_clk``
-     - +1.56 to +1.97
-     - +0.97 to +1.23
-     - +0.66 to +0.83
-   * - ``axi_aresetn`` setup to ``clk``
-     - -2.56 to -2.68
-     - -1.58 to -1.64
-     - -1.06 to -1.08
-   * - ``axi_aresetn`` hold to ``clk``
-     - +2.27 to +2.39
-     - +1.40 to +1.46
-     - +0.94 to +0.96
+     - +0.11 to +0.12
+     - +0.06 to +0.07
+     - +0.04
+   * - ``clk`` clock tree paths
+     - 0.00 to +0.10
+     - 0.00 to +0.07
+     - 0.00 to +0.05
    * - ``sym1_*`` clock-to-output
-     - -0.16 to +1.19
-     - -0.10 to +0.68
-     - -0.04 to +0.40
+     - -1.13 to -0.03
+     - -0.64 to -0.03
+     - -0.36 to -0.02
+   * - ``fft_strip_*`` clock-to-output
+     - +0.11 to +0.83
+     - +0.06 to +0.48
+     - +0.03 to +0.28
+   * - ``axi_*`` clock-to-output
+     - +0.05 to +0.82
+     - +0.02 to +0.47
+     - +0.01 to +0.28
+   * - ``axi_*`` setup to ``axi_clk``, ``axi_aresetn`` aside
+     - -0.02 to +0.66
+     - -0.02 to +0.43
+     - -0.02 to +0.27
+   * - ``axi_*`` hold to ``axi_clk``, ``axi_aresetn`` aside
+     - -0.37 to +0.08
+     - -0.23 to +0.04
+     - -0.17 to +0.01
+   * - ``scan_in[15:0]`` setup to ``clk``
+     - -0.68 to +0.27
+     - -0.38 to +0.12
+     - -0.22 to +0.08
+   * - ``sym1_ready`` setup
+     - -0.66
+     - -0.45
+     - -0.35
+   * - ``fft_cir_*`` setup
+     - -0.64 to +0.18
+     - -0.37 to +0.02
+     - -0.22 to -0.06
 
-The ``rst_n`` and ``scan_in[0]`` arcs into ``axi_clk`` move the same way as
-those of the ``axi_*`` ports, by 0.92 to 1.22 ns at the slow corner. Of the
-other ports, the ``sym1_*`` outputs moved most, by up to 1.19 ns
-(``sym1_q[0]``), and every other arc by less than 0.80 ns. The port budgets
-count from each clock's mean arrival, which moves with the root buffers, but a
-chip that balanced its own ``axi_clk`` sinks to release 1.6's insertion delay
-must balance them again (Clocks).
+Of the other arcs, the minimum period of ``axi_clk`` moved most, from 4.10 to
+5.06 ns at the slow corner, which is still well below its period of
+18.018 ns. That of ``clk`` fell from 7.81 to 7.68 ns. Every other arc moved by
+0.55 ns or less at the slow corner (the ``fft_cir_*`` hold arcs, up to
+0.55 ns at ``fft_cir_re[5]``).
 
-Revision 2's views, a metal-only change of release 1.6's layout, are at commit
-8f79f06. Release 1.7 carries that change in its RTL and in its own views.
+The ``sym1_*`` outputs are earlier by up to 1.13 ns (``sym1_q[0]``), and the
+``sym1_*`` pins now span 127 um of the east edge in place of 310 um. The setup
+arcs of the AXI inputs grew and their hold arcs shrank, in the direction of the
+extra hold slack that the flow gives them. We did not trace the paths behind
+these changes.
+
+Both insertion delays moved against release 1.7 (Clocks), at the slow corner
+by 0.082 ns for ``clk`` and by 0.118 ns for ``axi_clk``, both later. The port
+budgets count from each clock's mean arrival, but a chip that balanced its own
+sinks to release 1.7's insertion delays must balance them again.
+
+The first layout of release 1.8 (commit ebdddb8) had committed views of its
+own. Its pins are those of the final abstract, whose antenna figures differ
+on 309 pins. Its models differ from the final ones by up to 1.291 ns at the
+slow corner (``fft_strip_last`` clock-to-output). Only the views of commit
+8db52df belong to release 1.8.

@@ -166,7 +166,7 @@ Closed in earlier releases, each with its record in `runs/`:
   later and takes it from the hold checks from `clk` into `axi_clk`, which
   carry the 0.15 ns between the pins. `make bridge-paths` reads the bridge's
   hold about 0.03 ns lower than sign-off's timer.
-- The trim counts whole buffers of 0.127 ns at the slow corner and judges the
+- The trim counts whole buffers of 0.128 ns at the slow corner and judges the
   slow corner alone, so the trees stay up to 0.050 ns apart (slow, `axi_clk`
   later, run `record_1_8`).
 - `ID` still reads 0x4F530002, as on revision 2, so software cannot tell the
