@@ -216,7 +216,35 @@ Runs
 Release runs
 ------------
 
-The release's own runs from a clean checkout are added below once made.
+Release 1.8 is commit 97492fa.
+
+* run ``release_1_8``: ``make signoff`` in a fresh clone of 97492fa, with
+  ``build/`` an empty folder under ``/var/cache``, at the block's 4 threads
+  and 10 sign-off jobs, alone on the machine. It ended with exit 0 after
+  3,515 s. The rebuilt routed DEF matched the digest of ``record_1_8``'s
+  layout, so the development runs above hold for it. The lock comparison does
+  not apply in a clone outside the project folder, and ``signoff lock`` in
+  the working checkout gave LOCK PASS.
+
+Sign-off::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 504 s
+    PASS  mutants      2 of 2 items passed, 1768 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS outhaul_sync: 30 passed; not applicable: lock, frozen, levels, faults
+
+and the project checks::
+
+    lanes1-ports: PASS, every lane-1 output stays 0 with LANES = 1
+    check-base-digest: build/outhaul_sync/finish/outhaul_sync.def is the layout of flow/outhaul_sync/base.def.sha256
+    PASS liberty fast_1p32V_m40C: hold inputs worst +0.047 ns at rst_n (clk to axi_clk), outputs worst +0.139 ns at axi_rresp[0] (axi_clk to axi_clk), 434 port and clock pairs
+    views-check-bad: the broken views fail on pin fft_strip_valid and output sym0_valid alone
+    largest difference 0.007 ns against the bound of 0.015 ns
+    project checks: 28 passed, 0 listed misses, 0 failed
+
+Its mutant draw caught 29 of 30 (96.7%) and 19 of 20 of the control draw,
+with mutants 0 and 93 surviving as on release 1.7.
 
 Not run
 -------
@@ -227,3 +255,9 @@ Not run
 * No run made a breach around a stop, or a stop with a ``FREQ`` access or a
   step update in flight.
 * Placement seeds 2 and 3, and the kit's extra DRC rules.
+* The stop case at LANES = 1. The one-lane top runs only in ``make
+  lanes1-ports``.
+* The place stage of the final layout ends with one endpoint at -1.67 ns
+  (``u_control.u_control_regs.bridge_read_data[4]``, the next at +0.50 ns),
+  which the tree stage's repair mends (+0.589 ns after it). It was not
+  traced.

@@ -16,9 +16,9 @@ current release, a new all-layer layout.
 
 ## Release 1.8
 
-Release 1.8 is a new all-layer layout of the RTL of commit 3642503, with the
-outline, pin edges and supply grid of the earlier releases, built by the flow
-of commit 8622c76 (layout commit 8db52df). Its run record is
+Release 1.8 is commit 97492fa, a new all-layer layout of the RTL of commit
+3642503 with the outline, pin edges and supply grid of the earlier releases,
+built by the flow of commit 8622c76. Its run record is
 `runs/release_1_8.rst`.
 
 - A lane that a `CTRL` write stops no longer freezes a context swap, a burst
@@ -61,8 +61,22 @@ change above mends. On the layout of 8db52df, `signoff run --record` in the
 development build (run `record_1_8`) ended in **SIGNOFF PASS** with 30
 checks, every project check that reads the layout passed with its bad case
 (run `checks_1_8`), and the equivalence checker proved the routed netlist
-equal to the RTL (run `eq_final_1_8`). The release check, `make signoff`
-from a clean checkout, is recorded in `runs/release_1_8.rst`.
+equal to the RTL (run `eq_final_1_8`).
+
+From a clean checkout of 97492fa, `make signoff` (run `release_1_8`,
+3,515 s) ended with exit 0: **SIGNOFF PASS** with 30 checks, the record check
+of the committed figures among them, and 28 project checks passed with no
+listed miss. Its routed DEF matched the committed base digest. The lock
+comparison, not applicable in a clone outside the project folder, passed in
+the working checkout (`signoff lock`). `signoff run --release` was not run on
+release 1.8.
+
+The block is **signed off** as release 1.8, commit 97492fa: `make signoff`
+ended in SIGNOFF PASS as one run, every project check passed, and
+`signoff/pending` is empty. The open items below are weaknesses and notes,
+none a failing check. Later commits change documents and run records only:
+6be1bc2 brings the layout figures of the integration, floorplan and
+correlation notes to this layout.
 
 ## Earlier releases
 
@@ -85,9 +99,10 @@ locked limits gained the first ECO's file after it. This was not run.
 
 ## Targets and results
 
-Every figure below comes from the run `record_1_8`, sign-off's record run
-on the layout of commit 8db52df in the development build, unless its row
-names another run.
+Every figure below comes from the run `release_1_8` on commit 97492fa
+(release 1.8's layout), unless its row names another run. The runs
+`record_1_8` and `checks_1_8` in the development build have the same routed
+DEF.
 
 | target | limit | measured |
 |---|---|---|
