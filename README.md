@@ -288,24 +288,27 @@ the flow goes on to the routed GDS, and the proof starts beside sign-off's
 layout checks. Each part writes its wall time, start and end to
 `build/signoff/ci/times.txt`.
 
-`.ci/run` ran in a fresh clone of commit cfbfadc, with an empty HOME, alone
-on the machine (run `ci_cfbfadc`). It passed in 741 s, against the aim of
-1,800 s, and `make ci` reported these parts:
+`.ci/run` ran in a fresh clone of commit 6be1bc2, which holds release 1.8's
+RTL, flow and layout, with an empty HOME, alone on the machine (run
+`ci_6be1bc2`). It passed in 948 s, against the aim of 1,800 s, and `make ci`
+reported these parts:
 
 | part | start | end | wall time |
 |---|---|---|---|
-| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 1 s | 707 s | 706 s |
-| `ci-ports`: the lane-1 ports at LANES = 1 and its bad case | 1 s | 1 s | 0 s |
-| `ci-place`: synthesis to the placed design | 1 s | 41 s | 40 s |
-| `ci-floorplan`: floorplan check, its bad case, feed points | 41 s | 78 s | 37 s |
-| `ci-early`: sign-off's early checks (4 jobs) | 41 s | 156 s | 115 s |
-| `ci-finish`: clock tree to the routed GDS | 41 s | 138 s | 97 s |
-| `ci-equivalence`: the routed netlist's proof and its bad case | 138 s | 295 s | 157 s |
-| `ci-layout`: sign-off's layout checks (8 jobs) | 138 s | 731 s | 593 s |
-| `ci` | 0 s | 731 s | 731 s |
+| `ci-function`: tables, bench, coverage, mutants (4 jobs) | 0 s | 920 s | 920 s |
+| `ci-ports`: the lane-1 ports at LANES = 1 and its bad case | 0 s | 1 s | 1 s |
+| `ci-place`: synthesis to the placed design | 0 s | 55 s | 55 s |
+| `ci-floorplan`: floorplan check, its bad case, feed points | 55 s | 112 s | 57 s |
+| `ci-early`: sign-off's early checks (4 jobs) | 55 s | 233 s | 178 s |
+| `ci-finish`: clock tree to the routed GDS | 55 s | 193 s | 138 s |
+| `ci-equivalence`: the routed netlist's proof and its bad case | 193 s | 388 s | 195 s |
+| `ci-layout`: sign-off's layout checks (8 jobs) | 193 s | 940 s | 747 s |
+| `ci` | 0 s | 940 s | 940 s |
 
-The same clone with the RTL changed to build lane 1 at LANES = 1 as well
-failed `make ci-ports` on `chan1_ready` (run `lanes1_ports_cfbfadc`).
+The CI layout, at 8 threads, gave the release layout's setup (+0.794 ns)
+and hold (+0.073 ns). A clone of cfbfadc with the RTL changed to build lane 1
+at LANES = 1 as well failed `make ci-ports` on `chan1_ready` (run
+`lanes1_ports_cfbfadc`).
 
 Release 1.6's CI took 1,616 s on another machine of the same kind (run
 `ci_1ec96e4`), 1,384 s of it in the layout part. Why this machine ran it in
