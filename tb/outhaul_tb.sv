@@ -3218,11 +3218,10 @@ module outhaul_tb;
   // A one-sample burst start is taken and the lane stopped a chosen number of
   // cycles later, with the next burst start held at the input until a second
   // CTRL write enables the lane. Every output of the restart must leave exactly
-  // RESTART_LATENCY cycles after its input. The sample before the stop is of a
+  // LANE_LATENCY cycles after its input. The sample before the stop is of a
   // tag whose next sample completes no output, so that nothing waits across the
   // stop and the lane checker measures the outputs of the restart as well.
   localparam int LAST_STOP_OFFSET = 24;
-  localparam int RESTART_LATENCY = 14;
   localparam int BURST_SPACING = 18;
   localparam int STOP_WAIT = 64;
 
@@ -3276,10 +3275,10 @@ module outhaul_tb;
                            out_tag, head.accepted, head.tag));
         end else if (head.after_restart) begin
           restart_outputs[lane]++;
-          if (cycle - head.accepted != RESTART_LATENCY) begin
+          if (cycle - head.accepted != LANE_LATENCY) begin
             restart_late[lane]++;
             report($sformatf("lane %0d: output of tag %0d left %0d cycles after its input at cycle %0d, taken after the restart, expected %0d",
-                             lane, out_tag, cycle - head.accepted, head.accepted, RESTART_LATENCY));
+                             lane, out_tag, cycle - head.accepted, head.accepted, LANE_LATENCY));
           end
         end
       end
