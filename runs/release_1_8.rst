@@ -106,7 +106,8 @@ alone and met the hold miss besides them.
 
 * ``scan_in[15]``: placement had buffered the pin with a ``sg13g2_buf_8``
   1,031 um inside the die, at the head of scan chain 15, and the clock
-  stage's port buffering passes by an input that already drives a buffer.
+  stage's port buffering passes by an input that already drives a buffer
+  (the routed DEF of run ``release_1_8_first``).
   The pin carried the whole wire, which the models lump into the pin, so they
   read the port 0.05 ns away from flat timing. The clock hook now buffers by
   hand every data input whose farthest load lies more than 100 um from its
@@ -115,7 +116,8 @@ alone and met the hold miss besides them.
   0.058 ns. The buffer is now kept out of the repairs.
 * ``axi_araddr[14]``: the models read the AXI inputs' hold with clock slews
   up to 0.5 ns at the pins, which takes up to 0.13 ns from the margin that
-  the SDC's driver leaves, and the repairs' 0.10 ns hold margin left 1 ps
+  the SDC's driver leaves (0.177 ns of sign-off slack against a model margin
+  of 0.050 ns at the typical corner, run ``release_1_8_first``), and the repairs' 0.10 ns hold margin left 1 ps
   too little at this input. Before their hold repair the clock and route
   hooks now lower the AXI inputs' minimum input delay from 0 to -0.10 ns
   (``input_hold_tightening``), so the repair leaves them 0.10 ns more.

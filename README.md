@@ -27,7 +27,7 @@ built by the flow of commit 8622c76. Its run record is
   most 16 edges while the channelizer keeps the spacing rule and 47 after a
   breach (Integration notes, Disabling a unit). Release 1.7 froze the swap,
   so the first burst after the restart waited with `chanN_ready` low and its
-  outputs left up to 29 cycles after their inputs.
+  outputs left up to 29 cycles after their inputs (run `bench_stop_old_rtl`).
 - The lane's drop, no-start and null-found events are gated by its clock
   enable, so the events of the cycles in which the clock runs on are
   counted.
@@ -35,7 +35,7 @@ built by the flow of commit 8622c76. Its run record is
   a burst start, with `chanN_start` high and low, holds the next burst start
   through the stop and requires every output of a sample accepted after the
   enabling write to leave 14 cycles after its input. It fails on release
-  1.7's RTL with `FIGURE latency_cycles 29`.
+  1.7's RTL with `FIGURE latency_cycles 29` (run `bench_stop_old_rtl`).
 - The interface note, the specification and the integration notes no longer
   treat a restart as a breach of the spacing rule.
 - The flow buffers by hand every data input whose farthest load lies more
@@ -43,7 +43,8 @@ built by the flow of commit 8622c76. Its run record is
   1 mm inside had left `scan_in[15]`'s models 0.05 ns from flat timing. It
   also gives the AXI inputs 0.10 ns more hold slack than the SDC asks for,
   since the models' hold at `axi_araddr[14]` with 0.5 ns slews at the pins
-  was 1 ps short (`doc/flow.rst`, Margins).
+  was 1 ps short (both in run `release_1_8_first`, commit b986134;
+  `doc/flow.rst`, Margins).
 - The equivalence proof's bad case swaps a gate whose fan-out cone holds no
   macro, since on the new layout the first candidate's difference showed
   only at a macro pin, which the target does not accept.
@@ -248,9 +249,9 @@ Closed in earlier releases, each with its record in `runs/`:
   after the write is accepted. They check neither the interface note's
   47-cycle bound nor the 44-cycle bound of an update that waits behind
   another.
-- The bench states the lane latency of 14 cycles three times, in the lane
-  checker, in the loop phases of the `cir` run and in the `units` run's
-  stops.
+- The bench states the lane latency of 14 cycles twice, in the lane checker
+  and in the bench's `LANE_LATENCY`, which the loop phases of the `cir` run
+  and the `units` run's stops share.
 - The buffer insertion at the `axi_clk` root is written twice, in the clock
   stage and in the finish stage's trim, and the trim prints an empty list of
   repairs when it changes only the string. Both were left so in release
