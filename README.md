@@ -75,9 +75,12 @@ release 1.8.
 The block is **signed off** as release 1.8, commit 97492fa: `make signoff`
 ended in SIGNOFF PASS as one run, every project check passed, and
 `signoff/pending` is empty. The open items below are weaknesses and notes,
-none a failing check. Later commits change documents and run records only:
-6be1bc2 brings the layout figures of the integration, floorplan and
-correlation notes to this layout.
+none a failing check. Later commits change documents and run records, and
+one constant of the bench: 6be1bc2 brings the layout figures of the
+integration, floorplan and correlation notes to this layout, and 0def2af
+gives the units run's stop case the bench's own `LANE_LATENCY` (run
+`bench_stop_final`, the units run and sign-off's bench group; neither `make
+signoff` nor `.ci/run` was run on it).
 
 ## Earlier releases
 
